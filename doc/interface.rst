@@ -43,7 +43,7 @@ Every accepted request gets exactly one response, in any order across requests. 
 * A write is acknowledged (``rsp_write`` 1) once it has been handed to its subchannel. From then on every request to the same line, from either port, is served after it.
 * A read gets its response (``rsp_write`` 0) once its column command has been issued to DRAM. ``rsp_slot`` names the port's tracker slot of the read. The same slot and the port number go with the read's data burst on the DFI port as ``dfiN_rddata_handle`` (see DFI ports), so that the SoC's read data path can join the burst to the response. For each port and slot, bursts and responses come in the same order. The slot is free again once the response has been taken.
 
-Each port has 256 tracker slots. A read is not accepted while the port has no free slot.
+Each port has 256 tracker slots. A read is not accepted while the port has no free slot. The port's tracker macro makes one access a cycle, an allocation or a response lookup; an allocation goes first, so a port that accepts a read in every cycle gives no read responses until it stops. Reports of reads issued are kept as one bit for each slot, so none is lost when several subchannels report in one cycle.
 
 Ordering
 ~~~~~~~~
@@ -82,7 +82,7 @@ The ports accept no request (``req_ready`` 0):
 Credits and rank caps
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each subchannel has ``QUEUE_DEPTH`` read entries and as many write entries (32 in this design). The router keeps a credit count for each queue and a count of entries of each rank in each queue. A request is passed to a subchannel only with a credit for its queue and while its rank holds fewer than three quarters of that queue (24 entries). A rank in refresh therefore cannot fill a queue. A write that merges into a queued write to its line returns its credit at once.
+Each subchannel has ``QUEUE_DEPTH`` read entries and as many write entries (32 unless the sizing of the first synthesis changes it). The router keeps a credit count for each queue and a count of entries of each rank in each queue. A request is passed to a subchannel only with a credit for its queue and while its rank holds fewer than three quarters of that queue (``3*QUEUE_DEPTH/4`` rounded down, 24 entries at a depth of 32). A rank in refresh therefore cannot fill a queue. A write that merges into a queued write to its line returns its credit at once.
 
 When both ports have a request for the same subchannel in one cycle, the higher ``req_qos`` is passed first, and among equal ones the router alternates between the ports. Because of this, which of two colliding requests from different ports is served first is free (see Ordering).
 
@@ -147,6 +147,8 @@ column          ``L[12:7]``
 rank            ``L[13]``
 row             ``L[31:14]`` (18 bits)
 =============== ================================================
+
+The design carries 18 row bits, enough for the largest DDR5 devices. The reset values of the timing registers are those of a 16 Gb x8 device, whose rows use ``R[15:0]``, so with such devices ``L[31:30]`` must be 0 and larger devices need their own ``T_RFC`` and ``T_RFCSB``.
 
 Example: ``req_addr = 0x0000_0040`` gives ``L = 1``: subchannel 1, bank group 0, bank 0, column 0, rank 0, row 0. Sequential lines visit subchannels 0, 1, 2, 3 in turn and then move to the next bank group, so a stream keeps its rows open on all 32 banks of a rank.
 
@@ -234,19 +236,21 @@ An access crosses into the ``clk`` domain and back, so ``apb_pready`` is 0 for s
 Top registers
 ~~~~~~~~~~~~~
 
-======== ================== ====== ============= ===========================================================
-address  name               access reset         fields
-======== ================== ====== ============= ===========================================================
-0x000    ``ID``             RO     0x5343_4801   block identifier and version
-0x004    ``CONTROL``        RW     0             ``[0]`` ``mbist_start``; ``[1]`` ``refresh_enable`` (reset 1)
-0x008    ``STATUS``         RO                   ``[0]`` ready (start-up done), ``[1]`` ``mbist_done``, ``[2]`` ``mbist_fail``, ``[3]`` quiesced
-0x00C    ``MBIST_FAIL``     RO     0             ``[15:0]`` partition ``p`` macro ``m`` at bit ``4p+m``, ``[17:16]`` tracker of port 0 and 1
-0x010    ``REFRESH_INTERVAL`` RW   4096          ``[15:0]`` ``T_REFI``, at least 64
-0x014    ``READS_ACCEPTED`` RO     0             ``[31:0]`` reads accepted over both ports, wraps
-0x018    ``WRITES_ACCEPTED`` RO    0             ``[31:0]`` writes accepted over both ports, wraps
-======== ================== ====== ============= ===========================================================
+======== ====================== ====== ============ ==============================================================
+address  name                   access reset        fields
+======== ====================== ====== ============ ==============================================================
+0x000    ``ID``                 RO     0x5343_4801  block identifier and version
+0x004    ``CONTROL``            RW     0x0000_0002  ``[0]`` ``mbist_start``, ``[1]`` ``refresh_enable``
+0x008    ``STATUS``             RO                  ``[0]`` ready (start-up done), ``[1]`` ``mbist_done``,
+                                                    ``[2]`` ``mbist_fail``, ``[3]`` quiesced
+0x00C    ``MBIST_FAIL``         RO     0            ``[15:0]`` partition ``p`` macro ``m`` at bit ``4p+m``,
+                                                    ``[17:16]`` tracker of port 0 and 1
+0x010    ``REFRESH_INTERVAL``   RW     4096         ``[15:0]`` ``T_REFI``, at least 64
+0x014    ``READS_ACCEPTED``     RO     0            ``[31:0]`` reads accepted over both ports, wraps
+0x018    ``WRITES_ACCEPTED``    RO     0            ``[31:0]`` writes accepted over both ports, wraps
+======== ====================== ====== ============ ==============================================================
 
-Note that ``CONTROL[1]`` resets to 1, so the reset value of ``CONTROL`` reads as 0x2.
+With ``refresh_enable`` at 0 the top raises no refresh-due events, which only a test should do.
 
 Subchannel registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -292,23 +296,23 @@ Offsets 0x74 to 0xFC read 0 and end with ``apb_pslverr`` 0. The other addresses 
 Clocks and resets
 -----------------
 
-=========== ========== ======================================= =============================
-port        dir        meaning                                 minimum assertion
-=========== ========== ======================================= =============================
-``clk``     in         controller clock, 952 ps                 
-``rst_n``   in         reset of the ``clk`` domain, active low  32 ``clk`` cycles
-``pclk``    in         APB clock, 10 ns, asynchronous to clk    
-``presetn`` in         reset of the ``pclk`` domain, active low 4 ``pclk`` cycles
-=========== ========== ======================================= =============================
+=========== ===== ============================================ ======================
+port        dir   meaning                                      minimum assertion
+=========== ===== ============================================ ======================
+``clk``     in    controller clock, 952 ps
+``rst_n``   in    reset of the ``clk`` domain, active low       32 ``clk`` cycles
+``pclk``    in    APB clock, 10 ns, asynchronous to ``clk``
+``presetn`` in    reset of the ``pclk`` domain, active low      4 ``pclk`` cycles
+=========== ===== ============================================ ======================
 
-Both resets assert asynchronously and are released through two-stage synchronizers of their own clock. The minimum length of ``rst_n`` covers its synchronizer, the two register stages that carry it into each subchannel, and the 16 cycles for which each subchannel's root clock gate is held open after the reset. A longer reset is always allowed, and both clocks must run during a reset.
+Both resets assert asynchronously and are released through two-stage synchronizers of their own clock. The minimum length of ``rst_n`` covers two ``pclk`` cycles (21 ``clk`` cycles), so that the APB bridge's own synchronizer of ``rst_n`` sees every reset, plus its ``clk`` synchronizer and the two register stages that carry it into each subchannel, with margin. Each subchannel's root clock gate is held open during the reset and for 16 cycles after it, so every synchronous reset takes effect. The minimum length of ``presetn`` covers its synchronizer and the ``clk`` side's two synchronizer stages of the handshake. A longer reset is always allowed, and both clocks must run during a reset.
 
 Reset of ``clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
 From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1.
 
-The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
+The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. Because the refreshes that the DRAM was owed before the reset are not known, each rank's refresh debt starts at 12 quarters, so that one more due event brings it to the most that may be owed and both ranks are refreshed soon after start-up. A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
 
 Reset of ``pclk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~
