@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Bannerstone-SCH was reviewed before design work, by reviewers who had no part in it and were given only the requirements and the architecture description. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The first review was split into three readings, one for ordinary operation, one for limits, errors and mode changes, and one for the budgets. It gave cases 1 to 11. A second review of the same kind, on the fixed architecture, gave cases 12 to 17. Every fix below is part of the :doc:`specification` and :doc:`interface`, and case 17 is still open.
+The architecture of Bannerstone-SCH was reviewed before design work in independent readings that were given only the requirements and the architecture description. Each reading worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that it could show with a failing case. The first review was split into three readings, one for ordinary operation, one for limits, errors and mode changes, and one for the budgets. It gave cases 1 to 11. A second review of the same kind, on the fixed architecture, gave cases 12 to 17. Every fix below is part of the :doc:`specification` and :doc:`interface`, and case 17 is still open.
 
 .. list-table::
    :header-rows: 1
