@@ -1,0 +1,29 @@
+# Subchannel scheduler partition, hardened once and placed four times
+include = "signoff/subchannel_scheduler.limits.toml"
+design = "designs/subchannel_scheduler.json"
+patience = 3
+
+[files]
+synth = "build/subchannel_scheduler/synth.v"
+def = "build/subchannel_scheduler/final.def"
+gds = "build/subchannel_scheduler/final.gds"
+
+[[macro]]
+name = "sram_2p_128x64"
+lef = "views/sram_2p_128x64.lef"
+lib = { slow = "views/sram_2p_128x64_SS.lib", typical = "views/sram_2p_128x64_TT.lib", fast = "views/sram_2p_128x64_FF.lib" }
+model = ["views/sram_fault_pkg.sv", "views/sram_2p_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/subchannel_scheduler.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/subchannel_scheduler.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
