@@ -1,0 +1,5 @@
+# Layer settings of a partition that keeps to M6
+set signal_layers        M2-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set_routing_layers -signal $signal_layers
