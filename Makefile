@@ -1,0 +1,96 @@
+# Bannerstone-SCH build; the tools and their options are in tools/flow.mk
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+include views/views.mk
+include tests/cases/unit.mk
+include scripts/checks.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VIEWS_DIR    ?= views
+BUILD        := build
+
+# Partition
+PARTITION      := subchannel_scheduler
+PARTITION_DIR  := $(BUILD)/$(PARTITION)
+PARTITION_FLOW := flow/partition
+PARTITION_SDC  := constraints/$(PARTITION).sdc
+PARTITION_RTL  ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*_pkg.sv) \
+                  $(filter-out %_pkg.sv,$(wildcard rtl/partition/*.sv))
+PARTITION_MACROS := sram_2p_128x64
+# RTL parameters for trial synthesis, such as QUEUE_DEPTH=16; the RTL's own values otherwise
+PARTITION_PARAMETERS ?=
+
+macro_lefs = $(foreach macro,$(1),$(VIEWS_DIR)/$(macro).lef)
+macro_libs = $(foreach macro,$(1),$(VIEWS_DIR)/$(macro)_$(2).lib)
+
+.PHONY: all synth-partition floorplan-partition place-partition partition-place ci-partition clean-partition FORCE
+all: place-partition
+
+# Content stamps
+# A stamp holds a hash of a stage's settings and of the content of its input files. Its recipe runs
+# every time but rewrites the stamp only when the hash changes, so stages follow content, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@set -o pipefail; { printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Environment of the partition's layout stages
+partition_env = DESIGN=$(PARTITION) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PARTITION_DIR) \
+                SDC_FILE=$(PARTITION_SDC) FLOW_DIR=$(PARTITION_FLOW) \
+                MACRO_LEFS="$(call macro_lefs,$(PARTITION_MACROS))" \
+                MACRO_LIBS="$(call macro_libs,$(PARTITION_MACROS),SS)"
+partition_common = $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/load.tcl $(PARTITION_SDC) \
+                   $(call macro_lefs,$(PARTITION_MACROS)) $(call macro_libs,$(PARTITION_MACROS),SS)
+
+# Synthesis
+$(PARTITION_DIR)/synth.stamp: FORCE
+	$(call stamp,$(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPTS) \
+	  $(call macro_libs,$(PARTITION_MACROS),SS),$(SYNTH_RUN) $(PARTITION_RTL) $(PLATFORM_DIR) \
+	  $(PARTITION_PARAMETERS))
+
+$(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/synth.stamp
+	DESIGN=$(PARTITION) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(PARTITION_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(PARTITION_RTL)" SDC_FILE=$(PARTITION_SDC) \
+	MACRO_LIBS="$(call macro_libs,$(PARTITION_MACROS),SS)" SYNTH_PARAMETERS="$(PARTITION_PARAMETERS)" \
+	$(SYNTH_RUN) > $(PARTITION_DIR)/synth.log 2>&1 || { tail -20 $(PARTITION_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(PARTITION_DIR)/synth.log || true
+
+# Layout stages: each reads the database of the stage before it
+partition_stage_inputs = $(if $(filter floorplan,$(1)),$(PARTITION_DIR)/synth.v,$(PARTITION_DIR)/$(2).odb)
+
+define partition_stage
+$(PARTITION_DIR)/$(1).stamp: $(call partition_stage_inputs,$(1),$(2)) FORCE
+	$$(call stamp,$(call partition_stage_inputs,$(1),$(2)) $(PARTITION_FLOW)/$(1).tcl $(partition_common) \
+	  $(PNR_SCRIPTS),$(PNR_RUN) $(PLATFORM_DIR) $(PARTITION_MACROS))
+
+$(PARTITION_DIR)/$(1).odb: $(PARTITION_DIR)/$(1).stamp
+	$(partition_env) $(PNR_RUN) -log $(PARTITION_DIR)/$(1).log $(PARTITION_FLOW)/$(1).tcl > /dev/null \
+	  || { tail -30 $(PARTITION_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call partition_stage,floorplan,synth))
+$(eval $(call partition_stage,pdn,floorplan))
+$(eval $(call partition_stage,scan,pdn))
+$(eval $(call partition_stage,place,scan))
+
+# Picture of the placed partition, drawn by OpenROAD from the DEF
+$(PARTITION_DIR)/place.png: $(PARTITION_DIR)/place.odb flow/picture.tcl
+	$(partition_env) DEF_FILE=$(PARTITION_DIR)/place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PARTITION_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PARTITION_DIR)/picture.log; exit 1; }
+
+synth-partition: $(PARTITION_DIR)/synth.v
+floorplan-partition: $(PARTITION_DIR)/pdn.odb
+place-partition: $(PARTITION_DIR)/place.odb $(PARTITION_DIR)/place.png
+partition-place: place-partition
+
+# CI runs the partition's flow as far as it goes
+ci-partition: place-partition
+
+clean-partition:
+	rm -rf $(PARTITION_DIR)
