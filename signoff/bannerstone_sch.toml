@@ -8,6 +8,16 @@ synth = "build/bannerstone_sch/synth.v"
 def = "build/bannerstone_sch/final.def"
 gds = "build/bannerstone_sch/final.gds"
 
+# Shift mode has no budget of the specification's: every port is held to the
+# tightest of the functional ones, which the tester's 10 ns cycle covers.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0, 0.36]
+output_ns = [0, 0.36]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "sram_1p_256x64"
 lef = "views/sram_1p_256x64.lef"

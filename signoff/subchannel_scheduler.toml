@@ -8,6 +8,21 @@ synth = "build/subchannel_scheduler/synth.v"
 def = "build/subchannel_scheduler/final.def"
 gds = "build/subchannel_scheduler/final.gds"
 
+# Port budgets: the top's register and wires take 60% of the period outside
+# the partition, and every partition port is registered inside it.
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "sram_2p_128x64"
 lef = "views/sram_2p_128x64.lef"
