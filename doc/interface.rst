@@ -82,7 +82,7 @@ The ports accept no request (``req_ready`` 0):
 Credits and rank caps
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each subchannel has ``QUEUE_DEPTH`` read entries and as many write entries (32 unless the sizing of the first synthesis changes it). The router keeps a credit count for each queue and a count of entries of each rank in each queue. A request is passed to a subchannel only with a credit for its queue and while its rank holds fewer than three quarters of that queue (``3*QUEUE_DEPTH/4`` rounded down, 24 entries at a depth of 32). A rank in refresh therefore cannot fill a queue. A write that merges into a queued write to its line returns its credit at once.
+Each subchannel has ``QUEUE_DEPTH`` read entries and as many write entries. ``QUEUE_DEPTH`` is 16, the value within the allowed 12 to 40 that brings the partition nearest its planned 72,000 cells (see the specification's sizing section). The router keeps a credit count for each queue and a count of entries of each rank in each queue. A request is passed to a subchannel only with a credit for its queue and while its rank holds fewer than three quarters of that queue (``3*QUEUE_DEPTH/4`` rounded down, 12 entries). A rank in refresh therefore cannot fill a queue. A write that merges into a queued write to its line returns its credit at once.
 
 When both ports have a request for the same subchannel in one cycle, the higher ``req_qos`` is passed first, and among equal ones the router alternates between the ports. Because of this, which of two colliding requests from different ports is served first is free (see Ordering).
 
@@ -280,8 +280,8 @@ offset name           access width  reset   meaning
 0x44   ``WL``         RW     5      14      at least 4
 0x48   ``RAAIMT``     RW     8      32      at least 1
 0x4C   ``RAAMMT``     RW     8      96      at least ``RAAIMT``
-0x50   ``WR_HIGH``    RW     6      24      at most ``QUEUE_DEPTH``
-0x54   ``WR_LOW``     RW     6      8       below ``WR_HIGH``
+0x50   ``WR_HIGH``    RW     6      12      at most ``QUEUE_DEPTH``
+0x54   ``WR_LOW``     RW     6      4       below ``WR_HIGH``
 0x58   ``URGENT_QOS`` RW     4      12
 0x5C   ``AGE_LIMIT``  RW     12     1024    cycles
 0x60   ``READS``      RO     32     0       RD and RDA issued, wraps
