@@ -1,0 +1,207 @@
+# Bannerstone-SCH top floorplan: outline, partitions, tracker macros, pins and taps
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_verilog $results/synth.v
+link_design $design
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Blocks
+set partitions [instances_of $partition_master]
+if {[llength $partitions] != 4} {
+  error "expected four $partition_master instances, found [llength $partitions]"
+}
+set trackers [instances_of $tracker_master]
+if {[llength $trackers] != 2} {
+  error "expected two $tracker_master macros, found [llength $trackers]"
+}
+set partition_width  [microns [[$db findMaster $partition_master] getWidth]]
+set partition_height [microns [[$db findMaster $partition_master] getHeight]]
+set tracker_width    [microns [[$db findMaster $tracker_master] getWidth]]
+set tracker_height   [microns [[$db findMaster $tracker_master] getHeight]]
+
+# Routing band
+# The north strip is sized for the top's own logic and the trackers only, and the east-west buses
+# that cross the middle of the die (about 1,400 nets there) also run over the partitions, in a band
+# along their north edge that each partition leaves free on M4 and M6. An abstract that blocks
+# those layers there sends the strip back to the width that carries every bus by itself.
+set band_low  [expr {round(($partition_height - $routing_band) * $dbu)}]
+set band_high [expr {round($partition_height * $dbu)}]
+set blocked 0.0
+foreach obstruction [[$db findMaster $partition_master] getObstructions] {
+  if {[[$obstruction getTechLayer] getName] ni {M4 M6}} {
+    continue
+  }
+  set overlap [expr {min([$obstruction yMax], $band_high) - max([$obstruction yMin], $band_low)}]
+  if {$overlap > 0} {
+    set blocked [expr {$blocked + double($overlap) * ([$obstruction xMax] - [$obstruction xMin])}]
+  }
+}
+set blocked_share [expr {$blocked / (2.0 * ($band_high - $band_low) * [[$db findMaster $partition_master] getWidth])}]
+if {$blocked_share > $band_blocked_limit} {
+  set north_strip $north_strip_without_band
+}
+puts [format "Routing band: %.0f%% of M4 and M6 blocked, north strip %.1f um" [expr {100 * $blocked_share}] $north_strip]
+
+# Outline
+# The core is built around the row of partitions. Across it holds the west strip for APB and test
+# and four partitions with three channels between them. Up it holds the south strip for the DFI
+# port registers, one partition height, and the north strip for the mesh ingress, the trackers, the
+# router and the response merge. With a partition of 108.27 x 214.38 um, that is
+# 4 + 4 * 108.27 + 3 * 3 = 446.1 um by 4 + 214.38 + 24 = 242.4 um. The north strip holds a tracker
+# (17 um and its halo) against the north edge, and about 6,900 um2 of cells once the flip-flops are
+# scan cells, at 80% density. Partition origins are rounded up to the macro grid, so each channel
+# comes out a little wider than set.
+set core_left   $core_margin
+set core_bottom $core_margin
+set partition_step [snap_up [expr {$partition_width + $channel_width}] $macro_grid]
+set partition_x0   [snap_up [expr {$core_left + $west_strip}] $macro_grid]
+set partition_y    [snap_up [expr {$core_bottom + $south_strip}] $macro_grid]
+set partition_east [expr {$partition_x0 + 3 * $partition_step + $partition_width}]
+set core_width  [snap_up [expr {$partition_east + $east_margin - $core_left}] $site_width]
+set core_height [snap_up [expr {$partition_y + $partition_height + $north_strip - $core_bottom}] $row_height]
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# Tracker macros
+# Each sits against the north edge with its pins on the south edge, facing the strip's logic.
+# Port 0's tracker stands over partition 0 and port 1's over partition 3, centred on the outer
+# partition of the port's pair: fewer east-west wires cross the strip there than over the middle
+# channels, and the tracker blocks M1 to M5 under it.
+set tracker_y [snap_down [expr {$core_top - $tracker_height}] $macro_grid]
+foreach name $trackers index {0 3} {
+  set middle [expr {$partition_x0 + $index * $partition_step + $partition_width / 2}]
+  set x [snap_down [expr {$middle - $tracker_width / 2}] $macro_grid]
+  place_macro -macro_name $name -location [list $x $tracker_y] -orientation R0 -exact
+}
+
+# The trackers keep a wider halo than the partitions, so their rows are cut now, before the
+# partitions stand and the taps cut the rest.
+cut_rows -halo_width_x $tracker_halo -halo_width_y $tracker_halo -row_min_width $row_min_width
+
+# Partitions
+# All four stand upright (R0), requests in from the north and DFI out to the south.
+set index 0
+foreach name $partitions {
+  set x [expr {$partition_x0 + $index * $partition_step}]
+  place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
+  incr index
+}
+
+foreach name [concat $partitions $trackers] {
+  set box [[$block findInst $name] getBBox]
+  puts [format "Block %-32s %9.3f %9.3f to %9.3f %9.3f" $name [microns [$box xMin]] [microns [$box yMin]] \
+    [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Keep-outs and taps
+# A placement blockage over each block and its halo keeps repair and clock buffers of later stages
+# out. The taps cut the rows a partition halo around every block, and the short pieces left in
+# the channels are dropped, since they would get no tap.
+foreach name [concat $partitions $trackers] {
+  set box  [[$block findInst $name] getBBox]
+  set halo [expr {round(([lsearch $trackers $name] < 0 ? $partition_halo : $tracker_halo) * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $row_min_width
+
+# Pins
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+proc span_of {names} {
+  set low  1e30
+  set high -1e30
+  foreach name $names {
+    set box [[$::block findInst $name] getBBox]
+    set low  [expr {min($low, [microns [$box xMin]])}]
+    set high [expr {max($high, [microns [$box xMax]])}]
+  }
+  return [format %.3f-%.3f $low $high]
+}
+
+# Every port must fall in exactly one group below.
+set pin_groups {}
+
+# North: each mesh port over its two partitions, clock and reset in the middle channel
+set middle [expr {$partition_x0 + 2 * $partition_step - ($partition_step - $partition_width) / 2}]
+lappend pin_groups [list top:[span_of [lrange $partitions 0 1]] [ports_like {mesh0_*}]]
+lappend pin_groups [list top:[span_of [lrange $partitions 2 3]] [ports_like {mesh1_*}]]
+lappend pin_groups [list top:[format %.3f-%.3f [expr {$middle - 2}] [expr {$middle + 2}]] {clk rst_n}]
+
+# South: each DFI port under its partition
+foreach name $partitions index {0 1 2 3} {
+  lappend pin_groups [list bottom:[span_of [list $name]] [ports_like [list "dfi${index}_*"]]]
+}
+
+# West: APB, its clock and reset, scan and memory test
+lappend pin_groups [list left:* [ports_like {apb_* pclk presetn scan_* test_mode mbist_*}]]
+
+set placed {}
+foreach group $pin_groups {
+  lassign $group region names
+  set_io_pin_constraint -region $region -pin_names $names
+  set placed [concat $placed $names]
+  puts [format "Pins %-24s %4d" $region [llength $names]]
+}
+set unplaced [ports_like *]
+foreach name $placed {
+  set unplaced [lsearch -all -inline -not -exact $unplaced $name]
+}
+if {[llength $unplaced] > 0 || [llength $placed] != [llength [lsort -unique $placed]]} {
+  error "ports without exactly one pin group: [lrange $unplaced 0 19]"
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Regions
+# The sizes below are what the utilization and the congestion map are judged against.
+set partition_top [expr {$partition_y + $partition_height}]
+puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "Regions: west strip %.3f, channels %.3f, east margin %.3f, south strip %.3f, north strip %.3f um" \
+  [expr {$partition_x0 - $core_left}] [expr {$partition_step - $partition_width}] \
+  [expr {$core_right - $partition_east}] [expr {$partition_y - $core_bottom}] [expr {$core_top - $partition_top}]]
+
+report_design_area
+write_stage floorplan

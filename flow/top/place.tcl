@@ -1,0 +1,148 @@
+# Bannerstone-SCH top placement: pins from a first placement, timing-driven placement, repair, legalization
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $results/pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $layout_dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Strips
+# The placer cannot move cells across the partitions, so a cell that the spreading pushes into them
+# comes out in whichever strip is nearer, and the first trials left router and response registers
+# under the south edge. Until repair, every cell is therefore held to its strip by the data flow:
+# the DFI port registers and the cells on the DFI ports to the south strip, the APB bridge and the
+# cells on the west ports to the west strip, and all others to the north strip.
+set partition_box [list 1e12 1e12 -1e12 -1e12]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lassign $partition_box x1 y1 x2 y2
+    set partition_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+}
+lassign $partition_box partition_left partition_bottom partition_right partition_top
+set core [$block getCoreArea]
+set halo [expr {round($partition_halo * $dbu)}]
+set strip_bottom [expr {$partition_bottom - $halo}]
+set strip_top    [expr {$partition_top + $halo}]
+set strip_boxes [dict create \
+  south [list [$core xMin] [$core yMin] [$core xMax] $strip_bottom] \
+  west  [list [$core xMin] $strip_bottom [expr {$partition_left - $halo}] $strip_top] \
+  north [list [$core xMin] $strip_top [$core xMax] [$core yMax]]]
+
+proc port_side {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set name [$bterm getName]
+      if {[string match dfi* $name]} {
+        return south
+      }
+      if {[regexp {^(apb_|pclk|presetn|scan_|test_mode|mbist_)} $name]} {
+        return west
+      }
+    }
+  }
+  return ""
+}
+
+set groups [dict create]
+dict for {strip box} $strip_boxes {
+  set region [odb::dbRegion_create $block ${strip}_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  dict set groups $strip [odb::dbGroup_create $region ${strip}_strip]
+}
+set counts [dict create south 0 west 0 north 0]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set strip [port_side $inst]
+  if {[string match u_dfi_port* [$inst getName]]} {
+    set strip south
+  } elseif {[string match u_apb_bridge* [$inst getName]]} {
+    set strip west
+  } elseif {$strip eq ""} {
+    set strip north
+  }
+  [dict get $groups $strip] addInst $inst
+  dict incr counts $strip
+}
+puts "Strips: [dict get $counts north] cells north, [dict get $counts south] south, [dict get $counts west] west"
+
+# Pins
+# The floorplan's pins were placed before any cell stood, so they are placed again within the same
+# edge regions once the first placement shows where their registers want to be.
+global_placement -density $place_density
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Placement
+# Nothing is buffered or resized here, since new cells would belong to no strip. The strips are
+# then taken away, so that repair buffers can go where their nets are.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+dict for {strip group} $groups {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+estimate_parasitics -placement
+
+# Repair
+# The func mode holds scan_en and test_mode by case analysis, and repair leaves a constant net
+# unbuffered. Both are freed for the repair, so that the scan enable gets its buffer tree, and held
+# again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+
+# Reports
+# Clocks are still ideal here, so the slack leaves out skew. The SDC's 5% derates and 30 ps of
+# setup uncertainty are in, and the partitions are timed through their abstract's Liberty.
+estimate_parasitics -placement
+report_design_area
+report_design_area > $results/place_area.rpt
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place_electrical.rpt
+
+# Congestion
+# This global route only gives the figures that size the north strip and the channels, the usage
+# of each layer and a report of the gcells that overflow, if any.
+file delete -force $results/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $results/place_congestion.rpt
+
+# Early IR drop
+# The partitions and trackers draw the fixed powers of the settings, the top's own cells what the
+# timer gives at its default activity, and every bump of the net is a source of its pad's size.
+# M8 and M9 have no resistance in the platform, so they get the extraction rules' figures first.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $partition_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $partition_power
+  } elseif {$master eq $tracker_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $tracker_power
+  }
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc $results/$net.vsrc -voltage_file $results/place_ir_$net.csv
+}
+
+write_stage place

@@ -1,0 +1,73 @@
+# Bannerstone-SCH top layout settings, by stage
+
+# Floorplan
+set partition_master  subchannel_scheduler
+set tracker_master    sram_1p_256x64
+set core_margin       1.08
+set west_strip        4.0
+set channel_width     3.0
+set east_margin       0.0
+set north_strip       24.0
+set south_strip       4.0
+# Band along the partitions' north edge that they leave free on M4 and M6 for the top's buses, the
+# share of it that may be blocked, and the strip that must carry every bus where it is blocked
+set routing_band      20.0
+set band_blocked_limit 0.2
+set north_strip_without_band 30.0
+# Rows are cut and cells kept out this far around the blocks. A partition's pins sit on its edges,
+# and 1 um is room enough to reach them.
+set partition_halo    1.0
+set tracker_halo      2.0
+# Macro origins sit on a 0.192 um grid, the least common multiple of the M4 to M7 track pitches,
+# so that the pins and supply straps of every block land on the top's tracks.
+set macro_grid        0.192
+set site_width        0.054
+set row_height        0.27
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set signal_layers     M2-M7
+set tap_master        TAPCELL_ASAP7_75t_L
+set tap_distance      25
+# Row pieces narrower than this are dropped, so the channels between partitions hold no rows.
+set row_min_width     2.0
+
+# Power grid
+set rail_width        0.018
+set strap_pitch       5.4
+set m5_strap_width    0.12
+set m5_strap_spacing  0.072
+set m5_strap_offset   0.300
+set m6_strap_width    0.288
+set m6_strap_spacing  0.096
+set m6_strap_offset   0.513
+set m7_strap_width    0.544
+set m7_strap_spacing  0.416
+set m7_strap_pitch    10.8
+set m7_strap_offset   2.0
+set m8_strap_width    2.0
+set m8_strap_spacing  1.0
+set m8_strap_pitch    6.0
+set m9_strap_width    5.0
+set m9_strap_spacing  3.0
+set m9_strap_pitch    16.0
+set bump_pitch        48.0
+set bump_pad          16.0
+# The tracker's M5 obstruction leaves eight supply channels, 0.72 um wide, at x = 2.34 um + 5.4 um * k
+# from its origin, and each pair of M5 straps must fall inside one.
+set tracker_strap_offset 2.544
+# Supply at SS, for the early drop estimate of the placement
+set supply_voltage    0.63
+# Via cut pitches above M6 that the rule deck accepts
+set m6_m7_cut_pitch   0.078
+set m8_m9_cut_pitch   0.114
+
+# Placement
+# The strips are packed tight, because the flat utilization counts them against the partitions.
+set place_density     0.85
+set layout_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL*}
+# Early drop estimate: the plan's 50 mW for each partition with its macros, and 3 mW for each
+# tracker macro. M8 and M9 take the extraction rules' resistance, which the platform leaves out.
+set partition_power   0.050
+set tracker_power     0.003
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
