@@ -1,0 +1,154 @@
+// Outstanding reads of one mesh port.
+// Each read holds one of 256 slots from its acceptance until its response is
+// taken, and the slot's word in the tracker macro keeps its source, tag, line and
+// QoS. The macro does one access a cycle, either the write of a new slot or the
+// lookup of a read that was issued, and a waiting lookup wins the next cycle.
+module read_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        alloc_pending,
+  input  logic        alloc_grant,
+  input  logic [31:0] alloc_line,
+  input  logic [7:0]  alloc_source,
+  input  logic [11:0] alloc_tag,
+  input  logic [3:0]  alloc_qos,
+  output logic        alloc_ready,
+  output logic [7:0]  alloc_slot,
+  output logic [8:0]  outstanding,
+
+  input  logic        lookup_request,
+  input  logic [7:0]  lookup_slot,
+  output logic        lookup_grant,
+  output logic        lookup_data_valid,
+  output logic [7:0]  lookup_source,
+  output logic [11:0] lookup_tag,
+
+  input  logic        free_valid,
+  input  logic [7:0]  free_slot,
+
+  input  logic        bist_active,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wr_data,
+  output logic [63:0] macro_rd_data
+);
+
+  logic [255:0] free_map;
+  logic         lookup_turn;
+
+  // Slots taken from the free map ahead of need
+  // Two free slots wait in a small queue, refilled from the free map by a
+  // search whose load depends only on registered state. The router's grant
+  // only pops the queue.
+  logic [1:0][7:0] spare_slot;
+  logic            spare_read_pointer;
+  logic            spare_write_pointer;
+  logic [1:0]      spare_count;
+  logic            spare_refill;
+  logic            candidate_valid;
+  logic [7:0]      candidate_slot;
+
+  assign candidate_valid = spare_count != 2'd0;
+  assign candidate_slot = spare_slot[spare_read_pointer];
+
+  // Macro access
+  // The slot is written while the read waits for the router, before the grant
+  // is known. The slot is free, so a write without a grant changes nothing.
+  logic        ram_ce;
+  logic        ram_we;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_wr_data;
+
+  assign lookup_grant = lookup_request & (lookup_turn | ~alloc_pending | ~candidate_valid);
+  assign alloc_ready = candidate_valid & ~lookup_grant;
+  assign alloc_slot = candidate_slot;
+
+  assign ram_ce = lookup_grant | (alloc_pending & alloc_ready);
+  assign ram_we = ~lookup_grant;
+  assign ram_addr = lookup_grant ? lookup_slot : candidate_slot;
+  assign ram_wr_data = {8'd0, alloc_qos, alloc_line, alloc_tag, alloc_source};
+
+  tracker_ram u_ram (
+    .clk          (clk),
+    .ce           (ram_ce),
+    .we           (ram_we),
+    .addr         (ram_addr),
+    .wr_data      (ram_wr_data),
+    .rd_data      (macro_rd_data),
+    .bist_active  (bist_active),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_wr_data (bist_wr_data)
+  );
+
+  assign lookup_source = macro_rd_data[7:0];
+  assign lookup_tag = macro_rd_data[19:8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_turn <= 1'b0;
+      lookup_data_valid <= 1'b0;
+    end else begin
+      lookup_turn <= lookup_request & ~lookup_grant;
+      lookup_data_valid <= lookup_grant;
+    end
+  end
+
+  // Free slots
+  logic [255:0] free_bits;
+  logic         search_found;
+  logic [7:0]   search_slot;
+  logic [255:0] search_bit;
+
+  assign free_bits = 256'(free_valid) << free_slot;
+
+  // Counts without this cycle's grant, which then selects the result
+  logic [1:0] spare_base;
+  logic [8:0] outstanding_base;
+
+  assign spare_base = spare_count + 2'(spare_refill);
+  assign outstanding_base = outstanding - 9'(free_valid);
+  assign spare_refill = (spare_count != 2'd2) & search_found;
+
+  find_first_set u_search (
+    .map       (free_map),
+    .found     (search_found),
+    .index     (search_slot),
+    .first_bit (search_bit)
+  );
+
+  always_ff @(posedge clk) begin
+    if (spare_refill) begin
+      spare_slot[spare_write_pointer] <= search_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      spare_read_pointer <= 1'b0;
+      spare_write_pointer <= 1'b0;
+      spare_count <= '0;
+      outstanding <= '0;
+    end else begin
+      if (spare_refill) begin
+        free_map <= (free_map & ~search_bit) | free_bits;
+        spare_write_pointer <= ~spare_write_pointer;
+      end else begin
+        free_map <= free_map | free_bits;
+      end
+      if (alloc_grant) begin
+        spare_read_pointer <= ~spare_read_pointer;
+      end
+      spare_count <= alloc_grant ? (spare_base - 2'd1) : spare_base;
+      outstanding <= alloc_grant ? (outstanding_base + 9'd1) : outstanding_base;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) alloc_grant |-> alloc_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> !free_map[free_slot]);
+
+endmodule
