@@ -1,0 +1,1951 @@
+// Top-level testbench of bannerstone_sch
+`timescale 1ns/1ps
+
+module bannerstone_tb;
+  import bench_pkg::*;
+  import scoreboard_pkg::*;
+
+  // Clocks and resets
+  real    period_ns;
+  logic   clk;
+  logic   pclk;
+  logic   rst_n;
+  logic   presetn;
+  longint cycle;
+  longint pclk_cycle;
+
+  // Mesh ports
+  logic         mesh0_req_valid, mesh1_req_valid;
+  logic         mesh0_req_ready, mesh1_req_ready;
+  logic         mesh0_req_write, mesh1_req_write;
+  logic [39:0]  mesh0_req_addr, mesh1_req_addr;
+  logic [7:0]   mesh0_req_source, mesh1_req_source;
+  logic [11:0]  mesh0_req_tag, mesh1_req_tag;
+  logic [3:0]   mesh0_req_qos, mesh1_req_qos;
+  logic [511:0] mesh0_req_wdata, mesh1_req_wdata;
+  logic [63:0]  mesh0_req_wstrb, mesh1_req_wstrb;
+  logic         mesh0_rsp_valid, mesh1_rsp_valid;
+  logic         mesh0_rsp_ready, mesh1_rsp_ready;
+  logic         mesh0_rsp_write, mesh1_rsp_write;
+  logic [7:0]   mesh0_rsp_source, mesh1_rsp_source;
+  logic [11:0]  mesh0_rsp_tag, mesh1_rsp_tag;
+  logic [7:0]   mesh0_rsp_slot, mesh1_rsp_slot;
+
+  // DFI ports
+  logic [55:0]  dfi_address [4];
+  logic [7:0]   dfi_cs_n [4];
+  logic         dfi_wrdata_en [4];
+  logic [255:0] dfi_wrdata [4];
+  logic [31:0]  dfi_wrdata_mask [4];
+  logic         dfi_rddata_en [4];
+  logic [8:0]   dfi_rddata_handle [4];
+  logic         dfi_init_complete [4];
+
+  // APB
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  // Test
+  logic         scan_en;
+  logic         test_mode;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+  logic         mbist_start;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  bannerstone_sch dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .pclk                 (pclk),
+    .presetn              (presetn),
+    .mesh0_req_valid      (mesh0_req_valid),
+    .mesh0_req_ready      (mesh0_req_ready),
+    .mesh0_req_write      (mesh0_req_write),
+    .mesh0_req_addr       (mesh0_req_addr),
+    .mesh0_req_source     (mesh0_req_source),
+    .mesh0_req_tag        (mesh0_req_tag),
+    .mesh0_req_qos        (mesh0_req_qos),
+    .mesh0_req_wdata      (mesh0_req_wdata),
+    .mesh0_req_wstrb      (mesh0_req_wstrb),
+    .mesh0_rsp_valid      (mesh0_rsp_valid),
+    .mesh0_rsp_ready      (mesh0_rsp_ready),
+    .mesh0_rsp_write      (mesh0_rsp_write),
+    .mesh0_rsp_source     (mesh0_rsp_source),
+    .mesh0_rsp_tag        (mesh0_rsp_tag),
+    .mesh0_rsp_slot       (mesh0_rsp_slot),
+    .mesh1_req_valid      (mesh1_req_valid),
+    .mesh1_req_ready      (mesh1_req_ready),
+    .mesh1_req_write      (mesh1_req_write),
+    .mesh1_req_addr       (mesh1_req_addr),
+    .mesh1_req_source     (mesh1_req_source),
+    .mesh1_req_tag        (mesh1_req_tag),
+    .mesh1_req_qos        (mesh1_req_qos),
+    .mesh1_req_wdata      (mesh1_req_wdata),
+    .mesh1_req_wstrb      (mesh1_req_wstrb),
+    .mesh1_rsp_valid      (mesh1_rsp_valid),
+    .mesh1_rsp_ready      (mesh1_rsp_ready),
+    .mesh1_rsp_write      (mesh1_rsp_write),
+    .mesh1_rsp_source     (mesh1_rsp_source),
+    .mesh1_rsp_tag        (mesh1_rsp_tag),
+    .mesh1_rsp_slot       (mesh1_rsp_slot),
+    .dfi0_address         (dfi_address[0]),
+    .dfi0_cs_n            (dfi_cs_n[0]),
+    .dfi0_wrdata_en       (dfi_wrdata_en[0]),
+    .dfi0_wrdata          (dfi_wrdata[0]),
+    .dfi0_wrdata_mask     (dfi_wrdata_mask[0]),
+    .dfi0_rddata_en       (dfi_rddata_en[0]),
+    .dfi0_rddata_handle   (dfi_rddata_handle[0]),
+    .dfi0_init_complete   (dfi_init_complete[0]),
+    .dfi1_address         (dfi_address[1]),
+    .dfi1_cs_n            (dfi_cs_n[1]),
+    .dfi1_wrdata_en       (dfi_wrdata_en[1]),
+    .dfi1_wrdata          (dfi_wrdata[1]),
+    .dfi1_wrdata_mask     (dfi_wrdata_mask[1]),
+    .dfi1_rddata_en       (dfi_rddata_en[1]),
+    .dfi1_rddata_handle   (dfi_rddata_handle[1]),
+    .dfi1_init_complete   (dfi_init_complete[1]),
+    .dfi2_address         (dfi_address[2]),
+    .dfi2_cs_n            (dfi_cs_n[2]),
+    .dfi2_wrdata_en       (dfi_wrdata_en[2]),
+    .dfi2_wrdata          (dfi_wrdata[2]),
+    .dfi2_wrdata_mask     (dfi_wrdata_mask[2]),
+    .dfi2_rddata_en       (dfi_rddata_en[2]),
+    .dfi2_rddata_handle   (dfi_rddata_handle[2]),
+    .dfi2_init_complete   (dfi_init_complete[2]),
+    .dfi3_address         (dfi_address[3]),
+    .dfi3_cs_n            (dfi_cs_n[3]),
+    .dfi3_wrdata_en       (dfi_wrdata_en[3]),
+    .dfi3_wrdata          (dfi_wrdata[3]),
+    .dfi3_wrdata_mask     (dfi_wrdata_mask[3]),
+    .dfi3_rddata_en       (dfi_rddata_en[3]),
+    .dfi3_rddata_handle   (dfi_rddata_handle[3]),
+    .dfi3_init_complete   (dfi_init_complete[3]),
+    .apb_paddr            (apb_paddr),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .mbist_start          (mbist_start),
+    .mbist_done           (mbist_done),
+    .mbist_fail           (mbist_fail)
+  );
+
+  // Parameters the bench has programmed, as the DRAM models check them
+  dram_timing_t timing [4];
+  logic [15:0]  refresh_interval;
+  logic         refresh_enable;
+  logic         judge;
+
+  logic         startup_done [4];
+  longint       column_total [4];
+  logic [31:0]  dram_reads [4];
+  logic [31:0]  dram_writes [4];
+  logic [31:0]  dram_activates [4];
+  logic [31:0]  dram_refreshes [4];
+  logic [31:0]  dram_refresh_managements [4];
+  logic [1:0][31:0] dram_all_bank_refreshes [4];
+  logic [1:0][31:0] dram_same_bank_refreshes [4];
+
+  ddr5_dfi_model #(.SUBCHANNEL(0)) u_dram0 (
+    .clk (clk), .judge (judge), .controller_reset_n (rst_n), .timing (timing[0]),
+    .refresh_interval (refresh_interval), .refresh_enable (refresh_enable),
+    .dfi_address (dfi_address[0]), .dfi_cs_n (dfi_cs_n[0]), .dfi_wrdata_en (dfi_wrdata_en[0]),
+    .dfi_wrdata (dfi_wrdata[0]), .dfi_wrdata_mask (dfi_wrdata_mask[0]), .dfi_rddata_en (dfi_rddata_en[0]),
+    .dfi_rddata_handle (dfi_rddata_handle[0]), .dfi_init_complete (dfi_init_complete[0]),
+    .startup_done (startup_done[0]), .column_total (column_total[0]), .reads (dram_reads[0]),
+    .writes (dram_writes[0]), .activates (dram_activates[0]), .refreshes (dram_refreshes[0]),
+    .refresh_managements (dram_refresh_managements[0]), .all_bank_refreshes (dram_all_bank_refreshes[0]),
+    .same_bank_refreshes (dram_same_bank_refreshes[0])
+  );
+
+  ddr5_dfi_model #(.SUBCHANNEL(1)) u_dram1 (
+    .clk (clk), .judge (judge), .controller_reset_n (rst_n), .timing (timing[1]),
+    .refresh_interval (refresh_interval), .refresh_enable (refresh_enable),
+    .dfi_address (dfi_address[1]), .dfi_cs_n (dfi_cs_n[1]), .dfi_wrdata_en (dfi_wrdata_en[1]),
+    .dfi_wrdata (dfi_wrdata[1]), .dfi_wrdata_mask (dfi_wrdata_mask[1]), .dfi_rddata_en (dfi_rddata_en[1]),
+    .dfi_rddata_handle (dfi_rddata_handle[1]), .dfi_init_complete (dfi_init_complete[1]),
+    .startup_done (startup_done[1]), .column_total (column_total[1]), .reads (dram_reads[1]),
+    .writes (dram_writes[1]), .activates (dram_activates[1]), .refreshes (dram_refreshes[1]),
+    .refresh_managements (dram_refresh_managements[1]), .all_bank_refreshes (dram_all_bank_refreshes[1]),
+    .same_bank_refreshes (dram_same_bank_refreshes[1])
+  );
+
+  ddr5_dfi_model #(.SUBCHANNEL(2)) u_dram2 (
+    .clk (clk), .judge (judge), .controller_reset_n (rst_n), .timing (timing[2]),
+    .refresh_interval (refresh_interval), .refresh_enable (refresh_enable),
+    .dfi_address (dfi_address[2]), .dfi_cs_n (dfi_cs_n[2]), .dfi_wrdata_en (dfi_wrdata_en[2]),
+    .dfi_wrdata (dfi_wrdata[2]), .dfi_wrdata_mask (dfi_wrdata_mask[2]), .dfi_rddata_en (dfi_rddata_en[2]),
+    .dfi_rddata_handle (dfi_rddata_handle[2]), .dfi_init_complete (dfi_init_complete[2]),
+    .startup_done (startup_done[2]), .column_total (column_total[2]), .reads (dram_reads[2]),
+    .writes (dram_writes[2]), .activates (dram_activates[2]), .refreshes (dram_refreshes[2]),
+    .refresh_managements (dram_refresh_managements[2]), .all_bank_refreshes (dram_all_bank_refreshes[2]),
+    .same_bank_refreshes (dram_same_bank_refreshes[2])
+  );
+
+  ddr5_dfi_model #(.SUBCHANNEL(3)) u_dram3 (
+    .clk (clk), .judge (judge), .controller_reset_n (rst_n), .timing (timing[3]),
+    .refresh_interval (refresh_interval), .refresh_enable (refresh_enable),
+    .dfi_address (dfi_address[3]), .dfi_cs_n (dfi_cs_n[3]), .dfi_wrdata_en (dfi_wrdata_en[3]),
+    .dfi_wrdata (dfi_wrdata[3]), .dfi_wrdata_mask (dfi_wrdata_mask[3]), .dfi_rddata_en (dfi_rddata_en[3]),
+    .dfi_rddata_handle (dfi_rddata_handle[3]), .dfi_init_complete (dfi_init_complete[3]),
+    .startup_done (startup_done[3]), .column_total (column_total[3]), .reads (dram_reads[3]),
+    .writes (dram_writes[3]), .activates (dram_activates[3]), .refreshes (dram_refreshes[3]),
+    .refresh_managements (dram_refresh_managements[3]), .all_bank_refreshes (dram_all_bank_refreshes[3]),
+    .same_bank_refreshes (dram_same_bank_refreshes[3])
+  );
+
+  mesh_requester #(.PORT(0)) u_mesh0 (
+    .clk (clk), .cycle (cycle), .req_valid (mesh0_req_valid), .req_ready (mesh0_req_ready),
+    .req_write (mesh0_req_write), .req_addr (mesh0_req_addr), .req_source (mesh0_req_source),
+    .req_tag (mesh0_req_tag), .req_qos (mesh0_req_qos), .req_wdata (mesh0_req_wdata),
+    .req_wstrb (mesh0_req_wstrb)
+  );
+
+  mesh_requester #(.PORT(1)) u_mesh1 (
+    .clk (clk), .cycle (cycle), .req_valid (mesh1_req_valid), .req_ready (mesh1_req_ready),
+    .req_write (mesh1_req_write), .req_addr (mesh1_req_addr), .req_source (mesh1_req_source),
+    .req_tag (mesh1_req_tag), .req_qos (mesh1_req_qos), .req_wdata (mesh1_req_wdata),
+    .req_wstrb (mesh1_req_wstrb)
+  );
+
+  // Port views indexed by port number
+  logic         req_valid [2];
+  logic         req_ready [2];
+  logic         req_write [2];
+  logic [39:0]  req_addr [2];
+  logic [7:0]   req_source [2];
+  logic [11:0]  req_tag [2];
+  logic [3:0]   req_qos [2];
+  logic [511:0] req_wdata [2];
+  logic [63:0]  req_wstrb [2];
+  logic         rsp_valid [2];
+  logic         rsp_write [2];
+  logic [7:0]   rsp_source [2];
+  logic [11:0]  rsp_tag [2];
+  logic [7:0]   rsp_slot [2];
+  logic         rsp_ready [2];
+
+  assign req_valid[0] = mesh0_req_valid;
+  assign req_valid[1] = mesh1_req_valid;
+  assign req_ready[0] = mesh0_req_ready;
+  assign req_ready[1] = mesh1_req_ready;
+  assign req_write[0] = mesh0_req_write;
+  assign req_write[1] = mesh1_req_write;
+  assign req_addr[0] = mesh0_req_addr;
+  assign req_addr[1] = mesh1_req_addr;
+  assign req_source[0] = mesh0_req_source;
+  assign req_source[1] = mesh1_req_source;
+  assign req_tag[0] = mesh0_req_tag;
+  assign req_tag[1] = mesh1_req_tag;
+  assign req_qos[0] = mesh0_req_qos;
+  assign req_qos[1] = mesh1_req_qos;
+  assign req_wdata[0] = mesh0_req_wdata;
+  assign req_wdata[1] = mesh1_req_wdata;
+  assign req_wstrb[0] = mesh0_req_wstrb;
+  assign req_wstrb[1] = mesh1_req_wstrb;
+  assign rsp_valid[0] = mesh0_rsp_valid;
+  assign rsp_valid[1] = mesh1_rsp_valid;
+  assign rsp_write[0] = mesh0_rsp_write;
+  assign rsp_write[1] = mesh1_rsp_write;
+  assign rsp_source[0] = mesh0_rsp_source;
+  assign rsp_source[1] = mesh1_rsp_source;
+  assign rsp_tag[0] = mesh0_rsp_tag;
+  assign rsp_tag[1] = mesh1_rsp_tag;
+  assign rsp_slot[0] = mesh0_rsp_slot;
+  assign rsp_slot[1] = mesh1_rsp_slot;
+  assign mesh0_rsp_ready = rsp_ready[0];
+  assign mesh1_rsp_ready = rsp_ready[1];
+
+  scoreboard sb;
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = 0;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    #3.3;
+    forever begin
+      #5.0 pclk = 1;
+      #5.0 pclk = 0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge pclk)
+    pclk_cycle <= pclk_cycle + 1;
+
+  // Response ready, with random back pressure
+  int rsp_ready_percent [2];
+
+  always @(posedge clk)
+    for (int port = 0; port < 2; port++)
+      rsp_ready[port] <= random_percent(rsp_ready_percent[port]);
+
+  // Monitor state
+  bit     in_reset;
+  longint reset_edge;
+  longint release_edge;
+  bit     presenting [2];
+  logic   held_write [2];
+  logic [7:0]  held_source [2];
+  logic [11:0] held_tag [2];
+  logic [7:0]  held_slot [2];
+  longint last_accept_cycle [2];
+  longint accepted_count [2];
+  longint responses_seen [2];
+  longint last_command_cycle [4];
+  longint last_access_cycle [4];
+  longint last_act_cycle [4];
+  location_t last_act_location [4];
+  longint ports_closed_after;
+  longint dfi_quiet_after;
+  bit     only_refresh;
+
+  function automatic bit startup_complete();
+    return startup_done[0] && startup_done[1] && startup_done[2] && startup_done[3];
+  endfunction
+
+  // Mesh and DFI monitor
+  bit trace;
+
+  always @(posedge clk) begin
+    read_event_t burst;
+    command_t command;
+    if (judge) begin
+      // Reset of clk as the pins see it
+      if (rst_n !== 1'b1) begin
+        if (!in_reset) begin
+          if (trace)
+            $display("%0d: rst_n asserted, req_valid %b %b, req_ready %b %b", cycle, req_valid[0], req_valid[1],
+                     req_ready[0], req_ready[1]);
+          in_reset = 1;
+          reset_edge = cycle;
+          presenting[0] = 0;
+          presenting[1] = 0;
+          sb.reset_asserted(cycle);
+          refresh_interval = RESET_T_REFI;
+          refresh_enable = 1;
+          for (int subchannel = 0; subchannel < 4; subchannel++)
+            timing[subchannel] = reset_timing();
+        end
+      end else if (in_reset) begin
+        in_reset = 0;
+        release_edge = cycle;
+      end
+
+      // Requests
+      for (int port = 0; port < 2; port++) begin
+        if (in_reset && req_ready[port] !== 1'b0)
+          fail($sformatf("port %0d: req_ready %b at cycle %0d while rst_n is asserted", port, req_ready[port], cycle));
+        else if (!in_reset && $isunknown(req_ready[port]))
+          fail($sformatf("port %0d: req_ready unknown at cycle %0d", port, cycle));
+        if (req_valid[port] && req_ready[port] === 1'b1 && !in_reset) begin
+          if (cycle < release_edge + STARTUP_CYCLES || !startup_complete())
+            fail($sformatf("port %0d accepted a request at cycle %0d, before the start-up after the reset at cycle %0d could finish",
+                           port, cycle, release_edge));
+          if (cycle > ports_closed_after)
+            fail($sformatf("port %0d accepted a request at cycle %0d while memory BIST was requested", port, cycle));
+          void'(sb.accept(port, req_write[port], req_addr[port], req_source[port], req_tag[port], req_qos[port],
+                          req_wdata[port], req_wstrb[port], cycle));
+          if (trace)
+            $display("%0d: port %0d accepts %s line %h tag %h qos %0d", cycle, port, req_write[port] ? "write" : "read",
+                     address_line(req_addr[port]), {req_source[port], req_tag[port]}, req_qos[port]);
+          last_accept_cycle[port] = cycle;
+          accepted_count[port]++;
+        end
+      end
+
+      // Responses
+      for (int port = 0; port < 2; port++) begin
+        if (in_reset) begin
+          if (cycle >= reset_edge + 2 && rsp_valid[port] !== 1'b0)
+            fail($sformatf("port %0d: rsp_valid %b at cycle %0d, %0d cycles into reset", port, rsp_valid[port],
+                           cycle, cycle - reset_edge));
+          presenting[port] = 0;
+        end else if ($isunknown(rsp_valid[port])) begin
+          fail($sformatf("port %0d: rsp_valid unknown at cycle %0d", port, cycle));
+        end else if (rsp_valid[port]) begin
+          if (!presenting[port]) begin
+            if (trace)
+              $display("%0d: port %0d responds %s tag %h slot %0d", cycle, port, rsp_write[port] ? "write" : "read",
+                       {rsp_source[port], rsp_tag[port]}, rsp_slot[port]);
+            sb.present(port, rsp_write[port], rsp_source[port], rsp_tag[port], rsp_slot[port], cycle);
+            held_write[port] = rsp_write[port];
+            held_source[port] = rsp_source[port];
+            held_tag[port] = rsp_tag[port];
+            held_slot[port] = rsp_slot[port];
+            responses_seen[port]++;
+          end else if (rsp_write[port] !== held_write[port] || rsp_source[port] !== held_source[port] ||
+                       rsp_tag[port] !== held_tag[port] || rsp_slot[port] !== held_slot[port]) begin
+            fail($sformatf("port %0d: response fields changed at cycle %0d before rsp_ready", port, cycle));
+          end
+          if (rsp_ready[port]) begin
+            sb.take(port, held_source[port], held_tag[port], cycle);
+            presenting[port] = 0;
+          end else begin
+            presenting[port] = 1;
+          end
+        end else if (presenting[port]) begin
+          fail($sformatf("port %0d: response withdrawn at cycle %0d before rsp_ready", port, cycle));
+          presenting[port] = 0;
+        end
+      end
+
+      // DFI commands
+      for (int subchannel = 0; subchannel < 4; subchannel++) begin
+        command = decode_command(dfi_address[subchannel], dfi_cs_n[subchannel]);
+        if (command.kind != CMD_NONE && command.kind != CMD_ILLEGAL) begin
+          if (trace)
+            $display("%0d: subchannel %0d %s rank %0d BG %0d BA %0d row %0d column %0d%s", cycle, subchannel,
+                     command_name(command.kind), command.rank, command.bank_group, command.bank, command.row,
+                     command.column, command.auto_precharge ? " AP" : "");
+          last_command_cycle[subchannel] = cycle;
+          if (command.kind == CMD_ACT || command.kind == CMD_PREPB || is_column(command.kind))
+            last_access_cycle[subchannel] = cycle;
+          if (command.kind == CMD_ACT) begin
+            last_act_cycle[subchannel] = cycle;
+            last_act_location[subchannel].rank = command.rank;
+            last_act_location[subchannel].bank_group = command.bank_group;
+            last_act_location[subchannel].bank = command.bank;
+            last_act_location[subchannel].row = command.row;
+            last_act_location[subchannel].column = 0;
+          end
+          if ((command.kind == CMD_ACT || is_column(command.kind)) && cycle > dfi_quiet_after)
+            fail($sformatf("subchannel %0d: %s at cycle %0d while memory BIST holds the DFI idle", subchannel,
+                           command_name(command.kind), cycle));
+          if (only_refresh && command.kind != CMD_REFAB && command.kind != CMD_REFSB)
+            fail($sformatf("subchannel %0d: %s at cycle %0d with every queue empty", subchannel,
+                           command_name(command.kind), cycle));
+        end
+      end
+    end
+
+    while (read_events.size() > 0) begin
+      burst = read_events.pop_front();
+      if (judge) begin
+        sb.read_burst(burst);
+        watch_column(burst.subchannel, burst.location, burst.command_cycle);
+      end
+    end
+    while (write_events.size() > 0) begin
+      write_event_t written;
+      written = write_events.pop_front();
+      if (judge) begin
+        sb.write_command(written.subchannel, written.location, written.command_cycle);
+        watch_column(written.subchannel, written.location, written.command_cycle);
+      end
+    end
+  end
+
+  // APB ready must stay low while presetn is asserted
+  int presetn_low_edges;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      if (judge && presetn_low_edges >= 1 && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready %b at pclk cycle %0d while presetn is asserted", apb_pready, pclk_cycle));
+      presetn_low_edges++;
+    end else begin
+      presetn_low_edges = 0;
+    end
+  end
+
+  // Watchdog
+  longint watchdog_cycles;
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog at cycle %0d", cycle);
+      $finish;
+    end
+
+  // APB master
+  bit apb_busy;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output logic error, output bit aborted);
+    int waited;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+    aborted = 0;
+    read_data = 0;
+    error = 0;
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
+    @(posedge pclk);
+    apb_penable <= 1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (presetn !== 1'b1) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("APB %s of %h got no pready in 3000 pclk cycles", write ? "write" : "read", address));
+        aborted = 1;
+        break;
+      end
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    bit aborted;
+    apb_access(0, address, 0, data, error, aborted);
+    if (error !== 1'b0 && !aborted)
+      fail($sformatf("APB read of %h ended with pslverr %b", address, error));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    bit aborted;
+    apb_access(1, address, data, unused, error, aborted);
+    if (error !== 1'b0 && !aborted)
+      fail($sformatf("APB write of %h ended with pslverr %b", address, error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
+  endtask
+
+  // Subchannel parameter writes that the DRAM models follow
+  function automatic void set_timing(int subchannel, int offset, int value);
+    case (offset)
+      SUB_T_RCD:   timing[subchannel].t_rcd = 16'(value);
+      SUB_T_RP:    timing[subchannel].t_rp = 16'(value);
+      SUB_T_RAS:   timing[subchannel].t_ras = 16'(value);
+      SUB_T_RTP:   timing[subchannel].t_rtp = 16'(value);
+      SUB_T_WRPRE: timing[subchannel].t_wrpre = 16'(value);
+      SUB_T_CCD_S: timing[subchannel].t_ccd_s = 16'(value);
+      SUB_T_CCD_L: timing[subchannel].t_ccd_l = 16'(value);
+      SUB_T_RRD_S: timing[subchannel].t_rrd_s = 16'(value);
+      SUB_T_RRD_L: timing[subchannel].t_rrd_l = 16'(value);
+      SUB_T_FAW:   timing[subchannel].t_faw = 16'(value);
+      SUB_T_WTR_S: timing[subchannel].t_wtr_s = 16'(value);
+      SUB_T_WTR_L: timing[subchannel].t_wtr_l = 16'(value);
+      SUB_T_RTW:   timing[subchannel].t_rtw = 16'(value);
+      SUB_T_RANK:  timing[subchannel].t_rank = 16'(value);
+      SUB_T_RFC:   timing[subchannel].t_rfc = 16'(value);
+      SUB_T_RFCSB: timing[subchannel].t_rfcsb = 16'(value);
+      SUB_RL:      timing[subchannel].rl = 16'(value);
+      SUB_WL:      timing[subchannel].wl = 16'(value);
+      SUB_RAAIMT:  timing[subchannel].raaimt = 16'(value);
+      SUB_RAAMMT:  timing[subchannel].raammt = 16'(value);
+      default: ;
+    endcase
+  endfunction
+
+  task automatic write_parameter(int subchannel, int offset, int value);
+    apb_write(sub_address(subchannel, offset), value);
+    set_timing(subchannel, offset, value);
+  endtask
+
+  task automatic write_refresh_interval(int value);
+    apb_write(REG_REFRESH_INTERVAL, value);
+    refresh_interval = 16'(value);
+  endtask
+
+  task automatic write_control(logic [31:0] value);
+    apb_write(REG_CONTROL, value);
+    refresh_enable = value[1];
+  endtask
+
+  // Stimulus helpers
+  int unsigned next_key [2];
+
+  function automatic void send(int port, bit write, logic [31:0] line, int qos = 0,
+                               logic [63:0] strobe = '1, longint not_before = 0);
+    mesh_request_t request;
+    request.write = write;
+    request.address = line_address(line);
+    request.source = next_key[port][19:12];
+    request.tag = next_key[port][11:0];
+    next_key[port] = (next_key[port] + 1) % (1 << 20);
+    request.qos = 4'(qos);
+    request.data = random_line();
+    request.strobe = strobe;
+    request.not_before = not_before;
+    mesh_pending[port].push_back(request);
+  endfunction
+
+  function automatic logic [63:0] random_strobe();
+    logic [63:0] strobe;
+    case (random_range(0, 5))
+      0: strobe = '0;
+      1: strobe = '1;
+      2: strobe = {random32(), random32()};
+      3: strobe = {32'(0), random32()};
+      4: strobe = {random32(), 32'(0)};
+      default: strobe = 64'(1) << random_range(0, 63);
+    endcase
+    return strobe;
+  endfunction
+
+  function automatic logic [31:0] make_line(int subchannel, int rank, int bank_group, int bank, int row, int column);
+    location_t location;
+    location.rank = 1'(rank);
+    location.bank_group = 3'(bank_group);
+    location.bank = 2'(bank);
+    location.row = 18'(row);
+    location.column = 6'(column);
+    return location_line(subchannel, location);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_drained(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (mesh_pending[0].size() > 0 || mesh_pending[1].size() > 0 || mesh0_req_valid || mesh1_req_valid ||
+           sb.pending_count() > 0 || !sb.all_paired()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic not drained after %0d cycles", limit));
+        sb.report_unpaired();
+        break;
+      end
+    end
+
+    // Acknowledged writes may still wait in the queues
+    forever begin
+      bit quiet;
+      quiet = 1;
+      for (int subchannel = 0; subchannel < 4; subchannel++)
+        if (cycle - last_access_cycle[subchannel] < 150)
+          quiet = 0;
+      if (quiet)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("DRAM traffic still running %0d cycles after the last request", limit));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 5000);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      apb_read(REG_STATUS, status);
+      if (cycle - start > limit) begin
+        fail($sformatf("STATUS ready still 0 after %0d cycles", limit));
+        break;
+      end
+    end while (status[0] !== 1'b1);
+    if (!startup_complete())
+      fail("STATUS reports ready, but some subchannel has not issued its start-up PREab to both ranks");
+  endtask
+
+  function automatic void dram_peek(int subchannel, location_t location, output logic [511:0] data,
+                                    output logic [63:0] written);
+    case (subchannel)
+      0: u_dram0.peek(location, data, written);
+      1: u_dram1.peek(location, data, written);
+      2: u_dram2.peek(location, data, written);
+      default: u_dram3.peek(location, data, written);
+    endcase
+  endfunction
+
+  // Every line that a request touched must hold what the ordering rules allow
+  task automatic final_check();
+    logic [511:0] data;
+    logic [63:0]  written;
+    int checked;
+    checked = 0;
+    foreach (sb.reference.lines[line]) begin
+      dram_peek(line_subchannel(line), line_location(line), data, written);
+      if (!sb.reference.check_final(line, data, written))
+        fail($sformatf("line %h at the end: %s", line, sb.reference.last_problem));
+      checked++;
+    end
+    $display("checked %0d lines, %0d reads against DRAM, %0d responses", checked, sb.reads_checked,
+             sb.responses_checked);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Reset sequences
+  task automatic assert_clk_reset(int edges, real offset_ns = 0.3);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 0;
+    repeat (edges) @(posedge clk);
+    #(offset_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic assert_pclk_reset(int edges, real offset_ns = 1.0);
+    @(posedge pclk);
+    #(offset_ns);
+    presetn = 0;
+    repeat (edges) @(posedge pclk);
+    #(offset_ns);
+    presetn = 1;
+  endtask
+
+  // Power-up: both resets from time 0, judged from the third edge
+  task automatic power_up(int clk_edges = 64, int pclk_edges = 8);
+    fork
+      begin
+        repeat (clk_edges) @(posedge clk);
+        #0.3;
+        rst_n = 1;
+      end
+      begin
+        repeat (pclk_edges) @(posedge pclk);
+        #1.0;
+        presetn = 1;
+      end
+      begin
+        repeat (3) @(posedge clk);
+        judge = 1;
+      end
+    join
+  endtask
+
+  // Background traffic: random reads and writes over a region of lines
+  bit traffic_on;
+  int traffic_write_percent;
+  int traffic_lines;
+  logic [31:0] traffic_base [2];
+
+  task automatic traffic_loop(int port);
+    while (traffic_on) begin
+      if (mesh_pending[port].size() < 8) begin
+        logic [31:0] line;
+        bit write;
+        line = traffic_base[port] + 32'(random_range(0, traffic_lines - 1));
+        write = random_percent(traffic_write_percent);
+        send(port, write, line, random_range(0, 15), random_percent(80) ? '1 : random_strobe());
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    fork
+      traffic_loop(0);
+      traffic_loop(1);
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    wait_cycles(2);
+  endtask
+
+  // Column command watch, for the starvation test
+  bit        watch_on;
+  int        watch_subchannel;
+  location_t watch_location;
+  longint    watch_cycle;
+
+  function automatic void watch_column(int subchannel, location_t location, longint command_cycle);
+    if (watch_on && watch_cycle < 0 && subchannel == watch_subchannel && location == watch_location)
+      watch_cycle = command_cycle;
+  endfunction
+
+  task automatic wait_quiet(int quiet_cycles, int limit = 5000);
+    longint start;
+    bit quiet;
+    start = cycle;
+    forever begin
+      quiet = 1;
+      for (int subchannel = 0; subchannel < 4; subchannel++)
+        if (cycle - last_command_cycle[subchannel] < quiet_cycles)
+          quiet = 0;
+      if (quiet)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("DFI ports not quiet for %0d cycles within %0d cycles", quiet_cycles, limit));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_accepted(int port, longint count_before, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (accepted_count[port] <= count_before) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("port %0d accepted nothing in %0d cycles", port, limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic longint columns_now();
+    return column_total[0] + column_total[1] + column_total[2] + column_total[3];
+  endfunction
+
+  // Sustained workload: both ports stream sequential lines, reads and writes at random
+  bit workload_on;
+
+  task automatic workload_loop(int port, logic [31:0] base);
+    int index;
+    index = 0;
+    while (workload_on) begin
+      while (mesh_pending[port].size() < 16) begin
+        send(port, random_percent(50), base + 32'(index % 1024), 0, random_percent(90) ? '1 : random_strobe());
+        index++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_end;
+    longint columns_start;
+    longint columns_end;
+    int refreshes_start;
+    int managements_start;
+    int refreshes_count;
+    int managements_count;
+    int activates_count;
+    watchdog_cycles = 40000;
+    power_up();
+    write_refresh_interval(2048);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      write_parameter(subchannel, SUB_RAAIMT, 12);
+    wait_ready();
+
+    workload_on = 1;
+    fork
+      workload_loop(0, 32'h0000_0000);
+      workload_loop(1, 32'h0001_6000);
+    join_none
+    wait_cycles(400);
+
+    window_start = cycle;
+    columns_start = columns_now();
+    refreshes_start = 0;
+    managements_start = 0;
+    activates_count = 0;
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      refreshes_start += int'(dram_refreshes[subchannel]);
+      managements_start += int'(dram_refresh_managements[subchannel]);
+      activates_count -= int'(dram_activates[subchannel]);
+    end
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    wait_cycles(2500);
+    window_end = cycle;
+    columns_end = columns_now();
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    refreshes_count = -refreshes_start;
+    managements_count = -managements_start;
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      refreshes_count += int'(dram_refreshes[subchannel]);
+      managements_count += int'(dram_refresh_managements[subchannel]);
+      activates_count += int'(dram_activates[subchannel]);
+    end
+
+    workload_on = 0;
+    wait_drained();
+    final_check();
+    refreshes_count -= managements_count;
+    $display("window of %0d cycles: %0d column commands, %0d ACT, %0d REFab and REFsb, %0d RFMsb",
+             window_end - window_start, columns_end - columns_start, activates_count, refreshes_count,
+             managements_count);
+    $display("FIGURE column_slot_pct %0d", (50 * (columns_end - columns_start)) / (window_end - window_start));
+    if (refreshes_count == 0)
+      fail("no refresh in the workload window");
+    if (managements_count == 0)
+      fail("no RFMsb in the workload window");
+  endtask
+
+  // Idle: a short burst, then only refresh
+  task automatic test_idle();
+    real idle_start;
+    real idle_end;
+    int refreshes_start;
+    int refreshes_count;
+    watchdog_cycles = 20000;
+    dfi_init_complete[2] = 0;
+    fork
+      begin
+        wait (cycle >= 1000);
+        @(posedge clk);
+        dfi_init_complete[2] <= 1;
+      end
+    join_none
+    power_up();
+    wait_ready();
+    if (cycle < 1000 + 17)
+      fail($sformatf("STATUS ready at cycle %0d, though subchannel 2 had init_complete 0 until cycle 1000", cycle));
+
+    for (int index = 0; index < 64; index++)
+      send(index % 2, random_percent(50), random32() & 32'h00FF_FFFF, random_range(0, 15), random_strobe(),
+           cycle + index);
+    wait_drained();
+    wait_cycles(200);
+
+    only_refresh = 1;
+    idle_start = $realtime;
+    refreshes_start = 0;
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      refreshes_start += int'(dram_refreshes[subchannel]);
+    wait_cycles(4500);
+    idle_end = $realtime;
+    only_refresh = 0;
+    refreshes_count = -refreshes_start;
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      refreshes_count += int'(dram_refreshes[subchannel]);
+    if (refreshes_count == 0)
+      fail("no refresh while idle");
+    $display("%0d refreshes in the idle window", refreshes_count);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    final_check();
+  endtask
+
+  // Latency from acceptance to ACT on an idle subchannel
+  task automatic latency_probe(int port, int subchannel, bit write, int index, output longint latency);
+    logic [31:0] line;
+    location_t location;
+    longint count_before;
+    longint accepted;
+    longint start;
+    line = make_line(subchannel, index % 2, index % 8, (index / 8) % 4, 300 + index, index % 64);
+    location = line_location(line);
+    wait_quiet(100);
+    count_before = accepted_count[port];
+    send(port, write, line, 0, '1, cycle + 2);
+    wait_accepted(port, count_before);
+    accepted = last_accept_cycle[port];
+    start = cycle;
+    while (last_act_cycle[subchannel] <= accepted && cycle - start < 100)
+      @(posedge clk);
+    latency = last_act_cycle[subchannel] - accepted;
+    if (last_act_cycle[subchannel] <= accepted) begin
+      fail($sformatf("port %0d %s to subchannel %0d: no ACT within 100 cycles", port, write ? "write" : "read",
+                     subchannel));
+      latency = 100;
+    end else if (last_act_location[subchannel].rank != location.rank ||
+                 last_act_location[subchannel].bank_group != location.bank_group ||
+                 last_act_location[subchannel].bank != location.bank ||
+                 last_act_location[subchannel].row != location.row) begin
+      fail($sformatf("port %0d %s to subchannel %0d: the first ACT is not to its bank and row", port,
+                     write ? "write" : "read", subchannel));
+    end else if (latency > 8) begin
+      fail($sformatf("port %0d %s to subchannel %0d accepted at cycle %0d: ACT at cycle %0d, %0d cycles later",
+                     port, write ? "write" : "read", subchannel, accepted, last_act_cycle[subchannel], latency));
+    end
+  endtask
+
+  task automatic test_latency();
+    longint latency;
+    longint worst;
+    int index;
+    longint count_before [2];
+    longint accepted [2];
+    logic [31:0] line [2];
+    watchdog_cycles = 30000;
+    power_up();
+    write_control(32'h0);
+    wait_ready();
+    wait_quiet(400);
+
+    worst = 0;
+    index = 0;
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      for (int port = 0; port < 2; port++)
+        for (int write = 0; write < 2; write++) begin
+          latency_probe(port, subchannel, write[0], index, latency);
+          $display("port %0d %s to subchannel %0d: ACT %0d cycles after acceptance", port,
+                   write ? "write" : "read", subchannel, latency);
+          if (latency > worst)
+            worst = latency;
+          index++;
+        end
+
+    // A read and a write in the same cycle, on two idle subchannels
+    for (int pair = 0; pair < 4; pair++) begin
+      wait_quiet(100);
+      for (int port = 0; port < 2; port++) begin
+        line[port] = make_line((pair + port) % 4, 0, pair, port, 500 + pair, 3);
+        count_before[port] = accepted_count[port];
+      end
+      send(0, 0, line[0], 0, '1, cycle + 2);
+      send(1, 1, line[1], 0, '1, cycle + 2);
+      for (int port = 0; port < 2; port++) begin
+        wait_accepted(port, count_before[port]);
+        accepted[port] = last_accept_cycle[port];
+      end
+      wait_cycles(20);
+      for (int port = 0; port < 2; port++) begin
+        int subchannel;
+        subchannel = (pair + port) % 4;
+        if (last_act_cycle[subchannel] <= accepted[port] || last_act_cycle[subchannel] - accepted[port] > 8)
+          fail($sformatf("same-cycle pair %0d: port %0d ACT on subchannel %0d at cycle %0d, accepted at cycle %0d",
+                         pair, port, subchannel, last_act_cycle[subchannel], accepted[port]));
+      end
+    end
+    $display("FIGURE act_latency_cycles %0d", worst);
+    wait_drained();
+
+    // Port 0 with its responses held back: no more than 256 reads outstanding
+    rsp_ready_percent[0] = 0;
+    for (int index = 0; index < 300; index++)
+      send(0, 0, random32() & 32'h00FF_FFFF);
+    while (cycle - last_accept_cycle[0] < 200)
+      @(posedge clk);
+    $display("port 0 holds %0d reads with its responses stalled", sb.outstanding_reads[0]);
+    rsp_ready_percent[0] = 100;
+    wait_drained();
+    final_check();
+  endtask
+
+  // Ordering: tight same-line sequences, checked against the reference model and DRAM
+  task automatic send_random(int port, logic [31:0] line, longint not_before);
+    logic [63:0] strobe;
+    bit write;
+    write = random_percent(55);
+    strobe = random_strobe();
+    send(port, write, line, random_range(0, 15), strobe, not_before);
+    if (random_percent(10))
+      mesh_pending[port][mesh_pending[port].size() - 1].address[39:38] = 2'(random_range(1, 3));
+  endtask
+
+  task automatic test_ordering();
+    logic [31:0] hot [6];
+    logic [31:0] line;
+    longint stop_at;
+    longint at [2];
+    int subchannel;
+    int port;
+    int round;
+    watchdog_cycles = 40000;
+    power_up();
+    wait_ready();
+    rsp_ready_percent[0] = 70;
+    rsp_ready_percent[1] = 85;
+
+    // Hot lines: two rows of one bank, two columns each, and two lines elsewhere
+    subchannel = random_range(0, 3);
+    for (int index = 0; index < 4; index++)
+      hot[index] = make_line(subchannel, 1, 5, 2, 40 + index / 2, 10 + index % 2);
+    hot[4] = make_line((subchannel + 1) % 4, 0, 3, 1, 7, 33);
+    hot[5] = make_line((subchannel + 2) % 4, 1, 6, 0, 9, 60);
+
+    // Tight random sequences from both ports, often in the same cycle
+    at[0] = cycle + 4;
+    at[1] = cycle + 4;
+    stop_at = cycle + 1500;
+    while (cycle < stop_at) begin
+      for (int side = 0; side < 2; side++)
+        if (mesh_pending[side].size() < 3) begin
+          send_random(side, hot[random_range(0, 5)], at[side]);
+          at[side] = (at[side] > cycle ? at[side] : cycle) + random_range(0, 3);
+        end
+      @(posedge clk);
+    end
+    wait_drained();
+    $display("random sequences on hot lines: done at cycle %0d", cycle);
+
+    // A read and a write that arrive as the queued write to their line is picked
+    round = 0;
+    stop_at = cycle + 1500;
+    while (cycle < stop_at) begin
+      line = hot[round % 4];
+      port = random_range(0, 1);
+      at[0] = cycle + 2;
+      send(port, 1, line, 0, random_strobe(), at[0]);
+      at[1] = at[0] + 1 + (round * 7) % 32;
+      send(random_range(0, 1), 0, line, random_range(0, 15), '1, at[1]);
+      send(random_range(0, 1), 1, line, random_range(0, 15), random_strobe(), at[1]);
+      if (random_percent(50))
+        send(1 - port, 0, hot[4 + round % 2], 0, '1, at[0]);
+      round++;
+      wait_cycles(random_range(6, 20));
+    end
+    wait_drained();
+    $display("%0d collisions with a picked write: done at cycle %0d", round, cycle);
+
+    foreach (hot[index])
+      send(index % 2, 0, hot[index]);
+    wait_drained();
+    final_check();
+  endtask
+
+  // Starvation: a row-hit stream at high QoS against one older row miss, all from port 0 so that
+  // the router's QoS order does not hold the miss back
+  bit hit_stream_on;
+  int hit_row;
+  int hit_column;
+
+  task automatic hit_stream(int subchannel);
+    longint next_at;
+    next_at = cycle + 1;
+    while (hit_stream_on) begin
+      if (mesh_pending[0].size() < 2) begin
+        send(0, 0, make_line(subchannel, 0, 3, 2, hit_row, hit_column), 15, '1, next_at);
+        hit_column = (hit_column + 1) % 64;
+        next_at += 5;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_starvation();
+    int age_limit;
+    int subchannel;
+    longint accepted;
+    longint count_before;
+    logic [31:0] miss_line;
+    bit write;
+    watchdog_cycles = 20000;
+    subchannel = 1;
+    power_up();
+    write_control(32'h0);
+    wait_ready();
+
+    for (int round = 0; round < 3; round++) begin
+      age_limit = round == 0 ? 64 : (round == 1 ? 150 : 100);
+      write = round == 2;
+      apb_write(sub_address(subchannel, SUB_AGE_LIMIT), age_limit);
+      hit_row = 1000 + round;
+      hit_column = 0;
+      hit_stream_on = 1;
+      fork
+        hit_stream(subchannel);
+      join_none
+      wait_cycles(300);
+
+      miss_line = make_line(subchannel, 0, 3, 2, 2000 + round, 7);
+      watch_subchannel = subchannel;
+      watch_location = line_location(miss_line);
+      watch_cycle = -1;
+      watch_on = 1;
+      hit_stream_on = 0;
+      wait (mesh_pending[0].size() == 0);
+      count_before = accepted_count[0];
+      send(0, write, miss_line, 0);
+      hit_stream_on = 1;
+      fork
+        hit_stream(subchannel);
+      join_none
+      wait_accepted(0, count_before);
+      accepted = last_accept_cycle[0];
+      while (watch_cycle < 0 && cycle - accepted < age_limit + 1000)
+        @(posedge clk);
+      watch_on = 0;
+      if (watch_cycle < 0)
+        fail($sformatf("row miss (%s) accepted at cycle %0d not served within %0d cycles, AGE_LIMIT %0d",
+                       write ? "write" : "read", accepted, age_limit + 1000, age_limit));
+      else if (watch_cycle - accepted > age_limit + 200)
+        fail($sformatf("row miss (%s) accepted at cycle %0d served at cycle %0d, past AGE_LIMIT %0d + 200",
+                       write ? "write" : "read", accepted, watch_cycle, age_limit));
+      else
+        $display("row miss (%s) with AGE_LIMIT %0d served %0d cycles after acceptance", write ? "write" : "read",
+                 age_limit, watch_cycle - accepted);
+      hit_stream_on = 0;
+      wait_drained();
+    end
+    final_check();
+  endtask
+
+  // Refresh and refresh management, with traffic on rank 0 only
+  bit rank_traffic_on;
+
+  task automatic rank_traffic(int port);
+    while (rank_traffic_on) begin
+      while (mesh_pending[port].size() < 8)
+        send(port, random_percent(50), make_line(random_range(0, 3), 0, random_range(0, 7), random_range(0, 3),
+                                                  random_range(0, 7), random_range(0, 63)),
+             random_range(0, 11), random_percent(80) ? '1 : random_strobe());
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_refresh();
+    logic [31:0] all_bank_before [4];
+    watchdog_cycles = 40000;
+    power_up();
+    write_refresh_interval(512);
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      write_parameter(subchannel, SUB_RAAIMT, 4);
+      write_parameter(subchannel, SUB_RAAMMT, 12);
+    end
+    wait_ready();
+
+    rank_traffic_on = 1;
+    fork
+      rank_traffic(0);
+      rank_traffic(1);
+    join_none
+    wait_cycles(2500);
+    rank_traffic_on = 0;
+    wait_drained();
+
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      $display("subchannel %0d: rank 0 %0d REFab %0d REFsb, rank 1 %0d REFab %0d REFsb, %0d RFMsb", subchannel,
+               dram_all_bank_refreshes[subchannel][0], dram_same_bank_refreshes[subchannel][0],
+               dram_all_bank_refreshes[subchannel][1], dram_same_bank_refreshes[subchannel][1],
+               dram_refresh_managements[subchannel]);
+      if (dram_same_bank_refreshes[subchannel][0] == 0)
+        fail($sformatf("subchannel %0d: no REFsb to rank 0, which had traffic", subchannel));
+      if (dram_same_bank_refreshes[subchannel][1] != 0)
+        fail($sformatf("subchannel %0d: REFsb to rank 1, which had no traffic", subchannel));
+      if (dram_all_bank_refreshes[subchannel][1] == 0)
+        fail($sformatf("subchannel %0d: no REFab to idle rank 1", subchannel));
+      if (dram_refresh_managements[subchannel] == 0)
+        fail($sformatf("subchannel %0d: no RFMsb with RAAIMT 4", subchannel));
+      all_bank_before[subchannel] = dram_all_bank_refreshes[subchannel][0];
+    end
+
+    // Rank 0 idle too: it must now get REFab
+    wait_cycles(1200);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      if (dram_all_bank_refreshes[subchannel][0] == all_bank_before[subchannel])
+        fail($sformatf("subchannel %0d: no REFab to rank 0 once it was idle", subchannel));
+    final_check();
+  endtask
+
+  // Registers
+  task automatic check_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic expect_error, input string what);
+    logic [31:0] read_data;
+    logic error;
+    bit aborted;
+    apb_access(write, address, data, read_data, error, aborted);
+    if (error !== expect_error)
+      fail($sformatf("%s: %s of %h ended with pslverr %b", what, write ? "write" : "read", address, error));
+    if (!write && expect_error && read_data !== 0)
+      fail($sformatf("%s: read of %h with pslverr gave %h, not 0", what, address, read_data));
+  endtask
+
+  task automatic check_counters(string when);
+    logic [31:0] value;
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      apb_read(sub_address(subchannel, SUB_READS), value);
+      if (value !== dram_reads[subchannel])
+        fail($sformatf("%s: subchannel %0d READS %0d, the DRAM saw %0d", when, subchannel, value, dram_reads[subchannel]));
+      apb_read(sub_address(subchannel, SUB_WRITES), value);
+      if (value !== dram_writes[subchannel])
+        fail($sformatf("%s: subchannel %0d WRITES %0d, the DRAM saw %0d", when, subchannel, value,
+                       dram_writes[subchannel]));
+      apb_read(sub_address(subchannel, SUB_ACTIVATES), value);
+      if (value !== dram_activates[subchannel])
+        fail($sformatf("%s: subchannel %0d ACTIVATES %0d, the DRAM saw %0d", when, subchannel, value,
+                       dram_activates[subchannel]));
+      apb_read(sub_address(subchannel, SUB_REFRESHES), value);
+      if (value !== dram_refreshes[subchannel])
+        fail($sformatf("%s: subchannel %0d REFRESHES %0d, the DRAM saw %0d", when, subchannel, value,
+                       dram_refreshes[subchannel]));
+    end
+  endtask
+
+  task automatic test_registers();
+    register_info_t info;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] patterns [3];
+    logic [11:0] unmapped [9];
+    int reads_sent;
+    int writes_sent;
+    watchdog_cycles = 80000;
+    power_up();
+    wait_ready();
+
+    // Top reset values
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_ID | 12'h003, ID_VALUE, "ID with paddr[1:0] set");
+    apb_expect(REG_CONTROL, 32'h2, "CONTROL reset value");
+    apb_expect(REG_STATUS, 32'h1, "STATUS after start-up");
+    apb_expect(REG_MBIST_FAIL, 32'h0, "MBIST_FAIL reset value");
+    apb_expect(REG_REFRESH_INTERVAL, RESET_T_REFI, "REFRESH_INTERVAL reset value");
+    apb_expect(REG_READS_ACCEPTED, 32'h0, "READS_ACCEPTED reset value");
+    apb_expect(REG_WRITES_ACCEPTED, 32'h0, "WRITES_ACCEPTED reset value");
+
+    // Refresh off, so that odd parameter values meet no command
+    write_control(32'h0);
+    apb_expect(REG_CONTROL, 32'h0, "CONTROL with refresh off");
+    wait_quiet(400);
+
+    // Subchannel reset values on idle subchannels
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      for (int index = 0; index < SUB_REGISTER_COUNT - 1; index++) begin
+        info = sub_register(index);
+        if (info.name == "REFRESHES")
+          continue;
+        apb_expect(sub_address(subchannel, info.offset), info.reset,
+                   $sformatf("subchannel %0d %s reset value", subchannel, info.name));
+      end
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      apb_read(sub_address(subchannel, SUB_STATUS), value);
+      if (value[5:0] !== 0 || value[13:8] !== 0 || value[16] !== 1'b1 || value[17] !== 1'b1)
+        fail($sformatf("subchannel %0d STATUS %h on an idle subchannel", subchannel, value));
+    end
+    check_counters("after start-up");
+
+    // Every RW field of subchannels 0 and 2 with all ones, two patterns on subchannel 0, then the reset value
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hAAAA_AAAA;
+    patterns[2] = 32'h5555_5555;
+    for (int subchannel = 0; subchannel < 4; subchannel += 2)
+      for (int index = 0; index < 24; index++) begin
+        info = sub_register(index);
+        mask = (32'h1 << info.width) - 1;
+        for (int pattern = 0; pattern < (subchannel == 0 ? 3 : 1); pattern++) begin
+          // Refresh timing stays at or above its reset value in case a refresh is still in flight
+          if ((info.name == "T_RP" || info.name == "T_RFC" || info.name == "T_RFCSB") &&
+              (patterns[pattern] & mask) < info.reset)
+            continue;
+          apb_write(sub_address(subchannel, info.offset), patterns[pattern]);
+          apb_expect(sub_address(subchannel, info.offset), patterns[pattern] & mask,
+                     $sformatf("subchannel %0d %s read-back", subchannel, info.name));
+        end
+        apb_write(sub_address(subchannel, info.offset), info.reset);
+        if (subchannel == 0)
+          apb_expect(sub_address(subchannel, info.offset), info.reset,
+                     $sformatf("subchannel %0d %s restored", subchannel, info.name));
+      end
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      apb_write(REG_REFRESH_INTERVAL, patterns[pattern]);
+      apb_expect(REG_REFRESH_INTERVAL, patterns[pattern] & 32'hFFFF, "REFRESH_INTERVAL read-back");
+    end
+    apb_write(REG_REFRESH_INTERVAL, RESET_T_REFI);
+    apb_write(REG_CONTROL, 32'hFFFF_FFFE);
+    apb_expect(REG_CONTROL, 32'h2, "CONTROL read-back");
+    apb_write(REG_CONTROL, 32'h0);
+    apb_expect(REG_CONTROL, 32'h0, "CONTROL read-back");
+
+    // Unmapped addresses
+    unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h9F0, 12'hFFC};
+    foreach (unmapped[index]) begin
+      check_access(0, unmapped[index], 0, 1'b1, "unmapped address");
+      check_access(1, unmapped[index], 32'hFFFF_FFFF, 1'b1, "unmapped address");
+    end
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      check_access(0, sub_address(subchannel, 'h74), 0, 1'b0, "subchannel reserved offset");
+      check_access(1, sub_address(subchannel, 'h80), 32'hFFFF_FFFF, 1'b0, "subchannel reserved offset");
+      apb_expect(sub_address(subchannel, 'h80), 0, "subchannel reserved offset after a write");
+      apb_expect(sub_address(subchannel, 'hFC), 0, "subchannel reserved offset");
+    end
+    apb_expect(REG_ID, ID_VALUE, "ID after unmapped writes");
+    apb_expect(REG_MBIST_FAIL, 0, "MBIST_FAIL after unmapped writes");
+
+    // Counters after a little traffic
+    reads_sent = 0;
+    writes_sent = 0;
+    for (int index = 0; index < 70; index++) begin
+      bit write;
+      write = random_percent(45);
+      send(index % 2, write, random32() & 32'h00FF_FFFF, 0, '1, cycle + index);
+      if (write)
+        writes_sent++;
+      else
+        reads_sent++;
+    end
+    wait_drained();
+    wait_quiet(50);
+    apb_expect(REG_READS_ACCEPTED, reads_sent, "READS_ACCEPTED");
+    apb_expect(REG_WRITES_ACCEPTED, writes_sent, "WRITES_ACCEPTED");
+    check_counters("after traffic");
+
+    // Accesses while clk is held in reset
+    fork
+      begin
+        @(posedge clk);
+        #0.3;
+        rst_n = 0;
+      end
+    join
+    wait_cycles(40);
+    check_access(0, REG_ID, 0, 1'b1, "read while clk is in reset");
+    check_access(1, REG_REFRESH_INTERVAL, 32'h1234, 1'b1, "write while clk is in reset");
+    check_access(0, sub_address(2, SUB_T_RCD), 0, 1'b1, "subchannel read while clk is in reset");
+    check_access(1, sub_address(3, SUB_AGE_LIMIT), 32'h123, 1'b1, "subchannel write while clk is in reset");
+    @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    wait_ready();
+    apb_expect(REG_REFRESH_INTERVAL, RESET_T_REFI, "REFRESH_INTERVAL after a write during reset");
+    apb_expect(sub_address(3, SUB_AGE_LIMIT), 1024, "AGE_LIMIT after a write during reset");
+    apb_expect(REG_CONTROL, 32'h2, "CONTROL after reset");
+    apb_expect(REG_READS_ACCEPTED, 0, "READS_ACCEPTED after reset");
+    final_check();
+  endtask
+
+  // One clk reset in mid-traffic, an APB access in the first pclk cycle after it
+  task automatic clk_reset_in_traffic(int edges, real offset_ns);
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    longint count_before;
+    assert_clk_reset(edges, offset_ns);
+    apb_access(0, REG_ID, 0, data, error, aborted);
+    if (error === 1'b0 && data !== ID_VALUE)
+      fail($sformatf("first APB read after rst_n gave %h without pslverr", data));
+    else if (error === 1'b1 && data !== 0)
+      fail($sformatf("first APB read after rst_n ended with pslverr and data %h", data));
+    apb_expect(REG_ID, ID_VALUE, "second APB read after rst_n");
+    count_before = accepted_count[0] + accepted_count[1];
+    while (accepted_count[0] + accepted_count[1] == count_before && cycle - release_edge < 3000)
+      @(posedge clk);
+    if (accepted_count[0] + accepted_count[1] == count_before)
+      fail("mesh ports did not open after rst_n");
+    apb_expect(REG_STATUS, 32'h1, "STATUS once the ports took requests again");
+  endtask
+
+  task automatic test_reset_each();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic error;
+    bit aborted;
+    longint count_before;
+    watchdog_cycles = 40000;
+    power_up();
+    wait_ready();
+    rsp_ready_percent[0] = 90;
+    rsp_ready_percent[1] = 90;
+    start_traffic();
+    wait_cycles(500);
+
+    // rst_n alone
+    clk_reset_in_traffic(40, 0.3);
+    wait_cycles(400);
+
+    // presetn alone, in the middle of a write
+    old_value = 1024;
+    count_before = responses_seen[0] + responses_seen[1];
+    fork
+      apb_access(1, sub_address(0, SUB_AGE_LIMIT), 32'h2AB, data, error, aborted);
+      begin
+        wait (apb_penable === 1'b1);
+        repeat (2) @(posedge pclk);
+        #1.0;
+        presetn = 0;
+        repeat (6) @(posedge pclk);
+        #1.0;
+        presetn = 1;
+      end
+    join
+    apb_access(0, sub_address(0, SUB_AGE_LIMIT), 0, data, error, aborted);
+    if (error !== 1'b0)
+      fail("first APB read after presetn ended with pslverr");
+    if (data !== old_value && data !== 32'h2AB)
+      fail($sformatf("write cut by presetn left AGE_LIMIT at %h, neither the old nor the new value", data));
+    if (responses_seen[0] + responses_seen[1] == count_before)
+      fail("no mesh response while presetn was asserted");
+    apb_expect(REG_ID, ID_VALUE, "APB read after presetn");
+    wait_cycles(400);
+
+    // Both, overlapping
+    fork
+      assert_clk_reset(40, 0.3);
+      begin
+        wait_cycles(10);
+        assert_pclk_reset(5);
+      end
+    join
+    apb_access(0, REG_ID, 0, data, error, aborted);
+    if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("first APB read after both resets: pslverr %b, data %h", error, data));
+    wait_ready();
+    wait_cycles(400);
+
+    stop_traffic();
+    wait_drained();
+    final_check();
+  endtask
+
+  // Reset sweeps across one APB access
+  task automatic sweep_clk_reset(int offset, bit write);
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    longint asserted_at;
+    longint done_at;
+    asserted_at = -1;
+    fork
+      begin
+        apb_access(write, write ? REG_REFRESH_INTERVAL : REG_ID, 32'h1234, data, error, aborted);
+        done_at = cycle;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (offset) @(posedge clk);
+        #0.3;
+        rst_n = 0;
+        asserted_at = cycle;
+        repeat (32) @(posedge clk);
+        #0.3;
+        rst_n = 1;
+      end
+    join
+    if (trace)
+      $display("rst_n at offset %0d (cycle %0d): %s ended at cycle %0d, pslverr %b, data %h", offset, asserted_at,
+               write ? "write" : "read", done_at, error, data);
+    if (done_at <= asserted_at) begin
+      if (error !== 1'b0 || (!write && data !== ID_VALUE))
+        fail($sformatf("access done before rst_n (offset %0d): pslverr %b, data %h", offset, error, data));
+    end else if (done_at > asserted_at + 35) begin
+      if (error !== 1'b1 || (!write && data !== 0))
+        fail($sformatf("%s overlapping rst_n (asserted at cycle %0d, offset %0d) ended at cycle %0d: pslverr %b, data %h",
+                       write ? "write" : "read", asserted_at, offset, done_at, error, data));
+    end else if (error === 1'b0 && !write && data !== ID_VALUE) begin
+      fail($sformatf("read ending at cycle %0d, just after rst_n at cycle %0d (offset %0d), gave %h without pslverr",
+                     done_at, asserted_at, offset, data));
+    end else if (error === 1'b1 && !write && data !== 0) begin
+      fail($sformatf("read ending at cycle %0d, just after rst_n at cycle %0d (offset %0d), gave %h with pslverr",
+                     done_at, asserted_at, offset, data));
+    end
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic sweep_pclk_reset(int offset, inout logic [31:0] old_value);
+    logic [31:0] data;
+    logic [31:0] new_value;
+    logic error;
+    bit aborted;
+    longint asserted_at;
+    longint done_at;
+    new_value = (old_value + 32'h155) & 32'hFFF;
+    asserted_at = -1;
+    done_at = -1;
+    fork
+      begin
+        apb_access(1, sub_address(1, SUB_AGE_LIMIT), new_value, data, error, aborted);
+        if (!aborted)
+          done_at = cycle;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (offset) @(posedge clk);
+        #0.3;
+        presetn = 0;
+        asserted_at = cycle;
+        repeat (4) @(posedge pclk);
+        #1.0;
+        presetn = 1;
+      end
+    join
+    apb_access(0, sub_address(1, SUB_AGE_LIMIT), 0, data, error, aborted);
+    if (error !== 1'b0)
+      fail($sformatf("first APB read after presetn at offset %0d ended with pslverr", offset));
+    if (done_at >= 0 && done_at <= asserted_at && data !== new_value)
+      fail($sformatf("write done before presetn at offset %0d, yet the register holds %h", offset, data));
+    else if (data !== old_value && data !== new_value)
+      fail($sformatf("write cut by presetn at offset %0d left %h, neither %h nor %h", offset, data, old_value,
+                     new_value));
+    old_value = data;
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic error;
+    bit aborted;
+    longint start;
+    int access_cycles;
+    watchdog_cycles = 120000;
+
+    // Both at their minimum length from the power-up state
+    power_up(32, 4);
+    wait_ready();
+    start_traffic();
+    wait_cycles(150);
+
+    // Each alone at its minimum length, in traffic
+    clk_reset_in_traffic(32, 0.3);
+    wait_cycles(100);
+    assert_pclk_reset(4);
+    apb_access(0, REG_ID, 0, data, error, aborted);
+    if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("first APB read after a minimum presetn: pslverr %b, data %h", error, data));
+
+    // Both at their minimum length, overlapping
+    fork
+      assert_clk_reset(32, 0.3);
+      begin
+        wait_cycles(20);
+        assert_pclk_reset(4);
+      end
+    join
+    apb_access(0, REG_ID, 0, data, error, aborted);
+    if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("first APB read after both minimum resets: pslverr %b, data %h", error, data));
+    wait_ready();
+    wait_cycles(150);
+    stop_traffic();
+    wait_drained();
+
+    // Length of one access in clk cycles
+    start = cycle;
+    apb_read(REG_ID, data);
+    access_cycles = int'(cycle - start);
+    $display("one APB access takes %0d clk cycles", access_cycles);
+
+    for (int offset = 0; offset <= access_cycles + 2; offset++)
+      sweep_clk_reset(offset, offset % 2 == 1);
+    $display("rst_n swept over %0d cycles of an access", access_cycles + 3);
+    apb_expect(REG_ID, ID_VALUE, "ID after the rst_n sweep");
+    apb_expect(REG_REFRESH_INTERVAL, RESET_T_REFI, "REFRESH_INTERVAL after the rst_n sweep");
+
+    apb_read(sub_address(1, SUB_AGE_LIMIT), old_value);
+    for (int offset = 0; offset <= access_cycles + 2; offset++)
+      sweep_pclk_reset(offset, old_value);
+    $display("presetn swept over %0d cycles of an access", access_cycles + 3);
+
+    wait_ready();
+    for (int index = 0; index < 40; index++)
+      send(index % 2, random_percent(50), random32() & 32'h000F_FFFF, 0, '1, cycle + index);
+    wait_drained();
+    final_check();
+  endtask
+
+  // rst_n in every phase of a mesh transfer
+  task automatic reset_and_recover(int edges);
+    longint count_before;
+    repeat (edges) @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    count_before = accepted_count[0] + accepted_count[1];
+    while (accepted_count[0] + accepted_count[1] == count_before && cycle - release_edge < 3000)
+      @(posedge clk);
+    if (accepted_count[0] + accepted_count[1] == count_before)
+      fail("mesh ports did not open after rst_n");
+    wait_cycles(150);
+  endtask
+
+  task automatic test_reset_mesh();
+    watchdog_cycles = 40000;
+    power_up();
+    wait_ready();
+    rsp_ready_percent[0] = 80;
+    rsp_ready_percent[1] = 95;
+
+    // Before valid: the requests arrive during the reset
+    @(posedge clk);
+    #0.3;
+    rst_n = 0;
+    wait_cycles(5);
+    for (int index = 0; index < 6; index++)
+      send(index % 2, index % 3 == 0, random32() & 32'h00FF_FFFF, 0, '1);
+    reset_and_recover(34);
+    wait_drained();
+
+    start_traffic();
+    wait_cycles(200);
+
+    // With valid and ready, in the middle of the cycle
+    while (!(mesh0_req_valid && mesh0_req_ready === 1'b1))
+      @(posedge clk);
+    #(period_ns / 2.0);
+    rst_n = 0;
+    reset_and_recover(34);
+
+    // At the accepting edge
+    forever begin
+      @(posedge clk);
+      if (mesh1_req_valid && mesh1_req_ready === 1'b1)
+        break;
+    end
+    #0.001;
+    rst_n = 0;
+    reset_and_recover(34);
+
+    // 200 ps before an edge
+    @(posedge clk);
+    #(period_ns - 0.2);
+    rst_n = 0;
+    reset_and_recover(34);
+
+    // During a write's second beat
+    forever begin
+      @(posedge clk);
+      if (mesh0_req_valid && mesh0_req_ready === 1'b1 && mesh0_req_write)
+        break;
+    end
+    #0.4;
+    rst_n = 0;
+    reset_and_recover(34);
+
+    // Across the cycle
+    for (int step = 1; step < 3; step++) begin
+      @(posedge clk);
+      #(period_ns * step / 3.0);
+      rst_n = 0;
+      reset_and_recover(34);
+    end
+
+    stop_traffic();
+    wait_drained();
+    final_check();
+  endtask
+
+  // Memory BIST during traffic
+  task automatic bist_session(bit from_pin, logic [31:0] expected_fail);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start;
+    longint count_before;
+    bit quiesced;
+    int refreshes;
+    logic error;
+    bit aborted;
+    if (from_pin) begin
+      #0.37;
+      mbist_start = 1;
+      ports_closed_after = cycle + 12;
+    end else begin
+      apb_write(REG_CONTROL, 32'h3);
+      ports_closed_after = cycle + 4;
+    end
+
+    // Quiesce: ports closed, every read answered, then the DFI idle
+    start = cycle;
+    quiesced = 0;
+    while (!quiesced && cycle - start < 8000) begin
+      apb_access(0, REG_STATUS, 0, status, error, aborted);
+      if (error !== 1'b0) begin
+        if (!in_reset && cycle - release_edge > 100)
+          fail("STATUS read ended with pslverr during memory BIST");
+        continue;
+      end
+      if (status[3] === 1'b1 || status[1] === 1'b1) begin
+        quiesced = 1;
+        if (sb.pending_count() != 0)
+          fail($sformatf("STATUS quiesced with %0d requests not answered", sb.pending_count()));
+        dfi_quiet_after = cycle;
+      end
+    end
+    if (!quiesced)
+      fail("memory BIST never reported quiesced");
+
+    start = cycle;
+    refreshes = 0;
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      refreshes -= int'(dram_refreshes[subchannel]);
+    while (mbist_done !== 1'b1 && cycle - start < 10000)
+      @(posedge clk);
+    if (mbist_done !== 1'b1)
+      fail("mbist_done did not rise within 10000 cycles");
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      refreshes += int'(dram_refreshes[subchannel]);
+    if (refreshes == 0)
+      fail($sformatf("no refresh in the %0d cycles of memory BIST", cycle - start));
+    $display("memory BIST done at cycle %0d, mbist_fail %b", cycle, mbist_fail);
+    if (mbist_fail !== (expected_fail != 0))
+      fail($sformatf("mbist_fail %b, expected %b", mbist_fail, expected_fail != 0));
+    apb_read(REG_STATUS, status);
+    if (status[1] !== 1'b1 || status[2] !== (expected_fail != 0))
+      fail($sformatf("STATUS %h at the end of memory BIST", status));
+    apb_read(REG_MBIST_FAIL, value);
+    if (value !== expected_fail)
+      fail($sformatf("MBIST_FAIL %h, expected %h", value, expected_fail));
+
+    // Release: result cleared, traffic resumes
+    dfi_quiet_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    ports_closed_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    start = cycle;
+    if (from_pin) begin
+      #0.41;
+      mbist_start = 0;
+    end else begin
+      apb_write(REG_CONTROL, 32'h2);
+    end
+    while (mbist_done !== 1'b0 && cycle - start < 200)
+      @(posedge clk);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done still 1 after the request was released");
+    count_before = accepted_count[0] + accepted_count[1];
+    while (traffic_on && accepted_count[0] + accepted_count[1] == count_before && cycle - start < 2000)
+      @(posedge clk);
+    if (traffic_on && accepted_count[0] + accepted_count[1] == count_before)
+      fail("traffic did not resume after memory BIST");
+    apb_read(REG_STATUS, status);
+    if (status[3:1] !== 3'b000)
+      fail($sformatf("STATUS %h after memory BIST was released", status));
+    apb_expect(REG_MBIST_FAIL, 0, "MBIST_FAIL after release");
+  endtask
+
+  task automatic test_bist();
+    watchdog_cycles = 60000;
+    power_up();
+    wait_ready();
+    start_traffic();
+    wait_cycles(300);
+    bist_session(0, 0);
+    wait_cycles(300);
+    bist_session(1, 0);
+    wait_cycles(200);
+
+    stop_traffic();
+    wait_drained();
+    final_check();
+  endtask
+
+  task automatic test_bist_fault();
+    watchdog_cycles = 20000;
+    power_up();
+    wait_ready();
+
+    // Stuck-at 1 in write-buffer macro 1 of subchannel 2, then in the tracker macro of port 1
+    sram_fault_pkg::fault_scope = "u_subchannel2.u_write_buffer.u_ram1.u_macro";
+    sram_fault_pkg::fault_word = 77;
+    sram_fault_pkg::fault_bit = 13;
+    sram_fault_pkg::fault_value = 1'b1;
+    bist_session(0, 32'h1 << (4 * 2 + 1));
+    // The pin raised during a reset of clk: the test runs once the reset ends
+    sram_fault_pkg::fault_scope = "u_read_tracker1.u_ram.u_macro";
+    sram_fault_pkg::fault_word = 200;
+    sram_fault_pkg::fault_bit = 40;
+    fork
+      assert_clk_reset(40, 0.3);
+      begin
+        wait_cycles(10);
+        bist_session(1, 32'h1 << 17);
+      end
+    join
+    sram_fault_pkg::fault_scope = "";
+    wait_ready();
+
+    for (int index = 0; index < 40; index++)
+      send(index % 2, random_percent(50), random32() & 32'h00FF_FFFF, 0, '1, cycle + index);
+    wait_drained();
+    final_check();
+  endtask
+
+  initial begin
+    string test;
+    int seed;
+    sb = new();
+    cycle = 0;
+    pclk_cycle = 0;
+    rst_n = 0;
+    presetn = 0;
+    judge = 0;
+    in_reset = 0;
+    reset_edge = 0;
+    release_edge = 0;
+    ports_closed_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    dfi_quiet_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    only_refresh = 0;
+    presetn_low_edges = 0;
+    watchdog_cycles = 200000;
+    apb_busy = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    mbist_start = 0;
+    traffic_on = 0;
+    traffic_write_percent = 50;
+    traffic_lines = 2048;
+    traffic_base[0] = 0;
+    traffic_base[1] = 32'h0001_0000;
+    refresh_interval = RESET_T_REFI;
+    refresh_enable = 1;
+    error_count = 0;
+    for (int port = 0; port < 2; port++) begin
+      rsp_ready_percent[port] = 100;
+      rsp_ready[port] = 0;
+      presenting[port] = 0;
+      next_key[port] = 0;
+      last_accept_cycle[port] = -1;
+      accepted_count[port] = 0;
+      responses_seen[port] = 0;
+      mesh_pending[port].delete();
+    end
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      timing[subchannel] = reset_timing();
+      dfi_init_complete[subchannel] = 1;
+      last_command_cycle[subchannel] = 0;
+      last_access_cycle[subchannel] = 0;
+      last_act_cycle[subchannel] = -1;
+    end
+    read_events.delete();
+    write_events.delete();
+    sram_fault_pkg::fault_scope = "";
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "latency":     test_latency();
+      "ordering":    test_ordering();
+      "starvation":  test_starvation();
+      "refresh":     test_refresh();
+      "registers":   test_registers();
+      "reset_each":  test_reset_each();
+      "reset_min":   test_reset_min();
+      "reset_mesh":  test_reset_mesh();
+      "bist":        test_bist();
+      "bist_fault":  test_bist_fault();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,612 @@
+// DDR5 subchannel behind a DFI 1:4 port: command rules, refresh rules and line data
+`timescale 1ns/1ps
+
+module ddr5_dfi_model
+  import bench_pkg::*;
+#(
+  parameter int SUBCHANNEL = 0
+) (
+  input  logic                clk,
+  input  logic                judge,
+  input  logic                controller_reset_n,
+  input  dram_timing_t        timing,
+  input  logic [15:0]         refresh_interval,
+  input  logic                refresh_enable,
+
+  input  logic [55:0]         dfi_address,
+  input  logic [7:0]          dfi_cs_n,
+  input  logic                dfi_wrdata_en,
+  input  logic [255:0]        dfi_wrdata,
+  input  logic [31:0]         dfi_wrdata_mask,
+  input  logic                dfi_rddata_en,
+  input  logic [8:0]          dfi_rddata_handle,
+  input  logic                dfi_init_complete,
+
+  output logic                startup_done,
+  output longint              column_total,
+  output logic [31:0]         reads,
+  output logic [31:0]         writes,
+  output logic [31:0]         activates,
+  output logic [31:0]         refreshes,
+  output logic [31:0]         refresh_managements,
+  output logic [1:0][31:0]    all_bank_refreshes,
+  output logic [1:0][31:0]    same_bank_refreshes
+);
+
+  localparam longint NEVER = -64'sd1_000_000;
+
+  // Bank index is {rank, bank group, bank}
+  function automatic int bank_index(logic rank, logic [2:0] bank_group, logic [1:0] bank);
+    return 32 * int'(rank) + 4 * int'(bank_group) + int'(bank);
+  endfunction
+
+  function automatic string bank_name(int bank);
+    return $sformatf("rank %0d BG %0d BA %0d", bank / 32, (bank / 4) % 8, bank % 4);
+  endfunction
+
+  // Bank state
+  bit          bank_open [64];
+  logic [17:0] open_row [64];
+  longint      activated_at [64];
+  longint      read_at [64];
+  longint      written_at [64];
+  longint      closed_at [64];
+  longint      refreshing_until [64];
+  int          activation_count [64];
+
+  // Rank state
+  longint      rank_refresh_until [2];
+  longint      activate_history [2][4];
+  longint      last_activate [2][8];
+  longint      last_column [2][8];
+  longint      last_write [2][8];
+  longint      last_rank_column [2];
+  longint      last_read_any;
+  int          next_refresh_bank [2];
+
+  // Refresh debt. Due events are not visible at the port, so we keep the range of due phases
+  // (phase_low to phase_high) that explains the refreshes seen so far. The slack covers the
+  // cycles between the scheduler counting a refresh and the command reaching the pins.
+  localparam longint DEBT_SLACK = 8;
+  longint      refresh_quarters [2];
+  longint      phase_low [2];
+  longint      phase_high [2];
+  bit          debt_checked [2];
+  longint      due_interval;
+  int          interval_changes;
+  logic [15:0] interval_seen;
+  bit          refresh_enable_seen;
+
+  // Start-up after a controller reset
+  longint      released_at;
+  int          startup_step;
+  bit          in_reset;
+  longint      reset_at;
+
+  // Data
+  logic [511:0] line_data [logic [29:0]];
+  logic [63:0]  line_written [logic [29:0]];
+
+  typedef struct {
+    location_t    location;
+    longint       command_cycle;
+    longint       due;
+    bit           optional;
+    logic [511:0] data;
+    logic [63:0]  written;
+    logic [8:0]   handle;
+  } burst_t;
+
+  burst_t write_bursts [$];
+  burst_t read_bursts [$];
+
+  longint cycle;
+
+  function automatic void violation(string message);
+    fail($sformatf("DRAM subchannel %0d cycle %0d: %s", SUBCHANNEL, cycle, message));
+  endfunction
+
+  function automatic void peek(location_t location, output logic [511:0] data, output logic [63:0] written);
+    if (line_written.exists(location)) begin
+      data = line_data[location];
+      written = line_written[location];
+    end else begin
+      data = '0;
+      written = '0;
+    end
+  endfunction
+
+  function automatic bit location_in_flight(location_t location);
+    foreach (write_bursts[index])
+      if (write_bursts[index].location == location)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_rank_free(logic rank, string what);
+    if (cycle < rank_refresh_until[rank])
+      violation($sformatf("%s to rank %0d within T_RFC of its REFab", what, rank));
+  endfunction
+
+  function automatic void check_bank_free(int bank, string what);
+    if (cycle < refreshing_until[bank])
+      violation($sformatf("%s to %s within T_RFCSB of its same-bank refresh", what, bank_name(bank)));
+  endfunction
+
+  function automatic void check_closed_for_refresh(int bank, string what);
+    if (bank_open[bank])
+      violation($sformatf("%s with %s open", what, bank_name(bank)));
+    else if (cycle < closed_at[bank] + longint'(timing.t_rp))
+      violation($sformatf("%s %0d cycles after %s closed, T_RP is %0d", what, cycle - closed_at[bank],
+                          bank_name(bank), timing.t_rp));
+  endfunction
+
+  function automatic void check_precharge(int bank, string what);
+    if (cycle < activated_at[bank] + longint'(timing.t_ras))
+      violation($sformatf("%s to %s %0d cycles after ACT, T_RAS is %0d", what, bank_name(bank),
+                          cycle - activated_at[bank], timing.t_ras));
+    if (cycle < read_at[bank] + longint'(timing.t_rtp))
+      violation($sformatf("%s to %s %0d cycles after RD, T_RTP is %0d", what, bank_name(bank),
+                          cycle - read_at[bank], timing.t_rtp));
+    if (cycle < written_at[bank] + longint'(timing.t_wrpre))
+      violation($sformatf("%s to %s %0d cycles after WR, T_WRPRE is %0d", what, bank_name(bank),
+                          cycle - written_at[bank], timing.t_wrpre));
+  endfunction
+
+  function automatic void reduce_activations(int bank);
+    activation_count[bank] = activation_count[bank] > int'(timing.raaimt)
+                           ? activation_count[bank] - int'(timing.raaimt) : 0;
+  endfunction
+
+  // Controller state that restarts with the scheduler
+  function automatic void restart_controller_view();
+    for (int bank = 0; bank < 64; bank++)
+      activation_count[bank] = 0;
+    for (int rank = 0; rank < 2; rank++) begin
+      next_refresh_bank[rank] = 0;
+      refresh_quarters[rank] = 0;
+      due_interval = longint'(refresh_interval);
+      phase_low[rank] = -due_interval + 1;
+      phase_high[rank] = due_interval + 64;
+      debt_checked[rank] = refresh_enable;
+      all_bank_refreshes[rank] = 0;
+      same_bank_refreshes[rank] = 0;
+    end
+    interval_changes = 0;
+    interval_seen = refresh_interval;
+    refresh_enable_seen = refresh_enable;
+    released_at = cycle;
+    startup_step = 0;
+    startup_done = 0;
+    reads = 0;
+    writes = 0;
+    activates = 0;
+    refreshes = 0;
+    refresh_managements = 0;
+  endfunction
+
+  initial begin
+    cycle = 0;
+    for (int bank = 0; bank < 64; bank++) begin
+      bank_open[bank] = 0;
+      open_row[bank] = 0;
+      activated_at[bank] = NEVER;
+      read_at[bank] = NEVER;
+      written_at[bank] = NEVER;
+      closed_at[bank] = NEVER;
+      refreshing_until[bank] = NEVER;
+      activation_count[bank] = 0;
+    end
+    for (int rank = 0; rank < 2; rank++) begin
+      rank_refresh_until[rank] = NEVER;
+      last_rank_column[rank] = NEVER;
+      for (int index = 0; index < 4; index++)
+        activate_history[rank][index] = NEVER;
+      for (int group = 0; group < 8; group++) begin
+        last_activate[rank][group] = NEVER;
+        last_column[rank][group] = NEVER;
+        last_write[rank][group] = NEVER;
+      end
+    end
+    last_read_any = NEVER;
+    in_reset = 0;
+    reset_at = NEVER;
+    column_total = 0;
+    startup_done = 0;
+    startup_step = 2;
+    released_at = 0;
+    interval_changes = 0;
+    due_interval = RESET_T_REFI;
+    interval_seen = RESET_T_REFI;
+    refresh_enable_seen = 1;
+    reads = 0;
+    writes = 0;
+    activates = 0;
+    refreshes = 0;
+    refresh_managements = 0;
+    for (int rank = 0; rank < 2; rank++) begin
+      next_refresh_bank[rank] = 0;
+      refresh_quarters[rank] = 0;
+      phase_low[rank] = 0;
+      phase_high[rank] = 0;
+      debt_checked[rank] = 0;
+      all_bank_refreshes[rank] = 0;
+      same_bank_refreshes[rank] = 0;
+    end
+  end
+
+  // Command rules
+  function automatic void execute(command_t command);
+    int bank;
+    int rank;
+    int group;
+    bit reached;
+    rank = int'(command.rank);
+    group = int'(command.bank_group);
+    bank = bank_index(command.rank, command.bank_group, command.bank);
+
+    if (!dfi_init_complete)
+      violation($sformatf("%s while init_complete is 0", command_name(command.kind)));
+
+    // Start-up sequence: PREab to rank 0, then to rank 1
+    if (startup_step < 2) begin
+      if (command.kind != CMD_PREAB || rank != startup_step)
+        violation($sformatf("%s to rank %0d where the start-up PREab to rank %0d was due",
+                            command_name(command.kind), rank, startup_step));
+      if (startup_step == 0 && cycle - released_at < 310 + 51)
+        violation($sformatf("start-up PREab %0d cycles after reset, T_RFC + T_WRPRE is 361",
+                            cycle - released_at));
+      // The first ACT after a reset waits T_RP after its rank's PREab, even to a closed bank
+      for (int other = 32 * rank; other < 32 * rank + 32; other++)
+        if (command.kind == CMD_PREAB && !bank_open[other] && closed_at[other] < cycle)
+          closed_at[other] = cycle;
+      startup_step++;
+      if (startup_step == 2)
+        startup_done = 1;
+    end
+
+    case (command.kind)
+      CMD_ACT: begin
+        check_rank_free(command.rank, "ACT");
+        check_bank_free(bank, "ACT");
+        if (bank_open[bank])
+          violation($sformatf("ACT to open %s", bank_name(bank)));
+        else if (cycle < closed_at[bank] + longint'(timing.t_rp))
+          violation($sformatf("ACT to %s %0d cycles after it closed, T_RP is %0d", bank_name(bank),
+                              cycle - closed_at[bank], timing.t_rp));
+        for (int other = 0; other < 8; other++) begin
+          longint gap;
+          gap = other == group ? longint'(timing.t_rrd_l) : longint'(timing.t_rrd_s);
+          if (cycle < last_activate[rank][other] + gap)
+            violation($sformatf("ACT to %s %0d cycles after ACT to BG %0d, T_RRD_%s is %0d", bank_name(bank),
+                                cycle - last_activate[rank][other], other, other == group ? "L" : "S", gap));
+        end
+        if (cycle < activate_history[rank][0] + longint'(timing.t_faw))
+          violation($sformatf("fifth ACT to rank %0d within %0d cycles, T_FAW is %0d", rank,
+                              cycle - activate_history[rank][0], timing.t_faw));
+        if (activation_count[bank] >= int'(timing.raammt))
+          violation($sformatf("ACT to %s with its activation count %0d at RAAMMT %0d", bank_name(bank),
+                              activation_count[bank], timing.raammt));
+        for (int index = 0; index < 3; index++)
+          activate_history[rank][index] = activate_history[rank][index + 1];
+        activate_history[rank][3] = cycle;
+        last_activate[rank][group] = cycle;
+        bank_open[bank] = 1;
+        open_row[bank] = command.row;
+        activated_at[bank] = cycle;
+        read_at[bank] = NEVER;
+        written_at[bank] = NEVER;
+        activation_count[bank]++;
+        activates++;
+      end
+
+      CMD_RD, CMD_WR: begin
+        burst_t burst;
+        string name;
+        name = command_name(command.kind);
+        check_rank_free(command.rank, name);
+        check_bank_free(bank, name);
+        if (!bank_open[bank])
+          violation($sformatf("%s to closed %s", name, bank_name(bank)));
+        if (bank_open[bank] && cycle < activated_at[bank] + longint'(timing.t_rcd))
+          violation($sformatf("%s to %s %0d cycles after ACT, T_RCD is %0d", name, bank_name(bank),
+                              cycle - activated_at[bank], timing.t_rcd));
+        for (int other = 0; other < 8; other++) begin
+          longint gap;
+          gap = other == group ? longint'(timing.t_ccd_l) : longint'(timing.t_ccd_s);
+          if (cycle < last_column[rank][other] + gap)
+            violation($sformatf("%s to %s %0d cycles after a CAS to BG %0d, T_CCD_%s is %0d", name,
+                                bank_name(bank), cycle - last_column[rank][other], other,
+                                other == group ? "L" : "S", gap));
+          if (command.kind == CMD_RD) begin
+            gap = other == group ? longint'(timing.t_wtr_l) : longint'(timing.t_wtr_s);
+            if (cycle < last_write[rank][other] + gap)
+              violation($sformatf("RD to %s %0d cycles after WR to BG %0d, T_WTR_%s is %0d", bank_name(bank),
+                                  cycle - last_write[rank][other], other, other == group ? "L" : "S", gap));
+          end
+        end
+        if (cycle < last_rank_column[1 - rank] + longint'(timing.t_rank))
+          violation($sformatf("%s to rank %0d %0d cycles after a CAS to the other rank, T_RANK is %0d", name,
+                              rank, cycle - last_rank_column[1 - rank], timing.t_rank));
+        if (command.kind == CMD_WR && cycle < last_read_any + longint'(timing.t_rtw))
+          violation($sformatf("WR %0d cycles after RD, T_RTW is %0d", cycle - last_read_any, timing.t_rtw));
+
+        burst.location.rank = command.rank;
+        burst.location.bank_group = command.bank_group;
+        burst.location.bank = command.bank;
+        burst.location.row = open_row[bank];
+        burst.location.column = command.column;
+        burst.command_cycle = cycle;
+        burst.optional = in_reset;
+        burst.handle = 0;
+        if (command.kind == CMD_RD) begin
+          if (location_in_flight(burst.location))
+            violation("RD of a line whose write data has not arrived yet");
+          peek(burst.location, burst.data, burst.written);
+          burst.due = cycle + longint'(timing.rl);
+          read_bursts.push_back(burst);
+          read_at[bank] = cycle;
+          last_read_any = cycle;
+          reads++;
+        end else begin
+          write_event_t write_event;
+          write_event.subchannel = SUBCHANNEL;
+          write_event.location = burst.location;
+          write_event.command_cycle = cycle;
+          write_events.push_back(write_event);
+          burst.data = '0;
+          burst.written = '0;
+          burst.due = cycle + longint'(timing.wl);
+          write_bursts.push_back(burst);
+          written_at[bank] = cycle;
+          last_write[rank][group] = cycle;
+          writes++;
+        end
+        last_column[rank][group] = cycle;
+        last_rank_column[rank] = cycle;
+        column_total++;
+
+        if (bank_open[bank] && command.auto_precharge) begin
+          longint column_gap;
+          column_gap = command.kind == CMD_RD ? longint'(timing.t_rtp) : longint'(timing.t_wrpre);
+          bank_open[bank] = 0;
+          closed_at[bank] = cycle + column_gap;
+          if (closed_at[bank] < activated_at[bank] + longint'(timing.t_ras))
+            closed_at[bank] = activated_at[bank] + longint'(timing.t_ras);
+        end
+      end
+
+      CMD_PREPB: begin
+        check_rank_free(command.rank, "PREpb");
+        check_bank_free(bank, "PREpb");
+        if (!bank_open[bank])
+          violation($sformatf("PREpb to closed %s", bank_name(bank)));
+        else
+          check_precharge(bank, "PREpb");
+        bank_open[bank] = 0;
+        closed_at[bank] = cycle;
+      end
+
+      CMD_PREAB: begin
+        check_rank_free(command.rank, "PREab");
+        for (int other = 32 * rank; other < 32 * rank + 32; other++) begin
+          check_bank_free(other, "PREab");
+          if (bank_open[other]) begin
+            check_precharge(other, "PREab");
+            bank_open[other] = 0;
+            closed_at[other] = cycle;
+          end
+        end
+      end
+
+      CMD_REFAB: begin
+        check_rank_free(command.rank, "REFab");
+        for (int other = 32 * rank; other < 32 * rank + 32; other++) begin
+          check_bank_free(other, "REFab");
+          check_closed_for_refresh(other, "REFab");
+          reduce_activations(other);
+        end
+        rank_refresh_until[rank] = cycle + longint'(timing.t_rfc);
+        refresh_quarters[rank] += 4;
+        all_bank_refreshes[rank]++;
+        refreshes++;
+      end
+
+      CMD_REFSB, CMD_RFMSB: begin
+        string name;
+        name = command_name(command.kind);
+        check_rank_free(command.rank, name);
+        reached = 0;
+        for (int other_group = 0; other_group < 8; other_group++) begin
+          int other;
+          other = bank_index(command.rank, 3'(other_group), command.bank);
+          check_bank_free(other, name);
+          check_closed_for_refresh(other, name);
+          if (activation_count[other] >= int'(timing.raaimt))
+            reached = 1;
+        end
+        if (command.kind == CMD_RFMSB && !reached)
+          violation($sformatf("RFMsb to rank %0d BA %0d, where no bank has reached RAAIMT %0d", rank,
+                              command.bank, timing.raaimt));
+        if (command.kind == CMD_REFSB) begin
+          if (int'(command.bank) != next_refresh_bank[rank])
+            violation($sformatf("REFsb to rank %0d BA %0d, where BA %0d was next", rank, command.bank,
+                                next_refresh_bank[rank]));
+          next_refresh_bank[rank] = (int'(command.bank) + 1) % 4;
+          refresh_quarters[rank] += 1;
+          same_bank_refreshes[rank]++;
+        end else begin
+          refresh_managements++;
+        end
+        for (int other_group = 0; other_group < 8; other_group++) begin
+          int other;
+          other = bank_index(command.rank, 3'(other_group), command.bank);
+          refreshing_until[other] = cycle + longint'(timing.t_rfcsb);
+          reduce_activations(other);
+        end
+        refreshes++;
+      end
+
+      default: ;
+    endcase
+  endfunction
+
+  // Refresh debt in quarters: 4 per due event, less 4 per REFab and 1 per REFsb, held within -8..16
+  function automatic void check_debt();
+    longint elapsed;
+    longint need;
+    longint limit;
+    if (refresh_enable !== 1'b1 && refresh_enable_seen) begin
+      debt_checked[0] = 0;
+      debt_checked[1] = 0;
+    end
+    refresh_enable_seen = refresh_enable === 1'b1;
+    elapsed = cycle - released_at;
+
+    // A new interval may take up to one old interval to apply, so the first change after a reset
+    // reopens the phase range; a later change ends the check until the next reset.
+    if (refresh_interval !== interval_seen) begin
+      if (interval_changes == 0 && elapsed < 4000) begin
+        for (int rank = 0; rank < 2; rank++) begin
+          phase_low[rank] = -longint'(refresh_interval) + 1;
+          phase_high[rank] = elapsed + due_interval + longint'(refresh_interval) + 64;
+        end
+        due_interval = longint'(refresh_interval);
+      end else begin
+        debt_checked[0] = 0;
+        debt_checked[1] = 0;
+      end
+      interval_changes++;
+      interval_seen = refresh_interval;
+    end
+    for (int rank = 0; rank < 2; rank++) begin
+      if (!debt_checked[rank])
+        continue;
+      limit = (refresh_quarters[rank] + 16) / 4;
+      if (elapsed - limit * due_interval + 1 - DEBT_SLACK > phase_low[rank])
+        phase_low[rank] = elapsed - limit * due_interval + 1 - DEBT_SLACK;
+      need = (refresh_quarters[rank] - 8 + 3) / 4;
+      if (refresh_quarters[rank] > 8 && elapsed - (need - 1) * due_interval + DEBT_SLACK < phase_high[rank])
+        phase_high[rank] = elapsed - (need - 1) * due_interval + DEBT_SLACK;
+      if (phase_low[rank] > phase_high[rank]) begin
+        violation($sformatf("rank %0d refresh debt left -8..16 quarters: %0d quarters refreshed in %0d cycles at T_REFI %0d",
+                            rank, refresh_quarters[rank], elapsed, due_interval));
+        debt_checked[rank] = 0;
+      end
+    end
+  endfunction
+
+  // Data bursts
+  function automatic void check_data();
+    burst_t burst;
+    bit write_expected;
+    bit read_expected;
+
+    if (dfi_wrdata_en === 1'b1 && dfi_rddata_en === 1'b1)
+      violation("write and read data enables in the same cycle");
+
+    write_expected = 0;
+    while (write_bursts.size() > 0 && write_bursts[0].due + 1 < cycle) begin
+      if (!write_bursts[0].optional)
+        violation($sformatf("write data of the WR at cycle %0d missing", write_bursts[0].command_cycle));
+      void'(write_bursts.pop_front());
+    end
+    if (write_bursts.size() > 0 && (write_bursts[0].due == cycle || write_bursts[0].due + 1 == cycle)) begin
+      burst = write_bursts[0];
+      if (dfi_wrdata_en === 1'b1) begin
+        logic [511:0] data;
+        logic [63:0]  written;
+        int           half;
+        write_expected = 1;
+        half = burst.due == cycle ? 0 : 1;
+        peek(burst.location, data, written);
+        for (int byte_index = 0; byte_index < 32; byte_index++)
+          if (!dfi_wrdata_mask[byte_index]) begin
+            data[8*(32*half + byte_index) +: 8] = dfi_wrdata[8*byte_index +: 8];
+            written[32*half + byte_index] = 1;
+          end
+        line_data[burst.location] = data;
+        line_written[burst.location] = written;
+      end else if (!burst.optional) begin
+        violation($sformatf("write data enable low in beat %0d of the WR at cycle %0d",
+                            burst.due == cycle ? 0 : 1, burst.command_cycle));
+      end
+      if (burst.due + 1 == cycle)
+        void'(write_bursts.pop_front());
+    end
+    if (dfi_wrdata_en === 1'b1 && !write_expected)
+      violation("write data enable with no WR due");
+
+    read_expected = 0;
+    while (read_bursts.size() > 0 && read_bursts[0].due + 1 < cycle) begin
+      if (!read_bursts[0].optional)
+        violation($sformatf("read data enable of the RD at cycle %0d missing", read_bursts[0].command_cycle));
+      void'(read_bursts.pop_front());
+    end
+    if (read_bursts.size() > 0 && (read_bursts[0].due == cycle || read_bursts[0].due + 1 == cycle)) begin
+      if (dfi_rddata_en === 1'b1) begin
+        read_expected = 1;
+        if (read_bursts[0].due == cycle) begin
+          read_event_t read_event;
+          read_bursts[0].handle = dfi_rddata_handle;
+          read_event.subchannel = SUBCHANNEL;
+          read_event.location = read_bursts[0].location;
+          read_event.handle = dfi_rddata_handle;
+          read_event.data = read_bursts[0].data;
+          read_event.written = read_bursts[0].written;
+          read_event.command_cycle = read_bursts[0].command_cycle;
+          read_event.burst_cycle = cycle;
+          if (!read_bursts[0].optional)
+            read_events.push_back(read_event);
+        end else if (dfi_rddata_handle !== read_bursts[0].handle) begin
+          violation($sformatf("read handle changed from %h to %h inside the burst of the RD at cycle %0d",
+                              read_bursts[0].handle, dfi_rddata_handle, read_bursts[0].command_cycle));
+        end
+      end else if (!read_bursts[0].optional) begin
+        violation($sformatf("read data enable low in beat %0d of the RD at cycle %0d",
+                            read_bursts[0].due == cycle ? 0 : 1, read_bursts[0].command_cycle));
+      end
+      if (read_bursts[0].due + 1 == cycle)
+        void'(read_bursts.pop_front());
+    end
+    if (dfi_rddata_en === 1'b1 && !read_expected)
+      violation("read data enable with no RD due");
+  endfunction
+
+  always @(posedge clk) begin
+    command_t command;
+    if (judge) begin
+      // Controller reset: bursts may finish for two cycles, then the port must be idle
+      if (controller_reset_n !== 1'b1) begin
+        if (!in_reset) begin
+          in_reset = 1;
+          reset_at = cycle;
+          foreach (write_bursts[index])
+            write_bursts[index].optional = 1;
+          foreach (read_bursts[index])
+            read_bursts[index].optional = 1;
+        end
+        if (cycle >= reset_at + 2) begin
+          if (dfi_cs_n !== 8'hFF || dfi_address !== '0 || dfi_wrdata_en !== 1'b0 || dfi_rddata_en !== 1'b0)
+            violation($sformatf("DFI not idle %0d cycles into reset", cycle - reset_at));
+        end
+      end else if (in_reset) begin
+        in_reset = 0;
+        restart_controller_view();
+      end
+
+      command = decode_command(dfi_address, dfi_cs_n);
+      if (command.kind == CMD_ILLEGAL)
+        violation(command.problem);
+      else if (command.problem != "")
+        violation(command.problem);
+      if (command.kind != CMD_NONE && command.kind != CMD_ILLEGAL)
+        execute(command);
+      check_data();
+      if (!in_reset)
+        check_debt();
+    end
+    cycle = cycle + 1;
+  end
+
+endmodule
