@@ -1,6 +1,9 @@
 // Types shared by the subchannel scheduler's units
 package subchannel_pkg;
 
+  // Entries in each of the read and write queues, which the top's credits count
+  localparam int QUEUE_DEPTH = 16;
+
   // Timing parameters, in clk cycles
   typedef struct packed {
     logic [5:0]  t_rcd;
