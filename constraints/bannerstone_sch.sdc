@@ -88,12 +88,24 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period
 set_max_delay -ignore_clock_latency -from [get_ports mbist_start] $clk_period
 set_false_path -hold -from [get_ports {rst_n presetn mbist_start}]
 
-# Reset gating of the mesh ready outputs
-# The rst_n synchronizer's output falls as soon as rst_n falls, and it gates both req_ready
-# outputs so that no request is taken at the edge where the reset takes hold. This bound counts
-# the port's 475 ps output budget in, so the master sees ready low at the first clock edge that
-# comes a full period after rst_n falls.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {mesh0_req_ready mesh1_req_ready}] $clk_period
+# Reset gating of the handshake outputs
+# req_ready and rsp_valid of both mesh ports are ANDed with the output of the handshake reset
+# synchronizer, and apb_pready with that of the presetn synchronizer, as the last gate before the
+# pin. A synchronizer's output falls as soon as its reset falls, so no transfer happens at the edge
+# where the reset takes hold. The rst_n bound counts the port's 475 ps output budget in, so the
+# master sees both outputs low at the first clock edge that comes a full period after rst_n
+# falls. The presetn bound above covers apb_pready the same way.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_ports {mesh0_req_ready mesh1_req_ready mesh0_rsp_valid mesh1_rsp_valid}] $clk_period
+
+# The synchronizers' release is launched by a clock edge but never reaches the pins: the other
+# input of each gate (the port's ready and response registers, the bridge's pready register) is
+# held at 0 through reset and start-up, so the pin cannot change in the cycle where the gate
+# opens. The smoke testbench asserts this at every release. The paths from the synchronizers'
+# second stage to these pins are therefore false. The gate's own clocked input is timed as usual.
+set_false_path -from [get_cells {u_handshake_reset_sync?u_stage1}] \
+  -to [get_ports {mesh0_req_ready mesh1_req_ready mesh0_rsp_valid mesh1_rsp_valid}]
+set_false_path -from [get_cells {u_test_control?u_apb_reset_sync?u_stage1}] -to [get_ports apb_pready]
 
 # Test ports (west)
 # A lockup latch drives each scan_out, so the path leaves at the falling edge: scan_out gets a

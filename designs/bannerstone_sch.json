@@ -31,6 +31,7 @@
     "rtl/top/refresh_stagger.sv",
     "rtl/top/register_file.sv",
     "rtl/top/response_merge.sv",
+    "rtl/top/return_stage.sv",
     "rtl/top/subchannel_router.sv",
     "rtl/top/test_control.sv",
     "rtl/top/bannerstone_sch.sv"
@@ -74,7 +75,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=latency +seed=3",
+      "+test=ordering +seed=4",
+      "+test=starvation +seed=5",
+      "+test=refresh +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_each +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=reset_mesh +seed=10",
+      "+test=bist +seed=11",
+      "+test=bist_fault +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -100,11 +100,9 @@ module bannerstone_sch (
   output logic         mbist_fail
 );
 
-  // The partition's queue depth, which the router's credits must match
-  localparam int QUEUE_DEPTH = 32;
-
   // Resets and test
   logic        core_rst_n;
+  logic        handshake_rst_n;
   logic        apb_rst_n;
   logic [1:0]  ingress_rst_n;
   logic [1:0]  tracker_rst_n;
@@ -113,6 +111,7 @@ module bannerstone_sch (
   logic        control_rst_n;
   logic [3:0]  dfi_rst_n;
   logic [3:0]  subchannel_rst_n;
+  logic [3:0]  return_rst_n;
   logic        all_ready;
   logic        accept_enable;
   logic        quiesced;
@@ -121,11 +120,11 @@ module bannerstone_sch (
   logic        mbist_done_level;
   logic        mbist_fail_level;
   logic [17:0] mbist_fail_map;
-  logic        tracker_bist_active;
-  logic        tracker_bist_ce;
-  logic        tracker_bist_we;
-  logic [7:0]  tracker_bist_addr;
-  logic [63:0] tracker_bist_wr_data;
+  logic [1:0]       tracker_bist_active;
+  logic [1:0]       tracker_bist_ce;
+  logic [1:0]       tracker_bist_we;
+  logic [1:0][7:0]  tracker_bist_addr;
+  logic [1:0][63:0] tracker_bist_wr_data;
   logic [1:0][63:0] tracker_rd_data;
 
   // Mesh ports
@@ -134,13 +133,14 @@ module bannerstone_sch (
   logic [1:0]        ingress_empty;
   logic [1:0]        accepted_read;
   logic [1:0]        accepted_write;
-  logic [1:0]        read_pending;
   logic [1:0]        read_valid;
   logic [1:0][31:0]  read_line;
-  logic [1:0][7:0]   read_source;
-  logic [1:0][11:0]  read_tag;
   logic [1:0][3:0]   read_qos;
   logic [1:0]        read_grant;
+  logic [1:0][31:0]  alloc_line;
+  logic [1:0][7:0]   alloc_source;
+  logic [1:0][11:0]  alloc_tag;
+  logic [1:0][3:0]   alloc_qos;
   logic [1:0]        write_valid;
   logic [1:0][31:0]  write_line;
   logic [1:0][7:0]   write_source;
@@ -170,7 +170,7 @@ module bannerstone_sch (
   logic [1:0][8:0]   outstanding;
   logic [1:0]        lookup_request;
   logic [1:0][7:0]   lookup_slot;
-  logic [1:0]        lookup_grant;
+  logic [1:0]        macro_busy;
   logic [1:0]        lookup_data_valid;
   logic [1:0][7:0]   lookup_source;
   logic [1:0][11:0]  lookup_tag;
@@ -197,6 +197,16 @@ module bannerstone_sch (
   logic [3:0]        sub_req_wbeat;
   logic [3:0][255:0] sub_req_wdata;
   logic [3:0][31:0]  sub_req_wstrb;
+  logic [3:0]        sub_ret_rd_issue;
+  logic [3:0]        sub_ret_rd_rank;
+  logic [3:0]        sub_ret_rd_port;
+  logic [3:0][7:0]   sub_ret_rd_slot;
+  logic [3:0]        sub_ret_wr_free;
+  logic [3:0]        sub_ret_wr_free_rank;
+  logic [3:0]        sub_ret_wr_merge;
+  logic [3:0]        sub_ret_wr_merge_rank;
+  logic [3:0]        sub_ret_ready;
+  logic [3:0]        sub_ret_idle;
   logic [3:0]        ret_rd_issue;
   logic [3:0]        ret_rd_rank;
   logic [3:0]        ret_rd_port;
@@ -213,6 +223,8 @@ module bannerstone_sch (
   logic              reg_write;
   logic [5:0]        reg_addr;
   logic [31:0]       reg_wdata;
+  logic [3:0]        sub_reg_ready;
+  logic [3:0][31:0]  sub_reg_rdata;
   logic [3:0]        reg_ready;
   logic [3:0][31:0]  reg_rdata;
   logic              refresh_enable;
@@ -221,6 +233,8 @@ module bannerstone_sch (
   logic [3:0]        sub_mbist_run;
   logic [3:0]        sub_mbist_done;
   logic [3:0][3:0]   sub_mbist_fail;
+  logic [3:0]        subchannel_mbist_done;
+  logic [3:0][3:0]   subchannel_mbist_fail;
 
   // Subchannel DFI
   logic [3:0][55:0]  sub_dfi_address;
@@ -263,8 +277,8 @@ module bannerstone_sch (
     .accept_enable         (accept_enable),
     .quiesced              (quiesced),
     .mbist_run             (sub_mbist_run),
-    .subchannel_mbist_done (sub_mbist_done),
-    .subchannel_mbist_fail (sub_mbist_fail),
+    .subchannel_mbist_done (subchannel_mbist_done),
+    .subchannel_mbist_fail (subchannel_mbist_fail),
     .mbist_done            (mbist_done_level),
     .mbist_fail            (mbist_fail_level),
     .mbist_fail_map        (mbist_fail_map),
@@ -283,8 +297,7 @@ module bannerstone_sch (
   // Reset stages
   // Every unit takes the synchronized reset through a register of its own,
   // which keeps each reset tree local and a full cycle long. Each subchannel
-  // registers its copy once more. Only the mesh handshake gates use the
-  // synchronizer's output directly.
+  // registers its copy once more.
   always_ff @(posedge clk) begin
     ingress_rst_n <= {2{core_rst_n}};
     tracker_rst_n <= {2{core_rst_n}};
@@ -293,15 +306,27 @@ module bannerstone_sch (
     control_rst_n <= core_rst_n;
     dfi_rst_n <= {4{core_rst_n}};
     subchannel_rst_n <= {4{core_rst_n}};
+    return_rst_n <= {4{core_rst_n}};
   end
 
+  // Mesh handshake gating
+  // Both handshake outputs of each port are ANDed with the output of a
+  // synchronizer of their own as the last gate before the pin, so no transfer
+  // happens on either channel at the edge where a reset takes hold. That
+  // synchronizer drives only the four gates, so it sits between rst_n and the
+  // mesh pins, whereas the core synchronizer drives every reset stage. rst_n
+  // reaches the pins through the gates asynchronously, and both that path and
+  // the synchronizer's release have their own timing exceptions.
+  reset_sync u_handshake_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (handshake_rst_n)
+  );
+
   // Mesh port 0
-  // Both handshake outputs are ANDed with the synchronizer's output as the
-  // last gate before the pin, so no transfer happens on either channel at the
-  // edge where a reset takes hold. rst_n reaches the pins through these gates
-  // asynchronously, and that path has its own timing exception.
-  assign mesh0_req_ready = ready_reg[0] & core_rst_n;
-  assign mesh0_rsp_valid = rsp_valid_reg[0] & core_rst_n;
+  assign mesh0_req_ready = ready_reg[0] & handshake_rst_n;
+  assign mesh0_rsp_valid = rsp_valid_reg[0] & handshake_rst_n;
 
   mesh_ingress u_mesh_ingress0 (
     .clk                 (clk),
@@ -319,13 +344,14 @@ module bannerstone_sch (
     .ready_pin           (mesh0_req_ready),
     .accept_enable       (accept_enable),
     .tracker_outstanding (outstanding[0]),
-    .read_pending        (read_pending[0]),
     .read_valid          (read_valid[0]),
     .read_line           (read_line[0]),
-    .read_source         (read_source[0]),
-    .read_tag            (read_tag[0]),
     .read_qos            (read_qos[0]),
     .read_grant          (read_grant[0]),
+    .alloc_line          (alloc_line[0]),
+    .alloc_source        (alloc_source[0]),
+    .alloc_tag           (alloc_tag[0]),
+    .alloc_qos           (alloc_qos[0]),
     .write_valid         (write_valid[0]),
     .write_line          (write_line[0]),
     .write_source        (write_source[0]),
@@ -362,28 +388,27 @@ module bannerstone_sch (
   read_tracker u_read_tracker0 (
     .clk               (clk),
     .rst_n             (tracker_rst_n[0]),
-    .alloc_pending     (read_pending[0]),
     .alloc_grant       (read_grant[0]),
-    .alloc_line        (read_line[0]),
-    .alloc_source      (read_source[0]),
-    .alloc_tag         (read_tag[0]),
-    .alloc_qos         (read_qos[0]),
+    .alloc_line        (alloc_line[0]),
+    .alloc_source      (alloc_source[0]),
+    .alloc_tag         (alloc_tag[0]),
+    .alloc_qos         (alloc_qos[0]),
     .alloc_ready       (alloc_ready[0]),
     .alloc_slot        (alloc_slot[0]),
     .outstanding       (outstanding[0]),
     .lookup_request    (lookup_request[0]),
     .lookup_slot       (lookup_slot[0]),
-    .lookup_grant      (lookup_grant[0]),
+    .macro_busy        (macro_busy[0]),
     .lookup_data_valid (lookup_data_valid[0]),
     .lookup_source     (lookup_source[0]),
     .lookup_tag        (lookup_tag[0]),
     .free_valid        (free_valid[0]),
     .free_slot         (free_slot[0]),
-    .bist_active       (tracker_bist_active),
-    .bist_ce           (tracker_bist_ce),
-    .bist_we           (tracker_bist_we),
-    .bist_addr         (tracker_bist_addr),
-    .bist_wr_data      (tracker_bist_wr_data),
+    .bist_active       (tracker_bist_active[0]),
+    .bist_ce           (tracker_bist_ce[0]),
+    .bist_we           (tracker_bist_we[0]),
+    .bist_addr         (tracker_bist_addr[0]),
+    .bist_wr_data      (tracker_bist_wr_data[0]),
     .macro_rd_data     (tracker_rd_data[0])
   );
 
@@ -397,7 +422,7 @@ module bannerstone_sch (
     .issue_slot        (ret_rd_slot),
     .lookup_request    (lookup_request[0]),
     .lookup_slot       (lookup_slot[0]),
-    .lookup_grant      (lookup_grant[0]),
+    .macro_busy        (macro_busy[0]),
     .lookup_data_valid (lookup_data_valid[0]),
     .lookup_source     (lookup_source[0]),
     .lookup_tag        (lookup_tag[0]),
@@ -417,8 +442,8 @@ module bannerstone_sch (
   );
 
   // Mesh port 1
-  assign mesh1_req_ready = ready_reg[1] & core_rst_n;
-  assign mesh1_rsp_valid = rsp_valid_reg[1] & core_rst_n;
+  assign mesh1_req_ready = ready_reg[1] & handshake_rst_n;
+  assign mesh1_rsp_valid = rsp_valid_reg[1] & handshake_rst_n;
 
   mesh_ingress u_mesh_ingress1 (
     .clk                 (clk),
@@ -436,13 +461,14 @@ module bannerstone_sch (
     .ready_pin           (mesh1_req_ready),
     .accept_enable       (accept_enable),
     .tracker_outstanding (outstanding[1]),
-    .read_pending        (read_pending[1]),
     .read_valid          (read_valid[1]),
     .read_line           (read_line[1]),
-    .read_source         (read_source[1]),
-    .read_tag            (read_tag[1]),
     .read_qos            (read_qos[1]),
     .read_grant          (read_grant[1]),
+    .alloc_line          (alloc_line[1]),
+    .alloc_source        (alloc_source[1]),
+    .alloc_tag           (alloc_tag[1]),
+    .alloc_qos           (alloc_qos[1]),
     .write_valid         (write_valid[1]),
     .write_line          (write_line[1]),
     .write_source        (write_source[1]),
@@ -479,28 +505,27 @@ module bannerstone_sch (
   read_tracker u_read_tracker1 (
     .clk               (clk),
     .rst_n             (tracker_rst_n[1]),
-    .alloc_pending     (read_pending[1]),
     .alloc_grant       (read_grant[1]),
-    .alloc_line        (read_line[1]),
-    .alloc_source      (read_source[1]),
-    .alloc_tag         (read_tag[1]),
-    .alloc_qos         (read_qos[1]),
+    .alloc_line        (alloc_line[1]),
+    .alloc_source      (alloc_source[1]),
+    .alloc_tag         (alloc_tag[1]),
+    .alloc_qos         (alloc_qos[1]),
     .alloc_ready       (alloc_ready[1]),
     .alloc_slot        (alloc_slot[1]),
     .outstanding       (outstanding[1]),
     .lookup_request    (lookup_request[1]),
     .lookup_slot       (lookup_slot[1]),
-    .lookup_grant      (lookup_grant[1]),
+    .macro_busy        (macro_busy[1]),
     .lookup_data_valid (lookup_data_valid[1]),
     .lookup_source     (lookup_source[1]),
     .lookup_tag        (lookup_tag[1]),
     .free_valid        (free_valid[1]),
     .free_slot         (free_slot[1]),
-    .bist_active       (tracker_bist_active),
-    .bist_ce           (tracker_bist_ce),
-    .bist_we           (tracker_bist_we),
-    .bist_addr         (tracker_bist_addr),
-    .bist_wr_data      (tracker_bist_wr_data),
+    .bist_active       (tracker_bist_active[1]),
+    .bist_ce           (tracker_bist_ce[1]),
+    .bist_we           (tracker_bist_we[1]),
+    .bist_addr         (tracker_bist_addr[1]),
+    .bist_wr_data      (tracker_bist_wr_data[1]),
     .macro_rd_data     (tracker_rd_data[1])
   );
 
@@ -514,7 +539,7 @@ module bannerstone_sch (
     .issue_slot        (ret_rd_slot),
     .lookup_request    (lookup_request[1]),
     .lookup_slot       (lookup_slot[1]),
-    .lookup_grant      (lookup_grant[1]),
+    .macro_busy        (macro_busy[1]),
     .lookup_data_valid (lookup_data_valid[1]),
     .lookup_source     (lookup_source[1]),
     .lookup_tag        (lookup_tag[1]),
@@ -535,7 +560,7 @@ module bannerstone_sch (
 
   // Router
   subchannel_router #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .QUEUE_DEPTH (subchannel_pkg::QUEUE_DEPTH)
   ) u_subchannel_router (
     .clk               (clk),
     .rst_n             (router_rst_n),
@@ -675,22 +700,22 @@ module bannerstone_sch (
     .req_wbeat         (sub_req_wbeat[0]),
     .req_wdata         (sub_req_wdata[0]),
     .req_wstrb         (sub_req_wstrb[0]),
-    .ret_rd_issue      (ret_rd_issue[0]),
-    .ret_rd_rank       (ret_rd_rank[0]),
-    .ret_rd_port       (ret_rd_port[0]),
-    .ret_rd_slot       (ret_rd_slot[0]),
-    .ret_wr_free       (ret_wr_free[0]),
-    .ret_wr_free_rank  (ret_wr_free_rank[0]),
-    .ret_wr_merge      (ret_wr_merge[0]),
-    .ret_wr_merge_rank (ret_wr_merge_rank[0]),
-    .ret_ready         (ret_ready[0]),
-    .ret_idle          (ret_idle[0]),
+    .ret_rd_issue      (sub_ret_rd_issue[0]),
+    .ret_rd_rank       (sub_ret_rd_rank[0]),
+    .ret_rd_port       (sub_ret_rd_port[0]),
+    .ret_rd_slot       (sub_ret_rd_slot[0]),
+    .ret_wr_free       (sub_ret_wr_free[0]),
+    .ret_wr_free_rank  (sub_ret_wr_free_rank[0]),
+    .ret_wr_merge      (sub_ret_wr_merge[0]),
+    .ret_wr_merge_rank (sub_ret_wr_merge_rank[0]),
+    .ret_ready         (sub_ret_ready[0]),
+    .ret_idle          (sub_ret_idle[0]),
     .reg_valid         (reg_valid[0]),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
-    .reg_ready         (reg_ready[0]),
-    .reg_rdata         (reg_rdata[0]),
+    .reg_ready         (sub_reg_ready[0]),
+    .reg_rdata         (sub_reg_rdata[0]),
     .ref_due           (ref_due[0]),
     .dfi_address       (sub_dfi_address[0]),
     .dfi_cs_n          (sub_dfi_cs_n[0]),
@@ -707,6 +732,39 @@ module bannerstone_sch (
     .mbist_run         (sub_mbist_run[0]),
     .mbist_done        (sub_mbist_done[0]),
     .mbist_fail        (sub_mbist_fail[0])
+  );
+
+  return_stage u_return_stage0 (
+    .clk               (clk),
+    .rst_n             (return_rst_n[0]),
+    .sub_rd_issue      (sub_ret_rd_issue[0]),
+    .sub_rd_rank       (sub_ret_rd_rank[0]),
+    .sub_rd_port       (sub_ret_rd_port[0]),
+    .sub_rd_slot       (sub_ret_rd_slot[0]),
+    .sub_wr_free       (sub_ret_wr_free[0]),
+    .sub_wr_free_rank  (sub_ret_wr_free_rank[0]),
+    .sub_wr_merge      (sub_ret_wr_merge[0]),
+    .sub_wr_merge_rank (sub_ret_wr_merge_rank[0]),
+    .sub_ready         (sub_ret_ready[0]),
+    .sub_idle          (sub_ret_idle[0]),
+    .sub_reg_ready     (sub_reg_ready[0]),
+    .sub_reg_rdata     (sub_reg_rdata[0]),
+    .sub_mbist_done    (sub_mbist_done[0]),
+    .sub_mbist_fail    (sub_mbist_fail[0]),
+    .rd_issue          (ret_rd_issue[0]),
+    .rd_rank           (ret_rd_rank[0]),
+    .rd_port           (ret_rd_port[0]),
+    .rd_slot           (ret_rd_slot[0]),
+    .wr_free           (ret_wr_free[0]),
+    .wr_free_rank      (ret_wr_free_rank[0]),
+    .wr_merge          (ret_wr_merge[0]),
+    .wr_merge_rank     (ret_wr_merge_rank[0]),
+    .ready             (ret_ready[0]),
+    .idle              (ret_idle[0]),
+    .reg_ready         (reg_ready[0]),
+    .reg_rdata         (reg_rdata[0]),
+    .mbist_done        (subchannel_mbist_done[0]),
+    .mbist_fail        (subchannel_mbist_fail[0])
   );
 
   dfi_port u_dfi_port0 (
@@ -747,22 +805,22 @@ module bannerstone_sch (
     .req_wbeat         (sub_req_wbeat[1]),
     .req_wdata         (sub_req_wdata[1]),
     .req_wstrb         (sub_req_wstrb[1]),
-    .ret_rd_issue      (ret_rd_issue[1]),
-    .ret_rd_rank       (ret_rd_rank[1]),
-    .ret_rd_port       (ret_rd_port[1]),
-    .ret_rd_slot       (ret_rd_slot[1]),
-    .ret_wr_free       (ret_wr_free[1]),
-    .ret_wr_free_rank  (ret_wr_free_rank[1]),
-    .ret_wr_merge      (ret_wr_merge[1]),
-    .ret_wr_merge_rank (ret_wr_merge_rank[1]),
-    .ret_ready         (ret_ready[1]),
-    .ret_idle          (ret_idle[1]),
+    .ret_rd_issue      (sub_ret_rd_issue[1]),
+    .ret_rd_rank       (sub_ret_rd_rank[1]),
+    .ret_rd_port       (sub_ret_rd_port[1]),
+    .ret_rd_slot       (sub_ret_rd_slot[1]),
+    .ret_wr_free       (sub_ret_wr_free[1]),
+    .ret_wr_free_rank  (sub_ret_wr_free_rank[1]),
+    .ret_wr_merge      (sub_ret_wr_merge[1]),
+    .ret_wr_merge_rank (sub_ret_wr_merge_rank[1]),
+    .ret_ready         (sub_ret_ready[1]),
+    .ret_idle          (sub_ret_idle[1]),
     .reg_valid         (reg_valid[1]),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
-    .reg_ready         (reg_ready[1]),
-    .reg_rdata         (reg_rdata[1]),
+    .reg_ready         (sub_reg_ready[1]),
+    .reg_rdata         (sub_reg_rdata[1]),
     .ref_due           (ref_due[1]),
     .dfi_address       (sub_dfi_address[1]),
     .dfi_cs_n          (sub_dfi_cs_n[1]),
@@ -779,6 +837,39 @@ module bannerstone_sch (
     .mbist_run         (sub_mbist_run[1]),
     .mbist_done        (sub_mbist_done[1]),
     .mbist_fail        (sub_mbist_fail[1])
+  );
+
+  return_stage u_return_stage1 (
+    .clk               (clk),
+    .rst_n             (return_rst_n[1]),
+    .sub_rd_issue      (sub_ret_rd_issue[1]),
+    .sub_rd_rank       (sub_ret_rd_rank[1]),
+    .sub_rd_port       (sub_ret_rd_port[1]),
+    .sub_rd_slot       (sub_ret_rd_slot[1]),
+    .sub_wr_free       (sub_ret_wr_free[1]),
+    .sub_wr_free_rank  (sub_ret_wr_free_rank[1]),
+    .sub_wr_merge      (sub_ret_wr_merge[1]),
+    .sub_wr_merge_rank (sub_ret_wr_merge_rank[1]),
+    .sub_ready         (sub_ret_ready[1]),
+    .sub_idle          (sub_ret_idle[1]),
+    .sub_reg_ready     (sub_reg_ready[1]),
+    .sub_reg_rdata     (sub_reg_rdata[1]),
+    .sub_mbist_done    (sub_mbist_done[1]),
+    .sub_mbist_fail    (sub_mbist_fail[1]),
+    .rd_issue          (ret_rd_issue[1]),
+    .rd_rank           (ret_rd_rank[1]),
+    .rd_port           (ret_rd_port[1]),
+    .rd_slot           (ret_rd_slot[1]),
+    .wr_free           (ret_wr_free[1]),
+    .wr_free_rank      (ret_wr_free_rank[1]),
+    .wr_merge          (ret_wr_merge[1]),
+    .wr_merge_rank     (ret_wr_merge_rank[1]),
+    .ready             (ret_ready[1]),
+    .idle              (ret_idle[1]),
+    .reg_ready         (reg_ready[1]),
+    .reg_rdata         (reg_rdata[1]),
+    .mbist_done        (subchannel_mbist_done[1]),
+    .mbist_fail        (subchannel_mbist_fail[1])
   );
 
   dfi_port u_dfi_port1 (
@@ -819,22 +910,22 @@ module bannerstone_sch (
     .req_wbeat         (sub_req_wbeat[2]),
     .req_wdata         (sub_req_wdata[2]),
     .req_wstrb         (sub_req_wstrb[2]),
-    .ret_rd_issue      (ret_rd_issue[2]),
-    .ret_rd_rank       (ret_rd_rank[2]),
-    .ret_rd_port       (ret_rd_port[2]),
-    .ret_rd_slot       (ret_rd_slot[2]),
-    .ret_wr_free       (ret_wr_free[2]),
-    .ret_wr_free_rank  (ret_wr_free_rank[2]),
-    .ret_wr_merge      (ret_wr_merge[2]),
-    .ret_wr_merge_rank (ret_wr_merge_rank[2]),
-    .ret_ready         (ret_ready[2]),
-    .ret_idle          (ret_idle[2]),
+    .ret_rd_issue      (sub_ret_rd_issue[2]),
+    .ret_rd_rank       (sub_ret_rd_rank[2]),
+    .ret_rd_port       (sub_ret_rd_port[2]),
+    .ret_rd_slot       (sub_ret_rd_slot[2]),
+    .ret_wr_free       (sub_ret_wr_free[2]),
+    .ret_wr_free_rank  (sub_ret_wr_free_rank[2]),
+    .ret_wr_merge      (sub_ret_wr_merge[2]),
+    .ret_wr_merge_rank (sub_ret_wr_merge_rank[2]),
+    .ret_ready         (sub_ret_ready[2]),
+    .ret_idle          (sub_ret_idle[2]),
     .reg_valid         (reg_valid[2]),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
-    .reg_ready         (reg_ready[2]),
-    .reg_rdata         (reg_rdata[2]),
+    .reg_ready         (sub_reg_ready[2]),
+    .reg_rdata         (sub_reg_rdata[2]),
     .ref_due           (ref_due[2]),
     .dfi_address       (sub_dfi_address[2]),
     .dfi_cs_n          (sub_dfi_cs_n[2]),
@@ -851,6 +942,39 @@ module bannerstone_sch (
     .mbist_run         (sub_mbist_run[2]),
     .mbist_done        (sub_mbist_done[2]),
     .mbist_fail        (sub_mbist_fail[2])
+  );
+
+  return_stage u_return_stage2 (
+    .clk               (clk),
+    .rst_n             (return_rst_n[2]),
+    .sub_rd_issue      (sub_ret_rd_issue[2]),
+    .sub_rd_rank       (sub_ret_rd_rank[2]),
+    .sub_rd_port       (sub_ret_rd_port[2]),
+    .sub_rd_slot       (sub_ret_rd_slot[2]),
+    .sub_wr_free       (sub_ret_wr_free[2]),
+    .sub_wr_free_rank  (sub_ret_wr_free_rank[2]),
+    .sub_wr_merge      (sub_ret_wr_merge[2]),
+    .sub_wr_merge_rank (sub_ret_wr_merge_rank[2]),
+    .sub_ready         (sub_ret_ready[2]),
+    .sub_idle          (sub_ret_idle[2]),
+    .sub_reg_ready     (sub_reg_ready[2]),
+    .sub_reg_rdata     (sub_reg_rdata[2]),
+    .sub_mbist_done    (sub_mbist_done[2]),
+    .sub_mbist_fail    (sub_mbist_fail[2]),
+    .rd_issue          (ret_rd_issue[2]),
+    .rd_rank           (ret_rd_rank[2]),
+    .rd_port           (ret_rd_port[2]),
+    .rd_slot           (ret_rd_slot[2]),
+    .wr_free           (ret_wr_free[2]),
+    .wr_free_rank      (ret_wr_free_rank[2]),
+    .wr_merge          (ret_wr_merge[2]),
+    .wr_merge_rank     (ret_wr_merge_rank[2]),
+    .ready             (ret_ready[2]),
+    .idle              (ret_idle[2]),
+    .reg_ready         (reg_ready[2]),
+    .reg_rdata         (reg_rdata[2]),
+    .mbist_done        (subchannel_mbist_done[2]),
+    .mbist_fail        (subchannel_mbist_fail[2])
   );
 
   dfi_port u_dfi_port2 (
@@ -891,22 +1015,22 @@ module bannerstone_sch (
     .req_wbeat         (sub_req_wbeat[3]),
     .req_wdata         (sub_req_wdata[3]),
     .req_wstrb         (sub_req_wstrb[3]),
-    .ret_rd_issue      (ret_rd_issue[3]),
-    .ret_rd_rank       (ret_rd_rank[3]),
-    .ret_rd_port       (ret_rd_port[3]),
-    .ret_rd_slot       (ret_rd_slot[3]),
-    .ret_wr_free       (ret_wr_free[3]),
-    .ret_wr_free_rank  (ret_wr_free_rank[3]),
-    .ret_wr_merge      (ret_wr_merge[3]),
-    .ret_wr_merge_rank (ret_wr_merge_rank[3]),
-    .ret_ready         (ret_ready[3]),
-    .ret_idle          (ret_idle[3]),
+    .ret_rd_issue      (sub_ret_rd_issue[3]),
+    .ret_rd_rank       (sub_ret_rd_rank[3]),
+    .ret_rd_port       (sub_ret_rd_port[3]),
+    .ret_rd_slot       (sub_ret_rd_slot[3]),
+    .ret_wr_free       (sub_ret_wr_free[3]),
+    .ret_wr_free_rank  (sub_ret_wr_free_rank[3]),
+    .ret_wr_merge      (sub_ret_wr_merge[3]),
+    .ret_wr_merge_rank (sub_ret_wr_merge_rank[3]),
+    .ret_ready         (sub_ret_ready[3]),
+    .ret_idle          (sub_ret_idle[3]),
     .reg_valid         (reg_valid[3]),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
-    .reg_ready         (reg_ready[3]),
-    .reg_rdata         (reg_rdata[3]),
+    .reg_ready         (sub_reg_ready[3]),
+    .reg_rdata         (sub_reg_rdata[3]),
     .ref_due           (ref_due[3]),
     .dfi_address       (sub_dfi_address[3]),
     .dfi_cs_n          (sub_dfi_cs_n[3]),
@@ -923,6 +1047,39 @@ module bannerstone_sch (
     .mbist_run         (sub_mbist_run[3]),
     .mbist_done        (sub_mbist_done[3]),
     .mbist_fail        (sub_mbist_fail[3])
+  );
+
+  return_stage u_return_stage3 (
+    .clk               (clk),
+    .rst_n             (return_rst_n[3]),
+    .sub_rd_issue      (sub_ret_rd_issue[3]),
+    .sub_rd_rank       (sub_ret_rd_rank[3]),
+    .sub_rd_port       (sub_ret_rd_port[3]),
+    .sub_rd_slot       (sub_ret_rd_slot[3]),
+    .sub_wr_free       (sub_ret_wr_free[3]),
+    .sub_wr_free_rank  (sub_ret_wr_free_rank[3]),
+    .sub_wr_merge      (sub_ret_wr_merge[3]),
+    .sub_wr_merge_rank (sub_ret_wr_merge_rank[3]),
+    .sub_ready         (sub_ret_ready[3]),
+    .sub_idle          (sub_ret_idle[3]),
+    .sub_reg_ready     (sub_reg_ready[3]),
+    .sub_reg_rdata     (sub_reg_rdata[3]),
+    .sub_mbist_done    (sub_mbist_done[3]),
+    .sub_mbist_fail    (sub_mbist_fail[3]),
+    .rd_issue          (ret_rd_issue[3]),
+    .rd_rank           (ret_rd_rank[3]),
+    .rd_port           (ret_rd_port[3]),
+    .rd_slot           (ret_rd_slot[3]),
+    .wr_free           (ret_wr_free[3]),
+    .wr_free_rank      (ret_wr_free_rank[3]),
+    .wr_merge          (ret_wr_merge[3]),
+    .wr_merge_rank     (ret_wr_merge_rank[3]),
+    .ready             (ret_ready[3]),
+    .idle              (ret_idle[3]),
+    .reg_ready         (reg_ready[3]),
+    .reg_rdata         (reg_rdata[3]),
+    .mbist_done        (subchannel_mbist_done[3]),
+    .mbist_fail        (subchannel_mbist_fail[3])
   );
 
   dfi_port u_dfi_port3 (

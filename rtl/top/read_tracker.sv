@@ -2,12 +2,13 @@
 // Each read holds one of 256 slots from its acceptance until its response is
 // taken, and the slot's word in the tracker macro keeps its source, tag, line and
 // QoS. The macro does one access a cycle, either the write of a new slot or the
-// lookup of a read that was issued, and a waiting lookup wins the next cycle.
+// lookup of a read that was issued. A slot is written in the cycle after its
+// grant, ahead of any lookup, and a lookup that had to wait keeps the router
+// from granting a read in the next cycle.
 module read_tracker (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        alloc_pending,
   input  logic        alloc_grant,
   input  logic [31:0] alloc_line,
   input  logic [7:0]  alloc_source,
@@ -19,7 +20,7 @@ module read_tracker (
 
   input  logic        lookup_request,
   input  logic [7:0]  lookup_slot,
-  output logic        lookup_grant,
+  output logic        macro_busy,
   output logic        lookup_data_valid,
   output logic [7:0]  lookup_source,
   output logic [11:0] lookup_tag,
@@ -36,39 +37,55 @@ module read_tracker (
 );
 
   logic [255:0] free_map;
-  logic         lookup_turn;
+  logic         lookup_starved;
+  logic         lookup_grant;
 
   // Slots taken from the free map ahead of need
   // Two free slots wait in a small queue, refilled from the free map by a
   // search whose load depends only on registered state. The router's grant
-  // only pops the queue.
+  // only pops the queue, and it is registered before it does: the pointer and
+  // the counts take each grant a cycle late, and the slot offered now is
+  // corrected for the grant of the last cycle. That keeps the grant, which
+  // comes from the middle of the north strip, off this unit's logic.
   logic [1:0][7:0] spare_slot;
   logic            spare_read_pointer;
   logic            spare_write_pointer;
   logic [1:0]      spare_count;
   logic            spare_refill;
+  logic            alloc_taken;
   logic            candidate_valid;
   logic [7:0]      candidate_slot;
+  logic [8:0]      outstanding_before;
 
-  assign candidate_valid = spare_count != 2'd0;
-  assign candidate_slot = spare_slot[spare_read_pointer];
+  assign candidate_valid = (spare_count != 2'd0) & ~((spare_count == 2'd1) & alloc_taken);
+  assign candidate_slot = spare_slot[spare_read_pointer ^ alloc_taken];
+  assign outstanding = outstanding_before + 9'(alloc_taken);
 
   // Macro access
-  // The slot is written while the read waits for the router, before the grant
-  // is known. The slot is free, so a write without a grant changes nothing.
+  // The offered slot and the head's fields are registered every cycle, and
+  // the registered grant writes them in the next one, so the macro's pins are
+  // driven from flip-flops.
   logic        ram_ce;
   logic        ram_we;
   logic [7:0]  ram_addr;
   logic [63:0] ram_wr_data;
+  logic [7:0]  write_slot;
+  logic [55:0] write_fields;
 
-  assign lookup_grant = lookup_request & (lookup_turn | ~alloc_pending | ~candidate_valid);
-  assign alloc_ready = candidate_valid & ~lookup_grant;
+  always_ff @(posedge clk) begin
+    write_slot <= candidate_slot;
+    write_fields <= {alloc_qos, alloc_line, alloc_tag, alloc_source};
+  end
+
+  assign macro_busy = alloc_taken;
+  assign lookup_grant = lookup_request & ~alloc_taken;
+  assign alloc_ready = candidate_valid & ~lookup_starved;
   assign alloc_slot = candidate_slot;
 
-  assign ram_ce = lookup_grant | (alloc_pending & alloc_ready);
-  assign ram_we = ~lookup_grant;
-  assign ram_addr = lookup_grant ? lookup_slot : candidate_slot;
-  assign ram_wr_data = {8'd0, alloc_qos, alloc_line, alloc_tag, alloc_source};
+  assign ram_ce = alloc_taken | lookup_request;
+  assign ram_we = alloc_taken;
+  assign ram_addr = alloc_taken ? write_slot : lookup_slot;
+  assign ram_wr_data = {8'd0, write_fields};
 
   tracker_ram u_ram (
     .clk          (clk),
@@ -89,10 +106,10 @@ module read_tracker (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_turn <= 1'b0;
+      lookup_starved <= 1'b0;
       lookup_data_valid <= 1'b0;
     end else begin
-      lookup_turn <= lookup_request & ~lookup_grant;
+      lookup_starved <= lookup_request & alloc_taken;
       lookup_data_valid <= lookup_grant;
     end
   end
@@ -105,12 +122,6 @@ module read_tracker (
 
   assign free_bits = 256'(free_valid) << free_slot;
 
-  // Counts without this cycle's grant, which then selects the result
-  logic [1:0] spare_base;
-  logic [8:0] outstanding_base;
-
-  assign spare_base = spare_count + 2'(spare_refill);
-  assign outstanding_base = outstanding - 9'(free_valid);
   assign spare_refill = (spare_count != 2'd2) & search_found;
 
   find_first_set u_search (
@@ -132,7 +143,8 @@ module read_tracker (
       spare_read_pointer <= 1'b0;
       spare_write_pointer <= 1'b0;
       spare_count <= '0;
-      outstanding <= '0;
+      alloc_taken <= 1'b0;
+      outstanding_before <= '0;
     end else begin
       if (spare_refill) begin
         free_map <= (free_map & ~search_bit) | free_bits;
@@ -140,11 +152,10 @@ module read_tracker (
       end else begin
         free_map <= free_map | free_bits;
       end
-      if (alloc_grant) begin
-        spare_read_pointer <= ~spare_read_pointer;
-      end
-      spare_count <= alloc_grant ? (spare_base - 2'd1) : spare_base;
-      outstanding <= alloc_grant ? (outstanding_base + 9'd1) : outstanding_base;
+      alloc_taken <= alloc_grant;
+      spare_read_pointer <= spare_read_pointer ^ alloc_taken;
+      spare_count <= spare_count + 2'(spare_refill) - 2'(alloc_taken);
+      outstanding_before <= outstanding - 9'(free_valid);
     end
   end
 

@@ -57,16 +57,25 @@ module register_file (
   assign top_hit = (access_address[9:3] == '0) & (top_index != 3'd7);
 
   // Accepted request counters
+  // The ports' pulses are added up and registered first, so a request is
+  // counted a cycle after its acceptance and the counter's carry has the
+  // whole cycle.
+  logic [1:0]  read_increment;
+  logic [1:0]  write_increment;
   logic [31:0] reads_accepted;
   logic [31:0] writes_accepted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_increment <= '0;
+      write_increment <= '0;
       reads_accepted <= '0;
       writes_accepted <= '0;
     end else begin
-      reads_accepted <= reads_accepted + 32'(accepted_read[0]) + 32'(accepted_read[1]);
-      writes_accepted <= writes_accepted + 32'(accepted_write[0]) + 32'(accepted_write[1]);
+      read_increment <= 2'(accepted_read[0]) + 2'(accepted_read[1]);
+      write_increment <= 2'(accepted_write[0]) + 2'(accepted_write[1]);
+      reads_accepted <= reads_accepted + 32'(read_increment);
+      writes_accepted <= writes_accepted + 32'(write_increment);
     end
   end
 

@@ -15,7 +15,7 @@ module response_merge #(
 
   output logic            lookup_request,
   output logic [7:0]      lookup_slot,
-  input  logic            lookup_grant,
+  input  logic            macro_busy,
   input  logic            lookup_data_valid,
   input  logic [7:0]      lookup_source,
   input  logic [11:0]     lookup_tag,
@@ -60,6 +60,7 @@ module response_merge #(
   logic         pick_valid;
   logic [7:0]   pick_slot;
   logic         pick_load;
+  logic         lookup_grant;
 
   always_comb begin
     report_bits = '0;
@@ -78,6 +79,11 @@ module response_merge #(
   );
 
   assign pick_load = ~pick_valid | lookup_grant;
+
+  // The tracker grants a lookup whenever its macro is not writing a new slot,
+  // which is formed here as well, so the grant does not travel to the tracker
+  // and back.
+  assign lookup_grant = lookup_request & ~macro_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,6 +108,8 @@ module response_merge #(
   logic [1:0]            read_head;
   logic [1:0]            read_tail;
   logic [2:0]            read_count;
+  logic [2:0]            read_count_next;
+  logic                  read_available;
   logic                  read_pop;
 
   // A lookup granted in the last cycle is still on its way into the FIFO
@@ -128,6 +136,7 @@ module response_merge #(
       read_head <= '0;
       read_tail <= '0;
       read_count <= '0;
+      read_available <= 1'b0;
     end else begin
       if (lookup_data_valid) begin
         read_tail <= read_tail + 2'd1;
@@ -135,7 +144,8 @@ module response_merge #(
       if (read_pop) begin
         read_head <= read_head + 2'd1;
       end
-      read_count <= read_count + 3'(lookup_data_valid) - 3'(read_pop);
+      read_count <= read_count_next;
+      read_available <= read_count_next != 3'd0;
     end
   end
 
@@ -144,6 +154,8 @@ module response_merge #(
   logic [1:0] ack_head;
   logic [1:0] ack_tail;
   logic [2:0] ack_count;
+  logic [2:0] ack_count_next;
+  logic       ack_available;
   logic       ack_pop;
 
   // The router grants a write only with room for its acknowledgement, and the
@@ -162,6 +174,7 @@ module response_merge #(
       ack_head <= '0;
       ack_tail <= '0;
       ack_count <= '0;
+      ack_available <= 1'b0;
     end else begin
       if (ack_valid) begin
         ack_tail <= ack_tail + 2'd1;
@@ -169,49 +182,89 @@ module response_merge #(
       if (ack_pop) begin
         ack_head <= ack_head + 2'd1;
       end
-      ack_count <= ack_count + 3'(ack_valid) - 3'(ack_pop);
+      ack_count <= ack_count_next;
+      ack_available <= ack_count_next != 3'd0;
     end
   end
 
-  // Response register
-  // rsp_ready enables this register and the two pops directly, because a
-  // valid/ready channel must move on in the cycle of the transfer.
-  logic           read_available;
-  logic           ack_available;
+  // Output stage
+  // The FIFOs feed a two-entry output stage, and only the stage sees
+  // rsp_ready. A response is popped whenever the stage holds at most one, so
+  // the pops follow registered state, and rsp_ready only selects the next
+  // value of the response register, which must move on in the cycle of the
+  // transfer.
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  source;
+    logic [11:0] tag;
+    logic [7:0]  slot;
+  } response_t;
+
   logic           choose_read;
-  logic           output_load;
   logic           prefer_read;
+  logic           stage_room;
+  logic           advance;
   read_response_t read_oldest;
   write_ack_t     ack_oldest;
+  response_t      incoming;
+  logic           incoming_valid;
+  response_t      spare;
+  logic           spare_valid;
+  response_t      next_response;
 
-  assign read_available = read_count != 3'd0;
-  assign ack_available = ack_count != 3'd0;
+  // Each FIFO keeps a registered flag of its count being nonzero, so the
+  // choice between them starts from flip-flops.
+  assign read_count_next = read_count + 3'(lookup_data_valid) - 3'(read_pop);
+  assign ack_count_next = ack_count + 3'(ack_valid) - 3'(ack_pop);
   assign choose_read = read_available & (~ack_available | prefer_read);
-  assign output_load = ~rsp_valid | rsp_ready;
-  assign read_pop = output_load & choose_read;
-  assign ack_pop = output_load & ack_available & ~choose_read;
+  assign stage_room = ~spare_valid;
+  assign incoming_valid = stage_room & (read_available | ack_available);
+  assign read_pop = stage_room & choose_read;
+  assign ack_pop = stage_room & ack_available & ~choose_read;
   assign read_oldest = read_fifo[read_head];
   assign ack_oldest = ack_fifo[ack_head];
+
+  assign incoming.write = ~choose_read;
+  assign incoming.source = choose_read ? read_oldest.source : ack_oldest.source;
+  assign incoming.tag = choose_read ? read_oldest.tag : ack_oldest.tag;
+  assign incoming.slot = choose_read ? read_oldest.slot : 8'd0;
+  assign next_response = spare_valid ? spare : incoming;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_read <= 1'b0;
+    end else if (stage_room && read_available && ack_available) begin
+      prefer_read <= ~choose_read;
+    end
+  end
+
+  // The spare takes the incoming response whenever it is free, and only
+  // counts as held when the response register stays.
+  always_ff @(posedge clk) begin
+    if (stage_room) begin
+      spare <= incoming;
+    end
+  end
+
+  assign advance = ~rsp_valid | rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      spare_valid <= 1'b0;
       rsp_write <= 1'b0;
       rsp_source <= '0;
       rsp_tag <= '0;
       rsp_slot <= '0;
-      prefer_read <= 1'b0;
-    end else if (output_load) begin
-      rsp_valid <= read_available | ack_available;
-      if (read_available || ack_available) begin
-        rsp_write <= ~choose_read;
-        rsp_source <= choose_read ? read_oldest.source : ack_oldest.source;
-        rsp_tag <= choose_read ? read_oldest.tag : ack_oldest.tag;
-        rsp_slot <= choose_read ? read_oldest.slot : 8'd0;
-      end
-      if (read_available && ack_available) begin
-        prefer_read <= ~choose_read;
-      end
+    end else if (advance) begin
+      rsp_valid <= spare_valid | incoming_valid;
+      spare_valid <= 1'b0;
+      rsp_write <= next_response.write;
+      rsp_source <= next_response.source;
+      rsp_tag <= next_response.tag;
+      rsp_slot <= next_response.slot;
+    end else begin
+      spare_valid <= spare_valid | incoming_valid;
     end
   end
 
@@ -237,7 +290,7 @@ module response_merge #(
   assign free_valid = ready_sampled & read_presented;
   assign free_slot = slot_presented;
 
-  assign empty = ~rsp_valid & ~read_available & ~ack_available & ~ack_valid & ~pick_valid & ~pick_found & ~lookup_data_valid;
+  assign empty = ~rsp_valid & ~spare_valid & ~read_available & ~ack_available & ~ack_valid & ~pick_valid & ~pick_found & ~lookup_data_valid;
 
   assert property (@(posedge clk) disable iff (!rst_n) (issued_map & report_bits) == '0);
 

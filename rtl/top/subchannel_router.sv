@@ -3,10 +3,11 @@
 // its write queue, and each subchannel takes at most one header a cycle, the
 // higher QoS first and the ports in turn on a tie. A request goes only with a
 // credit for its queue and while its rank holds fewer than three quarters of
-// that queue. The register stage toward each subchannel, for headers and both
-// write beats, is here too.
+// that queue. Each port's headers and write beat are registered as they are
+// offered, and registered one-hot grants steer them to the subchannels, so the
+// grant itself reaches only a few flip-flops.
 module subchannel_router #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = subchannel_pkg::QUEUE_DEPTH
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -70,15 +71,102 @@ module subchannel_router #(
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int RANK_CAP = QUEUE_DEPTH * 3 / 4;
 
+  // Copies of each subchannel's beat select, one for each quarter of the bus
+  localparam int DATA_SLICES = 4;
+  localparam int SLICE_BITS = 256 / DATA_SLICES;
+  localparam int STROBE_BITS = 32 / DATA_SLICES;
+
+  typedef struct packed {
+    logic        rank;
+    logic [2:0]  bank_group;
+    logic [1:0]  bank;
+    logic [17:0] row;
+    logic [5:0]  column;
+    logic [3:0]  qos;
+    logic [7:0]  slot;
+  } header_t;
+
   // Second beats
   // A port that passed a write header sends the line's second beat to the same
   // subchannel in the next cycle, and that subchannel takes no write header then.
-  logic [1:0]      second_beat;
-  logic [1:0][1:0] second_target;
+  logic [1:0] second_beat;
 
   logic [3:0][1:0] read_grant_by;
   logic [3:0][1:0] write_grant_by;
   logic [3:0]      busy;
+
+  // QoS order
+  // The QoS values do not depend on the subchannel, so every pair of offers is
+  // compared once, ahead of the eligibility, which then only selects a result.
+  // A pair is indexed by {port 0 offers its write, port 1 offers its write}.
+  logic [1:0] write_first;
+  logic [3:0] port1_above;
+  logic [3:0] ports_level;
+
+  for (genvar port = 0; port < 2; port++) begin : g_write_first
+    assign write_first[port] = write_qos[port] > read_qos[port];
+  end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic [3:0] qos0;
+    logic [3:0] qos1;
+
+    assign qos0 = (pair >= 2) ? write_qos[0] : read_qos[0];
+    assign qos1 = (pair % 2 == 1) ? write_qos[1] : read_qos[1];
+    assign port1_above[pair] = qos1 > qos0;
+    assign ports_level[pair] = qos1 == qos0;
+  end
+
+  // Header candidates
+  // Both headers of each port are registered every cycle, whatever the grant.
+  header_t [1:0] read_header;
+  header_t [1:0] write_header;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      read_header[port].rank <= read_rank[port];
+      read_header[port].bank_group <= read_bank_group[port];
+      read_header[port].bank <= read_bank[port];
+      read_header[port].row <= read_row[port];
+      read_header[port].column <= read_column[port];
+      read_header[port].qos <= read_qos[port];
+      read_header[port].slot <= read_slot[port];
+      write_header[port].rank <= write_rank[port];
+      write_header[port].bank_group <= write_bank_group[port];
+      write_header[port].bank <= write_bank[port];
+      write_header[port].row <= write_row[port];
+      write_header[port].column <= write_column[port];
+      write_header[port].qos <= write_qos[port];
+      write_header[port].slot <= 8'd0;
+    end
+  end
+
+  // Write beats
+  // A port's beat register loads whenever the port offers a write header or
+  // sends a second beat, before any grant is known.
+  logic [1:0][255:0] beat_stored;
+  logic [1:0][31:0]  strobe_stored;
+
+  for (genvar port = 0; port < 2; port++) begin : g_beat
+    logic         beat_clk;
+    logic [255:0] data;
+    logic [31:0]  strobe;
+
+    clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (write_valid[port] | second_beat[port]),
+      .test_enable (test_mode),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      data <= beat_data[port];
+      strobe <= beat_strobe[port];
+    end
+
+    assign beat_stored[port] = data;
+    assign strobe_stored[port] = strobe;
+  end
 
   for (genvar subchannel = 0; subchannel < 4; subchannel++) begin : g_subchannel
 
@@ -98,21 +186,22 @@ module subchannel_router #(
     assign write_rank_open[1] = write_count[1] < COUNT_BITS'(RANK_CAP);
 
     // Candidates of each port
+    // A second beat arrives where a write header went in the last cycle, which
+    // the registered write grants tell directly.
+    logic [1:0] write_taken;
     logic       beat_arrives;
     logic [1:0] read_eligible;
     logic [1:0] write_eligible;
     logic [1:0] use_write;
     logic [1:0] offers;
-    logic [1:0][3:0] offer_qos;
 
-    assign beat_arrives = (second_beat[0] & (second_target[0] == 2'(subchannel))) | (second_beat[1] & (second_target[1] == 2'(subchannel)));
+    assign beat_arrives = write_taken[0] | write_taken[1];
 
     for (genvar port = 0; port < 2; port++) begin : g_port
       assign read_eligible[port] = read_valid[port] & read_ready[port] & (read_subchannel[port] == 2'(subchannel)) & read_credit & read_rank_open[read_rank[port]];
       assign write_eligible[port] = write_valid[port] & write_room[port] & (write_subchannel[port] == 2'(subchannel)) & ~beat_arrives & write_credit & write_rank_open[write_rank[port]];
-      assign use_write[port] = write_eligible[port] & (~read_eligible[port] | (write_qos[port] > read_qos[port]));
+      assign use_write[port] = write_eligible[port] & (~read_eligible[port] | write_first[port]);
       assign offers[port] = read_eligible[port] | write_eligible[port];
-      assign offer_qos[port] = use_write[port] ? write_qos[port] : read_qos[port];
     end
 
     // Port choice
@@ -123,8 +212,8 @@ module subchannel_router #(
     logic granted;
     logic granted_write;
 
-    assign tie = offers[0] & offers[1] & (offer_qos[0] == offer_qos[1]);
-    assign pick_port1 = offers[1] & (~offers[0] | (offer_qos[1] > offer_qos[0]) | (tie & favor_port1));
+    assign tie = offers[0] & offers[1] & ports_level[{use_write[0], use_write[1]}];
+    assign pick_port1 = offers[1] & (~offers[0] | port1_above[{use_write[0], use_write[1]}] | (tie & favor_port1));
     assign pick_port0 = offers[0] & ~pick_port1;
     assign granted = pick_port0 | pick_port1;
     assign granted_write = pick_port1 ? use_write[1] : use_write[0];
@@ -173,66 +262,53 @@ module subchannel_router #(
       end
     end
 
-    // Header register
+    // Registered grants
+    logic [1:0]                  read_taken;
+    logic [DATA_SLICES-1:0][1:0] data_from;
+    logic [1:0]                  data_next;
+
+    for (genvar port = 0; port < 2; port++) begin : g_data_next
+      assign data_next[port] = write_grant_by[subchannel][port] | write_taken[port];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         req_valid[subchannel] <= 1'b0;
         req_wbeat[subchannel] <= 1'b0;
+        read_taken <= '0;
+        write_taken <= '0;
+        data_from <= '0;
       end else begin
         req_valid[subchannel] <= granted;
         req_wbeat[subchannel] <= beat_arrives;
+        read_taken <= read_grant_by[subchannel];
+        write_taken <= write_grant_by[subchannel];
+        data_from <= {DATA_SLICES{data_next}};
       end
     end
 
     always_ff @(posedge clk) begin
       req_write[subchannel] <= granted_write;
       req_port[subchannel] <= pick_port1;
-      if (granted_write) begin
-        req_rank[subchannel] <= write_rank[pick_port1];
-        req_bank_group[subchannel] <= write_bank_group[pick_port1];
-        req_bank[subchannel] <= write_bank[pick_port1];
-        req_row[subchannel] <= write_row[pick_port1];
-        req_column[subchannel] <= write_column[pick_port1];
-        req_qos[subchannel] <= write_qos[pick_port1];
-        req_slot[subchannel] <= 8'd0;
-      end else begin
-        req_rank[subchannel] <= read_rank[pick_port1];
-        req_bank_group[subchannel] <= read_bank_group[pick_port1];
-        req_bank[subchannel] <= read_bank[pick_port1];
-        req_row[subchannel] <= read_row[pick_port1];
-        req_column[subchannel] <= read_column[pick_port1];
-        req_qos[subchannel] <= read_qos[pick_port1];
-        req_slot[subchannel] <= read_slot[pick_port1];
-      end
     end
 
-    // Write data register
-    // The gate opens whenever a write header of either port targets this
-    // subchannel, before the grant is known, or a second beat is due.
-    logic data_enable;
-    logic data_clk;
-    logic data_port;
+    // Header to the subchannel
+    header_t header;
 
-    assign data_enable = (write_valid[0] & (write_subchannel[0] == 2'(subchannel))) | (write_valid[1] & (write_subchannel[1] == 2'(subchannel))) | beat_arrives;
-    assign data_port = (granted & granted_write) ? pick_port1 : (second_beat[1] & (second_target[1] == 2'(subchannel)));
+    assign header = header_t'(({$bits(header_t){read_taken[0]}} & read_header[0]) | ({$bits(header_t){read_taken[1]}} & read_header[1]) | ({$bits(header_t){write_taken[0]}} & write_header[0]) | ({$bits(header_t){write_taken[1]}} & write_header[1]));
+    assign req_rank[subchannel] = header.rank;
+    assign req_bank_group[subchannel] = header.bank_group;
+    assign req_bank[subchannel] = header.bank;
+    assign req_row[subchannel] = header.row;
+    assign req_column[subchannel] = header.column;
+    assign req_qos[subchannel] = header.qos;
+    assign req_slot[subchannel] = header.slot;
 
-    clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (data_enable),
-      .test_enable (test_mode),
-      .gated_clk   (data_clk)
-    );
-
-    logic [255:0] data_stored;
-    logic [31:0]  strobe_stored;
-
-    always_ff @(posedge data_clk) begin
-      data_stored <= beat_data[data_port];
-      strobe_stored <= beat_strobe[data_port];
+    // Write data to the subchannel
+    for (genvar slice = 0; slice < DATA_SLICES; slice++) begin : g_slice
+      assign req_wdata[subchannel][SLICE_BITS*slice +: SLICE_BITS] = ({SLICE_BITS{data_from[slice][0]}} & beat_stored[0][SLICE_BITS*slice +: SLICE_BITS]) | ({SLICE_BITS{data_from[slice][1]}} & beat_stored[1][SLICE_BITS*slice +: SLICE_BITS]);
+      assign req_wstrb[subchannel][STROBE_BITS*slice +: STROBE_BITS] = ({STROBE_BITS{data_from[slice][0]}} & strobe_stored[0][STROBE_BITS*slice +: STROBE_BITS]) | ({STROBE_BITS{data_from[slice][1]}} & strobe_stored[1][STROBE_BITS*slice +: STROBE_BITS]);
     end
-
-    assign req_wdata[subchannel] = data_stored;
-    assign req_wstrb[subchannel] = strobe_stored;
 
     assign busy[subchannel] = (read_count != '0) | (write_count != '0) | req_valid[subchannel] | req_wbeat[subchannel];
   end
@@ -244,20 +320,21 @@ module subchannel_router #(
   end
 
   // Second beat and acknowledgement registers
-  // A write is acknowledged in the cycle where its header reaches the subchannel.
+  // A write is acknowledged in the cycle where its header reaches the
+  // subchannel. The acknowledgement has its own copy of the grant register,
+  // since it goes to the response units, away from the router.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_beat <= '0;
+      ack_valid <= '0;
     end else begin
       second_beat <= write_grant;
+      ack_valid <= write_grant;
     end
   end
 
-  assign ack_valid = second_beat;
-
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      second_target[port] <= write_subchannel[port];
       ack_source[port] <= write_source[port];
       ack_tag[port] <= write_tag[port];
     end

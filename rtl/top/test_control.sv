@@ -30,12 +30,12 @@ module test_control (
   output logic         mbist_fail,
   output logic [17:0]  mbist_fail_map,
 
-  output logic         tracker_bist_active,
-  output logic         tracker_bist_ce,
-  output logic         tracker_bist_we,
-  output logic [7:0]   tracker_bist_addr,
-  output logic [63:0]  tracker_bist_wr_data,
-  input  logic [127:0] tracker_rd_data
+  output logic [1:0]       tracker_bist_active,
+  output logic [1:0]       tracker_bist_ce,
+  output logic [1:0]       tracker_bist_we,
+  output logic [1:0][7:0]  tracker_bist_addr,
+  output logic [1:0][63:0] tracker_bist_wr_data,
+  input  logic [1:0][63:0] tracker_rd_data
 );
 
   // Reset synchronizers
@@ -77,44 +77,49 @@ module test_control (
 
   assign request = start_synced | mbist_request;
 
-  // Tracker BIST engine
-  logic         engine_run;
-  logic         engine_done;
-  logic [1:0]   engine_fail;
-  logic         engine_wr_en;
-  logic [7:0]   engine_wr_addr;
-  // Solid backgrounds only, so the mask is never used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]  engine_wr_mask;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic         engine_rd_en;
-  logic [7:0]   engine_rd_addr;
+  // Tracker BIST engines
+  // The two tracker macros stand at opposite ends of the north strip, so each
+  // has an engine of its own that can be placed beside it.
+  logic       engine_run;
+  logic [1:0] engine_done;
+  logic [1:0] engine_fail;
 
-  memory_bist #(
-    .MACROS      (2),
-    .ADDR_BITS   (8),
-    .MASKED_PASS (0)
-  ) u_tracker_bist (
-    .clk          (clk),
-    .rst_n        (local_rst_n),
-    .run          (engine_run),
-    .done         (engine_done),
-    .fail         (engine_fail),
-    .bist_active  (tracker_bist_active),
-    .bist_wr_en   (engine_wr_en),
-    .bist_wr_addr (engine_wr_addr),
-    .bist_wr_data (tracker_bist_wr_data),
-    .bist_wr_mask (engine_wr_mask),
-    .bist_rd_en   (engine_rd_en),
-    .bist_rd_addr (engine_rd_addr),
-    .rd_data      (tracker_rd_data)
-  );
+  for (genvar tracker = 0; tracker < 2; tracker++) begin : g_tracker_bist
+    logic        wr_en;
+    logic [7:0]  wr_addr;
+    // Solid backgrounds only, so the mask is never used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] wr_mask;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        rd_en;
+    logic [7:0]  rd_addr;
 
-  // The tracker macros have a single port, and the engine never reads and
-  // writes in one cycle
-  assign tracker_bist_ce = engine_wr_en | engine_rd_en;
-  assign tracker_bist_we = engine_wr_en;
-  assign tracker_bist_addr = engine_wr_en ? engine_wr_addr : engine_rd_addr;
+    memory_bist #(
+      .MACROS      (1),
+      .ADDR_BITS   (8),
+      .MASKED_PASS (0)
+    ) u_engine (
+      .clk          (clk),
+      .rst_n        (local_rst_n),
+      .run          (engine_run),
+      .done         (engine_done[tracker]),
+      .fail         (engine_fail[tracker]),
+      .bist_active  (tracker_bist_active[tracker]),
+      .bist_wr_en   (wr_en),
+      .bist_wr_addr (wr_addr),
+      .bist_wr_data (tracker_bist_wr_data[tracker]),
+      .bist_wr_mask (wr_mask),
+      .bist_rd_en   (rd_en),
+      .bist_rd_addr (rd_addr),
+      .rd_data      (tracker_rd_data[tracker])
+    );
+
+    // The tracker macros have a single port, and the engine never reads and
+    // writes in one cycle
+    assign tracker_bist_ce[tracker] = wr_en | rd_en;
+    assign tracker_bist_we[tracker] = wr_en;
+    assign tracker_bist_addr[tracker] = wr_en ? wr_addr : rd_addr;
+  end
 
   // Drain check
   // Idle must hold for two cycles, so that the last commands have passed the
@@ -148,8 +153,8 @@ module test_control (
   logic        all_done;
   logic        any_done;
 
-  assign all_done = engine_done & (subchannel_mbist_done == 4'hF);
-  assign any_done = engine_done | (subchannel_mbist_done != 4'h0) | tracker_bist_active;
+  assign all_done = (engine_done == 2'b11) & (subchannel_mbist_done == 4'hF);
+  assign any_done = (engine_done != 2'b00) | (subchannel_mbist_done != 4'h0) | (tracker_bist_active != 2'b00);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin

@@ -148,6 +148,32 @@ module top_smoke_tb;
     end
   endtask
 
+  // Reset gating
+  // Each handshake output is ANDed with its reset synchronizer's output, and
+  // the constraints take that synchronizer's release off the pin's timing,
+  // which holds only while the gate's other input is 0 in the cycle where the
+  // synchronizer releases.
+  int   handshake_releases = 0;
+  int   apb_releases = 0;
+  logic handshake_released_before = 1'b0;
+  logic apb_released_before = 1'b0;
+
+  always @(posedge clk) begin
+    handshake_released_before <= dut.handshake_rst_n;
+    if (dut.handshake_rst_n === 1'b1 && handshake_released_before === 1'b0) begin
+      handshake_releases++;
+      check(dut.ready_reg == 2'b00 && dut.rsp_valid_reg == 2'b00, $sformatf("mesh gates released with ready %b and rsp_valid %b behind them", dut.ready_reg, dut.rsp_valid_reg));
+    end
+  end
+
+  always @(posedge pclk) begin
+    apb_released_before <= dut.u_apb_bridge.apb_rst_n;
+    if (dut.u_apb_bridge.apb_rst_n === 1'b1 && apb_released_before === 1'b0) begin
+      apb_releases++;
+      check(dut.u_apb_bridge.pready_reg == 1'b0, "pready gate released with pready 1 behind it");
+    end
+  end
+
   // Watchdog
   initial begin
     #20ms;
@@ -489,6 +515,7 @@ module top_smoke_tb;
       @(posedge clk);
     end
     check(req_ready == 2'b11, "ports did not open after the second reset");
+    check(handshake_releases == 2 && apb_releases == 1, $sformatf("%0d mesh and %0d APB gate releases seen, 2 and 1 expected", handshake_releases, apb_releases));
 
     if (failures == 0) begin
       $display("BENCH PASS");
