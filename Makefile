@@ -27,7 +27,8 @@ PARTITION_PARAMETERS ?=
 macro_lefs = $(foreach macro,$(1),$(VIEWS_DIR)/$(macro).lef)
 macro_libs = $(foreach macro,$(1),$(VIEWS_DIR)/$(macro)_$(2).lib)
 
-.PHONY: all synth-partition floorplan-partition place-partition partition-place ci-partition clean-partition FORCE
+.PHONY: all synth-partition floorplan-partition place-partition partition-place cts-partition route-partition \
+        eco-partition finish-partition handoff-partition ci-partition clean-partition FORCE
 all: place-partition
 
 # Content stamps
@@ -43,9 +44,14 @@ endef
 partition_env = DESIGN=$(PARTITION) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PARTITION_DIR) \
                 SDC_FILE=$(PARTITION_SDC) FLOW_DIR=$(PARTITION_FLOW) \
                 MACRO_LEFS="$(call macro_lefs,$(PARTITION_MACROS))" \
-                MACRO_LIBS="$(call macro_libs,$(PARTITION_MACROS),SS)"
+                MACRO_LIBS="$(call macro_libs,$(PARTITION_MACROS),SS)" \
+                MACRO_LIBS_SS="$(call macro_libs,$(PARTITION_MACROS),SS)" \
+                MACRO_LIBS_TT="$(call macro_libs,$(PARTITION_MACROS),TT)" \
+                MACRO_LIBS_FF="$(call macro_libs,$(PARTITION_MACROS),FF)"
 partition_common = $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/load.tcl $(PARTITION_SDC) \
                    $(call macro_lefs,$(PARTITION_MACROS)) $(call macro_libs,$(PARTITION_MACROS),SS)
+# Stages behind the clock tree time both corners
+partition_corners = flow/corners.tcl $(call macro_libs,$(PARTITION_MACROS),FF)
 
 # Synthesis
 $(PARTITION_DIR)/synth.stamp: FORCE
@@ -65,7 +71,7 @@ partition_stage_inputs = $(if $(filter floorplan,$(1)),$(PARTITION_DIR)/synth.v,
 
 define partition_stage
 $(PARTITION_DIR)/$(1).stamp: $(call partition_stage_inputs,$(1),$(2)) FORCE
-	$$(call stamp,$(call partition_stage_inputs,$(1),$(2)) $(PARTITION_FLOW)/$(1).tcl $(partition_common) \
+	$$(call stamp,$(call partition_stage_inputs,$(1),$(2)) $(PARTITION_FLOW)/$(1).tcl $(partition_common) $(3) \
 	  $(PNR_SCRIPTS),$(PNR_RUN) $(PLATFORM_DIR) $(PARTITION_MACROS))
 
 $(PARTITION_DIR)/$(1).odb: $(PARTITION_DIR)/$(1).stamp
@@ -77,6 +83,55 @@ $(eval $(call partition_stage,floorplan,synth))
 $(eval $(call partition_stage,pdn,floorplan))
 $(eval $(call partition_stage,scan,pdn))
 $(eval $(call partition_stage,place,scan))
+$(eval $(call partition_stage,cts,place,$(partition_corners)))
+$(eval $(call partition_stage,route,cts,$(partition_corners)))
+$(eval $(call partition_stage,eco,route,$(partition_corners)))
+$(eval $(call partition_stage,finish,eco,$(partition_corners)))
+
+# Layout stream: the routed DEF with the cells' GDS, the write-buffer macros left as black boxes
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/finish.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(call macro_lefs,$(PARTITION_MACROS))" \
+	  -rd cells="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  -rd black_boxes="$(PARTITION_MACROS)" -rd design=$(PARTITION) \
+	  -rd def_in=$(PARTITION_DIR)/final.def -rd gds_out=$@ > $(PARTITION_DIR)/merge_gds.log 2>&1 \
+	  || { tail -20 $(PARTITION_DIR)/merge_gds.log; rm -f $@; exit 1; }
+
+# Hand-off views
+# The SPEF and SDC come from one session, the abstract and each corner's timing view from
+# sessions of their own. The timing views read an SDC without the input driving cells, which a
+# timing model would otherwise count into every arc.
+PARTITION_HANDOFF := $(BUILD)/handoff/$(PARTITION)
+partition_views = $(PARTITION_HANDOFF)/$(PARTITION).lef $(PARTITION_HANDOFF)/$(PARTITION).spef \
+                  $(foreach corner,SS TT FF,$(PARTITION_HANDOFF)/$(PARTITION)_$(corner).lib)
+partition_view_run = $(partition_env) HANDOFF_DIR=$(PARTITION_HANDOFF) VIEW=$(1) \
+  $(PNR_RUN) -log $(PARTITION_HANDOFF)/$(1).log flow/views.tcl > /dev/null \
+  || { tail -30 $(PARTITION_HANDOFF)/$(1).log; exit 1; }
+
+$(PARTITION_HANDOFF)/views.stamp: $(PARTITION_DIR)/finish.odb FORCE
+	$(call stamp,$(PARTITION_DIR)/final.odb flow/views.tcl $(partition_common) $(partition_corners) \
+	  $(call macro_libs,$(PARTITION_MACROS),TT) $(PNR_SCRIPTS),$(PNR_RUN) $(PLATFORM_DIR) $(PARTITION_MACROS))
+
+$(PARTITION_HANDOFF)/$(PARTITION).spef: $(PARTITION_HANDOFF)/views.stamp
+	$(call partition_view_run,parasitics)
+
+$(PARTITION_HANDOFF)/$(PARTITION).lef: $(PARTITION_HANDOFF)/views.stamp
+	$(call partition_view_run,abstract)
+
+$(PARTITION_HANDOFF)/timing.sdc: $(PARTITION_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(PARTITION_HANDOFF)/$(PARTITION)_%.lib: $(PARTITION_HANDOFF)/$(PARTITION).spef $(PARTITION_HANDOFF)/timing.sdc
+	$(call partition_view_run,$*)
+
+$(PARTITION_HANDOFF)/$(PARTITION).gds: $(PARTITION_DIR)/final.gds
+	cp $< $@
+
+$(PARTITION_HANDOFF)/$(PARTITION).v: $(PARTITION_DIR)/finish.odb
+	@mkdir -p $(@D)
+	cp $(PARTITION_DIR)/final.v $@
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 $(PARTITION_DIR)/place.png: $(PARTITION_DIR)/place.odb flow/picture.tcl
@@ -88,9 +143,26 @@ synth-partition: $(PARTITION_DIR)/synth.v
 floorplan-partition: $(PARTITION_DIR)/pdn.odb
 place-partition: $(PARTITION_DIR)/place.odb $(PARTITION_DIR)/place.png
 partition-place: place-partition
+cts-partition: $(PARTITION_DIR)/cts.odb
+route-partition: $(PARTITION_DIR)/route.odb
+eco-partition: $(PARTITION_DIR)/eco.odb
+finish-partition: $(PARTITION_DIR)/finish.odb $(PARTITION_DIR)/final.gds
+handoff-partition: $(partition_views) $(PARTITION_HANDOFF)/$(PARTITION).gds $(PARTITION_HANDOFF)/$(PARTITION).v
 
-# CI runs the partition's flow as far as it goes
-ci-partition: place-partition
+# CI runs the partition's flow at full size through detailed routing, and fails on a router
+# violation or on negative slack at the routed stage
+partition_route_faults = awk '($$1 == "drc_count" && $$2 > 0) || ($$1 ~ /_wns_/ && $$2 < 0) \
+  { print FILENAME ": " $$0; faults = 1 } END { exit faults }'
+ci-partition: place-partition route-partition
+	@$(partition_route_faults) $(PARTITION_DIR)/route_figures.txt
 
 clean-partition:
-	rm -rf $(PARTITION_DIR)
+	rm -rf $(PARTITION_DIR) $(PARTITION_HANDOFF)
+
+# Top level
+include flow/top/top.mk
+
+all: place-top
+
+.PHONY: ci-top
+ci-top: place-top

@@ -29,6 +29,12 @@ lef = "views/sram_2p_128x64.lef"
 lib = { slow = "views/sram_2p_128x64_SS.lib", typical = "views/sram_2p_128x64_TT.lib", fast = "views/sram_2p_128x64_FF.lib" }
 model = ["views/sram_fault_pkg.sv", "views/sram_2p_128x64.v"]
 
+# The trackers' macro sits in the rest of the RTL that the bench runs around
+# the partition, so the bench needs its model.
+[[macro]]
+name = "sram_1p_256x64"
+model = ["views/sram_1p_256x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/subchannel_scheduler.sdc"]
