@@ -14,7 +14,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # comes out in whichever strip is nearer, and the first trials left router and response registers
 # under the south edge. Until repair, every cell is therefore held to its strip by the data flow:
 # the DFI port registers and the cells on the DFI ports to the south strip, the APB bridge and the
-# cells on the west ports to the west strip, and all others to the north strip.
+# cells on the west ports to the west strip, and all others to the north strip. test_mode and
+# scan_en are west ports too, but they reach every clock gate and reset multiplexer of the top, so
+# they place nothing: the first trials had every clock gate of the router and the ingress at the
+# west edge, a die's width away from its registers.
 set partition_box [list 1e12 1e12 -1e12 -1e12]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -45,7 +48,7 @@ proc port_side {inst} {
       if {[string match dfi* $name]} {
         return south
       }
-      if {[regexp {^(apb_|pclk|presetn|scan_|test_mode|mbist_)} $name]} {
+      if {[regexp {^(apb_|pclk|presetn|scan_in|scan_out|mbist_)} $name]} {
         return west
       }
     }

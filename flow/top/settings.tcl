@@ -61,6 +61,13 @@ set supply_voltage    0.63
 set m6_m7_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
 
+# Scan
+# Chains 0 to 15 run on clk through the four partitions and back west through the top, chain 16
+# runs on pclk through the top alone.
+set scan_chains       16
+set scan_pclk_chain   16
+set lockup_master     DLLx1_ASAP7_75t_L
+
 # Placement
 # The strips are packed tight, because the flat utilization counts them against the partitions.
 set place_density     0.85

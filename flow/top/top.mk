@@ -4,11 +4,12 @@ TOP        := bannerstone_sch
 TOP_DIR    := $(BUILD)/$(TOP)
 TOP_FLOW   := flow/top
 TOP_SDC    := constraints/$(TOP).sdc
-TOP_RTL    ?= $(filter-out %/write_buffer_ram.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
+TOP_RTL    ?= $(filter-out %/write_buffer_ram.sv,$(wildcard rtl/common/*.sv)) rtl/partition/subchannel_pkg.sv \
+              $(wildcard rtl/top/*.sv)
 TOP_MACROS := sram_1p_256x64
 
-# The partition enters the top as the abstract that its flow writes from its placed database.
-PARTITION_VIEWS ?= $(PARTITION_DIR)
+# The partition enters the top as the abstract and timing views of its hand-off.
+PARTITION_VIEWS ?= $(BUILD)/handoff/$(PARTITION)
 PARTITION_LEF   ?= $(PARTITION_VIEWS)/$(PARTITION).lef
 PARTITION_LIB   ?= $(PARTITION_VIEWS)/$(PARTITION)_SS.lib
 
