@@ -166,3 +166,6 @@ all: place-top
 
 .PHONY: ci-top
 ci-top: place-top
+
+# Equivalence of the routed partition with its RTL
+include tools/equivalence.mk

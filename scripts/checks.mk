@@ -19,18 +19,25 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOORPLAN_CHECK := $(CHECK_PYTHON) scripts/check_floorplan.py
 CHECK_CASES     := tests/cases
 
-.PHONY: check-floorplan check-utilization check-vt check-scripts-fail
+.PHONY: check-floorplan check-floorplan-partition check-floorplan-top check-utilization check-vt check-scripts-fail
 
 # Run a check into its log and show it; a failure is kept in $$status so that every level runs.
 define run_check
 	{ $(2); } > $(CHECK_DIR)/$(1).log 2>&1 || status=1; cat $(CHECK_DIR)/$(1).log
 endef
 
-check-floorplan:
+check-floorplan: check-floorplan-partition check-floorplan-top
+
+check-floorplan-partition:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	$(call run_check,floorplan_subchannel_scheduler,$(FLOORPLAN_CHECK) subchannel_scheduler $(PARTITION_PLACED) \
 	  --lef $(CHECK_LEFS) --settings $(wildcard flow/partition/*.tcl)); \
+	exit $$status
+
+check-floorplan-top:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
 	$(call run_check,floorplan_bannerstone_sch,$(FLOORPLAN_CHECK) bannerstone_sch $(TOP_PLACED) \
 	  --lef $(CHECK_LEFS) $(TOP_PARTITION_LEF) --settings $(wildcard flow/top/*.tcl) \
 	  --partition-def $(PARTITION_PLACED)); \
