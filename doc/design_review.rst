@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Bannerstone-SCH was reviewed before design work in independent readings that were given only the requirements and the architecture description. Each reading worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that it could show with a failing case. The first review was split into three readings, one for ordinary operation, one for limits, errors and mode changes, and one for the budgets. It gave cases 1 to 11. A second review of the same kind, on the fixed architecture, gave cases 12 to 17. Every fix below is part of the :doc:`specification` and :doc:`interface`, and case 17 is still open.
+The architecture of Bannerstone-SCH was reviewed before design work in independent readings that were given only the requirements and the architecture description. Each reading worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that it could show with a failing case. The first review was split into three readings, one for ordinary operation, one for limits, errors and mode changes, and one for the budgets. It gave cases 1 to 11. A second review of the same kind, on the fixed architecture, gave cases 12 to 17. Cases 18 and 19 were found later, by the pick pipeline model and by the testbench's workload run. Every fix below is part of the :doc:`specification` and :doc:`interface`. Cases 17 and 19 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ The architecture of Bannerstone-SCH was reviewed before design work in independe
    * - 12
      - A request enqueued in the cycle in which its matching write is picked merges into a line that is being streamed out, or a read waits for a column command that has already issued and never comes.
      - serious
-     - Each enqueue match is checked again against the current and the registered pick. A write whose matched write has been picked takes its own entry and buffer line, and a read does not wait for it.
+     - A write may merge until the cycle in which its match is picked, because its beats reach the buffer before the burst reads the line (``WL`` at least 4); a read matching a write picked in its own cycle is released by that pick. The pick pipeline model checks the stricter form, in which such a write takes its own entry.
      - ``ordering``, pick pipeline model
    * - 13
      - After a reset of ``clk`` alone the DRAM still has open rows and may be refreshing, so the first ACT can hit an open bank.
@@ -95,7 +95,17 @@ The architecture of Bannerstone-SCH was reviewed before design work in independe
    * - 17
      - The flat top utilization of 62% cannot be reached with a 30 um north strip. The four partitions with only a 32 um strip over them already come to 61.4%.
      - serious, open
-     - None yet. The floorplan will try routing the east-west buses over the partitions' north rows, moving the tracker macros out of the strip, and 3 um channels, each reviewed before it lands. The figure stays in ``signoff/pending`` until met.
-     - utilization script, floorplan check
+     - The top's floorplan routes the east-west buses over the partitions in a 20 um band of M4 and M6 that the partitions leave free along their north edge, with 3 um channels and a 24 um north strip. On build-only partition views that gave 61.5% before the top's scan swap, with no global-route overflow. The band is not yet cut into the partition's abstract, so the figure stays open.
+     - utilization script, floorplan check, global-route congestion map
+   * - 18
+     - Found by the pick pipeline model: during a write drain every read is held, including a read that a queued write waits for, so nothing can issue again.
+     - serious
+     - A read that a later request to its line waits for may issue in either batching mode.
+     - pick pipeline model, ``ordering``
+   * - 19
+     - Found by the workload run: with 16 entries per queue the next hit to a bank is not yet queued when its column command issues, so the page policy closes every row and each access pays an ACT. The command bus then saturates at 55% of column slots against the 80% limit.
+     - serious, open
+     - Close on conflict (auto-precharge only when another queued entry needs the bank on another row) is being tried; refresh must then precharge the rows left open.
+     - ``workload`` (``FIGURE column_slot_pct``)
 
 The first review also checked these and found them to hold: the 7-cycle path from request to activate and the wake-up of the root gate, the write buffer's 64 lines against 40 write entries plus the lines that wait out the write latency, the tracker word (58 of 64 bits), the port rates at a balanced mix, the port budgets from register to pin, the split of the IR-drop limit, the partition's area, and the pin pitch on every edge. Idle power was estimated at 20 to 28 mW against a budget of about 25 mW. That is too close to call, so it is measured from the first power run on.

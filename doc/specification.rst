@@ -126,7 +126,7 @@ On enqueue the line address of the request is compared with every entry of both 
    * - write, a queued write to the line, a younger read to it waiting
      - The write takes a new entry and buffer line behind that read.
 
-The compare sees the queues as registered, so an entry whose column command is being picked in this cycle, or sits in the command register from the previous cycle, still looks queued. Each match is therefore checked again against the current and the registered pick. A write whose matched write has been picked takes its own entry and buffer line, because that line is being streamed out. A read does not wait for a write, and a write does not wait for a read, whose column command has already been picked. Without this check the first case loses bytes and the second leaves a request waiting for a command that never comes.
+The compare sees the queues as registered, so an entry whose column command is being picked in this cycle still looks queued. The RTL handles this case without a second compare. A write may merge into a write whose column command is picked in the same cycle, because its two beats reach the buffer before the burst reads the line: the buffer is read from ``WL - 3`` cycles after the command, and ``WL`` is at least 4. A request whose match was picked a cycle earlier no longer finds it and takes its own entry. A read that matches a write picked in its own cycle is released by that pick. The ``ordering`` run drives exact-cycle collisions of both kinds and checks the data and that every request is answered. Note that the pick pipeline model checks the stricter rule (a write whose match has been picked takes its own entry), so the merge-until-pick form rests on the testbench alone.
 
 Two Murphi models cover these rules at the smallest size at which requests collide (``make model``). The message model follows each request from the mesh ports through the trackers and the router into one partition, with an abstract picker. The pick pipeline model follows the enqueue compare and the pick cycle by cycle, with the recheck above.
 
