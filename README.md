@@ -28,9 +28,9 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the full RTL of both levels and the macro views with their generator; the testbench with twelve runs, eleven of which pass in Verilator and all twelve in the simulator; synthesis of both levels; the partition through routing, ECO, fill, GDS and hand-off views, with 0 router violations and positive slack in the flow; the top's floorplan, bump-fed power grid and placement.
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the full RTL of both levels and the macro views with their generator; the testbench with twelve runs, which all pass under the sign-off command's bench check and in the simulator; synthesis of both levels; the partition through routing, ECO, fill, GDS and hand-off views, with 0 router violations and positive slack in the flow; the top's floorplan, bump-fed power grid and placement.
 
-Open, each listed in `signoff/pending` or in `runs/README.rst`: the sustained workload (55% against 80%), the mutants at both levels, the top's placed timing, the top's scan chains, clock tree and routing, ten slew misses in the routed partition, the equivalence proof of the routed partition (the run did not finish in its time budget), flat utilization at the top (61.5% against 62%), IR drop and idle power, and a whole sign-off run at each level.
+Open, each listed in `signoff/pending` or in `runs/README.rst`: the `reset_min` run in the project's own Verilator build (`tb/bench.mk`), where an APB read in flight when `rst_n` asserts ends without `pslverr`, while the sign-off command's build and the simulator pass it, which points at a race in the APB bridge's reset path; the sustained workload (55% against 80%), the mutants at both levels, the top's placed timing, the top's scan chains, clock tree and routing, ten slew misses in the routed partition, the equivalence proof of the routed partition (the run did not finish in its time budget), flat utilization at the top (61.5% against 62%), IR drop and idle power, and a whole sign-off run at each level.
 
 ## Using the repository
 
