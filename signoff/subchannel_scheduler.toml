@@ -33,6 +33,8 @@ model = ["views/sram_fault_pkg.sv", "views/sram_2p_128x64.v"]
 # the partition, so the bench needs its model.
 [[macro]]
 name = "sram_1p_256x64"
+lef = "views/sram_1p_256x64.lef"
+lib = { slow = "views/sram_1p_256x64_SS.lib", typical = "views/sram_1p_256x64_TT.lib", fast = "views/sram_1p_256x64_FF.lib" }
 model = ["views/sram_1p_256x64.v"]
 
 [[mode]]

@@ -1304,7 +1304,7 @@ module bannerstone_tb;
            at + fillers + index);
     for (int index = 0; index < 2; index++)
       send(0, 0, bank_line(subchannel, banks[fillers + writes + index], order_row, random_range(0, 63)), 15, '1,
-           at + fillers + writes + index);
+           at + fillers + writes + 8 + 2 * index);
     order_settle(subchannel);
   endtask
 

@@ -680,20 +680,23 @@ module ddr5_dfi_model
     return 0;
   endfunction
 
-  // Whether the rules alone put the first entry ahead of the second
-  function automatic bit surely_ahead(queued_t first, queued_t second, longint at);
+  // Whether the rules alone put the first entry ahead of the second: 2 by urgency
+  // or age, 1 as a read over a write outside a batch, 0 if they need not
+  function automatic int surely_ahead(queued_t first, queued_t second, longint at);
     bit same_kind;
     same_kind = first.request.write == second.request.write;
     if (surely_urgent(first, at) && surely_not_urgent(second, at))
-      return 1;
+      return 2;
     if (surely_not_urgent(first, at) && surely_not_urgent(second, at)) begin
       if (same_kind)
-        return surely_older(first.request, second.request);
-      return !first.request.write && !batch_possible && !has_follower(second);
+        return surely_older(first.request, second.request) ? 2 : 0;
+      if (first.request.write || batch_possible || has_follower(second))
+        return 0;
+      return surely_older(first.request, second.request) ? 2 : 1;
     end
     if (same_kind && !first.deferred && !second.deferred && surely_urgent(first, at) && surely_urgent(second, at) &&
-        qos_urgent(first.request) == qos_urgent(second.request))
-      return surely_older(first.request, second.request);
+        qos_urgent(first.request) == qos_urgent(second.request) && surely_older(first.request, second.request))
+      return 2;
     return 0;
   endfunction
 
@@ -709,7 +712,7 @@ module ddr5_dfi_model
   endfunction
 
   // Able to issue: queued, first on its bank, and its command legal for a while
-  function automatic bit can_issue(int position, longint at);
+  function automatic bit can_issue(int position, longint at, longint slack);
     int bank;
     queued_t entry;
     entry = queued[position];
@@ -722,7 +725,7 @@ module ddr5_dfi_model
       if (index != position && request_bank(queued[index].request) == bank &&
           !surely_older(entry.request, queued[index].request))
         return 0;
-    return next_problem(entry.request, at - PICK_SLACK) == "";
+    return next_problem(entry.request, at - slack) == "";
   endfunction
 
   function automatic string entry_name(queued_t entry);
@@ -788,15 +791,20 @@ module ddr5_dfi_model
 
     if (order_checking[SUBCHANNEL]) begin
       picks_checked++;
+      // A request that the rules put ahead by urgency or age is taken as soon as its
+      // command is legal. Reads over writes allow for the batching flags, which
+      // follow the ready bits a cycle late.
       foreach (queued[index]) begin
-        bit ahead;
-        if (listed(index, chosen) || !can_issue(index, cycle))
+        int ahead;
+        if (listed(index, chosen))
           continue;
-        ahead = 1;
-        foreach (chosen[pick])
-          if (!surely_ahead(queued[index], queued[chosen[pick]], cycle))
-            ahead = 0;
-        if (ahead) begin
+        ahead = 2;
+        foreach (chosen[pick]) begin
+          int rule;
+          rule = surely_ahead(queued[index], queued[chosen[pick]], cycle);
+          ahead = rule < ahead ? rule : ahead;
+        end
+        if (ahead > 0 && can_issue(index, cycle, ahead == 2 ? 0 : PICK_SLACK)) begin
           violation($sformatf("%s for the %s, while the %s could issue and is ahead of it", command_name(command.kind),
                               entry_name(queued[chosen[0]]), entry_name(queued[index])));
           break;
@@ -861,7 +869,7 @@ module ddr5_dfi_model
       if (!queued[index].uncertain && next_problem(queued[index].request, cycle + 2) == "")
         other_kind[queued[index].request.write ? 0 : 1] = 1;
     foreach (queued[index])
-      if (can_issue(index, cycle) &&
+      if (can_issue(index, cycle, PICK_SLACK) &&
           (surely_urgent(queued[index], cycle) || !other_kind[queued[index].request.write])) begin
         violation($sformatf("no command for %0d cycles while the %s could issue", cycle - last_command,
                             entry_name(queued[index])));
