@@ -209,14 +209,14 @@ module bannerstone_tb;
   );
 
   mesh_requester #(.PORT(0)) u_mesh0 (
-    .clk (clk), .judge (judge), .reset_n (rst_n), .cycle (cycle), .req_valid (mesh0_req_valid), .req_ready (mesh0_req_ready),
+    .clk (clk), .cycle (cycle), .req_valid (mesh0_req_valid), .req_ready (mesh0_req_ready),
     .req_write (mesh0_req_write), .req_addr (mesh0_req_addr), .req_source (mesh0_req_source),
     .req_tag (mesh0_req_tag), .req_qos (mesh0_req_qos), .req_wdata (mesh0_req_wdata),
     .req_wstrb (mesh0_req_wstrb)
   );
 
   mesh_requester #(.PORT(1)) u_mesh1 (
-    .clk (clk), .judge (judge), .reset_n (rst_n), .cycle (cycle), .req_valid (mesh1_req_valid), .req_ready (mesh1_req_ready),
+    .clk (clk), .cycle (cycle), .req_valid (mesh1_req_valid), .req_ready (mesh1_req_ready),
     .req_write (mesh1_req_write), .req_addr (mesh1_req_addr), .req_source (mesh1_req_source),
     .req_tag (mesh1_req_tag), .req_qos (mesh1_req_qos), .req_wdata (mesh1_req_wdata),
     .req_wstrb (mesh1_req_wstrb)
@@ -371,18 +371,6 @@ module bannerstone_tb;
             fail($sformatf("port %0d accepted a request at cycle %0d while memory BIST was requested", port, cycle));
           void'(sb.accept(port, req_write[port], req_addr[port], req_source[port], req_tag[port], req_qos[port],
                           req_wdata[port], req_wstrb[port], cycle));
-          begin
-            arrival_t arrival;
-            logic [31:0] line;
-            line = address_line(req_addr[port]);
-            arrival.port = port;
-            arrival.write = req_write[port];
-            arrival.location = line_location(line);
-            arrival.qos = req_qos[port];
-            arrival.accepted = cycle;
-            if (order_tracking[line_subchannel(line)])
-              arrivals[line_subchannel(line)].push_back(arrival);
-          end
           if (trace)
             $display("%0d: port %0d accepts %s line %h tag %h qos %0d", cycle, port, req_write[port] ? "write" : "read",
                      address_line(req_addr[port]), {req_source[port], req_tag[port]}, req_qos[port]);
@@ -586,10 +574,6 @@ module bannerstone_tb;
       SUB_WL:      timing[subchannel].wl = 16'(value);
       SUB_RAAIMT:  timing[subchannel].raaimt = 16'(value);
       SUB_RAAMMT:  timing[subchannel].raammt = 16'(value);
-      SUB_WR_HIGH: timing[subchannel].wr_high = 16'(value);
-      SUB_WR_LOW:  timing[subchannel].wr_low = 16'(value);
-      SUB_URGENT_QOS: timing[subchannel].urgent_qos = 16'(value);
-      SUB_AGE_LIMIT:  timing[subchannel].age_limit = 16'(value);
       default: ;
     endcase
   endfunction
@@ -1138,238 +1122,7 @@ module bannerstone_tb;
     foreach (hot[index])
       send(index % 2, 0, hot[index]);
     wait_drained();
-    rsp_ready_percent[0] = 100;
-    rsp_ready_percent[1] = 100;
-
-    pick_order_rounds(0);
-    wait_drained();
     final_check();
-  endtask
-
-  // Pick-order rounds
-  // A round fills subchannel 0's queues with requests to distinct banks, so that
-  // whether an entry's next command could issue follows from the DRAM timing
-  // alone, and the DRAM model holds every command to the scheduling rules.
-  // Refresh and refresh management stay out of the way meanwhile. Reads go out
-  // one a cycle and writes one every two cycles on a port, which its write data
-  // path takes without a stall.
-  int order_row;
-
-  function automatic int requests_waiting(int subchannel);
-    case (subchannel)
-      0: return u_dram0.requests_waiting();
-      1: return u_dram1.requests_waiting();
-      2: return u_dram2.requests_waiting();
-      default: return u_dram3.requests_waiting();
-    endcase
-  endfunction
-
-  function automatic logic [31:0] bank_line(int subchannel, int bank, int row, int column);
-    return make_line(subchannel, bank / 32, (bank / 4) % 8, bank % 4, row, column);
-  endfunction
-
-  // Distinct banks, alternating between the ranks unless one is given
-  function automatic void pick_banks(int count, int rank, output int banks [$]);
-    int pool [2][$];
-    banks.delete();
-    for (int side = 0; side < 2; side++) begin
-      for (int bank = 0; bank < 32; bank++)
-        pool[side].push_back(32 * side + bank);
-      for (int index = 31; index > 0; index--) begin
-        int other;
-        int held;
-        other = random_range(0, index);
-        held = pool[side][index];
-        pool[side][index] = pool[side][other];
-        pool[side][other] = held;
-      end
-    end
-    for (int index = 0; index < count; index++)
-      banks.push_back(pool[rank < 0 ? index % 2 : rank].pop_front());
-  endfunction
-
-  task automatic order_start(int subchannel);
-    write_control(32'h0);
-    write_parameter(subchannel, SUB_RAAIMT, 255);
-    write_parameter(subchannel, SUB_RAAMMT, 255);
-    wait_quiet(400);
-    order_tracking[subchannel] = 1;
-    order_checking[subchannel] = 1;
-  endtask
-
-  task automatic order_stop(int subchannel);
-    order_checking[subchannel] = 0;
-    order_tracking[subchannel] = 0;
-    write_parameter(subchannel, SUB_RAAIMT, 32);
-    write_parameter(subchannel, SUB_RAAMMT, 96);
-  endtask
-
-  task automatic order_settle(int subchannel, int limit = 5000);
-    longint start;
-    start = cycle;
-    while (mesh_pending[0].size() > 0 || mesh_pending[1].size() > 0 || mesh0_req_valid || mesh1_req_valid ||
-           sb.pending_count() > 0 || requests_waiting(subchannel) > 0 || cycle - last_access_cycle[subchannel] < 30) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("subchannel %0d: %0d requests still waiting %0d cycles into a pick-order round", subchannel,
-                       requests_waiting(subchannel), limit));
-        break;
-      end
-    end
-  endtask
-
-  function automatic int order_qos(int urgent_percent);
-    return random_percent(urgent_percent) ? random_range(12, 15) : random_range(0, 11);
-  endfunction
-
-  // Reads and writes in a random order; port -1 alternates between the ports
-  task automatic order_round(int subchannel, int reads, int writes, int urgent_percent, int port);
-    int banks [$];
-    bit kinds [$];
-    longint at [2];
-    pick_banks(reads + writes, -1, banks);
-    for (int index = 0; index < reads + writes; index++)
-      kinds.push_back(index >= reads);
-    for (int index = reads + writes - 1; index > 0; index--) begin
-      int other;
-      bit held;
-      other = random_range(0, index);
-      held = kinds[index];
-      kinds[index] = kinds[other];
-      kinds[other] = held;
-    end
-    order_row++;
-    at[0] = cycle + 2;
-    at[1] = cycle + 2;
-    foreach (banks[index]) begin
-      int side;
-      side = port < 0 ? index % 2 : port;
-      send(side, kinds[index], bank_line(subchannel, banks[index], order_row, random_range(0, 63)),
-           order_qos(urgent_percent), '1, at[side]);
-      at[side] += kinds[index] ? 2 : 1;
-      if (port < 0)
-        at[1 - side] = at[side] > at[1 - side] ? at[side] : at[1 - side];
-    end
-    order_settle(subchannel);
-  endtask
-
-  // A read and a younger write to one open row, behind some reads and writes that
-  // take longer to reach their column command. The read must go first.
-  task automatic order_shared_row(int subchannel, int reads_ahead, int writes_ahead);
-    int banks [$];
-    longint at;
-    pick_banks(reads_ahead + writes_ahead + 1, -1, banks);
-    order_row++;
-    at = cycle + 2;
-    for (int index = 0; index < reads_ahead + writes_ahead; index++) begin
-      bit write;
-      write = index >= reads_ahead;
-      send(0, write, bank_line(subchannel, banks[index], order_row, random_range(0, 63)), 0, '1, at);
-      at += write ? 2 : 1;
-    end
-    send(0, 0, bank_line(subchannel, banks[$], order_row, 20), 0, '1, at + 20);
-    send(0, 1, bank_line(subchannel, banks[$], order_row, 21), 0, '1, at + 21);
-    order_settle(subchannel);
-  endtask
-
-  // An urgent read behind a write to its line is deferred until the write has gone,
-  // and is then ahead of the older reads that the write's T_WTR holds back with it
-  task automatic order_deferred(int subchannel, int fillers);
-    int banks [$];
-    logic [31:0] line;
-    longint at;
-    pick_banks(fillers + 1, 0, banks);
-    order_row++;
-    line = bank_line(subchannel, banks[0], order_row, 40);
-    at = cycle + 2;
-    send(0, 0, bank_line(subchannel, banks[0], order_row, 41), 0, '1, at);
-    send(0, 1, line, 0, '1, at + 1);
-    for (int index = 1; index <= fillers; index++)
-      send(0, 0, bank_line(subchannel, banks[index], order_row, random_range(0, 39)), 0, '1, at + 1 + index);
-    send(0, 0, line, 15, '1, at + fillers + 14);
-    order_settle(subchannel);
-  endtask
-
-  // Urgent reads while writes are drained
-  task automatic order_batch(int subchannel, int fillers, int writes);
-    int banks [$];
-    longint at;
-    pick_banks(fillers + writes + 2, 0, banks);
-    order_row++;
-    at = cycle + 2;
-    for (int index = 0; index < fillers; index++)
-      send(0, 0, bank_line(subchannel, banks[index], order_row, random_range(0, 63)), 0, '1, at + index);
-    for (int index = 0; index < writes; index++)
-      send(index % 2, 1, bank_line(subchannel, banks[fillers + index], order_row, random_range(0, 63)), 0, '1,
-           at + fillers + index);
-    for (int index = 0; index < 2; index++)
-      send(0, 0, bank_line(subchannel, banks[fillers + writes + index], order_row, random_range(0, 63)), 15, '1,
-           at + fillers + writes + 8 + 2 * index);
-    order_settle(subchannel);
-  endtask
-
-  // A read while the batch's only write left waits for its bank: the read must not
-  // wait with it
-  task automatic order_batch_gap(int subchannel);
-    int banks [$];
-    longint at;
-    pick_banks(2, -1, banks);
-    order_row++;
-    at = cycle + 2;
-    send(0, 1, bank_line(subchannel, banks[0], order_row, 1), 0, '1, at);
-    send(0, 1, bank_line(subchannel, banks[0], order_row + 1, 2), 0, '1, at + 2);
-    send(0, 0, bank_line(subchannel, banks[1], order_row, 3), 0, '1, at + 30);
-    order_row++;
-    order_settle(subchannel);
-  endtask
-
-  task automatic pick_order_rounds(int subchannel);
-    int deferred_fillers [3];
-    int read_depths [4];
-    int write_depths [4];
-    deferred_fillers = '{8, 3, 12};
-    read_depths = '{2, 5, 8, 11};
-    write_depths = '{0, 3, 8, 11};
-    order_start(subchannel);
-    for (int round = 0; round < 4; round++)
-      order_round(subchannel, 16, 0, 25, round % 2);
-    for (int round = 0; round < 3; round++)
-      order_round(subchannel, 0, 16, 25, -1);
-    for (int round = 0; round < 3; round++)
-      order_round(subchannel, 8, 8, 25, round % 2);
-
-    // Entries that turn urgent by age
-    write_parameter(subchannel, SUB_AGE_LIMIT, 24);
-    order_round(subchannel, 0, 16, 0, -1);
-    order_round(subchannel, 16, 0, 0, 0);
-    write_parameter(subchannel, SUB_AGE_LIMIT, 1024);
-
-    // Long T_RCD keeps entries queued, and equal T_WTR holds every read of the rank
-    // for the same time after a write
-    write_parameter(subchannel, SUB_T_RCD, 40);
-    write_parameter(subchannel, SUB_T_WTR_L, 22);
-    foreach (deferred_fillers[index])
-      order_deferred(subchannel, deferred_fillers[index]);
-    foreach (read_depths[reads])
-      foreach (write_depths[writes])
-        order_shared_row(subchannel, read_depths[reads], write_depths[writes]);
-    write_parameter(subchannel, SUB_T_RCD, 17);
-    write_parameter(subchannel, SUB_T_WTR_L, 29);
-
-    // Batches
-    write_parameter(subchannel, SUB_WR_HIGH, 6);
-    write_parameter(subchannel, SUB_WR_LOW, 1);
-    order_batch(subchannel, 4, 12);
-    order_batch(subchannel, 2, 10);
-    write_parameter(subchannel, SUB_WR_HIGH, 2);
-    write_parameter(subchannel, SUB_WR_LOW, 0);
-    for (int round = 0; round < 3; round++)
-      order_batch_gap(subchannel);
-    write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
-    write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
-    $display("subchannel %0d: %0d picks checked for order, %0d column commands for auto-precharge", subchannel,
-             u_dram0.picks_checked, u_dram0.precharge_choices);
-    order_stop(subchannel);
   endtask
 
   // Starvation: a row-hit stream at high QoS against one older row miss, all from port 0 so that

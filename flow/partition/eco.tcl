@@ -7,17 +7,47 @@ source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
 
+set block [ord::get_db_block]
+
 # Extracted parasitics
 extract_routed $results/eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 puts "Electrical violations: [report_electrical $results/eco_before_electrical.rpt]"
 
+# Cells before the repair
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Repair
-set masters [instance_masters]
 global_route -start_incremental
 repair_modes
-lassign [legalize_changes $masters] changed removed
+
+# Legalize only what changed
+# Cells that kept their place and size are locked while the new and resized ones are legalized, so
+# that the router has only their nets to redo.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+set removed [expr {[dict size $masters] + $changed - [llength [$block getInsts]]}]
+puts "ECO cells: $changed new or resized, $removed removed"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # Incremental route
 global_route -end_incremental

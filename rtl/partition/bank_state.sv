@@ -28,7 +28,6 @@ module bank_state
   output logic [3:0][63:0] access_ready,
   output logic [3:0][63:0] precharge_ready,
   output logic [63:0]      refresh_ready,
-  output logic [63:0]      open_banks,
   output logic             busy
 );
 
@@ -228,8 +227,6 @@ module bank_state
       busy <= command_valid | (|counting);
     end
   end
-
-  assign open_banks = bank_open;
 
   // Lookup for a request being enqueued
   // The table is read as registered and the command now in the register is

@@ -31,7 +31,6 @@ module queue_entry
   input  logic                    new_precharge_ready,
   input  logic                    new_auto_precharge,
   input  logic                    new_row_hit,
-  input  logic                    new_row_miss,
   input  logic                    new_previous_same_bank,
   input  logic                    new_previous_same_group,
   input  logic                    new_previous_same_rank,
@@ -57,7 +56,6 @@ module queue_entry
   input  logic [15:0]             group_activate_ready,
   input  logic                    blocked,
   input  logic                    other_hit,
-  input  logic                    other_miss,
 
   output logic                    valid,
   output logic                    row_hit,
@@ -194,16 +192,6 @@ module queue_entry
                         : (valid & open & ~hit & bank_precharge_ready[bank_id] & ~blocked);
   assign ready = column_ready | activate_ready | precharge_ready;
 
-  // Page policy
-  // A CAS closes its row only when another entry of the bank, or the request being
-  // enqueued, wants a different row and no other entry hits the open one. Any other
-  // row stays open for the next access to it, and a later miss precharges it.
-  logic conflict;
-  logic close_next;
-
-  assign conflict = other_miss | (new_row_miss & bank_match);
-  assign close_next = conflict & ~other_hit & ~(new_row_hit & bank_match);
-
   // State
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,7 +217,7 @@ module queue_entry
       column_ready <= column_next;
       activate_ready <= activate_next;
       precharge_ready <= precharge_next;
-      auto_precharge <= allocate ? new_auto_precharge : close_next;
+      auto_precharge <= allocate ? new_auto_precharge : (~other_hit & ~(new_row_hit & bank_match));
     end
   end
 

@@ -4,8 +4,7 @@
 // refreshed bank by bank with REFsb and an idle rank with REFab, and a rolling
 // activation count per bank asks for RFMsb. The chosen command is offered to the
 // picker from a register once its banks are closed, and while it is pressing its
-// banks take no ACT and the open ones are offered for precharge. The open banks of
-// a rank without queued entries are offered for precharge as well.
+// banks take no ACT and the open ones are offered for precharge.
 module refresh_control
   import subchannel_pkg::*;
 (
@@ -25,7 +24,6 @@ module refresh_control
   input  logic [1:0]    rank_occupied,
   input  logic [63:0]   refresh_ready,
   input  logic [63:0]   precharge_ready,
-  input  logic [63:0]   open_banks,
   input  logic [1:0]    rank_ready,
 
   output logic          maintenance_valid,
@@ -42,9 +40,7 @@ module refresh_control
   localparam logic signed [5:0] DEBT_HIGHEST = 6'sd16;
   localparam logic signed [5:0] DEBT_LOWEST = -6'sd8;
   localparam logic signed [5:0] DEBT_PULL_IN = -6'sd4;
-  // A same-bank refresh presses as soon as one is owed. Rows stay open after
-  // their last access, so its banks would seldom be found closed otherwise.
-  localparam logic signed [5:0] DEBT_PRESSING = 6'sd1;
+  localparam logic signed [5:0] DEBT_PRESSING = 6'sd8;
   localparam logic signed [5:0] DEBT_CRITICAL = 6'sd12;
 
   // Refresh-due capture and debt, on the free clock
@@ -138,9 +134,7 @@ module refresh_control
     logic       all_bank;
     logic       one_bank;
     logic [31:0] set;
-    logic [31:0] closing;
     logic [31:0] candidates;
-    logic        idle_open;
 
     for (genvar index = 0; index < 4; index++) begin : g_index
       logic [7:0] group_due;
@@ -198,11 +192,7 @@ module refresh_control
     assign in_set[32*r +: 32] = set;
     assign request_ready[r] = request_valid[r] & rank_ready[r]
                             & (&(~set | refresh_ready[32*r +: 32]));
-    // Rows stay open after the last access to them, so an idle rank closes its
-    // own. That keeps the banks closed for REFab and for the next request's ACT.
-    assign idle_open = ~rank_occupied[r] & (|open_banks[32*r +: 32]);
-    assign closing = ({32{request_pressing[r]}} & set) | {32{~rank_occupied[r]}};
-    assign candidates = {32{rank_ready[r]}} & closing & precharge_ready[32*r +: 32];
+    assign candidates = {32{request_pressing[r] & rank_ready[r]}} & set & precharge_ready[32*r +: 32];
     assign precharge_found[r] = |candidates;
 
     always_comb begin
@@ -214,8 +204,8 @@ module refresh_control
       end
     end
 
-    assign rank_wants[r] = all_bank | one_bank | management | idle_open;
-    assign rank_owes[r] = owes | management | idle_open;
+    assign rank_wants[r] = all_bank | one_bank | management;
+    assign rank_owes[r] = owes | management;
   end
 
   assign wanted = |rank_wants;

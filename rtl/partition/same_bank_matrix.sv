@@ -2,8 +2,7 @@
 // A pair's bit is written from the enqueue compare when either entry is allocated.
 // An entry is blocked when an entry ahead of it on its bank is an urgent miss, or a
 // row hit that the batching mode can issue and that waits for no other entry. It
-// is not the only row hit of its bank when another entry hits there too, and its
-// row is in the way when another entry of its bank misses.
+// is not the only row hit of its bank when another entry hits there too.
 module same_bank_matrix #(
   parameter int ENTRIES = 64,
   parameter int PAIRS   = ENTRIES * (ENTRIES - 1) / 2
@@ -14,10 +13,8 @@ module same_bank_matrix #(
   input  logic [PAIRS-1:0]   order,
   input  logic [ENTRIES-1:0] blocker,
   input  logic [ENTRIES-1:0] row_hit,
-  input  logic [ENTRIES-1:0] row_miss,
   output logic [ENTRIES-1:0] blocked,
-  output logic [ENTRIES-1:0] other_hit,
-  output logic [ENTRIES-1:0] other_miss
+  output logic [ENTRIES-1:0] other_hit
 );
 
   function automatic int pair(int first, int second);
@@ -59,7 +56,6 @@ module same_bank_matrix #(
 
     assign blocked[entry] = |(ahead & shared & blocker);
     assign other_hit[entry] = |(shared & row_hit);
-    assign other_miss[entry] = |(shared & row_miss);
   end
 
 endmodule

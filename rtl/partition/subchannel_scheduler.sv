@@ -274,7 +274,6 @@ module subchannel_scheduler
   logic [3:0][63:0] access_ready;
   logic [3:0][63:0] precharge_ready;
   logic [63:0]      refresh_ready;
-  logic [63:0]      open_banks;
   logic [63:0]      activate_block;
   logic             lookup_open;
   logic             lookup_hit;
@@ -294,7 +293,6 @@ module subchannel_scheduler
     .access_ready    (access_ready),
     .precharge_ready (precharge_ready),
     .refresh_ready   (refresh_ready),
-    .open_banks      (open_banks),
     .busy            (bank_busy)
   );
 
@@ -349,7 +347,6 @@ module subchannel_scheduler
     .rank_occupied          (rank_occupied),
     .refresh_ready          (refresh_ready),
     .precharge_ready        (precharge_ready[0]),
-    .open_banks             (open_banks),
     .rank_ready             (rank_ready),
     .maintenance_valid      (maintenance_valid),
     .maintenance_kind       (maintenance_kind),
@@ -369,7 +366,6 @@ module subchannel_scheduler
   logic [ENTRIES-1:0]       win;
   logic [ENTRIES-1:0]       blocked;
   logic [ENTRIES-1:0]       other_hit;
-  logic [ENTRIES-1:0]       other_miss;
   logic [ENTRIES-1:0]       valid;
   logic [ENTRIES-1:0]       row_hit;
   logic [ENTRIES-1:0]       waiting;
@@ -430,7 +426,6 @@ module subchannel_scheduler
   logic                  new_write_activate_ready;
   logic                  new_write_precharge_ready;
   logic                  new_row_hit;
-  logic                  new_row_miss;
   logic [ENTRIES-1:0]    issuable;
   logic                  new_previous_same_rank;
   logic                  new_previous_same_group;
@@ -460,7 +455,7 @@ module subchannel_scheduler
   // ahead of it, which keeps the compare of the urgency out of this path.
   assign blocker = (urgent & valid & ~row_hit) | (row_hit & issuable & ~waiting);
   assign new_blocked = |(bank_match & blocker);
-  assign new_auto_precharge = |(bank_match & ~row_hit) & ~|(bank_match & row_hit);
+  assign new_auto_precharge = ~|(bank_match & row_hit);
 
   assign new_bank_id = {enq_request.rank, enq_request.bank_group, enq_request.bank};
   assign new_group_id = {enq_request.rank, enq_request.bank_group};
@@ -470,7 +465,6 @@ module subchannel_scheduler
   assign new_activate_ready = ~lookup_open & new_access & activate_ready[new_group_id];
   assign new_precharge_ready = lookup_open & ~lookup_hit & precharge_ready[0][new_bank_id] & ~new_blocked;
   assign new_row_hit = enq_valid & ~merge & lookup_hit;
-  assign new_row_miss = enq_valid & ~merge & ~lookup_hit;
 
   // A write that merges takes no entry, so the free entry that captured it gets
   // no ready bits.
@@ -531,7 +525,6 @@ module subchannel_scheduler
     .new_precharge_ready  (new_precharge_ready),
     .new_auto_precharge   (new_auto_precharge),
     .new_row_hit          (new_row_hit),
-    .new_row_miss         (new_row_miss),
     .new_previous_same_bank  (new_previous_same_bank),
     .new_previous_same_group (new_previous_same_group),
     .new_previous_same_rank  (new_previous_same_rank),
@@ -550,7 +543,6 @@ module subchannel_scheduler
     .group_activate_ready (activate_ready),
     .blocked              (blocked[DEPTH-1:0]),
     .other_hit            (other_hit[DEPTH-1:0]),
-    .other_miss           (other_miss[DEPTH-1:0]),
     .valid                (valid[DEPTH-1:0]),
     .row_hit              (row_hit[DEPTH-1:0]),
     .waiting              (waiting[DEPTH-1:0]),
@@ -602,7 +594,6 @@ module subchannel_scheduler
     .new_precharge_ready  (new_write_precharge_ready),
     .new_auto_precharge   (new_auto_precharge),
     .new_row_hit          (new_row_hit),
-    .new_row_miss         (new_row_miss),
     .new_previous_same_bank  (new_previous_same_bank),
     .new_previous_same_group (new_previous_same_group),
     .new_previous_same_rank  (new_previous_same_rank),
@@ -621,7 +612,6 @@ module subchannel_scheduler
     .group_activate_ready (activate_ready),
     .blocked              (blocked[ENTRIES-1:DEPTH]),
     .other_hit            (other_hit[ENTRIES-1:DEPTH]),
-    .other_miss           (other_miss[ENTRIES-1:DEPTH]),
     .valid                (valid[ENTRIES-1:DEPTH]),
     .row_hit              (row_hit[ENTRIES-1:DEPTH]),
     .waiting              (waiting[ENTRIES-1:DEPTH]),
@@ -680,10 +670,8 @@ module subchannel_scheduler
     .order         (order),
     .blocker       (blocker),
     .row_hit       (row_hit),
-    .row_miss      (valid & ~row_hit),
     .blocked       (blocked),
-    .other_hit     (other_hit),
-    .other_miss    (other_miss)
+    .other_hit     (other_hit)
   );
 
   // Pick

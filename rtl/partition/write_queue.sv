@@ -27,7 +27,6 @@ module write_queue
   input  logic                         new_precharge_ready,
   input  logic                         new_auto_precharge,
   input  logic                         new_row_hit,
-  input  logic                         new_row_miss,
   input  logic                         new_previous_same_bank,
   input  logic                         new_previous_same_group,
   input  logic                         new_previous_same_rank,
@@ -50,7 +49,6 @@ module write_queue
   input  logic [15:0]                  group_activate_ready,
   input  logic [DEPTH-1:0]             blocked,
   input  logic [DEPTH-1:0]             other_hit,
-  input  logic [DEPTH-1:0]             other_miss,
 
   // Entries
   output logic [DEPTH-1:0]             valid,
@@ -132,7 +130,6 @@ module write_queue
       .new_precharge_ready  (new_precharge_ready),
       .new_auto_precharge   (new_auto_precharge),
       .new_row_hit          (new_row_hit),
-      .new_row_miss         (new_row_miss),
       .new_previous_same_bank  (new_previous_same_bank),
       .new_previous_same_group (new_previous_same_group),
       .new_previous_same_rank  (new_previous_same_rank),
@@ -152,7 +149,6 @@ module write_queue
       .group_activate_ready (group_activate_ready),
       .blocked              (blocked[entry]),
       .other_hit            (other_hit[entry]),
-      .other_miss           (other_miss[entry]),
       .valid                (valid[entry]),
       .row_hit              (row_hit[entry]),
       .waiting              (waiting[entry]),

@@ -161,9 +161,9 @@ module mesh_ingress (
   // Head of the port
   // The head is picked by one-hot selects that are registered with the
   // pointers, which gives a single AND-OR level on the router's path. The
-  // fields that the tracker and the write queue store, and each half of the
-  // line, have their own copies of the selects, so the copy on the router's
-  // path drives only the header's bits toward the router.
+  // tracker's copy of the fields and each half of the line have their own
+  // copy of the selects, so the copy on the router's path drives only the
+  // header's bits.
   header_t         head;
   write_header_t   alloc_fields;
   beat_t [1:0]     head_beat;
@@ -255,7 +255,7 @@ module mesh_ingress (
     );
 
     always_ff @(posedge queue_clk[entry]) begin
-      stored_header <= alloc_fields;
+      stored_header <= fields_of(head);
       stored_beat <= head_beat;
     end
 

@@ -24,18 +24,19 @@ unit_files_memory_bist := $(UNIT_MODELS) rtl/common/write_buffer_ram.sv rtl/part
 unit: unit-lint $(addprefix unit-,$(UNIT_TESTS))
 
 # Lint
+# A unit alone leaves the shared package's QUEUE_DEPTH unread, which is no fault of the unit.
 unit-lint:
-	verilator --lint-only --quiet -Wall rtl/partition/subchannel_pkg.sv rtl/partition/request_ingress.sv \
+	verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM rtl/partition/subchannel_pkg.sv rtl/partition/request_ingress.sv \
 	  --top-module request_ingress
-	verilator --lint-only --quiet -Wall rtl/partition/subchannel_pkg.sv rtl/partition/partition_registers.sv \
+	verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM rtl/partition/subchannel_pkg.sv rtl/partition/partition_registers.sv \
 	  --top-module partition_registers
-	verilator --lint-only --quiet -Wall rtl/partition/subchannel_pkg.sv rtl/partition/dfi_command.sv \
+	verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM rtl/partition/subchannel_pkg.sv rtl/partition/dfi_command.sv \
 	  --top-module dfi_command
-	verilator --lint-only --quiet -Wall $(UNIT_MODELS) rtl/common/write_buffer_ram.sv rtl/partition/write_buffer.sv \
+	verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $(UNIT_MODELS) rtl/common/write_buffer_ram.sv rtl/partition/write_buffer.sv \
 	  --top-module write_buffer
-	verilator --lint-only --quiet -Wall -GMACROS=4 -GADDR_BITS=7 -GMASKED_PASS=1 rtl/common/memory_bist.sv \
+	verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM -GMACROS=4 -GADDR_BITS=7 -GMASKED_PASS=1 rtl/common/memory_bist.sv \
 	  --top-module memory_bist
-	verilator --lint-only --quiet -Wall -GMACROS=1 -GADDR_BITS=8 -GMASKED_PASS=0 rtl/common/memory_bist.sv \
+	verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM -GMACROS=1 -GADDR_BITS=8 -GMASKED_PASS=0 rtl/common/memory_bist.sv \
 	  --top-module memory_bist
 
 # Both simulators, each with its log, its failures and its summary line
