@@ -9,7 +9,7 @@
 EQUIV_DIR     := $(realpath $(BUILD))/equivalence/$(PARTITION)
 EQUIV_LIBS    := $(realpath $(BUILD))/equivalence/libs
 EQUIV_KIT     := $(PLATFORM_DIR)/lib/NLDM
-EQUIV_BUDGET  := 1500
+EQUIV_BUDGET  := 900
 EQUIV_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(PARTITION).json'))['files']))")
 
 .PHONY: equivalence
