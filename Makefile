@@ -165,7 +165,7 @@ include flow/top/top.mk
 all: place-top
 
 .PHONY: ci-top
-ci-top: place-top
+ci-top: handoff-partition place-top
 
 # Equivalence of the routed partition with its RTL
 include tools/equivalence.mk

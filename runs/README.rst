@@ -16,7 +16,8 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-layout``              partition       sign-off subset    +27       0          +14.0    0          0     80,508 placed   slack, clocks, routing pass; 10 slew misses
 ``t-floorplan-variants``          top             placement                                                                          band over the partitions, 3 um channels
 ``t-place-stub``                  top             placement          -483      -435,000   -15      0                                  RTL pipelining of router and returns
-``t-place-handoff``               top             placement          -196      -22,526                                                open: still 4 times the 48 ps allowance
+``t-place-handoff``               top             placement          -196      -22,526                                                timing repair at placement
+``t-place-repair``                top             placement          +77       0          -20.5                          41,590         met with ideal clocks 
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
 ``murphi``                        both            model check                                                                        both models pass, one deadlock found
@@ -74,7 +75,7 @@ The plan's floorplan (30 um north strip, 5 um channels) gave 57.7% flat utilizat
 Top placement
 -------------
 
-On a stub of the partition whose pins all had 350 ps of setup and clock-to-output, the first placement missed by 483 ps. The worst paths were the router's data registers, whose select fanned out to 1,024 bits for each partition, and the response merge and register file fed from partition 3 across 280 to 390 um. Registered copies of the select and a return stage next to each partition went into the RTL. On the partition's real hand-off views the latest placement misses by 196 ps (TNS -22.5 ns), which is still open.
+On a stub of the partition whose pins all had 350 ps of setup and clock-to-output, the first placement missed by 483 ps. The worst paths were the router's data registers, whose select fanned out to 1,024 bits for each partition, and the response merge and register file fed from partition 3 across 280 to 390 um. Registered copies of the select and a return stage next to each partition went into the RTL. On the partition's real hand-off views, after further rounds of the same kind, placement still missed by 180 to 196 ps, the worst path being the ingress grant loop. A ``repair_timing -setup`` step before legalizing, as the partition's placement already has, then met with +77.3 ps and no negative slack (ideal clocks; hold at -20.5 ps before the clock tree). The top has not yet been taken past placement: its global route overflows, because the 4.1 um west strip is too narrow for the 641 nets that cross it and the clock tree adds about 10,000 hold buffers.
 
 Sustained workload
 ------------------

@@ -37,6 +37,15 @@ set strip_boxes [dict create \
   west  [list [$core xMin] $strip_bottom [expr {$partition_left - $halo}] $strip_top] \
   north [list [$core xMin] $strip_top [$core xMax] [$core yMax]]]
 
+# The synchronizer that gates the mesh handshake outputs is held beside the rst_n pin, because
+# rst_n must reach every one of those pins within the port's output budget. Left free, it went to
+# the west end of the strip with the other reset cells, and rst_n crossed the strip twice.
+set reset_pin [[$block findBTerm rst_n] getBBox]
+set reach [expr {round($handshake_sync_reach * $dbu)}]
+set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
+dict set strip_boxes handshake [list [expr {$reset_x - $reach}] [expr {[$core yMax] - $reach}] \
+  [expr {$reset_x + $reach}] [$core yMax]]
+
 proc port_side {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -63,13 +72,15 @@ dict for {strip box} $strip_boxes {
   odb::dbBox_create $region {*}$box
   dict set groups $strip [odb::dbGroup_create $region ${strip}_strip]
 }
-set counts [dict create south 0 west 0 north 0]
+set counts [dict create south 0 west 0 north 0 handshake 0]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
   set strip [port_side $inst]
-  if {[string match u_dfi_port* [$inst getName]]} {
+  if {[string match u_handshake_reset_sync* [$inst getName]]} {
+    set strip handshake
+  } elseif {[string match u_dfi_port* [$inst getName]]} {
     set strip south
   } elseif {[string match u_apb_bridge* [$inst getName]]} {
     set strip west
@@ -79,7 +90,8 @@ foreach inst [$block getInsts] {
   [dict get $groups $strip] addInst $inst
   dict incr counts $strip
 }
-puts "Strips: [dict get $counts north] cells north, [dict get $counts south] south, [dict get $counts west] west"
+puts "Strips: [dict get $counts north] cells north, [dict get $counts south] south, [dict get $counts west] west,\
+  [dict get $counts handshake] beside rst_n"
 
 # Pins
 # The floorplan's pins were placed before any cell stood, so they are placed again within the same
@@ -108,6 +120,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# Setup repair on ideal clocks, as in the partition's placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -4,13 +4,13 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after placement: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_placed.png)
 
-**Status: not signed off.** The partition is routed to GDS with positive slack; the top is placed but misses timing, and neither level has had a whole sign-off run. The figures below come from commit `354f2fd` and the runs that `runs/README.rst` names, and every figure that rests on the SRAM macros' abstract views is an estimate.
+**Status: not signed off.** The partition is routed to GDS with positive slack; the top is placed and meets timing with ideal clocks but does not route yet, and neither level has had a whole sign-off run. The figures below come from commit `354f2fd` and the runs that `runs/README.rst` names, and every figure that rests on the SRAM macros' abstract views is an estimate.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | partition routed: setup +26.7 ps at SS, hold +14.0 ps at FF (estimate); top placed: -196 ps | `p-signoff-layout`, `t-place-handoff` |
+| core clock | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | partition routed: setup +26.7 ps at SS, hold +14.0 ps at FF (estimate); top placed: +77.3 ps with ideal clocks | `p-signoff-layout`, `t-place-repair` |
 | scan shift | 10 ns | partition routed: setup +2.34 ns, hold +14.0 ps | `p-signoff-layout` |
 | APB clock | 10 ns, asynchronous | constrained; not timed after layout | |
 | port budgets | mesh 475 ps, DFI 360 ps, APB 4 ns | in the constraints; not timed after layout at the top | |
@@ -30,7 +30,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the full RTL of both levels and the macro views with their generator; the testbench with twelve runs, which all pass under the sign-off command's bench check and in the simulator; synthesis of both levels; the partition through routing, ECO, fill, GDS and hand-off views, with 0 router violations and positive slack in the flow; the top's floorplan, bump-fed power grid and placement.
 
-Open, each listed in `signoff/pending` or in `runs/README.rst`: the `reset_min` run in the project's own Verilator build (`tb/bench.mk`), where an APB read in flight when `rst_n` asserts ends without `pslverr`, while the sign-off command's build and the simulator pass it, which points at a race in the APB bridge's reset path; the sustained workload (55% against 80%), the mutants at both levels, the top's placed timing, the top's scan chains, clock tree and routing, ten slew misses in the routed partition, the equivalence proof of the routed partition (the run did not finish in its time budget), flat utilization at the top (61.5% against 62%), IR drop and idle power, and a whole sign-off run at each level.
+Open, each listed in `signoff/pending` or in `runs/README.rst`: the top's routing (global route overflows at the 4.1 um west strip);the `reset_min` run in the project's own Verilator build (`tb/bench.mk`), where an APB read in flight when `rst_n` asserts ends without `pslverr`, while the sign-off command's build and the simulator pass it, which points at a race in the APB bridge's reset path; the sustained workload (55% against 80%), the mutants at both levels, the top's scan chains, clock tree and routing, ten slew misses in the routed partition, the equivalence proof of the routed partition (the run did not finish in its time budget), flat utilization at the top (61.5% against 62%), IR drop and idle power, and a whole sign-off run at each level.
 
 ## Using the repository
 
