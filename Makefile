@@ -8,6 +8,7 @@ include tools/flow.mk
 include views/views.mk
 include tests/cases/unit.mk
 include scripts/checks.mk
+include model/murphi/model.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_DIR    ?= views
