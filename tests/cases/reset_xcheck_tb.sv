@@ -12,8 +12,8 @@ module reset_xcheck_tb;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n;
+  logic presetn;
 
   always #476 clk = ~clk;
   always #5000 pclk = ~pclk;
@@ -186,7 +186,10 @@ module reset_xcheck_tb;
   logic [31:0] read_data;
   logic        read_error;
 
+  // The resets fall from unknown at time 0, so the reset synchronizers see an asserting edge.
   initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
     fork
       begin
         repeat (RESET_CLK_CYCLES) @(posedge clk);
