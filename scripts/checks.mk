@@ -96,6 +96,7 @@ check-scripts-fail:
 	  $(CHECK_CASES)/floorplan_good.def --lef $(CHECK_LEFS))
 	$(call check_case,vt_mix_bad,1,^CHECK vt_mix: FAIL,\
 	  $(CHECK_PYTHON) scripts/vt_mix.py $(CHECK_CASES)/vt_mix_bad.v)
+	$(call check_case,scan_trace_broken,1,^CHECK scan_trace: FAIL failed chain 1 ends at net g0_qn,$(CHECK_PYTHON) scripts/scan_trace.py $(CHECK_CASES)/scan_shift_broken.sv --top scan_shift_small)
 
 comma := ,
 define newline
