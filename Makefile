@@ -170,3 +170,7 @@ ci-top: handoff-partition place-top
 
 # Equivalence of the routed partition with its RTL
 include tools/equivalence.mk
+
+# Scan shift and four-state reset checks of the final netlists
+include tools/scan_shift.mk
+include tools/reset_xcheck.mk
