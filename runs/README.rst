@@ -21,6 +21,8 @@ run                               level           stage reached      WNS (ps)  T
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
 ``murphi``                        both            model check                                                                        both models pass, one deadlock found
+``scan-shift-partition``          partition       final netlist                                                                      16 chains of 857 and 858 shift, reset check pass
+``scan-shift-top``                top             scan-stage netlist                                                                 17 chains shift, but the current top has no scan
 ================================= =============== ================== ========= ========== ======== ========== ===== =============== ================================================
 
 Queue depth
@@ -93,3 +95,8 @@ Murphi models
 -------------
 
 Both models pass under ``make model`` at four threads: the message model in 59 s (1,114,332 states) and the pick pipeline model in 109 s (3,482,894 states). Eight known-wrong variants each fail. The pick model found that a drain which holds every read deadlocks when a queued write waits for one of them.
+
+Scan shift
+----------
+
+The scan shift and reset check runs on the netlists have a record of their own, *Scan shift and reset check on the netlists*, in this folder.
