@@ -32,9 +32,9 @@ shift simulation, top           see below    6 s        0.81 GB
 Top
 ---
 
-``make scan-shift-top`` fails as it should, because ``build/bannerstone_sch/final.v`` does not exist. The top's synthesized and placed netlists have no scan stitching, since the top's flow has no scan stage yet. With the partition's final netlist read beside them, the trace follows every ``clk`` chain through the four partitions (3,428 to 3,432 flip-flops) and stops at partition 3's ``scan_out``, chain 16 holds no flip-flop, and 13,903 of the top's flip-flops are not scan flip-flops.
+``make scan-shift-top`` fails as it should, because ``build/bannerstone_sch/final.v`` does not exist. The top's synthesized and placed netlists have no scan stitching, since the top's flow in this tree stops at placement and has no scan stage yet. With the partition's final netlist read beside them, the trace follows every ``clk`` chain through the four partitions (3,428 to 3,432 flip-flops) and stops at partition 3's ``scan_out``, chain 16 holds no flip-flop, and 13,903 of the top's flip-flops are not scan flip-flops.
 
-The build folder also held a scan-stage database of the top from an earlier flow. We wrote its netlist and ran both top targets on it with ``SCAN_TOP_NETLIST``. The trace found 17 chains: 16 on ``clk`` of 4,273 to 4,393 flip-flops with five lockup latches each, and chain 16 on ``pclk`` with 131 flip-flops. Only the eight reset synchronizer flip-flops were left off. The shift and the reset check both passed. That netlist is not the current top, so these results only show that the targets work on a stitched top.
+The build folder also held the top's database after a scan stage, built hours before the partition's current netlist. We wrote its netlist and ran both top targets on it with ``SCAN_TOP_NETLIST``, beside the partition's current netlist. The trace found 17 chains: 16 on ``clk`` of 4,273 to 4,393 flip-flops with five lockup latches each, and chain 16 on ``pclk`` with 131 flip-flops. Only the eight reset synchronizer flip-flops were left off. The shift and the reset check both passed. That netlist is older than the current top, so these results only show that the targets work on a stitched top.
 
 Open
 ----
