@@ -80,8 +80,8 @@ package bench_pkg;
       17: begin info.name = "WL";         info.width = 5;  info.reset = 14;   end
       18: begin info.name = "RAAIMT";     info.width = 8;  info.reset = 32;   end
       19: begin info.name = "RAAMMT";     info.width = 8;  info.reset = 96;   end
-      20: begin info.name = "WR_HIGH";    info.width = 6;  info.reset = 24;   end
-      21: begin info.name = "WR_LOW";     info.width = 6;  info.reset = 8;    end
+      20: begin info.name = "WR_HIGH";    info.width = 6;  info.reset = 12;   end
+      21: begin info.name = "WR_LOW";     info.width = 6;  info.reset = 4;    end
       22: begin info.name = "URGENT_QOS"; info.width = 4;  info.reset = 12;   end
       23: begin info.name = "AGE_LIMIT";  info.width = 12; info.reset = 1024; end
       24: begin info.name = "READS";      info.width = 32; info.reset = 0;    end

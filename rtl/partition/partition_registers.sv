@@ -92,8 +92,8 @@ module partition_registers
       timing.wl <= 5'd14;
       timing.raaimt <= 8'd32;
       timing.raammt <= 8'd96;
-      timing.wr_high <= 6'd24;
-      timing.wr_low <= 6'd8;
+      timing.wr_high <= 6'(QUEUE_DEPTH * 3 / 4);
+      timing.wr_low <= 6'(QUEUE_DEPTH / 4);
       timing.urgent_qos <= 4'd12;
       timing.age_limit <= 12'd1024;
     end else if (write_access) begin
