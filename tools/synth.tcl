@@ -58,7 +58,10 @@ read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 set_timing_derate -late -cell_delay 1.10
 set_timing_derate -late -net_delay 1.10
 
-synthesize -effort medium
+# Write the inner stages for the equivalence checker, which cannot pair the registers of a
+# netlist of this size with the RTL without them. The netlist stays the same, byte for byte.
+file delete -force $out/stages
+synthesize -effort medium -stages $out/stages
 
 # Results
 report_results
