@@ -23,6 +23,8 @@ run                               level           stage reached      WNS (ps)  T
 ``murphi``                        both            model check                                                                        both models pass, one deadlock found
 ``scan-shift-partition``          partition       final netlist                                                                      16 chains of 857 and 858 shift, reset check pass
 ``scan-shift-top``                top             scan-stage netlist                                                                 17 chains shift, but the current top has no scan
+``equivalence``                   both            equivalence                                                       83,227 /        routed partition and synthesized top proved
+                                                                                                                    37,991 cells    against the RTL, under a minute each
 ================================= =============== ================== ========= ========== ======== ========== ===== =============== ================================================
 
 Queue depth
