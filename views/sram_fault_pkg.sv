@@ -9,19 +9,32 @@ package sram_fault_pkg;
   int unsigned fault_bit   = 0;
   bit          fault_value = 1'b0;
 
-  // Netlists can carry flattened, escaped names, so we drop escapes and take
-  // a slash as a hierarchy separator before comparing.
+  // Netlists can carry flattened, escaped names, and a flattener may prefix
+  // instance names (u_u_write_buffer for u_write_buffer). We drop escapes, take
+  // a slash as a hierarchy separator and drop the u_ prefixes of every name
+  // before comparing.
   function automatic string plain_path(string path);
     string result;
     string character;
+    bit    name_start;
+    int    index;
     result = "";
     character = " ";
-    for (int index = 0; index < path.len(); index++) begin
+    name_start = 1'b1;
+    index = 0;
+    while (index < path.len()) begin
       if (path[index] == "\\" || path[index] == " ") begin
+        index++;
+        continue;
+      end
+      if (name_start && index + 1 < path.len() && path[index] == "u" && path[index + 1] == "_") begin
+        index += 2;
         continue;
       end
       character[0] = (path[index] == "/") ? "." : path[index];
+      name_start = (character == ".");
       result = {result, character};
+      index++;
     end
     return result;
   endfunction

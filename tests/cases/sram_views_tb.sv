@@ -185,12 +185,19 @@ module sram_views_tb;
     check("2p fault other word", second_rd_data, FIRST_WORD);
 
     // A scope matches at a hierarchy boundary only
-    sram_fault_pkg::fault_scope = "second";
+    sram_fault_pkg::fault_scope = "econd";
     two_port_read(7'd5);
     check("2p partial name", second_rd_data, ALL_ONES);
     sram_fault_pkg::fault_scope = "sram_views_tb.u_second";
     two_port_read(7'd5);
     check("2p full path", second_rd_data, ALL_ONES - 64'd1);
+
+    // A flattened netlist's escaped and prefixed names
+    if (sram_fault_pkg::plain_path("tb.dut.\\u_u_write_buffer.u_ram1.u_macro ")
+        != sram_fault_pkg::plain_path("tb.dut.u_write_buffer.u_ram1.u_macro")) begin
+      $display("MISMATCH flattened name");
+      errors++;
+    end
 
     // Fault in the single-port model, stuck at one
     sram_fault_pkg::fault_scope = "u_tracker";
