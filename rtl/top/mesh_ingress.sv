@@ -424,9 +424,20 @@ module mesh_ingress (
 
   assign empty = ~port_valid & skid_empty & (queue_valid == '0);
 
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the registers power up in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Buffer bounds and the registered beat select
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_push && skid_full));
-  assert property (@(posedge clk) disable iff (!rst_n) beat_second[0] == second_beat);
-  assert property (@(posedge clk) disable iff (!rst_n) (queue_valid == '0) == beat_direct[0]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(skid_push && skid_full));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) beat_second[0] == second_beat);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (queue_valid == '0) == beat_direct[0]);
+`endif
 
 endmodule

@@ -159,7 +159,18 @@ module read_tracker (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_grant |-> alloc_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> !free_map[free_slot]);
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the registers power up in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) alloc_grant |-> alloc_ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) free_valid |-> !free_map[free_slot]);
+`endif
 
 endmodule

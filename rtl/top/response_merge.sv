@@ -292,6 +292,17 @@ module response_merge #(
 
   assign empty = ~rsp_valid & ~spare_valid & ~read_available & ~ack_available & ~ack_valid & ~pick_valid & ~pick_found & ~lookup_data_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) (issued_map & report_bits) == '0);
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the registers power up in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (issued_map & report_bits) == '0);
+`endif
 
 endmodule
