@@ -122,7 +122,9 @@ module read_tracker (
 
   assign free_bits = 256'(free_valid) << free_slot;
 
-  assign spare_refill = (spare_count != 2'd2) & search_found;
+  // A full queue refills in the cycle where it gives up a slot, so that reads
+  // granted back to back find a slot every cycle.
+  assign spare_refill = ((spare_count != 2'd2) | alloc_taken) & search_found;
 
   find_first_set u_search (
     .map       (free_map),
