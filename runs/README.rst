@@ -19,6 +19,7 @@ run                               level           stage reached      WNS (ps)  T
 ``t-place-handoff``               top             placement          -196      -22,526                                                timing repair at placement
 ``t-place-repair``                top             placement          +77       0          -20.5                          41,590         met with ideal clocks 
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
+``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
 ``murphi``                        both            model check                                                                        both models pass, one deadlock found
 ``scan-shift-partition``          partition       final netlist                                                                      16 chains of 857 and 858 shift, reset check pass
@@ -86,7 +87,9 @@ Sustained workload
 
 The workload run printed 73% of column slots on the RTL at depth 32 and 55% at depth 16: ``window of 2500 cycles: 2793 column commands, 2764 ACT``. Every access pays an ACT because the page policy closes a row unless another queued entry hits it, and with 16 entries the next hit to a bank is not queued yet. ACT and CAS for every access fill the command bus at the column rate. A trial of close-on-conflict (keep the row open unless another queued entry needs the bank on another row) gave 67% with 218 ACTs, but left rows open that the refresh logic did not close, so no refresh issued in the window and the run failed. It is not in the design.
 
-A later version of the same change (close on conflict, a rank idle after 64 cycles without entries, REFsb as soon as one quarter is owed) took the partition alone, fed from full queues, from 70% to 87% of column slots, and the testbench figure from 55% to 60 to 63%. It is not in the design either: the workload run then finds no RFMsb in its window, because with rows kept open each bank sees about one ACT per refresh interval and never reaches RAAIMT. The bench figure is further held down by the top's front end, whose ports accepted about 62% of cycles, waiting on a full read queue in one subchannel or on a free tracker slot.
+A later version of the same change (close on conflict, a rank idle after 64 cycles without entries, REFsb as soon as one quarter is owed) took the partition alone, fed from full queues, from 70% to 87% of column slots, and the testbench figure from 55% to 60 to 63%. With it the workload run finds no RFMsb in its window, because with rows kept open each bank sees about one ACT per refresh interval and never reaches RAAIMT. The bench figure is further held down by the top's front end, whose ports accepted about 62% of cycles, waiting on a full read queue in one subchannel or on a free tracker slot.
+
+A third version, which no longer counts a miss that is being enqueued, gives 63% together with a refill of the tracker's free slots. Only the tracker refill is in the design (56%), because the workload still finds no RFMsb under the open-page policy. The runs are recorded in ``throughput.rst``.
 
 Mutants
 -------
