@@ -20,6 +20,9 @@ set rail_width       0.018
 set rail_pitch       0.54
 set strap_pitch      5.4
 set m5_strap_width   0.12
+# M5 straps stand twice as dense as the M6 straps, so that no cell sits more than 2.7 um of rail
+# from a strap. At the M6 pitch the cells beside the macros' halos dropped 0.73% on VDD.
+set m5_strap_pitch   2.7
 set m5_strap_spacing 0.072
 set m5_strap_offset  0.300
 set m6_strap_width   0.288
