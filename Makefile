@@ -174,3 +174,6 @@ include tools/equivalence.mk
 # Scan shift and four-state reset checks of the final netlists
 include tools/scan_shift.mk
 include tools/reset_xcheck.mk
+
+# Flat timing, idle power and IR-drop maps
+include scripts/reports.mk
