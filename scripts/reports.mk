@@ -5,7 +5,8 @@ include tools/reports.mk
 REPORTS_DIR := $(BUILD)/reports
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: flat-timing flat-timing-placed idle-power-partition idle-power-top ir-maps check-reports-fail
+.PHONY: flat-timing flat-timing-placed idle-power-partition idle-power-top ir-maps-partition ir-maps-top \
+        check-reports-fail
 
 # Flat timing
 # The top's netlist and SPEF come from its routed database. The partition's netlist and SPEF serve
@@ -94,12 +95,55 @@ idle_power = rm -f $(REPORTS_DIR)/idle_power_$(1).txt; DESIGN=$(1) NETLISTS="$(2
   status=$$?; cat $(REPORTS_DIR)/idle_power_$(1).txt 2>/dev/null || echo "IDLE POWER $(1): FAIL no summary"; \
   exit $$status
 
-idle-power-partition: $(foreach run,$(ACTIVITY_RUNS),$(REPORTS_DIR)/activity_$(PARTITION)/$(run).vcd)
-	@$(call idle_power,$(PARTITION),$(PARTITION_DIR)/final.v,$(PARTITION_HANDOFF)/$(PARTITION).spef,\
-	  $(PARTITION_SDC),$(PARTITION_MACROS),bannerstone_tb/dut/u_subchannel0)
+PARTITION_SPEF  := $(PARTITION_HANDOFF)/$(PARTITION).spef
+PARTITION_SCOPE := bannerstone_tb/dut/u_subchannel0
 
-TOP_SPEF ?= $(TOP_DIR)/final.spef
+idle-power-partition: $(foreach run,$(ACTIVITY_RUNS),$(REPORTS_DIR)/activity_$(PARTITION)/$(run).vcd)
+	@$(call idle_power,$(PARTITION),$(PARTITION_DIR)/final.v,$(PARTITION_SPEF),$(PARTITION_SDC),$(PARTITION_MACROS),$(PARTITION_SCOPE))
+
+TOP_SPEF         ?= $(TOP_DIR)/final.spef
+TOP_NETLISTS     := $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
+TOP_POWER_MACROS := $(PARTITION_MACROS) $(TOP_MACROS)
 
 idle-power-top: $(foreach run,$(ACTIVITY_RUNS),$(REPORTS_DIR)/activity_$(TOP)/$(run).vcd)
-	@$(call idle_power,$(TOP),$(PARTITION_DIR)/final.v $(TOP_DIR)/final.v,$(TOP_SPEF),$(TOP_SDC),\
-	  $(PARTITION_MACROS) $(TOP_MACROS),bannerstone_tb/dut,$(PARTITION_HANDOFF)/$(PARTITION).spef)
+	@$(call idle_power,$(TOP),$(TOP_NETLISTS),$(TOP_SPEF),$(TOP_SDC),$(TOP_POWER_MACROS),bannerstone_tb/dut,$(PARTITION_SPEF))
+
+# IR-drop maps
+# The sign-off command's ir check writes the voltage of every node of each rail. Its power corner
+# is the typical one, at 0.7 V. The maps are committed under doc/images.
+IR_RESULTS ?= $(BUILD)/so_ir_part
+IR_SUPPLY  ?= 0.70
+IR_IMAGES  ?= doc/images
+
+# $(call ir_maps,LEVEL,SIGNOFF_OUT)
+ir_maps = status=0; \
+  python3 scripts/ir_map.py $(2)/ir/VDD.voltage.csv $(IR_IMAGES)/$(1)_ir_VDD.png --net VDD \
+    --supply $(IR_SUPPLY) --label $(1) || status=1; \
+  python3 scripts/ir_map.py $(2)/ir/VSS.voltage.csv $(IR_IMAGES)/$(1)_ir_VSS.png --net VSS --ground \
+    --supply $(IR_SUPPLY) --label $(1) || status=1; \
+  exit $$status
+
+ir-maps-partition:
+	@$(call ir_maps,$(PARTITION),$(IR_RESULTS))
+
+IR_TOP_RESULTS ?= $(BUILD)/so_ir_top
+
+ir-maps-top:
+	@$(call ir_maps,$(TOP),$(IR_TOP_RESULTS))
+
+# Bad inputs
+# Each report must fail on an input that it cannot use: flat timing without the top's SPEF, idle
+# power on runs that never passed, and a map of a file with no voltage columns.
+check-reports-fail:
+	@mkdir -p $(CHECK_DIR)/cases
+	$(call check_case,flat_timing_missing_spef,1,^FLAT TIMING slow: FAIL TOP_SPEF,\
+	  CORNER=slow $(flat_timing_env) TOP_SPEF=$(CHECK_DIR)/cases/missing.spef REPORT_DIR=$(CHECK_DIR)/cases \
+	  $(call report_timer,scripts/flat_timing.tcl,$(CHECK_DIR)/cases/flat_timing.log))
+	$(call check_case,idle_power_no_run,1,^IDLE POWER $(PARTITION): FAIL /dev/null: the run did not pass,\
+	  DESIGN=$(PARTITION) NETLISTS=/dev/null SPEF=/dev/null SDC_FILE=/dev/null IDLE_LOG=/dev/null \
+	  IDLE_VCD=/dev/null WORKLOAD_LOG=/dev/null WORKLOAD_VCD=/dev/null REPORT_DIR=$(CHECK_DIR)/cases \
+	  $(call report_timer,scripts/idle_power.tcl,$(CHECK_DIR)/cases/idle_power.log))
+	$(call check_case,ir_map_no_columns,1,^IR MAP VDD: FAIL .* has no X$(comma) Y and voltage columns,\
+	  python3 scripts/ir_map.py tb/runs.txt $(CHECK_DIR)/cases/ir_map.png --net VDD --supply $(IR_SUPPLY))
+
+check-scripts-fail: check-reports-fail
