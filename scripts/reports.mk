@@ -110,17 +110,19 @@ idle-power-top: $(foreach run,$(ACTIVITY_RUNS),$(REPORTS_DIR)/activity_$(TOP)/$(
 
 # IR-drop maps
 # The sign-off command's ir check writes the voltage of every node of each rail. Its power corner
-# is the typical one, at 0.7 V. The maps are committed under doc/images.
+# is the typical one, at 0.7 V. The maps are committed under doc/images. The SRAMs draw the fixed
+# power of the configuration through their abstract views, so every map is an estimate.
 IR_RESULTS ?= $(BUILD)/so_ir_part
 IR_SUPPLY  ?= 0.70
 IR_IMAGES  ?= doc/images
+IR_NOTE    ?= estimate: SRAM macros at their fixed power
 
 # $(call ir_maps,LEVEL,SIGNOFF_OUT)
 ir_maps = status=0; \
   python3 scripts/ir_map.py $(2)/ir/VDD.voltage.csv $(IR_IMAGES)/$(1)_ir_VDD.png --net VDD \
-    --supply $(IR_SUPPLY) --label $(1) || status=1; \
+    --supply $(IR_SUPPLY) --label $(1) --note "$(IR_NOTE)" || status=1; \
   python3 scripts/ir_map.py $(2)/ir/VSS.voltage.csv $(IR_IMAGES)/$(1)_ir_VSS.png --net VSS --ground \
-    --supply $(IR_SUPPLY) --label $(1) || status=1; \
+    --supply $(IR_SUPPLY) --label $(1) --note "$(IR_NOTE)" || status=1; \
   exit $$status
 
 ir-maps-partition:
@@ -132,12 +134,12 @@ ir-maps-top:
 	@$(call ir_maps,$(TOP),$(IR_TOP_RESULTS))
 
 # Bad inputs
-# Each report must fail on an input that it cannot use: flat timing without the top's SPEF, idle
+# Each report must fail on an input that it cannot use: flat timing without the top's netlist, idle
 # power on runs that never passed, and a map of a file with no voltage columns.
 check-reports-fail:
 	@mkdir -p $(CHECK_DIR)/cases
-	$(call check_case,flat_timing_missing_spef,1,^FLAT TIMING slow: FAIL TOP_SPEF,\
-	  CORNER=slow $(flat_timing_env) TOP_SPEF=$(CHECK_DIR)/cases/missing.spef REPORT_DIR=$(CHECK_DIR)/cases \
+	$(call check_case,flat_timing_missing_top,1,^FLAT TIMING slow: FAIL TOP_NETLIST,\
+	  CORNER=slow $(flat_timing_env) TOP_NETLIST=$(CHECK_DIR)/cases/missing.v REPORT_DIR=$(CHECK_DIR)/cases \
 	  $(call report_timer,scripts/flat_timing.tcl,$(CHECK_DIR)/cases/flat_timing.log))
 	$(call check_case,idle_power_no_run,1,^IDLE POWER $(PARTITION): FAIL /dev/null: the run did not pass,\
 	  DESIGN=$(PARTITION) NETLISTS=/dev/null SPEF=/dev/null SDC_FILE=/dev/null IDLE_LOG=/dev/null \
