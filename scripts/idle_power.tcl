@@ -70,11 +70,14 @@ foreach lib $::env(MACRO_LIBS) {
 
 # Design
 # At the top, the partition's netlist and parasitics serve every copy. Each window links the design
-# afresh, so that no activity of the other run is left on a pin.
+# afresh, so that no activity of the other run is left on a pin. A placed top has no clock tree,
+# and its clocks stay ideal, since the slew of one unbuffered clock net would inflate every
+# register's internal power.
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
 set ::env(SIGNOFF_MODE) func
+set clock_tree [expr {![info exists ::env(CLOCK_TREE)] || $::env(CLOCK_TREE)}]
 proc load_design {} {
   link_design -hier $::design
   read_spef $::env(SPEF)
@@ -87,9 +90,11 @@ proc load_design {} {
       read_spef -path [get_full_name $copy] $::env(PARTITION_SPEF)
     }
   }
-  set ::clock_tree_built 1
+  set ::clock_tree_built $::clock_tree
   read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  if {$::clock_tree} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Power of one window

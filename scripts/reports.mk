@@ -50,10 +50,11 @@ flat-timing-placed:
 	  FLAT_TOP_SPEF=$(FLAT_PLACED_DIR)/top.spef FLAT_TOP_CLOCK_TREE=0 FLAT_DIR=$(FLAT_PLACED_DIR)
 
 # Activity of the idle run and the sustained workload
-# The testbench runs on the final netlists with the kit's cell models. The models ship for RVT
-# alone, so the LVT and SLVT copies are made by renaming the cells.
+# The testbench runs on the final netlists with the kit's cell models, which ship for RVT alone.
+# The LVT and SLVT copies are made by renaming the cells. The platform's register models for
+# power tools (dff.v) would define the kit's flip-flops twice, so they are left out.
 ACTIVITY_MODEL_DIR := $(REPORTS_DIR)/cell_models
-ACTIVITY_CELLS = $(foreach file,$(filter-out %/dff.v %/empty.v,$(wildcard $(STDCELL_MODELS)/*.v)),\
+ACTIVITY_CELLS = $(foreach file,$(filter-out %/dff.v,$(wildcard $(STDCELL_MODELS)/*.v)),\
   $(foreach vt,R L SL,$(ACTIVITY_MODEL_DIR)/$(vt)_$(notdir $(file))))
 
 $(ACTIVITY_MODEL_DIR)/%.v:
@@ -77,15 +78,17 @@ $(REPORTS_DIR)/activity_$(1)/%.vcd: $(REPORTS_DIR)/activity_$(1)/files.f $$(ACTI
 endef
 
 $(eval $(call activity_rules,$(PARTITION),$(PARTITION_DIR)/final.v,bannerstone_tb.dut.u_subchannel0))
-$(eval $(call activity_rules,$(TOP),$(PARTITION_DIR)/final.v $(TOP_DIR)/final.v,bannerstone_tb.dut))
+TOP_NETLISTS ?= $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
+$(eval $(call activity_rules,$(TOP),$(TOP_NETLISTS),bannerstone_tb.dut))
 
 # Idle power
 # Power is read at the typical corner, which the sign-off configurations leave as their power
 # corner. The partition is measured as subchannel 0.
 POWER_CORNER ?= TT
 
-# $(call idle_power,LEVEL,NETLISTS,SPEF,SDC,MACROS,SCOPE,PARTITION_SPEF)
+# $(call idle_power,LEVEL,NETLISTS,SPEF,SDC,MACROS,SCOPE,PARTITION_SPEF,CLOCK_TREE)
 idle_power = rm -f $(REPORTS_DIR)/idle_power_$(1).txt; DESIGN=$(1) NETLISTS="$(2)" SPEF=$(3) SDC_FILE=$(4) \
+  CLOCK_TREE=$(if $(8),$(8),1) \
   MACRO_LIBS="$(call macro_libs,$(5),$(POWER_CORNER))" VCD_SCOPE=$(6) \
   $(if $(7),PARTITION=$(PARTITION) PARTITION_SPEF=$(7)) \
   PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) REPORT_DIR=$(REPORTS_DIR) \
@@ -102,11 +105,11 @@ idle-power-partition: $(foreach run,$(ACTIVITY_RUNS),$(REPORTS_DIR)/activity_$(P
 	@$(call idle_power,$(PARTITION),$(PARTITION_DIR)/final.v,$(PARTITION_SPEF),$(PARTITION_SDC),$(PARTITION_MACROS),$(PARTITION_SCOPE))
 
 TOP_SPEF         ?= $(TOP_DIR)/final.spef
-TOP_NETLISTS     := $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
+TOP_CLOCK_TREE   ?= 1
 TOP_POWER_MACROS := $(PARTITION_MACROS) $(TOP_MACROS)
 
 idle-power-top: $(foreach run,$(ACTIVITY_RUNS),$(REPORTS_DIR)/activity_$(TOP)/$(run).vcd)
-	@$(call idle_power,$(TOP),$(TOP_NETLISTS),$(TOP_SPEF),$(TOP_SDC),$(TOP_POWER_MACROS),bannerstone_tb/dut,$(PARTITION_SPEF))
+	@$(call idle_power,$(TOP),$(TOP_NETLISTS),$(TOP_SPEF),$(TOP_SDC),$(TOP_POWER_MACROS),bannerstone_tb/dut,$(PARTITION_SPEF),$(TOP_CLOCK_TREE))
 
 # IR-drop maps
 # The sign-off command's ir check writes the voltage of every node of each rail. Its power corner
