@@ -26,6 +26,12 @@ run                               level           stage reached      WNS (ps)  T
 ``scan-shift-top``                top             scan-stage netlist                                                                 17 chains shift, but the current top has no scan
 ``equivalence``                   both            equivalence                                                       83,227 /        routed partition and synthesized top proved
                                                                                                                     37,991 cells    against the RTL, under a minute each
+``flat-placed-top``               both            flat timing        +44.2     0          -16.0                                     ideal clocks on the placed top; mesh inputs need
+                                                                                                                                    the top's hold repair
+``idle-power-partition``          partition       power                                                                             idle 15.66% of full load, over 15%: the root
+                                                                                                                                    gate stays open through T_RFC
+``ir-partition``                  partition       sign-off ir                                                                       VDD 0.730%, VSS 0.660% against 0.6%, at one
+                                                                                                                                    macro edge, estimates
 ================================= =============== ================== ========= ========== ======== ========== ===== =============== ================================================
 
 Queue depth

@@ -1,0 +1,59 @@
+Idle power of the partition
+===========================
+
+The specification allows the idle partition at most 15% of its standard-cell power at full load. We measure both on the routed partition's final netlist. The testbench's ``idle`` and ``workload`` runs are simulated with the partitions as that netlist (zero delay, the kit's cell models) and the RTL elsewhere, and subchannel 0 is dumped to a VCD. The timer then reads each dump within the window that the run prints (``idle_start_ns`` to ``idle_end_ns``, ``workload_start_ns`` to ``workload_end_ns``), with the partition's extracted SPEF and its SDC in ``func`` mode, and reports power at the typical corner that the sign-off configuration uses. Standard-cell power is the sum of the sequential, combinational and clock groups. The four write-buffer macros are left out.
+
+::
+
+    make idle-power-partition
+
+The gate-level runs took 1.6 min (idle) and 3.7 min (workload), under 1 GB each, and the power report about 5 min. Every pin of the partition got its activity from the dump.
+
+Result
+------
+
+=========== ============ =============== ========== =========== ================
+window      sequential   combinational   clock      cells       length
+=========== ============ =============== ========== =========== ================
+idle        2.975 mW     0.031 mW        1.549 mW   4.554 mW    4,500 cycles
+workload    17.297 mW    4.062 mW        7.731 mW   29.090 mW   2,500 cycles
+=========== ============ =============== ========== =========== ================
+
+Idle draws 15.66% of full load, over the 15% limit, so the report fails:
+
+::
+
+    idle_ratio_pct 15.66
+    IDLE POWER subchannel_scheduler: FAIL idle draws 15.66% of full load, over 15%
+
+As a cross-check, the sign-off command's power check on the same netlist gave 42.0 mW with the four macros at 3.5 mW each, which leaves 28.0 mW for the cells against our 29.1 mW.
+
+Cause
+-----
+
+The root clock gate is not closed for much of the idle window. Its output toggled 1,244 times against 9,000 clock edges, so it was open for 622 of the 4,500 cycles (14%). Its enable was high twice, for about 300 cycles each time. That is ``T_RFC`` (310 cycles) after the REFab to each rank: ``rank_busy`` and ``bank_busy`` hold the gate open while the refresh recovery counts down, and with it the whole partition's tree and registers.
+
+=================================== ========== ======== ===================================
+part                                idle       cells    clock
+=================================== ========== ======== ===================================
+clock buffers behind the root gate  0.994 mW   350      gated, open 14% of the window
+clock buffers on the free clock     0.554 mW   51       free
+write buffer                        0.672 mW   4,500    gated
+bank state                          0.542 mW   3,247    gated
+request ingress                     0.463 mW   355      free
+register slave                      0.401 mW   312      free
+read and write queues               0.347 mW   2,206    gated
+everything else                     0.581 mW            both
+=================================== ========== ======== ===================================
+
+So about two thirds of the idle power is the gated domain running through ``T_RFC``, and the free-clock domain (ingress, register slave and their tree) takes about 1.4 mW, near 5% of full load on its own.
+
+Fix
+---
+
+This needs an RTL change, which is outside this work. Counting ``T_RFC`` on the free clock, beside the refresh-due logic, would let the root gate close once the REFab has left the DFI port. The gated domain draws about 3.1 mW of the idle 4.55 mW, so with the gate closed through ``T_RFC`` idle would approach the free-clock domain's 1.4 mW (about 5%). That is a bound, not a measurement, and the change must be reviewed and measured like any other. Until then the miss should stand in ``signoff/pending`` with its figure.
+
+What the figure leaves out
+--------------------------
+
+The simulation has no delays, so glitch power is not counted. Only subchannel 0 is dumped, and the other copies see the same kind of traffic but not the same requests. The nets into the write-buffer macros carry the pin capacitance of the macros' abstract Liberty views, which is an estimate. The figure for the top, with its four partitions, needs the routed top (``make idle-power-top``).
