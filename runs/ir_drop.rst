@@ -29,9 +29,9 @@ VSS    4.619 mV      0.660%    13 of 326,293       23.22, 59.40 um
 
 ::
 
-    Supply voltage   : 7.00e-01 V
-    Worstcase IR drop: 5.11e-03 V
-    Percentage drop  : 0.73 %
+    FAIL  ir           0 of 2 items passed, 4403 s
+            fail drop/VDD: 0.72971 % (at most 0.6), 5.11 mV at clkbuf_leaf_163__013971_ (25.326, 59.67)
+            fail drop/VSS: 0.65986 % (at most 0.6), 4.62 mV at _100525_ (23.436, 59.4)
 
 Cause
 -----
