@@ -52,14 +52,25 @@ read_spef $::env(TOP_SPEF)
 foreach copy $copies {
   read_spef -path [get_full_name $copy] $::env(PARTITION_SPEF)
 }
-report_parasitic_annotation -report_unannotated > $report_dir/flat_${corner}_annotation.rpt
+
+# A copy whose file matched nothing would be timed with no wires at all, so the drivers left
+# without parasitics are held to a small share of the nets.
+set annotation $report_dir/flat_${corner}_annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set file [open $annotation]
+set found [regexp {Found ([0-9]+) unannotated drivers} [read $file] -> unannotated]
+close $file
+set nets [llength [get_nets -hierarchical *]]
+if {!$found || $unannotated > 0.01 * $nets} {
+  fail "parasitics missing on [expr {$found ? $unannotated : {an unknown number of}}] drivers of $nets nets"
+}
 
 # Constraints
 # The top's SDC carries the OCV derates and the clocks' uncertainties. Until the top has its own
 # tree, every clock stays ideal, partitions included: the top's clock net is then one unbuffered
 # net, and its slew at the partitions' clock pins would add nanoseconds to their trees.
 set ::env(SIGNOFF_MODE) func
-set clock_tree [expr {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE)}]
+set clock_tree [expr {![info exists ::env(TOP_CLOCK_TREE)] || $::env(TOP_CLOCK_TREE)}]
 set ::clock_tree_built $clock_tree
 read_sdc $::env(SDC_FILE)
 if {$clock_tree} {
@@ -70,7 +81,7 @@ if {$clock_tree} {
 set wns [worst_slack -$check]
 set tns [total_negative_slack -$check]
 set kind [dict get {max setup min hold} $check]
-puts $summary "corner $corner ($suffix), $kind, top clock [expr {$clock_tree ? {propagated} : {ideal}}]"
+puts $summary "corner $corner ($suffix), $kind, clocks [expr {$clock_tree ? {propagated} : {ideal}}]"
 puts $summary [format "%s_wns_ps %.1f" $kind $wns]
 puts $summary [format "%s_tns_ps %.1f" $kind $tns]
 

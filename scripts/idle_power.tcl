@@ -110,7 +110,7 @@ proc window_power {name vcd window} {
     -begin_time [expr {round($start / $step)}] -end_time [expr {round($end / $step)}] $vcd
 
   with_output_to_variable annotation {report_activity_annotation}
-  set file [open $::report_dir/idle_power_${name}_annotation.rpt w]
+  set file [open $::report_dir/idle_power_${::design}_${name}_annotation.rpt w]
   puts $file $annotation
   close $file
   if {![regexp -nocase -line {^\s*vcd\s+([0-9]+)$} $annotation -> annotated] ||
@@ -122,7 +122,7 @@ proc window_power {name vcd window} {
     fail [format "%s: only %.1f%% of pins have activity from the dump" $name $annotated_pct]
   }
 
-  report_power > $::report_dir/idle_power_${name}.rpt
+  report_power > $::report_dir/idle_power_${::design}_${name}.rpt
   with_output_to_variable text {report_power -format json -digits 4}
   set power [dict create annotated_pct $annotated_pct]
   foreach group {sequential combinational clock macro pad total} {
