@@ -62,6 +62,11 @@ Hold fails only at the top's own mesh inputs. A mesh port's input delay is 0 ps 
 
 The top's hold repair after its clock tree will take these, and the placement stage of the top reports the same figure (-20.5 ps). No hold miss was found inside a partition or across a boundary (worst +38.7 ps), but that is with ideal clocks.
 
+Checks of the script itself
+---------------------------
+
+The script fails when more than 1% of the nets' drivers have no parasitics, since a copy whose SPEF matched nothing would be timed with no wires. Given a partition SPEF that holds a single net, it stopped with ``FAIL parasitics missing on 322916 drivers of 370991 nets``. A missing netlist or SPEF fails before anything is read (``make check-reports-fail``), and the hold miss above shows it failing on negative slack.
+
 What was not checked
 --------------------
 

@@ -57,3 +57,17 @@ What the figure leaves out
 --------------------------
 
 The simulation has no delays, so glitch power is not counted. Only subchannel 0 is dumped, and the other copies see the same kind of traffic but not the same requests. The nets into the write-buffer macros carry the pin capacitance of the macros' abstract Liberty views, which is an estimate. The figure for the top, with its four partitions, needs the routed top (``make idle-power-top``).
+
+Trial on the placed top
+-----------------------
+
+To prove the top's path through the same scripts, we ran it on the top's placed netlist, with the placement's estimated parasitics and every clock ideal (``TOP_CLOCK_TREE=0``), since the placed top has no clock tree. All four partitions ran as their final netlist, and the whole ``dut`` was dumped (2.2 GB for idle and 4.2 GB for the workload). The power report took about 24 minutes and 6.5 GB.
+
+=========== ============ =============== ========== ===========
+window      sequential   combinational   clock      cells
+=========== ============ =============== ========== ===========
+idle        21.170 mW    0.175 mW        7.011 mW   28.356 mW
+workload    83.096 mW    22.344 mW       31.368 mW  136.808 mW
+=========== ============ =============== ========== ===========
+
+Idle reads 20.73% of full load. This is not the top's figure, because the top's clock is one ideal net with no tree buffers and its wires are estimates. If each copy draws what subchannel 0 drew in the partition's own measurement (4.55 mW idle, 29.09 mW at full load), the top's own logic takes roughly 10 mW of the idle figure against roughly 21 mW at full load. The top's own clock gating therefore needs a look as well, once the top has its tree.
