@@ -18,7 +18,7 @@ The figures are estimates, because the macros draw a fixed power through their a
 Result
 ------
 
-The partition's share of the drop is 0.6% of the supply (4.2 mV at 0.70 V), as the specification shares the 3% limit between the levels. Both rails are over it, at a single spot.
+The partition's share of the drop is 0.6% of the supply (4.2 mV at 0.70 V), as the specification shares the 3% limit between the levels. Both rails were over it at first, at a single spot.
 
 ====== ============= ========= =================== ==============================
 rail   worst drop    share     nodes over 0.6%     worst node
@@ -38,7 +38,25 @@ Cause
 
 Away from the macros the drop stays under about 1.5 mV. The worst nodes lie in one row at the east edge of the upper west write-buffer macro (``u_write_buffer.u_ram1``), where the row starts against the macro's halo. The first cells there are a clock leaf buffer (``clkbuf_leaf_163__013971_``) and its neighbours. The likely cause is that the rail segment between the macro edge and the first strap is fed from one side only, which we have not yet confirmed from the current file. The same pattern shows weaker at the start of every row along that edge (the green marks in both maps). This is the current crowding near the macros that the specification's grid budget kept its reserve for, but the reserve did not cover a strong clock buffer at a rail's end.
 
-The fix belongs to the partition's grid or placement scripts, which are outside this work: a strap close to the macros' inner edges, or keeping clock buffers off the first sites of those rows. The miss should stand in ``signoff/pending`` with its figure until then.
+Fix
+---
+
+The M5 straps of the standard-cell grid stood at the M6 pitch of 5.4 um, so a cell could sit up to 5.4 um of M1 and M2 rail from a strap where a row starts against a macro's halo. We halved the M5 pitch to 2.7 um (``m5_strap_pitch`` in the partition's settings) and rebuilt the partition. The sign-off command's ir check, run alone on the rebuilt partition (``--only structure,ir,power``), then passed on both rails:
+
+::
+
+    PASS  ir           2 of 2 items passed, 2166 s
+    drop/VDD 0.25614 % (at most 0.6), 1.79 mV at u_write_buffer.u_ram0.u_macro (10.929, 20.508)
+    drop/VSS 0.25214 % (at most 0.6), 1.77 mV at u_write_buffer.u_ram0.u_macro (10.929, 19.932)
+
+====== ============= ============= ============
+rail   before        after         limit
+====== ============= ============= ============
+VDD    0.730%        0.256%        0.6%
+VSS    0.660%        0.252%        0.6%
+====== ============= ============= ============
+
+The maps above are drawn from the rebuilt partition. The worst node is now a macro's supply pin, and the cells drop at most about 1.3 mV. The denser straps take about another 6% of the M5 tracks, and the rebuilt partition routed with no overflow and no violation, with setup at +7.5 ps and hold at +13.6 ps in the flow.
 
 Not yet done
 ------------
