@@ -30,8 +30,8 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                                     the top's hold repair
 ``idle-power-partition``          partition       power                                                                             idle 15.66% of full load, over 15%: the root
                                                                                                                                     gate stays open through T_RFC
-``ir-partition``                  partition       sign-off ir                                                                       VDD 0.730%, VSS 0.660% against 0.6%, at one
-                                                                                                                                    macro edge, estimates
+``ir-partition``                  partition       sign-off ir                                                                       0.73% at a macro edge, then 0.26% with M5
+                                                                                                                                    straps every 2.7 um, estimates
 ================================= =============== ================== ========= ========== ======== ========== ===== =============== ================================================
 
 Queue depth
