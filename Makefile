@@ -177,3 +177,24 @@ include tools/reset_xcheck.mk
 
 # Flat timing, idle power and IR-drop maps
 include scripts/reports.mk
+
+# Sign-off of every level
+# Both levels are rebuilt to GDS and their hand-off views, the sign-off command judges each in turn,
+# and the project's own checks follow on the final netlists. Every part runs, and the target fails
+# when any part fails.
+SIGNOFF_DIR := $(BUILD)/signoff_release
+SIGNOFF_CHECKS := check-floorplan check-utilization check-vt equivalence reset-xcheck \
+                  reset-xcheck-partition-netlist reset-xcheck-top-netlist scan-shift-partition scan-shift-top \
+                  flat-timing idle-power-partition idle-power-top
+
+.PHONY: signoff
+signoff:
+	$(MAKE) handoff-partition handoff-top
+	@status=0; \
+	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_DIR)/$(PARTITION) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) ir-maps-top IR_TOP_RESULTS=$(SIGNOFF_DIR)/$(TOP) || status=1; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
