@@ -209,14 +209,16 @@ module bannerstone_tb;
   );
 
   mesh_requester #(.PORT(0)) u_mesh0 (
-    .clk (clk), .cycle (cycle), .req_valid (mesh0_req_valid), .req_ready (mesh0_req_ready),
+    .clk (clk), .judge (judge), .reset_n (rst_n), .cycle (cycle),
+    .req_valid (mesh0_req_valid), .req_ready (mesh0_req_ready),
     .req_write (mesh0_req_write), .req_addr (mesh0_req_addr), .req_source (mesh0_req_source),
     .req_tag (mesh0_req_tag), .req_qos (mesh0_req_qos), .req_wdata (mesh0_req_wdata),
     .req_wstrb (mesh0_req_wstrb)
   );
 
   mesh_requester #(.PORT(1)) u_mesh1 (
-    .clk (clk), .cycle (cycle), .req_valid (mesh1_req_valid), .req_ready (mesh1_req_ready),
+    .clk (clk), .judge (judge), .reset_n (rst_n), .cycle (cycle),
+    .req_valid (mesh1_req_valid), .req_ready (mesh1_req_ready),
     .req_write (mesh1_req_write), .req_addr (mesh1_req_addr), .req_source (mesh1_req_source),
     .req_tag (mesh1_req_tag), .req_qos (mesh1_req_qos), .req_wdata (mesh1_req_wdata),
     .req_wstrb (mesh1_req_wstrb)
@@ -331,6 +333,7 @@ module bannerstone_tb;
 
   // Mesh and DFI monitor
   bit trace;
+  int write_commands [logic [31:0]];
 
   always @(posedge clk) begin
     read_event_t burst;
@@ -371,6 +374,18 @@ module bannerstone_tb;
             fail($sformatf("port %0d accepted a request at cycle %0d while memory BIST was requested", port, cycle));
           void'(sb.accept(port, req_write[port], req_addr[port], req_source[port], req_tag[port], req_qos[port],
                           req_wdata[port], req_wstrb[port], cycle));
+          begin
+            arrival_t arrival;
+            logic [31:0] line;
+            line = address_line(req_addr[port]);
+            arrival.port = port;
+            arrival.write = req_write[port];
+            arrival.location = line_location(line);
+            arrival.qos = req_qos[port];
+            arrival.accepted = cycle;
+            if (order_tracking[line_subchannel(line)])
+              arrivals[line_subchannel(line)].push_back(arrival);
+          end
           if (trace)
             $display("%0d: port %0d accepts %s line %h tag %h qos %0d", cycle, port, req_write[port] ? "write" : "read",
                      address_line(req_addr[port]), {req_source[port], req_tag[port]}, req_qos[port]);
@@ -455,6 +470,9 @@ module bannerstone_tb;
       write_event_t written;
       written = write_events.pop_front();
       if (judge) begin
+        logic [31:0] line;
+        line = location_line(written.subchannel, written.location);
+        write_commands[line] = write_commands.exists(line) ? write_commands[line] + 1 : 1;
         sb.write_command(written.subchannel, written.location, written.command_cycle);
         watch_column(written.subchannel, written.location, written.command_cycle);
       end
@@ -574,6 +592,10 @@ module bannerstone_tb;
       SUB_WL:      timing[subchannel].wl = 16'(value);
       SUB_RAAIMT:  timing[subchannel].raaimt = 16'(value);
       SUB_RAAMMT:  timing[subchannel].raammt = 16'(value);
+      SUB_WR_HIGH: timing[subchannel].wr_high = 16'(value);
+      SUB_WR_LOW:  timing[subchannel].wr_low = 16'(value);
+      SUB_URGENT_QOS: timing[subchannel].urgent_qos = 16'(value);
+      SUB_AGE_LIMIT:  timing[subchannel].age_limit = 16'(value);
       default: ;
     endcase
   endfunction
@@ -862,6 +884,10 @@ module bannerstone_tb;
     int activates_count;
     watchdog_cycles = 40000;
     power_up();
+
+    // Refresh management must run in the window. A bank of the stream sees about
+    // ten ACTs in it, short of the reset RAAIMT of 32, so every subchannel runs
+    // with RAAIMT 12 (RAAMMT stays at 96) and T_REFI 2048.
     write_refresh_interval(2048);
     for (int subchannel = 0; subchannel < 4; subchannel++)
       write_parameter(subchannel, SUB_RAAIMT, 12);
@@ -990,7 +1016,32 @@ module bannerstone_tb;
     end
   endtask
 
+  // Per bank, a read and then a read of another row that arrives while the bank
+  // closes or waits for T_RP after the first. Each rank of each subchannel runs its
+  // banks in turn.
+  task automatic bank_busy_sweep();
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      order_start(subchannel, 0);
+    for (int index = 0; index < 32; index++) begin
+      int gap;
+      gap = 36 + random_range(0, 14);
+      for (int rank = 0; rank < 2; rank++) begin
+        longint start;
+        start = cycle + 2;
+        for (int subchannel = 0; subchannel < 4; subchannel++)
+          send(rank, 0, bank_line(subchannel, 32 * rank + index, 700, 1), 0, '1, start + subchannel);
+        for (int subchannel = 0; subchannel < 4; subchannel++)
+          send(rank, 0, bank_line(subchannel, 32 * rank + index, 701, 2), 0, '1, start + gap + subchannel);
+      end
+      for (int subchannel = 0; subchannel < 4; subchannel++)
+        order_settle(subchannel);
+    end
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      order_stop(subchannel);
+  endtask
+
   task automatic test_latency();
+    logic [31:0] masked_line [4];
     longint latency;
     longint worst;
     int index;
@@ -1041,6 +1092,41 @@ module bannerstone_tb;
     $display("FIGURE act_latency_cycles %0d", worst);
     wait_drained();
 
+    // Writes with every byte enable 0, to lines that nothing else touches
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      masked_line[subchannel] = make_line(subchannel, 1, 6, 3, 900 + subchannel, 9);
+      send(subchannel % 2, 1, masked_line[subchannel], 0, '0, cycle + 2 * subchannel);
+    end
+    wait_drained();
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      logic [511:0] data;
+      logic [63:0] written;
+      dram_peek(subchannel, line_location(masked_line[subchannel]), data, written);
+      if (!write_commands.exists(masked_line[subchannel]))
+        fail($sformatf("subchannel %0d: no WR for a write with every byte enable 0", subchannel));
+      else if (written != 0)
+        fail($sformatf("subchannel %0d: a write with every byte enable 0 wrote bytes %h", subchannel, written));
+    end
+
+    // Requests that arrive while their bank closes or waits for T_RP
+    bank_busy_sweep();
+
+    // No command while dfi0_init_complete is 0, and the queued requests go once
+    // it is 1 again
+    wait_quiet(100);
+    @(posedge clk);
+    #0.3;
+    dfi_init_complete[0] = 0;
+    for (int index = 0; index < 12; index++)
+      send(index % 2, index % 3 == 0, make_line(0, index % 2, index % 8, (index / 8) % 4, 950, index), 0, '1,
+           cycle + 20 + index);
+    wait_cycles(300);
+    if (last_command_cycle[0] > cycle - 300)
+      fail($sformatf("subchannel 0: command at cycle %0d while dfi0_init_complete was 0", last_command_cycle[0]));
+    #0.3;
+    dfi_init_complete[0] = 1;
+    wait_drained();
+
     // Port 0 with its responses held back: no more than 256 reads outstanding
     rsp_ready_percent[0] = 0;
     for (int index = 0; index < 300; index++)
@@ -1072,7 +1158,7 @@ module bannerstone_tb;
     int subchannel;
     int port;
     int round;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 120000;
     power_up();
     wait_ready();
     rsp_ready_percent[0] = 70;
@@ -1122,7 +1208,381 @@ module bannerstone_tb;
     foreach (hot[index])
       send(index % 2, 0, hot[index]);
     wait_drained();
+    rsp_ready_percent[0] = 100;
+    rsp_ready_percent[1] = 100;
+
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      pick_order_rounds(subchannel);
+    $display("%0d picks checked for order, %0d column commands for auto-precharge",
+             u_dram0.picks_checked + u_dram1.picks_checked + u_dram2.picks_checked + u_dram3.picks_checked,
+             u_dram0.precharge_choices + u_dram1.precharge_choices + u_dram2.precharge_choices +
+             u_dram3.precharge_choices);
+    wait_drained();
     final_check();
+  endtask
+
+  // Pick-order rounds
+  // A round fills subchannel 0's queues with requests to distinct banks, so that
+  // whether an entry's next command could issue follows from the DRAM timing
+  // alone, and the DRAM model holds every command to the scheduling rules.
+  // Refresh and refresh management stay out of the way meanwhile. Reads go out
+  // one a cycle and writes one every two cycles, the rate at which a subchannel
+  // takes write data, so that no request waits long on the way.
+  int order_row;
+
+  function automatic int requests_waiting(int subchannel);
+    case (subchannel)
+      0: return u_dram0.requests_waiting();
+      1: return u_dram1.requests_waiting();
+      2: return u_dram2.requests_waiting();
+      default: return u_dram3.requests_waiting();
+    endcase
+  endfunction
+
+  function automatic logic [31:0] bank_line(int subchannel, int bank, int row, int column);
+    return make_line(subchannel, bank / 32, (bank / 4) % 8, bank % 4, row, column);
+  endfunction
+
+  // Distinct banks, alternating between the ranks unless one is given
+  function automatic void pick_banks(int count, int rank, output int banks [$]);
+    int pool [2][$];
+    banks.delete();
+    for (int side = 0; side < 2; side++) begin
+      for (int bank = 0; bank < 32; bank++)
+        pool[side].push_back(32 * side + bank);
+      for (int index = 31; index > 0; index--) begin
+        int other;
+        int held;
+        other = random_range(0, index);
+        held = pool[side][index];
+        pool[side][index] = pool[side][other];
+        pool[side][other] = held;
+      end
+    end
+    for (int index = 0; index < count; index++)
+      banks.push_back(pool[rank < 0 ? index % 2 : rank].pop_front());
+  endfunction
+
+  // The pick order is only checked while no other subchannel has traffic, because
+  // a port may hold a request behind one for another subchannel.
+  task automatic order_start(int subchannel, bit checking = 1);
+    write_control(32'h0);
+    write_parameter(subchannel, SUB_RAAIMT, 255);
+    write_parameter(subchannel, SUB_RAAMMT, 255);
+    wait_quiet(400);
+    order_tracking[subchannel] = 1;
+    order_checking[subchannel] = checking;
+  endtask
+
+  task automatic order_stop(int subchannel);
+    order_checking[subchannel] = 0;
+    order_tracking[subchannel] = 0;
+    write_parameter(subchannel, SUB_RAAIMT, 32);
+    write_parameter(subchannel, SUB_RAAMMT, 96);
+  endtask
+
+  task automatic order_settle(int subchannel, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (mesh_pending[0].size() > 0 || mesh_pending[1].size() > 0 || mesh0_req_valid || mesh1_req_valid ||
+           sb.pending_count() > 0 || requests_waiting(subchannel) > 0 ||
+           cycle - last_access_cycle[subchannel] < 30) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("subchannel %0d: %0d requests still waiting %0d cycles into a pick-order round", subchannel,
+                       requests_waiting(subchannel), limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int order_qos(int urgent_percent);
+    return random_percent(urgent_percent) ? random_range(12, 15) : random_range(0, 11);
+  endfunction
+
+  // Reads and writes in a random order; port -1 alternates between the ports
+  task automatic order_round(int subchannel, int reads, int writes, int urgent_percent, int port);
+    int banks [$];
+    bit kinds [$];
+    longint at [2];
+    if (trace)
+      $display("%0d: pick order, %0d reads and %0d writes", cycle, reads, writes);
+    pick_banks(reads + writes, -1, banks);
+    for (int index = 0; index < reads + writes; index++)
+      kinds.push_back(index >= reads);
+    for (int index = reads + writes - 1; index > 0; index--) begin
+      int other;
+      bit held;
+      other = random_range(0, index);
+      held = kinds[index];
+      kinds[index] = kinds[other];
+      kinds[other] = held;
+    end
+    order_row++;
+    at[0] = cycle + 2;
+    at[1] = cycle + 2;
+    foreach (banks[index]) begin
+      int side;
+      side = port < 0 ? index % 2 : port;
+      send(side, kinds[index], bank_line(subchannel, banks[index], order_row, random_range(0, 63)),
+           order_qos(urgent_percent), '1, at[side]);
+      at[side] += kinds[index] ? 2 : 1;
+      if (port < 0)
+        at[1 - side] = at[side] > at[1 - side] ? at[side] : at[1 - side];
+    end
+    order_settle(subchannel);
+  endtask
+
+  // A read and a younger write to one open row, behind some reads and writes that
+  // take longer to reach their column command. The read must go first. The writes
+  // ahead are on the other rank, so that their T_WTR does not hold the read.
+  task automatic order_shared_row(int subchannel, int reads_ahead, int writes_ahead);
+    int banks [$];
+    int shared [$];
+    longint at;
+    pick_banks(reads_ahead + writes_ahead, 0, banks);
+    pick_banks(1, 1, shared);
+    order_row++;
+    at = cycle + 2;
+    for (int index = 0; index < reads_ahead + writes_ahead; index++) begin
+      bit write;
+      write = index >= reads_ahead;
+      send(0, write, bank_line(subchannel, banks[index], order_row, random_range(0, 63)), 0, '1, at);
+      at += write ? 2 : 1;
+    end
+    send(0, 0, bank_line(subchannel, shared[0], order_row, 20), 0, '1, at + 20);
+    send(0, 1, bank_line(subchannel, shared[0], order_row, 21), 0, '1, at + 21);
+    order_settle(subchannel);
+  endtask
+
+  // An urgent write that misses a row, and a younger read that hits it. A waiting
+  // write opens the row first, and a long T_RAS keeps it open. The read may not
+  // take the row from under the urgent write.
+  task automatic order_urgent_miss(int subchannel, int reads_ahead, int writes_ahead);
+    int banks [$];
+    int shared [$];
+    longint at;
+    pick_banks(reads_ahead + writes_ahead, 0, banks);
+    pick_banks(1, 1, shared);
+    order_row++;
+    at = cycle + 2;
+    send(0, 1, bank_line(subchannel, shared[0], order_row, 1), 0, '1, at);
+    at += 2;
+    for (int index = 0; index < reads_ahead + writes_ahead - 1; index++) begin
+      bit write;
+      write = index >= reads_ahead;
+      send(0, write, bank_line(subchannel, banks[index], order_row, random_range(0, 63)), 0, '1, at);
+      at += write ? 2 : 1;
+    end
+    send(0, 1, bank_line(subchannel, shared[0], order_row + 1, 2), 15, '1, at);
+    send(0, 0, bank_line(subchannel, shared[0], order_row, 3), 0, '1, at + 14);
+    order_row++;
+    order_settle(subchannel);
+  endtask
+
+  // Writes that turn urgent by age while T_FAW holds back their ACTs, then younger
+  // writes of urgent QoS, which must wait behind them
+  task automatic order_aged(int subchannel, bit write, int count);
+    int banks [$];
+    int spacing;
+    pick_banks(count + 3, 0, banks);
+    order_row++;
+    spacing = write ? 2 : 1;
+    for (int index = 0; index < count + 3; index++)
+      send(write ? index % 2 : 0, write, bank_line(subchannel, banks[index], order_row, random_range(0, 63)),
+           index < count ? 0 : 15, '1, cycle + 2 + spacing * index + (index < count ? 0 : 20));
+    order_settle(subchannel);
+  endtask
+
+  // Reads and writes of random QoS under a random age limit and batch size. Some
+  // reads of urgent QoS go to the line of an earlier write, behind which they wait.
+  task automatic order_mixed(int subchannel, int reads, int writes);
+    int banks [$];
+    bit kinds [$];
+    logic [31:0] written [$];
+    longint written_at [$];
+    longint at;
+    int high;
+    high = random_range(4, 12);
+    write_parameter(subchannel, SUB_AGE_LIMIT, random_range(30, 120));
+    write_parameter(subchannel, SUB_WR_HIGH, high);
+    write_parameter(subchannel, SUB_WR_LOW, random_range(0, high - 1));
+    pick_banks(reads + writes, -1, banks);
+    for (int index = 0; index < reads + writes; index++)
+      kinds.push_back(index >= reads);
+    for (int index = reads + writes - 1; index > 0; index--) begin
+      int other;
+      bit held;
+      other = random_range(0, index);
+      held = kinds[index];
+      kinds[index] = kinds[other];
+      kinds[other] = held;
+    end
+    order_row++;
+    at = cycle + 2;
+    foreach (banks[index]) begin
+      logic [31:0] line;
+      int qos;
+      line = bank_line(subchannel, banks[index], order_row, random_range(0, 63));
+      qos = order_qos(25);
+      if (!kinds[index] && written.size() > 0 && written_at[0] + 14 <= at && random_percent(30)) begin
+        line = written.pop_front();
+        void'(written_at.pop_front());
+        qos = 15;
+      end else if (kinds[index]) begin
+        written.push_back(line);
+        written_at.push_back(at);
+      end
+      send(0, kinds[index], line, qos, '1, at);
+      at += kinds[index] ? 2 : 1;
+    end
+    order_settle(subchannel);
+    write_parameter(subchannel, SUB_AGE_LIMIT, 100);
+    write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
+    write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
+  endtask
+
+  // Sixteen requests of one kind, where each shares its bank and row with the one
+  // that arrives apart places later, if any
+  task automatic order_pairs(int subchannel, bit write, int apart);
+    int banks [$];
+    int slot [16];
+    int slots;
+    pick_banks(16, -1, banks);
+    slots = 0;
+    foreach (slot[index])
+      slot[index] = -1;
+    foreach (slot[index])
+      if (slot[index] < 0) begin
+        slot[index] = slots;
+        if (index + apart < 16)
+          slot[index + apart] = slots;
+        slots++;
+      end
+    order_row++;
+    foreach (slot[index])
+      send(write ? index % 2 : 0, write, bank_line(subchannel, banks[slot[index]], order_row, index), 0, '1,
+           cycle + 2 + (write ? 2 : 1) * index);
+    order_settle(subchannel);
+  endtask
+
+  // An urgent read behind a write to its line is deferred until the write has gone,
+  // and is then ahead of the older reads that the write's T_WTR holds back with it
+  task automatic order_deferred(int subchannel, int fillers);
+    int banks [$];
+    logic [31:0] line;
+    longint at;
+    pick_banks(fillers + 1, 0, banks);
+    order_row++;
+    line = bank_line(subchannel, banks[0], order_row, 40);
+    at = cycle + 2;
+    send(0, 0, bank_line(subchannel, banks[0], order_row, 41), 0, '1, at);
+    send(0, 1, line, 0, '1, at + 1);
+    for (int index = 1; index <= fillers; index++)
+      send(0, 0, bank_line(subchannel, banks[index], order_row, random_range(0, 39)), 0, '1, at + 1 + index);
+    send(0, 0, line, 15, '1, at + fillers + 14);
+    order_settle(subchannel);
+  endtask
+
+  // Urgent reads while writes are drained
+  task automatic order_batch(int subchannel, int fillers, int writes);
+    int banks [$];
+    longint at;
+    pick_banks(fillers + writes + 2, 0, banks);
+    order_row++;
+    at = cycle + 2;
+    for (int index = 0; index < fillers; index++)
+      send(0, 0, bank_line(subchannel, banks[index], order_row, random_range(0, 63)), 0, '1, at + index);
+    for (int index = 0; index < writes; index++)
+      send(index % 2, 1, bank_line(subchannel, banks[fillers + index], order_row, random_range(0, 63)), 0, '1,
+           at + fillers + 2 * index);
+    for (int index = 0; index < 2; index++)
+      send(0, 0, bank_line(subchannel, banks[fillers + writes + index], order_row, random_range(0, 63)), 15, '1,
+           at + fillers + 2 * writes + 6 + 2 * index);
+    order_settle(subchannel);
+  endtask
+
+  // A read while the batch's only write left waits for its bank: the read must not
+  // wait with it
+  task automatic order_batch_gap(int subchannel);
+    int banks [$];
+    longint at;
+    pick_banks(2, -1, banks);
+    order_row++;
+    at = cycle + 2;
+    send(0, 1, bank_line(subchannel, banks[0], order_row, 1), 0, '1, at);
+    send(0, 1, bank_line(subchannel, banks[0], order_row + 1, 2), 0, '1, at + 2);
+    send(0, 0, bank_line(subchannel, banks[1], order_row, 3), 0, '1, at + 30);
+    order_row++;
+    order_settle(subchannel);
+  endtask
+
+  task automatic pick_order_rounds(int subchannel);
+    int deferred_fillers [3];
+    int read_depths [4];
+    int write_depths [4];
+    deferred_fillers = '{8, 3, 12};
+    read_depths = '{2, 5, 8, 11};
+    write_depths = '{0, 3, 8, 11};
+    order_start(subchannel);
+    write_parameter(subchannel, SUB_AGE_LIMIT, 100);
+    for (int round = 0; round < 4; round++)
+      order_round(subchannel, 16, 0, 25, round % 2);
+    for (int round = 0; round < 3; round++)
+      order_round(subchannel, 0, 16, 25, -1);
+    for (int round = 0; round < 3; round++)
+      order_round(subchannel, 8, 8, 25, round % 2);
+    for (int round = 0; round < 3; round++)
+      order_mixed(subchannel, 16, 12);
+
+    // Entries that turn urgent by age
+    write_parameter(subchannel, SUB_AGE_LIMIT, 24);
+    order_round(subchannel, 0, 16, 0, -1);
+    order_round(subchannel, 16, 0, 0, 0);
+    write_parameter(subchannel, SUB_AGE_LIMIT, 8);
+    write_parameter(subchannel, SUB_T_FAW, 24);
+    order_aged(subchannel, 1, 12);
+    order_aged(subchannel, 1, 9);
+    order_aged(subchannel, 0, 12);
+    write_parameter(subchannel, SUB_T_FAW, 12);
+    write_parameter(subchannel, SUB_AGE_LIMIT, 1024);
+
+    // Long T_RCD keeps entries queued, and equal T_WTR holds every read of the rank
+    // for the same time after a write
+    write_parameter(subchannel, SUB_T_RCD, 40);
+    write_parameter(subchannel, SUB_T_WTR_L, 22);
+    foreach (deferred_fillers[index])
+      order_deferred(subchannel, deferred_fillers[index]);
+    foreach (read_depths[reads])
+      foreach (write_depths[writes])
+        order_shared_row(subchannel, read_depths[reads], write_depths[writes]);
+    write_parameter(subchannel, SUB_T_RAS, 60);
+    foreach (read_depths[reads])
+      order_urgent_miss(subchannel, read_depths[reads], write_depths[3 - reads] > 0 ? write_depths[3 - reads] : 1);
+    write_parameter(subchannel, SUB_T_RAS, 34);
+    for (int apart = 1; apart <= 8; apart++) begin
+      order_pairs(subchannel, 0, apart);
+      order_pairs(subchannel, 1, apart);
+    end
+    write_parameter(subchannel, SUB_AGE_LIMIT, 100);
+    order_round(subchannel, 16, 16, 25, 0);
+    order_mixed(subchannel, 16, 16);
+    write_parameter(subchannel, SUB_AGE_LIMIT, 1024);
+    write_parameter(subchannel, SUB_T_RCD, 17);
+    write_parameter(subchannel, SUB_T_WTR_L, 29);
+
+    // Batches
+    write_parameter(subchannel, SUB_WR_HIGH, 6);
+    write_parameter(subchannel, SUB_WR_LOW, 1);
+    order_batch(subchannel, 4, 12);
+    order_batch(subchannel, 2, 10);
+    write_parameter(subchannel, SUB_WR_HIGH, 2);
+    write_parameter(subchannel, SUB_WR_LOW, 0);
+    for (int round = 0; round < 3; round++)
+      order_batch_gap(subchannel);
+    write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
+    write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
+    order_stop(subchannel);
   endtask
 
   // Starvation: a row-hit stream at high QoS against one older row miss, all from port 0 so that
@@ -1142,6 +1602,30 @@ module bannerstone_tb;
       end
       @(posedge clk);
     end
+  endtask
+
+  // On every bank of each subchannel, two row hits, an urgent row miss and two more
+  // hits. The later hits must wait for the miss, which has to precharge the row.
+  task automatic urgent_miss_sweep();
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      order_start(subchannel, 0);
+    for (int rank = 0; rank < 2; rank++)
+      for (int bank = 0; bank < 4; bank++) begin
+        order_row++;
+        for (int group = 0; group < 8; group++)
+          for (int subchannel = 0; subchannel < 4; subchannel++) begin
+            send(0, 0, make_line(subchannel, rank, group, bank, order_row, 0), 0);
+            send(0, 0, make_line(subchannel, rank, group, bank, order_row, 1), 0);
+            send(0, 0, make_line(subchannel, rank, group, bank, order_row + 1, 2), 15);
+            send(0, 0, make_line(subchannel, rank, group, bank, order_row, 3), 0);
+            send(0, 0, make_line(subchannel, rank, group, bank, order_row, 4), 0);
+          end
+        order_row++;
+        for (int subchannel = 0; subchannel < 4; subchannel++)
+          order_settle(subchannel);
+      end
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      order_stop(subchannel);
   endtask
 
   task automatic test_starvation();
@@ -1199,10 +1683,13 @@ module bannerstone_tb;
       hit_stream_on = 0;
       wait_drained();
     end
+
+    urgent_miss_sweep();
     final_check();
   endtask
 
-  // Refresh and refresh management, with traffic on rank 0 only
+  // Refresh and refresh management, with random traffic on rank 0 and row-hit
+  // streams
   bit rank_traffic_on;
 
   task automatic rank_traffic(int port);
@@ -1212,6 +1699,75 @@ module bannerstone_tb;
                                                   random_range(0, 7), random_range(0, 63)),
              random_range(0, 11), random_percent(80) ? '1 : random_strobe());
       @(posedge clk);
+    end
+  endtask
+
+  // Row hits to one bank of each subchannel, often enough that its row is never
+  // left idle: the same-bank refresh of that bank must close it. One port carries
+  // the four streams, to rank 1 of subchannels 0 and 2 and rank 0 of the others.
+  bit open_row_on;
+
+  task automatic open_row_stream(int port);
+    int column;
+    int subchannel;
+    column = 0;
+    subchannel = 0;
+    while (open_row_on) begin
+      while (mesh_pending[port].size() < 8) begin
+        send(port, 0, make_line(subchannel, subchannel % 2 == 0, 2, (subchannel + 3) % 4, 77, column), 0);
+        subchannel = (subchannel + 1) % 4;
+        column = subchannel == 0 ? (column + 1) % 64 : column;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Every request answered and the subchannels quiet for a while
+  task automatic wait_answered(int quiet_cycles = 20, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (mesh_pending[0].size() > 0 || mesh_pending[1].size() > 0 || sb.pending_count() > 0 ||
+           cycle - last_access_cycle[0] < quiet_cycles || cycle - last_access_cycle[1] < quiet_cycles ||
+           cycle - last_access_cycle[2] < quiet_cycles || cycle - last_access_cycle[3] < quiet_cycles) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("requests not answered after %0d cycles", limit));
+        sb.report_unpaired();
+        break;
+      end
+    end
+  endtask
+
+  // Refresh management one bank at a time: five row misses to each bank of a set
+  // that holds one bank for each rank and bank index, so no RFMsb for another
+  // bank helps it. Refresh is off, so only RFMsb can keep the count below RAAMMT.
+  task automatic activation_sweep();
+    write_control(32'h0);
+    wait_quiet(400);
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      write_parameter(subchannel, SUB_RAAIMT, 3);
+      write_parameter(subchannel, SUB_RAAMMT, 4);
+      write_parameter(subchannel, SUB_T_RAS, 20);
+      write_parameter(subchannel, SUB_T_RFCSB, 40);
+    end
+    for (int group = 0; group < 8; group++) begin
+      longint managements [4];
+      for (int subchannel = 0; subchannel < 4; subchannel++)
+        managements[subchannel] = dram_refresh_managements[subchannel];
+      for (int repeat_index = 0; repeat_index < 5; repeat_index++)
+        for (int set_index = 0; set_index < 8; set_index++)
+          for (int subchannel = 0; subchannel < 4; subchannel++)
+            send(set_index % 2, 0, make_line(subchannel, set_index / 4, group, set_index % 4, 600 + repeat_index,
+                                             random_range(0, 63)), 0);
+      wait_answered();
+      for (int subchannel = 0; subchannel < 4; subchannel++)
+        if (dram_refresh_managements[subchannel] - managements[subchannel] < 8)
+          fail($sformatf("subchannel %0d: %0d RFMsb for 40 ACTs to 8 banks of BG %0d with RAAIMT 3", subchannel,
+                         dram_refresh_managements[subchannel] - managements[subchannel], group));
+    end
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      write_parameter(subchannel, SUB_T_RAS, 34);
+      write_parameter(subchannel, SUB_T_RFCSB, 137);
     end
   endtask
 
@@ -1227,12 +1783,14 @@ module bannerstone_tb;
     wait_ready();
 
     rank_traffic_on = 1;
+    open_row_on = 1;
     fork
       rank_traffic(0);
-      rank_traffic(1);
+      open_row_stream(1);
     join_none
-    wait_cycles(2500);
+    wait_cycles(4200);
     rank_traffic_on = 0;
+    open_row_on = 0;
     wait_drained();
 
     for (int subchannel = 0; subchannel < 4; subchannel++) begin
@@ -1242,9 +1800,9 @@ module bannerstone_tb;
                dram_refresh_managements[subchannel]);
       if (dram_same_bank_refreshes[subchannel][0] == 0)
         fail($sformatf("subchannel %0d: no REFsb to rank 0, which had traffic", subchannel));
-      if (dram_same_bank_refreshes[subchannel][1] != 0)
+      if (subchannel % 2 == 1 && dram_same_bank_refreshes[subchannel][1] != 0)
         fail($sformatf("subchannel %0d: REFsb to rank 1, which had no traffic", subchannel));
-      if (dram_all_bank_refreshes[subchannel][1] == 0)
+      if (subchannel % 2 == 1 && dram_all_bank_refreshes[subchannel][1] == 0)
         fail($sformatf("subchannel %0d: no REFab to idle rank 1", subchannel));
       if (dram_refresh_managements[subchannel] == 0)
         fail($sformatf("subchannel %0d: no RFMsb with RAAIMT 4", subchannel));
@@ -1256,6 +1814,8 @@ module bannerstone_tb;
     for (int subchannel = 0; subchannel < 4; subchannel++)
       if (dram_all_bank_refreshes[subchannel][0] == all_bank_before[subchannel])
         fail($sformatf("subchannel %0d: no REFab to rank 0 once it was idle", subchannel));
+
+    activation_sweep();
     final_check();
   endtask
 
@@ -1401,6 +1961,28 @@ module bannerstone_tb;
     apb_expect(REG_WRITES_ACCEPTED, writes_sent, "WRITES_ACCEPTED");
     check_counters("after traffic");
 
+    // Every read and write latency, with a write and then a read of one line. The
+    // turnaround times are set for the longest latencies.
+    write_parameter(0, SUB_T_WTR_S, 40);
+    write_parameter(0, SUB_T_WTR_L, 40);
+    write_parameter(0, SUB_T_WRPRE, 70);
+    write_parameter(0, SUB_T_RTW, 31);
+    for (int latency = 4; latency < 32; latency++) begin
+      logic [31:0] line;
+      write_parameter(0, SUB_RL, latency);
+      write_parameter(0, SUB_WL, 35 - latency);
+      line = make_line(0, latency % 2, latency % 8, latency % 4, 1200 + latency, latency);
+      send(latency % 2, 1, line, 0, random_strobe(), cycle + 2);
+      send(latency % 2, 0, line, 0, '1, cycle + 14);
+      wait_answered(40);
+    end
+    write_parameter(0, SUB_RL, 15);
+    write_parameter(0, SUB_WL, 14);
+    write_parameter(0, SUB_T_WTR_S, 22);
+    write_parameter(0, SUB_T_WTR_L, 29);
+    write_parameter(0, SUB_T_WRPRE, 51);
+    write_parameter(0, SUB_T_RTW, 4);
+
     // Accesses while clk is held in reset
     fork
       begin
@@ -1423,6 +2005,23 @@ module bannerstone_tb;
     apb_expect(REG_CONTROL, 32'h2, "CONTROL after reset");
     apb_expect(REG_READS_ACCEPTED, 0, "READS_ACCEPTED after reset");
     final_check();
+  endtask
+
+  // A PHY that takes init_complete to 0 during the next reset of clk, once the DFI
+  // is idle, and back to 1 some cycles after it: the ports must stay closed
+  task automatic hold_init_after_reset(int subchannel, int cycles);
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        repeat (3) @(posedge clk);
+        #0.3;
+        dfi_init_complete[subchannel] = 0;
+        wait (rst_n === 1'b1);
+        repeat (cycles) @(posedge clk);
+        #0.3;
+        dfi_init_complete[subchannel] = 1;
+      end
+    join_none
   endtask
 
   // One clk reset in mid-traffic, an APB access in the first pclk cycle after it
@@ -1460,7 +2059,8 @@ module bannerstone_tb;
     start_traffic();
     wait_cycles(500);
 
-    // rst_n alone
+    // rst_n alone, with the PHY of subchannel 1 still initialising after it
+    hold_init_after_reset(1, 500);
     clk_reset_in_traffic(40, 0.3);
     wait_cycles(400);
 
@@ -1489,7 +2089,8 @@ module bannerstone_tb;
     apb_expect(REG_ID, ID_VALUE, "APB read after presetn");
     wait_cycles(400);
 
-    // Both, overlapping
+    // Both, overlapping, and the PHY of subchannel 3 initialising after them
+    hold_init_after_reset(3, 500);
     fork
       assert_clk_reset(40, 0.3);
       begin
@@ -1674,7 +2275,9 @@ module bannerstone_tb;
     rsp_ready_percent[0] = 80;
     rsp_ready_percent[1] = 95;
 
-    // Before valid: the requests arrive during the reset
+    // Before valid: the requests arrive during the reset, and the PHY of subchannel
+    // 0 initialises after it
+    hold_init_after_reset(0, 500);
     @(posedge clk);
     #0.3;
     rst_n = 0;
@@ -1733,13 +2336,18 @@ module bannerstone_tb;
     final_check();
   endtask
 
-  // Memory BIST during traffic
+  // Memory BIST during traffic. A March C- pass over the trackers' 256 words takes
+  // 2,560 single-port operations; the window allows for the STATUS polling.
+  localparam int BIST_CYCLES_LOW = 2400;
+  localparam int BIST_CYCLES_HIGH = 2800;
+
   task automatic bist_session(bit from_pin, logic [31:0] expected_fail);
     logic [31:0] status;
     logic [31:0] value;
     longint start;
     longint count_before;
     bit quiesced;
+    longint quiesced_at;
     int refreshes;
     logic error;
     bit aborted;
@@ -1755,6 +2363,7 @@ module bannerstone_tb;
     // Quiesce: ports closed, every read answered, then the DFI idle
     start = cycle;
     quiesced = 0;
+    quiesced_at = -1;
     while (!quiesced && cycle - start < 8000) begin
       apb_access(0, REG_STATUS, 0, status, error, aborted);
       if (error !== 1'b0) begin
@@ -1764,6 +2373,7 @@ module bannerstone_tb;
       end
       if (status[3] === 1'b1 || status[1] === 1'b1) begin
         quiesced = 1;
+        quiesced_at = status[1] === 1'b1 ? -1 : cycle;
         if (sb.pending_count() != 0)
           fail($sformatf("STATUS quiesced with %0d requests not answered", sb.pending_count()));
         dfi_quiet_after = cycle;
@@ -1784,7 +2394,10 @@ module bannerstone_tb;
       refreshes += int'(dram_refreshes[subchannel]);
     if (refreshes == 0)
       fail($sformatf("no refresh in the %0d cycles of memory BIST", cycle - start));
-    $display("memory BIST done at cycle %0d, mbist_fail %b", cycle, mbist_fail);
+    $display("memory BIST done at cycle %0d, %0d cycles after STATUS read quiesced, mbist_fail %b", cycle,
+             cycle - quiesced_at, mbist_fail);
+    if (quiesced_at >= 0 && (cycle - quiesced_at < BIST_CYCLES_LOW || cycle - quiesced_at > BIST_CYCLES_HIGH))
+      fail($sformatf("memory BIST done %0d cycles after STATUS read quiesced, not about 2,600", cycle - quiesced_at));
     if (mbist_fail !== (expected_fail != 0))
       fail($sformatf("mbist_fail %b, expected %b", mbist_fail, expected_fail != 0));
     apb_read(REG_STATUS, status);

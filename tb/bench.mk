@@ -11,7 +11,7 @@ BENCH_CELLS     := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7
 
 $(BENCH_DIR)/verilator/bench: tb/bench.f $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j 4 --top-module bannerstone_tb -f tb/bench.f \
+	verilator --binary --timing -Wno-fatal -j 3 --top-module bannerstone_tb -f tb/bench.f \
 	  $(addprefix -v ,$(BENCH_CELLS)) -Mdir $(BENCH_DIR)/verilator -o bench \
 	  > $(BENCH_DIR)/verilator.log 2>&1 || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
 

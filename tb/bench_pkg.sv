@@ -119,6 +119,10 @@ package bench_pkg;
     logic [15:0] wl;
     logic [15:0] raaimt;
     logic [15:0] raammt;
+    logic [15:0] wr_high;
+    logic [15:0] wr_low;
+    logic [15:0] urgent_qos;
+    logic [15:0] age_limit;
   } dram_timing_t;
 
   function automatic dram_timing_t reset_timing();
@@ -143,6 +147,10 @@ package bench_pkg;
     timing.wl      = 14;
     timing.raaimt  = 32;
     timing.raammt  = 96;
+    timing.wr_high = 16'(sub_register(20).reset);
+    timing.wr_low  = 16'(sub_register(21).reset);
+    timing.urgent_qos = 12;
+    timing.age_limit  = 1024;
     return timing;
   endfunction
 
@@ -371,6 +379,19 @@ package bench_pkg;
   } mesh_request_t;
 
   mesh_request_t mesh_pending [2][$];
+
+  // Accepted requests handed to the DRAM models' checks of the pick order
+  typedef struct {
+    int         port;
+    bit         write;
+    location_t  location;
+    logic [3:0] qos;
+    longint     accepted;
+  } arrival_t;
+
+  arrival_t arrivals [4][$];
+  bit       order_tracking [4];
+  bit       order_checking [4];
 
   // Error count and report
   int error_count;

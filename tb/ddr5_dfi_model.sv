@@ -123,14 +123,119 @@ module ddr5_dfi_model
     return 0;
   endfunction
 
-  function automatic void check_rank_free(logic rank, string what);
-    if (cycle < rank_refresh_until[rank])
-      violation($sformatf("%s to rank %0d within T_RFC of its REFab", what, rank));
+  // Rules for a command in cycle at, against the commands seen so far. Each gives
+  // the first rule broken, or an empty string.
+  function automatic string rank_problem(logic rank, longint at, string what);
+    if (at < rank_refresh_until[rank])
+      return $sformatf("%s to rank %0d within T_RFC of its REFab", what, rank);
+    return "";
   endfunction
 
-  function automatic void check_bank_free(int bank, string what);
-    if (cycle < refreshing_until[bank])
-      violation($sformatf("%s to %s within T_RFCSB of its same-bank refresh", what, bank_name(bank)));
+  function automatic string bank_problem(int bank, longint at, string what);
+    if (at < refreshing_until[bank])
+      return $sformatf("%s to %s within T_RFCSB of its same-bank refresh", what, bank_name(bank));
+    return "";
+  endfunction
+
+  function automatic string precharge_timing_problem(int bank, longint at, string what);
+    if (at < activated_at[bank] + longint'(timing.t_ras))
+      return $sformatf("%s to %s %0d cycles after ACT, T_RAS is %0d", what, bank_name(bank),
+                       at - activated_at[bank], timing.t_ras);
+    if (at < read_at[bank] + longint'(timing.t_rtp))
+      return $sformatf("%s to %s %0d cycles after RD, T_RTP is %0d", what, bank_name(bank),
+                       at - read_at[bank], timing.t_rtp);
+    if (at < written_at[bank] + longint'(timing.t_wrpre))
+      return $sformatf("%s to %s %0d cycles after WR, T_WRPRE is %0d", what, bank_name(bank),
+                       at - written_at[bank], timing.t_wrpre);
+    return "";
+  endfunction
+
+  function automatic string activate_problem(int bank, longint at);
+    int rank;
+    int group;
+    string problem;
+    rank = bank / 32;
+    group = (bank / 4) % 8;
+    problem = rank_problem(1'(rank), at, "ACT");
+    if (problem == "")
+      problem = bank_problem(bank, at, "ACT");
+    if (problem != "")
+      return problem;
+    if (bank_open[bank])
+      return $sformatf("ACT to open %s", bank_name(bank));
+    if (at < closed_at[bank] + longint'(timing.t_rp))
+      return $sformatf("ACT to %s %0d cycles after it closed, T_RP is %0d", bank_name(bank),
+                       at - closed_at[bank], timing.t_rp);
+    for (int other = 0; other < 8; other++) begin
+      longint gap;
+      gap = other == group ? longint'(timing.t_rrd_l) : longint'(timing.t_rrd_s);
+      if (at < last_activate[rank][other] + gap)
+        return $sformatf("ACT to %s %0d cycles after ACT to BG %0d, T_RRD_%s is %0d", bank_name(bank),
+                         at - last_activate[rank][other], other, other == group ? "L" : "S", gap);
+    end
+    if (at < activate_history[rank][0] + longint'(timing.t_faw))
+      return $sformatf("fifth ACT to rank %0d within %0d cycles, T_FAW is %0d", rank,
+                       at - activate_history[rank][0], timing.t_faw);
+    if (activation_count[bank] >= int'(timing.raammt))
+      return $sformatf("ACT to %s with its activation count %0d at RAAMMT %0d", bank_name(bank),
+                       activation_count[bank], timing.raammt);
+    return "";
+  endfunction
+
+  function automatic string column_problem(command_kind_t kind, int bank, longint at);
+    int rank;
+    int group;
+    string name;
+    string problem;
+    rank = bank / 32;
+    group = (bank / 4) % 8;
+    name = command_name(kind);
+    problem = rank_problem(1'(rank), at, name);
+    if (problem == "")
+      problem = bank_problem(bank, at, name);
+    if (problem != "")
+      return problem;
+    if (!bank_open[bank])
+      return $sformatf("%s to closed %s", name, bank_name(bank));
+    if (at < activated_at[bank] + longint'(timing.t_rcd))
+      return $sformatf("%s to %s %0d cycles after ACT, T_RCD is %0d", name, bank_name(bank),
+                       at - activated_at[bank], timing.t_rcd);
+    for (int other = 0; other < 8; other++) begin
+      longint gap;
+      gap = other == group ? longint'(timing.t_ccd_l) : longint'(timing.t_ccd_s);
+      if (at < last_column[rank][other] + gap)
+        return $sformatf("%s to %s %0d cycles after a CAS to BG %0d, T_CCD_%s is %0d", name,
+                         bank_name(bank), at - last_column[rank][other], other, other == group ? "L" : "S", gap);
+      if (kind == CMD_RD) begin
+        gap = other == group ? longint'(timing.t_wtr_l) : longint'(timing.t_wtr_s);
+        if (at < last_write[rank][other] + gap)
+          return $sformatf("RD to %s %0d cycles after WR to BG %0d, T_WTR_%s is %0d", bank_name(bank),
+                           at - last_write[rank][other], other, other == group ? "L" : "S", gap);
+      end
+    end
+    if (at < last_rank_column[1 - rank] + longint'(timing.t_rank))
+      return $sformatf("%s to rank %0d %0d cycles after a CAS to the other rank, T_RANK is %0d", name,
+                       rank, at - last_rank_column[1 - rank], timing.t_rank);
+    if (kind == CMD_WR && at < last_read_any + longint'(timing.t_rtw))
+      return $sformatf("WR %0d cycles after RD, T_RTW is %0d", at - last_read_any, timing.t_rtw);
+    return "";
+  endfunction
+
+  function automatic string precharge_problem(int bank, longint at);
+    string problem;
+    problem = rank_problem(1'(bank / 32), at, "PREpb");
+    if (problem == "")
+      problem = bank_problem(bank, at, "PREpb");
+    if (problem != "")
+      return problem;
+    if (!bank_open[bank])
+      return $sformatf("PREpb to closed %s", bank_name(bank));
+    return precharge_timing_problem(bank, at, "PREpb");
+  endfunction
+
+  function automatic void report(string problem);
+    if (problem != "")
+      violation(problem);
   endfunction
 
   function automatic void check_closed_for_refresh(int bank, string what);
@@ -139,18 +244,6 @@ module ddr5_dfi_model
     else if (cycle < closed_at[bank] + longint'(timing.t_rp))
       violation($sformatf("%s %0d cycles after %s closed, T_RP is %0d", what, cycle - closed_at[bank],
                           bank_name(bank), timing.t_rp));
-  endfunction
-
-  function automatic void check_precharge(int bank, string what);
-    if (cycle < activated_at[bank] + longint'(timing.t_ras))
-      violation($sformatf("%s to %s %0d cycles after ACT, T_RAS is %0d", what, bank_name(bank),
-                          cycle - activated_at[bank], timing.t_ras));
-    if (cycle < read_at[bank] + longint'(timing.t_rtp))
-      violation($sformatf("%s to %s %0d cycles after RD, T_RTP is %0d", what, bank_name(bank),
-                          cycle - read_at[bank], timing.t_rtp));
-    if (cycle < written_at[bank] + longint'(timing.t_wrpre))
-      violation($sformatf("%s to %s %0d cycles after WR, T_WRPRE is %0d", what, bank_name(bank),
-                          cycle - written_at[bank], timing.t_wrpre));
   endfunction
 
   function automatic void reduce_activations(int bank);
@@ -176,6 +269,8 @@ module ddr5_dfi_model
     interval_seen = refresh_interval;
     refresh_enable_seen = refresh_enable;
     released_at = cycle;
+    queued.delete();
+    line_column.delete();
     startup_step = 0;
     startup_done = 0;
     reads = 0;
@@ -209,6 +304,10 @@ module ddr5_dfi_model
       end
     end
     last_read_any = NEVER;
+    last_command = 0;
+    batch_possible = 0;
+    picks_checked = 0;
+    precharge_choices = 0;
     in_reset = 0;
     reset_at = NEVER;
     column_total = 0;
@@ -267,26 +366,7 @@ module ddr5_dfi_model
 
     case (command.kind)
       CMD_ACT: begin
-        check_rank_free(command.rank, "ACT");
-        check_bank_free(bank, "ACT");
-        if (bank_open[bank])
-          violation($sformatf("ACT to open %s", bank_name(bank)));
-        else if (cycle < closed_at[bank] + longint'(timing.t_rp))
-          violation($sformatf("ACT to %s %0d cycles after it closed, T_RP is %0d", bank_name(bank),
-                              cycle - closed_at[bank], timing.t_rp));
-        for (int other = 0; other < 8; other++) begin
-          longint gap;
-          gap = other == group ? longint'(timing.t_rrd_l) : longint'(timing.t_rrd_s);
-          if (cycle < last_activate[rank][other] + gap)
-            violation($sformatf("ACT to %s %0d cycles after ACT to BG %0d, T_RRD_%s is %0d", bank_name(bank),
-                                cycle - last_activate[rank][other], other, other == group ? "L" : "S", gap));
-        end
-        if (cycle < activate_history[rank][0] + longint'(timing.t_faw))
-          violation($sformatf("fifth ACT to rank %0d within %0d cycles, T_FAW is %0d", rank,
-                              cycle - activate_history[rank][0], timing.t_faw));
-        if (activation_count[bank] >= int'(timing.raammt))
-          violation($sformatf("ACT to %s with its activation count %0d at RAAMMT %0d", bank_name(bank),
-                              activation_count[bank], timing.raammt));
+        report(activate_problem(bank, cycle));
         for (int index = 0; index < 3; index++)
           activate_history[rank][index] = activate_history[rank][index + 1];
         activate_history[rank][3] = cycle;
@@ -304,32 +384,7 @@ module ddr5_dfi_model
         burst_t burst;
         string name;
         name = command_name(command.kind);
-        check_rank_free(command.rank, name);
-        check_bank_free(bank, name);
-        if (!bank_open[bank])
-          violation($sformatf("%s to closed %s", name, bank_name(bank)));
-        if (bank_open[bank] && cycle < activated_at[bank] + longint'(timing.t_rcd))
-          violation($sformatf("%s to %s %0d cycles after ACT, T_RCD is %0d", name, bank_name(bank),
-                              cycle - activated_at[bank], timing.t_rcd));
-        for (int other = 0; other < 8; other++) begin
-          longint gap;
-          gap = other == group ? longint'(timing.t_ccd_l) : longint'(timing.t_ccd_s);
-          if (cycle < last_column[rank][other] + gap)
-            violation($sformatf("%s to %s %0d cycles after a CAS to BG %0d, T_CCD_%s is %0d", name,
-                                bank_name(bank), cycle - last_column[rank][other], other,
-                                other == group ? "L" : "S", gap));
-          if (command.kind == CMD_RD) begin
-            gap = other == group ? longint'(timing.t_wtr_l) : longint'(timing.t_wtr_s);
-            if (cycle < last_write[rank][other] + gap)
-              violation($sformatf("RD to %s %0d cycles after WR to BG %0d, T_WTR_%s is %0d", bank_name(bank),
-                                  cycle - last_write[rank][other], other, other == group ? "L" : "S", gap));
-          end
-        end
-        if (cycle < last_rank_column[1 - rank] + longint'(timing.t_rank))
-          violation($sformatf("%s to rank %0d %0d cycles after a CAS to the other rank, T_RANK is %0d", name,
-                              rank, cycle - last_rank_column[1 - rank], timing.t_rank));
-        if (command.kind == CMD_WR && cycle < last_read_any + longint'(timing.t_rtw))
-          violation($sformatf("WR %0d cycles after RD, T_RTW is %0d", cycle - last_read_any, timing.t_rtw));
+        report(column_problem(command.kind, bank, cycle));
 
         burst.location.rank = command.rank;
         burst.location.bank_group = command.bank_group;
@@ -377,22 +432,17 @@ module ddr5_dfi_model
       end
 
       CMD_PREPB: begin
-        check_rank_free(command.rank, "PREpb");
-        check_bank_free(bank, "PREpb");
-        if (!bank_open[bank])
-          violation($sformatf("PREpb to closed %s", bank_name(bank)));
-        else
-          check_precharge(bank, "PREpb");
+        report(precharge_problem(bank, cycle));
         bank_open[bank] = 0;
         closed_at[bank] = cycle;
       end
 
       CMD_PREAB: begin
-        check_rank_free(command.rank, "PREab");
+        report(rank_problem(command.rank, cycle, "PREab"));
         for (int other = 32 * rank; other < 32 * rank + 32; other++) begin
-          check_bank_free(other, "PREab");
+          report(bank_problem(other, cycle, "PREab"));
           if (bank_open[other]) begin
-            check_precharge(other, "PREab");
+            report(precharge_timing_problem(other, cycle, "PREab"));
             bank_open[other] = 0;
             closed_at[other] = cycle;
           end
@@ -400,9 +450,9 @@ module ddr5_dfi_model
       end
 
       CMD_REFAB: begin
-        check_rank_free(command.rank, "REFab");
+        report(rank_problem(command.rank, cycle, "REFab"));
         for (int other = 32 * rank; other < 32 * rank + 32; other++) begin
-          check_bank_free(other, "REFab");
+          report(bank_problem(other, cycle, "REFab"));
           check_closed_for_refresh(other, "REFab");
           reduce_activations(other);
         end
@@ -415,12 +465,12 @@ module ddr5_dfi_model
       CMD_REFSB, CMD_RFMSB: begin
         string name;
         name = command_name(command.kind);
-        check_rank_free(command.rank, name);
+        report(rank_problem(command.rank, cycle, name));
         reached = 0;
         for (int other_group = 0; other_group < 8; other_group++) begin
           int other;
           other = bank_index(command.rank, 3'(other_group), command.bank);
-          check_bank_free(other, name);
+          report(bank_problem(other, cycle, name));
           check_closed_for_refresh(other, name);
           if (activation_count[other] >= int'(timing.raaimt))
             reached = 1;
@@ -573,6 +623,384 @@ module ddr5_dfi_model
       violation("read data enable with no RD due");
   endfunction
 
+
+  // Pick order
+  // While the bench enables it, the requests of this subchannel are followed from
+  // acceptance to their column command, and each command is held to the scheduling
+  // rules: urgent first, then oldest, reads ahead of writes outside a batch, no
+  // column command under an older urgent entry, the auto-precharge choice, and no
+  // idle cycle while an entry could issue. Port timing is not exact here, so a
+  // request counts as queued ARRIVAL + PICK_SLACK cycles after it could pass the
+  // router, and as able to issue once its next command has been legal for
+  // PICK_SLACK cycles.
+  localparam longint ARRIVAL = 8;
+  localparam longint PICK_SLACK = 2;
+  localparam longint SURELY_QUEUED = 16;
+
+  typedef struct {
+    arrival_t request;
+    bit       deferred;
+    bit       uncertain;
+    longint   visible;
+  } queued_t;
+
+  queued_t     queued [$];
+  longint      line_column [logic [29:0]];
+  longint      last_command;
+  bit          batch_possible;
+  int          picks_checked;
+  int          precharge_choices;
+
+  function automatic int request_bank(arrival_t request);
+    return bank_index(request.location.rank, request.location.bank_group, request.location.bank);
+  endfunction
+
+  // A read may overtake the port's queued writes, and the router may pass the other
+  // port's request first, so only a clear lead makes one request the older.
+  function automatic bit surely_older(arrival_t first, arrival_t second);
+    if (first.port == second.port)
+      return first.accepted < second.accepted &&
+             (!first.write || second.write || first.accepted + 12 < second.accepted);
+    return first.accepted + (first.write ? 12 : 4) < second.accepted;
+  endfunction
+
+  // A port passes its requests to a subchannel in order, but for reads that
+  // overtake its queued writes. Other ports' requests count once they could have
+  // arrived, and only while the bench keeps the other subchannels idle.
+  function automatic bit arrived_before(queued_t entry, arrival_t later);
+    if (entry.request.port == later.port && entry.request.accepted < later.accepted &&
+        (!entry.request.write || later.write))
+      return 1;
+    return order_checking[SUBCHANNEL] && !entry.uncertain && entry.visible >= 0 &&
+           entry.visible + SURELY_QUEUED - ARRIVAL <= cycle && surely_older(entry.request, later);
+  endfunction
+
+  function automatic bit qos_urgent(arrival_t request);
+    return 16'(request.qos) >= timing.urgent_qos || timing.age_limit == 0;
+  endfunction
+
+  function automatic bit same_request(arrival_t first, arrival_t second);
+    return first.port == second.port && first.accepted == second.accepted;
+  endfunction
+
+  // A request waits for every earlier one to its line, and a deferred one turns
+  // urgent a cycle after the last of them has gone
+  function automatic bit waits_for_line(queued_t entry, longint at);
+    if (line_column.exists(entry.request.location) && at - line_column[entry.request.location] < PICK_SLACK + 3)
+      return 1;
+    foreach (queued[index])
+      if (queued[index].request.location == entry.request.location &&
+          !same_request(queued[index].request, entry.request) && !surely_older(entry.request, queued[index].request))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit surely_urgent(queued_t entry, longint at);
+    if (entry.deferred && waits_for_line(entry, at))
+      return 0;
+    return qos_urgent(entry.request) || at - PICK_SLACK >= entry.request.accepted + longint'(timing.age_limit) + 10;
+  endfunction
+
+  function automatic bit surely_not_urgent(queued_t entry, longint at);
+    return !qos_urgent(entry.request) && at < entry.request.accepted + longint'(timing.age_limit);
+  endfunction
+
+  // Among urgent entries the older one that also turned urgent first is ahead
+  function automatic longint urgent_since(queued_t entry);
+    return qos_urgent(entry.request) ? entry.request.accepted : entry.request.accepted + longint'(timing.age_limit);
+  endfunction
+
+  function automatic bit has_follower(queued_t entry);
+    foreach (queued[index])
+      if (queued[index].request.location == entry.request.location &&
+          surely_older(entry.request, queued[index].request))
+        return 1;
+    return 0;
+  endfunction
+
+  // Whether the rules alone put the first entry ahead of the second: 2 by urgency
+  // or age, 1 as a read over a write outside a batch, 0 if they need not
+  function automatic int surely_ahead(queued_t first, queued_t second, longint at);
+    bit same_kind;
+    same_kind = first.request.write == second.request.write;
+    if (surely_urgent(first, at) && surely_not_urgent(second, at))
+      return 2;
+    if (surely_not_urgent(first, at) && surely_not_urgent(second, at)) begin
+      if (same_kind)
+        return surely_older(first.request, second.request) ? 2 : 0;
+      if (first.request.write || batch_possible || has_follower(second))
+        return 0;
+      return surely_older(first.request, second.request) ? 2 : 1;
+    end
+    if (same_kind && !first.deferred && !second.deferred && surely_urgent(first, at) && surely_urgent(second, at) &&
+        surely_older(first.request, second.request) &&
+        (qos_urgent(first.request) == qos_urgent(second.request) || urgent_since(first) + 12 < urgent_since(second)))
+      return 2;
+    return 0;
+  endfunction
+
+  // Next command of a request and the first rule that it would break at cycle at
+  function automatic string next_problem(arrival_t request, longint at);
+    int bank;
+    bank = request_bank(request);
+    if (bank_open[bank] && open_row[bank] == request.location.row)
+      return column_problem(request.write ? CMD_WR : CMD_RD, bank, at);
+    if (bank_open[bank])
+      return precharge_problem(bank, at);
+    return activate_problem(bank, at);
+  endfunction
+
+  // Able to issue: queued, ahead of every other entry of its bank, and its command
+  // legal for a while
+  function automatic bit can_issue(int position, longint at, longint slack);
+    int bank;
+    queued_t entry;
+    entry = queued[position];
+    if (entry.uncertain || entry.visible < 0 || entry.visible + PICK_SLACK > at || waits_for_line(entry, at))
+      return 0;
+    bank = request_bank(entry.request);
+    foreach (queued[index])
+      if (index != position && request_bank(queued[index].request) == bank &&
+          surely_ahead(entry, queued[index], at) != 2)
+        return 0;
+    return next_problem(entry.request, at - slack) == "";
+  endfunction
+
+  function automatic string entry_name(queued_t entry);
+    return $sformatf("%s of %s row %0d column %0d (port %0d, QoS %0d, accepted at cycle %0d)",
+                     entry.request.write ? "write" : "read",
+                     bank_name(request_bank(entry.request)), entry.request.location.row,
+                     entry.request.location.column, entry.request.port, entry.request.qos, entry.request.accepted);
+  endfunction
+
+  function automatic void take_arrivals();
+    while (arrivals[SUBCHANNEL].size() > 0) begin
+      queued_t entry;
+      entry.request = arrivals[SUBCHANNEL].pop_front();
+      entry.deferred = 0;
+      entry.uncertain = 0;
+      entry.visible = -1;
+      if (qos_urgent(entry.request))
+        foreach (queued[index])
+          if (queued[index].request.location == entry.request.location)
+            entry.deferred = 1;
+      queued.push_back(entry);
+    end
+  endfunction
+
+  // The router holds a request while its queue has no credit or its rank has 12
+  // entries there, so a request counts as queued only ARRIVAL cycles after the
+  // older ones of its kind last left room for it. A port's writes follow each
+  // other at the rate of its write data, two beats each.
+  longint write_path [2];
+
+  function automatic void follow_arrivals();
+    foreach (queued[index])
+      if (queued[index].visible < 0) begin
+        int kind_ahead;
+        int rank_ahead;
+        kind_ahead = 0;
+        rank_ahead = 0;
+        foreach (queued[other])
+          if (other != index && queued[other].request.write == queued[index].request.write &&
+              queued[other].request.accepted <= queued[index].request.accepted) begin
+            kind_ahead++;
+            if (queued[other].request.location.rank == queued[index].request.location.rank)
+              rank_ahead++;
+          end
+        if (kind_ahead < 15 && rank_ahead < 11) begin
+          longint visible;
+          visible = (queued[index].request.accepted > cycle ? queued[index].request.accepted : cycle) + ARRIVAL;
+          if (queued[index].request.write) begin
+            if (visible < write_path[queued[index].request.port] + 2)
+              visible = write_path[queued[index].request.port] + 2;
+            write_path[queued[index].request.port] = visible;
+          end
+          queued[index].visible = visible;
+        end
+      end
+  endfunction
+
+  // Requests that an entry command serves: the ACT's or PREpb's bank, or the CAS's line
+  function automatic void served(command_t command, output int chosen [$]);
+    int bank;
+    location_t location;
+    chosen.delete();
+    bank = bank_index(command.rank, command.bank_group, command.bank);
+    location.rank = command.rank;
+    location.bank_group = command.bank_group;
+    location.bank = command.bank;
+    location.row = open_row[bank];
+    location.column = command.column;
+    foreach (queued[index]) begin
+      arrival_t request;
+      request = queued[index].request;
+      case (command.kind)
+        CMD_ACT:   if (request_bank(request) == bank && request.location.row == command.row) chosen.push_back(index);
+        CMD_PREPB: if (request_bank(request) == bank && request.location.row != open_row[bank]) chosen.push_back(index);
+        CMD_RD:    if (!request.write && request.location == location && chosen.size() == 0) chosen.push_back(index);
+        CMD_WR:    if (request.write && request.location == location) chosen.push_back(index);
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic bit listed(int index, int list [$]);
+    foreach (list[position])
+      if (list[position] == index)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_pick(command_t command);
+    int chosen [$];
+    int bank;
+    bit found;
+    bank = bank_index(command.rank, command.bank_group, command.bank);
+    served(command, chosen);
+    if (chosen.size() == 0)
+      return;
+
+    if (order_checking[SUBCHANNEL]) begin
+      picks_checked++;
+      // A request that the rules put ahead by urgency or age is taken as soon as its
+      // command is legal. Reads over writes allow for the batching flags, which
+      // follow the ready bits a cycle late.
+      foreach (queued[index]) begin
+        int ahead;
+        if (listed(index, chosen))
+          continue;
+        ahead = 2;
+        foreach (chosen[pick]) begin
+          int rule;
+          rule = surely_ahead(queued[index], queued[chosen[pick]], cycle);
+          ahead = rule < ahead ? rule : ahead;
+        end
+        if (ahead > 0 && can_issue(index, cycle, ahead == 2 ? 0 : PICK_SLACK)) begin
+          violation($sformatf("%s for the %s, while the %s could issue and is ahead of it", command_name(command.kind),
+                              entry_name(queued[chosen[0]]), entry_name(queued[index])));
+          break;
+        end
+      end
+    end
+
+    // No younger entry's column command to the bank of an urgent one
+    if (is_column(command.kind))
+      foreach (queued[index]) begin
+        bit older;
+        if (listed(index, chosen) || request_bank(queued[index].request) != bank || queued[index].deferred ||
+            !qos_urgent(queued[index].request))
+          continue;
+        older = 1;
+        foreach (chosen[pick])
+          if (!arrived_before(queued[index], queued[chosen[pick]].request))
+            older = 0;
+        if (older)
+          violation($sformatf("%s for the %s on the bank of the older urgent %s", command_name(command.kind),
+                              entry_name(queued[chosen[0]]), entry_name(queued[index])));
+      end
+
+    // Auto-precharge exactly when no other queued entry is to the bank and row
+    if (is_column(command.kind)) begin
+      bit hit_possible;
+      bit hit_queued;
+      hit_possible = 0;
+      hit_queued = 0;
+      foreach (queued[index])
+        if (!listed(index, chosen) && request_bank(queued[index].request) == bank &&
+            queued[index].request.location.row == open_row[bank]) begin
+          hit_possible = 1;
+          if (!queued[index].uncertain && arrived_before(queued[index], queued[chosen[0]].request))
+            hit_queued = 1;
+        end
+      precharge_choices++;
+      if (hit_queued && command.auto_precharge)
+        violation($sformatf("%s for the %s with auto-precharge, while another request to its row is queued",
+                            command_name(command.kind), entry_name(queued[chosen[0]])));
+      if (!hit_possible && !command.auto_precharge)
+        violation($sformatf("%s for the %s without auto-precharge, with no other request to its row",
+                            command_name(command.kind), entry_name(queued[chosen[0]])));
+    end
+  endfunction
+
+  // Between commands: no entry may be left waiting that could issue
+  function automatic void check_idle();
+    bit other_kind [2];
+    if (!order_checking[SUBCHANNEL] || cycle - last_command <= PICK_SLACK + 3)
+      return;
+    other_kind[0] = 0;
+    other_kind[1] = 0;
+    foreach (queued[index])
+      if (!queued[index].uncertain && next_problem(queued[index].request, cycle + 2) == "")
+        other_kind[queued[index].request.write ? 0 : 1] = 1;
+    foreach (queued[index])
+      if (can_issue(index, cycle, PICK_SLACK) &&
+          (surely_urgent(queued[index], cycle) || !other_kind[queued[index].request.write])) begin
+        violation($sformatf("no command for %0d cycles while the %s could issue", cycle - last_command,
+                            entry_name(queued[index])));
+        last_command = cycle;
+        break;
+      end
+  endfunction
+
+  // After a column command its requests leave. A write accepted just before the
+  // command may have merged into it or taken an entry of its own, so it stays as
+  // uncertain until the next WR to its line.
+  function automatic void retire(command_t command);
+    int chosen [$];
+    served(command, chosen);
+    if (is_column(command.kind) && chosen.size() > 0) begin
+      line_column[queued[chosen[0]].request.location] = cycle;
+      for (int pick = chosen.size() - 1; pick >= 0; pick--)
+        if (queued[chosen[pick]].request.write && !queued[chosen[pick]].uncertain &&
+            queued[chosen[pick]].request.accepted + ARRIVAL > cycle)
+          queued[chosen[pick]].uncertain = 1;
+        else
+          queued.delete(chosen[pick]);
+    end
+  endfunction
+
+  function automatic void follow_picks(command_t command);
+    if (!order_tracking[SUBCHANNEL] || in_reset) begin
+      queued.delete();
+      line_column.delete();
+      arrivals[SUBCHANNEL].delete();
+      write_path = '{NEVER, NEVER};
+      batch_possible = 0;
+      last_command = cycle;
+      return;
+    end
+    take_arrivals();
+    follow_arrivals();
+    if (command.kind inside {CMD_ACT, CMD_RD, CMD_WR, CMD_PREPB})
+      check_pick(command);
+    else if (command.kind == CMD_NONE)
+      check_idle();
+    if (command.kind != CMD_NONE)
+      last_command = cycle;
+  endfunction
+
+  function automatic int requests_waiting();
+    int count;
+    count = 0;
+    foreach (queued[index])
+      if (!queued[index].uncertain)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void follow_batch();
+    int writes_queued;
+    writes_queued = 0;
+    foreach (queued[index])
+      if (queued[index].request.write && !queued[index].uncertain)
+        writes_queued++;
+    if (writes_queued + 2 >= (timing.wr_high < 16 ? int'(timing.wr_high) : 16))
+      batch_possible = 1;
+    else if (writes_queued == 0)
+      batch_possible = 0;
+  endfunction
+
   always @(posedge clk) begin
     command_t command;
     if (judge) begin
@@ -600,8 +1028,14 @@ module ddr5_dfi_model
         violation(command.problem);
       else if (command.problem != "")
         violation(command.problem);
+      if (command.kind != CMD_ILLEGAL && startup_step >= 2)
+        follow_picks(command);
       if (command.kind != CMD_NONE && command.kind != CMD_ILLEGAL)
         execute(command);
+      if (command.kind != CMD_ILLEGAL && order_tracking[SUBCHANNEL] && !in_reset) begin
+        retire(command);
+        follow_batch();
+      end
       check_data();
       if (!in_reset)
         check_debt();

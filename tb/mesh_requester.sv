@@ -7,6 +7,8 @@ module mesh_requester
   parameter int PORT = 0
 ) (
   input  logic         clk,
+  input  logic         judge,
+  input  logic         reset_n,
   input  longint       cycle,
   output logic         req_valid,
   input  logic         req_ready,
@@ -19,8 +21,14 @@ module mesh_requester
   output logic [63:0]  req_wstrb
 );
 
+  logic valid_drive;
+  logic valid_flip;
+
+  assign req_valid = valid_drive ^ valid_flip;
+
   initial begin
-    req_valid = 0;
+    valid_drive = 0;
+    valid_flip = 0;
     req_write = 0;
     req_addr = 0;
     req_source = 0;
@@ -34,11 +42,11 @@ module mesh_requester
   always @(posedge clk) begin
     mesh_request_t request;
     bit presenting;
-    presenting = req_valid && !(req_ready === 1'b1);
+    presenting = valid_drive && !(req_ready === 1'b1);
     if (!presenting) begin
       if (mesh_pending[PORT].size() > 0 && mesh_pending[PORT][0].not_before <= cycle + 1) begin
         request = mesh_pending[PORT].pop_front();
-        req_valid <= 1;
+        valid_drive <= 1;
         req_write <= request.write;
         req_addr <= request.address;
         req_source <= request.source;
@@ -47,8 +55,23 @@ module mesh_requester
         req_wdata <= request.write ? request.data : '0;
         req_wstrb <= request.write ? request.strobe : '0;
       end else begin
-        req_valid <= 0;
+        valid_drive <= 0;
       end
+    end
+  end
+
+  // req_ready must not follow req_valid within the cycle: flip valid at mid-cycle
+  // and put it back before the next edge
+  always @(negedge clk) begin
+    logic ready_before;
+    if (judge && reset_n === 1'b1 && !$isunknown(req_ready)) begin
+      ready_before = req_ready;
+      valid_flip = 1;
+      #0.05;
+      if (req_ready !== ready_before && reset_n === 1'b1)
+        fail($sformatf("port %0d: req_ready went from %b to %b when req_valid changed at cycle %0d", PORT,
+                       ready_before, req_ready, cycle));
+      valid_flip = 0;
     end
   end
 
