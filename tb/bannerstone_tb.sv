@@ -1861,6 +1861,7 @@ module bannerstone_tb;
     logic [11:0] unmapped [9];
     int reads_sent;
     int writes_sent;
+    string reset_misses [$];
     watchdog_cycles = 80000;
     power_up();
     wait_ready();
@@ -1880,14 +1881,17 @@ module bannerstone_tb;
     apb_expect(REG_CONTROL, 32'h0, "CONTROL with refresh off");
     wait_quiet(400);
 
-    // Subchannel reset values on idle subchannels
+    // Subchannel reset values on idle subchannels. A wrong one is reported at the
+    // end of the run, so that the checks after it still run.
     for (int subchannel = 0; subchannel < 4; subchannel++)
       for (int index = 0; index < SUB_REGISTER_COUNT - 1; index++) begin
         info = sub_register(index);
         if (info.name == "REFRESHES")
           continue;
-        apb_expect(sub_address(subchannel, info.offset), info.reset,
-                   $sformatf("subchannel %0d %s reset value", subchannel, info.name));
+        apb_read(sub_address(subchannel, info.offset), value);
+        if (value !== info.reset)
+          reset_misses.push_back($sformatf("subchannel %0d %s reset value: read %0d, expected %0d", subchannel,
+                                           info.name, value, info.reset));
       end
     for (int subchannel = 0; subchannel < 4; subchannel++) begin
       apb_read(sub_address(subchannel, SUB_STATUS), value);
@@ -2005,6 +2009,8 @@ module bannerstone_tb;
     apb_expect(REG_CONTROL, 32'h2, "CONTROL after reset");
     apb_expect(REG_READS_ACCEPTED, 0, "READS_ACCEPTED after reset");
     final_check();
+    foreach (reset_misses[index])
+      fail(reset_misses[index]);
   endtask
 
   // A PHY that takes init_complete to 0 during the next reset of clk, once the DFI
