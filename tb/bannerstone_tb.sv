@@ -1702,9 +1702,9 @@ module bannerstone_tb;
     end
   endtask
 
-  // Row hits to one bank of each subchannel, often enough that its row is never
-  // left idle: the same-bank refresh of that bank must close it. One port carries
-  // the four streams, to rank 1 of subchannels 0 and 2 and rank 0 of the others.
+  // Row hits to one bank of rank 1 on subchannels 0 and 2, with T_CCD_L at 15 so
+  // that they arrive faster than they are served. Its row then never closes by
+  // itself, and the same-bank refresh of that bank must precharge it first.
   bit open_row_on;
 
   task automatic open_row_stream(int port);
@@ -1714,8 +1714,8 @@ module bannerstone_tb;
     subchannel = 0;
     while (open_row_on) begin
       while (mesh_pending[port].size() < 8) begin
-        send(port, 0, make_line(subchannel, subchannel % 2 == 0, 2, (subchannel + 3) % 4, 77, column), 0);
-        subchannel = (subchannel + 1) % 4;
+        send(port, 0, make_line(subchannel, 1, 2, subchannel + 1, 77, column), 0);
+        subchannel = 2 - subchannel;
         column = subchannel == 0 ? (column + 1) % 64 : column;
       end
       @(posedge clk);
@@ -1784,6 +1784,8 @@ module bannerstone_tb;
 
     rank_traffic_on = 1;
     open_row_on = 1;
+    write_parameter(0, SUB_T_CCD_L, 15);
+    write_parameter(2, SUB_T_CCD_L, 15);
     fork
       rank_traffic(0);
       open_row_stream(1);
@@ -1792,6 +1794,8 @@ module bannerstone_tb;
     rank_traffic_on = 0;
     open_row_on = 0;
     wait_drained();
+    write_parameter(0, SUB_T_CCD_L, 6);
+    write_parameter(2, SUB_T_CCD_L, 6);
 
     for (int subchannel = 0; subchannel < 4; subchannel++) begin
       $display("subchannel %0d: rank 0 %0d REFab %0d REFsb, rank 1 %0d REFab %0d REFsb, %0d RFMsb", subchannel,
@@ -1800,6 +1804,8 @@ module bannerstone_tb;
                dram_refresh_managements[subchannel]);
       if (dram_same_bank_refreshes[subchannel][0] == 0)
         fail($sformatf("subchannel %0d: no REFsb to rank 0, which had traffic", subchannel));
+      if (subchannel % 2 == 0 && dram_same_bank_refreshes[subchannel][1] == 0)
+        fail($sformatf("subchannel %0d: no REFsb to rank 1, which had traffic", subchannel));
       if (subchannel % 2 == 1 && dram_same_bank_refreshes[subchannel][1] != 0)
         fail($sformatf("subchannel %0d: REFsb to rank 1, which had no traffic", subchannel));
       if (subchannel % 2 == 1 && dram_all_bank_refreshes[subchannel][1] == 0)

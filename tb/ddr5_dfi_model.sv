@@ -675,6 +675,11 @@ module ddr5_dfi_model
            entry.visible + SURELY_QUEUED - ARRIVAL <= cycle && surely_older(entry.request, later);
   endfunction
 
+  // In its queue for long enough that the pick has seen it, younger or not
+  function automatic bit surely_queued(queued_t entry);
+    return order_checking[SUBCHANNEL] && entry.visible >= 0 && entry.visible + SURELY_QUEUED - ARRIVAL <= cycle;
+  endfunction
+
   function automatic bit qos_urgent(arrival_t request);
     return 16'(request.qos) >= timing.urgent_qos || timing.age_limit == 0;
   endfunction
@@ -910,7 +915,8 @@ module ddr5_dfi_model
         if (!listed(index, chosen) && request_bank(queued[index].request) == bank &&
             queued[index].request.location.row == open_row[bank]) begin
           hit_possible = 1;
-          if (!queued[index].uncertain && arrived_before(queued[index], queued[chosen[0]].request))
+          if (!queued[index].uncertain && (arrived_before(queued[index], queued[chosen[0]].request) ||
+                                           surely_queued(queued[index])))
             hit_queued = 1;
         end
       precharge_choices++;
