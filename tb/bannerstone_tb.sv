@@ -322,6 +322,8 @@ module bannerstone_tb;
   longint last_command_cycle [4];
   longint last_access_cycle [4];
   longint last_act_cycle [4];
+  longint last_refab_cycle [4][2];
+  longint paced_refab_cycle [4][2];
   location_t last_act_location [4];
   longint ports_closed_after;
   longint dfi_quiet_after;
@@ -441,6 +443,12 @@ module bannerstone_tb;
           last_command_cycle[subchannel] = cycle;
           if (command.kind == CMD_ACT || command.kind == CMD_PREPB || is_column(command.kind))
             last_access_cycle[subchannel] = cycle;
+          if (command.kind == CMD_REFAB) begin
+            if (cycle - last_refab_cycle[subchannel][command.rank] >= longint'(refresh_interval) - 8 &&
+                cycle - last_refab_cycle[subchannel][command.rank] <= longint'(refresh_interval) + 8)
+              paced_refab_cycle[subchannel][command.rank] = cycle;
+            last_refab_cycle[subchannel][command.rank] = cycle;
+          end
           if (command.kind == CMD_ACT) begin
             last_act_cycle[subchannel] = cycle;
             last_act_location[subchannel].rank = command.rank;
@@ -600,7 +608,11 @@ module bannerstone_tb;
     endcase
   endfunction
 
+  // A lower RAAIMT can bring an RFMsb as soon as the subchannel has it, before the
+  // APB access ends, so the DRAM model takes it first.
   task automatic write_parameter(int subchannel, int offset, int value);
+    if (offset == SUB_RAAIMT && value < int'(timing[subchannel].raaimt))
+      set_timing(subchannel, offset, value);
     apb_write(sub_address(subchannel, offset), value);
     set_timing(subchannel, offset, value);
   endtask
@@ -1518,10 +1530,10 @@ module bannerstone_tb;
   endtask
 
   task automatic pick_order_rounds(int subchannel);
-    int deferred_fillers [3];
+    int deferred_fillers [5];
     int read_depths [4];
     int write_depths [4];
-    deferred_fillers = '{8, 3, 12};
+    deferred_fillers = '{8, 3, 12, 6, 5};
     read_depths = '{2, 5, 8, 11};
     write_depths = '{0, 3, 8, 11};
     order_start(subchannel);
@@ -1771,6 +1783,35 @@ module bannerstone_tb;
     end
   endtask
 
+  // On idle ranks whose debt has settled, each due event gives one REFab, so two
+  // REFabs to a rank exactly T_REFI apart mark its due phase. The eight phases
+  // must lie T_REFI/8 apart, in some order.
+  function automatic void check_refresh_stagger();
+    longint phases [$];
+    longint gap;
+    longint interval;
+    string  listing;
+    interval = longint'(refresh_interval);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      for (int rank = 0; rank < 2; rank++)
+        if (paced_refab_cycle[subchannel][rank] < 0 || cycle - paced_refab_cycle[subchannel][rank] > 2 * interval)
+          fail($sformatf("subchannel %0d rank %0d: no two REFabs T_REFI apart at the end of the idle time",
+                         subchannel, rank));
+        else
+          phases.push_back(paced_refab_cycle[subchannel][rank] % interval);
+    phases.sort();
+    listing = "";
+    foreach (phases[index])
+      listing = {listing, $sformatf(" %0d", phases[index])};
+    $display("REFab phases modulo T_REFI %0d:%s", interval, listing);
+    foreach (phases[index]) begin
+      gap = index + 1 < phases.size() ? phases[index + 1] - phases[index] : phases[0] + interval - phases[index];
+      if (gap < interval / 8 - 8)
+        fail($sformatf("REFab phases%s modulo T_REFI %0d: two ranks only %0d cycles apart, T_REFI/8 is %0d",
+                       listing, interval, gap, interval / 8));
+    end
+  endfunction
+
   task automatic test_refresh();
     logic [31:0] all_bank_before [4];
     watchdog_cycles = 40000;
@@ -1816,10 +1857,11 @@ module bannerstone_tb;
     end
 
     // Rank 0 idle too: it must now get REFab
-    wait_cycles(1200);
+    wait_cycles(3000);
     for (int subchannel = 0; subchannel < 4; subchannel++)
       if (dram_all_bank_refreshes[subchannel][0] == all_bank_before[subchannel])
         fail($sformatf("subchannel %0d: no REFab to rank 0 once it was idle", subchannel));
+    check_refresh_stagger();
 
     activation_sweep();
     final_check();
@@ -2542,6 +2584,8 @@ module bannerstone_tb;
       last_command_cycle[subchannel] = 0;
       last_access_cycle[subchannel] = 0;
       last_act_cycle[subchannel] = -1;
+      last_refab_cycle[subchannel] = '{-1, -1};
+      paced_refab_cycle[subchannel] = '{-1, -1};
     end
     read_events.delete();
     write_events.delete();
