@@ -162,7 +162,7 @@ proc span_of {names} {
   return [format %.3f-%.3f $low $high]
 }
 
-# Every port must fall in exactly one group below.
+# Every port must fall in exactly one group below, or be a DFI port placed under its partition pin.
 set pin_groups {}
 
 # North: each mesh port over its two partitions, clock and reset in the middle channel
@@ -171,13 +171,15 @@ lappend pin_groups [list top:[span_of [lrange $partitions 0 1]] [ports_like {mes
 lappend pin_groups [list top:[span_of [lrange $partitions 2 3]] [ports_like {mesh1_*}]]
 lappend pin_groups [list top:[format %.3f-%.3f [expr {$middle - 2}] [expr {$middle + 2}]] {clk rst_n}]
 
-# South: each DFI port under its partition
-foreach name $partitions index {0 1 2 3} {
-  lappend pin_groups [list bottom:[span_of [list $name]] [ports_like [list "dfi${index}_*"]]]
-}
-
 # West: APB, its clock and reset, scan and memory test
-lappend pin_groups [list left:* [ports_like {apb_* pclk presetn scan_* test_mode mbist_*}]]
+# These pins stand on the part of the west edge beside the north strip, where their logic is
+# placed. The west strip beside partition 0 is then left to the few wires that go down to the
+# partition's own scan pins. With the pins spread down the whole edge, the APB bridge, test control
+# and the scan enable's buffer tree sat in the 4 um strip, and about 600 nets had to leave it
+# through its two ends.
+set west_low  [expr {$partition_y + $partition_height + $partition_halo}]
+lappend pin_groups [list left:[format %.3f-%.3f $west_low $core_top] \
+  [ports_like {apb_* pclk presetn scan_* test_mode mbist_*}]]
 
 set placed {}
 foreach group $pin_groups {
@@ -186,6 +188,28 @@ foreach group $pin_groups {
   set placed [concat $placed $names]
   puts [format "Pins %-24s %4d" $region [llength $names]]
 }
+
+# South: each DFI pin straight under the partition pin that its port register takes or gives
+# Each die pin goes on the partition pin's M5 track, so the register sits in one vertical run of
+# M5 between the two and the south strip carries no crossing wires.
+set dfi_layer [lindex $pin_layers_vertical 0]
+set dfi_pins 0
+foreach name $partitions index {0 1 2 3} {
+  set inst [$block findInst $name]
+  foreach port [ports_like [list "dfi${index}_*"]] {
+    set partition_pin [$inst findITerm [regsub "^dfi${index}_" $port dfi_]]
+    if {$partition_pin eq "NULL"} {
+      error "$port has no pin [regsub "^dfi${index}_" $port dfi_] on $name"
+    }
+    set box [$partition_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer $dfi_layer -location [list $x 0] -force_to_die_boundary
+    lappend placed $port
+    incr dfi_pins
+  }
+}
+puts [format "Pins %-24s %4d" "bottom, under partitions" $dfi_pins]
+
 set unplaced [ports_like *]
 foreach name $placed {
   set unplaced [lsearch -all -inline -not -exact $unplaced $name]

@@ -1,7 +1,7 @@
 # Bannerstone-SCH top placement: pins from a first placement, timing-driven placement, repair, legalization
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $results/pdn.odb
+read_db $results/scan.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $layout_dont_use
@@ -13,11 +13,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # The placer cannot move cells across the partitions, so a cell that the spreading pushes into them
 # comes out in whichever strip is nearer, and the first trials left router and response registers
 # under the south edge. Until repair, every cell is therefore held to its strip by the data flow:
-# the DFI port registers and the cells on the DFI ports to the south strip, the APB bridge and the
-# cells on the west ports to the west strip, and all others to the north strip. test_mode and
-# scan_en are west ports too, but they reach every clock gate and reset multiplexer of the top, so
-# they place nothing: the first trials had every clock gate of the router and the ingress at the
-# west edge, a die's width away from its registers.
+# the DFI port registers and the cells on the DFI ports and pins to the south strip, and all others to the
+# north strip, whose west end holds the APB bridge and test control beside their pins. test_mode and
+# scan_en reach every clock gate and reset multiplexer of the top, so they place nothing.
 set partition_box [list 1e12 1e12 -1e12 -1e12]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -34,7 +32,6 @@ set strip_bottom [expr {$partition_bottom - $halo}]
 set strip_top    [expr {$partition_top + $halo}]
 set strip_boxes [dict create \
   south [list [$core xMin] [$core yMin] [$core xMax] $strip_bottom] \
-  west  [list [$core xMin] $strip_bottom [expr {$partition_left - $halo}] $strip_top] \
   north [list [$core xMin] $strip_top [$core xMax] [$core yMax]]]
 
 # The synchronizer that gates the mesh handshake outputs is held beside the rst_n pin, because
@@ -57,22 +54,20 @@ proc port_side {inst} {
       if {[string match dfi* $name]} {
         return south
       }
-      if {[regexp {^(apb_|pclk|presetn|scan_in|scan_out|mbist_)} $name]} {
-        return west
+    }
+    # The reset gates in front of the DFI command registers take a partition's DFI pin.
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock] && [string match dfi_* [[$other getMTerm] getName]]} {
+        return south
       }
     }
   }
   return ""
 }
 
-set groups [dict create]
-dict for {strip box} $strip_boxes {
-  set region [odb::dbRegion_create $block ${strip}_strip]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  dict set groups $strip [odb::dbGroup_create $region ${strip}_strip]
-}
-set counts [dict create south 0 west 0 north 0 handshake 0]
+# Each cell's strip is found before the port buffers go in, since a buffer then stands between
+# the port and the logic that the port decides.
+set strips [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
@@ -82,20 +77,53 @@ foreach inst [$block getInsts] {
     set strip handshake
   } elseif {[string match u_dfi_port* [$inst getName]]} {
     set strip south
-  } elseif {[string match u_apb_bridge* [$inst getName]]} {
-    set strip west
   } elseif {$strip eq ""} {
+    set strip north
+  }
+  dict set strips [$inst getName] $strip
+}
+
+# Port buffers
+# Sign-off wants a buffer between every port and the logic behind it. They go in before placement,
+# so that each stands in the strip of its port. The scan enable and test mode are freed for this,
+# because an input under case analysis gets none. Inputs take an RVT buffer, which is slower than
+# the default SLVT one: every mesh and DFI input is captured by a register clocked at about the
+# mean arrival that its budget counts from, and the few picoseconds spare most of their hold cells.
+set port_buffer BUFx2_ASAP7_75t_R
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $port_buffer
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set groups [dict create]
+dict for {strip box} $strip_boxes {
+  set region [odb::dbRegion_create $block ${strip}_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  dict set groups $strip [odb::dbGroup_create $region ${strip}_strip]
+}
+set counts [dict create south 0 north 0 handshake 0]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $strips [$inst getName]]} {
+    set strip [dict get $strips [$inst getName]]
+  } elseif {[port_side $inst] eq "south"} {
+    set strip south
+  } else {
     set strip north
   }
   [dict get $groups $strip] addInst $inst
   dict incr counts $strip
 }
-puts "Strips: [dict get $counts north] cells north, [dict get $counts south] south, [dict get $counts west] west,\
+puts "Strips: [dict get $counts north] cells north, [dict get $counts south] south,\
   [dict get $counts handshake] beside rst_n"
 
 # Pins
 # The floorplan's pins were placed before any cell stood, so they are placed again within the same
-# edge regions once the first placement shows where their registers want to be.
+# edge regions once the first placement shows where their registers want to be. The DFI pins stay
+# fixed under their partition pins.
 global_placement -density $place_density
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
