@@ -57,8 +57,10 @@ proc read_constraints {} {
 # at 0 there, because a clock gate held open by it passes no edge in the timer. A last setup pass
 # wins back what the hold cells moved.
 # The hold margin leaves room for flat timing at the top, which has read hold inside a block a few
-# picoseconds worse than the block alone.
-set hold_margin 10
+# picoseconds worse than the block alone. A level's settings may give its own.
+if {![info exists hold_margin]} {
+  set hold_margin 10
+}
 proc repair_modes {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
@@ -147,4 +149,41 @@ proc report_stage {name {extra {}}} {
     puts "Figure $key $value"
   }
   close $file
+}
+
+# Masters of every instance, before an ECO repair
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalize only what an ECO changed
+# Cells that kept their place and size are locked while the new and resized ones are legalized, so
+# that the router has only their nets to redo. Returns the counts of new or resized and of removed cells.
+proc legalize_changes {masters} {
+  set block [ord::get_db_block]
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  set removed [expr {[dict size $masters] + $changed - [llength [$block getInsts]]}]
+  puts "ECO cells: $changed new or resized, $removed removed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return [list $changed $removed]
 }

@@ -80,3 +80,10 @@ set partition_power   0.050
 set tracker_power     0.003
 set m8_resistance     8.4e-3
 set m9_resistance     8.9e-3
+
+# Clock tree and repair
+# Hold is repaired to 4 ps rather than the partition's 10. The margin there covers paths inside a
+# block that flat timing reads worse, and the top has none of those. Every stage from the tree on
+# repairs again on better parasitics, the last one on extracted wires. At 10 ps the tree stage added
+# 9,500 hold cells, most of them on scan shift paths that met hold by a few picoseconds.
+set hold_margin       4
