@@ -33,6 +33,199 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
 # Tracker clock pins on the register tree
 hang_on_leaves $tracker_clocks
 
+# Scan order by leaf
+# The chains were stitched by location before the tree stood, so two shift hops in three joined
+# flip-flops on different leaf nets, and three in four of those met hold by under 10 ps or missed
+# it, while every hop within one leaf met by more. The flip-flops of the south chains and of the
+# north chains are therefore dealt out again by whole leaves: the leaves are cut into bands of
+# about equal count by height, one band a chain, and each chain runs through its band from east to
+# west, as the scan stage laid it out. A synchronizer's second stage stays right behind its first.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      return [list flop $inst]
+    }
+    if {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
+      return [list lockup $inst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {[llength $found]} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+# Flip-flops of the chain from a head net, and its lockup latch
+proc chain_flops {head} {
+  set flops {}
+  set net $head
+  while {1} {
+    set found [scan_load $net]
+    if {![llength $found]} {
+      error "scan chain from [$head getName] ends on no flip-flop or lockup latch"
+    }
+    lassign $found kind inst
+    if {$kind eq "lockup"} {
+      return [list $flops $inst]
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+# Leaf groups of flip-flops, each a list of units, in the order of first appearance
+proc leaf_groups {flops} {
+  set groups {}
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set flop [lindex $flops $index]
+    set next [lindex $flops [expr {$index + 1}]]
+    set unit [list $flop]
+    if {$next ne "" && [regsub {\.stage0} [$flop getName] {.stage1} second] && [$next getName] eq $second} {
+      lappend unit $next
+      incr index
+    }
+    dict lappend groups [[$flop findITerm CLK] getNet] $unit
+  }
+  return [dict values $groups]
+}
+
+# Centre of a group of flip-flops
+proc group_centre {group} {
+  set x 0.0
+  set y 0.0
+  set flops [concat {*}$group]
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# Cuts the leaf groups into bands by height, one for each chain, and orders each band from east
+# to west; returns the flip-flops of each chain in order
+proc band_out {groups chains} {
+  set keyed {}
+  set total 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    lappend keyed [list $x $y $group]
+    incr total [llength [concat {*}$group]]
+  }
+  set bands [lrepeat $chains {}]
+  set chain 0
+  set count 0
+  foreach entry [lsort -real -index 1 $keyed] {
+    set size [llength [concat {*}[lindex $entry 2]]]
+    if {$chain < $chains - 1 && $count + $size / 2.0 > double($total) * ($chain + 1) / $chains} {
+      incr chain
+    }
+    lset bands $chain [concat [lrange [lindex $bands $chain] 0 end] [list $entry]]
+    incr count $size
+  }
+  set orders {}
+  foreach band $bands {
+    set order {}
+    foreach entry [lsort -real -decreasing -index 0 $band] {
+      set units {}
+      foreach unit [lindex $entry 2] {
+        lappend units [list [lindex [[lindex $unit 0] getLocation] 0] $unit]
+      }
+      foreach pair [lsort -integer -decreasing -index 0 $units] {
+        set order [concat $order [lindex $pair 1]]
+      }
+    }
+    lappend orders $order
+  }
+  return $orders
+}
+
+proc stitch_chain {head flops lockup} {
+  set previous $head
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set d [$lockup findITerm D]
+  $d disconnect
+  $d connect $previous
+}
+
+# Buffers that served only the old hops are taken out.
+proc remove_idle_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
+set block [ord::get_db_block]
+set heads {}
+set lockups {}
+set chain_members {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head [[[$block findInst u_subchannel3] findITerm "scan_out\[$chain\]"] getNet]
+  lassign [chain_flops $head] flops lockup
+  lappend heads $head
+  lappend lockups $lockup
+  lappend chain_members $flops
+}
+
+# South chains hold the DFI port registers and north chains the rest, as the scan stage cut them.
+set south_chains 0
+foreach flops $chain_members {
+  if {[string match u_dfi_port* [[lindex $flops 0] getName]]} {
+    incr south_chains
+  }
+}
+set north_chains [expr {$scan_chains - $south_chains}]
+set orders [concat \
+  [band_out [leaf_groups [concat {*}[lrange $chain_members 0 [expr {$south_chains - 1}]]]] $south_chains] \
+  [band_out [leaf_groups [concat {*}[lrange $chain_members $south_chains end]]] $north_chains]]
+set chain 0
+foreach head $heads flops $orders lockup $lockups {
+  stitch_chain $head $flops $lockup
+  puts "Chain $chain: [llength $flops] flip-flops on [llength [leaf_groups $flops]] leaf nets"
+  incr chain
+}
+
+# The pclk chain is short and keeps its own flip-flops.
+set pclk_head [[$block findBTerm "scan_in\[$scan_pclk_chain\]"] getNet]
+foreach iterm [$pclk_head getITerms] {
+  if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set pclk_head [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+lassign [chain_flops $pclk_head] flops lockup
+set flops [lindex [band_out [leaf_groups $flops] 1] 0]
+stitch_chain $pclk_head $flops $lockup
+puts "Chain $scan_pclk_chain: [llength $flops] flip-flops on [llength [leaf_groups $flops]] leaf nets"
+puts "Scan buffers left idle and removed: [remove_idle_buffers]"
+
 # Constraints behind the tree
 read_constraints
 estimate_parasitics -placement
