@@ -162,13 +162,11 @@ proc span_of {names} {
   return [format %.3f-%.3f $low $high]
 }
 
-# Every port must fall in exactly one group below, or be a DFI port placed under its partition pin.
+# Every port must fall in exactly one group below, or be placed by place_pin further down.
 set pin_groups {}
 
-# North: each mesh port over its two partitions, clock and reset in the middle channel
+# North: clock and reset in the middle channel
 set middle [expr {$partition_x0 + 2 * $partition_step - ($partition_step - $partition_width) / 2}]
-lappend pin_groups [list top:[span_of [lrange $partitions 0 1]] [ports_like {mesh0_*}]]
-lappend pin_groups [list top:[span_of [lrange $partitions 2 3]] [ports_like {mesh1_*}]]
 lappend pin_groups [list top:[format %.3f-%.3f [expr {$middle - 2}] [expr {$middle + 2}]] {clk rst_n}]
 
 # West: APB, its clock and reset, scan and memory test
@@ -209,6 +207,26 @@ foreach name $partitions index {0 1 2 3} {
   }
 }
 puts [format "Pins %-24s %4d" "bottom, under partitions" $dfi_pins]
+
+# North: each mesh port spread evenly over its two partitions, in the order of its names
+# Placed by wire length, the pins of both ports bunched towards the middle of the die, and their
+# ingress logic with them, so the middle of the north strip was left with more than the router
+# could close. Spread out, each port's ingress stays over its own partitions, and the bits of a
+# bus stand in order.
+set mesh_layer [lindex $pin_layers_vertical 0]
+set die_top [microns [[$block getDieArea] yMax]]
+foreach port {0 1} pair {{0 1} {2 3}} {
+  lassign [split [span_of [lrange $partitions {*}$pair]] -] low high
+  set names [ports_like [list "mesh${port}_*"]]
+  set step [expr {($high - $low) / [llength $names]}]
+  set x [expr {$low + $step / 2}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $mesh_layer -location [list $x $die_top] -force_to_die_boundary
+    lappend placed $name
+    set x [expr {$x + $step}]
+  }
+  puts [format "Pins %-24s %4d" "top, mesh port $port" [llength $names]]
+}
 
 set unplaced [ports_like *]
 foreach name $placed {

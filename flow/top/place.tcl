@@ -172,6 +172,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 # Congestion
 # This global route only gives the figures that size the north strip and the channels, the usage
 # of each layer and a report of the gcells that overflow, if any.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 file delete -force $results/place_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $results/place_congestion.rpt
 

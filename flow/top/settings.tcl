@@ -13,7 +13,7 @@ set south_strip       6.0
 # share of it that may be blocked, and the strip that must carry every bus where it is blocked
 set routing_band      20.0
 set band_blocked_limit 0.2
-set north_strip_without_band 34.0
+set north_strip_without_band 42.0
 # Rows are cut and cells kept out this far around the blocks. A partition's pins sit on its edges,
 # and 1 um is room enough to reach them.
 set partition_halo    1.0
@@ -87,3 +87,9 @@ set m9_resistance     8.9e-3
 # repairs again on better parasitics, the last one on extracted wires. At 10 ps the tree stage added
 # 9,500 hold cells, most of them on scan shift paths that met hold by a few picoseconds.
 set hold_margin       4
+
+# Routing
+# The global route keeps a quarter of every track free, as the platform's own flow does. At full
+# capacity it reported no overflow at a 34 um north strip, while the router left 28,000 violations
+# in the middle of the strip after 16 passes, falling too slowly to close.
+set routing_adjustment 0.25
