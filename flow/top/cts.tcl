@@ -114,8 +114,10 @@ proc group_centre {group} {
 }
 
 # Cuts the leaf groups into bands by height, one for each chain, and orders each band from east
-# to west; returns the flip-flops of each chain in order
-proc band_out {groups chains} {
+# to west, starting with the leaf nearest the chain's head; returns the flip-flops of each chain in
+# order. The hop from partition 3's scan_out starts at the falling edge of the partition's lockup
+# latch, so it has only half a cycle for the way from the partition's east edge to the strip.
+proc band_out {groups chains {head_x ""} {head_y ""}} {
   set keyed {}
   set total 0
   foreach group $groups {
@@ -137,7 +139,20 @@ proc band_out {groups chains} {
   set orders {}
   foreach band $bands {
     set order {}
-    foreach entry [lsort -real -decreasing -index 0 $band] {
+    set band [lsort -real -decreasing -index 0 $band]
+    if {$head_x ne ""} {
+      set nearest 0
+      set best 1e30
+      foreach entry $band index [lsearch -all $band *] {
+        set distance [expr {abs([lindex $entry 0] - $head_x) + abs([lindex $entry 1] - $head_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set band [linsert [lreplace $band $nearest $nearest] 0 [lindex $band $nearest]]
+    }
+    foreach entry $band {
       set units {}
       foreach unit [lindex $entry 2] {
         lappend units [list [lindex [[lindex $unit 0] getLocation] 0] $unit]
@@ -203,9 +218,12 @@ foreach flops $chain_members {
   }
 }
 set north_chains [expr {$scan_chains - $south_chains}]
+lassign [[[$block findInst u_subchannel3] findITerm "scan_out\[0\]"] getAvgXY] found head_x head_y
 set orders [concat \
-  [band_out [leaf_groups [concat {*}[lrange $chain_members 0 [expr {$south_chains - 1}]]]] $south_chains] \
-  [band_out [leaf_groups [concat {*}[lrange $chain_members $south_chains end]]] $north_chains]]
+  [band_out [leaf_groups [concat {*}[lrange $chain_members 0 [expr {$south_chains - 1}]]]] $south_chains \
+    $head_x $head_y] \
+  [band_out [leaf_groups [concat {*}[lrange $chain_members $south_chains end]]] $north_chains \
+    $head_x $head_y]]
 set chain 0
 foreach head $heads flops $orders lockup $lockups {
   stitch_chain $head $flops $lockup

@@ -43,6 +43,26 @@ set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
 dict set strip_boxes handshake [list [expr {$reset_x - $reach}] [expr {[$core yMax] - $reach}] \
   [expr {$reset_x + $reach}] [$core yMax]]
 
+# The lockup latches that drive scan_out are held beside those pins. The path from a latch to its
+# pin starts at the falling edge and has a quarter of the period outside, so it gets no time for a
+# long wire, while the chain's last flip-flop has a whole cycle to reach the latch. Left free, the
+# latches stood where their chains ended, up to 200 um from the pins.
+set scan_out_box {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    if {$scan_out_box eq ""} {
+      set scan_out_box [list [$box yMin] [$box yMax]]
+    }
+    lassign $scan_out_box low high
+    set scan_out_box [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+  }
+}
+lassign $scan_out_box low high
+set reach [expr {round($lockup_reach * $dbu)}]
+dict set strip_boxes lockup [list [$core xMin] [expr {max($strip_top, $low - $reach)}] \
+  [expr {[$core xMin] + $reach}] [expr {min([$core yMax], $high + $reach)}]]
+
 proc port_side {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -75,6 +95,8 @@ foreach inst [$block getInsts] {
   set strip [port_side $inst]
   if {[string match u_handshake_reset_sync* [$inst getName]]} {
     set strip handshake
+  } elseif {[string match scan_lockup_* [$inst getName]]} {
+    set strip lockup
   } elseif {[string match u_dfi_port* [$inst getName]]} {
     set strip south
   } elseif {$strip eq ""} {
@@ -102,7 +124,7 @@ dict for {strip box} $strip_boxes {
   odb::dbBox_create $region {*}$box
   dict set groups $strip [odb::dbGroup_create $region ${strip}_strip]
 }
-set counts [dict create south 0 north 0 handshake 0]
+set counts [dict create south 0 north 0 handshake 0 lockup 0]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
@@ -118,7 +140,7 @@ foreach inst [$block getInsts] {
   dict incr counts $strip
 }
 puts "Strips: [dict get $counts north] cells north, [dict get $counts south] south,\
-  [dict get $counts handshake] beside rst_n"
+  [dict get $counts handshake] beside rst_n, [dict get $counts lockup] beside scan_out"
 
 # Pins
 # The floorplan's pins were placed before any cell stood, so they are placed again within the same

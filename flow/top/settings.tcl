@@ -73,6 +73,8 @@ set lockup_master     DLLx1_ASAP7_75t_L
 set place_density     0.85
 # Half the side of the box beside the rst_n pin that holds the handshake reset synchronizer
 set handshake_sync_reach 5.0
+# Reach of the box beside the scan_out pins that holds the chains' lockup latches
+set lockup_reach      6.0
 set layout_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL*}
 # Early drop estimate: the plan's 50 mW for each partition with its macros, and 3 mW for each
 # tracker macro. M8 and M9 take the extraction rules' resistance, which the platform leaves out.
