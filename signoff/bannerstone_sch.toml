@@ -8,6 +8,16 @@ synth = "build/bannerstone_sch/synth.v"
 def = "build/bannerstone_sch/final.def"
 gds = "build/bannerstone_sch/final.gds"
 
+# scan_out in func mode leaves a lockup latch at the falling edge, so the constraints give it a
+# quarter of the period outside, the other quarter being the latch's way to the pin.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0, 0.476]
+output_ns = [0, 0.238]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # Test, clock and reset ports in func mode have no budget of the specification's:
 # they get half a cycle outside, as the constraints give them.
 [[timing.port]]
@@ -64,51 +74,60 @@ reason = "the scan chains are stitched by location after the first global placem
 # writes them to power_sources.toml in its build folder. They follow the die outline.
 [power]
 sources.VDD = [
-  ["M9", 26.399, 22.470], ["M9", 26.399, 26.470], ["M9", 26.399, 30.470], ["M9", 26.399, 34.470],
-  ["M9", 26.399, 118.470], ["M9", 26.399, 122.470], ["M9", 26.399, 126.470], ["M9", 26.399, 130.470],
-  ["M9", 26.399, 214.470], ["M9", 26.399, 218.470], ["M9", 26.399, 222.470], ["M9", 26.399, 226.470],
-  ["M9", 74.399, 70.470], ["M9", 74.399, 74.470], ["M9", 74.399, 78.470], ["M9", 74.399, 82.470],
-  ["M9", 74.399, 166.470], ["M9", 74.399, 170.470], ["M9", 74.399, 174.470], ["M9", 74.399, 178.470],
-  ["M9", 122.399, 22.470], ["M9", 122.399, 26.470], ["M9", 122.399, 30.470], ["M9", 122.399, 34.470],
-  ["M9", 122.399, 118.470], ["M9", 122.399, 122.470], ["M9", 122.399, 126.470], ["M9", 122.399, 130.470],
-  ["M9", 122.399, 214.470], ["M9", 122.399, 218.470], ["M9", 122.399, 222.470], ["M9", 122.399, 226.470],
-  ["M9", 170.399, 70.470], ["M9", 170.399, 74.470], ["M9", 170.399, 78.470], ["M9", 170.399, 82.470],
-  ["M9", 170.399, 166.470], ["M9", 170.399, 170.470], ["M9", 170.399, 174.470], ["M9", 170.399, 178.470],
-  ["M9", 218.399, 22.470], ["M9", 218.399, 26.470], ["M9", 218.399, 30.470], ["M9", 218.399, 34.470],
-  ["M9", 218.399, 118.470], ["M9", 218.399, 122.470], ["M9", 218.399, 126.470], ["M9", 218.399, 130.470],
-  ["M9", 218.399, 214.470], ["M9", 218.399, 218.470], ["M9", 218.399, 222.470], ["M9", 218.399, 226.470],
-  ["M9", 266.399, 70.470], ["M9", 266.399, 74.470], ["M9", 266.399, 78.470], ["M9", 266.399, 82.470],
-  ["M9", 266.399, 166.470], ["M9", 266.399, 170.470], ["M9", 266.399, 174.470], ["M9", 266.399, 178.470],
-  ["M9", 314.399, 22.470], ["M9", 314.399, 26.470], ["M9", 314.399, 30.470], ["M9", 314.399, 34.470],
-  ["M9", 314.399, 118.470], ["M9", 314.399, 122.470], ["M9", 314.399, 126.470], ["M9", 314.399, 130.470],
-  ["M9", 314.399, 214.470], ["M9", 314.399, 218.470], ["M9", 314.399, 222.470], ["M9", 314.399, 226.470],
-  ["M9", 362.399, 70.470], ["M9", 362.399, 74.470], ["M9", 362.399, 78.470], ["M9", 362.399, 82.470],
-  ["M9", 362.399, 166.470], ["M9", 362.399, 170.470], ["M9", 362.399, 174.470], ["M9", 362.399, 178.470],
-  ["M9", 410.399, 22.470], ["M9", 410.399, 26.470], ["M9", 410.399, 30.470], ["M9", 410.399, 34.470],
-  ["M9", 410.399, 118.470], ["M9", 410.399, 122.470], ["M9", 410.399, 126.470], ["M9", 410.399, 130.470],
-  ["M9", 410.399, 214.470], ["M9", 410.399, 218.470], ["M9", 410.399, 222.470], ["M9", 410.399, 226.470],
+  ["M9", 25.427, 5.355], ["M9", 25.427, 9.355], ["M9", 25.427, 13.355], ["M9", 25.427, 17.355],
+  ["M9", 25.427, 101.355], ["M9", 25.427, 105.355], ["M9", 25.427, 109.355], ["M9", 25.427, 113.355],
+  ["M9", 25.427, 197.355], ["M9", 25.427, 201.355], ["M9", 25.427, 205.355], ["M9", 25.427, 209.355],
+  ["M9", 73.427, 53.355], ["M9", 73.427, 57.355], ["M9", 73.427, 61.355], ["M9", 73.427, 65.355],
+  ["M9", 73.427, 149.355], ["M9", 73.427, 153.355], ["M9", 73.427, 157.355], ["M9", 73.427, 161.355],
+  ["M9", 73.427, 245.355], ["M9", 73.427, 249.355], ["M9", 73.427, 253.355], ["M9", 73.427, 257.355],
+  ["M9", 121.427, 5.355], ["M9", 121.427, 9.355], ["M9", 121.427, 13.355], ["M9", 121.427, 17.355],
+  ["M9", 121.427, 101.355], ["M9", 121.427, 105.355], ["M9", 121.427, 109.355], ["M9", 121.427, 113.355],
+  ["M9", 121.427, 197.355], ["M9", 121.427, 201.355], ["M9", 121.427, 205.355], ["M9", 121.427, 209.355],
+  ["M9", 169.427, 53.355], ["M9", 169.427, 57.355], ["M9", 169.427, 61.355], ["M9", 169.427, 65.355],
+  ["M9", 169.427, 149.355], ["M9", 169.427, 153.355], ["M9", 169.427, 157.355], ["M9", 169.427, 161.355],
+  ["M9", 169.427, 245.355], ["M9", 169.427, 249.355], ["M9", 169.427, 253.355], ["M9", 169.427, 257.355],
+  ["M9", 217.427, 5.355], ["M9", 217.427, 9.355], ["M9", 217.427, 13.355], ["M9", 217.427, 17.355],
+  ["M9", 217.427, 101.355], ["M9", 217.427, 105.355], ["M9", 217.427, 109.355], ["M9", 217.427, 113.355],
+  ["M9", 217.427, 197.355], ["M9", 217.427, 201.355], ["M9", 217.427, 205.355], ["M9", 217.427, 209.355],
+  ["M9", 265.427, 53.355], ["M9", 265.427, 57.355], ["M9", 265.427, 61.355], ["M9", 265.427, 65.355],
+  ["M9", 265.427, 149.355], ["M9", 265.427, 153.355], ["M9", 265.427, 157.355], ["M9", 265.427, 161.355],
+  ["M9", 265.427, 245.355], ["M9", 265.427, 249.355], ["M9", 265.427, 253.355], ["M9", 265.427, 257.355],
+  ["M9", 313.427, 5.355], ["M9", 313.427, 9.355], ["M9", 313.427, 13.355], ["M9", 313.427, 17.355],
+  ["M9", 313.427, 101.355], ["M9", 313.427, 105.355], ["M9", 313.427, 109.355], ["M9", 313.427, 113.355],
+  ["M9", 313.427, 197.355], ["M9", 313.427, 201.355], ["M9", 313.427, 205.355], ["M9", 313.427, 209.355],
+  ["M9", 361.427, 53.355], ["M9", 361.427, 57.355], ["M9", 361.427, 61.355], ["M9", 361.427, 65.355],
+  ["M9", 361.427, 149.355], ["M9", 361.427, 153.355], ["M9", 361.427, 157.355], ["M9", 361.427, 161.355],
+  ["M9", 361.427, 245.355], ["M9", 361.427, 249.355], ["M9", 361.427, 253.355], ["M9", 361.427, 257.355],
+  ["M9", 409.427, 5.355], ["M9", 409.427, 9.355], ["M9", 409.427, 13.355], ["M9", 409.427, 17.355],
+  ["M9", 409.427, 101.355], ["M9", 409.427, 105.355], ["M9", 409.427, 109.355], ["M9", 409.427, 113.355],
+  ["M9", 409.427, 197.355], ["M9", 409.427, 201.355], ["M9", 409.427, 205.355], ["M9", 409.427, 209.355],
 ]
 sources.VSS = [
-  ["M9", 34.399, 70.470], ["M9", 34.399, 74.470], ["M9", 34.399, 78.470], ["M9", 34.399, 82.470],
-  ["M9", 34.399, 166.470], ["M9", 34.399, 170.470], ["M9", 34.399, 174.470], ["M9", 34.399, 178.470],
-  ["M9", 82.399, 22.470], ["M9", 82.399, 26.470], ["M9", 82.399, 30.470], ["M9", 82.399, 34.470],
-  ["M9", 82.399, 118.470], ["M9", 82.399, 122.470], ["M9", 82.399, 126.470], ["M9", 82.399, 130.470],
-  ["M9", 82.399, 214.470], ["M9", 82.399, 218.470], ["M9", 82.399, 222.470], ["M9", 82.399, 226.470],
-  ["M9", 130.399, 70.470], ["M9", 130.399, 74.470], ["M9", 130.399, 78.470], ["M9", 130.399, 82.470],
-  ["M9", 130.399, 166.470], ["M9", 130.399, 170.470], ["M9", 130.399, 174.470], ["M9", 130.399, 178.470],
-  ["M9", 178.399, 22.470], ["M9", 178.399, 26.470], ["M9", 178.399, 30.470], ["M9", 178.399, 34.470],
-  ["M9", 178.399, 118.470], ["M9", 178.399, 122.470], ["M9", 178.399, 126.470], ["M9", 178.399, 130.470],
-  ["M9", 178.399, 214.470], ["M9", 178.399, 218.470], ["M9", 178.399, 222.470], ["M9", 178.399, 226.470],
-  ["M9", 226.399, 70.470], ["M9", 226.399, 74.470], ["M9", 226.399, 78.470], ["M9", 226.399, 82.470],
-  ["M9", 226.399, 166.470], ["M9", 226.399, 170.470], ["M9", 226.399, 174.470], ["M9", 226.399, 178.470],
-  ["M9", 274.399, 22.470], ["M9", 274.399, 26.470], ["M9", 274.399, 30.470], ["M9", 274.399, 34.470],
-  ["M9", 274.399, 118.470], ["M9", 274.399, 122.470], ["M9", 274.399, 126.470], ["M9", 274.399, 130.470],
-  ["M9", 274.399, 214.470], ["M9", 274.399, 218.470], ["M9", 274.399, 222.470], ["M9", 274.399, 226.470],
-  ["M9", 322.399, 70.470], ["M9", 322.399, 74.470], ["M9", 322.399, 78.470], ["M9", 322.399, 82.470],
-  ["M9", 322.399, 166.470], ["M9", 322.399, 170.470], ["M9", 322.399, 174.470], ["M9", 322.399, 178.470],
-  ["M9", 370.399, 22.470], ["M9", 370.399, 26.470], ["M9", 370.399, 30.470], ["M9", 370.399, 34.470],
-  ["M9", 370.399, 118.470], ["M9", 370.399, 122.470], ["M9", 370.399, 126.470], ["M9", 370.399, 130.470],
-  ["M9", 370.399, 214.470], ["M9", 370.399, 218.470], ["M9", 370.399, 222.470], ["M9", 370.399, 226.470],
-  ["M9", 418.399, 70.470], ["M9", 418.399, 74.470], ["M9", 418.399, 78.470], ["M9", 418.399, 82.470],
-  ["M9", 418.399, 166.470], ["M9", 418.399, 170.470], ["M9", 418.399, 174.470], ["M9", 418.399, 178.470],
+  ["M9", 33.427, 53.355], ["M9", 33.427, 57.355], ["M9", 33.427, 61.355], ["M9", 33.427, 65.355],
+  ["M9", 33.427, 149.355], ["M9", 33.427, 153.355], ["M9", 33.427, 157.355], ["M9", 33.427, 161.355],
+  ["M9", 33.427, 245.355], ["M9", 33.427, 249.355], ["M9", 33.427, 253.355], ["M9", 33.427, 257.355],
+  ["M9", 81.427, 5.355], ["M9", 81.427, 9.355], ["M9", 81.427, 13.355], ["M9", 81.427, 17.355],
+  ["M9", 81.427, 101.355], ["M9", 81.427, 105.355], ["M9", 81.427, 109.355], ["M9", 81.427, 113.355],
+  ["M9", 81.427, 197.355], ["M9", 81.427, 201.355], ["M9", 81.427, 205.355], ["M9", 81.427, 209.355],
+  ["M9", 129.427, 53.355], ["M9", 129.427, 57.355], ["M9", 129.427, 61.355], ["M9", 129.427, 65.355],
+  ["M9", 129.427, 149.355], ["M9", 129.427, 153.355], ["M9", 129.427, 157.355], ["M9", 129.427, 161.355],
+  ["M9", 129.427, 245.355], ["M9", 129.427, 249.355], ["M9", 129.427, 253.355], ["M9", 129.427, 257.355],
+  ["M9", 177.427, 5.355], ["M9", 177.427, 9.355], ["M9", 177.427, 13.355], ["M9", 177.427, 17.355],
+  ["M9", 177.427, 101.355], ["M9", 177.427, 105.355], ["M9", 177.427, 109.355], ["M9", 177.427, 113.355],
+  ["M9", 177.427, 197.355], ["M9", 177.427, 201.355], ["M9", 177.427, 205.355], ["M9", 177.427, 209.355],
+  ["M9", 225.427, 53.355], ["M9", 225.427, 57.355], ["M9", 225.427, 61.355], ["M9", 225.427, 65.355],
+  ["M9", 225.427, 149.355], ["M9", 225.427, 153.355], ["M9", 225.427, 157.355], ["M9", 225.427, 161.355],
+  ["M9", 225.427, 245.355], ["M9", 225.427, 249.355], ["M9", 225.427, 253.355], ["M9", 225.427, 257.355],
+  ["M9", 273.427, 5.355], ["M9", 273.427, 9.355], ["M9", 273.427, 13.355], ["M9", 273.427, 17.355],
+  ["M9", 273.427, 101.355], ["M9", 273.427, 105.355], ["M9", 273.427, 109.355], ["M9", 273.427, 113.355],
+  ["M9", 273.427, 197.355], ["M9", 273.427, 201.355], ["M9", 273.427, 205.355], ["M9", 273.427, 209.355],
+  ["M9", 321.427, 53.355], ["M9", 321.427, 57.355], ["M9", 321.427, 61.355], ["M9", 321.427, 65.355],
+  ["M9", 321.427, 149.355], ["M9", 321.427, 153.355], ["M9", 321.427, 157.355], ["M9", 321.427, 161.355],
+  ["M9", 321.427, 245.355], ["M9", 321.427, 249.355], ["M9", 321.427, 253.355], ["M9", 321.427, 257.355],
+  ["M9", 369.427, 5.355], ["M9", 369.427, 9.355], ["M9", 369.427, 13.355], ["M9", 369.427, 17.355],
+  ["M9", 369.427, 101.355], ["M9", 369.427, 105.355], ["M9", 369.427, 109.355], ["M9", 369.427, 113.355],
+  ["M9", 369.427, 197.355], ["M9", 369.427, 201.355], ["M9", 369.427, 205.355], ["M9", 369.427, 209.355],
+  ["M9", 417.427, 53.355], ["M9", 417.427, 57.355], ["M9", 417.427, 61.355], ["M9", 417.427, 65.355],
+  ["M9", 417.427, 149.355], ["M9", 417.427, 153.355], ["M9", 417.427, 157.355], ["M9", 417.427, 161.355],
+  ["M9", 417.427, 245.355], ["M9", 417.427, 249.355], ["M9", 417.427, 253.355], ["M9", 417.427, 257.355],
 ]
