@@ -36,6 +36,25 @@ for cell in layout.each_cell():
         cell.clear_shapes()
         cell.ghost_cell = False
 
+# Hardened blocks
+# A block's own GDS (-rd blocks, optional) replaces its LEF abstract. Cells that the block shares
+# with the top keep the definition already read, so each is streamed once.
+block_gds_files = globals().get("blocks", "").split()
+reading = db.LoadLayoutOptions()
+reading.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in block_gds_files:
+    block_layout = db.Layout()
+    block_layout.read(os.path.abspath(path))
+    block_name = block_layout.top_cell().name
+    if not layout.has_cell(block_name):
+        raise RuntimeError(f"{block_name} of {path} is not placed in {design_name}")
+    placeholder = layout.cell(block_name)
+    placeholder.clear_shapes()
+    placeholder.ghost_cell = True
+    layout.read(os.path.abspath(path), reading)
+    if placeholder.bbox().empty():
+        raise RuntimeError(f"{block_name} took no layout from {path}")
+
 # Every other cell under the top must come from a GDS file.
 missing = sorted({layout.cell(index).name for index in top.called_cells()
                   if layout.cell(index).bbox().empty() and layout.cell(index).name not in empty_masters})
@@ -46,4 +65,5 @@ saving = db.SaveLayoutOptions()
 saving.format = "GDS2"
 saving.write_context_info = False
 top.write(os.path.abspath(gds_file), saving)
-print(f"wrote {gds_file}: {top.child_instances()} instances, black boxes {' '.join(sorted(empty_masters)) or 'none'}")
+print(f"wrote {gds_file}: {top.child_instances()} instances, black boxes {' '.join(sorted(empty_masters)) or 'none'}, "
+      f"blocks {' '.join(block_gds_files) or 'none'}")
