@@ -120,10 +120,10 @@ eco-top: $(TOP_DIR)/eco.odb
 finish-top: $(TOP_DIR)/finish.odb $(TOP_DIR)/final.gds
 handoff-top: $(top_views) $(TOP_HANDOFF)/$(TOP).gds $(TOP_HANDOFF)/$(TOP).v $(TOP_HANDOFF)/$(TOP).sdc
 
-# CI runs the top's flow at full size through detailed routing, and fails on a router violation
-# or on negative slack at the routed stage
-ci-top: route-top
-	@$(partition_route_faults) $(TOP_DIR)/route_figures.txt
+# CI runs the top's flow at full size through detailed routing and the ECO on the routed database,
+# and fails on a router violation or on negative slack after the ECO
+ci-top: eco-top
+	@$(partition_route_faults) $(TOP_DIR)/eco_figures.txt
 
 clean-top:
 	rm -rf $(TOP_DIR) $(TOP_HANDOFF)
