@@ -45,7 +45,7 @@ proc leaf_nets {root} {
 
 # Each pin joins the leaf net whose driver is nearest it, on the branch that it came from, so a
 # memory is clocked with the registers that feed it and read it.
-proc hang_on_leaves {pins} {
+proc hang_on_leaves {pins {driver_master ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach pair $pins {
     lassign $pair iterm root
@@ -58,6 +58,7 @@ proc hang_on_leaves {pins} {
           set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
           if {$best eq "" || $distance < $best_distance} {
             set best $net
+            set best_driver $driver
             set best_distance $distance
           }
         }
@@ -66,5 +67,10 @@ proc hang_on_leaves {pins} {
     $iterm connect $best
     puts [format "Macro %s clock on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
       [expr {double($best_distance) / $dbu}]]
+
+    # The macro's pin and wire come on top of a full leaf, so its driver can be given more drive.
+    if {$driver_master ne ""} {
+      replace_cell [[$best_driver getInst] getName] $driver_master
+    }
   }
 }
