@@ -9,7 +9,12 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # Extracted parasitics
-extract_routed $results/eco_before.spef
+# The route stage's own extraction is read rather than made again here, because extraction drops
+# the router's patches from the loaded database, and the wires that the ECO leaves alone would be
+# written out without them.
+foreach corner [dict keys $corner_libraries] {
+  read_spef -corner $corner $results/route.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 puts "Electrical violations: [report_electrical $results/eco_before_electrical.rpt]"

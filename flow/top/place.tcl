@@ -9,6 +9,31 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Scan hops between partitions
+# Each of these nets joins one partition's scan_out on its east edge to the next one's scan_in on
+# its west edge, down a channel that has no rows. Buffers for its length could only stand in the
+# strips, and the repair that put them there made the way over 300 um long, on a path that leaves
+# a lockup latch at the falling edge. The nets are kept as single wires in the channel.
+set hops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $partition_master && $other ne $iterm} {
+          $net setDoNotTouch 1
+          incr hops
+          break
+        }
+      }
+    }
+  }
+}
+puts "Scan hops between partitions kept unbuffered: $hops"
+
 # Strips
 # The placer cannot move cells across the partitions, so a cell that the spreading pushes into them
 # comes out in whichever strip is nearer, and the first trials left router and response registers

@@ -13,7 +13,7 @@ set south_strip       6.0
 # share of it that may be blocked, and the strip that must carry every bus where it is blocked
 set routing_band      20.0
 set band_blocked_limit 0.2
-set north_strip_without_band 42.0
+set north_strip_without_band 39.0
 # Rows are cut and cells kept out this far around the blocks. A partition's pins sit on its edges,
 # and 1 um is room enough to reach them.
 set partition_halo    1.0

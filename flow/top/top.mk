@@ -110,6 +110,12 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(TOP_FLOW)/picture.tcl
 	  openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
+# Picture of the finished top
+$(TOP_DIR)/final.png: $(TOP_DIR)/finish.odb $(TOP_FLOW)/picture.tcl
+	$(top_env) DEF_FILE=$(TOP_DIR)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/final_picture.log; exit 1; }
+
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
@@ -117,7 +123,7 @@ place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
-finish-top: $(TOP_DIR)/finish.odb $(TOP_DIR)/final.gds
+finish-top: $(TOP_DIR)/finish.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 handoff-top: $(top_views) $(TOP_HANDOFF)/$(TOP).gds $(TOP_HANDOFF)/$(TOP).v $(TOP_HANDOFF)/$(TOP).sdc
 
 # CI runs the top's flow at full size through detailed routing and the ECO on the routed database,
