@@ -18,6 +18,15 @@ run                               level           stage reached      WNS (ps)  T
 ``t-place-stub``                  top             placement          -483      -435,000   -15      0                                  RTL pipelining of router and returns
 ``t-place-handoff``               top             placement          -196      -22,526                                                timing repair at placement
 ``t-place-repair``                top             placement          +77       0          -20.5                          41,590         met with ideal clocks 
+``t-route-first``                 top             global route       +0.8      0          +10.0    5,359                            tree added 9,800 hold cells, then stopped
+``t-place-dfi-pins``              top             placement          0         0          +14.6    0                                DFI pins under their partition pins
+``t-cts-leaf-chains``             top             clock tree         -6.1      -6.1       +4.1                                      scan chains dealt out by clock leaf
+``t-route-34um``                  top             detailed route     -10.0                +6.5     0                                28,163 router violations left, stopped
+``t-place-port-halves``           top             placement                                        14,348                           ports held to halves, taken back
+``t-route-42um``                  top             ECO, GDS           +22.8     0          +6.7     0          0     61,772 /        quarter-track reserve; first routed top
+                                                                                                                    9,561 um2
+``t-route-39um``                  top             ECO, GDS           -11.3     -24.3      +6.5     0          0     68,059 /        new partition views; channel scan hops
+                                                                                                                    9,973 um2
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
@@ -87,6 +96,45 @@ Top placement
 -------------
 
 On a stub of the partition whose pins all had 350 ps of setup and clock-to-output, the first placement missed by 483 ps. The worst paths were the router's data registers, whose select fanned out to 1,024 bits for each partition, and the response merge and register file fed from partition 3 across 280 to 390 um. Registered copies of the select and a return stage next to each partition went into the RTL. On the partition's real hand-off views, after further rounds of the same kind, placement still missed by 180 to 196 ps, the worst path being the ingress grant loop. A ``repair_timing -setup`` step before legalizing, as the partition's placement already has, then met with +77.3 ps and no negative slack (ideal clocks; hold at -20.5 ps before the clock tree). The top has not yet been taken past placement: its global route overflows, because the 4.1 um west strip is too narrow for the 641 nets that cross it and the clock tree adds about 10,000 hold buffers.
+
+Top routing
+-----------
+
+The first attempt at the top stopped in global routing with 5,359 overflowing gcell edges, and its clock tree stage had added 9,800 hold cells before hold repair hit its cap. Three faults sat behind the overflow. The 4 um west strip held the APB bridge, test control and the scan enable's buffer tree, and about 600 nets had to leave it through its two ends. The DFI die pins were placed by wire length before their registers stood, so the south strip carried long east-west jogs (334% of capacity under partition 3). The DFI reset gates were not held to the south strip, and their nets crossed the die twice. We moved every west pin beside the north strip, next to its logic, and left the west strip (now 2 um) to the wires down to partition 0's scan pins. Each DFI die pin now sits on the M5 track of the partition pin that its port register takes, the south strip is 6 um, and the port buffers go in before placement so that each lands in its port's strip. The placed global route then had no overflow.
+
+Most hold cells of the first tree were on scan hops. The chains had been stitched by location before the tree stood, and two hops in three joined flip-flops on different leaf nets. At FF, before repair, every hop within a leaf met hold by more than 10 ps, while of the hops across leaves 370 missed and 5,335 met by under 10 ps. The tree stage now deals each chain's flip-flops out again by whole leaves, in bands by height, from the leaf nearest partition 3's scan_out westwards. Hold cells on scan inputs fell from about 7,000 to about 150. The hold margin at the top is 4 ps, since the top has no paths inside a block that flat timing reads worse.
+
+The north strip was then the limit. About 1,400 nets cross the middle of the die there, 576 of them the two ports' beat buses, which every partition takes. At 34 um and full track capacity the global route showed no overflow, but the router stopped improving::
+
+   [INFO DRT-0199]   Number of violations = 28163.
+   [INFO DRT-9984] Why: the count falls too slowly to reach 0 (41616 to 30761 in 16 passes).
+
+Holding each port's logic to its own half of the strip crowded both halves against the middle (14,348 overflowing edges) and was taken back. What worked was to spread the mesh pins evenly over their partitions, which keeps each port's ingress over its own partitions, and to give the global route the quarter-track reserve that the platform's own flow uses. With the reserve, 565 gcell edges exceeded the reserve (none exceeded the tracks), the router's forecast fell from 7.5% of the die over what detailed routing can fill to 0.5%, and the router closed in a few passes. The strip went from 42 um back to 39 um with the router still clean, so that the placed flat utilization stays above 59%.
+
+Two kinds of half-cycle path were left. The lockup latches now stand beside the scan_out pins, and the repair no longer buffers the 48 scan hops between partitions, whose buffers could only stand in the strips and made the way over 300 um long. The last miss is such a hop::
+
+   u_subchannel1/scan_out[10] (subchannel_scheduler)   423.6  1050.7 v
+   u_subchannel2/scan_in[10] (subchannel_scheduler)      7.7  1058.4 v
+                                                              -11.3   slack (VIOLATED)
+
+Of the 476 ps, the partition spends 424 ps from its clock pin to scan_out, and partition 2's clock pin is 28 ps earlier than partition 1's. A lockup latch beside each scan_out pin inside the partition would leave the top enough. The equalization of the partitions' clock pins at the top was not tried.
+
+=============================== ================ ================ ================
+figure                          first attempt    ``t-route-42um`` ``t-route-39um``
+=============================== ================ ================ ================
+global route overflow           5,359 edges      0                0
+router violations               not reached      0                0
+setup WNS at SS                 not reached      +22.8 ps         -11.3 ps
+hold WNS at FF                  not reached      +6.7 ps          +6.5 ps
+hold cells                      9,800 (capped)   about 13,000     18,548
+north strip                     30 um            42 um            39 um
+flat utilization, routed                                          62.0%
+flat utilization, placed                                          59.1%
+=============================== ================ ================ ================
+
+The hold cells are still the open item. Of the 18,548, about 4,400 pad the mesh input registers, 6,100 the partitions' DFI data into the DFI port registers and 3,200 the DFI outputs. All three are port or block boundaries with no common clock path to credit: with 5% derates on a tree of about 240 ps at FF, the early and late arrivals differ by about 24 ps before the 8 ps of hold uncertainty. A tree that clocks the partitions' pins a little later against the DFI registers, and the mesh input registers a little earlier, would spare most of them; building such skew with the tree builder's own latency option disturbed the whole tree and was not kept. The flat utilization reaches the 62% target only with these cells counted. Reaching it at placement would take about 3,400 um2 less core, which is 8 um of the north strip; the congestion above says that needs the band of free M4 and M6 over the partitions' north edge that the earlier floorplan trials assumed, and the partition's abstract blocks every layer today.
+
+The top's make still rebuilds the partition when it has no database of its own, because the partition's view files have rules in the main Makefile. These runs passed ``-o build/handoff/subchannel_scheduler/views.stamp -o build/handoff/subchannel_scheduler/subchannel_scheduler.gds`` to make.
 
 Sustained workload
 ------------------

@@ -64,6 +64,19 @@ sdc = ["constraints/bannerstone_sch.sdc"]
 name = "shift"
 sdc = ["constraints/bannerstone_sch.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends on a lockup latch open while its clock is low, which holds the last bit for the tester and the next segment"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh0_req_addr[5]", "mesh0_req_addr[4]", "mesh0_req_addr[3]", "mesh0_req_addr[2]", "mesh0_req_addr[1]", "mesh0_req_addr[0]",
+         "mesh1_req_addr[5]", "mesh1_req_addr[4]", "mesh1_req_addr[3]", "mesh1_req_addr[2]", "mesh1_req_addr[1]", "mesh1_req_addr[0]",
+         "mesh0_req_addr[39]", "mesh0_req_addr[38]", "mesh1_req_addr[39]", "mesh1_req_addr[38]",
+         "apb_paddr[1]", "apb_paddr[0]"]
+reason = "a request names a whole 64-byte line, whose line address is req_addr[37:6], and APB registers are whole words, as the interface specification states"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
