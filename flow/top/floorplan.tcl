@@ -66,14 +66,14 @@ if {$blocked_share > $band_blocked_limit} {
 puts [format "Routing band: %.0f%% of M4 and M6 blocked, north strip %.1f um" [expr {100 * $blocked_share}] $north_strip]
 
 # Outline
-# The core is built around the row of partitions. Across it holds the west strip for APB and test
-# and four partitions with three channels between them. Up it holds the south strip for the DFI
-# port registers, one partition height, and the north strip for the mesh ingress, the trackers, the
-# router and the response merge. With a partition of 108.27 x 214.38 um, that is
-# 4 + 4 * 108.27 + 3 * 3 = 446.1 um by 4 + 214.38 + 24 = 242.4 um. The north strip holds a tracker
-# (17 um and its halo) against the north edge, and about 6,900 um2 of cells once the flip-flops are
-# scan cells, at 80% density. Partition origins are rounded up to the macro grid, so each channel
-# comes out a little wider than set.
+# The core is built around the row of partitions. Across it holds the west strip, which carries
+# only the wires down to partition 0's scan pins, and four partitions with three channels between
+# them. Up it holds the south strip for the DFI port registers, one partition height, and the north
+# strip for the mesh ingress, the trackers, the router, the response merge, the APB bridge and test
+# control. With a partition of 107.35 x 212.76 um, that is 2 + 4 * 107.35 + 3 * 3 = 440.4 um by
+# 6 + 212.76 + 39 = 257.8 um. The north strip is set by the wires that cross the middle of the die
+# (about 1,400, the two beat buses among them), not by its 7,000 um2 of cells. Partition origins
+# are rounded up to the macro grid, so each channel comes out a little wider than set.
 set core_left   $core_margin
 set core_bottom $core_margin
 set partition_step [snap_up [expr {$partition_width + $channel_width}] $macro_grid]
