@@ -27,6 +27,9 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                     9,561 um2
 ``t-route-39um``                  top             ECO, GDS           -11.3     -24.3      +6.5     0          0     68,059 /        new partition views; channel scan hops
                                                                                                                     9,973 um2
+``p-signoff-whole-1``              partition       sign-off, whole                                                                    23 pass; structure, IR, gatesim, record fixed
+``p-signoff-whole-2``              partition       sign-off, whole    +13.4     0          +13.5    0          0     73,046 synth    24 pass; clock slew at macro leaves, see
+                                                                                                                                    partition_signoff.rst
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught

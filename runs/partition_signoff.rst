@@ -1,0 +1,56 @@
+Partition sign-off
+==================
+
+Two whole sign-off runs were made on the routed partition, both modes, with the sign-off command's default settings and ``-j 4`` and ``-j 5``. The second one also wrote ``runs/signoff.csv`` (``--record``), which the command's record check compares later runs against.
+
+First whole run
+---------------
+
+The first run, on the partition of commit ``e773256``, passed 23 checks and failed four:
+
+::
+
+   FAIL  structure    3 of 6 items passed
+         fail latch: 16 latches not listed under [[allow]] what = "latch": scan_lockup_0, ...
+         fail constant_output: 34 constant outputs not listed ...: dfi_address[28], ...
+         fail unread_input: 20 unread inputs not listed ...: reg_wdata[12], ...
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 0.72971 % (at most 0.6), 5.11 mV at clkbuf_leaf_163__013971_ (25.326, 59.67)
+   FAIL  gatesim      0 of 24 items passed
+         fail synth/test=workload,seed=1: fails from seed3, ones: mesh_ingress.sv:429: Assertion failed
+         fail synth/test=bist_fault,seed=12: fails from seed1, seed2, seed3, ones: mbist_fail 0, expected 1
+   ERROR record       runs/signoff.csv has no row for subchannel_scheduler
+
+The structure items are the design's own: the lockup latches at the chain ends, the DFI phases 2 and 3 and the chip selects after phase 0, which the command encoding holds constant, and the register data bits above the widest subchannel register. They are listed under ``[[allow]]`` with their reasons. The IR drop was fixed in the partition's grid (see ``ir_drop.rst``).
+
+Both gate-level failures were in the bench's support, not in the netlist. The top's RTL assertions run around the partition's netlist, and from a random power-up state they fired before the reset had reached the top's pipelined resets, so they now start once a reset has been seen. The planted SRAM fault of ``bist_fault`` named its macro by its RTL path, which the command's flattened netlist writes as ``u_u_write_buffer.u_ram1.u_macro``, so the fault package now compares names without their ``u_`` prefixes. A run of the gate-level check alone on the rebuilt partition then passed 24 of 24.
+
+Second whole run
+----------------
+
+The second run, on the partition rebuilt with the denser M5 straps and the write watermarks' reset values (commit ``7218cb3``, whose bench predates the checks added for the mutants), passed 24 checks, left the listed mutants open and failed two:
+
+::
+
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 63.965 ps (at most 60), u_write_buffer.byte_valid[7][44]$_DFFE_PP_/CLK; 102 of 13730 pins over
+   FAIL  gatesim      23 of 24 items passed
+         fail final/test=refresh,seed=6: fails from seed1, seed2, seed3, ones: subchannel 3 rank 0: no two REFabs T_REFI apart at the end of the idle time
+   OPEN  mutants      21 of 30 caught (at least 26), 9 of 20 in control logic (at least 14)
+
+The failing clock pins all hang on the leaves that also carry a write-buffer macro's clock pin, which the flow moves onto the nearest register leaf after the tree is built. A macro pin and its wire on top of a full leaf took the slew over the limit at TT. Giving the tree's own ``-max_sink_slew`` a tighter value changed nothing, because the tree builder sizes leaves by its own slew target, so the flow now gives those four leaves a root-size driver (BUFx16f) when it hangs the macros on them. A sign-off run of the layout checks on the rebuilt partition follows in the README's table.
+
+The gate-level failure of the refresh run shows only on the routed netlist, on one rank of one subchannel and from every start state. The RTL and the synthesized netlist pass, and the routed netlist is proved equal to both with scan held off, so a race of the zero-delay simulation in the routed clock tree is suspected. It is not traced yet and is listed in ``signoff/pending``.
+
+The mutants in this run ran on the bench before its new checks were merged. A separate run of the mutants check on the current bench is in the README's table.
+
+========================== ============== ============== =================
+figure                     first run      second run     limit
+========================== ============== ============== =================
+setup slack, SS            +23.8 ps       +13.4 ps       0
+hold slack, FF             +13.5 ps       +13.5 ps       0
+static drop, VDD           0.730%         0.256%         0.6%
+power, workload, TT        42.0 mW        42.3 mW        (estimate)
+synthesized cells          72,579         73,046         72,000 planned
+checks passed              23             24
+========================== ============== ============== =================
