@@ -144,3 +144,49 @@ sources.VSS = [
   ["M9", 417.427, 149.355], ["M9", 417.427, 153.355], ["M9", 417.427, 157.355], ["M9", 417.427, 161.355],
   ["M9", 417.427, 245.355], ["M9", 417.427, 249.355], ["M9", 417.427, 253.355], ["M9", 417.427, 257.355],
 ]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_test_control.u_start_sync.stage0"]
+reason = "the BIST start pin is asynchronous and read as a level through two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge", "u_apb_bridge.request"]
+reason = "the APB bridge's request and acknowledge toggle once per access and each crosses through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_address", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata"]
+reason = "the access is held on pclk from before request rises until acknowledge is seen, and clk reads it only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
+reason = "the answer is held on clk while acknowledge is high, and pclk takes it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_test_control.u_apb_reset_sync.u_stage0", "u_test_control.u_apb_reset_sync.u_stage1"]
+reason = "presetn is asserted at once and released through a two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_bridge.u_clk_domain_reset_sync.u_stage0", "u_apb_bridge.u_clk_domain_reset_sync.u_stage1",
+      "u_handshake_reset_sync.u_stage0", "u_handshake_reset_sync.u_stage1",
+      "u_test_control.u_core_reset_sync.u_stage0", "u_test_control.u_core_reset_sync.u_stage1"]
+reason = "rst_n is asserted at once and released through two-stage synchronizers on clk and on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+reason = "the synchronizers pass an assertion on at once, so the raw reset reaches the reset pipeline registers and the registers that they reset as a level; the release reaches them only from a synchronizer's last stage"
+
+[[crossing]]
+scheme = "static"
+from = ["u_subchannel*.dfi_address", "u_subchannel*.dfi_cs_n"]
+reason = "these are the partition's constant outputs (address of phases 2 and 3, chip selects after phase 0), which its timing view gives no clock"
