@@ -1856,8 +1856,11 @@ module bannerstone_tb;
       all_bank_before[subchannel] = dram_all_bank_refreshes[subchannel][0];
     end
 
-    // Rank 0 idle too: it must now get REFab
-    wait_cycles(3000);
+    // Rank 0 idle too: it must now get REFab. A rank may come out of traffic owing the most
+    // debt, 16 quarters, which it pays off one REFab per T_RFC while due events keep coming, and
+    // only then do its REFabs fall T_REFI apart: 4 * 310 / (1 - 310 / 512) cycles, about 3,150,
+    // and two intervals more.
+    wait_cycles(5000);
     for (int subchannel = 0; subchannel < 4; subchannel++)
       if (dram_all_bank_refreshes[subchannel][0] == all_bank_before[subchannel])
         fail($sformatf("subchannel %0d: no REFab to rank 0 once it was idle", subchannel));
