@@ -30,6 +30,10 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-whole-1``              partition       sign-off, whole                                                                    23 pass; structure, IR, gatesim, record fixed
 ``p-signoff-whole-2``              partition       sign-off, whole    +13.4     0          +13.5    0          0     73,046 synth    24 pass; clock slew at macro leaves, see
                                                                                                                                     partition_signoff.rst
+``p-signoff-layout-2``             partition       sign-off subset    +16.8     0          +12.2    0          0                     clocks, slack, electrical, routing pass after the
+                                                                                                                                    macro-leaf drivers
+``t-route-39um-main``              top             ECO, GDS           -27.5     -6,621     +6.4     0          0     68,537          current partition views; DFI outputs miss; scan
+                                                                                                                                    shift and equivalence of the routed top pass
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
