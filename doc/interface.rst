@@ -312,7 +312,7 @@ Reset of ``clk`` alone
 
 From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1.
 
-The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. Because the refreshes that the DRAM was owed before the reset are not known, each rank's refresh debt starts at 12 quarters, so that one more due event brings it to the most that may be owed and both ranks are refreshed soon after start-up. A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
+The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. Each rank's refresh debt starts at 0, and its schedule restarts with the next due event. The debt that the rank carried at the reset is lost, so a ``clk`` reset alone can take the DRAM past the postponement or the pull-in limit by up to that debt (four intervals late, or two early, in the worst case). Starting at the highest debt instead would pull in three refreshes more than the limit allows whenever the rank was on schedule. A system that resets ``clk`` alone during traffic should therefore re-initialize the DRAM through the PHY before it relies on the refresh schedule. A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
 
 Reset of ``pclk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~

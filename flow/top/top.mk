@@ -40,7 +40,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 top_stage_inputs = $(if $(filter floorplan,$(1)),$(TOP_DIR)/synth.v,$(TOP_DIR)/$(2).odb)
 
 define top_stage
-$(TOP_DIR)/$(1).stamp: $(call top_stage_inputs,$(1),$(2)) FORCE
+$(TOP_DIR)/$(1).stamp: $(call top_stage_inputs,$(1),$(2)) $(3) FORCE
 	$$(call stamp,$(call top_stage_inputs,$(1),$(2)) $(TOP_FLOW)/$(1).tcl $(top_common) $(3) \
 	  $(PNR_SCRIPTS),$(PNR_RUN) $(PLATFORM_DIR) $(TOP_MACROS) $(PARTITION))
 
@@ -80,7 +80,7 @@ top_view_run = $(top_env) HANDOFF_DIR=$(TOP_HANDOFF) VIEW=$(1) \
   $(PNR_RUN) -log $(TOP_HANDOFF)/$(1).log flow/views.tcl > /dev/null \
   || { tail -30 $(TOP_HANDOFF)/$(1).log; exit 1; }
 
-$(TOP_HANDOFF)/views.stamp: $(TOP_DIR)/finish.odb FORCE
+$(TOP_HANDOFF)/views.stamp: $(TOP_DIR)/finish.odb $(top_corners) $(call top_libs_at,TT) FORCE
 	$(call stamp,$(TOP_DIR)/final.odb flow/views.tcl $(top_common) $(top_corners) $(call top_libs_at,TT) \
 	  $(PNR_SCRIPTS),$(PNR_RUN) $(PLATFORM_DIR) $(TOP_MACROS) $(PARTITION))
 

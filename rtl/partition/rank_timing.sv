@@ -7,6 +7,7 @@ module rank_timing
   import subchannel_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  free_clk,
   input  logic                  rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  timing_t               timing,
@@ -170,6 +171,21 @@ module rank_timing
     assign rank_ready_next[r] = refreshed ? refresh_load_short : (refresh_wait[r] <= 10'd2);
   end
 
+  // The all-bank refresh wait runs on the free clock. An idle rank is refreshed every
+  // tREFI, and T_RFC would otherwise hold the root gate open for 310 cycles each time.
+  // The command register holds the gate open in the cycle of the REFab.
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      refresh_wait[0] <= '0;
+      refresh_wait[1] <= '0;
+      rank_ready <= '0;
+    end else begin
+      refresh_wait[0] <= refresh_wait_next[0];
+      refresh_wait[1] <= refresh_wait_next[1];
+      rank_ready <= rank_ready_next;
+    end
+  end
+
   // Four-activate window
   // Slot 0 holds the wait of the newest of the last four ACTs of the rank, slot 3
   // that of the oldest, which gates the next ACT. The picker reads the window one
@@ -254,7 +270,6 @@ module rank_timing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int r = 0; r < 2; r++) begin
-        refresh_wait[r] <= '0;
         for (int slot = 0; slot < 4; slot++) begin
           window[r][slot] <= '0;
         end
@@ -266,7 +281,6 @@ module rank_timing
       end
     end else begin
       for (int r = 0; r < 2; r++) begin
-        refresh_wait[r] <= refresh_wait_next[r];
         for (int slot = 0; slot < 4; slot++) begin
           window[r][slot] <= window_next[r][slot];
         end
@@ -284,8 +298,7 @@ module rank_timing
   // command register loads one.
   logic rank_counting;
 
-  assign rank_counting = (refresh_wait[0] > 10'd1) | (refresh_wait[1] > 10'd1)
-                       | (window[0][0] > 6'd1) | (window[0][1] > 6'd1)
+  assign rank_counting = (window[0][0] > 6'd1) | (window[0][1] > 6'd1)
                        | (window[0][2] > 6'd1) | (window[0][3] > 6'd1)
                        | (window[1][0] > 6'd1) | (window[1][1] > 6'd1)
                        | (window[1][2] > 6'd1) | (window[1][3] > 6'd1);
@@ -295,7 +308,6 @@ module rank_timing
       read_ready <= '0;
       write_ready <= '0;
       activate_ready <= '0;
-      rank_ready <= '0;
       window_ready <= '0;
       busy <= 1'b0;
     end else begin
@@ -304,7 +316,6 @@ module rank_timing
         write_ready[g] <= column_ok[1][g] & rank_ready_next[g / 8];
         activate_ready[g] <= activate_ok[g] & rank_ready_next[g / 8];
       end
-      rank_ready <= rank_ready_next;
       for (int r = 0; r < 2; r++) begin
         window_ready[r] <= window_ready_next[r];
       end

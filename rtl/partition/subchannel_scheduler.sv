@@ -308,6 +308,7 @@ module subchannel_scheduler
 
   rank_timing u_rank_timing (
     .clk              (gated_clk),
+    .free_clk         (clk),
     .rst_n            (rst_pipe_n),
     .timing           (timing),
     .command_valid    (command_valid),
