@@ -53,6 +53,25 @@ Fix
 
 This needs an RTL change, which is outside this work. Counting ``T_RFC`` on the free clock, beside the refresh-due logic, would let the root gate close once the REFab has left the DFI port. The gated domain draws about 3.1 mW of the idle 4.55 mW, so with the gate closed through ``T_RFC`` idle would approach the free-clock domain's 1.4 mW (about 5%). That is a bound, not a measurement, and the change must be reviewed and measured like any other. Until then the miss should stand in ``signoff/pending`` with its figure.
 
+After the fix
+-------------
+
+The all-bank refresh wait (``T_RFC``) and the rank's ready bit now run on the free clock, beside the refresh debt. The REFab itself still opens the gate for the cycle in which it leaves the command register, and the gate then closes. The other counters of the rank and the banks are on the gated clock as before, and they have run out by the time an idle rank is refreshed. The partition was rebuilt from synthesis on this RTL (commit 07f0f8d, run ``p-idle-power-2``), and the same report was made again.
+
+=========== ============ =============== ========== =========== ================
+window      sequential   combinational   clock      cells       ratio
+=========== ============ =============== ========== =========== ================
+idle        0.958 mW     0.041 mW        0.589 mW   1.588 mW    5.50%
+workload    17.211 mW    4.081 mW        7.613 mW   28.905 mW
+=========== ============ =============== ========== =========== ================
+
+::
+
+    idle_ratio_pct 5.50
+    IDLE POWER subchannel_scheduler: PASS
+
+Idle power fell from 4.554 mW to 1.588 mW, close to the free-clock domain's 1.4 mW that the first run's breakdown gave as the bound. The bench runs at the partition level passed on the changed RTL before the rebuild.
+
 What the figure leaves out
 --------------------------
 

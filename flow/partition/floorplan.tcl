@@ -9,8 +9,10 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Outline from the netlist
-# Flip-flops are counted at the area of the scan twin that replaces them after this stage.
+# Outline
+# The outline was sized from the netlist for 63% core utilization at an aspect ratio of 2, and it
+# is held fixed from RTL freeze on. The netlist's own figure is printed beside it, with flip-flops
+# counted at the area of the scan twin that replaces them after this stage.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,15 +28,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
 set site_width  0.054
-set row_height  0.27
-set core_width  [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+set core_width  105.192
+set core_height 210.600
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%% used), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

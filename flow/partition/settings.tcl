@@ -1,8 +1,6 @@
 # Subchannel scheduler layout settings, by stage
 
 # Floorplan
-set core_utilization 0.63
-set core_aspect      2.0
 set core_margin      1.08
 set macro_master     sram_2p_128x64
 set macro_halo       2.0
