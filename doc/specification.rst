@@ -307,7 +307,7 @@ Each top port is registered in the top and each partition port inside the partit
 Flat utilization
 ~~~~~~~~~~~~~~~~
 
-The top's utilization is counted flat, over all standard cells and macros of the block including the partitions' contents, against the top's core. The outline above gives 62,400 um² (four partitions at 13,700 and the top's own 7,600) over 110,250 um², or 57%, against the target of 62%. This item is open, and the flat figure stays in ``signoff/pending`` until it is met.
+The top's utilization is counted flat, over all standard cells and macros of the block including the partitions' contents, against the top's core. The outline above gives 62,400 um² (four partitions at 13,700 and the top's own 7,600) over 110,250 um², or 57%, against the target of 62%. The floorplan that was built gets closer (see the outlines under RTL freeze below), but the placed top still stays under 62%.
 
 The reason is the area that the top adds around the partitions. Let ``C_p`` and ``A_p`` be the partitions' cell and macro area and outline area, and ``C_t`` and ``A_t`` the same for the top's own part (strips, channels and margins). The target asks for ``C_p + C_t >= 0.62 (A_p + A_t)``, which is the same as ``0.62 A_t <= C_t + (C_p - 0.62 A_p)``. In words, the area that the top adds may be no larger than what its cells and macros need at 62%, plus the small surplus that the partitions bring by running above 62%. With four 105 x 210 um outlines (``A_p`` = 88,200 um², 62.1%) the surplus is about 100 um², and ``A_t`` may be at most about 12,400 um². Partitions sized at 63% raise that to about 13,700 um². The top's cells and macros need 12,300 um² at 62% alone, so all channels, margins and empty strip area together must fit in about 150 to 1,400 um².
 
@@ -329,6 +329,22 @@ The floorplan will try these candidates. Each one changes the architecture, so e
      - Saves about 1,300 um², if the supply straps and scan hops still fit.
 
 By these estimates no single candidate closes the gap, and all three together give about 60%. The remainder must come from placing the top's own logic at the target density in each strip.
+
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of both levels is frozen. The last changes before the freeze were called for by reports and failing tests: the write watermarks' reset values, the tracker's refill of spare slots, and the all-bank refresh wait, which now runs on the free clock so that the root gate closes through ``T_RFC`` on an idle partition. From here an RTL change needs a reason from a report, a review or a failing test, and every run that it touches is made again.
+
+The outlines are fixed with the RTL. The partition's was sized from its first netlist at 63% and an aspect ratio of 2, and the top's follows from the partition's with the strips and channels that the floorplan settled on (a 2.2 um west strip, 3 um channels, a 6 um south strip and a 39 um north strip). Utilization counts standard cells, taps and macros against the core, the top's flat with the four partitions' contents.
+
+=========== ======================== ======================== ============== ============== ========
+level       die                      core                     placed         routed         target
+=========== ======================== ======================== ============== ============== ========
+partition   107.352 x 212.760 um     105.192 x 210.600 um     65.0%          66.5%          63%
+top, flat   442.908 x 260.010 um     440.748 x 257.850 um     59.1%          61.4%          62%
+=========== ======================== ======================== ============== ============== ========
+
+The routed figures count the clock tree and the hold and repair buffers. The top stays under its target at both stages, because its north strip is sized by the wires that cross it and not by its cells.
 
 Power grid
 ----------
