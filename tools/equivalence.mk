@@ -9,10 +9,9 @@ EQUIV_BUDGET  := 300
 EQUIV_ROOT = $(realpath $(BUILD))/equivalence
 EQUIV_LIBS = $(EQUIV_ROOT)/libs
 
-# Netlists under proof
-# The top's is its synthesized netlist until the top routes. Name its final netlist here then.
+# Netlists under proof: each level's routed netlist after its ECO and fill
 EQUIV_PARTITION_NETLIST ?= $(PARTITION_DIR)/final.v
-EQUIV_TOP_NETLIST       ?= $(TOP_DIR)/synth.v
+EQUIV_TOP_NETLIST       ?= $(TOP_DIR)/final.v
 EQUIV_PARTITION_RUN     ?= $(PARTITION)
 EQUIV_TOP_RUN           ?= $(TOP)
 
@@ -22,6 +21,7 @@ equivalence: equivalence-partition equivalence-top
 
 # The finish stage writes the routed netlist beside its database.
 $(PARTITION_DIR)/final.v: $(PARTITION_DIR)/finish.odb ;
+$(TOP_DIR)/final.v: $(TOP_DIR)/finish.odb ;
 
 # Standard cells at SS
 equivalence-libs:
