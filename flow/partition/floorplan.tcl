@@ -77,7 +77,6 @@ foreach name $macros place $macro_places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   puts "Macro $name at $x $y $orientation"
 }
-set macro_top [expr {$upper_y + $macro_height}]
 
 # Keep-outs and taps
 # Rows are cut a halo's width around each macro, and a placement blockage over the same box keeps
@@ -162,8 +161,12 @@ foreach group [list $south_west $south_middle $south_east] span [edge_spans $sou
   set_io_pin_constraint -region bottom:$span -pin_names $group
 }
 
-# West and east: scan chains, above the macros, in chain order
-set scan_low [format %.3f [expr {$macro_top + $macro_halo + 2.0}]]
+# West and east: scan chains at the north end, in chain order
+# Both sides share one band, so that at the top each hop from a partition's scan_out to the next
+# one's scan_in runs straight across the channel, and the last partition's hops reach the north
+# strip within a few um. Left to the pin placer, scan_out sat 63 um below scan_in and 120 um below
+# the strip, and that wire alone cost the hop from partition 3 about 170 ps at sign-off.
+set scan_low [format %.3f [expr {$die_height - 12.0}]]
 set scan_high [format %.3f [expr {$die_height - 2.0}]]
 set_io_pin_constraint -region left:$scan_low-$scan_high -group -order \
   -pin_names [concat [lsort -dictionary [ports_like {scan_in*}]] scan_en test_mode]
