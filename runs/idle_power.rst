@@ -56,21 +56,21 @@ This needs an RTL change, which is outside this work. Counting ``T_RFC`` on the 
 After the fix
 -------------
 
-The all-bank refresh wait (``T_RFC``) and the rank's ready bit now run on the free clock, beside the refresh debt. The REFab itself still opens the gate for the cycle in which it leaves the command register, and the gate then closes. The other counters of the rank and the banks are on the gated clock as before, and they have run out by the time an idle rank is refreshed. The partition was rebuilt from synthesis on this RTL (commit 07f0f8d, run ``p-idle-power-2``), and the same report was made again.
+The all-bank refresh wait (``T_RFC``) and the rank's ready bit now run on the free clock, beside the refresh debt. The REFab itself still opens the gate for the cycle in which it leaves the command register, and the gate then closes. The other counters of the rank and the banks are on the gated clock as before, and they have run out by the time an idle rank is refreshed. The partition was rebuilt from synthesis on this RTL (commit 07f0f8d, run ``p-idle-power-2``), and the same report was made again. It was made once more on the partition of commit bdb3d4f, whose scan pins moved (run ``p-idle-power-3``), and that is the figure below.
 
 =========== ============ =============== ========== =========== ================
 window      sequential   combinational   clock      cells       ratio
 =========== ============ =============== ========== =========== ================
-idle        0.958 mW     0.041 mW        0.589 mW   1.588 mW    5.50%
-workload    17.211 mW    4.081 mW        7.613 mW   28.905 mW
+idle        0.969 mW     0.035 mW        0.621 mW   1.625 mW    5.61%
+workload    17.232 mW    4.067 mW        7.678 mW   28.977 mW
 =========== ============ =============== ========== =========== ================
 
 ::
 
-    idle_ratio_pct 5.50
+    idle_ratio_pct 5.61
     IDLE POWER subchannel_scheduler: PASS
 
-Idle power fell from 4.554 mW to 1.588 mW, close to the free-clock domain's 1.4 mW that the first run's breakdown gave as the bound. The bench runs at the partition level passed on the changed RTL before the rebuild.
+The run on commit 07f0f8d gave 1.588 mW and 5.50%. Idle power fell from 4.554 mW to 1.625 mW, close to the free-clock domain's 1.4 mW that the first run's breakdown gave as the bound. The bench runs at the partition level passed on the changed RTL before the rebuild.
 
 What the figure leaves out
 --------------------------
