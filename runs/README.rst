@@ -36,6 +36,7 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                                     shift and equivalence of the routed top pass
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
+``bench-workload-port-holding``   both            simulation                                                                          56% of column slots, not in the design
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
 ``murphi``                        both            model check                                                                        both models pass, one deadlock found
 ``scan-shift-partition``          partition       final netlist                                                                      16 chains of 857 and 858 shift, reset check pass

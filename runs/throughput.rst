@@ -52,6 +52,7 @@ close on conflict, first version             60%          131     0 (12)
 same, tracker refill                         63%          137     0 (12)
 close on conflict, third, tracker refill     63%          137     0 (12)
 same, RAAIMT 1 in a testbench copy           24%          1,164   258 (1)
+closed page, read holding registers          56%          2,794   16 (12)
 ============================================ ============ ======= ===============
 
 Synthesis of the partition (``make synth-partition SYNTH_THREADS=3``) gave 73,727 cells against 72,583 on the unchanged RTL (+1.6%), with an estimated worst slack of -238 ps against -232 ps. The pick loop's own RTL is unchanged, but the estimate of its worst path into the command register moved from -48 ps to -124 ps. Both figures are before any repair and by wire estimates.
@@ -65,3 +66,45 @@ The bench was run by the sign-off command with ``--only lock,design,bench`` at b
    figures: bench_idle_start_ns=1799 bench_idle_end_ns=6083 bench_cycles=6389 bench_act_latency_cycles=7
 
 The latency to ACT on an idle subchannel stays at 7 cycles. ``make unit`` passes. The pick pipeline model passes with the new auto-precharge rule (3,219,953 states in 172 s at three threads). It leaves out the precharge of an idle rank's rows.
+
+Read holding registers at the ports
+-----------------------------------
+
+Each mesh port got one holding register per subchannel between the head of its skid buffer and the router. A read leaves the head once its subchannel's register is empty and a tracker slot is ready, and takes the slot then. The router can take it from the head in that cycle, and otherwise it waits in the register, so a read short of credits holds back only the next read to its own subchannel. A write at the head waits while a held read is to its line, which keeps the order of one port's requests to a line. The testbench's ACT latency on an idle subchannel stays at 8 cycles, because the router still takes a read straight from the head.
+
+The figure did not move. The design as it is gave 2,801 column commands and 2,779 ACTs in the same run:
+
+::
+
+   window of 2500 cycles: 2836 column commands, 2794 ACT, 18 REFab and REFsb, 16 RFMsb
+   FIGURE column_slot_pct 56
+
+The counters show that the stall has moved from the ports into the partitions. A read at the head now waits for its subchannel's register, and the registers wait for credits:
+
+::
+
+   port 0 accepted 1409 of 2500 cycles | read at head 1607: left 707, register of its subchannel full 756, no tracker slot 144
+   port 0 subchannel 2 read offers: granted 181, waited 411 (no credit 369, rank cap 13, lost arbitration 29)
+   subchannel 0: 696 ACT, 359 RD, 349 WR, command bus idle 1084 cycles, read queue full 272 cycles, 9.2 reads queued on average
+
+Sequential lines visit the subchannels in turn, so the port stops again within four requests once a read queue is full, and deeper holding would meet the same limit. Each subchannel carried about 708 column commands in its 1,250 slots. We split the cycles between column commands beyond the 2-cycle slot by the kinds of the two commands, over the 2,500 cycles of the window:
+
+=========== ============= ========================= ==========================
+pair        subchannel 0  subchannel 0 cycles lost  range over the four
+=========== ============= ========================= ==========================
+WR to WR    309 gaps      481                       442 to 505
+WR to RD    39 gaps       303                       232 to 312
+RD to WR    39 gaps       175                       124 to 180
+RD to RD    320 gaps      122                       122 to 193
+=========== ============= ========================= ==========================
+
+Bursts of writes lose the most, ahead of the write-to-read turnarounds. Every access still needs its own ACT on the same command bus, which carries one command a cycle, and no column command was ready in 392 cycles. The remaining loss is therefore in the partitions' scheduling, and we did not split the loss within the write bursts further. The change adds four 42-bit holding registers with their clock gates and three 32-bit line compares per register to each port, and removes the router's two 42-bit read header registers, while the router compares QoS for each subchannel. The holding registers now drive the router's header multiplexer toward the partitions directly. It was not synthesized, so its cost in cells and timing is unchecked.
+
+The bench was run by the sign-off command with ``--only lock,design,bench`` at both levels. Every run passes at both, the top with 16 of 16 items and the partition with 15 of 15:
+
+::
+
+   PASS  bench        16 of 16 items passed, 726 s
+   figures: bench_workload_start_ns=878 bench_workload_end_ns=3258 bench_column_slot_pct=56 bench_cycles=3737 bench_idle_start_ns=1725 bench_idle_end_ns=6009 bench_act_latency_cycles=8
+
+The change stays out of the design, because it does not reach the target.
