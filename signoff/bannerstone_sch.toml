@@ -84,65 +84,64 @@ stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
 # Bump feed points on the M9 straps, four along each bump's pad, as the top's power grid stage
-# writes them to power_sources.toml in its build folder. They follow the die outline.
+# writes them to power_sources.toml in its build folder. They follow the die outline, and points
+# beyond the straps' ends are left out.
 [power]
 sources.VDD = [
-  ["M9", 25.427, 5.355], ["M9", 25.427, 9.355], ["M9", 25.427, 13.355], ["M9", 25.427, 17.355],
-  ["M9", 25.427, 101.355], ["M9", 25.427, 105.355], ["M9", 25.427, 109.355], ["M9", 25.427, 113.355],
-  ["M9", 25.427, 197.355], ["M9", 25.427, 201.355], ["M9", 25.427, 205.355], ["M9", 25.427, 209.355],
-  ["M9", 73.427, 53.355], ["M9", 73.427, 57.355], ["M9", 73.427, 61.355], ["M9", 73.427, 65.355],
-  ["M9", 73.427, 149.355], ["M9", 73.427, 153.355], ["M9", 73.427, 157.355], ["M9", 73.427, 161.355],
-  ["M9", 73.427, 245.355], ["M9", 73.427, 249.355], ["M9", 73.427, 253.355], ["M9", 73.427, 257.355],
-  ["M9", 121.427, 5.355], ["M9", 121.427, 9.355], ["M9", 121.427, 13.355], ["M9", 121.427, 17.355],
-  ["M9", 121.427, 101.355], ["M9", 121.427, 105.355], ["M9", 121.427, 109.355], ["M9", 121.427, 113.355],
-  ["M9", 121.427, 197.355], ["M9", 121.427, 201.355], ["M9", 121.427, 205.355], ["M9", 121.427, 209.355],
-  ["M9", 169.427, 53.355], ["M9", 169.427, 57.355], ["M9", 169.427, 61.355], ["M9", 169.427, 65.355],
-  ["M9", 169.427, 149.355], ["M9", 169.427, 153.355], ["M9", 169.427, 157.355], ["M9", 169.427, 161.355],
-  ["M9", 169.427, 245.355], ["M9", 169.427, 249.355], ["M9", 169.427, 253.355], ["M9", 169.427, 257.355],
-  ["M9", 217.427, 5.355], ["M9", 217.427, 9.355], ["M9", 217.427, 13.355], ["M9", 217.427, 17.355],
-  ["M9", 217.427, 101.355], ["M9", 217.427, 105.355], ["M9", 217.427, 109.355], ["M9", 217.427, 113.355],
-  ["M9", 217.427, 197.355], ["M9", 217.427, 201.355], ["M9", 217.427, 205.355], ["M9", 217.427, 209.355],
-  ["M9", 265.427, 53.355], ["M9", 265.427, 57.355], ["M9", 265.427, 61.355], ["M9", 265.427, 65.355],
-  ["M9", 265.427, 149.355], ["M9", 265.427, 153.355], ["M9", 265.427, 157.355], ["M9", 265.427, 161.355],
-  ["M9", 265.427, 245.355], ["M9", 265.427, 249.355], ["M9", 265.427, 253.355], ["M9", 265.427, 257.355],
-  ["M9", 313.427, 5.355], ["M9", 313.427, 9.355], ["M9", 313.427, 13.355], ["M9", 313.427, 17.355],
-  ["M9", 313.427, 101.355], ["M9", 313.427, 105.355], ["M9", 313.427, 109.355], ["M9", 313.427, 113.355],
-  ["M9", 313.427, 197.355], ["M9", 313.427, 201.355], ["M9", 313.427, 205.355], ["M9", 313.427, 209.355],
-  ["M9", 361.427, 53.355], ["M9", 361.427, 57.355], ["M9", 361.427, 61.355], ["M9", 361.427, 65.355],
-  ["M9", 361.427, 149.355], ["M9", 361.427, 153.355], ["M9", 361.427, 157.355], ["M9", 361.427, 161.355],
-  ["M9", 361.427, 245.355], ["M9", 361.427, 249.355], ["M9", 361.427, 253.355], ["M9", 361.427, 257.355],
-  ["M9", 409.427, 5.355], ["M9", 409.427, 9.355], ["M9", 409.427, 13.355], ["M9", 409.427, 17.355],
-  ["M9", 409.427, 101.355], ["M9", 409.427, 105.355], ["M9", 409.427, 109.355], ["M9", 409.427, 113.355],
-  ["M9", 409.427, 197.355], ["M9", 409.427, 201.355], ["M9", 409.427, 205.355], ["M9", 409.427, 209.355],
+  ["M9", 25.454, 4.005], ["M9", 25.454, 8.005], ["M9", 25.454, 12.005], ["M9", 25.454, 16.005],
+  ["M9", 25.454, 100.005], ["M9", 25.454, 104.005], ["M9", 25.454, 108.005], ["M9", 25.454, 112.005],
+  ["M9", 25.454, 196.005], ["M9", 25.454, 200.005], ["M9", 25.454, 204.005], ["M9", 25.454, 208.005],
+  ["M9", 73.454, 52.005], ["M9", 73.454, 56.005], ["M9", 73.454, 60.005], ["M9", 73.454, 64.005],
+  ["M9", 73.454, 148.005], ["M9", 73.454, 152.005], ["M9", 73.454, 156.005], ["M9", 73.454, 160.005],
+  ["M9", 73.454, 244.005], ["M9", 73.454, 248.005], ["M9", 73.454, 252.005], ["M9", 121.454, 4.005],
+  ["M9", 121.454, 8.005], ["M9", 121.454, 12.005], ["M9", 121.454, 16.005], ["M9", 121.454, 100.005],
+  ["M9", 121.454, 104.005], ["M9", 121.454, 108.005], ["M9", 121.454, 112.005], ["M9", 121.454, 196.005],
+  ["M9", 121.454, 200.005], ["M9", 121.454, 204.005], ["M9", 121.454, 208.005], ["M9", 169.454, 52.005],
+  ["M9", 169.454, 56.005], ["M9", 169.454, 60.005], ["M9", 169.454, 64.005], ["M9", 169.454, 148.005],
+  ["M9", 169.454, 152.005], ["M9", 169.454, 156.005], ["M9", 169.454, 160.005], ["M9", 169.454, 244.005],
+  ["M9", 169.454, 248.005], ["M9", 169.454, 252.005], ["M9", 217.454, 4.005], ["M9", 217.454, 8.005],
+  ["M9", 217.454, 12.005], ["M9", 217.454, 16.005], ["M9", 217.454, 100.005], ["M9", 217.454, 104.005],
+  ["M9", 217.454, 108.005], ["M9", 217.454, 112.005], ["M9", 217.454, 196.005], ["M9", 217.454, 200.005],
+  ["M9", 217.454, 204.005], ["M9", 217.454, 208.005], ["M9", 265.454, 52.005], ["M9", 265.454, 56.005],
+  ["M9", 265.454, 60.005], ["M9", 265.454, 64.005], ["M9", 265.454, 148.005], ["M9", 265.454, 152.005],
+  ["M9", 265.454, 156.005], ["M9", 265.454, 160.005], ["M9", 265.454, 244.005], ["M9", 265.454, 248.005],
+  ["M9", 265.454, 252.005], ["M9", 313.454, 4.005], ["M9", 313.454, 8.005], ["M9", 313.454, 12.005],
+  ["M9", 313.454, 16.005], ["M9", 313.454, 100.005], ["M9", 313.454, 104.005], ["M9", 313.454, 108.005],
+  ["M9", 313.454, 112.005], ["M9", 313.454, 196.005], ["M9", 313.454, 200.005], ["M9", 313.454, 204.005],
+  ["M9", 313.454, 208.005], ["M9", 361.454, 52.005], ["M9", 361.454, 56.005], ["M9", 361.454, 60.005],
+  ["M9", 361.454, 64.005], ["M9", 361.454, 148.005], ["M9", 361.454, 152.005], ["M9", 361.454, 156.005],
+  ["M9", 361.454, 160.005], ["M9", 361.454, 244.005], ["M9", 361.454, 248.005], ["M9", 361.454, 252.005],
+  ["M9", 409.454, 4.005], ["M9", 409.454, 8.005], ["M9", 409.454, 12.005], ["M9", 409.454, 16.005],
+  ["M9", 409.454, 100.005], ["M9", 409.454, 104.005], ["M9", 409.454, 108.005], ["M9", 409.454, 112.005],
+  ["M9", 409.454, 196.005], ["M9", 409.454, 200.005], ["M9", 409.454, 204.005], ["M9", 409.454, 208.005],
 ]
 sources.VSS = [
-  ["M9", 33.427, 53.355], ["M9", 33.427, 57.355], ["M9", 33.427, 61.355], ["M9", 33.427, 65.355],
-  ["M9", 33.427, 149.355], ["M9", 33.427, 153.355], ["M9", 33.427, 157.355], ["M9", 33.427, 161.355],
-  ["M9", 33.427, 245.355], ["M9", 33.427, 249.355], ["M9", 33.427, 253.355], ["M9", 33.427, 257.355],
-  ["M9", 81.427, 5.355], ["M9", 81.427, 9.355], ["M9", 81.427, 13.355], ["M9", 81.427, 17.355],
-  ["M9", 81.427, 101.355], ["M9", 81.427, 105.355], ["M9", 81.427, 109.355], ["M9", 81.427, 113.355],
-  ["M9", 81.427, 197.355], ["M9", 81.427, 201.355], ["M9", 81.427, 205.355], ["M9", 81.427, 209.355],
-  ["M9", 129.427, 53.355], ["M9", 129.427, 57.355], ["M9", 129.427, 61.355], ["M9", 129.427, 65.355],
-  ["M9", 129.427, 149.355], ["M9", 129.427, 153.355], ["M9", 129.427, 157.355], ["M9", 129.427, 161.355],
-  ["M9", 129.427, 245.355], ["M9", 129.427, 249.355], ["M9", 129.427, 253.355], ["M9", 129.427, 257.355],
-  ["M9", 177.427, 5.355], ["M9", 177.427, 9.355], ["M9", 177.427, 13.355], ["M9", 177.427, 17.355],
-  ["M9", 177.427, 101.355], ["M9", 177.427, 105.355], ["M9", 177.427, 109.355], ["M9", 177.427, 113.355],
-  ["M9", 177.427, 197.355], ["M9", 177.427, 201.355], ["M9", 177.427, 205.355], ["M9", 177.427, 209.355],
-  ["M9", 225.427, 53.355], ["M9", 225.427, 57.355], ["M9", 225.427, 61.355], ["M9", 225.427, 65.355],
-  ["M9", 225.427, 149.355], ["M9", 225.427, 153.355], ["M9", 225.427, 157.355], ["M9", 225.427, 161.355],
-  ["M9", 225.427, 245.355], ["M9", 225.427, 249.355], ["M9", 225.427, 253.355], ["M9", 225.427, 257.355],
-  ["M9", 273.427, 5.355], ["M9", 273.427, 9.355], ["M9", 273.427, 13.355], ["M9", 273.427, 17.355],
-  ["M9", 273.427, 101.355], ["M9", 273.427, 105.355], ["M9", 273.427, 109.355], ["M9", 273.427, 113.355],
-  ["M9", 273.427, 197.355], ["M9", 273.427, 201.355], ["M9", 273.427, 205.355], ["M9", 273.427, 209.355],
-  ["M9", 321.427, 53.355], ["M9", 321.427, 57.355], ["M9", 321.427, 61.355], ["M9", 321.427, 65.355],
-  ["M9", 321.427, 149.355], ["M9", 321.427, 153.355], ["M9", 321.427, 157.355], ["M9", 321.427, 161.355],
-  ["M9", 321.427, 245.355], ["M9", 321.427, 249.355], ["M9", 321.427, 253.355], ["M9", 321.427, 257.355],
-  ["M9", 369.427, 5.355], ["M9", 369.427, 9.355], ["M9", 369.427, 13.355], ["M9", 369.427, 17.355],
-  ["M9", 369.427, 101.355], ["M9", 369.427, 105.355], ["M9", 369.427, 109.355], ["M9", 369.427, 113.355],
-  ["M9", 369.427, 197.355], ["M9", 369.427, 201.355], ["M9", 369.427, 205.355], ["M9", 369.427, 209.355],
-  ["M9", 417.427, 53.355], ["M9", 417.427, 57.355], ["M9", 417.427, 61.355], ["M9", 417.427, 65.355],
-  ["M9", 417.427, 149.355], ["M9", 417.427, 153.355], ["M9", 417.427, 157.355], ["M9", 417.427, 161.355],
-  ["M9", 417.427, 245.355], ["M9", 417.427, 249.355], ["M9", 417.427, 253.355], ["M9", 417.427, 257.355],
+  ["M9", 33.454, 52.005], ["M9", 33.454, 56.005], ["M9", 33.454, 60.005], ["M9", 33.454, 64.005],
+  ["M9", 33.454, 148.005], ["M9", 33.454, 152.005], ["M9", 33.454, 156.005], ["M9", 33.454, 160.005],
+  ["M9", 33.454, 244.005], ["M9", 33.454, 248.005], ["M9", 33.454, 252.005], ["M9", 81.454, 4.005],
+  ["M9", 81.454, 8.005], ["M9", 81.454, 12.005], ["M9", 81.454, 16.005], ["M9", 81.454, 100.005],
+  ["M9", 81.454, 104.005], ["M9", 81.454, 108.005], ["M9", 81.454, 112.005], ["M9", 81.454, 196.005],
+  ["M9", 81.454, 200.005], ["M9", 81.454, 204.005], ["M9", 81.454, 208.005], ["M9", 129.454, 52.005],
+  ["M9", 129.454, 56.005], ["M9", 129.454, 60.005], ["M9", 129.454, 64.005], ["M9", 129.454, 148.005],
+  ["M9", 129.454, 152.005], ["M9", 129.454, 156.005], ["M9", 129.454, 160.005], ["M9", 129.454, 244.005],
+  ["M9", 129.454, 248.005], ["M9", 129.454, 252.005], ["M9", 177.454, 4.005], ["M9", 177.454, 8.005],
+  ["M9", 177.454, 12.005], ["M9", 177.454, 16.005], ["M9", 177.454, 100.005], ["M9", 177.454, 104.005],
+  ["M9", 177.454, 108.005], ["M9", 177.454, 112.005], ["M9", 177.454, 196.005], ["M9", 177.454, 200.005],
+  ["M9", 177.454, 204.005], ["M9", 177.454, 208.005], ["M9", 225.454, 52.005], ["M9", 225.454, 56.005],
+  ["M9", 225.454, 60.005], ["M9", 225.454, 64.005], ["M9", 225.454, 148.005], ["M9", 225.454, 152.005],
+  ["M9", 225.454, 156.005], ["M9", 225.454, 160.005], ["M9", 225.454, 244.005], ["M9", 225.454, 248.005],
+  ["M9", 225.454, 252.005], ["M9", 273.454, 4.005], ["M9", 273.454, 8.005], ["M9", 273.454, 12.005],
+  ["M9", 273.454, 16.005], ["M9", 273.454, 100.005], ["M9", 273.454, 104.005], ["M9", 273.454, 108.005],
+  ["M9", 273.454, 112.005], ["M9", 273.454, 196.005], ["M9", 273.454, 200.005], ["M9", 273.454, 204.005],
+  ["M9", 273.454, 208.005], ["M9", 321.454, 52.005], ["M9", 321.454, 56.005], ["M9", 321.454, 60.005],
+  ["M9", 321.454, 64.005], ["M9", 321.454, 148.005], ["M9", 321.454, 152.005], ["M9", 321.454, 156.005],
+  ["M9", 321.454, 160.005], ["M9", 321.454, 244.005], ["M9", 321.454, 248.005], ["M9", 321.454, 252.005],
+  ["M9", 369.454, 4.005], ["M9", 369.454, 8.005], ["M9", 369.454, 12.005], ["M9", 369.454, 16.005],
+  ["M9", 369.454, 100.005], ["M9", 369.454, 104.005], ["M9", 369.454, 108.005], ["M9", 369.454, 112.005],
+  ["M9", 369.454, 196.005], ["M9", 369.454, 200.005], ["M9", 369.454, 204.005], ["M9", 369.454, 208.005],
+  ["M9", 417.454, 52.005], ["M9", 417.454, 56.005], ["M9", 417.454, 60.005], ["M9", 417.454, 64.005],
+  ["M9", 417.454, 148.005], ["M9", 417.454, 152.005], ["M9", 417.454, 156.005], ["M9", 417.454, 160.005],
+  ["M9", 417.454, 244.005], ["M9", 417.454, 248.005], ["M9", 417.454, 252.005],
 ]
 
 # Crossings

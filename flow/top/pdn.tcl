@@ -85,6 +85,19 @@ pdngen
 # the strap, which is closer to a real bump than one point at its centre. The list is written in
 # the form of the sign-off configuration's power sources. The placement's early drop estimate
 # takes each bump as a source square of the pad's size instead.
+# The straps end inside the core, so the pads of the top and bottom bump rows overhang them. A point
+# beyond a strap's end is left out, because sign-off takes only points that lie on a wire.
+set strap_low  1e9
+set strap_high -1e9
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+      set strap_low  [expr {min($strap_low, [$box yMin] / double($dbu))}]
+      set strap_high [expr {max($strap_high, [$box yMax] / double($dbu))}]
+    }
+  }
+}
+puts [format "M9 straps from y = %.3f to %.3f um" $strap_low $strap_high]
 set points  [dict create VDD {} VSS {}]
 set squares [dict create VDD {} VSS {}]
 for {set column 0} {$column < $columns} {incr column} {
@@ -101,7 +114,10 @@ for {set column 0} {$column < $columns} {incr column} {
       set strap_x [expr {$x + $m9_strap_spacing / 2 + $m9_strap_width / 2}]
     }
     foreach step {-0.375 -0.125 0.125 0.375} {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step * $bump_pad}]]
+      set point_y [expr {$y + $step * $bump_pad}]
+      if {$point_y > $strap_low && $point_y < $strap_high} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      }
     }
     dict lappend squares $net [format "%.3f, %.3f, %.0f, %.3f" $x $y $bump_pad $voltage]
   }
