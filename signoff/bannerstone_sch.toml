@@ -118,30 +118,30 @@ sources.VDD = [
 sources.VSS = [
   ["M9", 33.454, 52.005], ["M9", 33.454, 56.005], ["M9", 33.454, 60.005], ["M9", 33.454, 64.005],
   ["M9", 33.454, 148.005], ["M9", 33.454, 152.005], ["M9", 33.454, 156.005], ["M9", 33.454, 160.005],
-  ["M9", 33.454, 244.005], ["M9", 33.454, 248.005], ["M9", 33.454, 252.005], ["M9", 81.454, 4.005],
+  ["M9", 33.454, 244.005], ["M9", 33.454, 248.005], ["M9", 33.454, 252.005], ["M9", 33.454, 256.005],
   ["M9", 81.454, 8.005], ["M9", 81.454, 12.005], ["M9", 81.454, 16.005], ["M9", 81.454, 100.005],
   ["M9", 81.454, 104.005], ["M9", 81.454, 108.005], ["M9", 81.454, 112.005], ["M9", 81.454, 196.005],
   ["M9", 81.454, 200.005], ["M9", 81.454, 204.005], ["M9", 81.454, 208.005], ["M9", 129.454, 52.005],
   ["M9", 129.454, 56.005], ["M9", 129.454, 60.005], ["M9", 129.454, 64.005], ["M9", 129.454, 148.005],
   ["M9", 129.454, 152.005], ["M9", 129.454, 156.005], ["M9", 129.454, 160.005], ["M9", 129.454, 244.005],
-  ["M9", 129.454, 248.005], ["M9", 129.454, 252.005], ["M9", 177.454, 4.005], ["M9", 177.454, 8.005],
+  ["M9", 129.454, 248.005], ["M9", 129.454, 252.005], ["M9", 129.454, 256.005], ["M9", 177.454, 8.005],
   ["M9", 177.454, 12.005], ["M9", 177.454, 16.005], ["M9", 177.454, 100.005], ["M9", 177.454, 104.005],
   ["M9", 177.454, 108.005], ["M9", 177.454, 112.005], ["M9", 177.454, 196.005], ["M9", 177.454, 200.005],
   ["M9", 177.454, 204.005], ["M9", 177.454, 208.005], ["M9", 225.454, 52.005], ["M9", 225.454, 56.005],
   ["M9", 225.454, 60.005], ["M9", 225.454, 64.005], ["M9", 225.454, 148.005], ["M9", 225.454, 152.005],
   ["M9", 225.454, 156.005], ["M9", 225.454, 160.005], ["M9", 225.454, 244.005], ["M9", 225.454, 248.005],
-  ["M9", 225.454, 252.005], ["M9", 273.454, 4.005], ["M9", 273.454, 8.005], ["M9", 273.454, 12.005],
+  ["M9", 225.454, 252.005], ["M9", 225.454, 256.005], ["M9", 273.454, 8.005], ["M9", 273.454, 12.005],
   ["M9", 273.454, 16.005], ["M9", 273.454, 100.005], ["M9", 273.454, 104.005], ["M9", 273.454, 108.005],
   ["M9", 273.454, 112.005], ["M9", 273.454, 196.005], ["M9", 273.454, 200.005], ["M9", 273.454, 204.005],
   ["M9", 273.454, 208.005], ["M9", 321.454, 52.005], ["M9", 321.454, 56.005], ["M9", 321.454, 60.005],
   ["M9", 321.454, 64.005], ["M9", 321.454, 148.005], ["M9", 321.454, 152.005], ["M9", 321.454, 156.005],
   ["M9", 321.454, 160.005], ["M9", 321.454, 244.005], ["M9", 321.454, 248.005], ["M9", 321.454, 252.005],
-  ["M9", 369.454, 4.005], ["M9", 369.454, 8.005], ["M9", 369.454, 12.005], ["M9", 369.454, 16.005],
+  ["M9", 321.454, 256.005], ["M9", 369.454, 8.005], ["M9", 369.454, 12.005], ["M9", 369.454, 16.005],
   ["M9", 369.454, 100.005], ["M9", 369.454, 104.005], ["M9", 369.454, 108.005], ["M9", 369.454, 112.005],
   ["M9", 369.454, 196.005], ["M9", 369.454, 200.005], ["M9", 369.454, 204.005], ["M9", 369.454, 208.005],
   ["M9", 417.454, 52.005], ["M9", 417.454, 56.005], ["M9", 417.454, 60.005], ["M9", 417.454, 64.005],
   ["M9", 417.454, 148.005], ["M9", 417.454, 152.005], ["M9", 417.454, 156.005], ["M9", 417.454, 160.005],
-  ["M9", 417.454, 244.005], ["M9", 417.454, 248.005], ["M9", 417.454, 252.005],
+  ["M9", 417.454, 244.005], ["M9", 417.454, 248.005], ["M9", 417.454, 252.005], ["M9", 417.454, 256.005],
 ]
 
 # Crossings

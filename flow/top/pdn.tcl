@@ -87,17 +87,20 @@ pdngen
 # takes each bump as a source square of the pad's size instead.
 # The straps end inside the core, so the pads of the top and bottom bump rows overhang them. A point
 # beyond a strap's end is left out, because sign-off takes only points that lie on a wire.
-set strap_low  1e9
-set strap_high -1e9
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach box [$swire getWires] {
-    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-      set strap_low  [expr {min($strap_low, [$box yMin] / double($dbu))}]
-      set strap_high [expr {max($strap_high, [$box yMax] / double($dbu))}]
+foreach net {VDD VSS} {
+  set low  1e9
+  set high -1e9
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        set low  [expr {min($low, [$box yMin] / double($dbu))}]
+        set high [expr {max($high, [$box yMax] / double($dbu))}]
+      }
     }
   }
+  dict set strap_ends $net [list $low $high]
+  puts [format "M9 straps of %s from y = %.3f to %.3f um" $net $low $high]
 }
-puts [format "M9 straps from y = %.3f to %.3f um" $strap_low $strap_high]
 set points  [dict create VDD {} VSS {}]
 set squares [dict create VDD {} VSS {}]
 for {set column 0} {$column < $columns} {incr column} {
@@ -115,6 +118,7 @@ for {set column 0} {$column < $columns} {incr column} {
     }
     foreach step {-0.375 -0.125 0.125 0.375} {
       set point_y [expr {$y + $step * $bump_pad}]
+      lassign [dict get $strap_ends $net] strap_low strap_high
       if {$point_y > $strap_low && $point_y < $strap_high} {
         dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
       }
