@@ -1225,6 +1225,8 @@ module bannerstone_tb;
 
     for (int subchannel = 0; subchannel < 4; subchannel++)
       pick_order_rounds(subchannel);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      queue_limit_rounds(subchannel);
     $display("%0d picks checked for order, %0d column commands for auto-precharge",
              u_dram0.picks_checked + u_dram1.picks_checked + u_dram2.picks_checked + u_dram3.picks_checked,
              u_dram0.precharge_choices + u_dram1.precharge_choices + u_dram2.precharge_choices +
@@ -1496,6 +1498,45 @@ module bannerstone_tb;
     order_settle(subchannel);
   endtask
 
+  // An urgent read deferred behind a read to its line, during a write batch, with an
+  // older write that misses the same bank. Once released, the urgent read is ahead
+  // of the write, which may not precharge its row or open the bank first. T_CCD_L
+  // holds the urgent read back past T_RTP, so the row could be closed meanwhile.
+  task automatic order_deferred_miss(int subchannel, int fillers);
+    int banks [$];
+    logic [31:0] line;
+    longint at;
+    pick_banks(fillers + 2, 0, banks);
+    order_row++;
+    line = bank_line(subchannel, banks[0], order_row, 40);
+    at = cycle + 2;
+    for (int index = 1; index <= fillers; index++)
+      send(0, 0, bank_line(subchannel, banks[index], order_row, random_range(0, 39)), 0, '1, at + index - 1);
+    send(0, 0, line, 0, '1, at + fillers);
+    send(1, 1, bank_line(subchannel, banks[fillers + 1], order_row, 41), 0, '1, at + fillers);
+    send(1, 1, bank_line(subchannel, banks[0], order_row + 1, 42), 0, '1, at + fillers + 2);
+    send(0, 0, line, 15, '1, at + fillers + 14);
+    order_row++;
+    order_settle(subchannel);
+  endtask
+
+  // Both queues full, each entry to a bank of its own, so every column command
+  // carries auto-precharge. One kind fills its queue first, and the long T_RCD keeps
+  // the entries of the other as row hits while the first ones issue. Delaying the
+  // second kind by a cycle or more moves its picks against those of the first.
+  task automatic order_full(int subchannel, int banks [$], bit reads_first, int delay);
+    longint at;
+    order_row++;
+    at = cycle + 2;
+    for (int index = 0; index < 16; index++) begin
+      send(0, 1, bank_line(subchannel, banks[index], order_row, index), 0, '1,
+           at + 2 * index + (reads_first ? 16 + delay : 0));
+      send(1, 0, bank_line(subchannel, banks[16 + index], order_row, 16 + index), 0, '1,
+           at + index + (reads_first ? 0 : 16 + delay));
+    end
+    order_settle(subchannel);
+  endtask
+
   // Urgent reads while writes are drained
   task automatic order_batch(int subchannel, int fillers, int writes);
     int banks [$];
@@ -1594,6 +1635,31 @@ module bannerstone_tb;
       order_batch_gap(subchannel);
     write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
     write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
+    order_stop(subchannel);
+  endtask
+
+  // Rounds at the limits of the queues. They run after all the other rounds, which
+  // keep the random draws that they have always had.
+  task automatic queue_limit_rounds(int subchannel);
+    int miss_fillers [3];
+    int full_banks [$];
+    miss_fillers = '{9, 2, 13};
+    order_start(subchannel);
+    write_parameter(subchannel, SUB_T_RCD, 40);
+    write_parameter(subchannel, SUB_T_CCD_L, 15);
+    write_parameter(subchannel, SUB_WR_LOW, 0);
+    write_parameter(subchannel, SUB_WR_HIGH, 2);
+    foreach (miss_fillers[index])
+      order_deferred_miss(subchannel, miss_fillers[index]);
+    write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
+    write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
+    write_parameter(subchannel, SUB_T_CCD_L, 6);
+    write_parameter(subchannel, SUB_T_RCD, 63);
+    pick_banks(32, -1, full_banks);
+    for (int reads_first = 0; reads_first < 2; reads_first++)
+      for (int delay = 0; delay < 4; delay++)
+        order_full(subchannel, full_banks, reads_first[0], delay);
+    write_parameter(subchannel, SUB_T_RCD, 17);
     order_stop(subchannel);
   endtask
 
@@ -1783,6 +1849,50 @@ module bannerstone_tb;
     end
   endtask
 
+  // Refresh management of a row that hits hold open, in every bank group and bank of
+  // both ranks. With RAAIMT 1 every ACT asks for an RFMsb of its bank index, and
+  // T_CCD_L 15 keeps the second hit queued while the row may close, so the scheduler
+  // has to precharge that bank itself. Refresh is off, so only RFMsb brings the
+  // counts down, and each ACT must be answered by one.
+  task automatic open_row_management_sweep();
+    longint activates_before [4];
+    longint managements_before [4];
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      write_parameter(subchannel, SUB_RAAIMT, 1);
+      write_parameter(subchannel, SUB_RAAMMT, 2);
+      write_parameter(subchannel, SUB_T_RAS, 20);
+      write_parameter(subchannel, SUB_T_CCD_L, 15);
+      write_parameter(subchannel, SUB_T_RFCSB, 40);
+    end
+    wait_quiet(200);
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      activates_before[subchannel] = dram_activates[subchannel];
+      managements_before[subchannel] = dram_refresh_managements[subchannel];
+    end
+    for (int group = 0; group < 8; group++)
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int rank = 0; rank < 2; rank++)
+          for (int subchannel = 0; subchannel < 4; subchannel++)
+            for (int column = 0; column < 2; column++)
+              send(rank, 0, make_line(subchannel, rank, group, bank, 640 + 4 * group + bank, column), 0);
+        wait_answered();
+      end
+    wait_quiet(200);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      if (dram_refresh_managements[subchannel] - managements_before[subchannel] <
+          dram_activates[subchannel] - activates_before[subchannel])
+        fail($sformatf("subchannel %0d: %0d RFMsb for %0d ACTs with RAAIMT 1", subchannel,
+                       dram_refresh_managements[subchannel] - managements_before[subchannel],
+                       dram_activates[subchannel] - activates_before[subchannel]));
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      write_parameter(subchannel, SUB_RAAMMT, 96);
+      write_parameter(subchannel, SUB_RAAIMT, 32);
+      write_parameter(subchannel, SUB_T_RAS, 34);
+      write_parameter(subchannel, SUB_T_CCD_L, 6);
+      write_parameter(subchannel, SUB_T_RFCSB, 137);
+    end
+  endtask
+
   // On idle ranks whose debt has settled, each due event gives one REFab, so two
   // REFabs to a rank exactly T_REFI apart mark its due phase. The eight phases
   // must lie T_REFI/8 apart, in some order.
@@ -1867,6 +1977,7 @@ module bannerstone_tb;
     check_refresh_stagger();
 
     activation_sweep();
+    open_row_management_sweep();
     final_check();
   endtask
 
