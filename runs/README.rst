@@ -38,6 +38,7 @@ run                               level           stage reached      WNS (ps)  T
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``bench-workload-port-holding``   both            simulation                                                                          56% of column slots, not in the design
 ``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
+``mutants-top``                   top             sign-off mutants                                                                   28 of 30 and 20 of 20 caught
 ``murphi``                        both            model check                                                                        both models pass, one deadlock found
 ``scan-shift-partition``          partition       final netlist                                                                      16 chains of 857 and 858 shift, reset check pass
 ``scan-shift-top``                top             scan-stage netlist                                                                 17 chains shift, but the current top has no scan
@@ -157,6 +158,8 @@ Mutants
 -------
 
 The partition's mutants run caught 19 of 30 mutants (85% needed) and 9 of 20 in control logic (70% needed). The survivors sit where the testbench checks no rule: the order matrix (oldest and urgent first), the same-bank matrix, RAA counting, the ``dfi_init_complete`` gate, the BIST element order, and the root clock gate's enable, which no port can see. The bench is being extended from the specification.
+
+The top's draw caught 25 of 30 on the bench of ``6c3ddd4`` and 28 of 30 once refresh management of open rows and the rounds at the queues' limits were added. Its record is *Mutants of the top level*, in this folder.
 
 Murphi models
 -------------
