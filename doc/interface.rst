@@ -184,7 +184,7 @@ WR to ``wrdata_en``                                         ``WL``       14
 More rules, with no register of their own:
 
 * ACT only to a closed bank, RD and WR only to an open bank and its open row, PRE only to an open bank (PREab may include closed banks).
-* A column command with auto-precharge closes the bank at ``max(CAS + T_RTP, ACT + T_RAS)`` for RD and ``max(CAS + T_WRPRE, ACT + T_RAS)`` for WR. The next ACT to the bank is at least ``T_RP`` after that.
+* A column command with auto-precharge closes the bank at ``max(CAS + T_RTP, ACT + T_RAS)`` for RD and ``max(CAS + T_WRPRE, ACT + T_RAS)`` for WR. The close also waits for ``T_WRPRE`` after the last WR to the bank, so a RD with auto-precharge that follows a WR to the same row closes the bank no earlier than a PRE would. The next ACT to the bank is at least ``T_RP`` after that.
 * REFab needs every bank of the rank closed for at least ``T_RP``. REFsb and RFMsb with bank ``BA`` need bank ``BA`` of every bank group of the rank closed for at least ``T_RP``, and nothing is issued to those banks for ``T_RFCSB`` after them (other banks of the rank may be used).
 * Nothing is issued to a rank within ``T_RFC`` of a REFab to it.
 
