@@ -428,6 +428,9 @@ module ddr5_dfi_model
           closed_at[bank] = cycle + column_gap;
           if (closed_at[bank] < activated_at[bank] + longint'(timing.t_ras))
             closed_at[bank] = activated_at[bank] + longint'(timing.t_ras);
+          // Write recovery of an earlier WR to the bank holds the close back too
+          if (closed_at[bank] < written_at[bank] + longint'(timing.t_wrpre))
+            closed_at[bank] = written_at[bank] + longint'(timing.t_wrpre);
         end
       end
 
