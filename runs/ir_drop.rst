@@ -60,7 +60,31 @@ The maps above are drawn from the rebuilt partition. The worst node is now a mac
 
 The whole sign-off run of the partition with its scan pins moved (``p-signoff-whole-3``, commit bdb3d4f) read the same drop to within 0.01 mV: 1.793 mV on VDD (0.256%) and 1.766 mV on VSS (0.252%), and the maps were drawn again from it.
 
+Top
+---
+
+The top's ir check ran alone (``t-signoff-ir-2``, commit a1717a1) on the routed top of commit bdb3d4f, with the bump feed points clipped to each rail's M9 straps, and passed both rails. It solves the top's own grid from the 104 feed points of each rail, with each partition drawing its power through its supply pins, at the typical corner.
+
+::
+
+    make ir-maps-top IR_TOP_RESULTS=<sign-off out folder of the top>
+
+.. image:: ../doc/images/bannerstone_sch_ir_VDD.png
+   :width: 45%
+
+.. image:: ../doc/images/bannerstone_sch_ir_VSS.png
+   :width: 45%
+
+====== ============= ========= ==============================================
+rail   worst drop    share     worst node
+====== ============= ========= ==============================================
+VDD    6.068 mV      0.867%    388.1, 250.6 um, ``u_read_tracker1.u_ram.u_macro``
+VSS    6.456 mV      0.922%    388.1, 250.0 um, ``u_read_tracker1.u_ram.u_macro``
+====== ============= ========= ==============================================
+
+Both rails stay under the top's share of 1.8%. The worst nodes sit at a tracker macro's supply pins in the north strip, which draw their fixed power through their abstract views, so these figures are estimates. Over the partitions the top's grid shows only the M7 drops onto each partition's pins.
+
 Not yet done
 ------------
 
-The top's maps need the routed top (``make ir-maps-top IR_TOP_RESULTS=<sign-off out folder of the top>``). The current density files were not judged, since ASAP7 has no current limits.
+The current density files were not judged, since ASAP7 has no current limits.
