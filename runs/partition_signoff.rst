@@ -54,3 +54,29 @@ power, workload, TT        42.0 mW        42.3 mW        (estimate)
 synthesized cells          72,579         73,046         72,000 planned
 checks passed              23             24
 ========================== ============== ============== =================
+
+Third whole run
+---------------
+
+The third run was made on the partition of commit ``bdb3d4f``: the all-bank refresh wait on the free clock, the outline held fixed, and the scan pins in one band at the north end of the west and east edges. It ran with ``-j 3 --record`` beside the top's whole run, and took 11,500 s, most of it in the mutants check on a loaded machine. Every check passed:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc, lvs, gatesim, crossings, electrical, coverage, bench, mutants
+   SIGNOFF PASS subchannel_scheduler: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The gate-level refresh run that failed in the second run now passes on the final netlist, and the clock slew at the macro-carrying leaves stays under 60 ps at TT. The run wrote ``runs/signoff.csv``, with setup slack +11.4 ps, hold slack +12.7 ps, 42.3 mW with the four macros at their fixed power, and 72,958 synthesized cells.
+
+=================== ================ ================
+figure              second run       third run
+=================== ================ ================
+setup slack         +13.4 ps         +11.4 ps
+hold slack          +13.5 ps         +12.7 ps
+power               42.29 mW         42.28 mW
+synthesized cells   73,046           72,958
+wire length         537,662 um       548,420 um
+checks failed       clocks, gatesim  none
+=================== ================ ================

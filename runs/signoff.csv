@@ -1,20 +1,40 @@
 name,figure,value
-subchannel_scheduler,bench_act_latency_cycles,7
+bannerstone_sch,bench_act_latency_cycles,8
+bannerstone_sch,bench_column_slot_pct,56
+bannerstone_sch,bench_cycles,3847
+bannerstone_sch,bench_idle_end_ns,6009
+bannerstone_sch,bench_idle_start_ns,1725
+bannerstone_sch,bench_workload_end_ns,3258
+bannerstone_sch,bench_workload_start_ns,878
+bannerstone_sch,cell_area_um2,9809.82
+bannerstone_sch,core_area_um2,113647
+bannerstone_sch,die_area_um2,115161
+bannerstone_sch,excepted_endpoints,656
+bannerstone_sch,exceptions,15
+bannerstone_sch,hold_slack_ns,0.006005
+bannerstone_sch,max_delays_ns,10.952
+bannerstone_sch,period_ns,0.952
+bannerstone_sch,power_mw,29.3369
+bannerstone_sch,setup_slack_ns,0.026928
+bannerstone_sch,synth_cells,37987
+bannerstone_sch,timed_endpoints,62096
+bannerstone_sch,wire_length_um,770721
+subchannel_scheduler,bench_act_latency_cycles,8
 subchannel_scheduler,bench_column_slot_pct,56
 subchannel_scheduler,bench_cycles,3847
 subchannel_scheduler,bench_idle_end_ns,6009
 subchannel_scheduler,bench_idle_start_ns,1725
 subchannel_scheduler,bench_workload_end_ns,3258
 subchannel_scheduler,bench_workload_start_ns,878
-subchannel_scheduler,cell_area_um2,11796.4
+subchannel_scheduler,cell_area_um2,11766.5
 subchannel_scheduler,core_area_um2,22153.4
 subchannel_scheduler,die_area_um2,22840.2
 subchannel_scheduler,excepted_endpoints,0
 subchannel_scheduler,exceptions,4
-subchannel_scheduler,hold_slack_ns,0.013534
+subchannel_scheduler,hold_slack_ns,0.012708
 subchannel_scheduler,period_ns,0.952
-subchannel_scheduler,power_mw,42.2881
-subchannel_scheduler,setup_slack_ns,0.013358
-subchannel_scheduler,synth_cells,73046
+subchannel_scheduler,power_mw,42.2795
+subchannel_scheduler,setup_slack_ns,0.01139
+subchannel_scheduler,synth_cells,72958
 subchannel_scheduler,timed_endpoints,56842
-subchannel_scheduler,wire_length_um,537662
+subchannel_scheduler,wire_length_um,548420
