@@ -34,6 +34,19 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                                     macro-leaf drivers
 ``t-route-39um-main``              top             ECO, GDS           -27.5     -6,621     +6.4     0          0     68,537          current partition views; DFI outputs miss; scan
                                                                                                                                     shift and equivalence of the routed top pass
+``p-route-freeze``                 partition       ECO, GDS           +28.7     0          +12.8    0          0     83,677          all-bank refresh wait on the free clock; outline
+                                                                                                                                    held fixed (bit for bit as before)
+``t-route-main-2``                 top             ECO, GDS           +9.1      0          +8.2     0          0     61,534          on those views; DFI outputs met
+``t-signoff-slack-1``              top             sign-off subset    -9.9      -9.9       +5.6                                      scan hop out of partition 3 over 120 um, see
+                                                                                                                                    top_signoff.rst
+``p-route-scanband``               partition       ECO, GDS           +12.1     0          +12.9    0          0     84,208          scan pins in one band at the north end
+``t-route-scanband``               top             ECO, GDS           +23.1     0          +6.4     0          0     66,681          hops across the channels; sign-off slack passes
+``p-idle-power-3``                 partition       power                                                                             idle 5.61% of full load (1.625 of 28.977 mW)
+``p-signoff-whole-3``              partition       sign-off, whole                                                                    SIGNOFF PASS, 27 checks; +11.4 ps setup, +12.7 ps hold
+``t-signoff-whole-1``              top             sign-off, whole                                                                    23 pass; ir (stale feed points), drc (M9 width), clocks (60.1 ps),
+                                                                                                                                    levels (ran before the partition's run) fail
+``t-signoff-ir-2``                 top             sign-off ir                                                                       0.867% VDD, 0.922% VSS with clipped feed points
+``t-eco-clock-leaf``               top             ECO trial                                                                         leaf sized up, moved 7.5 um, 67.5 ps at TT; dropped
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``bench-workload-port-holding``   both            simulation                                                                          56% of column slots, not in the design

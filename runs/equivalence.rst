@@ -59,3 +59,8 @@ What is not covered
 - The top's proof takes the partition at the pins of its Liberty view. The partition's own proof covers its inside.
 - The top's routed netlist is not proved, because the top does not route yet. Setting ``EQUIV_TOP_NETLIST`` to it adds the register-by-register step against the top's synthesized netlist.
 - The equivalence checks of the sign-off command were not run here.
+
+Routed top
+----------
+
+The top now routes, so ``make equivalence`` proves its routed netlist by default, as the partition's. On the routed top of commit bdb3d4f, the register-by-register step against the synthesized netlist passed in 8 s and the step against the RTL in 25 s; the partition's took 10 s and 45 s.

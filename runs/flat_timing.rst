@@ -73,3 +73,8 @@ What was not checked
 The top is not routed, so its nets have placement estimates and its clock has no tree. With ideal clocks the skew between a partition's tree and the top's registers is not seen, and that is the main thing this check is for. It must be run again on the routed top (``make flat-timing`` with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``).
 
 The parasitic annotation lists 93 drivers with no parasitics. They are the top's unused mesh address bits, ``pclk``, tie cells and the top's clock gate outputs, since the estimate has no wires for gated clocks. ``clk``, ``scan_en`` and ``test_mode`` are annotated in part, since they cross from the top's file into the partitions'. The reader also warns that 5,659 loads on 3 nets of the partition's SPEF are not joined to their drivers by resistors. Those nets have not been traced yet.
+
+Routed top
+----------
+
+``make flat-timing`` ran on the routed top of commit bdb3d4f with every clock propagated and each partition's netlist and SPEF in its four places. Across the partitions' pins the worst setup slack was +44.1 ps at SS (inputs of ``u_subchannel0``) and the worst hold slack +29.7 ps at FF (the same inputs), and both corners passed.

@@ -43,3 +43,8 @@ Open
 - The top has no scan stage and no final netlist, so ``scan-shift-top`` and ``reset-xcheck-top-netlist`` fail until one exists.
 - The planted unknown of ``reset-xcheck-netlist-fail`` forces the top's ``mesh0_req_ready`` port. It shows that the netlist variant can fail, but it does not go through the netlist. Because the variant needs the final netlist, it is not part of ``check-scripts-fail``.
 - The shift runs only with ``scan_en`` held at 1. Capture cycles and the clock gates' functional enables in test mode were not simulated.
+
+Routed top
+----------
+
+On the routed top of commit bdb3d4f, ``make scan-shift-top`` traced 17 chains (at most 4,320 shift cycles) and shifted them, and ``make scan-shift-partition`` its 16 chains of at most 858. The four-state reset check passed on both routed netlists over 600 cycles after reset.

@@ -33,3 +33,38 @@ top flat utilization       61.4% routed      61.8% routed
 ========================== ================= =================
 
 The partition lost 16 ps of setup margin in the flow with the pins moved. Its worst path is now inside the register slave, not near the scan pins.
+
+Whole run
+---------
+
+The whole run of the top (``t-signoff-whole-1``, ``-j 4 --record``, 11,500 s beside the partition's run) was made on the top of commit bdb3d4f with the bench of that commit. It passed 23 checks, among them slack in both modes at every corner (setup +26.9 ps, hold +6.0 ps), crossings, exceptions, LVS, electrical, gate-level runs (24 of 24) and coverage:
+
+::
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/M9.W.5: 54 of 'Max. width of M9 : 2000nm' at (249.45, 128.50) ... stock blocks have none
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 60.145 ps (at most 60), u_mesh_ingress0.port_beat[137]$_DFF_P_/CLK; 4 of 13928 pins over
+   ERROR ir           1 of 2 items passed
+         error drop/VDD: power.sources: ['M9', 73.427, 257.355] lies on no wire of VDD
+   FAIL  levels       0 of 1 items passed
+         fail subchannel_scheduler: no run of its own has judged this GDS
+   OPEN  mutants      1 of 2 items passed (25 of 30 on that bench)
+   OPEN  goals        bench_column_slot_pct: 56 (at least 80)
+   SIGNOFF FAIL bannerstone_sch (not signed off): 23 passed; failed: ir, drc, clocks, levels; open: mutants, goals
+
+The levels check ran at the start, before the partition's own whole run had judged the same GDS; run alone after it, it passed. The mutants were drawn on the older bench; the bench of commit e99c5d9 catches 28 of 30 in the same draw (``runs/mutants_top.rst``), so that row was taken out of the pending list. The M9 straps of the top's grid are 5 um wide against the rule's 2 um. Narrower straps, more of them, change the grid, so they need the top rebuilt from its grid stage and a new IR run, and they stay listed.
+
+Bump feed points
+----------------
+
+The whole run's IR check stopped on its configuration: a feed point at y = 257.355 um lay on no VDD wire. The power sources in the sign-off configuration had been written for an earlier outline, 3 um taller, and the top row of bumps overhangs the M9 straps, which end inside the core (VDD at 255.5 um, VSS at 258.5 um). The grid stage now leaves out each point beyond its own rail's strap ends, and the configuration takes its points from that stage's list again: 104 points on each rail, against 108. The grid itself is unchanged (its DEF is the same bit for bit). A run of the IR check alone on the same database followed (``t-signoff-ir-2``).
+
+The IR check run alone on the same database passed both rails: 6.068 mV (0.867%) on VDD and 6.456 mV (0.922%) on VSS, at a tracker macro's pins, against the top's share of 1.8% (``runs/ir_drop.rst``).
+
+Clock slew at the mesh port registers
+-------------------------------------
+
+The clocks check failed on four register clock pins of mesh port 0, at 60.145 ps against 60 ps at TT, in both modes. They hang on one BUFx6f leaf with 24 sinks at the north edge of the strip. The tree was built for 75 ps of sink slew at SS, which after routing came to 88.6 ps at SS there, and the flow's own extraction read 60.8 ps at TT.
+
+We tried a scripted step in the ECO stage that gives any leaf buffer with a sink over 84 ps at SS the next size up. It sized two leaves up, but the legalizer moved this one from (54.7, 238.1) to (50.4, 230.6) um, 7.5 um away from its sinks, because the larger cell did not fit in place, and the pins then read 67.5 ps at TT. The step was not kept, and the miss stays listed. Placing the larger buffer by hand beside its sinks, or splitting the leaf, are the next things to try.

@@ -4,48 +4,52 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: not signed off.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations. The partition has had two whole sign-off runs; the top's whole run was stopped when the machine ran out of memory, so only its layout and timing checks have run; the misses that remain are listed in `signoff/pending` and below. RTL freeze is not declared, because the idle-power gate and the refresh debt after a reset still call for RTL changes. The figures come from commit the head of main on 2026-12-24 and the runs that `runs/README.rst` names, and every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
+**Status: not signed off.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and RTL freeze is declared in the specification with both outlines. The partition is signed off: its third whole sign-off run gave SIGNOFF PASS with all 27 checks that apply. The top's whole run passed 23 checks and failed or left open the items listed below, each in `signoff/pending`. The figures come from the runs that `runs/README.rst` names, made on the design of commit bdb3d4f (later commits change the top's power-source list, the testbench and the documents, not the layout), and every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | routed: setup +19.5 ps at SS, hold +12.8 ps at FF in the flow; the sign-off slack check passes in both modes (estimate) | `p-signoff-layout-2` |
-| core clock, top | as above | routed on the current partition views: setup -27.5 ps at SS (TNS -6.6 ns, DFI output ports), hold +6.4 ps at FF, in the flow after the ECO (estimate) | `t-route-39um-main` |
-| scan shift | 10 ns | partition: met; top: -17.3 ps on 8 scan hops between partitions at sign-off, on the earlier partition views | `t-route-39um-main` |
-| clock slew at registers | 60 ps | partition: pass, after the macro-carrying leaves got root-size drivers (64 ps before) | `p-signoff-layout-2` |
-| request to ACT, idle subchannel | at most 8 cycles | 7 cycles | testbench `latency` |
-| column slots, sustained workload | at least 80% | 56% (open-page trial 63%, not in the design) | `p-signoff-whole-2`, `runs/throughput.rst` |
-| partition size | about 72,000 cells | 73,046 after synthesis at `QUEUE_DEPTH` 16 | `p-signoff-whole-2` |
-| top size | about 35,000 cells | 38,015 after synthesis (partitions as black boxes); 68,537 routed | `t-route-39um-main` |
-| utilization | partition 63%, top 62% counted flat | partition 66.7% routed; top 59.1% placed, about 62% routed (hold cells counted) flat | `scripts/utilization.py` |
-| channels | at most 10 um | 3.0 um; west strip 2.2 um, north strip 39 um | `t-route-39um` |
-| SLVT share | at most 35% of cells | partition 3.8%, top 6.3% | flow figures |
+| core clock, partition | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | sign-off slack check passes in both modes at SS, TT and FF (36 of 36 items); flow after ECO: setup +12.1 ps, hold +12.9 ps at FF (estimates) | `p-signoff-whole-3` |
+| core clock, top | as above | sign-off slack check passes in both modes at SS, TT and FF (42 of 42 items); flow after ECO: setup +23.1 ps, hold +6.4 ps at FF (estimates) | `t-signoff-whole-1` |
+| flat timing across the partitions' pins | as above | worst setup +44.1 ps at SS, worst hold +29.7 ps at FF (estimates) | `flat-timing` |
+| scan shift | 10 ns | both levels pass in shift mode at sign-off | `p-signoff-whole-3`, `t-signoff-whole-1` |
+| request to ACT, idle subchannel | at most 8 cycles | 8 cycles | testbench `latency` |
+| column slots, sustained workload | at least 80% | 56% (best trial 63%, not in the design) | `runs/throughput.rst` |
+| partition size | about 72,000 cells | 84,208 routed | `p-route-scanband` |
+| top size | about 35,000 cells | 66,681 routed | `t-route-scanband` |
+| utilization | partition 63%, top 62% counted flat | partition 65.1% placed, 66.6% routed; top 59.1% placed, 61.8% routed, flat | `check-utilization` |
+| channels | at most 10 um | 3.05 um; west strip 2.2 um, north strip 39 um | `check-utilization` |
+| SLVT share | at most 35% of cells | placed: partition 2.6%, top 2.6%; routed: partition 1.6%, top 4.0% | `check-vt`, flow figures |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 supply | as specified | sign-off routing check |
-| static IR drop, partition | 0.6% at peak (its share of 3% at 1.25 times peak) | 0.26% VDD, 0.25% VSS (estimate) | `ir-partition` |
-| static IR drop, top | 1.8% at peak | not measured: the top's whole sign-off run did not finish | `t-route-39um-main` |
-| idle standard-cell power | at most 15% of full load | partition 15.66% (4.55 of 29.09 mW) | `idle-power-partition` |
-| equivalence | last netlist equal to the RTL | both levels proved | `equivalence` |
-| scan shift simulation | every chain | partition 16 chains pass; top 17 chains of the routed top pass | `scan-shift-partition` |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes on the current bench; top: 25 of 30 (at least 26) | sign-off mutants check |
-| coverage | 90% of lines and branches | partition 99.6% and 99.4%, top 99.2% and 98.9% | sign-off coverage |
+| static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 0.867% VDD, 0.922% VSS; both pass at sign-off (estimates) | `p-signoff-whole-3`, `t-signoff-ir-2` |
+| idle standard-cell power | at most 15% of full load | partition 5.61% (1.625 of 28.977 mW) (estimate) | `p-idle-power-3` |
+| equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` |
+| scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
+| reset check | no control output unknown after reset | both levels' routed netlists pass | `reset-xcheck-*-netlist` |
+| mutants | 26 of 30, 14 of 20 in control | top: 28 of 30 and 20 of 20 on the current bench; partition: passes (see the whole run) | sign-off mutants check, `runs/mutants_top.rst` |
+| coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels and the macro views with their generator; the testbench with twelve runs, which pass under the sign-off command's bench check at both levels; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; equivalence proofs of both levels' last netlists; the scan shift simulation and the four-state reset check on the partition's netlist; flat timing, idle power and IR-drop map scripts; coverage and mutants in CI; `make signoff`.
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs, which pass under the sign-off command's bench check at both levels; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; equivalence proofs of both levels' routed netlists; the scan shift simulation and the four-state reset check on both levels' routed netlists; flat timing; idle power of the partition; coverage and mutants in CI; `make signoff`.
 
-Open, each listed in `signoff/pending` with its figure:
+Sign-off: the partition, SIGNOFF PASS (`runs/partition_signoff.rst`). At the top, slack in both modes at every corner, crossings, exceptions, LVS, electrical, routing, gate-level runs, coverage and bench pass (`runs/top_signoff.rst`).
 
-- the sustained workload gives 56% of column slots against 80%; an open-page trial reached 63% but then issues no refresh management in the workload (`runs/throughput.rst`);
-- the top's setup after its ECO on the current partition views (-27.5 ps on the DFI output ports), and in shift mode on the scan hops between partitions (-17.3 ps at sign-off on the earlier views), which a lockup latch beside each partition's scan_out would mend;
-- the top's whole sign-off run, stopped when the machine ran out of memory after size, placement, structure, design, equivalence and grid had passed; its crossings entries were written after it and are not yet checked, and DRC, LVS, IR drop, power and the gate-level runs of the top have not run;
-- the partition's idle standard-cell power, 15.66% of full load, because the root clock gate stays open through T_RFC after each refresh;
-- the refresh debt after a reset, which the interface gives as 12 quarters while the RTL restarts it at 0, and which the testbench's DRAM model rejects at 12;
-- the top's mutants, 25 of 30 caught against 26;
-- five electrical violations in the top's final database, and 18,548 hold cells at the top, most on the mesh inputs and the DFI paths, which skewed partition pins and port registers would reduce;
-- RTL freeze, which waits for the idle-power and refresh-debt changes.
+Open, each listed in `signoff/pending` with its figure where the sign-off command or a project check measures it:
 
-A gate-level run of the refresh test on the routed partition failed in the second whole run; the same failure then showed on the RTL with the final write watermarks and was traced to the bench's idle window, which now allows for the most debt a rank may carry. The gate-level check has not been rerun since.
+- the sustained workload gives 56% of column slots against 80%. Three trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), and read holding registers at the ports (56%, the stall moved into the partitions' write bursts and turnarounds); see `runs/throughput.rst`;
+- the top's clock slew at TT, 60.145 ps against 60 on four register clock pins of one leaf, which an ECO trial made worse (`runs/top_signoff.rst`);
+- the top's M9 supply straps, 5 um wide against DRC's 2 um (54 markers of M9.W.5 in the sampled windows), which need a new grid and a rebuild of the top from its grid stage;
+- a whole sign-off run of the top that passes all that is not listed: its last one failed IR on stale feed points (now fixed, and the IR check alone passes) and levels, which ran before the partition's run (run alone afterwards, it passes), and its mutants were drawn on the older bench;
+- the top's idle standard-cell power has not been measured on the routed top (`make idle-power-top`), only the partition's;
+- two of the top's mutants survive (a write-buffer search that only acts with every line taken, and a macro read enable whose output is never used), within the bar.
+
+Weaknesses found and not yet answered:
+
+- a `clk` reset alone loses each rank's refresh debt, so the DRAM can pass the postponement or pull-in limit by up to that debt unless it is re-initialized (integration notes in `doc/interface.rst`);
+- the testbench's DRAM model closed a bank after a RD with auto-precharge without waiting out the write recovery of an earlier WR, which the interface now states and the RTL always did; the model was corrected, and the case that showed it (an ordering round whose random draws put it there) is not among the bench's runs;
+- sign-off's extraction reads long top-level wires slower than the flow's (about 55 ps on a 2.7 kohm M7 wire), so the flow's own slack is optimistic on such nets.
 
 ## Using the repository
 
