@@ -355,7 +355,7 @@ The limit is 3% static drop per rail at 1.25 times the peak workload's power. Dr
 
 As a rough figure a partition draws 50 mW with its four macros (3.5 mW each) and the top 30 mW with its two (3 mW each), 230 mW in all. Over a partition's 22,050 um² that is about 2.3 W/mm², which we use for the whole block. At 0.63 V it is 3.65 uA/um², 365 mA for the block, and about 17 mA for each VDD bump, which serves 2 x 48² um². The budgets are 11.3 mV at the top and 3.8 mV in a partition. These figures are plan estimates, replaced by the IR analysis of the first grid.
 
-The kit's extraction settings give resistance only up to M7 (about 0.40 ohm per square for M7, 0.38 for M6 and 0.46 for M5 at their minimum widths). We assume 0.4 ohm per square for M8 and M9. Along a bump column the VDD bumps are 96 um apart, and a point half way between them is 48 um from VDD bumps in all four directions, so M9 and M8 each carry about half the current. A strap set of total width ``W`` fed at both ends of a length ``L``, carrying ``i`` per um, drops ``i R L² / (8 W)`` at its middle. For M9 with ``i`` = 3.65 uA/um² x 48 um / 2 = 88 uA/um, ``L`` = 96 um and 10 um of width per rail, that is 4.0 mV. We use five straps of 2.0 um (the widest that M8 allows) per rail under every bump column on M9, and the same on M8 under every bump row. The two rails take 42% of each layer, which is acceptable on layers that carry only supply.
+The kit's extraction settings give resistance only up to M7 (about 0.40 ohm per square for M7, 0.38 for M6 and 0.46 for M5 at their minimum widths). We assume 0.4 ohm per square for M8 and M9. Along a bump column the VDD bumps are 96 um apart, and a point half way between them is 48 um from VDD bumps in all four directions, so M9 and M8 each carry about half the current. A strap set of total width ``W`` fed at both ends of a length ``L``, carrying ``i`` per um, drops ``i R L² / (8 W)`` at its middle. For M9 with ``i`` = 3.65 uA/um² x 48 um / 2 = 88 uA/um, ``L`` = 96 um and 16 um of width per rail, that is 2.5 mV. We use straps of 2.0 um, the widest that the rule deck allows on M8 and M9, in VDD and VSS pairs at a 6 um pitch, which gives each rail eight straps in every 48 um on M9 (vertical) and on M8 (horizontal). The two rails take 67% of each layer, which is acceptable on layers that carry only supply.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +366,9 @@ The kit's extraction settings give resistance only up to M7 (about 0.40 ohm per 
      - fed every
      - drop (plan estimate)
    * - M9 and M8 from the bumps
-     - 5 x 2.0 um per 48 um
+     - 8 x 2.0 um per 48 um
      - 96 um
-     - 4.0 mV
+     - 2.5 mV
    * - M7 onto the partitions
      - 0.544 um at 4.8 um pitch
      - 48 um (M8)
@@ -380,7 +380,7 @@ The kit's extraction settings give resistance only up to M7 (about 0.40 ohm per 
    * - top, total
      -
      -
-     - about 9.2 of 11.3 mV
+     - about 7.7 of 11.3 mV
    * - partition M6
      - 0.288 um at 5.4 um pitch
      - 4.8 um (M7)

@@ -83,65 +83,117 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
-# Bump feed points on the M9 straps, four along each bump's pad, as the top's power grid stage
-# writes them to power_sources.toml in its build folder. They follow the die outline, and points
-# beyond the straps' ends are left out.
+# Bump feed points on every M9 strap that lies wholly under a bump's pad, four along each strap,
+# as the top's power grid stage writes them to power_sources.toml in its build folder. They follow
+# the die outline, and points beyond the straps' ends are left out.
 [power]
 sources.VDD = [
-  ["M9", 25.454, 4.005], ["M9", 25.454, 8.005], ["M9", 25.454, 12.005], ["M9", 25.454, 16.005],
-  ["M9", 25.454, 100.005], ["M9", 25.454, 104.005], ["M9", 25.454, 108.005], ["M9", 25.454, 112.005],
-  ["M9", 25.454, 196.005], ["M9", 25.454, 200.005], ["M9", 25.454, 204.005], ["M9", 25.454, 208.005],
-  ["M9", 73.454, 52.005], ["M9", 73.454, 56.005], ["M9", 73.454, 60.005], ["M9", 73.454, 64.005],
-  ["M9", 73.454, 148.005], ["M9", 73.454, 152.005], ["M9", 73.454, 156.005], ["M9", 73.454, 160.005],
-  ["M9", 73.454, 244.005], ["M9", 73.454, 248.005], ["M9", 73.454, 252.005], ["M9", 121.454, 4.005],
-  ["M9", 121.454, 8.005], ["M9", 121.454, 12.005], ["M9", 121.454, 16.005], ["M9", 121.454, 100.005],
-  ["M9", 121.454, 104.005], ["M9", 121.454, 108.005], ["M9", 121.454, 112.005], ["M9", 121.454, 196.005],
-  ["M9", 121.454, 200.005], ["M9", 121.454, 204.005], ["M9", 121.454, 208.005], ["M9", 169.454, 52.005],
-  ["M9", 169.454, 56.005], ["M9", 169.454, 60.005], ["M9", 169.454, 64.005], ["M9", 169.454, 148.005],
-  ["M9", 169.454, 152.005], ["M9", 169.454, 156.005], ["M9", 169.454, 160.005], ["M9", 169.454, 244.005],
-  ["M9", 169.454, 248.005], ["M9", 169.454, 252.005], ["M9", 217.454, 4.005], ["M9", 217.454, 8.005],
-  ["M9", 217.454, 12.005], ["M9", 217.454, 16.005], ["M9", 217.454, 100.005], ["M9", 217.454, 104.005],
-  ["M9", 217.454, 108.005], ["M9", 217.454, 112.005], ["M9", 217.454, 196.005], ["M9", 217.454, 200.005],
-  ["M9", 217.454, 204.005], ["M9", 217.454, 208.005], ["M9", 265.454, 52.005], ["M9", 265.454, 56.005],
-  ["M9", 265.454, 60.005], ["M9", 265.454, 64.005], ["M9", 265.454, 148.005], ["M9", 265.454, 152.005],
-  ["M9", 265.454, 156.005], ["M9", 265.454, 160.005], ["M9", 265.454, 244.005], ["M9", 265.454, 248.005],
-  ["M9", 265.454, 252.005], ["M9", 313.454, 4.005], ["M9", 313.454, 8.005], ["M9", 313.454, 12.005],
-  ["M9", 313.454, 16.005], ["M9", 313.454, 100.005], ["M9", 313.454, 104.005], ["M9", 313.454, 108.005],
-  ["M9", 313.454, 112.005], ["M9", 313.454, 196.005], ["M9", 313.454, 200.005], ["M9", 313.454, 204.005],
-  ["M9", 313.454, 208.005], ["M9", 361.454, 52.005], ["M9", 361.454, 56.005], ["M9", 361.454, 60.005],
-  ["M9", 361.454, 64.005], ["M9", 361.454, 148.005], ["M9", 361.454, 152.005], ["M9", 361.454, 156.005],
-  ["M9", 361.454, 160.005], ["M9", 361.454, 244.005], ["M9", 361.454, 248.005], ["M9", 361.454, 252.005],
-  ["M9", 409.454, 4.005], ["M9", 409.454, 8.005], ["M9", 409.454, 12.005], ["M9", 409.454, 16.005],
-  ["M9", 409.454, 100.005], ["M9", 409.454, 104.005], ["M9", 409.454, 108.005], ["M9", 409.454, 112.005],
-  ["M9", 409.454, 196.005], ["M9", 409.454, 200.005], ["M9", 409.454, 204.005], ["M9", 409.454, 208.005],
+  ["M9", 27.954, 4.005], ["M9", 27.954, 8.005], ["M9", 27.954, 12.005], ["M9", 27.954, 16.005],
+  ["M9", 33.954, 4.005], ["M9", 33.954, 8.005], ["M9", 33.954, 12.005], ["M9", 33.954, 16.005],
+  ["M9", 27.954, 100.005], ["M9", 27.954, 104.005], ["M9", 27.954, 108.005], ["M9", 27.954, 112.005],
+  ["M9", 33.954, 100.005], ["M9", 33.954, 104.005], ["M9", 33.954, 108.005], ["M9", 33.954, 112.005],
+  ["M9", 27.954, 196.005], ["M9", 27.954, 200.005], ["M9", 27.954, 204.005], ["M9", 27.954, 208.005],
+  ["M9", 33.954, 196.005], ["M9", 33.954, 200.005], ["M9", 33.954, 204.005], ["M9", 33.954, 208.005],
+  ["M9", 75.954, 52.005], ["M9", 75.954, 56.005], ["M9", 75.954, 60.005], ["M9", 75.954, 64.005],
+  ["M9", 81.954, 52.005], ["M9", 81.954, 56.005], ["M9", 81.954, 60.005], ["M9", 81.954, 64.005],
+  ["M9", 75.954, 148.005], ["M9", 75.954, 152.005], ["M9", 75.954, 156.005], ["M9", 75.954, 160.005],
+  ["M9", 81.954, 148.005], ["M9", 81.954, 152.005], ["M9", 81.954, 156.005], ["M9", 81.954, 160.005],
+  ["M9", 75.954, 244.005], ["M9", 75.954, 248.005], ["M9", 75.954, 252.005], ["M9", 81.954, 244.005],
+  ["M9", 81.954, 248.005], ["M9", 81.954, 252.005], ["M9", 123.954, 4.005], ["M9", 123.954, 8.005],
+  ["M9", 123.954, 12.005], ["M9", 123.954, 16.005], ["M9", 129.954, 4.005], ["M9", 129.954, 8.005],
+  ["M9", 129.954, 12.005], ["M9", 129.954, 16.005], ["M9", 123.954, 100.005], ["M9", 123.954, 104.005],
+  ["M9", 123.954, 108.005], ["M9", 123.954, 112.005], ["M9", 129.954, 100.005], ["M9", 129.954, 104.005],
+  ["M9", 129.954, 108.005], ["M9", 129.954, 112.005], ["M9", 123.954, 196.005], ["M9", 123.954, 200.005],
+  ["M9", 123.954, 204.005], ["M9", 123.954, 208.005], ["M9", 129.954, 196.005], ["M9", 129.954, 200.005],
+  ["M9", 129.954, 204.005], ["M9", 129.954, 208.005], ["M9", 171.954, 52.005], ["M9", 171.954, 56.005],
+  ["M9", 171.954, 60.005], ["M9", 171.954, 64.005], ["M9", 177.954, 52.005], ["M9", 177.954, 56.005],
+  ["M9", 177.954, 60.005], ["M9", 177.954, 64.005], ["M9", 171.954, 148.005], ["M9", 171.954, 152.005],
+  ["M9", 171.954, 156.005], ["M9", 171.954, 160.005], ["M9", 177.954, 148.005], ["M9", 177.954, 152.005],
+  ["M9", 177.954, 156.005], ["M9", 177.954, 160.005], ["M9", 171.954, 244.005], ["M9", 171.954, 248.005],
+  ["M9", 171.954, 252.005], ["M9", 177.954, 244.005], ["M9", 177.954, 248.005], ["M9", 177.954, 252.005],
+  ["M9", 219.954, 4.005], ["M9", 219.954, 8.005], ["M9", 219.954, 12.005], ["M9", 219.954, 16.005],
+  ["M9", 225.954, 4.005], ["M9", 225.954, 8.005], ["M9", 225.954, 12.005], ["M9", 225.954, 16.005],
+  ["M9", 219.954, 100.005], ["M9", 219.954, 104.005], ["M9", 219.954, 108.005], ["M9", 219.954, 112.005],
+  ["M9", 225.954, 100.005], ["M9", 225.954, 104.005], ["M9", 225.954, 108.005], ["M9", 225.954, 112.005],
+  ["M9", 219.954, 196.005], ["M9", 219.954, 200.005], ["M9", 219.954, 204.005], ["M9", 219.954, 208.005],
+  ["M9", 225.954, 196.005], ["M9", 225.954, 200.005], ["M9", 225.954, 204.005], ["M9", 225.954, 208.005],
+  ["M9", 267.954, 52.005], ["M9", 267.954, 56.005], ["M9", 267.954, 60.005], ["M9", 267.954, 64.005],
+  ["M9", 273.954, 52.005], ["M9", 273.954, 56.005], ["M9", 273.954, 60.005], ["M9", 273.954, 64.005],
+  ["M9", 267.954, 148.005], ["M9", 267.954, 152.005], ["M9", 267.954, 156.005], ["M9", 267.954, 160.005],
+  ["M9", 273.954, 148.005], ["M9", 273.954, 152.005], ["M9", 273.954, 156.005], ["M9", 273.954, 160.005],
+  ["M9", 267.954, 244.005], ["M9", 267.954, 248.005], ["M9", 267.954, 252.005], ["M9", 273.954, 244.005],
+  ["M9", 273.954, 248.005], ["M9", 273.954, 252.005], ["M9", 315.954, 4.005], ["M9", 315.954, 8.005],
+  ["M9", 315.954, 12.005], ["M9", 315.954, 16.005], ["M9", 321.954, 4.005], ["M9", 321.954, 8.005],
+  ["M9", 321.954, 12.005], ["M9", 321.954, 16.005], ["M9", 315.954, 100.005], ["M9", 315.954, 104.005],
+  ["M9", 315.954, 108.005], ["M9", 315.954, 112.005], ["M9", 321.954, 100.005], ["M9", 321.954, 104.005],
+  ["M9", 321.954, 108.005], ["M9", 321.954, 112.005], ["M9", 315.954, 196.005], ["M9", 315.954, 200.005],
+  ["M9", 315.954, 204.005], ["M9", 315.954, 208.005], ["M9", 321.954, 196.005], ["M9", 321.954, 200.005],
+  ["M9", 321.954, 204.005], ["M9", 321.954, 208.005], ["M9", 363.954, 52.005], ["M9", 363.954, 56.005],
+  ["M9", 363.954, 60.005], ["M9", 363.954, 64.005], ["M9", 369.954, 52.005], ["M9", 369.954, 56.005],
+  ["M9", 369.954, 60.005], ["M9", 369.954, 64.005], ["M9", 363.954, 148.005], ["M9", 363.954, 152.005],
+  ["M9", 363.954, 156.005], ["M9", 363.954, 160.005], ["M9", 369.954, 148.005], ["M9", 369.954, 152.005],
+  ["M9", 369.954, 156.005], ["M9", 369.954, 160.005], ["M9", 363.954, 244.005], ["M9", 363.954, 248.005],
+  ["M9", 363.954, 252.005], ["M9", 369.954, 244.005], ["M9", 369.954, 248.005], ["M9", 369.954, 252.005],
+  ["M9", 411.954, 4.005], ["M9", 411.954, 8.005], ["M9", 411.954, 12.005], ["M9", 411.954, 16.005],
+  ["M9", 417.954, 4.005], ["M9", 417.954, 8.005], ["M9", 417.954, 12.005], ["M9", 417.954, 16.005],
+  ["M9", 411.954, 100.005], ["M9", 411.954, 104.005], ["M9", 411.954, 108.005], ["M9", 411.954, 112.005],
+  ["M9", 417.954, 100.005], ["M9", 417.954, 104.005], ["M9", 417.954, 108.005], ["M9", 417.954, 112.005],
+  ["M9", 411.954, 196.005], ["M9", 411.954, 200.005], ["M9", 411.954, 204.005], ["M9", 411.954, 208.005],
+  ["M9", 417.954, 196.005], ["M9", 417.954, 200.005], ["M9", 417.954, 204.005], ["M9", 417.954, 208.005],
 ]
 sources.VSS = [
-  ["M9", 33.454, 52.005], ["M9", 33.454, 56.005], ["M9", 33.454, 60.005], ["M9", 33.454, 64.005],
-  ["M9", 33.454, 148.005], ["M9", 33.454, 152.005], ["M9", 33.454, 156.005], ["M9", 33.454, 160.005],
-  ["M9", 33.454, 244.005], ["M9", 33.454, 248.005], ["M9", 33.454, 252.005], ["M9", 33.454, 256.005],
-  ["M9", 81.454, 8.005], ["M9", 81.454, 12.005], ["M9", 81.454, 16.005], ["M9", 81.454, 100.005],
-  ["M9", 81.454, 104.005], ["M9", 81.454, 108.005], ["M9", 81.454, 112.005], ["M9", 81.454, 196.005],
-  ["M9", 81.454, 200.005], ["M9", 81.454, 204.005], ["M9", 81.454, 208.005], ["M9", 129.454, 52.005],
-  ["M9", 129.454, 56.005], ["M9", 129.454, 60.005], ["M9", 129.454, 64.005], ["M9", 129.454, 148.005],
-  ["M9", 129.454, 152.005], ["M9", 129.454, 156.005], ["M9", 129.454, 160.005], ["M9", 129.454, 244.005],
-  ["M9", 129.454, 248.005], ["M9", 129.454, 252.005], ["M9", 129.454, 256.005], ["M9", 177.454, 8.005],
-  ["M9", 177.454, 12.005], ["M9", 177.454, 16.005], ["M9", 177.454, 100.005], ["M9", 177.454, 104.005],
-  ["M9", 177.454, 108.005], ["M9", 177.454, 112.005], ["M9", 177.454, 196.005], ["M9", 177.454, 200.005],
-  ["M9", 177.454, 204.005], ["M9", 177.454, 208.005], ["M9", 225.454, 52.005], ["M9", 225.454, 56.005],
-  ["M9", 225.454, 60.005], ["M9", 225.454, 64.005], ["M9", 225.454, 148.005], ["M9", 225.454, 152.005],
-  ["M9", 225.454, 156.005], ["M9", 225.454, 160.005], ["M9", 225.454, 244.005], ["M9", 225.454, 248.005],
-  ["M9", 225.454, 252.005], ["M9", 225.454, 256.005], ["M9", 273.454, 8.005], ["M9", 273.454, 12.005],
-  ["M9", 273.454, 16.005], ["M9", 273.454, 100.005], ["M9", 273.454, 104.005], ["M9", 273.454, 108.005],
-  ["M9", 273.454, 112.005], ["M9", 273.454, 196.005], ["M9", 273.454, 200.005], ["M9", 273.454, 204.005],
-  ["M9", 273.454, 208.005], ["M9", 321.454, 52.005], ["M9", 321.454, 56.005], ["M9", 321.454, 60.005],
-  ["M9", 321.454, 64.005], ["M9", 321.454, 148.005], ["M9", 321.454, 152.005], ["M9", 321.454, 156.005],
-  ["M9", 321.454, 160.005], ["M9", 321.454, 244.005], ["M9", 321.454, 248.005], ["M9", 321.454, 252.005],
-  ["M9", 321.454, 256.005], ["M9", 369.454, 8.005], ["M9", 369.454, 12.005], ["M9", 369.454, 16.005],
-  ["M9", 369.454, 100.005], ["M9", 369.454, 104.005], ["M9", 369.454, 108.005], ["M9", 369.454, 112.005],
-  ["M9", 369.454, 196.005], ["M9", 369.454, 200.005], ["M9", 369.454, 204.005], ["M9", 369.454, 208.005],
-  ["M9", 417.454, 52.005], ["M9", 417.454, 56.005], ["M9", 417.454, 60.005], ["M9", 417.454, 64.005],
-  ["M9", 417.454, 148.005], ["M9", 417.454, 152.005], ["M9", 417.454, 156.005], ["M9", 417.454, 160.005],
-  ["M9", 417.454, 244.005], ["M9", 417.454, 248.005], ["M9", 417.454, 252.005], ["M9", 417.454, 256.005],
+  ["M9", 24.954, 52.005], ["M9", 24.954, 56.005], ["M9", 24.954, 60.005], ["M9", 24.954, 64.005],
+  ["M9", 30.954, 52.005], ["M9", 30.954, 56.005], ["M9", 30.954, 60.005], ["M9", 30.954, 64.005],
+  ["M9", 24.954, 148.005], ["M9", 24.954, 152.005], ["M9", 24.954, 156.005], ["M9", 24.954, 160.005],
+  ["M9", 30.954, 148.005], ["M9", 30.954, 152.005], ["M9", 30.954, 156.005], ["M9", 30.954, 160.005],
+  ["M9", 24.954, 244.005], ["M9", 24.954, 248.005], ["M9", 24.954, 252.005], ["M9", 24.954, 256.005],
+  ["M9", 30.954, 244.005], ["M9", 30.954, 248.005], ["M9", 30.954, 252.005], ["M9", 30.954, 256.005],
+  ["M9", 72.954, 8.005], ["M9", 72.954, 12.005], ["M9", 72.954, 16.005], ["M9", 78.954, 8.005],
+  ["M9", 78.954, 12.005], ["M9", 78.954, 16.005], ["M9", 72.954, 100.005], ["M9", 72.954, 104.005],
+  ["M9", 72.954, 108.005], ["M9", 72.954, 112.005], ["M9", 78.954, 100.005], ["M9", 78.954, 104.005],
+  ["M9", 78.954, 108.005], ["M9", 78.954, 112.005], ["M9", 72.954, 196.005], ["M9", 72.954, 200.005],
+  ["M9", 72.954, 204.005], ["M9", 72.954, 208.005], ["M9", 78.954, 196.005], ["M9", 78.954, 200.005],
+  ["M9", 78.954, 204.005], ["M9", 78.954, 208.005], ["M9", 120.954, 52.005], ["M9", 120.954, 56.005],
+  ["M9", 120.954, 60.005], ["M9", 120.954, 64.005], ["M9", 126.954, 52.005], ["M9", 126.954, 56.005],
+  ["M9", 126.954, 60.005], ["M9", 126.954, 64.005], ["M9", 120.954, 148.005], ["M9", 120.954, 152.005],
+  ["M9", 120.954, 156.005], ["M9", 120.954, 160.005], ["M9", 126.954, 148.005], ["M9", 126.954, 152.005],
+  ["M9", 126.954, 156.005], ["M9", 126.954, 160.005], ["M9", 120.954, 244.005], ["M9", 120.954, 248.005],
+  ["M9", 120.954, 252.005], ["M9", 120.954, 256.005], ["M9", 126.954, 244.005], ["M9", 126.954, 248.005],
+  ["M9", 126.954, 252.005], ["M9", 126.954, 256.005], ["M9", 168.954, 8.005], ["M9", 168.954, 12.005],
+  ["M9", 168.954, 16.005], ["M9", 174.954, 8.005], ["M9", 174.954, 12.005], ["M9", 174.954, 16.005],
+  ["M9", 168.954, 100.005], ["M9", 168.954, 104.005], ["M9", 168.954, 108.005], ["M9", 168.954, 112.005],
+  ["M9", 174.954, 100.005], ["M9", 174.954, 104.005], ["M9", 174.954, 108.005], ["M9", 174.954, 112.005],
+  ["M9", 168.954, 196.005], ["M9", 168.954, 200.005], ["M9", 168.954, 204.005], ["M9", 168.954, 208.005],
+  ["M9", 174.954, 196.005], ["M9", 174.954, 200.005], ["M9", 174.954, 204.005], ["M9", 174.954, 208.005],
+  ["M9", 216.954, 52.005], ["M9", 216.954, 56.005], ["M9", 216.954, 60.005], ["M9", 216.954, 64.005],
+  ["M9", 222.954, 52.005], ["M9", 222.954, 56.005], ["M9", 222.954, 60.005], ["M9", 222.954, 64.005],
+  ["M9", 216.954, 148.005], ["M9", 216.954, 152.005], ["M9", 216.954, 156.005], ["M9", 216.954, 160.005],
+  ["M9", 222.954, 148.005], ["M9", 222.954, 152.005], ["M9", 222.954, 156.005], ["M9", 222.954, 160.005],
+  ["M9", 216.954, 244.005], ["M9", 216.954, 248.005], ["M9", 216.954, 252.005], ["M9", 216.954, 256.005],
+  ["M9", 222.954, 244.005], ["M9", 222.954, 248.005], ["M9", 222.954, 252.005], ["M9", 222.954, 256.005],
+  ["M9", 264.954, 8.005], ["M9", 264.954, 12.005], ["M9", 264.954, 16.005], ["M9", 270.954, 8.005],
+  ["M9", 270.954, 12.005], ["M9", 270.954, 16.005], ["M9", 264.954, 100.005], ["M9", 264.954, 104.005],
+  ["M9", 264.954, 108.005], ["M9", 264.954, 112.005], ["M9", 270.954, 100.005], ["M9", 270.954, 104.005],
+  ["M9", 270.954, 108.005], ["M9", 270.954, 112.005], ["M9", 264.954, 196.005], ["M9", 264.954, 200.005],
+  ["M9", 264.954, 204.005], ["M9", 264.954, 208.005], ["M9", 270.954, 196.005], ["M9", 270.954, 200.005],
+  ["M9", 270.954, 204.005], ["M9", 270.954, 208.005], ["M9", 312.954, 52.005], ["M9", 312.954, 56.005],
+  ["M9", 312.954, 60.005], ["M9", 312.954, 64.005], ["M9", 318.954, 52.005], ["M9", 318.954, 56.005],
+  ["M9", 318.954, 60.005], ["M9", 318.954, 64.005], ["M9", 312.954, 148.005], ["M9", 312.954, 152.005],
+  ["M9", 312.954, 156.005], ["M9", 312.954, 160.005], ["M9", 318.954, 148.005], ["M9", 318.954, 152.005],
+  ["M9", 318.954, 156.005], ["M9", 318.954, 160.005], ["M9", 312.954, 244.005], ["M9", 312.954, 248.005],
+  ["M9", 312.954, 252.005], ["M9", 312.954, 256.005], ["M9", 318.954, 244.005], ["M9", 318.954, 248.005],
+  ["M9", 318.954, 252.005], ["M9", 318.954, 256.005], ["M9", 360.954, 8.005], ["M9", 360.954, 12.005],
+  ["M9", 360.954, 16.005], ["M9", 366.954, 8.005], ["M9", 366.954, 12.005], ["M9", 366.954, 16.005],
+  ["M9", 360.954, 100.005], ["M9", 360.954, 104.005], ["M9", 360.954, 108.005], ["M9", 360.954, 112.005],
+  ["M9", 366.954, 100.005], ["M9", 366.954, 104.005], ["M9", 366.954, 108.005], ["M9", 366.954, 112.005],
+  ["M9", 360.954, 196.005], ["M9", 360.954, 200.005], ["M9", 360.954, 204.005], ["M9", 360.954, 208.005],
+  ["M9", 366.954, 196.005], ["M9", 366.954, 200.005], ["M9", 366.954, 204.005], ["M9", 366.954, 208.005],
+  ["M9", 408.954, 52.005], ["M9", 408.954, 56.005], ["M9", 408.954, 60.005], ["M9", 408.954, 64.005],
+  ["M9", 414.954, 52.005], ["M9", 414.954, 56.005], ["M9", 414.954, 60.005], ["M9", 414.954, 64.005],
+  ["M9", 408.954, 148.005], ["M9", 408.954, 152.005], ["M9", 408.954, 156.005], ["M9", 408.954, 160.005],
+  ["M9", 414.954, 148.005], ["M9", 414.954, 152.005], ["M9", 414.954, 156.005], ["M9", 414.954, 160.005],
+  ["M9", 408.954, 244.005], ["M9", 408.954, 248.005], ["M9", 408.954, 252.005], ["M9", 408.954, 256.005],
+  ["M9", 414.954, 244.005], ["M9", 414.954, 248.005], ["M9", 414.954, 252.005], ["M9", 414.954, 256.005],
 ]
 
 # Crossings

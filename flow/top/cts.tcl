@@ -31,7 +31,10 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
   -max_sink_slew $cts_max_sink_slew -no_gate_clones
 
 # Tracker clock pins on the register tree
-hang_on_leaves $tracker_clocks
+# A macro's pin and wire come on top of a leaf that the builder filled for its sink slew, so the
+# leaf's driver is upsized to the root's buffer. Left as built, the leaf that took a tracker's clock
+# pin reached 60.1 ps of clock slew at TT after routing, over the 60 ps that sign-off allows.
+hang_on_leaves $tracker_clocks $cts_root_buffer
 
 # Scan order by leaf
 # The chains were stitched by location before the tree stood, so two shift hops in three joined

@@ -23,6 +23,18 @@ puts "Electrical violations: [report_electrical $results/eco_before_electrical.r
 set masters [instance_masters]
 global_route -start_incremental
 repair_modes
+
+# Setup margin
+# Sign-off reduces each routed net to a network of its own, which read one long M7 wire about 55 ps
+# slower than this extraction does (the scan hop out of partition 3), while most nets agree within a
+# few picoseconds. The last setup repair therefore leaves a margin, and hold is repaired again behind
+# it in both modes.
+set eco_setup_margin 15
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 lassign [legalize_changes $masters] changed removed
 
 # Incremental route

@@ -81,10 +81,10 @@ add_pdn_connect -grid trackers -layers {M5 M6}
 pdngen
 
 # Bump feed points
-# Each bump feeds its net's M9 strap at points spread over the pad, one every quarter pad along
-# the strap, which is closer to a real bump than one point at its centre. The list is written in
-# the form of the sign-off configuration's power sources. The placement's early drop estimate
-# takes each bump as a source square of the pad's size instead.
+# Each bump feeds every strap of its net on M9 that lies wholly under its pad, at points spread
+# along the strap, one every quarter pad, which is closer to a real bump than one point at its
+# centre. The list is written in the form of the sign-off configuration's power sources. The
+# placement's early drop estimate takes each bump as a source square of the pad's size instead.
 # The straps end inside the core, so the pads of the top and bottom bump rows overhang them. A point
 # beyond a strap's end is left out, because sign-off takes only points that lie on a wire.
 foreach net {VDD VSS} {
@@ -101,6 +101,10 @@ foreach net {VDD VSS} {
   dict set strap_ends $net [list $low $high]
   puts [format "M9 straps of %s from y = %.3f to %.3f um" $net $low $high]
 }
+# A VDD strap's centre lies half a spacing and half a width west of a bump's centre line, a VSS
+# strap's as far east, and the pairs repeat at the strap pitch.
+set strap_shift [expr {$m9_strap_spacing / 2 + $m9_strap_width / 2}]
+set pad_reach   [expr {($bump_pad - $m9_strap_width) / 2}]
 set points  [dict create VDD {} VSS {}]
 set squares [dict create VDD {} VSS {}]
 for {set column 0} {$column < $columns} {incr column} {
@@ -110,17 +114,24 @@ for {set column 0} {$column < $columns} {incr column} {
     if {($column + $row) % 2 == 0} {
       set net VDD
       set voltage $supply_voltage
-      set strap_x [expr {$x - $m9_strap_spacing / 2 - $m9_strap_width / 2}]
+      set first_x [expr {$x - $strap_shift}]
     } else {
       set net VSS
       set voltage 0
-      set strap_x [expr {$x + $m9_strap_spacing / 2 + $m9_strap_width / 2}]
+      set first_x [expr {$x + $strap_shift}]
     }
-    foreach step {-0.375 -0.125 0.125 0.375} {
-      set point_y [expr {$y + $step * $bump_pad}]
-      lassign [dict get $strap_ends $net] strap_low strap_high
-      if {$point_y > $strap_low && $point_y < $strap_high} {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+    set reach [expr {int(floor(($pad_reach + abs($first_x - $x)) / $m9_strap_pitch)) + 1}]
+    for {set k -$reach} {$k <= $reach} {incr k} {
+      set strap_x [expr {$first_x + $k * $m9_strap_pitch}]
+      if {abs($strap_x - $x) > $pad_reach + 1e-6} {
+        continue
+      }
+      foreach step {-0.375 -0.125 0.125 0.375} {
+        set point_y [expr {$y + $step * $bump_pad}]
+        lassign [dict get $strap_ends $net] strap_low strap_high
+        if {$point_y > $strap_low && $point_y < $strap_high} {
+          dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        }
       }
     }
     dict lappend squares $net [format "%.3f, %.3f, %.0f, %.3f" $x $y $bump_pad $voltage]

@@ -47,9 +47,11 @@ set m7_strap_offset   2.0
 set m8_strap_width    2.0
 set m8_strap_spacing  1.0
 set m8_strap_pitch    6.0
-set m9_strap_width    5.0
-set m9_strap_spacing  3.0
-set m9_strap_pitch    16.0
+# M9 straps are 2 um wide, the widest that the rule deck allows on M9 (M9.W.5), in pairs every
+# 6 um, which gives each rail as much M9 width a bump pitch as five-micron pairs every 16 um did.
+set m9_strap_width    2.0
+set m9_strap_spacing  1.0
+set m9_strap_pitch    6.0
 set bump_pitch        48.0
 set bump_pad          16.0
 # The tracker's M5 obstruction leaves eight supply channels, 0.72 um wide, at x = 2.34 um + 5.4 um * k
