@@ -14,7 +14,7 @@ run                               level           stage reached      WNS (ps)  T
 ``p-route-depth16``               partition       ECO, GDS           +27       0          +14.6    0          0     83,331 /        first routed partition (``354f2fd``)
                                                                                                                      11,837 um2
 ``p-signoff-layout``              partition       sign-off subset    +27       0          +14.0    0          0     80,508 placed   slack, clocks, routing pass; 10 slew misses
-``t-floorplan-variants``          top             placement                                                                          band over the partitions, 3 um channels
+``t-floorplan-variants``          top             placement                                                                         band over the partitions, 3 um channels
 ``t-place-stub``                  top             placement          -483      -435,000   -15      0                                  RTL pipelining of router and returns
 ``t-place-handoff``               top             placement          -196      -22,526                                                timing repair at placement
 ``t-place-repair``                top             placement          +77       0          -20.5                          41,590         met with ideal clocks 
@@ -27,34 +27,37 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                     9,561 um2
 ``t-route-39um``                  top             ECO, GDS           -11.3     -24.3      +6.5     0          0     68,059 /        new partition views; channel scan hops
                                                                                                                     9,973 um2
-``p-signoff-whole-1``              partition       sign-off, whole                                                                    23 pass; structure, IR, gatesim, record fixed
-``p-signoff-whole-2``              partition       sign-off, whole    +13.4     0          +13.5    0          0     73,046 synth    24 pass; clock slew at macro leaves, see
+``p-signoff-whole-1``             partition       sign-off, whole                                                                   23 pass; structure, IR, gatesim, record fixed
+``p-signoff-whole-2``             partition       sign-off, whole    +13.4     0          +13.5    0          0     73,046 synth    24 pass; clock slew at macro leaves, see
                                                                                                                                     partition_signoff.rst
-``p-signoff-layout-2``             partition       sign-off subset    +16.8     0          +12.2    0          0                     clocks, slack, electrical, routing pass after the
+``p-signoff-layout-2``            partition       sign-off subset    +16.8     0          +12.2    0          0                     clocks, slack, electrical, routing pass after the
                                                                                                                                     macro-leaf drivers
-``t-route-39um-main``              top             ECO, GDS           -27.5     -6,621     +6.4     0          0     68,537          current partition views; DFI outputs miss; scan
+``t-route-39um-main``             top             ECO, GDS           -27.5     -6,621     +6.4     0          0     68,537          current partition views; DFI outputs miss; scan
                                                                                                                                     shift and equivalence of the routed top pass
-``p-route-freeze``                 partition       ECO, GDS           +28.7     0          +12.8    0          0     83,677          all-bank refresh wait on the free clock; outline
+``p-route-freeze``                partition       ECO, GDS           +28.7     0          +12.8    0          0     83,677          all-bank refresh wait on the free clock; outline
                                                                                                                                     held fixed (bit for bit as before)
-``t-route-main-2``                 top             ECO, GDS           +9.1      0          +8.2     0          0     61,534          on those views; DFI outputs met
-``t-signoff-slack-1``              top             sign-off subset    -9.9      -9.9       +5.6                                      scan hop out of partition 3 over 120 um, see
+``t-route-main-2``                top             ECO, GDS           +9.1      0          +8.2     0          0     61,534          on those views; DFI outputs met
+``t-signoff-slack-1``             top             sign-off subset    -9.9      -9.9       +5.6                                      scan hop out of partition 3 over 120 um, see
                                                                                                                                     top_signoff.rst
-``p-route-scanband``               partition       ECO, GDS           +12.1     0          +12.9    0          0     84,208          scan pins in one band at the north end
-``t-route-scanband``               top             ECO, GDS           +23.1     0          +6.4     0          0     66,681          hops across the channels; sign-off slack passes
-``p-idle-power-3``                 partition       power                                                                             idle 5.61% of full load (1.625 of 28.977 mW)
-``p-signoff-whole-3``              partition       sign-off, whole                                                                    SIGNOFF PASS, 27 checks; +11.4 ps setup, +12.7 ps hold
-``t-signoff-whole-1``              top             sign-off, whole                                                                    23 pass; ir (stale feed points), drc (M9 width), clocks (60.1 ps),
+``p-route-scanband``              partition       ECO, GDS           +12.1     0          +12.9    0          0     84,208          scan pins in one band at the north end
+``t-route-scanband``              top             ECO, GDS           +23.1     0          +6.4     0          0     66,681          hops across the channels; sign-off slack passes
+``p-idle-power-3``                partition       power                                                                             idle 5.61% of full load (1.625 of 28.977 mW)
+``p-signoff-whole-3``             partition       sign-off, whole                                                                   SIGNOFF PASS, 27 checks; +11.4 ps setup, +12.7 ps hold
+``t-signoff-whole-1``             top             sign-off, whole                                                                   23 pass; ir (stale feed points), drc (M9 width), clocks (60.1 ps),
                                                                                                                                     levels (ran before the partition's run) fail
-``t-signoff-ir-2``                 top             sign-off ir                                                                       0.867% VDD, 0.922% VSS with clipped feed points
-``t-eco-clock-leaf``               top             ECO trial                                                                         leaf sized up, moved 7.5 um, 67.5 ps at TT; dropped
+``t-signoff-ir-2``                top             sign-off ir                                                                       0.867% VDD, 0.922% VSS with clipped feed points
+``t-eco-clock-leaf``              top             ECO trial                                                                         leaf sized up, moved 7.5 um, 67.5 ps at TT; dropped
+``t-route-m9-nomargin``           top             ECO, GDS           +1.3      0          +6.4     0          0     64,654          2 um M9 straps in pairs every 6 um; tracker leaf driver upsized
+``t-route-m9``                    top             ECO, GDS           +15.5     0          +6.4     0          0     64,654          ECO repairs setup to a 15 ps margin
+``t-idle-power-1``                top             power                                                                             idle 12.35% of full load (17.828 of 144.312 mW)
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``bench-workload-port-holding``   both            simulation                                                                          56% of column slots, not in the design
-``mutants-partition``             partition       sign-off mutants                                                                   19 of 30 and 9 of 20 caught
-``mutants-top``                   top             sign-off mutants                                                                   28 of 30 and 20 of 20 caught
-``murphi``                        both            model check                                                                        both models pass, one deadlock found
-``scan-shift-partition``          partition       final netlist                                                                      16 chains of 857 and 858 shift, reset check pass
-``scan-shift-top``                top             scan-stage netlist                                                                 17 chains shift, but the current top has no scan
+``mutants-partition``             partition       sign-off mutants                                                                  19 of 30 and 9 of 20 caught
+``mutants-top``                   top             sign-off mutants                                                                  28 of 30 and 20 of 20 caught
+``murphi``                        both            model check                                                                       both models pass, one deadlock found
+``scan-shift-partition``          partition       final netlist                                                                     16 chains of 857 and 858 shift, reset check pass
+``scan-shift-top``                top             scan-stage netlist                                                                17 chains shift, but the current top has no scan
 ``equivalence``                   both            equivalence                                                       83,227 /        routed partition and synthesized top proved
                                                                                                                     37,991 cells    against the RTL, under a minute each
 ``flat-placed-top``               both            flat timing        +44.2     0          -16.0                                     ideal clocks on the placed top; mesh inputs need

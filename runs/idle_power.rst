@@ -1,5 +1,5 @@
-Idle power of the partition
-===========================
+Idle power
+==========
 
 The specification allows the idle partition at most 15% of its standard-cell power at full load. We measure both on the routed partition's final netlist. The testbench's ``idle`` and ``workload`` runs are simulated with the partitions as that netlist (zero delay, the kit's cell models) and the RTL elsewhere, and subchannel 0 is dumped to a VCD. The timer then reads each dump within the window that the run prints (``idle_start_ns`` to ``idle_end_ns``, ``workload_start_ns`` to ``workload_end_ns``), with the partition's extracted SPEF and its SDC in ``func`` mode, and reports power at the typical corner that the sign-off configuration uses. Standard-cell power is the sum of the sequential, combinational and clock groups. The four write-buffer macros are left out.
 
@@ -75,7 +75,7 @@ The run on commit 07f0f8d gave 1.588 mW and 5.50%. Idle power fell from 4.554 mW
 What the figure leaves out
 --------------------------
 
-The simulation has no delays, so glitch power is not counted. Only subchannel 0 is dumped, and the other copies see the same kind of traffic but not the same requests. The nets into the write-buffer macros carry the pin capacitance of the macros' abstract Liberty views, which is an estimate. The figure for the top, with its four partitions, needs the routed top (``make idle-power-top``).
+The simulation has no delays, so glitch power is not counted. Only subchannel 0 is dumped, and the other copies see the same kind of traffic but not the same requests. The nets into the write-buffer macros carry the pin capacitance of the macros' abstract Liberty views, which is an estimate. The figure for the top, with its four partitions, is in the last section.
 
 Trial on the placed top
 -----------------------
@@ -90,3 +90,34 @@ workload    83.096 mW    22.344 mW       31.368 mW  136.808 mW
 =========== ============ =============== ========== ===========
 
 Idle reads 20.73% of full load. This is not the top's figure, because the top's clock is one ideal net with no tree buffers and its wires are estimates. If each copy draws what subchannel 0 drew in the partition's own measurement (4.55 mW idle, 29.09 mW at full load), the top's own logic takes roughly 10 mW of the idle figure against roughly 21 mW at full load. The top's own clock gating therefore needs a look as well, once the top has its tree.
+
+The routed top
+--------------
+
+The same report ran on the routed top of commit ``f748207`` (run ``t-idle-power-1``), with all
+four partitions as their final netlist, the top's extracted SPEF, the partitions' SPEF in each
+copy, and the propagated clock of the top's tree. The whole ``dut`` was dumped. The two gate-level
+runs and the report took 45 minutes together. The two tracker macros are left out of the cell
+figures, as the partition's macros are.
+
+::
+
+    make idle-power-top
+
+=========== ============ =============== ========== =========== ================
+window      sequential   combinational   clock      cells       ratio
+=========== ============ =============== ========== =========== ================
+idle        10.958 mW    0.222 mW        6.648 mW   17.828 mW   12.35%
+workload    81.395 mW    26.758 mW       36.159 mW  144.312 mW
+=========== ============ =============== ========== =========== ================
+
+::
+
+    idle_ratio_pct 12.35
+    IDLE POWER bannerstone_sch: PASS
+
+The idle window is the same 4,500 cycles as the partition's, and the workload window the same
+2,500. The top passes with 2.65 points to spare. Taking each partition at subchannel 0's own
+figures above (1.625 mW idle, 28.977 mW at full load), the four partitions draw about 6.5 mW of the
+idle 17.8 mW, and the top's own strips about 11.3 mW. That split is an inference from the partition's own run, not a measurement of the top's parts. All
+figures rest on the macros' abstract views and are estimates.

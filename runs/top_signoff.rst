@@ -68,3 +68,42 @@ Clock slew at the mesh port registers
 The clocks check failed on four register clock pins of mesh port 0, at 60.145 ps against 60 ps at TT, in both modes. They hang on one BUFx6f leaf with 24 sinks at the north edge of the strip. The tree was built for 75 ps of sink slew at SS, which after routing came to 88.6 ps at SS there, and the flow's own extraction read 60.8 ps at TT.
 
 We tried a scripted step in the ECO stage that gives any leaf buffer with a sink over 84 ps at SS the next size up. It sized two leaves up, but the legalizer moved this one from (54.7, 238.1) to (50.4, 230.6) um, 7.5 um away from its sinks, because the larger cell did not fit in place, and the pins then read 67.5 ps at TT. The step was not kept, and the miss stays listed. Placing the larger buffer by hand beside its sinks, or splitting the leaf, are the next things to try.
+
+Supply straps within the M9 width rule, and the tracker clock leaf
+-------------------------------------------------------------------
+
+Three changes went into one rebuild of the top from its floorplan, on the same partition views
+(commit ``f748207``):
+
+- The M9 straps are 2 um wide, the rule deck's widest on M9, in VDD and VSS pairs at a 6 um pitch
+  (1 um apart), in place of 5 um straps in pairs every 16 um. Each rail keeps about the same M9
+  width in a bump pitch (16 um against 15 um). Each bump now feeds every strap of its net that lies
+  wholly under its 16 um pad, two straps a bump, at four points along each: 208 points on each rail
+  in the sign-off configuration, against 104.
+- The tracker macros' clock pins, which go onto the register tree after it is built, now have
+  their leaf's driver upsized to the tree's root buffer (BUFx16f), as the partition already did for
+  its macros. The leaf that failed the clock slew check at TT was the one that took tracker 0's pin
+  (``clknet_leaf_118_clk``, 5.9 um from its driver). Upsized in the clock tree stage, before repair
+  and legalization, the buffer stayed at (54.9, 238.1) um, beside its sinks.
+- The first rebuild came out of its ECO at +1.3 ps of setup at SS (run ``t-route-m9-nomargin``),
+  on a long wire from the router's write data into partition 3. Sign-off's reduced networks read
+  such wires slower than the flow's extraction (the scan hop above, by 55 ps), so the ECO stage now
+  repairs setup to a 15 ps margin and repairs hold again behind it in both modes. It re-ran alone on
+  the same routed database (run ``t-route-m9``).
+
+========================== ======================== ======================== ========================
+figure                     ``t-route-scanband``     ``t-route-m9-nomargin``  ``t-route-m9``
+========================== ======================== ======================== ========================
+setup at SS (flow)         +23.1 ps                 +1.3 ps                  +15.5 ps
+hold at FF (flow)          +6.4 ps                  +6.4 ps                  +6.4 ps
+routed cells               66,681                   64,654                   64,654
+ECO cells added / removed                           37 / 17                  49 / 29
+router violations          0                        0                        0
+global-route overflow      0                        0                        0
+========================== ======================== ======================== ========================
+
+The project's checks on the routed top of ``t-route-m9`` all pass: equivalence of the routed
+netlist, the scan shift through all 17 chains (68,759 flip-flops, longest chain 4,320), the
+four-state reset check, floorplan, Vt mix (placed: SLVT 2.6% of 43,680 cells), utilization (59.1%
+placed, 61.7% routed, counted flat) and flat timing (worst setup +16.9 ps at SS into partition 0,
+worst hold +37.2 ps at FF into partition 0).
