@@ -84,6 +84,30 @@ VSS    6.456 mV      0.922%    388.1, 250.0 um, ``u_read_tracker1.u_ram.u_macro`
 
 Both rails stay under the top's share of 1.8%. The worst nodes sit at a tracker macro's supply pins in the north strip, which draw their fixed power through their abstract views, so these figures are estimates. Over the partitions the top's grid shows only the M7 drops onto each partition's pins.
 
+Top with 2 um M9 straps
+-----------------------
+
+The top's grid was rebuilt with 2 um M9 straps in pairs every 6 um, within the rule deck's M9
+width, and each bump feeding every strap of its net that lies wholly under its pad (208 feed points
+on each rail, commit ``f748207``). The whole sign-off run of that top (``t-signoff-whole-2``) passed
+its ir check on both rails, and the maps above were drawn again from it:
+
+====== ============= ========= ==============================================
+rail   worst drop    share     worst node
+====== ============= ========= ==============================================
+VDD    9.405 mV      1.344%    388.1, 111.7 um, partition 3's supply pins
+VSS    9.793 mV      1.399%    as VDD
+====== ============= ========= ==============================================
+
+Both rails stay under the top's share of 1.8%, with less to spare than the 5 um straps gave. The
+worst node has moved from the tracker macro to the point where sign-off draws partition 3's power
+from the top's grid, which the map shows at the partition's centre. A bump now reaches two 2 um straps
+of its rail, 4 um of M9 in all, against one 5 um strap before, and the current from each
+partition crosses more of the thinner straps on its way down, which we take as the cause; the
+current files were not split by layer to confirm it. Feeding the third strap that a pad half
+covers, or a wider M8, are the means at hand if a later grid needs the margin back. These figures
+rest on the macros' abstract views and are estimates.
+
 Not yet done
 ------------
 
