@@ -45,11 +45,13 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-whole-3``             partition       sign-off, whole                                                                   SIGNOFF PASS, 27 checks; +11.4 ps setup, +12.7 ps hold
 ``t-signoff-whole-1``             top             sign-off, whole                                                                   23 pass; ir (stale feed points), drc (M9 width), clocks (60.1 ps),
                                                                                                                                     levels (ran before the partition's run) fail
-``t-signoff-ir-2``                top             sign-off ir                                                                       0.867% VDD, 0.922% VSS with clipped feed points
+``t-signoff-ir-2``                top             sign-off ir                                                                       0.867% VDD, 0.922% VSS with clipped feed points; partitions' current left out
 ``t-eco-clock-leaf``              top             ECO trial                                                                         leaf sized up, moved 7.5 um, 67.5 ps at TT; dropped
 ``t-route-m9-nomargin``           top             ECO, GDS           +1.3      0          +6.4     0          0     64,654          2 um M9 straps in pairs every 6 um; tracker leaf driver upsized
 ``t-route-m9``                    top             ECO, GDS           +15.5     0          +6.4     0          0     64,654          ECO repairs setup to a 15 ps margin
 ``t-idle-power-1``                top             power                                                                             idle 12.35% of full load (17.828 of 144.312 mW)
+``t-signoff-whole-2``             top             sign-off, whole    +36.6     0          +5.8                                      26 pass; clocks and drc pass every item, fail on stale pending rows; goals open
+``t-signoff-cd``                  top             sign-off subset                                                                   clocks and drc alone without those rows: both pass
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``bench-workload-port-holding``   both            simulation                                                                          56% of column slots, not in the design

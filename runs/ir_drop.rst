@@ -99,14 +99,15 @@ VDD    9.405 mV      1.344%    388.1, 111.7 um, partition 3's supply pins
 VSS    9.793 mV      1.399%    as VDD
 ====== ============= ========= ==============================================
 
-Both rails stay under the top's share of 1.8%, with less to spare than the 5 um straps gave. The
-worst node has moved from the tracker macro to the point where sign-off draws partition 3's power
-from the top's grid, which the map shows at the partition's centre. A bump now reaches two 2 um straps
-of its rail, 4 um of M9 in all, against one 5 um strap before, and the current from each
-partition crosses more of the thinner straps on its way down, which we take as the cause; the
-current files were not split by layer to confirm it. Feeding the third strap that a pad half
-covers, or a wider M8, are the means at hand if a later grid needs the margin back. These figures
-rest on the macros' abstract views and are estimates.
+Both rails stay under the top's share of 1.8%. The rise from 0.867% is not the new straps' doing:
+the run ``t-signoff-ir-2`` solved the top for 29.3 mW in all, because the partition's own run had
+not yet been recorded and the partitions drew only what their Liberty views state, while this run
+counts each partition with the 42.28 mW of its own run, 198.3 mW in all (the ir log's total power:
+2.93e-02 W then, 1.98e-01 W now). Under 6.8 times the current the drop rose 1.55 times. The worst
+node has moved from the tracker macro to the point where sign-off draws partition 3's power from
+the top's grid, which the map shows at the partition's centre. The earlier top figure therefore
+left out the partitions' current and is superseded. These figures rest on the macros' abstract
+views and are estimates.
 
 Not yet done
 ------------

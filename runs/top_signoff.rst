@@ -107,3 +107,48 @@ netlist, the scan shift through all 17 chains (68,759 flip-flops, longest chain 
 four-state reset check, floorplan, Vt mix (placed: SLVT 2.6% of 43,680 cells), utilization (59.1%
 placed, 61.7% routed, counted flat) and flat timing (worst setup +16.9 ps at SS into partition 0,
 worst hold +37.2 ps at FF into partition 0).
+
+Second whole run
+----------------
+
+The whole sign-off run of the rebuilt top (``t-signoff-whole-2``, commit ``f748207``, at ``-j 6``
+with nothing else running) took 2 h 28 min and was recorded with ``--record``:
+
+::
+
+   PASS  slack        42 of 42 items passed, 1761 s
+   FAIL  clocks       16 of 17 items passed, 5679 s
+         fail pending/*: nothing fails under the pending row bannerstone_sch:clocks: remove the row
+   PASS  ir           2 of 2 items passed, 6667 s
+   PASS  gatesim      24 of 24 items passed, 6796 s
+   PASS  mutants      2 of 2 items passed, 8075 s
+   FAIL  drc          3 of 4 items passed, 8877 s
+         fail pending/*: nothing fails under the pending row bannerstone_sch:drc: remove the row
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        0 of 1 items passed, 0 s
+         fail bench_column_slot_pct: 56 (at least 80)
+   SIGNOFF FAIL bannerstone_sch (not signed off): 26 passed; failed: drc, clocks; open: goals
+
+Every item of the clocks and drc checks passed: the worst register clock slew at TT is now
+33.723 ps (against 60.145 ps), the worst port skew 34.3 ps at SS (at most 47.6), and the deck's 258
+rules leave no marker in any of the 243 windows. Those two checks failed only because their pending
+rows still stood, and both rows were removed. Sign-off's worst setup slack is +36.6 ps and its worst
+hold slack +5.8 ps. The IR drop is 1.344% on VDD and 1.399% on VSS.
+
+The power check read 198.3 mW at TT for the whole block, where the first run read 29.3 mW: it
+now counts each partition with the 42.28 mW of the partition's own run, whose record was not yet
+written when the first run started, and so 175.1 mW in the partitions and the tracker macros. The
+IR check draws the same current, which is why the drop rose (``runs/ir_drop.rst``).
+
+A run of the clocks and drc checks alone without the two rows (``t-signoff-cd``, its own output
+folder, from a copy of the same commit with only those rows removed) followed:
+
+::
+
+   PASS  clocks       16 of 16 items passed, 3194 s
+   PASS  drc          3 of 3 items passed, 4010 s
+   SIGNOFF PARTIAL bannerstone_sch (not signed off): 2 passed; not run: lock, design, ...
+
+So every check of the top passes at sign-off but goals, whose miss is the one row left in the
+pending list for the top: 56% of column slots in the sustained workload, against 80%
+(``runs/throughput.rst``).

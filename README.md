@@ -4,52 +4,50 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: not signed off.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and RTL freeze is declared in the specification with both outlines. The partition is signed off: its third whole sign-off run gave SIGNOFF PASS with all 27 checks that apply. The top's whole run passed 23 checks and failed or left open the items listed below, each in `signoff/pending`. The figures come from the runs that `runs/README.rst` names, made on the design of commit bdb3d4f (later commits change the top's power-source list, the testbench and the documents, not the layout), and every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
+**Status: not signed off.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and RTL freeze is declared in the specification with both outlines. The partition is signed off: its third whole sign-off run gave SIGNOFF PASS with all 27 checks that apply. The top's second whole run (`t-signoff-whole-2`) passed 26 checks; every item of its clock and DRC checks passed as well, and those two failed only on their own pending rows, which the command then asked to remove and which are gone; run alone without them (`t-signoff-cd`), both checks pass. The one item still open at the top is the sustained workload's share of column slots, listed in `signoff/pending`. The partition's figures come from the design of commit bdb3d4f and the top's from commit f748207, in the runs that `runs/README.rst` names; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | sign-off slack check passes in both modes at SS, TT and FF (36 of 36 items); flow after ECO: setup +12.1 ps, hold +12.9 ps at FF (estimates) | `p-signoff-whole-3` |
-| core clock, top | as above | sign-off slack check passes in both modes at SS, TT and FF (42 of 42 items); flow after ECO: setup +23.1 ps, hold +6.4 ps at FF (estimates) | `t-signoff-whole-1` |
-| flat timing across the partitions' pins | as above | worst setup +44.1 ps at SS, worst hold +29.7 ps at FF (estimates) | `flat-timing` |
-| scan shift | 10 ns | both levels pass in shift mode at sign-off | `p-signoff-whole-3`, `t-signoff-whole-1` |
+| core clock, top | as above | sign-off slack check passes in both modes at SS, TT and FF (42 of 42 items), worst setup +36.6 ps, worst hold +5.8 ps; flow after ECO: setup +15.5 ps, hold +6.4 ps at FF (estimates) | `t-signoff-whole-2` |
+| flat timing across the partitions' pins | as above | worst setup +16.9 ps at SS, worst hold +37.2 ps at FF (estimates) | `flat-timing` on `t-route-m9` |
+| scan shift | 10 ns | both levels pass in shift mode at sign-off | `p-signoff-whole-3`, `t-signoff-whole-2` |
 | request to ACT, idle subchannel | at most 8 cycles | 8 cycles | testbench `latency` |
 | column slots, sustained workload | at least 80% | 56% (best trial 63%, not in the design) | `runs/throughput.rst` |
 | partition size | about 72,000 cells | 84,208 routed | `p-route-scanband` |
-| top size | about 35,000 cells | 66,681 routed | `t-route-scanband` |
-| utilization | partition 63%, top 62% counted flat | partition 65.1% placed, 66.6% routed; top 59.1% placed, 61.8% routed, flat | `check-utilization` |
+| top size | about 35,000 cells | 64,654 routed | `t-route-m9` |
+| utilization | partition 63%, top 62% counted flat | partition 65.1% placed, 66.6% routed; top 59.1% placed, 61.7% routed, flat | `check-utilization` on `t-route-m9` |
 | channels | at most 10 um | 3.05 um; west strip 2.2 um, north strip 39 um | `check-utilization` |
-| SLVT share | at most 35% of cells | placed: partition 2.6%, top 2.6%; routed: partition 1.6%, top 4.0% | `check-vt`, flow figures |
+| SLVT share | at most 35% of cells | placed: partition 2.6%, top 2.6%; routed: partition 1.6%, top 3.4% | `check-vt`, flow figures |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 supply | as specified | sign-off routing check |
-| static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 0.867% VDD, 0.922% VSS; both pass at sign-off (estimates) | `p-signoff-whole-3`, `t-signoff-ir-2` |
-| idle standard-cell power | at most 15% of full load | partition 5.61% (1.625 of 28.977 mW) (estimate) | `p-idle-power-3` |
+| static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 1.344% VDD, 1.399% VSS; both pass at sign-off (estimates) | `p-signoff-whole-3`, `t-signoff-whole-2` |
+| idle standard-cell power | at most 15% of full load | partition 5.61% (1.625 of 28.977 mW); top with its partitions 12.35% (17.828 of 144.312 mW) (estimates) | `p-idle-power-3`, `t-idle-power-1` |
+| power at the workload | plan: about 230 mW | 198.3 mW for the whole block at TT, of which 175.1 mW in the partitions and trackers (estimate) | `t-signoff-whole-2` |
 | equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` |
 | scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
 | reset check | no control output unknown after reset | both levels' routed netlists pass | `reset-xcheck-*-netlist` |
-| mutants | 26 of 30, 14 of 20 in control | top: 28 of 30 and 20 of 20 on the current bench; partition: passes (see the whole run) | sign-off mutants check, `runs/mutants_top.rst` |
+| mutants | 26 of 30, 14 of 20 in control | both levels pass at sign-off; top: 28 of 30 and 20 of 20 | `p-signoff-whole-3`, `t-signoff-whole-2`, `runs/mutants_top.rst` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs, which pass under the sign-off command's bench check at both levels; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; equivalence proofs of both levels' routed netlists; the scan shift simulation and the four-state reset check on both levels' routed netlists; flat timing; idle power of the partition; coverage and mutants in CI; `make signoff`.
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs, which pass under the sign-off command's bench check at both levels; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; equivalence proofs of both levels' routed netlists; the scan shift simulation and the four-state reset check on both levels' routed netlists; flat timing; idle power of both levels; coverage and mutants in CI; `make signoff`.
 
-Sign-off: the partition, SIGNOFF PASS (`runs/partition_signoff.rst`). At the top, slack in both modes at every corner, crossings, exceptions, LVS, electrical, routing, gate-level runs, coverage and bench pass (`runs/top_signoff.rst`).
+Sign-off: the partition, SIGNOFF PASS (`runs/partition_signoff.rst`). At the top, every check but goals: slack in both modes at every corner, clocks, DRC, LVS, IR drop, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels (`runs/top_signoff.rst`).
 
-Open, each listed in `signoff/pending` with its figure where the sign-off command or a project check measures it:
+Open:
 
-- the sustained workload gives 56% of column slots against 80%. Three trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), and read holding registers at the ports (56%, the stall moved into the partitions' write bursts and turnarounds); see `runs/throughput.rst`;
-- the top's clock slew at TT, 60.145 ps against 60 on four register clock pins of one leaf, which an ECO trial made worse (`runs/top_signoff.rst`);
-- the top's M9 supply straps, 5 um wide against DRC's 2 um (54 markers of M9.W.5 in the sampled windows), which need a new grid and a rebuild of the top from its grid stage;
-- a whole sign-off run of the top that passes all that is not listed: its last one failed IR on stale feed points (now fixed, and the IR check alone passes) and levels, which ran before the partition's run (run alone afterwards, it passes), and its mutants were drawn on the older bench;
-- the top's idle standard-cell power has not been measured on the routed top (`make idle-power-top`), only the partition's;
-- two of the top's mutants survive (a write-buffer search that only acts with every line taken, and a macro read enable whose output is never used), within the bar.
+- listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%, the one item that keeps the top from SIGNOFF PASS. Three trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), and read holding registers at the ports (56%, the stall moved into the partitions' write bursts and turnarounds); see `runs/throughput.rst`. It needs a change to the partitions' scheduling, which RTL freeze admits on this report, and with it a new sign-off of both levels;
+- not a sign-off item: two of the top's mutants survive (a write-buffer search that only acts with every line taken, and a macro read enable whose output is never used), within the bar that the mutants check passes.
 
 Weaknesses found and not yet answered:
 
 - a `clk` reset alone loses each rank's refresh debt, so the DRAM can pass the postponement or pull-in limit by up to that debt unless it is re-initialized (integration notes in `doc/interface.rst`);
 - the testbench's DRAM model closed a bank after a RD with auto-precharge without waiting out the write recovery of an earlier WR, which the interface now states and the RTL always did; the model was corrected, and the case that showed it (an ordering round whose random draws put it there) is not among the bench's runs;
-- sign-off's extraction reads long top-level wires slower than the flow's (about 55 ps on a 2.7 kohm M7 wire), so the flow's own slack is optimistic on such nets.
+- sign-off's extraction reads long top-level wires slower than the flow's (about 55 ps on a 2.7 kohm M7 wire), so the flow's own slack is optimistic on such nets; the top's ECO now leaves 15 ps of setup margin for it;
+- the top's earlier IR figure (0.867%) left out the partitions' current, which sign-off counts only once the partition's run is recorded; with it the top reads 1.399% and keeps 0.4 points of its 1.8% share (`runs/ir_drop.rst`).
 
 ## Using the repository
 
