@@ -341,7 +341,7 @@ The outlines are fixed with the RTL. The partition's was sized from its first ne
 level       die                      core                     placed         routed         target
 =========== ======================== ======================== ============== ============== ========
 partition   107.352 x 212.760 um     105.192 x 210.600 um     65.1%          66.6%          63%
-top, flat   442.908 x 260.010 um     440.748 x 257.850 um     59.1%          61.8%          62%
+top, flat   442.908 x 260.010 um     440.748 x 257.850 um     59.1%          61.7%          62%
 =========== ======================== ======================== ============== ============== ========
 
 The routed figures count the clock tree and the hold and repair buffers. The top stays under its target at both stages, because its north strip is sized by the wires that cross it and not by its cells.
