@@ -108,3 +108,41 @@ The bench was run by the sign-off command with ``--only lock,design,bench`` at b
    figures: bench_workload_start_ns=878 bench_workload_end_ns=3258 bench_column_slot_pct=56 bench_cycles=3737 bench_idle_start_ns=1725 bench_idle_end_ns=6009 bench_act_latency_cycles=8
 
 The change stays out of the design, because it does not reach the target.
+
+Activates outside the write batch
+---------------------------------
+
+We split every lost column slot of subchannel 0 by the reason no column command could issue, on the design as it is (closed page, auto-precharge). The probe counts a cycle as lost when the previous pick was no column command and this pick is none either. It charges the cycle to the entry nearest to issuing, so one cause is counted per cycle. In this first version, any entry held back by the batch mode was charged to batching even when it was not column-ready, and ACT causes rank below it. The split of the ACT causes is therefore unmeasured on the design as it is. The probe was corrected before the trial's run, whose first row counts only entries that were column-ready, so the two columns of that row are not alike.
+
+::
+
+   window 2500 cycles, 706 column commands, 1087 lost cycles
+   pairs WR>WR 297 gaps 448 lost, WR>RD 38/283, RD>WR 38/142, RD>RD 332/201
+
+============================================================ ======== ================
+cause of the lost cycle                                      design   ACT outside batch
+============================================================ ======== ================
+entry of the other kind than the batch mode held back        720      381
+write-to-read turnaround on a row-hit entry                  133      368
+refresh (command, rank hold, tRFC or REFsb)                  161      136
+spacing to another bank group or rank on a row-hit entry     34       145
+picker's mask of the last two picks (tCCD, turnarounds)      17       61
+tCCD_L and tCCD_L_WR in one bank group                       14       28
+read-to-write turnaround                                     3        19
+ACT issued, tRCD running                                     0        28
+ACT late (ready, bank busy), tFAW, tRRD                      0        12
+lost the pick to an older ACT or PRE                         5        5
+no entry at all                                              0        20
+column commands in the window                                706      648
+============================================================ ======== ================
+
+The largest cause was the batch mode, so we tried letting an entry outside the current mode take its ACT or PRE and holding back only its column command. The change is one term in the picker's eligible mask and adds no logic to the pick loop. It made the figure worse and broke two runs, so it stays out of the branch:
+
+::
+
+   window of 2500 cycles: 2579 column commands, 2543 ACT, 11 REFab and REFsb, 2 RFMsb
+   FIGURE column_slot_pct 51
+
+Rows opened early for the other kind sit open until their batch starts, and write-to-read turnarounds rose from 133 to 368 lost cycles. The bench was built with Verilator outside the sign-off command, and every run of the run list was run once. Ten of twelve passed. The ordering run (seed 4) failed on an ACT for a write that the DRAM model checks, and the minimum-reset run (seed 9) failed on a register read that overlapped the reset. Neither failure was analysed. The sign-off command's bench was not run, and neither was synthesis.
+
+The loss is still in the write batches and their turnarounds. An early ACT must stay behind the entries that its bank's ordering rules put ahead of it, which this trial did not check.
