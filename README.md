@@ -39,7 +39,7 @@ Sign-off: the partition, SIGNOFF PASS (`runs/partition_signoff.rst`). At the top
 
 Open:
 
-- listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%, the one item that keeps the top from SIGNOFF PASS. Three trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), and read holding registers at the ports (56%, the stall moved into the partitions' write bursts and turnarounds); see `runs/throughput.rst`. It needs a change to the partitions' scheduling, which RTL freeze admits on this report, and with it a new sign-off of both levels;
+- listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%, the one item that keeps the top from SIGNOFF PASS. Four trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), read holding registers at the ports (56%, the stall moved into the partitions' write bursts and turnarounds), and ACTs for entries outside the write batch (51%, with more turnarounds and two failing bench runs); see `runs/throughput.rst`. It needs a change to the partitions' scheduling, which RTL freeze admits on this report, and with it a new sign-off of both levels;
 - not a sign-off item: two of the top's mutants survive (a write-buffer search that only acts with every line taken, and a macro read enable whose output is never used), within the bar that the mutants check passes.
 
 Weaknesses found and not yet answered:
