@@ -60,3 +60,7 @@ macro_mw.sram_1p_256x64 = 3.0
 [[goal]]
 figure = "bench_column_slot_pct"   # FIGURE column_slot_pct from the sustained workload
 min = 80
+
+[[goal]]
+figure = "die_area_um2"            # outline at 62% flat utilization: 67,200 um2 placed over a 440.7 um wide core
+max = 110000

@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.sram_2p_128x64 = 3.5
+
+[[goal]]
+figure = "die_area_um2"            # outline at 63% utilization: 14,400 um2 placed in a 2:1 core
+max = 23600
