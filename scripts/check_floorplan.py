@@ -43,7 +43,6 @@ LEVELS = {
         ],
     },
 }
-UTILIZATION_BELOW_PCT = 3.0
 UTILIZATION_CEILING_PCT = 75.0
 SRAM_HALO_UM = 2.0
 PIN_EDGE_UM = 1.0
@@ -66,10 +65,9 @@ def report(name, passed, text):
 def check_utilization(design, library, level, partition, partition_fault):
     target = level["utilization_pct"]
     figure, cells, macros, core_area, instances = defread.utilization(design, library, level["blocks"], partition)
-    low = target - UTILIZATION_BELOW_PCT
-    passed = low <= figure <= UTILIZATION_CEILING_PCT
-    text = [f"{figure:.1f}% (cells and taps {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2)",
-            f"target {target:.0f}%, allowed {low:.0f}% to {UTILIZATION_CEILING_PCT:.0f}%"]
+    passed = target <= figure <= UTILIZATION_CEILING_PCT
+    text = [f"{figure:.2f}% (cells and taps {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2)",
+            f"at least {target:.0f}%, at most {UTILIZATION_CEILING_PCT:.0f}%"]
 
     # The top is counted flat: each partition instance stands for the partition's own content.
     if level["blocks"]:

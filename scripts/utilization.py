@@ -12,15 +12,13 @@ PARTITION = "subchannel_scheduler"
 PARTITIONS = 4
 TOP_TARGET_PCT = 62.0
 PARTITION_TARGET_PCT = 63.0
-BELOW_TARGET_PCT = 3.0
 CEILING_PCT = 75.0
 CHANNEL_MAX_UM = 10.0
 
 
 def judge(label, figure, target):
-    low = target - BELOW_TARGET_PCT
-    passed = low <= figure <= CEILING_PCT
-    return passed, f"{label} {figure:.1f}% (target {target:.0f}%, allowed {low:.0f}% to {CEILING_PCT:.0f}%)"
+    passed = target <= figure <= CEILING_PCT
+    return passed, f"{label} {figure:.2f}% (at least {target:.0f}%, at most {CEILING_PCT:.0f}%)"
 
 
 def run():
