@@ -43,11 +43,20 @@ proc write_stage {name} {
 }
 
 # Constraints behind the tree
-# The SDC's port budgets count from the mean clock arrival once the tree is built.
-proc read_constraints {} {
+# The SDC's port budgets count from the mean clock arrival once the tree is built, at a reference
+# register that the SDC picks from the arrivals it reads. Read before any wires, it picks from
+# arrivals without wire delay, so with a parasitics script given the SDC is read again on the
+# stage's own wires, as sign-off reads it after its extraction.
+proc read_constraints {{parasitics ""}} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    uplevel #0 $parasitics
+  }
 }
 
 # Repair in both modes

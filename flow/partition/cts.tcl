@@ -68,8 +68,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
 hang_on_leaves $macro_clocks $cts_root_buffer
 
 # Constraints behind the tree
-read_constraints
-estimate_parasitics -placement
+read_constraints {estimate_parasitics -placement}
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 

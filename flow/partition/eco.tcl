@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 
 # Extracted parasitics
 extract_routed $results/eco_before.spef
+read_constraints {foreach corner [dict keys $corner_libraries] {read_spef -corner $corner $results/eco_before.spef}}
 report_worst_slack -max
 report_worst_slack -min
 puts "Electrical violations: [report_electrical $results/eco_before_electrical.rpt]"
@@ -59,6 +60,7 @@ write_stage eco
 
 # Reports on extracted wires
 extract_routed $results/eco.spef
+read_constraints {foreach corner [dict keys $corner_libraries] {read_spef -corner $corner $results/eco.spef}}
 report_design_area
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/eco_paths.rpt

@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers
 # Without -allow_congestion the router stops the stage on any overflow that it cannot clear, so a
 # stage that goes on has none.
 global_route -congestion_report_file $results/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+read_constraints {estimate_parasitics -global_routing}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -248,8 +248,7 @@ puts "Chain $scan_pclk_chain: [llength $flops] flip-flops on [llength [leaf_grou
 puts "Scan buffers left idle and removed: [remove_idle_buffers]"
 
 # Constraints behind the tree
-read_constraints
-estimate_parasitics -placement
+read_constraints {estimate_parasitics -placement}
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -digits 1
 puts [format "Mean register clock arrival before repair: %.1f ps at SS, %.1f ps at FF" \

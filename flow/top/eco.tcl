@@ -12,9 +12,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # The route stage's own extraction is read rather than made again here, because extraction drops
 # the router's patches from the loaded database, and the wires that the ECO leaves alone would be
 # written out without them.
-foreach corner [dict keys $corner_libraries] {
-  read_spef -corner $corner $results/route.spef
-}
+read_constraints {foreach corner [dict keys $corner_libraries] {read_spef -corner $corner $results/route.spef}}
 report_worst_slack -max
 report_worst_slack -min
 puts "Electrical violations: [report_electrical $results/eco_before_electrical.rpt]"
@@ -47,6 +45,7 @@ write_stage eco
 
 # Reports on extracted wires
 extract_routed $results/eco.spef
+read_constraints {foreach corner [dict keys $corner_libraries] {read_spef -corner $corner $results/eco.spef}}
 report_design_area
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/eco_paths.rpt

@@ -37,6 +37,7 @@ write_verilog -remove_cells [concat $fill_masters $tap_master] $results/final.v
 
 # Reports on extracted wires
 extract_routed $results/final.spef
+read_constraints {foreach corner [dict keys $corner_libraries] {read_spef -corner $corner $results/final.spef}}
 report_design_area
 report_design_area > $results/finish_area.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/finish_paths.rpt

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers
 # router stops the stage on any overflow that it cannot clear, so a stage that goes on has none.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $results/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+read_constraints {estimate_parasitics -global_routing}
 report_worst_slack -max
 report_worst_slack -min
 
