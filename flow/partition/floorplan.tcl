@@ -78,6 +78,17 @@ foreach name $macros place $macro_places {
   puts "Macro $name at $x $y $orientation"
 }
 
+# Routing band
+# The rows under the band are taken out, so that no cell, tap or rail stands there and the band's
+# M4 carries no via of the grid. With cells left in it, the router needed M4 among them and left
+# 1,162 violations in the band.
+set band_low [expr {[[$block getDieArea] yMax] - round($band_height * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $band_low} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Keep-outs and taps
 # Rows are cut a halo's width around each macro, and a placement blockage over the same box keeps
 # the repair and clock buffers of later stages out of it too.
@@ -161,13 +172,14 @@ foreach group [list $south_west $south_middle $south_east] span [edge_spans $sou
   set_io_pin_constraint -region bottom:$span -pin_names $group
 }
 
-# West and east: scan chains at the north end, in chain order
-# Both sides share one band, so that at the top each hop from a partition's scan_out to the next
+# West and east: scan chains just below the routing band, in chain order
+# Both sides share one span, so that at the top each hop from a partition's scan_out to the next
 # one's scan_in runs straight across the channel, and the last partition's hops reach the north
-# strip within a few um. Left to the pin placer, scan_out sat 63 um below scan_in and 120 um below
-# the strip, and that wire alone cost the hop from partition 3 about 170 ps at sign-off.
-set scan_low [format %.3f [expr {$die_height - 12.0}]]
-set scan_high [format %.3f [expr {$die_height - 2.0}]]
+# strip within a few tens of um. Left to the pin placer, scan_out sat 63 um below scan_in and 120 um
+# below the strip, and that wire alone cost the hop from partition 3 about 170 ps at sign-off. The
+# pins stay out of the band, whose M4 belongs to the top.
+set scan_low [format %.3f [expr {$die_height - $band_height - 12.0}]]
+set scan_high [format %.3f [expr {$die_height - $band_height - 2.0}]]
 set_io_pin_constraint -region left:$scan_low-$scan_high -group -order \
   -pin_names [concat [lsort -dictionary [ports_like {scan_in*}]] scan_en test_mode]
 set_io_pin_constraint -region right:$scan_low-$scan_high -group -order \
