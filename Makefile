@@ -175,6 +175,114 @@ include tools/equivalence.mk
 include tools/scan_shift.mk
 include tools/reset_xcheck.mk
 
+# Memory BIST on the final netlists
+# Each level's final netlist runs the block's BIST started from APB, started from the pin, and
+# with a stuck-at bit planted in one macro. The partition's netlist runs in all four places under
+# the top's RTL, and the top's netlist runs with the partition's. A case passes only when
+# mbist_fail, STATUS and MBIST_FAIL show the result that it expects.
+include tools/memory_bist.mk
+
+MEMORY_BIST_DIR               ?= $(BUILD)/memory_bist
+MEMORY_BIST_PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)/final.v
+MEMORY_BIST_TOP_NETLIST       ?= $(BUILD)/$(TOP)/final.v
+MEMORY_BIST_BENCH             := tests/cases/memory_bist_netlist_tb.sv
+MEMORY_BIST_SRAMS             := views/sram_fault_pkg.sv views/sram_2p_128x64.v views/sram_1p_256x64.v
+
+# Expected MBIST_FAIL, in hex
+MEMORY_BIST_CLEAN_EXPECT ?= 00000
+
+# Planted faults
+# Bit 13 of word 77 stuck at 1 in write-buffer macro 1 of partition 2 (MBIST_FAIL bit 9), and bit
+# 40 of word 200 stuck at 0 in the tracker macro of port 1 (bit 17), so that each level's netlist
+# has to carry the failing read to the register.
+MEMORY_BIST_PARTITION_FAULT        ?= +fault_scope=u_subchannel2.u_write_buffer.u_ram1.u_macro \
+                                      +fault_word=77 +fault_bit=13 +fault_value=1
+MEMORY_BIST_PARTITION_FAULT_EXPECT ?= 00200
+MEMORY_BIST_TOP_FAULT              ?= +fault_scope=u_read_tracker1.u_ram.u_macro +fault_word=200 \
+                                      +fault_bit=40 +fault_value=0
+MEMORY_BIST_TOP_FAULT_EXPECT       ?= 20000
+
+memory_bist_partition_design = $(MEMORY_BIST_SRAMS) $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*_pkg.sv) \
+  $(wildcard rtl/top/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv)) $(MEMORY_BIST_PARTITION_NETLIST)
+# The top's netlist may hold the partition's module. If it does not, the partition's own netlist
+# is read with it.
+memory_bist_top_design = $(MEMORY_BIST_SRAMS) $(MEMORY_BIST_TOP_NETLIST) \
+  $$(grep -q '^module $(PARTITION)\b' $(MEMORY_BIST_TOP_NETLIST) 2> /dev/null || echo $(MEMORY_BIST_PARTITION_NETLIST))
+
+# $(call memory_bist_case,LEVEL,CASE,DESIGN,PLUSARGS)
+define memory_bist_case
+	@dir=$(MEMORY_BIST_DIR)/$(1)-$(2); mkdir -p $$dir; \
+	printf '%s\n' $(3) $(MEMORY_BIST_BENCH) > $$dir/files.f; \
+	for file in $$(cat $$dir/files.f); do \
+	  [ -f $$file ] || { echo "memory-bist-$(1)-$(2): FAIL, no file $$file"; exit 1; }; \
+	done; \
+	start=$$(date +%s); \
+	$(call memory_bist_simulate,$$dir/files.f,$(4)) > $$dir/sim.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(FAIL|MEMORY BIST|FIGURE|MBIST_FAIL|mbist_done)' $$dir/sim.log | head -20; \
+	echo "memory-bist-$(1)-$(2): simulation exit $$status after $$(( $$(date +%s) - start )) s, log in $$dir/sim.log"; \
+	[ $$status -eq 0 ] && grep -q '^MEMORY BIST: PASS' $$dir/sim.log
+endef
+
+MEMORY_BIST_CASES := $(foreach level,partition top,$(foreach case,apb pin fault,memory-bist-$(level)-$(case)))
+
+.PHONY: memory-bist memory-bist-partition memory-bist-top memory-bist-fail $(MEMORY_BIST_CASES)
+
+memory-bist-partition-apb: $(SCAN_CELLS)
+	$(call memory_bist_case,partition,apb,$(memory_bist_partition_design),+start=apb +expect_fail=$(MEMORY_BIST_CLEAN_EXPECT))
+
+memory-bist-partition-pin: $(SCAN_CELLS)
+	$(call memory_bist_case,partition,pin,$(memory_bist_partition_design),+start=pin +expect_fail=$(MEMORY_BIST_CLEAN_EXPECT))
+
+memory-bist-partition-fault: $(SCAN_CELLS)
+	$(call memory_bist_case,partition,fault,$(memory_bist_partition_design),\
+	  +start=apb $(MEMORY_BIST_PARTITION_FAULT) +expect_fail=$(MEMORY_BIST_PARTITION_FAULT_EXPECT))
+
+memory-bist-top-apb: $(SCAN_CELLS)
+	$(call memory_bist_case,top,apb,$(memory_bist_top_design),+start=apb +expect_fail=$(MEMORY_BIST_CLEAN_EXPECT))
+
+memory-bist-top-pin: $(SCAN_CELLS)
+	$(call memory_bist_case,top,pin,$(memory_bist_top_design),+start=pin +expect_fail=$(MEMORY_BIST_CLEAN_EXPECT))
+
+memory-bist-top-fault: $(SCAN_CELLS)
+	$(call memory_bist_case,top,fault,$(memory_bist_top_design),\
+	  +start=pin $(MEMORY_BIST_TOP_FAULT) +expect_fail=$(MEMORY_BIST_TOP_FAULT_EXPECT))
+
+# Every case runs, and the target fails when any of them fails.
+memory_bist_all = status=0; for target in $(1); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; exit $$status
+
+memory-bist-partition:
+	@$(call memory_bist_all,$(filter memory-bist-partition-%,$(MEMORY_BIST_CASES)))
+
+memory-bist-top:
+	@$(call memory_bist_all,$(filter memory-bist-top-%,$(MEMORY_BIST_CASES)))
+
+memory-bist:
+	@$(call memory_bist_all,$(MEMORY_BIST_CASES))
+
+# Bad inputs
+# Each case must fail with its expectation turned over (a clean run expecting the planted bit, a
+# fault run expecting no fault), and so must a run on a netlist that does not exist.
+memory_bist_bad = $(MAKE) --no-print-directory $(1) MEMORY_BIST_DIR=$(MEMORY_BIST_DIR)/bad $(2) \
+	  > $(MEMORY_BIST_DIR)/bad/$(1).log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -qE '$(3)' $(MEMORY_BIST_DIR)/bad/$(1).log; then \
+	  echo "bad input $(1) $(2): fails as it should"; \
+	else \
+	  echo "bad input $(1) $(2): exit $$status without '$(3)'"; failed=1; \
+	fi
+
+memory-bist-fail: $(SCAN_CELLS)
+	@mkdir -p $(MEMORY_BIST_DIR)/bad; failed=0; \
+	$(call memory_bist_bad,memory-bist-partition-apb,MEMORY_BIST_CLEAN_EXPECT=00200,^FAIL .*mbist_fail 0. expected 1); \
+	$(call memory_bist_bad,memory-bist-partition-pin,MEMORY_BIST_CLEAN_EXPECT=00200,^FAIL .*mbist_fail 0. expected 1); \
+	$(call memory_bist_bad,memory-bist-partition-fault,MEMORY_BIST_PARTITION_FAULT_EXPECT=00000,^FAIL .*mbist_fail 1. expected 0); \
+	$(call memory_bist_bad,memory-bist-top-apb,MEMORY_BIST_CLEAN_EXPECT=20000,^FAIL .*mbist_fail 0. expected 1); \
+	$(call memory_bist_bad,memory-bist-top-pin,MEMORY_BIST_CLEAN_EXPECT=20000,^FAIL .*mbist_fail 0. expected 1); \
+	$(call memory_bist_bad,memory-bist-top-fault,MEMORY_BIST_TOP_FAULT_EXPECT=00000,^FAIL .*mbist_fail 1. expected 0); \
+	$(call memory_bist_bad,memory-bist-top-apb,MEMORY_BIST_TOP_NETLIST=$(MEMORY_BIST_DIR)/bad/missing.v,FAIL. no file); \
+	exit $$failed
+
 # Flat timing, idle power and IR-drop maps
 include scripts/reports.mk
 
@@ -185,7 +293,7 @@ include scripts/reports.mk
 SIGNOFF_DIR := $(BUILD)/signoff_release
 SIGNOFF_CHECKS := check-floorplan check-utilization check-vt equivalence reset-xcheck \
                   reset-xcheck-partition-netlist reset-xcheck-top-netlist scan-shift-partition scan-shift-top \
-                  flat-timing idle-power-partition idle-power-top
+                  memory-bist flat-timing idle-power-partition idle-power-top
 
 .PHONY: signoff
 signoff:
