@@ -120,6 +120,9 @@ $(PARTITION_HANDOFF)/$(PARTITION).spef: $(PARTITION_HANDOFF)/views.stamp
 $(PARTITION_HANDOFF)/$(PARTITION).lef: $(PARTITION_HANDOFF)/views.stamp
 	$(call partition_view_run,abstract)
 
+$(PARTITION_HANDOFF)/$(PARTITION)_shift.sdc: $(PARTITION_HANDOFF)/$(PARTITION).spef
+	$(call partition_view_run,shift)
+
 $(PARTITION_HANDOFF)/timing.sdc: $(PARTITION_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
@@ -148,7 +151,8 @@ cts-partition: $(PARTITION_DIR)/cts.odb
 route-partition: $(PARTITION_DIR)/route.odb
 eco-partition: $(PARTITION_DIR)/eco.odb
 finish-partition: $(PARTITION_DIR)/finish.odb $(PARTITION_DIR)/final.gds
-handoff-partition: $(partition_views) $(PARTITION_HANDOFF)/$(PARTITION).gds $(PARTITION_HANDOFF)/$(PARTITION).v
+handoff-partition: $(partition_views) $(PARTITION_HANDOFF)/$(PARTITION).gds $(PARTITION_HANDOFF)/$(PARTITION).v \
+                   $(PARTITION_HANDOFF)/$(PARTITION)_shift.sdc
 
 # CI runs the partition's flow at full size through detailed routing, and fails on a router
 # violation or on negative slack at the routed stage

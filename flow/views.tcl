@@ -1,7 +1,8 @@
-# Hand-off views of either level, one kind a session: parasitics, abstract, or timing at one corner
+# Hand-off views of either level, one kind a session: parasitics, abstract, shift-mode constraints,
+# or timing at one corner
 
 set view $::env(VIEW)
-set ::env(CORNERS) [dict get {parasitics slow abstract slow SS slow TT typical FF fast} $view]
+set ::env(CORNERS) [dict get {parasitics slow abstract slow shift slow SS slow TT typical FF fast} $view]
 source flow/corners.tcl
 read_db $results/final.odb
 set handoff $::env(HANDOFF_DIR)
@@ -61,6 +62,14 @@ switch $view {
     extract_routed $handoff/$design.spef
     read_constraints {foreach corner [dict keys $corner_libraries] {read_spef -corner $corner $handoff/$design.spef}}
     write_sdc $handoff/$design.sdc
+  }
+  shift {
+    # Constraints of the shift mode
+    # The port budgets count from the mean clock arrival, so the routed parasitics come first.
+    read_spef $handoff/$design.spef
+    set ::env(SIGNOFF_MODE) shift
+    read_constraints
+    write_sdc $handoff/${design}_shift.sdc
   }
   abstract {
     # Abstract

@@ -90,6 +90,9 @@ $(TOP_HANDOFF)/$(TOP).spef $(TOP_HANDOFF)/$(TOP).sdc &: $(TOP_HANDOFF)/views.sta
 $(TOP_HANDOFF)/$(TOP).lef: $(TOP_HANDOFF)/views.stamp
 	$(call top_view_run,abstract)
 
+$(TOP_HANDOFF)/$(TOP)_shift.sdc: $(TOP_HANDOFF)/$(TOP).spef
+	$(call top_view_run,shift)
+
 $(TOP_HANDOFF)/timing.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
@@ -124,7 +127,8 @@ cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
 finish-top: $(TOP_DIR)/finish.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
-handoff-top: $(top_views) $(TOP_HANDOFF)/$(TOP).gds $(TOP_HANDOFF)/$(TOP).v $(TOP_HANDOFF)/$(TOP).sdc
+handoff-top: $(top_views) $(TOP_HANDOFF)/$(TOP).gds $(TOP_HANDOFF)/$(TOP).v $(TOP_HANDOFF)/$(TOP).sdc \
+             $(TOP_HANDOFF)/$(TOP)_shift.sdc
 
 # CI runs the top's flow at full size through detailed routing and the ECO on the routed database,
 # and fails on a router violation after the ECO. Negative slack there is a check of its own, so that
