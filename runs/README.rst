@@ -68,6 +68,8 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                                     gate stays open through T_RFC
 ``ir-partition``                  partition       sign-off ir                                                                       0.73% at a macro edge, then 0.26% with M5
                                                                                                                                     straps every 2.7 um, estimates
+``memory-bist``                   both            final netlists                                                                    BIST from APB, from the pin and with a planted
+                                                                                                                                    fault passes on both routed netlists; 2,568 cycles
 ================================= =============== ================== ========= ========== ======== ========== ===== =============== ================================================
 
 Queue depth
@@ -188,3 +190,8 @@ Scan shift
 ----------
 
 The scan shift and reset check runs on the netlists have a record of their own, *Scan shift and reset check on the netlists*, in this folder.
+
+Memory BIST
+-----------
+
+The memory BIST runs on both levels' routed netlists, with their bad inputs and how they relate to sign-off's gate-level check, are recorded in *Memory BIST on the routed netlists*, in this folder.

@@ -28,12 +28,13 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 | equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` |
 | scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
 | reset check | no control output unknown after reset | both levels' routed netlists pass | `reset-xcheck-*-netlist` |
+| memory BIST on the final netlist | all 18 macros, started from APB and from the pin | both levels' routed netlists pass from APB, from the pin and with a planted macro fault; 2,568 cycles | `memory-bist` |
 | mutants | 26 of 30, 14 of 20 in control | both levels pass at sign-off; top: 28 of 30 and 20 of 20 | `p-signoff-whole-3`, `t-signoff-whole-2`, `runs/mutants_top.rst` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs, which pass under the sign-off command's bench check at both levels; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; equivalence proofs of both levels' routed netlists; the scan shift simulation and the four-state reset check on both levels' routed netlists; flat timing; idle power of both levels; coverage and mutants in CI; `make signoff`.
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs, which pass under the sign-off command's bench check at both levels; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; equivalence proofs of both levels' routed netlists; the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; idle power of both levels; coverage and mutants in CI; `make signoff`.
 
 Sign-off: the partition, SIGNOFF PASS (`runs/partition_signoff.rst`). At the top, every check but goals: slack in both modes at every corner, clocks, DRC, LVS, IR drop, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels (`runs/top_signoff.rst`).
 
@@ -59,6 +60,7 @@ Weaknesses found and not yet answered:
 | `make check-floorplan check-vt check-utilization` | the project's floorplan, Vt and utilization checks |
 | `make equivalence` | both levels' last netlists against the RTL |
 | `make scan-shift-partition scan-shift-top`, `make reset-xcheck` | scan shift through every chain, the four-state reset check |
+| `make memory-bist` | memory BIST on both levels' final netlists, from APB, from the pin and with a planted macro fault |
 | `make flat-timing`, `make idle-power-partition idle-power-top`, `make ir-maps-top` | flat timing, idle power and the IR-drop maps |
 | `make model` | the Murphi models (outside CI) |
 | `bash .ci/run` | what CI runs |
