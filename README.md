@@ -54,7 +54,7 @@ Weaknesses found and not yet answered:
 
 | command | what it does |
 |---|---|
-| `make handoff-partition`, `make handoff-top` | each level from RTL to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/` |
+| `make handoff-partition`, `make handoff-top` | each level from RTL to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) in `build/` |
 | `make signoff` | both levels rebuilt, the sign-off command on each, then the project's own checks |
 | `make unit`, `make check-views check-sram-models` | unit tests and the macro views' checks |
 | `make check-floorplan check-vt check-utilization` | the project's floorplan, Vt and utilization checks |
