@@ -88,7 +88,7 @@ run                                                          sign-off
 Not checked
 -----------
 
-- The runs use no delays: cells run with ``-nospecify`` and the macros are behavioural, so this shows the function of the routed netlists, not their timing. Timing is sign-off's slack check, on the macros' abstract Liberty views (estimates).
+- The cells run without their specify blocks, with only the 50 ps that the cell copies give every flip-flop and latch output, and the macros are behavioural. The runs show the function of the routed netlists, not their timing. Timing is sign-off's slack check, on the macros' abstract Liberty views (estimates).
 - The cases run on an idle block. Quiesce under traffic on the netlists rests on sign-off's ``bist`` runs, with the partitions as RTL at the top.
 - One stuck-at bit per level was planted. Coupling faults, address decoder faults and faults in the write path of the mask are not modelled by the SRAM models, so these runs do not show that the March elements find them.
 - Only one simulator seed was run. The bench draws nothing at random, and the netlists start from unknown.
