@@ -84,14 +84,31 @@ proc repair_modes {} {
 
 # Routed parasitics
 # The via resistances are the platform's, which its technology LEF leaves out, so the extraction
-# matches the one that sign-off makes from the same rules.
+# matches the one that sign-off makes from the same rules. A level whose settings give an extraction
+# command (the top) extracts the stage's DEF in a session of that tool, because the router's own
+# extractor reads the top's wires with about 10% more capacitance than sign-off's (20% on M2), and
+# the routed worst setup slack came out 17 ps lower with it.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 proc extract_routed {spef} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  if {[info exists ::env(EXTRACT_RUN)]} {
+    set def [file rootname $spef]_extract.def
+    write_def $def
+    set log [file rootname $spef]_extract.log
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_CUTS) $::cut_resistance
+    if {[catch {exec {*}$::env(EXTRACT_RUN) flow/extract.tcl >& $log} message]} {
+      error "extraction of $def failed, see $log: $message"
+    }
+    file delete $def
+  } else {
+    foreach {layer ohms} $::cut_resistance {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
   foreach corner [dict keys $::corner_libraries] {
     read_spef -corner $corner $spef
   }

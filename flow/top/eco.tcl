@@ -23,11 +23,10 @@ global_route -start_incremental
 repair_modes
 
 # Setup margin
-# Sign-off reduces each routed net to a network of its own, which read one long M7 wire about 55 ps
-# slower than this extraction does (the scan hop out of partition 3), while most nets agree within a
-# few picoseconds. The last setup repair therefore leaves a margin, and hold is repaired again behind
-# it in both modes.
-set eco_setup_margin 15
+# With sign-off's extraction the flow's timer reads the worst setup paths up to 10 ps worse than
+# sign-off and never better, and hold within 1 ps. The margin is left for the nets that the ECO
+# reroutes, which it repairs on global-route estimates. Hold is repaired again behind it in both modes.
+set eco_setup_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]

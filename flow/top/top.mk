@@ -23,7 +23,10 @@ top_common = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(top_lefs
 top_libs_at = $(call macro_libs,$(TOP_MACROS),$(1)) $(PARTITION_VIEWS)/$(PARTITION)_$(1).lib
 top_env += MACRO_LIBS_SS="$(call top_libs_at,SS)" MACRO_LIBS_TT="$(call top_libs_at,TT)" \
            MACRO_LIBS_FF="$(call top_libs_at,FF)"
-top_corners = flow/corners.tcl $(call top_libs_at,FF)
+top_corners = flow/corners.tcl flow/extract.tcl $(call top_libs_at,FF)
+
+# Routed stages extract their DEF in OpenROAD, whose extraction is the one that sign-off makes
+top_env += EXTRACT_RUN="openroad -threads $(PNR_THREADS) -no_init -no_splash -exit"
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top finish-top handoff-top clean-top
 
