@@ -52,6 +52,7 @@ run                               level           stage reached      WNS (ps)  T
 ``t-idle-power-1``                top             power                                                                             idle 12.35% of full load (17.828 of 144.312 mW)
 ``t-signoff-whole-2``             top             sign-off, whole    +36.6     0          +5.8                                      26 pass; clocks and drc pass every item, fail on stale pending rows; goals open
 ``t-signoff-cd``                  top             sign-off subset                                                                   clocks and drc alone without those rows: both pass
+``t-eco-rcx``                     top             ECO, fill          +13.9     0          +6.4     0          0     64,658          routed stages extracted as sign-off does, ECO setup margin 5 ps
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``bench-workload-port-holding``   both            simulation                                                                          56% of column slots, not in the design

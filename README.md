@@ -47,7 +47,7 @@ Weaknesses found and not yet answered:
 
 - a `clk` reset alone loses each rank's refresh debt, so the DRAM can pass the postponement or pull-in limit by up to that debt unless it is re-initialized (integration notes in `doc/interface.rst`);
 - the testbench's DRAM model closed a bank after a RD with auto-precharge without waiting out the write recovery of an earlier WR, which the interface now states and the RTL always did; the model was corrected, and the case that showed it (an ordering round whose random draws put it there) is not among the bench's runs;
-- sign-off's extraction reads long top-level wires slower than the flow's (about 55 ps on a 2.7 kohm M7 wire), so the flow's own slack is optimistic on such nets; the top's ECO now leaves 15 ps of setup margin for it;
+- the router's own extraction read the top's wires with 9.6% more capacitance than sign-off's (20% on M2), which put the top's routed setup slack 21 ps under sign-off's. The top's routed stages now extract in OpenROAD as sign-off does, and its ECO leaves 5 ps of setup margin (`runs/correlation.rst`). The partition still uses the router's extraction, and its correlation has not been measured;
 - the top's earlier IR figure (0.867%) left out the partitions' current, which sign-off counts only once the partition's run is recorded; with it the top reads 1.399% and keeps 0.4 points of its 1.8% share (`runs/ir_drop.rst`).
 
 ## Using the repository
