@@ -493,13 +493,17 @@ FAULT_PACKAGE = """\
 // {generated}
 // Stuck-at fault for the SRAM models, planted by a testbench. The scope is the
 // macro instance's hierarchical name or its trailing part (u_ram0.u_macro, say),
-// and an empty scope plants nothing.
+// and an empty scope plants nothing. The package also counts each instance's
+// reads, so a testbench can judge when a macro is read.
 package sram_fault_pkg;
 
   string       fault_scope = "";
   int unsigned fault_word  = 0;
   int unsigned fault_bit   = 0;
   bit          fault_value = 1'b0;
+
+  // Reads of each instance, by its plain name
+  longint unsigned read_count [string];
 
   // Netlists can carry flattened, escaped names, and a flattener may prefix
   // instance names (u_u_write_buffer for u_write_buffer). We drop escapes, take
@@ -549,6 +553,7 @@ package sram_fault_pkg;
   // simulator may evaluate every operand of a && chain.
   function automatic logic [63:0] read_word(string path, int unsigned address, logic [63:0] word);
     logic [63:0] result;
+    read_count[path] = read_count[path] + 1;
     result = word;
     if (fault_scope != "" && address == fault_word && fault_bit < 64) begin
       if (scope_matches(path)) begin
@@ -564,8 +569,8 @@ endpackage
 MODEL_HEADER = """\
 // {generated}
 // Behavioural model of {name}, {words} words of {bits} bits, with one-cycle read
-// latency. Reads go through sram_fault_pkg::read_word, which plants the testbench's
-// stuck-at fault when this instance's own name matches fault_scope.
+// latency. Reads go through sram_fault_pkg::read_word, which counts them and plants
+// the testbench's stuck-at fault when this instance's own name matches fault_scope.
 module {name} (
 {ports}
 );
@@ -575,6 +580,7 @@ module {name} (
 
   initial begin
     instance_path = sram_fault_pkg::plain_path($sformatf("%m"));
+    sram_fault_pkg::read_count[instance_path] = 0;
   end
 
 """
