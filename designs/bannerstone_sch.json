@@ -65,6 +65,7 @@
     "top": "bannerstone_tb",
     "files": [
       "tb/bench_pkg.sv",
+      "tb/write_buffer_checks.sv",
       "model/reference_model.sv",
       "tb/scoreboard_pkg.sv",
       "tb/ddr5_dfi_model.sv",

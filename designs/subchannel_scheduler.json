@@ -53,6 +53,7 @@
       "rtl/top/test_control.sv",
       "rtl/top/bannerstone_sch.sv",
       "tb/bench_pkg.sv",
+      "tb/write_buffer_checks.sv",
       "model/reference_model.sv",
       "tb/scoreboard_pkg.sv",
       "tb/ddr5_dfi_model.sv",

@@ -224,6 +224,15 @@ module bannerstone_tb;
     .req_wstrb (mesh1_req_wstrb)
   );
 
+  // Write-buffer macro reads against the DFI write data
+  logic bist_window;
+
+  write_buffer_read_monitor u_write_buffer_reads (
+    .clk (clk), .judge (judge), .rst_n (rst_n),
+    .wrdata_en ({dfi_wrdata_en[3], dfi_wrdata_en[2], dfi_wrdata_en[1], dfi_wrdata_en[0]}),
+    .bist_window (bist_window), .cycle (cycle)
+  );
+
   // Port views indexed by port number
   logic         req_valid [2];
   logic         req_ready [2];
@@ -2519,6 +2528,7 @@ module bannerstone_tb;
     int refreshes;
     logic error;
     bit aborted;
+    bist_window = 1;
     if (from_pin) begin
       #0.37;
       mbist_start = 1;
@@ -2589,6 +2599,7 @@ module bannerstone_tb;
       @(posedge clk);
     if (mbist_done !== 1'b0)
       fail("mbist_done still 1 after the request was released");
+    bist_window = 0;
     count_before = accepted_count[0] + accepted_count[1];
     while (traffic_on && accepted_count[0] + accepted_count[1] == count_before && cycle - start < 2000)
       @(posedge clk);
@@ -2674,6 +2685,7 @@ module bannerstone_tb;
     test_mode = 0;
     scan_in = 0;
     mbist_start = 0;
+    bist_window = 0;
     traffic_on = 0;
     traffic_write_percent = 50;
     traffic_lines = 2048;

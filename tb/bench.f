@@ -7,6 +7,7 @@ rtl/partition/subchannel_pkg.sv
 -y rtl/top
 +libext+.sv
 tb/bench_pkg.sv
+tb/write_buffer_checks.sv
 model/reference_model.sv
 tb/scoreboard_pkg.sv
 tb/ddr5_dfi_model.sv
