@@ -76,8 +76,8 @@ switch $view {
     # Every routing layer is blocked over the whole block, and only the pins and the top supply
     # straps are left for the level above to reach.
     write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
-    if {[info exists band_layers]} {
-      cut_band $handoff/$design.lef $band_height $band_layers
+    if {[info exists band_abstract_layers]} {
+      cut_band $handoff/$design.lef $band_height $band_abstract_layers
     }
   }
   default {
