@@ -5,8 +5,20 @@ include tools/reports.mk
 REPORTS_DIR := $(BUILD)/reports
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: flat-timing flat-timing-placed idle-power-partition idle-power-top ir-maps-partition ir-maps-top \
+.PHONY: hold-classes flat-timing flat-timing-placed idle-power-partition idle-power-top ir-maps-partition ir-maps-top \
         check-reports-fail
+
+# Hold cells of the routed top, by the class of path that each one pads
+HOLD_DATABASE ?= $(TOP_DIR)/final.odb
+HOLD_REPORT   ?= $(REPORTS_DIR)/hold_classes.txt
+
+hold-classes:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@rm -f $(HOLD_REPORT)
+	@$(top_env) DATABASE=$(HOLD_DATABASE) REPORT=$(HOLD_REPORT) \
+	  $(call report_timer,scripts/hold_classes.tcl,$(HOLD_REPORT:.txt=.log)) > /dev/null \
+	  || { tail -20 $(HOLD_REPORT:.txt=.log); exit 1; }
+	@cat $(HOLD_REPORT)
 
 # Flat timing
 # The top's netlist and SPEF come from its routed database. The partition's netlist and SPEF serve
