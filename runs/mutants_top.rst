@@ -29,7 +29,25 @@ mutant  place                         change                                    
 
 Mutant 13 inverts a register whose hold path feeds back its own output, so the bit toggles in every cycle after the last of the two entries was allocated, and a command is affected only on every other cycle.
 
-Mutant 12 only acts when no line of the write buffer is free, and the offered line is then 32 instead of 0 while ``alloc_available`` is 0. The buffer has 64 lines for 16 write entries and the few lines whose burst is still being read, so that state is never reached. Mutant 21 makes the macro read in every cycle, but its output is taken only in the cycle after a requested read, by the DFI write data register or by the BIST compare, and those reads happen in both versions. Neither is caught, and no test can catch them.
+Mutant 12 only acts when no line of the write buffer is free, and the offered line is then 32 instead of 0 while ``alloc_available`` is 0. The buffer has 64 lines for 16 write entries and the few lines whose burst is still being read, so that state is never reached. Mutant 21 makes the macro read in every cycle, but its output is taken only in the cycle after a requested read, by the DFI write data register or by the BIST compare, and those reads happen in both versions. The ports therefore show neither, and the two checks below were added for them.
+
+Checks for mutants 12 and 21
+----------------------------
+
+The bench now judges every read of a write-buffer macro. The SRAM models count the reads of each instance, and the bench finds the sixteen write-buffer macros by their instance names. A functional read is requested by ``dfi_command`` for the beats of a WR burst, so its data leaves on the subchannel's DFI pins two cycles later, after the partition's write data register and the top's port register. A read that has no ``wrdata_en`` beat two cycles later fails the run, unless it falls in a memory BIST session of the bench. In a session each write-buffer macro must take exactly 768 such reads, which are the five read elements of March C- and the masked read pass over 128 words each. Reads just before a reset are not judged, because the reset drops their beats.
+
+The sign-off design check does not let the bench reach inside the design. A first version bound the checks into the macro model and into ``write_buffer``, and the check reported both binds as places where the bench reaches inside. The free-line rule is therefore an assertion in ``write_buffer.sv``, guarded like the top's other RTL assertions, and it holds ``alloc_available`` at 1 from the first reset on in every run on the RTL. A new write entry takes ``alloc_line`` without looking at ``alloc_available``, so with no free line it would be handed a line that is still in use. Mutants are simulated without assertions, so mutant 12 remains a survivor, and the assertion now shows in every bench run that its state is not reached.
+
+Each check was seen to fail on a bad input:
+
+::
+
+   21 (mutants check, +test=idle +seed=2)
+                       [63000] %Error: bench_pkg.sv:401: Assertion failed in bench_pkg.fail: subchannel 1 write-buffer macro 2 read at cycle 64 with no write data beat on its DFI port at cycle 66 and no memory BIST
+   write buffer harness that takes every offered line and frees none (outside the repository)
+                       [65000] %Error: write_buffer.sv:236: Assertion failed in line_leak_tb.u_write_buffer.free_line_available: 'assert' failed.
+
+The assertion fired once the harness had taken all 64 lines.
 
 Checks added
 ------------
@@ -54,22 +72,25 @@ With two delays per order instead of four, mutant 13 got through, because every 
 Results
 -------
 
-============================ ============== ==============
-                             ``6c3ddd4``    this change
-============================ ============== ==============
-caught, all modules          25 of 30       28 of 30
-caught, control logic        20 of 20       20 of 20
-ordering run, cycles         56,080         68,748
-refresh run, cycles          15,376         23,234
-twelve runs, seconds         30.9           34.9
-============================ ============== ==============
+============================ ============== ============== ==============
+                             ``6c3ddd4``    ``90b313b``    this change
+============================ ============== ============== ==============
+caught, all modules          25 of 30       28 of 30       29 of 30
+caught, control logic        20 of 20       20 of 20       20 of 20
+ordering run, cycles         56,080         68,748         68,748
+refresh run, cycles          15,376         23,234         23,234
+twelve runs, seconds         30.9           34.9           37.4
+============================ ============== ============== ==============
 
 The seconds are the simulator's wall time of the twelve runs in the sign-off bench check, on a shared machine, so a run can take up to about 1.5 s more or less from one check to the next. The bench check passed at both levels, ``--only lock,design,bench`` with ``signoff/bannerstone_sch.toml`` and with ``signoff/subchannel_scheduler.toml``. The first partition run stopped during the bench build and wrote no report, and the second passed.
 
 The rerun of the top's mutants (``--only lock,design,bench,mutants -j 3``, mutants in 2,744 s) meets both bars. The check still fails on one item, because the pending row for the top's mutants now covers nothing that fails and has to go. Its proofs of the two survivors were stopped when the machine ran out of memory, so they were not tried for equivalence.
 
+With the write-buffer checks, the top's run of ``--only lock,design,bench,mutants -j 3`` passed design, bench (16 of 16 items) and mutants (2,780 s), and lock had nothing to compare from the work tree. Mutant 21 is now caught and mutant 12 is the one survivor. Its proof was stopped again when the proof process was killed, so it was not tried for equivalence. The cycle counts are unchanged, because the checks add no stimulus. The twelve runs took 2.5 s more, inside the 40 s that the bench check allows. The partition's bench check (``--only lock,design,bench`` with ``signoff/subchannel_scheduler.toml``) was not run for this change.
+
 Open
 ----
 
 - The pending row of the top's mutants must be removed.
+- The partition's bench check and the gate-level runs have not been run with the write-buffer checks. The read check finds the macros by the names ``subchannel`` and ``ram`` followed by their numbers, which the netlists must keep.
 - When these rounds were first placed inside each subchannel's sequence, they changed the random draws of the rounds that followed, and ``order_deferred`` then failed on subchannel 2 of ``+test=ordering +seed=4`` at cycle 38330, where a younger read's ACT went while an older read's ACT to rank 0 BG 7 BA 3 could issue. That bank had taken a WR at cycle 38263 and a RD with auto-precharge at cycle 38285. The interface closes it at the later of ``CAS + T_RTP`` and ``ACT + T_RAS``, which is cycle 38293, so the DRAM model allows the ACT from cycle 38310. The RTL also waits out the ``T_WRPRE`` of the earlier WR, to cycle 38314, and so holds the ACT to about cycle 38331. The interface and the RTL must be brought to one rule. The new rounds now run after all the others, so the earlier rounds keep their draws and this case is not run.
