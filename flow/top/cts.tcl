@@ -255,7 +255,14 @@ puts [format "Mean register clock arrival before repair: %.1f ps at SS, %.1f ps 
   [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 
 # Repair at both corners
-repair_modes
+# Setup and slew only. Placement's estimate put the DFI port registers' clock 11 ps after the mean
+# arrival at FF and the global routes' 42 ps before it, against 13 ps before it on extracted wires,
+# and every hold cell added on an estimate was one that the routed top did not need. Hold is
+# repaired in the ECO alone, on the extraction that sign-off makes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

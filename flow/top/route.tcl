@@ -17,8 +17,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the global routes
+# Setup and slew only, as behind the tree: hold is left to the ECO.
 global_route -start_incremental
-repair_modes
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
