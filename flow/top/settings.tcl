@@ -7,11 +7,11 @@ set core_margin       1.08
 set west_strip        2.0
 set channel_width     3.0
 set east_margin       0.0
-set north_strip       24.0
+set north_strip       34.0
 set south_strip       6.0
 # Band along the partitions' north edge that they leave free on M4 and M6 for the top's buses, the
 # share of it that may be blocked, and the strip that must carry every bus where it is blocked
-set routing_band      20.0
+set routing_band      16.0
 set band_blocked_limit 0.2
 set north_strip_without_band 39.0
 # Rows are cut and cells kept out this far around the blocks. A partition's pins sit on its edges,
@@ -72,7 +72,7 @@ set lockup_master     DLLx1_ASAP7_75t_L
 
 # Placement
 # The strips are packed tight, because the flat utilization counts them against the partitions.
-set place_density     0.85
+set place_density     0.72
 # Half the side of the box beside the rst_n pin that holds the handshake reset synchronizer
 set handshake_sync_reach 5.0
 # Reach of the box beside the scan_out pins that holds the chains' lockup latches
