@@ -59,10 +59,15 @@ module write_buffer_read_monitor (
       end
     end
     for (subchannel = 0; subchannel < 4; subchannel++)
-      for (macro = 0; macro < 4; macro++)
+      for (macro = 0; macro < 4; macro++) begin
         if (macro_path[subchannel][macro] == "")
           fail($sformatf("write-buffer macro %0d of subchannel %0d not found among the macro models", macro,
                          subchannel));
+        // Reads made before the first judged cycle are the baseline: in a netlist whose registers
+        // start at random values the macros read during reset, and those reads are not judged.
+        else
+          reads_before[subchannel][macro] = sram_fault_pkg::read_count[macro_path[subchannel][macro]];
+      end
     macros_found = 1;
   endtask
 
