@@ -80,3 +80,40 @@ synthesized cells   73,046           72,958
 wire length         537,662 um       548,420 um
 checks failed       clocks, gatesim  none
 =================== ================ ================
+
+Fourth and fifth whole runs
+---------------------------
+
+Both runs were made on the partition with the 16 um routing band (run ``p-route-band16``): no rows under the band, the partition's wires off M4 and M6 there, the scan pins below it, and the bench with the write-buffer read check and the free-line assertion. The outline is unchanged, 22,840 um² against the goal of 23,600 um².
+
+The fourth run (``p-signoff-whole-4``, ``-j 10 --record``, 4,887 s) passed 27 checks and failed the gate-level check in all 24 runs:
+
+::
+
+   FAIL  gatesim      0 of 24 items passed
+         fail synth/test=workload,seed=1: ... subchannel 1 write-buffer macro 0 read at cycle 64 with no write data beat on its DFI port at cycle 66 and no memory BIST
+
+The fault was the read check's own. Gate-level runs start every register at a random value, so the macros read during reset, and the check compared the macros' read counts at its first judged cycle with zero and charged all of those reads to that cycle. The check now takes the counts at that cycle as its baseline. The RTL runs start at zero and never showed it.
+
+The fifth run (``p-signoff-whole-5``, ``-j 14 --record``, 4,816 s, alone on the machine) passed every check:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS subchannel_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================== ================ ================
+figure              third run        fifth run
+=================== ================ ================
+setup slack         +11.4 ps         +16.1 ps
+hold slack          +12.7 ps         +13.9 ps
+power               42.28 mW         42.18 mW
+IR drop             0.256%           0.256%
+clock slew, TT      not recorded     36.9 ps
+die area            22,840 um²       22,840 um²
+wire length         548,420 um       523,486 um
+checks failed       none             none
+=================== ================ ================

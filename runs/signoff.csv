@@ -26,15 +26,15 @@ subchannel_scheduler,bench_idle_end_ns,6009
 subchannel_scheduler,bench_idle_start_ns,1725
 subchannel_scheduler,bench_workload_end_ns,3258
 subchannel_scheduler,bench_workload_start_ns,878
-subchannel_scheduler,cell_area_um2,11766.5
-subchannel_scheduler,core_area_um2,22153.4
+subchannel_scheduler,cell_area_um2,11821.9
+subchannel_scheduler,core_area_um2,20562.9
 subchannel_scheduler,die_area_um2,22840.2
 subchannel_scheduler,excepted_endpoints,0
 subchannel_scheduler,exceptions,4
-subchannel_scheduler,hold_slack_ns,0.012708
+subchannel_scheduler,hold_slack_ns,0.013873
 subchannel_scheduler,period_ns,0.952
-subchannel_scheduler,power_mw,42.2795
-subchannel_scheduler,setup_slack_ns,0.01139
+subchannel_scheduler,power_mw,42.1823
+subchannel_scheduler,setup_slack_ns,0.01606
 subchannel_scheduler,synth_cells,72958
 subchannel_scheduler,timed_endpoints,56842
-subchannel_scheduler,wire_length_um,548420
+subchannel_scheduler,wire_length_um,523486
