@@ -285,7 +285,7 @@ A partition holds about 16,000 scan flip-flops at 0.36 um² and 56,000 other cel
      - about 450 x 245 um
      - about 1.8 to 1
 
-The north strip carries all east-west signals of the top, because below it the partitions own M1 to M6, M7 runs north to south and M8 is supply. About 800 wires cross its middle: each port's request bus toward the far partitions (256 data, 32 byte enables and about 45 request bits), the read handles and credits coming back, and the register, refresh and BIST buses. M4 (48 nm pitch) and M6 (64 nm) give 36 horizontal tracks per um together, about 25 of them usable next to the strip's supply straps and cell pins. That sets the strip at 800 / 25 = 32 um, rounded to 30 um here, and the first global route on the floorplan decides it.
+The north strip and a 16 um band along the partitions' north edge carry all east-west signals of the top, because elsewhere the partitions own M1 to M6, M7 runs north to south and M8 is supply. In the band the partitions leave M4 and M6 to the top. About 800 wires cross its middle: each port's request bus toward the far partitions (256 data, 32 byte enables and about 45 request bits), the read handles and credits coming back, and the register, refresh and BIST buses. M4 (48 nm pitch) and M6 (64 nm) give 36 horizontal tracks per um together, about 25 of them usable next to the strip's supply straps and cell pins. That sets the strip at 800 / 25 = 32 um, rounded to 30 um here, and the first global route on the floorplan decides it.
 
 Inside a partition, requests enter at the north edge, the queues, age matrix, bank state and picker fill the middle, and the DFI registers line the south edge. The four write-buffer macros sit in the south half against the west and east edges with a 2 um halo, so the 256-bit beat buses run down the sides and the middle is left to the pick loop. The macros' pins face the middle, so the eastern pair is mirrored. The two tracker macros, 17.0 um tall with a 2 um halo, take 21 um of the north strip beside their ports' pins, with their pins toward the partitions.
 
@@ -328,23 +328,25 @@ The floorplan will try these candidates. Each one changes the architecture, so e
    * - Channels of 3 um.
      - Saves about 1,300 um², if the supply straps and scan hops still fit.
 
-By these estimates no single candidate closes the gap, and all three together give about 60%. The remainder must come from placing the top's own logic at the target density in each strip.
+By these estimates no single candidate closes the gap, and all three together give about 60%. The remainder must come from placing the top's own logic at the target density in each strip. The band and the 3 um channels are built, and the top places at 60.3%.
 
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of both levels is frozen. The last changes before the freeze were called for by reports and failing tests: the write watermarks' reset values, the tracker's refill of spare slots, and the all-bank refresh wait, which now runs on the free clock so that the root gate closes through ``T_RFC`` on an idle partition. From here an RTL change needs a reason from a report, a review or a failing test, and every run that it touches is made again.
 
-The outlines are fixed with the RTL. The partition's was sized from its first netlist at 63% and an aspect ratio of 2, and the top's follows from the partition's with the strips and channels that the floorplan settled on (a 2.2 um west strip, 3 um channels, a 6 um south strip and a 39 um north strip). Utilization counts standard cells, taps and macros against the core, the top's flat with the four partitions' contents.
+The outlines are fixed with the RTL. The partition's was sized from its first netlist at 63% and an aspect ratio of 2, and the top's follows from the partition's with the strips and channels that the floorplan settled on (a 2.2 um west strip, 3 um channels, a 6 um south strip and a 34 um north strip). Utilization counts standard cells, taps and macros against the core, the top's flat with the four partitions' contents, at placement.
 
-=========== ======================== ======================== ============== ============== ========
-level       die                      core                     placed         routed         target
-=========== ======================== ======================== ============== ============== ========
-partition   107.352 x 212.760 um     105.192 x 210.600 um     65.1%          66.6%          63%
-top, flat   442.908 x 260.010 um     440.748 x 257.850 um     59.1%          61.7%          62%
-=========== ======================== ======================== ============== ============== ========
+The partition leaves a 16 um band along its north edge to the top. The band has no rows, the partition's own wires keep off M4 and M6 there (except in the last 1 um, where the router reaches the north pins), and its abstract blocks M4 and M6 in the band only where supply straps are drawn. The top's east-west buses use those tracks, and the north strip narrowed from 39 to 34 um. At 26 um, which the 62% target and the 110,000 um² outline goal ask for, and at 32 um the top's global route overflowed (the run record Top outline and the routing band gives the trials).
 
-The routed figures count the clock tree and the hold and repair buffers. The top stays under its target at both stages, because its north strip is sized by the wires that cross it and not by its cells.
+=========== ======================== ======================== =================== ========
+level       die                      core                     placed              target
+=========== ======================== ======================== =================== ========
+partition   107.352 x 212.760 um     105.192 x 210.600 um     70.2% of its rows   63%
+top, flat   442.908 x 255.150 um     440.748 x 252.990 um     60.3%               62%
+=========== ======================== ======================== =================== ========
+
+The partition's rows exclude the band. Over its whole core it is 65.1% full. The top stays under its target because its north strip is sized by its cells, the two trackers and the wires that cross it together.
 
 Power grid
 ----------

@@ -53,6 +53,18 @@ run                               level           stage reached      WNS (ps)  T
 ``t-signoff-whole-2``             top             sign-off, whole    +36.6     0          +5.8                                      26 pass; clocks and drc pass every item, fail on stale pending rows; goals open
 ``t-signoff-cd``                  top             sign-off subset                                                                   clocks and drc alone without those rows: both pass
 ``t-eco-rcx``                     top             ECO, fill          +13.9     0          +6.4     0          0     64,658          routed stages extracted as sign-off does, ECO setup margin 5 ps
+``p-route-band20``                partition       detailed route                                              1,162                 cells left in the band need M4 among them
+``p-route-band20-norows``         partition       detailed route                                              183                   no rows under the band; M4 shorts at north pins
+``p-route-band16``                partition       ECO, GDS           +14.7     0          +14.3    0          0     84,782          16 um band without rows, 1 um pin reach
+``t-route-band-26``               top             global route                                     32,597                           26 um strip over the band: stopped
+``t-route-band-26-m5``            top             global route                                     40,831                           M5 drawn in the band: stopped
+``t-route-band-32``               top             global route                                     4,072                            32 um strip: stopped
+``t-route-band-34``               top             ECO, GDS           +13.1     0          +5.8     1,309      56    69,142          34 um strip; spacing faults at partition pins
+``t-route-band-34b``              top             ECO, GDS           +33.8     0          +6.9     1,579      0     58,197          M5 blocked whole; 8,335 hold cells
+``t-route-band-34c``              top             ECO, GDS           +47.1     0          +4.6     2,284      0     57,643          hold in the ECO alone; 8,434 hold cells (final)
+``p-signoff-whole-4``             partition       sign-off, whole                                                                   27 pass; gatesim fails on a bench baseline fault
+``p-signoff-whole-5``             partition       sign-off, whole    +16.1     0          +13.9               0                     SIGNOFF PASS, 28 checks, outline goal met
+``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
 ``bench-workload-port-holding``   both            simulation                                                                          56% of column slots, not in the design
