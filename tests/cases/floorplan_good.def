@@ -5,13 +5,13 @@ BUSBITCHARS "[]" ;
 DESIGN subchannel_scheduler ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 59562 42660 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1063 BY 150 STEP 54 270 ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1063 BY 149 STEP 54 270 ;
 COMPONENTS 37 ;
     - g_buffer_west sram_2p_128x64 + FIXED ( 1080 2160 ) N ;
     - g_buffer_east sram_2p_128x64 + FIXED ( 38448 2160 ) FN ;
     - tap_west TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 23166 1080 ) N ;
     - tap_east TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 36288 1080 ) N ;
-    - scan_enable_buffer BUFx2_ASAP7_75t_R + PLACED ( 27000 41310 ) N ;
+    - scan_enable_buffer BUFx2_ASAP7_75t_R + PLACED ( 27000 41040 ) N ;
     - flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 24300 1080 ) N ;
     - lockup_0 DLLx1_ASAP7_75t_L + PLACED ( 30000 1080 ) N ;
     - flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 24300 1620 ) N ;
