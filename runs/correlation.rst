@@ -230,3 +230,19 @@ What was not checked
 --------------------
 
 Sign-off was not run on the ECO trial, and the trial was not taken on to GDS and the hand-off views. The cause of the AO33x2 arc difference between the two timers was not traced. Neither timer counts crosstalk, and neither extraction sees the partitions' wires under the top's M7.
+
+The rebuilt top
+---------------
+
+The top was then rebuilt on the partitions' routing band (run ``t-route-band-34c``) with this extraction at its routed stages, a 5 ps ECO setup margin, and hold repaired only in the ECO (run record Hold cells of the top). Its whole sign-off run ``t-signoff-whole-3`` read the same layout as follows:
+
+=================== ============== ============== ==========================================
+figure              flow, final    sign-off       worst path at sign-off
+=================== ============== ============== ==========================================
+setup, SS           +47.1 ps       +49.4 ps       scan hop from ``u_subchannel1`` (lockup
+                                                  latch, falling edge) to ``u_subchannel2``
+hold, SS            +13.8 ps       +14.4 ps
+hold, FF            +4.6 ps        +4.6 ps
+=================== ============== ============== ==========================================
+
+Each figure lies within 2.3 ps of sign-off's, with the flow on the pessimistic side, so the 5 ps margin stays as set: it covers the nets that the ECO reroutes on global-route estimates, not the extraction.
