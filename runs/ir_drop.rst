@@ -58,7 +58,7 @@ VSS    0.660%        0.252%        0.6%
 
 The maps above are drawn from the rebuilt partition. The worst node is now a macro's supply pin, and the cells drop at most about 1.3 mV. The denser straps take about another 6% of the M5 tracks, and the rebuilt partition routed with no overflow and no violation, with setup at +7.5 ps and hold at +13.6 ps in the flow.
 
-The whole sign-off run of the partition with its scan pins moved (``p-signoff-whole-3``, commit bdb3d4f) read the same drop to within 0.01 mV: 1.793 mV on VDD (0.256%) and 1.766 mV on VSS (0.252%), and the maps were drawn again from it.
+The whole sign-off run of the partition with its scan pins moved (``p-signoff-whole-3``, commit bdb3d4f) read the same drop to within 0.01 mV: 1.793 mV on VDD (0.256%) and 1.766 mV on VSS (0.252%), and the maps were drawn again from it. The partition with its routing band (``p-signoff-whole-5``) read 1.793 mV on VDD (0.256%) and 1.765 mV on VSS (0.252%), and the maps above are drawn from that run.
 
 Top
 ---
