@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Bannerstone-SCH is delivered as the hard block ``bannerstone_sch``, 442.908 x 260.010 um, which contains four placed copies of the hard partition ``subchannel_scheduler`` in a row and the two tracker macros in its north strip. The SoC carries six instances of the block, one for each pair of DDR5 channels. The ports and registers are specified in :doc:`interface`, and the design behind them in :doc:`specification`. These notes give what the team that places the block needs beyond that.
+Bannerstone-SCH is delivered as the hard block ``bannerstone_sch``, 442.908 x 255.150 um, which contains four placed copies of the hard partition ``subchannel_scheduler`` in a row and the two tracker macros in its north strip. The SoC carries six instances of the block, one for each pair of DDR5 channels. The ports and registers are specified in :doc:`interface`, and the design behind them in :doc:`specification`. These notes give what the team that places the block needs beyond that.
 
-Figures that depend on the layout come from the current build and will change with the next rebuild of the top or the partition. Each section names the runs that its figures come from, as the run table of the run records names them. The top's layout is that of ``t-route-m9`` and the partition's that of ``p-route-scanband``. Their sign-off runs are ``t-signoff-whole-2`` and ``p-signoff-whole-3``. The block is not signed off yet (see the README), so the views are built from the best routed database.
+Figures that depend on the layout come from the current build and will change with the next rebuild of the top or the partition. Each section names the runs that its figures come from, as the run table of the run records names them. The top's layout is that of ``t-route-band-34c`` and the partition's that of ``p-route-band16``. Their sign-off runs are ``t-signoff-whole-3`` and ``p-signoff-whole-5``. The block is not signed off yet (see the README), so the views are built from the best routed database.
 
 Hand-off views
 --------------
@@ -22,7 +22,7 @@ Hand-off views
      - The routed layout with the standard cells, and for the top with the partitions' own GDS in their four places. The 18 SRAM macros (``sram_1p_256x64`` twice in the top, ``sram_2p_128x64`` four times in each partition) are empty cells of their own names, and the SoC must merge the memory layouts into them.
    * - abstract
      - ``LEVEL.lef``
-     - Pins, supply pins and obstructions. The top's abstract blocks M1 to M9 over its whole outline, so the SoC routes nothing over the block. Its supply pins are the M9 and M8 straps under the bumps (see Supply). The partition's abstract blocks M1 to M6 over its whole outline, and its supply pins are its M6 straps.
+     - Pins, supply pins and obstructions. The top's abstract blocks M1 to M9 over its whole outline, so the SoC routes nothing over the block. Its supply pins are the M9 and M8 straps under the bumps (see Supply). The partition's abstract blocks M1 to M6 over its whole outline except for a 16 um band along its north edge, where M4 and M6 are blocked only by the partition's own shapes and by a 1 um strip at the edge (see below). Its supply pins are its M6 straps.
    * - timing models
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C, written from the routed database with its parasitics.
@@ -36,29 +36,29 @@ Hand-off views
      - ``LEVEL.sdc`` (func), ``LEVEL_shift.sdc`` (shift)
      - Each mode's constraints as the timer read them on the routed database. The port delays refer to an inner clock pin at the mean clock arrival (see Port timing), so these files serve an analysis of the block's netlist with its SPEF. The SoC's own analysis takes the Liberty models.
 
-The tracker's LEF leaves eight supply channels open in its M5 obstruction, and the top's M5 straps drop through them. Over the partitions the top routes signals on M7 only. The top's floorplan keeps a 20 um band along each partition's north edge for the top's east-west buses on M4 and M6, but uses it only when the partition's abstract leaves those layers open there. The current abstract blocks them (the floorplan log reads ``Routing band: 100% of M4 and M6 blocked, north strip 39.0 um``), so every east-west bus of the top runs in its 39 um north strip.
+The tracker's LEF leaves eight supply channels open in its M5 obstruction, and the top's M5 straps drop through them. Over the partitions the top routes signals on M7, and on M4 and M6 in the routing band. The band is the north 16 um of each partition (y = 203.864 to 219.864 um in the top), which the partition keeps free of rows and of its own M4 and M6 wires. Only its M6 supply straps and a 1 um strip along its north edge, where the top's wires reach the partition pins, remain blocked there, and the floorplan log reads ``Routing band: 10% of M4 and M6 blocked, north strip 34.0 um``. The top's east-west buses therefore run in the band and in the 34 um north strip above it. In ``t-route-band-34c`` the router put 1,195 nets (about 40 mm of wire) on the band's M6 and none on its M4 over the partitions, because the top reaches the band's M4 only from the 3 um channels while M5 stays blocked. An abstract that blocked more than a fifth of the band would send the floorplan back to a 39 um strip.
 
 The IR maps at the peak workload and the idle-power figure are kept with their runs (*Static IR drop* and *Idle power*, in ``runs/``).
 
 Pins
 ----
 
-Every signal pin is a minimum-width shape on the block's edge. Horizontal layers (M4, M6) carry the west pins and vertical layers (M5, M7) the north and south pins. The east edge has no pins. Positions are those of the hand-off abstract of ``t-route-m9``, counted from the block's lower left corner.
+Every signal pin is a minimum-width shape on the block's edge. Horizontal layers (M4, M6) carry the west pins and vertical layers (M5, M7) the north and south pins. The east edge has no pins. Positions are the centres of the pin shapes in the hand-off abstract of ``t-route-band-34c``, counted from the block's lower left corner.
 
 =========== ============================================================ ======== ==============================
 edge        pins                                                         layer    position
 =========== ============================================================ ======== ==============================
 north       ``mesh0_`` (674 pins)                                        M5       x = 3.4 to 220.9 um
-north       ``clk``                                                      M5       x = 220.620 um
 north       ``rst_n``                                                    M7       x = 220.560 um
+north       ``clk``                                                      M7       x = 224.528 um
 north       ``mesh1_`` (674 pins)                                        M5       x = 224.2 to 441.7 um
 south       ``dfi0_`` to ``dfi3_`` (364 pins each), each under its       M5       x = 26.4 to 87.5, 136.8 to 197.9,
             partition                                                             247.2 to 308.3, 357.6 to 418.7 um
-west        ``apb_`` (81 pins)                                           M4, M6   y = 222.0 to 258.8 um
-west        ``pclk``, ``presetn``, ``test_mode``, ``mbist_start``,       M4       y = 224.3 to 232.7 um
+west        ``apb_`` (81 pins)                                           M4, M6   y = 222.1 to 254.0 um
+west        ``pclk``, ``presetn``, ``test_mode``, ``mbist_start``,       M4, M6   y = 222.5 to 237.4 um
             ``mbist_done``, ``mbist_fail``, ``scan_in[16]``,
             ``scan_out[16]``
-west        ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``           M4, M6   y = 220.9 to 231.8 um
+west        ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``           M4, M6   y = 220.9 to 235.6 um
 =========== ============================================================ ======== ==============================
 
 Each DFI pin sits on the M5 track of the partition pin that feeds its port register. All west pins sit beside the north strip, where their logic is, and none lies below y = 220 um.
@@ -70,20 +70,20 @@ Clocks
 clock pin   period            edge, layer    mean arrival at the port   clock tree path in the
                                              registers, SS / TT / FF    timing models, SS / TT / FF
 =========== ================= ============== ========================== ==========================
-``clk``     952 ps, 10 ns in  north, M5      412 / 307 / 248 ps         350 to 428 / 269 to 321 /
-            shift                                                       223 to 263 ps
-``pclk``    10 ns             west, M4       109 / 81 / 65 ps           81 to 93 / 64 to 73 /
-                                                                        53 to 61 ps
+``clk``     952 ps, 10 ns in  north, M7      pending                    353 to 429 / 273 to 321 /
+            shift                                                       226 to 263 ps
+``pclk``    10 ns             west, M4       pending                    59 to 68 / 45 to 52 /
+                                                                        37 to 43 ps
 =========== ================= ============== ========================== ==========================
 
-The mean arrivals are from sign-off's clocks check in ``t-signoff-whole-2``. The clock tree paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off Liberty models of ``t-route-m9``, for a rising edge with 20 ps of slew at the pin, and the SoC's clock tree balances against them. The two clocks are asynchronous to each other, and both must run while either reset is asserted.
+The mean arrivals come from sign-off's clocks check in ``t-signoff-whole-3``. The clock tree paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off Liberty models of ``t-route-band-34c``, for a rising edge with 20 ps of slew at the pin, and the SoC's clock tree balances against them. The two clocks are asynchronous to each other, and both must run while either reset is asserted.
 
-Inside, the top's ``clk`` tree reaches each partition's clock pin about 130 ps after the block's pin, and a partition's own tree adds a mean of 269 ps at SS (``p-signoff-whole-3``), so the partitions' registers and the top's port registers see the edge at about the same time. On each clock the port registers lie within 34 ps of the mean at SS for ``clk`` (47.6 ps allowed) and 2 ps for ``pclk``.
+Inside, the top's ``clk`` tree reaches each partition's clock pin about 150 ps after the block's pin at SS, as the hand-off netlist and SPEF give it, and a partition's own tree adds a mean of 265 ps at SS (``p-signoff-whole-5``), so the partitions' registers and the top's port registers see the edge at about the same time. The port registers' spread about the mean at SS (47.6 ps allowed for ``clk``) is pending from the same clocks check in ``t-signoff-whole-3``.
 
 Port timing
 -----------
 
-The budgets below are what the block leaves to the SoC outside its pins, in ``func`` mode. They count from the mean arrival of the clock at the block's port registers, not from the clock pin. An input delay of 475 ps means that the SoC's path, from the edge at its launching register to the block's pin, may take up to 475 ps after the block's mean arrival. An output delay of 475 ps means that the SoC needs up to 475 ps from the block's pin to the setup of its capturing register, against the next edge at the same mean arrival. A minimum of 0 means that the SoC's path must take no less than 0 ps, so the SoC holds its inputs through the block's mean arrival and captures the outputs with no hold requirement of its own beyond that. The SoC's registers on these paths should therefore see the edge at the block's mean arrival, 412 ps behind the ``clk`` pin at SS. The Liberty models count the block's insertion delay in their arcs, so an SoC analysis with them and propagated clocks needs no extra step.
+The budgets below are what the block leaves to the SoC outside its pins, in ``func`` mode. They count from the mean arrival of the clock at the block's port registers, not from the clock pin. An input delay of 475 ps means that the SoC's path, from the edge at its launching register to the block's pin, may take up to 475 ps after the block's mean arrival. An output delay of 475 ps means that the SoC needs up to 475 ps from the block's pin to the setup of its capturing register, against the next edge at the same mean arrival. A minimum of 0 means that the SoC's path must take no less than 0 ps, so the SoC holds its inputs through the block's mean arrival and captures the outputs with no hold requirement of its own beyond that. The SoC's registers on these paths should therefore see the edge at the block's mean arrival behind the clock pin, as the Clocks table gives it. The Liberty models count the block's insertion delay in their arcs, so an SoC analysis with them and propagated clocks needs no extra step.
 
 =========================================================== ======= ============== ============== ==============
 ports                                                       clock   direction      max            min
@@ -115,26 +115,27 @@ bump grid                       value
 =============================== ==================================================================
 pitch, pad                      48 um square, 16 um pad
 columns                         9, centres at x = 29.454 + 48 k um
-rows                            6, centres at y = 10.005 + 48 j um
+rows                            5, centres at y = 31.575 + 48 j um
 net                             VDD where ``k + j`` is even (the lower left bump is VDD), VSS
-                                where it is odd, 27 bumps of each
-feed points                     each bump feeds every M9 strap of its net that lies wholly under
-                                its pad, four points along each, 208 points on each rail
+                                where it is odd, 23 VDD and 22 VSS bumps
+feed points                     each bump feeds the two M9 straps of its net that lie wholly
+                                under its pad, four points along each, 184 points on VDD and
+                                176 on VSS
 =============================== ==================================================================
 
-The pads of the bottom and top rows reach past the straps' ends (VDD runs from y = 1.5 to 255.5 um, VSS from 4.5 to 258.5 um), and feed points beyond a strap's end are left out. Inside, M7 straps carry the supply onto the partitions, whose supply pins are their M6 straps.
+The grid is centred on the die, so the pads reach from y = 23.575 to 231.575 um, inside the length of the M9 straps (VDD from y = 5.075 to 253.075 um, VSS from 8.075 to 250.075 um), and every feed point lies on a strap. Inside, M7 straps carry the supply onto the partitions, whose supply pins are their M6 straps.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak workload's power. It is the block's share of the SoC's supply budget and is counted from the bumps. The drop in the package, the bumps and the SoC's supply network ahead of the bumps is the SoC's, outside this limit. At the workload's own power the 3% is 2.4%, shared as 1.8% for the top and 0.6% inside a partition.
 
 ======================== ============== ============== ============== ==========================
 rail                     top            partition      limit          run
 ======================== ============== ============== ============== ==========================
-VDD                      1.344%         0.256%         1.8%, 0.6%     ``t-signoff-whole-2``,
-                                                                      ``p-signoff-whole-3``
-VSS                      1.399%         0.252%         1.8%, 0.6%     as VDD
+VDD                      pending        0.256%         1.8%, 0.6%     ``t-signoff-whole-3``,
+                                                                      ``p-signoff-whole-5``
+VSS                      pending        0.252%         1.8%, 0.6%     as VDD
 ======================== ============== ============== ============== ==========================
 
-These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop is at most 1.60% on VDD and 1.65% on VSS at the workload's power (2.06% at 1.25 times), 0.75 points under its 2.4%. Sign-off's power check in ``t-signoff-whole-2`` gives 198.3 mW for the whole block at TT in the sustained workload, 175.1 mW of it in the partitions and the tracker macros, about 283 mA at 0.70 V or 10.5 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.8 mW (``t-idle-power-1``).
+These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The top's drops, the block's power in the sustained workload at TT and the current for each of the 23 VDD bumps are pending from sign-off's IR and power checks in ``t-signoff-whole-3``. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.8 mW (``t-idle-power-1``).
 
 Resets and start-up
 -------------------
@@ -176,16 +177,16 @@ pin                              in functional operation                   in te
 
 Every sign-off check of ``func`` mode holds ``scan_en`` and ``test_mode`` at 0, so the block is verified only with them there.
 
-====================== ====================== ================= ========================================
-chains                 scan in and out        clock             length (``scan-shift-top``, ``t-route-m9``)
-====================== ====================== ================= ========================================
-0 to 15                ``scan_in[15:0]``,     ``clk``, rising   4,148 to 4,320 flip-flops, five lockup
-                       ``scan_out[15:0]``                       latches each
+====================== ====================== ================= ==================================================
+chains                 scan in and out        clock             length (``scan-shift-top``, ``t-route-band-34c``)
+====================== ====================== ================= ==================================================
+0 to 15                ``scan_in[15:0]``,     ``clk``, rising   4,148 to 4,321 flip-flops, five lockup latches
+                       ``scan_out[15:0]``                       each
 16                     ``scan_in[16]``,       ``pclk``, rising  131 flip-flops, one lockup latch
                        ``scan_out[16]``
-====================== ====================== ================= ========================================
+====================== ====================== ================= ==================================================
 
-Each ``clk`` chain runs through partitions 0 to 3 and back west through the top's own flip-flops, 68,759 flip-flops in all. A load takes 4,320 shift cycles, 43.2 us at 100 MHz. Some chains invert from ``scan_in`` to ``scan_out`` and some do not, as the netlist gives. The eight reset synchronizer flip-flops are the only ones off the chains. Each chain ends on a lockup latch that is open while its clock is low.
+Each ``clk`` chain runs through partitions 0 to 3 and back west through the top's own flip-flops, 68,759 flip-flops in all. A load takes 4,321 shift cycles, 43.2 us at 100 MHz. Some chains invert from ``scan_in`` to ``scan_out`` and some do not, as the netlist gives. The eight reset synchronizer flip-flops are the only ones off the chains. Each chain ends on a lockup latch that is open while its clock is low.
 
 Memory BIST
 -----------
