@@ -70,15 +70,15 @@ Clocks
 clock pin   period            edge, layer    mean arrival at the port   clock tree path in the
                                              registers, SS / TT / FF    timing models, SS / TT / FF
 =========== ================= ============== ========================== ==========================
-``clk``     952 ps, 10 ns in  north, M7      pending                    353 to 429 / 273 to 321 /
+``clk``     952 ps, 10 ns in  north, M7      412 / 306 / 245 ps         353 to 429 / 273 to 321 /
             shift                                                       226 to 263 ps
-``pclk``    10 ns             west, M4       pending                    59 to 68 / 45 to 52 /
+``pclk``    10 ns             west, M4       69 / 51 / 41 ps            59 to 68 / 45 to 52 /
                                                                         37 to 43 ps
 =========== ================= ============== ========================== ==========================
 
 The mean arrivals come from sign-off's clocks check in ``t-signoff-whole-3``. The clock tree paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off Liberty models of ``t-route-band-34c``, for a rising edge with 20 ps of slew at the pin, and the SoC's clock tree balances against them. The two clocks are asynchronous to each other, and both must run while either reset is asserted.
 
-Inside, the top's ``clk`` tree reaches each partition's clock pin about 150 ps after the block's pin at SS, as the hand-off netlist and SPEF give it, and a partition's own tree adds a mean of 265 ps at SS (``p-signoff-whole-5``), so the partitions' registers and the top's port registers see the edge at about the same time. The port registers' spread about the mean at SS (47.6 ps allowed for ``clk``) is pending from the same clocks check in ``t-signoff-whole-3``.
+Inside, the top's ``clk`` tree reaches each partition's clock pin about 150 ps after the block's pin at SS, as the hand-off netlist and SPEF give it, and a partition's own tree adds a mean of 265 ps at SS (``p-signoff-whole-5``), so the partitions' registers and the top's port registers see the edge at about the same time. On each clock the port registers lie within 39 ps of the mean at SS for ``clk`` (47.6 ps allowed) and 1 ps for ``pclk``.
 
 Port timing
 -----------
@@ -130,12 +130,12 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak workload's power.
 ======================== ============== ============== ============== ==========================
 rail                     top            partition      limit          run
 ======================== ============== ============== ============== ==========================
-VDD                      pending        0.256%         1.8%, 0.6%     ``t-signoff-whole-3``,
+VDD                      not read       0.256%         1.8%, 0.6%     ``t-signoff-whole-3``,
                                                                       ``p-signoff-whole-5``
-VSS                      pending        0.252%         1.8%, 0.6%     as VDD
+VSS                      not read       0.252%         1.8%, 0.6%     as VDD
 ======================== ============== ============== ============== ==========================
 
-These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The top's drops, the block's power in the sustained workload at TT and the current for each of the 23 VDD bumps are pending from sign-off's IR and power checks in ``t-signoff-whole-3``. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.8 mW (``t-idle-power-1``).
+These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The top's drops were not read in ``t-signoff-whole-3``, because its IR check stopped on a feed point that lies on no strap: the sign-off configuration still lists the feed points of the previous outline's six bump rows. Sign-off's power check in that run gives 198.1 mW for the whole block at TT in the sustained workload, 174.7 mW of it in the partitions and the tracker macros, about 283 mA at 0.70 V or 12.3 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.8 mW (``t-idle-power-1``).
 
 Resets and start-up
 -------------------
