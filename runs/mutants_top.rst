@@ -91,6 +91,5 @@ With the write-buffer checks, the top's run of ``--only lock,design,bench,mutant
 Open
 ----
 
-- The pending row of the top's mutants must be removed.
-- The partition's bench check and the gate-level runs have not been run with the write-buffer checks. The read check finds the macros by the names ``subchannel`` and ``ram`` followed by their numbers, which the netlists must keep.
+- The read check finds the macros by the names ``subchannel`` and ``ram`` followed by their numbers, which the netlists must keep. In the partition's fourth whole run its gate-level runs failed on the check's baseline (reads during reset, in netlists that start at random values, charged to the first judged cycle). With the baseline taken at that cycle, the partition's fifth whole run and the top's third passed all their gate-level runs, and the top's third caught 29 of 30 mutants and 20 of 20 in control logic.
 - When these rounds were first placed inside each subchannel's sequence, they changed the random draws of the rounds that followed, and ``order_deferred`` then failed on subchannel 2 of ``+test=ordering +seed=4`` at cycle 38330, where a younger read's ACT went while an older read's ACT to rank 0 BG 7 BA 3 could issue. That bank had taken a WR at cycle 38263 and a RD with auto-precharge at cycle 38285. The interface closes it at the later of ``CAS + T_RTP`` and ``ACT + T_RAS``, which is cycle 38293, so the DRAM model allows the ACT from cycle 38310. The RTL also waits out the ``T_WRPRE`` of the earlier WR, to cycle 38314, and so holds the ACT to about cycle 38331. The interface and the RTL must be brought to one rule. The new rounds now run after all the others, so the earlier rounds keep their draws and this case is not run.

@@ -6,19 +6,19 @@ bannerstone_sch,bench_idle_end_ns,6009
 bannerstone_sch,bench_idle_start_ns,1725
 bannerstone_sch,bench_workload_end_ns,3258
 bannerstone_sch,bench_workload_start_ns,878
-bannerstone_sch,cell_area_um2,9695.28
-bannerstone_sch,core_area_um2,113647
-bannerstone_sch,die_area_um2,115161
+bannerstone_sch,cell_area_um2,9190.63
+bannerstone_sch,core_area_um2,111505
+bannerstone_sch,die_area_um2,113008
 bannerstone_sch,excepted_endpoints,656
 bannerstone_sch,exceptions,15
-bannerstone_sch,hold_slack_ns,0.005826
+bannerstone_sch,hold_slack_ns,0.004578
 bannerstone_sch,max_delays_ns,10.952
 bannerstone_sch,period_ns,0.952
-bannerstone_sch,power_mw,198.325
-bannerstone_sch,setup_slack_ns,0.036639
-bannerstone_sch,synth_cells,37987
+bannerstone_sch,power_mw,198.129
+bannerstone_sch,setup_slack_ns,0.049404
+bannerstone_sch,synth_cells,38079
 bannerstone_sch,timed_endpoints,62096
-bannerstone_sch,wire_length_um,766938
+bannerstone_sch,wire_length_um,772260
 subchannel_scheduler,bench_act_latency_cycles,8
 subchannel_scheduler,bench_column_slot_pct,56
 subchannel_scheduler,bench_cycles,3847

@@ -152,3 +152,34 @@ folder, from a copy of the same commit with only those rows removed) followed:
 So every check of the top passes at sign-off but goals, whose miss is the one row left in the
 pending list for the top: 56% of column slots in the sustained workload, against 80%
 (``runs/throughput.rst``).
+
+Third whole run, on the routing-band layout
+-------------------------------------------
+
+The third whole run (``t-signoff-whole-3``, ``-j 14 --record``, 4,068 s, alone on the machine after the partition's ``p-signoff-whole-5``) judged the top of run ``t-route-band-34c``: the 34 um north strip over the partitions' 16 um routing band, hold repaired in the ECO alone, and the routed stages extracted as sign-off extracts. It passed 27 checks:
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim, lvs, mutants, coverage, bench, power, levels, crossings, electrical, routing
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: power.sources: ['M9', 27.954, 4.005] lies on no wire of VDD
+   SIGNOFF FAIL bannerstone_sch (not signed off): 27 passed; failed: ir; open: goals
+
+The IR check could not run, because the configuration still gave the feed points of the old die, whose bump grid had six rows from y = 10 um. The new die is 4.9 um lower and its grid stage puts five rows at y = 31.575 + 48 j um, 184 points on VDD and 176 on VSS. The configuration now takes those points from the grid stage's ``power_sources.toml``, and the IR check was run again alone (``t-signoff-ir-3``, below). The goals check is open on the two listed items: 56% of column slots against 80%, and 113,008 um² of die against 110,000.
+
+========================== ==================== ====================
+figure                     ``t-signoff-whole-2``  ``t-signoff-whole-3``
+========================== ==================== ====================
+setup slack                +36.6 ps             +49.4 ps
+hold slack                 +5.8 ps              +4.6 ps
+clock slew, TT             33.7 ps              34.2 ps
+port skew, SS              34.3 ps              39.1 ps
+clock latency, SS          not recorded         412.1 ps
+power, block, TT           198.3 mW             198.1 mW
+die area                   115,160 um²          113,008 um²
+placed cells, top          not recorded         55,990
+mutants                    28 of 30, 20 of 20   29 of 30, 20 of 20
+========================== ==================== ====================

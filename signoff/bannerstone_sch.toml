@@ -88,112 +88,98 @@ reason = "the scan chains are stitched by location after the first global placem
 # the die outline, and points beyond the straps' ends are left out.
 [power]
 sources.VDD = [
-  ["M9", 27.954, 4.005], ["M9", 27.954, 8.005], ["M9", 27.954, 12.005], ["M9", 27.954, 16.005],
-  ["M9", 33.954, 4.005], ["M9", 33.954, 8.005], ["M9", 33.954, 12.005], ["M9", 33.954, 16.005],
-  ["M9", 27.954, 100.005], ["M9", 27.954, 104.005], ["M9", 27.954, 108.005], ["M9", 27.954, 112.005],
-  ["M9", 33.954, 100.005], ["M9", 33.954, 104.005], ["M9", 33.954, 108.005], ["M9", 33.954, 112.005],
-  ["M9", 27.954, 196.005], ["M9", 27.954, 200.005], ["M9", 27.954, 204.005], ["M9", 27.954, 208.005],
-  ["M9", 33.954, 196.005], ["M9", 33.954, 200.005], ["M9", 33.954, 204.005], ["M9", 33.954, 208.005],
-  ["M9", 75.954, 52.005], ["M9", 75.954, 56.005], ["M9", 75.954, 60.005], ["M9", 75.954, 64.005],
-  ["M9", 81.954, 52.005], ["M9", 81.954, 56.005], ["M9", 81.954, 60.005], ["M9", 81.954, 64.005],
-  ["M9", 75.954, 148.005], ["M9", 75.954, 152.005], ["M9", 75.954, 156.005], ["M9", 75.954, 160.005],
-  ["M9", 81.954, 148.005], ["M9", 81.954, 152.005], ["M9", 81.954, 156.005], ["M9", 81.954, 160.005],
-  ["M9", 75.954, 244.005], ["M9", 75.954, 248.005], ["M9", 75.954, 252.005], ["M9", 81.954, 244.005],
-  ["M9", 81.954, 248.005], ["M9", 81.954, 252.005], ["M9", 123.954, 4.005], ["M9", 123.954, 8.005],
-  ["M9", 123.954, 12.005], ["M9", 123.954, 16.005], ["M9", 129.954, 4.005], ["M9", 129.954, 8.005],
-  ["M9", 129.954, 12.005], ["M9", 129.954, 16.005], ["M9", 123.954, 100.005], ["M9", 123.954, 104.005],
-  ["M9", 123.954, 108.005], ["M9", 123.954, 112.005], ["M9", 129.954, 100.005], ["M9", 129.954, 104.005],
-  ["M9", 129.954, 108.005], ["M9", 129.954, 112.005], ["M9", 123.954, 196.005], ["M9", 123.954, 200.005],
-  ["M9", 123.954, 204.005], ["M9", 123.954, 208.005], ["M9", 129.954, 196.005], ["M9", 129.954, 200.005],
-  ["M9", 129.954, 204.005], ["M9", 129.954, 208.005], ["M9", 171.954, 52.005], ["M9", 171.954, 56.005],
-  ["M9", 171.954, 60.005], ["M9", 171.954, 64.005], ["M9", 177.954, 52.005], ["M9", 177.954, 56.005],
-  ["M9", 177.954, 60.005], ["M9", 177.954, 64.005], ["M9", 171.954, 148.005], ["M9", 171.954, 152.005],
-  ["M9", 171.954, 156.005], ["M9", 171.954, 160.005], ["M9", 177.954, 148.005], ["M9", 177.954, 152.005],
-  ["M9", 177.954, 156.005], ["M9", 177.954, 160.005], ["M9", 171.954, 244.005], ["M9", 171.954, 248.005],
-  ["M9", 171.954, 252.005], ["M9", 177.954, 244.005], ["M9", 177.954, 248.005], ["M9", 177.954, 252.005],
-  ["M9", 219.954, 4.005], ["M9", 219.954, 8.005], ["M9", 219.954, 12.005], ["M9", 219.954, 16.005],
-  ["M9", 225.954, 4.005], ["M9", 225.954, 8.005], ["M9", 225.954, 12.005], ["M9", 225.954, 16.005],
-  ["M9", 219.954, 100.005], ["M9", 219.954, 104.005], ["M9", 219.954, 108.005], ["M9", 219.954, 112.005],
-  ["M9", 225.954, 100.005], ["M9", 225.954, 104.005], ["M9", 225.954, 108.005], ["M9", 225.954, 112.005],
-  ["M9", 219.954, 196.005], ["M9", 219.954, 200.005], ["M9", 219.954, 204.005], ["M9", 219.954, 208.005],
-  ["M9", 225.954, 196.005], ["M9", 225.954, 200.005], ["M9", 225.954, 204.005], ["M9", 225.954, 208.005],
-  ["M9", 267.954, 52.005], ["M9", 267.954, 56.005], ["M9", 267.954, 60.005], ["M9", 267.954, 64.005],
-  ["M9", 273.954, 52.005], ["M9", 273.954, 56.005], ["M9", 273.954, 60.005], ["M9", 273.954, 64.005],
-  ["M9", 267.954, 148.005], ["M9", 267.954, 152.005], ["M9", 267.954, 156.005], ["M9", 267.954, 160.005],
-  ["M9", 273.954, 148.005], ["M9", 273.954, 152.005], ["M9", 273.954, 156.005], ["M9", 273.954, 160.005],
-  ["M9", 267.954, 244.005], ["M9", 267.954, 248.005], ["M9", 267.954, 252.005], ["M9", 273.954, 244.005],
-  ["M9", 273.954, 248.005], ["M9", 273.954, 252.005], ["M9", 315.954, 4.005], ["M9", 315.954, 8.005],
-  ["M9", 315.954, 12.005], ["M9", 315.954, 16.005], ["M9", 321.954, 4.005], ["M9", 321.954, 8.005],
-  ["M9", 321.954, 12.005], ["M9", 321.954, 16.005], ["M9", 315.954, 100.005], ["M9", 315.954, 104.005],
-  ["M9", 315.954, 108.005], ["M9", 315.954, 112.005], ["M9", 321.954, 100.005], ["M9", 321.954, 104.005],
-  ["M9", 321.954, 108.005], ["M9", 321.954, 112.005], ["M9", 315.954, 196.005], ["M9", 315.954, 200.005],
-  ["M9", 315.954, 204.005], ["M9", 315.954, 208.005], ["M9", 321.954, 196.005], ["M9", 321.954, 200.005],
-  ["M9", 321.954, 204.005], ["M9", 321.954, 208.005], ["M9", 363.954, 52.005], ["M9", 363.954, 56.005],
-  ["M9", 363.954, 60.005], ["M9", 363.954, 64.005], ["M9", 369.954, 52.005], ["M9", 369.954, 56.005],
-  ["M9", 369.954, 60.005], ["M9", 369.954, 64.005], ["M9", 363.954, 148.005], ["M9", 363.954, 152.005],
-  ["M9", 363.954, 156.005], ["M9", 363.954, 160.005], ["M9", 369.954, 148.005], ["M9", 369.954, 152.005],
-  ["M9", 369.954, 156.005], ["M9", 369.954, 160.005], ["M9", 363.954, 244.005], ["M9", 363.954, 248.005],
-  ["M9", 363.954, 252.005], ["M9", 369.954, 244.005], ["M9", 369.954, 248.005], ["M9", 369.954, 252.005],
-  ["M9", 411.954, 4.005], ["M9", 411.954, 8.005], ["M9", 411.954, 12.005], ["M9", 411.954, 16.005],
-  ["M9", 417.954, 4.005], ["M9", 417.954, 8.005], ["M9", 417.954, 12.005], ["M9", 417.954, 16.005],
-  ["M9", 411.954, 100.005], ["M9", 411.954, 104.005], ["M9", 411.954, 108.005], ["M9", 411.954, 112.005],
-  ["M9", 417.954, 100.005], ["M9", 417.954, 104.005], ["M9", 417.954, 108.005], ["M9", 417.954, 112.005],
-  ["M9", 411.954, 196.005], ["M9", 411.954, 200.005], ["M9", 411.954, 204.005], ["M9", 411.954, 208.005],
-  ["M9", 417.954, 196.005], ["M9", 417.954, 200.005], ["M9", 417.954, 204.005], ["M9", 417.954, 208.005],
+  ["M9", 27.954, 25.575], ["M9", 27.954, 29.575], ["M9", 27.954, 33.575], ["M9", 27.954, 37.575],
+  ["M9", 33.954, 25.575], ["M9", 33.954, 29.575], ["M9", 33.954, 33.575], ["M9", 33.954, 37.575],
+  ["M9", 27.954, 121.575], ["M9", 27.954, 125.575], ["M9", 27.954, 129.575], ["M9", 27.954, 133.575],
+  ["M9", 33.954, 121.575], ["M9", 33.954, 125.575], ["M9", 33.954, 129.575], ["M9", 33.954, 133.575],
+  ["M9", 27.954, 217.575], ["M9", 27.954, 221.575], ["M9", 27.954, 225.575], ["M9", 27.954, 229.575],
+  ["M9", 33.954, 217.575], ["M9", 33.954, 221.575], ["M9", 33.954, 225.575], ["M9", 33.954, 229.575],
+  ["M9", 75.954, 73.575], ["M9", 75.954, 77.575], ["M9", 75.954, 81.575], ["M9", 75.954, 85.575],
+  ["M9", 81.954, 73.575], ["M9", 81.954, 77.575], ["M9", 81.954, 81.575], ["M9", 81.954, 85.575],
+  ["M9", 75.954, 169.575], ["M9", 75.954, 173.575], ["M9", 75.954, 177.575], ["M9", 75.954, 181.575],
+  ["M9", 81.954, 169.575], ["M9", 81.954, 173.575], ["M9", 81.954, 177.575], ["M9", 81.954, 181.575],
+  ["M9", 123.954, 25.575], ["M9", 123.954, 29.575], ["M9", 123.954, 33.575], ["M9", 123.954, 37.575],
+  ["M9", 129.954, 25.575], ["M9", 129.954, 29.575], ["M9", 129.954, 33.575], ["M9", 129.954, 37.575],
+  ["M9", 123.954, 121.575], ["M9", 123.954, 125.575], ["M9", 123.954, 129.575], ["M9", 123.954, 133.575],
+  ["M9", 129.954, 121.575], ["M9", 129.954, 125.575], ["M9", 129.954, 129.575], ["M9", 129.954, 133.575],
+  ["M9", 123.954, 217.575], ["M9", 123.954, 221.575], ["M9", 123.954, 225.575], ["M9", 123.954, 229.575],
+  ["M9", 129.954, 217.575], ["M9", 129.954, 221.575], ["M9", 129.954, 225.575], ["M9", 129.954, 229.575],
+  ["M9", 171.954, 73.575], ["M9", 171.954, 77.575], ["M9", 171.954, 81.575], ["M9", 171.954, 85.575],
+  ["M9", 177.954, 73.575], ["M9", 177.954, 77.575], ["M9", 177.954, 81.575], ["M9", 177.954, 85.575],
+  ["M9", 171.954, 169.575], ["M9", 171.954, 173.575], ["M9", 171.954, 177.575], ["M9", 171.954, 181.575],
+  ["M9", 177.954, 169.575], ["M9", 177.954, 173.575], ["M9", 177.954, 177.575], ["M9", 177.954, 181.575],
+  ["M9", 219.954, 25.575], ["M9", 219.954, 29.575], ["M9", 219.954, 33.575], ["M9", 219.954, 37.575],
+  ["M9", 225.954, 25.575], ["M9", 225.954, 29.575], ["M9", 225.954, 33.575], ["M9", 225.954, 37.575],
+  ["M9", 219.954, 121.575], ["M9", 219.954, 125.575], ["M9", 219.954, 129.575], ["M9", 219.954, 133.575],
+  ["M9", 225.954, 121.575], ["M9", 225.954, 125.575], ["M9", 225.954, 129.575], ["M9", 225.954, 133.575],
+  ["M9", 219.954, 217.575], ["M9", 219.954, 221.575], ["M9", 219.954, 225.575], ["M9", 219.954, 229.575],
+  ["M9", 225.954, 217.575], ["M9", 225.954, 221.575], ["M9", 225.954, 225.575], ["M9", 225.954, 229.575],
+  ["M9", 267.954, 73.575], ["M9", 267.954, 77.575], ["M9", 267.954, 81.575], ["M9", 267.954, 85.575],
+  ["M9", 273.954, 73.575], ["M9", 273.954, 77.575], ["M9", 273.954, 81.575], ["M9", 273.954, 85.575],
+  ["M9", 267.954, 169.575], ["M9", 267.954, 173.575], ["M9", 267.954, 177.575], ["M9", 267.954, 181.575],
+  ["M9", 273.954, 169.575], ["M9", 273.954, 173.575], ["M9", 273.954, 177.575], ["M9", 273.954, 181.575],
+  ["M9", 315.954, 25.575], ["M9", 315.954, 29.575], ["M9", 315.954, 33.575], ["M9", 315.954, 37.575],
+  ["M9", 321.954, 25.575], ["M9", 321.954, 29.575], ["M9", 321.954, 33.575], ["M9", 321.954, 37.575],
+  ["M9", 315.954, 121.575], ["M9", 315.954, 125.575], ["M9", 315.954, 129.575], ["M9", 315.954, 133.575],
+  ["M9", 321.954, 121.575], ["M9", 321.954, 125.575], ["M9", 321.954, 129.575], ["M9", 321.954, 133.575],
+  ["M9", 315.954, 217.575], ["M9", 315.954, 221.575], ["M9", 315.954, 225.575], ["M9", 315.954, 229.575],
+  ["M9", 321.954, 217.575], ["M9", 321.954, 221.575], ["M9", 321.954, 225.575], ["M9", 321.954, 229.575],
+  ["M9", 363.954, 73.575], ["M9", 363.954, 77.575], ["M9", 363.954, 81.575], ["M9", 363.954, 85.575],
+  ["M9", 369.954, 73.575], ["M9", 369.954, 77.575], ["M9", 369.954, 81.575], ["M9", 369.954, 85.575],
+  ["M9", 363.954, 169.575], ["M9", 363.954, 173.575], ["M9", 363.954, 177.575], ["M9", 363.954, 181.575],
+  ["M9", 369.954, 169.575], ["M9", 369.954, 173.575], ["M9", 369.954, 177.575], ["M9", 369.954, 181.575],
+  ["M9", 411.954, 25.575], ["M9", 411.954, 29.575], ["M9", 411.954, 33.575], ["M9", 411.954, 37.575],
+  ["M9", 417.954, 25.575], ["M9", 417.954, 29.575], ["M9", 417.954, 33.575], ["M9", 417.954, 37.575],
+  ["M9", 411.954, 121.575], ["M9", 411.954, 125.575], ["M9", 411.954, 129.575], ["M9", 411.954, 133.575],
+  ["M9", 417.954, 121.575], ["M9", 417.954, 125.575], ["M9", 417.954, 129.575], ["M9", 417.954, 133.575],
+  ["M9", 411.954, 217.575], ["M9", 411.954, 221.575], ["M9", 411.954, 225.575], ["M9", 411.954, 229.575],
+  ["M9", 417.954, 217.575], ["M9", 417.954, 221.575], ["M9", 417.954, 225.575], ["M9", 417.954, 229.575]
 ]
 sources.VSS = [
-  ["M9", 24.954, 52.005], ["M9", 24.954, 56.005], ["M9", 24.954, 60.005], ["M9", 24.954, 64.005],
-  ["M9", 30.954, 52.005], ["M9", 30.954, 56.005], ["M9", 30.954, 60.005], ["M9", 30.954, 64.005],
-  ["M9", 24.954, 148.005], ["M9", 24.954, 152.005], ["M9", 24.954, 156.005], ["M9", 24.954, 160.005],
-  ["M9", 30.954, 148.005], ["M9", 30.954, 152.005], ["M9", 30.954, 156.005], ["M9", 30.954, 160.005],
-  ["M9", 24.954, 244.005], ["M9", 24.954, 248.005], ["M9", 24.954, 252.005], ["M9", 24.954, 256.005],
-  ["M9", 30.954, 244.005], ["M9", 30.954, 248.005], ["M9", 30.954, 252.005], ["M9", 30.954, 256.005],
-  ["M9", 72.954, 8.005], ["M9", 72.954, 12.005], ["M9", 72.954, 16.005], ["M9", 78.954, 8.005],
-  ["M9", 78.954, 12.005], ["M9", 78.954, 16.005], ["M9", 72.954, 100.005], ["M9", 72.954, 104.005],
-  ["M9", 72.954, 108.005], ["M9", 72.954, 112.005], ["M9", 78.954, 100.005], ["M9", 78.954, 104.005],
-  ["M9", 78.954, 108.005], ["M9", 78.954, 112.005], ["M9", 72.954, 196.005], ["M9", 72.954, 200.005],
-  ["M9", 72.954, 204.005], ["M9", 72.954, 208.005], ["M9", 78.954, 196.005], ["M9", 78.954, 200.005],
-  ["M9", 78.954, 204.005], ["M9", 78.954, 208.005], ["M9", 120.954, 52.005], ["M9", 120.954, 56.005],
-  ["M9", 120.954, 60.005], ["M9", 120.954, 64.005], ["M9", 126.954, 52.005], ["M9", 126.954, 56.005],
-  ["M9", 126.954, 60.005], ["M9", 126.954, 64.005], ["M9", 120.954, 148.005], ["M9", 120.954, 152.005],
-  ["M9", 120.954, 156.005], ["M9", 120.954, 160.005], ["M9", 126.954, 148.005], ["M9", 126.954, 152.005],
-  ["M9", 126.954, 156.005], ["M9", 126.954, 160.005], ["M9", 120.954, 244.005], ["M9", 120.954, 248.005],
-  ["M9", 120.954, 252.005], ["M9", 120.954, 256.005], ["M9", 126.954, 244.005], ["M9", 126.954, 248.005],
-  ["M9", 126.954, 252.005], ["M9", 126.954, 256.005], ["M9", 168.954, 8.005], ["M9", 168.954, 12.005],
-  ["M9", 168.954, 16.005], ["M9", 174.954, 8.005], ["M9", 174.954, 12.005], ["M9", 174.954, 16.005],
-  ["M9", 168.954, 100.005], ["M9", 168.954, 104.005], ["M9", 168.954, 108.005], ["M9", 168.954, 112.005],
-  ["M9", 174.954, 100.005], ["M9", 174.954, 104.005], ["M9", 174.954, 108.005], ["M9", 174.954, 112.005],
-  ["M9", 168.954, 196.005], ["M9", 168.954, 200.005], ["M9", 168.954, 204.005], ["M9", 168.954, 208.005],
-  ["M9", 174.954, 196.005], ["M9", 174.954, 200.005], ["M9", 174.954, 204.005], ["M9", 174.954, 208.005],
-  ["M9", 216.954, 52.005], ["M9", 216.954, 56.005], ["M9", 216.954, 60.005], ["M9", 216.954, 64.005],
-  ["M9", 222.954, 52.005], ["M9", 222.954, 56.005], ["M9", 222.954, 60.005], ["M9", 222.954, 64.005],
-  ["M9", 216.954, 148.005], ["M9", 216.954, 152.005], ["M9", 216.954, 156.005], ["M9", 216.954, 160.005],
-  ["M9", 222.954, 148.005], ["M9", 222.954, 152.005], ["M9", 222.954, 156.005], ["M9", 222.954, 160.005],
-  ["M9", 216.954, 244.005], ["M9", 216.954, 248.005], ["M9", 216.954, 252.005], ["M9", 216.954, 256.005],
-  ["M9", 222.954, 244.005], ["M9", 222.954, 248.005], ["M9", 222.954, 252.005], ["M9", 222.954, 256.005],
-  ["M9", 264.954, 8.005], ["M9", 264.954, 12.005], ["M9", 264.954, 16.005], ["M9", 270.954, 8.005],
-  ["M9", 270.954, 12.005], ["M9", 270.954, 16.005], ["M9", 264.954, 100.005], ["M9", 264.954, 104.005],
-  ["M9", 264.954, 108.005], ["M9", 264.954, 112.005], ["M9", 270.954, 100.005], ["M9", 270.954, 104.005],
-  ["M9", 270.954, 108.005], ["M9", 270.954, 112.005], ["M9", 264.954, 196.005], ["M9", 264.954, 200.005],
-  ["M9", 264.954, 204.005], ["M9", 264.954, 208.005], ["M9", 270.954, 196.005], ["M9", 270.954, 200.005],
-  ["M9", 270.954, 204.005], ["M9", 270.954, 208.005], ["M9", 312.954, 52.005], ["M9", 312.954, 56.005],
-  ["M9", 312.954, 60.005], ["M9", 312.954, 64.005], ["M9", 318.954, 52.005], ["M9", 318.954, 56.005],
-  ["M9", 318.954, 60.005], ["M9", 318.954, 64.005], ["M9", 312.954, 148.005], ["M9", 312.954, 152.005],
-  ["M9", 312.954, 156.005], ["M9", 312.954, 160.005], ["M9", 318.954, 148.005], ["M9", 318.954, 152.005],
-  ["M9", 318.954, 156.005], ["M9", 318.954, 160.005], ["M9", 312.954, 244.005], ["M9", 312.954, 248.005],
-  ["M9", 312.954, 252.005], ["M9", 312.954, 256.005], ["M9", 318.954, 244.005], ["M9", 318.954, 248.005],
-  ["M9", 318.954, 252.005], ["M9", 318.954, 256.005], ["M9", 360.954, 8.005], ["M9", 360.954, 12.005],
-  ["M9", 360.954, 16.005], ["M9", 366.954, 8.005], ["M9", 366.954, 12.005], ["M9", 366.954, 16.005],
-  ["M9", 360.954, 100.005], ["M9", 360.954, 104.005], ["M9", 360.954, 108.005], ["M9", 360.954, 112.005],
-  ["M9", 366.954, 100.005], ["M9", 366.954, 104.005], ["M9", 366.954, 108.005], ["M9", 366.954, 112.005],
-  ["M9", 360.954, 196.005], ["M9", 360.954, 200.005], ["M9", 360.954, 204.005], ["M9", 360.954, 208.005],
-  ["M9", 366.954, 196.005], ["M9", 366.954, 200.005], ["M9", 366.954, 204.005], ["M9", 366.954, 208.005],
-  ["M9", 408.954, 52.005], ["M9", 408.954, 56.005], ["M9", 408.954, 60.005], ["M9", 408.954, 64.005],
-  ["M9", 414.954, 52.005], ["M9", 414.954, 56.005], ["M9", 414.954, 60.005], ["M9", 414.954, 64.005],
-  ["M9", 408.954, 148.005], ["M9", 408.954, 152.005], ["M9", 408.954, 156.005], ["M9", 408.954, 160.005],
-  ["M9", 414.954, 148.005], ["M9", 414.954, 152.005], ["M9", 414.954, 156.005], ["M9", 414.954, 160.005],
-  ["M9", 408.954, 244.005], ["M9", 408.954, 248.005], ["M9", 408.954, 252.005], ["M9", 408.954, 256.005],
-  ["M9", 414.954, 244.005], ["M9", 414.954, 248.005], ["M9", 414.954, 252.005], ["M9", 414.954, 256.005],
+  ["M9", 24.954, 73.575], ["M9", 24.954, 77.575], ["M9", 24.954, 81.575], ["M9", 24.954, 85.575],
+  ["M9", 30.954, 73.575], ["M9", 30.954, 77.575], ["M9", 30.954, 81.575], ["M9", 30.954, 85.575],
+  ["M9", 24.954, 169.575], ["M9", 24.954, 173.575], ["M9", 24.954, 177.575], ["M9", 24.954, 181.575],
+  ["M9", 30.954, 169.575], ["M9", 30.954, 173.575], ["M9", 30.954, 177.575], ["M9", 30.954, 181.575],
+  ["M9", 72.954, 25.575], ["M9", 72.954, 29.575], ["M9", 72.954, 33.575], ["M9", 72.954, 37.575],
+  ["M9", 78.954, 25.575], ["M9", 78.954, 29.575], ["M9", 78.954, 33.575], ["M9", 78.954, 37.575],
+  ["M9", 72.954, 121.575], ["M9", 72.954, 125.575], ["M9", 72.954, 129.575], ["M9", 72.954, 133.575],
+  ["M9", 78.954, 121.575], ["M9", 78.954, 125.575], ["M9", 78.954, 129.575], ["M9", 78.954, 133.575],
+  ["M9", 72.954, 217.575], ["M9", 72.954, 221.575], ["M9", 72.954, 225.575], ["M9", 72.954, 229.575],
+  ["M9", 78.954, 217.575], ["M9", 78.954, 221.575], ["M9", 78.954, 225.575], ["M9", 78.954, 229.575],
+  ["M9", 120.954, 73.575], ["M9", 120.954, 77.575], ["M9", 120.954, 81.575], ["M9", 120.954, 85.575],
+  ["M9", 126.954, 73.575], ["M9", 126.954, 77.575], ["M9", 126.954, 81.575], ["M9", 126.954, 85.575],
+  ["M9", 120.954, 169.575], ["M9", 120.954, 173.575], ["M9", 120.954, 177.575], ["M9", 120.954, 181.575],
+  ["M9", 126.954, 169.575], ["M9", 126.954, 173.575], ["M9", 126.954, 177.575], ["M9", 126.954, 181.575],
+  ["M9", 168.954, 25.575], ["M9", 168.954, 29.575], ["M9", 168.954, 33.575], ["M9", 168.954, 37.575],
+  ["M9", 174.954, 25.575], ["M9", 174.954, 29.575], ["M9", 174.954, 33.575], ["M9", 174.954, 37.575],
+  ["M9", 168.954, 121.575], ["M9", 168.954, 125.575], ["M9", 168.954, 129.575], ["M9", 168.954, 133.575],
+  ["M9", 174.954, 121.575], ["M9", 174.954, 125.575], ["M9", 174.954, 129.575], ["M9", 174.954, 133.575],
+  ["M9", 168.954, 217.575], ["M9", 168.954, 221.575], ["M9", 168.954, 225.575], ["M9", 168.954, 229.575],
+  ["M9", 174.954, 217.575], ["M9", 174.954, 221.575], ["M9", 174.954, 225.575], ["M9", 174.954, 229.575],
+  ["M9", 216.954, 73.575], ["M9", 216.954, 77.575], ["M9", 216.954, 81.575], ["M9", 216.954, 85.575],
+  ["M9", 222.954, 73.575], ["M9", 222.954, 77.575], ["M9", 222.954, 81.575], ["M9", 222.954, 85.575],
+  ["M9", 216.954, 169.575], ["M9", 216.954, 173.575], ["M9", 216.954, 177.575], ["M9", 216.954, 181.575],
+  ["M9", 222.954, 169.575], ["M9", 222.954, 173.575], ["M9", 222.954, 177.575], ["M9", 222.954, 181.575],
+  ["M9", 264.954, 25.575], ["M9", 264.954, 29.575], ["M9", 264.954, 33.575], ["M9", 264.954, 37.575],
+  ["M9", 270.954, 25.575], ["M9", 270.954, 29.575], ["M9", 270.954, 33.575], ["M9", 270.954, 37.575],
+  ["M9", 264.954, 121.575], ["M9", 264.954, 125.575], ["M9", 264.954, 129.575], ["M9", 264.954, 133.575],
+  ["M9", 270.954, 121.575], ["M9", 270.954, 125.575], ["M9", 270.954, 129.575], ["M9", 270.954, 133.575],
+  ["M9", 264.954, 217.575], ["M9", 264.954, 221.575], ["M9", 264.954, 225.575], ["M9", 264.954, 229.575],
+  ["M9", 270.954, 217.575], ["M9", 270.954, 221.575], ["M9", 270.954, 225.575], ["M9", 270.954, 229.575],
+  ["M9", 312.954, 73.575], ["M9", 312.954, 77.575], ["M9", 312.954, 81.575], ["M9", 312.954, 85.575],
+  ["M9", 318.954, 73.575], ["M9", 318.954, 77.575], ["M9", 318.954, 81.575], ["M9", 318.954, 85.575],
+  ["M9", 312.954, 169.575], ["M9", 312.954, 173.575], ["M9", 312.954, 177.575], ["M9", 312.954, 181.575],
+  ["M9", 318.954, 169.575], ["M9", 318.954, 173.575], ["M9", 318.954, 177.575], ["M9", 318.954, 181.575],
+  ["M9", 360.954, 25.575], ["M9", 360.954, 29.575], ["M9", 360.954, 33.575], ["M9", 360.954, 37.575],
+  ["M9", 366.954, 25.575], ["M9", 366.954, 29.575], ["M9", 366.954, 33.575], ["M9", 366.954, 37.575],
+  ["M9", 360.954, 121.575], ["M9", 360.954, 125.575], ["M9", 360.954, 129.575], ["M9", 360.954, 133.575],
+  ["M9", 366.954, 121.575], ["M9", 366.954, 125.575], ["M9", 366.954, 129.575], ["M9", 366.954, 133.575],
+  ["M9", 360.954, 217.575], ["M9", 360.954, 221.575], ["M9", 360.954, 225.575], ["M9", 360.954, 229.575],
+  ["M9", 366.954, 217.575], ["M9", 366.954, 221.575], ["M9", 366.954, 225.575], ["M9", 366.954, 229.575],
+  ["M9", 408.954, 73.575], ["M9", 408.954, 77.575], ["M9", 408.954, 81.575], ["M9", 408.954, 85.575],
+  ["M9", 414.954, 73.575], ["M9", 414.954, 77.575], ["M9", 414.954, 81.575], ["M9", 414.954, 85.575],
+  ["M9", 408.954, 169.575], ["M9", 408.954, 173.575], ["M9", 408.954, 177.575], ["M9", 408.954, 181.575],
+  ["M9", 414.954, 169.575], ["M9", 414.954, 173.575], ["M9", 414.954, 177.575], ["M9", 414.954, 181.575]
 ]
 
 # Crossings
