@@ -64,6 +64,7 @@ run                               level           stage reached      WNS (ps)  T
 ``t-route-band-34c``              top             ECO, GDS           +47.1     0          +4.6     2,284      0     57,643          hold in the ECO alone; 8,434 hold cells (final)
 ``p-signoff-whole-4``             partition       sign-off, whole                                                                   27 pass; gatesim fails on a bench baseline fault
 ``p-signoff-whole-5``             partition       sign-off, whole    +16.1     0          +13.9               0                     SIGNOFF PASS, 28 checks, outline goal met
+``t-signoff-whole-3``             top             sign-off, whole    +49.4     0          +4.6                0     55,990 placed   27 pass; ir stopped on stale feed points; goals open
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

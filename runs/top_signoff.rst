@@ -170,16 +170,17 @@ The third whole run (``t-signoff-whole-3``, ``-j 14 --record``, 4,068 s, alone o
 
 The IR check could not run, because the configuration still gave the feed points of the old die, whose bump grid had six rows from y = 10 um. The new die is 4.9 um lower and its grid stage puts five rows at y = 31.575 + 48 j um, 184 points on VDD and 176 on VSS. The configuration now takes those points from the grid stage's ``power_sources.toml``, and the IR check was run again alone (``t-signoff-ir-3``, below). The goals check is open on the two listed items: 56% of column slots against 80%, and 113,008 um² of die against 110,000.
 
-========================== ==================== ====================
+========================== ====================== ======================
 figure                     ``t-signoff-whole-2``  ``t-signoff-whole-3``
-========================== ==================== ====================
-setup slack                +36.6 ps             +49.4 ps
-hold slack                 +5.8 ps              +4.6 ps
-clock slew, TT             33.7 ps              34.2 ps
-port skew, SS              34.3 ps              39.1 ps
-clock latency, SS          not recorded         412.1 ps
-power, block, TT           198.3 mW             198.1 mW
-die area                   115,160 um²          113,008 um²
-placed cells, top          not recorded         55,990
-mutants                    28 of 30, 20 of 20   29 of 30, 20 of 20
-========================== ==================== ====================
+========================== ====================== ======================
+setup slack                +36.6 ps               +49.4 ps
+hold slack                 +5.8 ps                +4.6 ps
+clock slew, TT             33.7 ps                34.2 ps
+port skew, SS              34.3 ps                39.1 ps
+clock latency, SS          not recorded           412.1 ps
+power, block, TT           198.3 mW               198.1 mW
+die area                   115,160 um²            113,008 um²
+placed cells, top          not recorded           55,990
+mutants                    28 of 30, 20 of 20     29 of 30, 20 of 20
+========================== ====================== ======================
+                       
