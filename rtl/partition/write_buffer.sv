@@ -223,7 +223,7 @@ module write_buffer (
 
 `ifndef SYNTHESIS
   // The checks start once a reset has been seen, because the registers power up in any state.
-  logic reset_seen = 1'b0;
+  logic reset_seen; initial reset_seen = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
