@@ -293,8 +293,11 @@ include scripts/reports.mk
 # Sign-off of every level
 # Both levels are rebuilt to GDS and their hand-off views, the sign-off command judges each in turn,
 # and the project's own checks follow on the final netlists. Every part runs, and the target fails
-# when any part fails.
-SIGNOFF_DIR := $(BUILD)/signoff_release
+# when any part fails. The runs go to the sign-off command's own folders, where the top's levels
+# check reads the partition's verdict. SIGNOFF_FLAGS passes options to both runs, such as
+# -j 14 --release for a release.
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan check-utilization check-vt equivalence reset-xcheck \
                   reset-xcheck-partition-netlist reset-xcheck-top-netlist scan-shift-partition scan-shift-top \
                   memory-bist flat-timing idle-power-partition idle-power-top
@@ -303,8 +306,9 @@ SIGNOFF_CHECKS := check-floorplan check-utilization check-vt equivalence reset-x
 signoff:
 	$(MAKE) handoff-partition handoff-top
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_DIR)/$(PARTITION) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(PARTITION) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) ir-maps-partition IR_RESULTS=$(SIGNOFF_DIR)/$(PARTITION) || status=1; \
 	$(MAKE) ir-maps-top IR_TOP_RESULTS=$(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
