@@ -17,10 +17,6 @@ set band_height      16.0
 # The band's obstructions stop this short of the north edge, where the router reaches the pins.
 set band_pin_reach   1.0
 set band_layers      {M4 M6}
-# In the band the abstract gives M5 as drawn as well (supply straps and the pins' own wires down
-# from the north edge), so that the top can reach M4 there through V4 and V5. With M5 blocked, the
-# top reached the band's M4 only from the channels and overflowed the north strip.
-set band_abstract_layers {M4 M5 M6}
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 

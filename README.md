@@ -53,7 +53,6 @@ Weaknesses found and not yet answered:
 - a `clk` reset alone loses each rank's refresh debt, so the DRAM can pass the postponement or pull-in limit by up to that debt unless it is re-initialized (integration notes);
 - the testbench's DRAM model closed a bank after a RD with auto-precharge without waiting out the write recovery of an earlier WR, which the interface now states and the RTL always did; the model was corrected, and the case that showed it (an ordering round whose random draws put it there) is not among the bench's runs;
 - the partition still extracts with the router's own extractor, which read the top's wires with 9.6% more capacitance than sign-off's; the partition's flow and sign-off slacks agree within a few ps, but the cause was not measured there;
-- the partition's setting `band_abstract_layers` is no longer read; it stays in this commit because any change to the partition's settings rebuilds it, and the signed-off GDS would then differ from the one in the hand-off by its time stamp.
 
 ## Using the repository
 
