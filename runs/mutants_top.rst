@@ -36,7 +36,7 @@ Checks for mutants 12 and 21
 
 The bench now judges every read of a write-buffer macro. The SRAM models count the reads of each instance, and the bench finds the sixteen write-buffer macros by their instance names. A functional read is requested by ``dfi_command`` for the beats of a WR burst, so its data leaves on the subchannel's DFI pins two cycles later, after the partition's write data register and the top's port register. A read that has no ``wrdata_en`` beat two cycles later fails the run, unless it falls in a memory BIST session of the bench. In a session each write-buffer macro must take exactly 768 such reads, which are the five read elements of March C- and the masked read pass over 128 words each. Reads just before a reset are not judged, because the reset drops their beats.
 
-The sign-off design check does not let the bench reach inside the design. A first version bound the checks into the macro model and into ``write_buffer``, and the check reported both binds as places where the bench reaches inside. The free-line rule is therefore an assertion in ``write_buffer.sv``, guarded like the top's other RTL assertions, and it holds ``alloc_available`` at 1 from the first reset on in every run on the RTL. A new write entry takes ``alloc_line`` without looking at ``alloc_available``, so with no free line it would be handed a line that is still in use. Mutants are simulated without assertions, so mutant 12 remains a survivor, and the assertion now shows in every bench run that its state is not reached.
+The sign-off design check does not let the bench reach inside the design. A first version bound the checks into the macro model and into ``write_buffer``, and the check reported both binds as places where the bench reaches inside. The free-line rule is therefore an assertion in the RTL, guarded like the top's other RTL assertions, and it holds ``alloc_available`` at 1 from the first reset on in every run on the RTL. It first stood in ``write_buffer.sv``, where the buffer's own unit test, which fills all 64 lines on purpose to check that no line is then offered, fired it; it now stands in ``subchannel_scheduler.sv``, around the write buffer's instance, where the write queue holds fewer entries than the buffer has lines. A new write entry takes ``alloc_line`` without looking at ``alloc_available``, so with no free line it would be handed a line that is still in use. Mutants are simulated without assertions, so mutant 12 remains a survivor, and the assertion now shows in every bench run that its state is not reached.
 
 Each check was seen to fail on a bad input:
 

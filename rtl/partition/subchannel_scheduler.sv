@@ -908,4 +908,23 @@ module subchannel_scheduler
     end
   end
 
+`ifndef SYNTHESIS
+  // A new write entry takes alloc_line without looking at alloc_available, so
+  // the write buffer must never run out of free lines while the partition runs.
+  // The buffer alone may fill up (its unit test does so); here the write queue
+  // holds fewer entries than the buffer has lines. The check starts once a
+  // reset has been seen, because the registers power up in any state.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
+  always @(posedge gated_clk) begin
+    if (!rst_pipe_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  free_line_available: assert property (@(posedge gated_clk) disable iff (!rst_pipe_n || !reset_seen)
+                                        alloc_available);
+`endif
+
 endmodule

@@ -221,19 +221,4 @@ module write_buffer (
     end
   end
 
-`ifndef SYNTHESIS
-  // The checks start once a reset has been seen, because the registers power up in any state.
-  logic reset_seen; initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  // A new write entry takes alloc_line without looking at alloc_available, so
-  // the buffer must never run out of free lines.
-  free_line_available: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) alloc_available);
-`endif
-
 endmodule
