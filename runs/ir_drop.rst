@@ -109,6 +109,30 @@ the top's grid, which the map shows at the partition's centre. The earlier top f
 left out the partitions' current and is superseded. These figures rest on the macros' abstract
 views and are estimates.
 
+Top on the routing-band layout
+------------------------------
+
+The top of the routing-band layout (run ``t-route-band-34c``: die 442.908 x 255.150 um, five bump
+rows, 184 feed points on VDD and 176 on VSS) was judged by the IR check alone (``t-signoff-ir-4``,
+``signoff run ... --only ir --record -j 7``, 1,927 s), after a first such run (``t-signoff-ir-3``)
+was stopped unfinished with its session. Its log gives 1.98e-01 W in all, each partition drawing
+the power of its own whole run. It passed both rails, and the maps above are drawn from it:
+
+====== ============= ========= ==============================================
+rail   worst drop    share     worst node
+====== ============= ========= ==============================================
+VDD    9.373 mV      1.339%    388.1, 111.7 um, partition 3's supply pins
+VSS    12.311 mV     1.759%    50.3, 234.9 um, a hold cell (``hold55544``) at
+                               the south edge of the west tracker macro
+====== ============= ========= ==============================================
+
+Both rails stay under the top's share of 1.8%, VSS by 0.04 points. The VSS drop rose from 1.399%
+on the previous outline (39 um north strip, six bump rows); the cause was not measured. The map
+shows the worst nodes in the north strip along the south edge of the west tracker macro, which
+draws its fixed power through its abstract view. With the partition's own 0.252%, the block's VSS
+drop at the workload is about 2.01%, and 2.51% at 1.25 times that power, under the 3% of the
+specification. These figures are estimates.
+
 Not yet done
 ------------
 

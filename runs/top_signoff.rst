@@ -168,7 +168,7 @@ The third whole run (``t-signoff-whole-3``, ``-j 14 --record``, 4,068 s, alone o
          error drop/VDD: power.sources: ['M9', 27.954, 4.005] lies on no wire of VDD
    SIGNOFF FAIL bannerstone_sch (not signed off): 27 passed; failed: ir; open: goals
 
-The IR check could not run, because the configuration still gave the feed points of the old die, whose bump grid had six rows from y = 10 um. The new die is 4.9 um lower and its grid stage puts five rows at y = 31.575 + 48 j um, 184 points on VDD and 176 on VSS. The configuration now takes those points from the grid stage's ``power_sources.toml``, and the IR check was run again alone (``t-signoff-ir-3``, below). The goals check is open on the two listed items: 56% of column slots against 80%, and 113,008 um² of die against 110,000.
+The IR check could not run, because the configuration still gave the feed points of the old die, whose bump grid had six rows from y = 10 um. The new die is 4.9 um lower and its grid stage puts five rows at y = 31.575 + 48 j um, 184 points on VDD and 176 on VSS. The configuration now takes those points from the grid stage's ``power_sources.toml``, and the IR check was run again alone: a first run (``t-signoff-ir-3``) was stopped unfinished with its session, and the second (``t-signoff-ir-4``) passed both rails, 1.339% on VDD and 1.759% on VSS against the top's share of 1.8% (run record Static IR drop). The goals check is open on the two listed items: 56% of column slots against 80%, and 113,008 um² of die against 110,000.
 
 ========================== ====================== ======================
 figure                     ``t-signoff-whole-2``  ``t-signoff-whole-3``
