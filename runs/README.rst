@@ -65,6 +65,8 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-whole-4``             partition       sign-off, whole                                                                   27 pass; gatesim fails on a bench baseline fault
 ``p-signoff-whole-5``             partition       sign-off, whole    +16.1     0          +13.9               0                     SIGNOFF PASS, 28 checks, outline goal met
 ``t-signoff-whole-3``             top             sign-off, whole    +49.4     0          +4.6                0     55,990 placed   27 pass; ir stopped on stale feed points; goals open
+``t-signoff-ir-3``                top             sign-off ir                                                                       stopped unfinished with its session
+``t-signoff-ir-4``                top             sign-off ir                                                                       1.339% VDD, 1.759% VSS on the final top; both pass
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
