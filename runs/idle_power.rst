@@ -121,3 +121,24 @@ The idle window is the same 4,500 cycles as the partition's, and the workload wi
 figures above (1.625 mW idle, 28.977 mW at full load), the four partitions draw about 6.5 mW of the
 idle 17.8 mW, and the top's own strips about 11.3 mW. That split is an inference from the partition's own run, not a measurement of the top's parts. All
 figures rest on the macros' abstract views and are estimates.
+
+Release 1.0
+-----------
+
+``make signoff`` of the release (run record Release 1.0) ran both reports again on the final
+databases of the routing-band layout: the partition of run ``p-route-band16`` and the top of run
+``t-route-band-34c``, each with its extracted SPEF.
+
+Partition (``p-idle-power-release``):
+
+=========== ============ =============== ========== =========== ================
+window      sequential   combinational   clock      cells       ratio
+=========== ============ =============== ========== =========== ================
+idle        0.956 mW     0.038 mW        0.605 mW   1.598 mW    5.54%
+workload    17.167 mW    4.018 mW        7.669 mW   28.854 mW
+=========== ============ =============== ========== =========== ================
+
+::
+
+    idle_ratio_pct 5.54
+    IDLE POWER subchannel_scheduler: PASS

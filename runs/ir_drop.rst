@@ -1,5 +1,5 @@
-Static IR drop of the partition
-===============================
+Static IR drop
+==============
 
 The sign-off command's ir check of the routed partition (run of the full partition sign-off) solves each rail from the partition's supply pins at the power of the sustained workload, 42.0 mW with the four write-buffer macros at 3.5 mW each, at the typical corner (0.70 V). It writes the voltage of every node, and ``scripts/ir_map.py`` draws one map per rail from those files:
 

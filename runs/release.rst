@@ -1,0 +1,80 @@
+Release 1.0
+===========
+
+What was run
+------------
+
+- Commit ``917e852`` was cloned into an empty folder with an empty build folder, and ``make signoff SIGNOFF_FLAGS="-j 14 --release"`` was started there. It rebuilt both levels from the RTL to GDS and their hand-off views, and began the partition's sign-off run. That checkout could not reach the lock that the sign-off command compares the limits against, so its lock check read N/A; the run was stopped there, in its fifth minute of sign-off.
+- A second clone of the same commit, where the lock is reachable, took over the same build folder, and ``make signoff SIGNOFF_FLAGS="-j 14 --release"`` ran again from it. Since stages follow content, it rebuilt only what the new checkout's file dates asked for: the hand-off Liberty views of both levels (bit for bit the same as before) and the two GDS merges. It then ran the sign-off command with ``--release`` on the partition and on the top, the IR maps of both levels, and the project's own checks on the final netlists.
+
+The clean rebuild reproduced the stage-by-stage build of the same design bit for bit: the partition's final DEF and netlist, its abstract and its timing views at SS and FF, and the top's final DEF and netlist are the same files as those of runs ``p-route-band16`` and ``t-route-band-34c``; the top's SPEF differs only in its date line.
+
+The first checkout's build began at 22:49: the partition was synthesized, laid out and streamed by 22:55, the top by 23:10 (its detailed route took eight minutes), and the hand-off views and GDS merges followed. In the second ``make signoff`` the views and merges were remade by 23:23. The partition's sign-off run ended at 00:38, the top's at 01:57, and the project's checks followed.
+
+Sign-off runs
+-------------
+
+Partition, ``p-signoff-release`` (``signoff run signoff/subchannel_scheduler.toml -j 14 --release``):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, ``t-signoff-release`` (``signoff run signoff/bannerstone_sch.toml -j 14 --release``):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  goals        0 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF FAIL bannerstone_sch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The top's goals are the two items of the pending list, ``bench_column_slot_pct`` (56, at least 80) and ``die_area_um2`` (113,008, at most 110,000). A release run lets nothing stay open, so they fail it. Every other check passed at both levels, and the record check found every recorded figure within its bound of the whole runs ``p-signoff-whole-5`` and ``t-signoff-whole-3``.
+
+================================ ===================== =====================
+figure                           partition             top
+================================ ===================== =====================
+worst setup, SS                  +16.1 ps              +49.4 ps
+worst hold, FF                   +13.9 ps              +4.6 ps
+clock slew, TT                   36.9 ps               34.2 ps
+port skew, SS                    18.0 ps               39.1 ps
+power at the workload, TT        42.18 mW              198.1 mW (whole block)
+IR drop VDD, VSS                 0.256%, 0.252%        1.339%, 1.759%
+die                              22,840 um²            113,008 um²
+mutants                          28 of 30, 19 of 20    29 of 30, 20 of 20
+cells at sign-off                                      328,574 over both levels
+================================ ===================== =====================
+
+Power and IR drop rest on the SRAM macros' abstract views and are estimates. The IR maps that ``make signoff`` drew from these runs are the ones committed; they are the same as those of ``t-signoff-ir-4`` and ``p-signoff-whole-5``.
+
+Project checks
+--------------
+
+In the same ``make signoff``, on the final netlists and databases:
+
+- floorplan: the partition passes (70.2% of its rows, 16 chains of 857 to 858 flip-flops); the top fails on utilization alone, 60.3% flat against 62%, which ``check_floorplan_top`` lists;
+- utilization: the partition passes, the top fails as above (channels 3.05 um);
+- Vt mix: SLVT 2.2% of the partition's cells and 3.0% of the top's own, against 35%;
+- equivalence: both levels' routed netlists proved against their RTL, and each layout netlist against its last synthesized one;
+- four-state reset check: the RTL and both levels' routed netlists, no unknown control output over 600 cycles after reset;
+- scan shift: 16 partition chains of 858 cycles at most, 17 top chains of 4,321 at most, on the routed netlists;
+- memory BIST: from APB, from the pin and with a planted macro fault, on both levels' routed netlists, 2,568 cycles from the ports' closing;
+- flat timing: worst setup +14.7 ps at SS and worst hold +6.1 ps at FF across the partitions' pins;
+- idle power: the partition's cells draw 5.54% of full load when idle (run record Idle power).
+
+CI
+--
+
+A run of ``.ci/run`` on a clean checkout of commit ``3a61c62`` (documents and tests after the release) passed 15 steps, with the top's floorplan check failing as listed, in about 31 minutes on 15 cores: the layout lane took about 27 minutes, now that the partition's early checks run beside the top's flow, and the two function lanes (the sign-off command's lock, design, bench and coverage checks at three cores each) about 28 minutes each after the first three minutes of views and unit tests.

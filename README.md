@@ -4,55 +4,60 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: not signed off.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations. The partition is signed off: its fifth whole sign-off run (`p-signoff-whole-5`) gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them. The top's third whole run (`t-signoff-whole-3`) passed 27 checks, among them slack in both modes at every corner, clocks, DRC, LVS, gate-level runs, mutants, power and levels; its goals check is open on the two listed items, and its IR check could not run, because the configuration still gave the old die's bump feed points (`runs/top_signoff.rst`). The items still open at the top are listed in `signoff/pending`: the sustained workload's share of column slots and the top's outline goal with its utilization. All figures come from the design of commit e832065 (partition run `p-route-band16`, top run `t-route-band-34c`), in the runs that `runs/README.rst` names; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. Both levels were rebuilt in one build folder stage by stage, not from a clean checkout with `make signoff`.
+**Status: release 1.0 (commit 917e852); the partition is signed off, the top is not.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout rebuilds them bit for bit with `make signoff`. In the release runs of that commit (`signoff run --release`, run record Release 1.0) the partition gave SIGNOFF PASS with all 29 checks that apply, its outline goal among them (`p-signoff-release`). The top (`t-signoff-release`) passed 29 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and failed only goals, on its two items listed in `signoff/pending`: the sustained workload's share of column slots and the top's outline. The project's floorplan and utilization checks fail on the top's utilization, listed with the outline. Every figure below comes from those runs and from the project's checks in the same `make signoff`, on the design of commit 917e852 (the same layout as runs `p-route-band16` and `t-route-band-34c`); every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | sign-off slack check passes in both modes at SS, TT and FF (36 of 36 items), worst setup +16.1 ps, worst hold +13.9 ps; flow after ECO: setup +14.7 ps, hold +14.3 ps at FF | `p-signoff-whole-5` |
-| core clock, top | as above | sign-off slack check passes in both modes at SS, TT and FF (42 of 42 items), worst setup +49.4 ps, worst hold +4.6 ps; flow after ECO: setup +47.1 ps, hold +4.6 ps at FF | `t-signoff-whole-3` |
-| flat timing across the partitions' pins | as above | worst setup +14.7 ps at SS, worst hold +6.1 ps at FF | `flat-timing` on `t-route-band-34c` |
-| scan shift | 10 ns | both levels pass in shift mode at sign-off | `p-signoff-whole-5`, `t-signoff-whole-3` |
+| core clock, partition | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | sign-off slack check passes in both modes at SS, TT and FF (36 of 36 items), worst setup +16.1 ps, worst hold +13.9 ps; flow after ECO: setup +14.7 ps, hold +14.3 ps at FF | `p-signoff-release` |
+| core clock, top | as above | sign-off slack check passes in both modes at SS, TT and FF (42 of 42 items), worst setup +49.4 ps, worst hold +4.6 ps; flow after ECO: setup +47.1 ps, hold +4.6 ps at FF | `t-signoff-release` |
+| flat timing across the partitions' pins | as above | worst setup +14.7 ps at SS, worst hold +6.1 ps at FF | `flat-timing` in the release's `make signoff` |
+| scan shift | 10 ns | both levels pass in shift mode at sign-off | `p-signoff-release`, `t-signoff-release` |
 | request to ACT, idle subchannel | at most 8 cycles | 8 cycles | testbench `latency` |
 | column slots, sustained workload | at least 80% | 56% (best trial 63%, not in the design) | run record Throughput |
-| partition size | about 72,000 cells | 84,782 routed | `p-route-band16` |
-| top size | about 35,000 cells | 57,643 routed, 8,434 of them hold cells | `t-route-band-34c` |
-| outline goals | partition at most 23,600 um², top at most 110,000 um² | partition 22,840 um²; top 113,008 um² (missed, listed) | sign-off goals |
-| utilization at placement | partition at least 63%, top at least 62% counted flat | partition 70.2% of its rows (65.1% of its core); top 60.3% flat (missed, listed) | `check-utilization` |
+| partition size | about 72,000 cells | 84,782 routed | `p-route-band16` (the release's layout) |
+| top size | about 35,000 cells | 57,643 routed, 8,434 of them hold cells; 328,574 cells over both levels at sign-off | `t-route-band-34c` (the release's layout), `t-signoff-release` |
+| outline goals | partition at most 23,600 um², top at most 110,000 um² | partition 22,840 um²; top 113,008 um² (missed, listed) | `p-signoff-release`, `t-signoff-release` |
+| utilization at placement | partition at least 63%, top at least 62% counted flat | partition 70.2% of its rows (65.1% of its core); top 60.3% flat (missed, listed) | `check-utilization` in the release's `make signoff` |
 | channels | at most 10 um | 3.05 um; west strip 2.2 um, north strip 34 um over a 16 um routing band | `check-utilization` |
 | SLVT share | at most 35% of cells | routed: partition 1.9%, top 6.1% | flow figures |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 supply | as specified | sign-off routing check |
-| static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS (estimates); top: not read on the final layout, see sign-off below | `p-signoff-whole-5`, `t-signoff-whole-3` |
+| static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 1.339% VDD, 1.759% VSS (estimates; maps in run record Static IR drop) | `p-signoff-release`, `t-signoff-release` |
 | idle standard-cell power | at most 15% of full load | not measured on the final databases; on the previous ones partition 5.61%, top with its partitions 12.35% (estimates) | `p-idle-power-3`, `t-idle-power-1` |
-| power at the workload | plan: about 230 mW | 198.1 mW for the whole block at TT, of which 174.7 mW in the partitions and trackers (estimate) | `t-signoff-whole-3` |
-| equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` |
+| power at the workload | plan: about 230 mW | 198.1 mW for the whole block at TT, of which 174.7 mW in the partitions and trackers (estimate); partition alone 42.18 mW | `t-signoff-release`, `p-signoff-release` |
+| equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` in the release's `make signoff` |
 | scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
 | reset check | no control output unknown after reset | both levels' routed netlists pass | `reset-xcheck-*-netlist` |
 | memory BIST on the final netlist | all 18 macros, started from APB and from the pin | both levels' routed netlists pass from APB, from the pin and with a planted macro fault; 2,568 cycles | `memory-bist` |
-| mutants | 26 of 30, 14 of 20 in control | both levels pass at sign-off; top: 29 of 30 and 20 of 20 | `p-signoff-whole-5`, `t-signoff-whole-3` |
+| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | `p-signoff-release`, `t-signoff-release` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the partition's routing band for the top's buses; hold repair on the extraction that sign-off makes, which halved the top's hold cells (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; `make signoff`.
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the partition's routing band for the top's buses; hold repair on the extraction that sign-off makes, which halved the top's hold cells (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`, which reproduced the stage-by-stage layout bit for bit; the release runs (run record Release 1.0).
 
-Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-5`, `runs/partition_signoff.rst`). At the top (`t-signoff-whole-3`, `runs/top_signoff.rst`), every check but goals and IR drop: slack in both modes at every corner (worst setup +49.4 ps, worst hold +4.6 ps), clocks, DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals is open on the two listed items; IR drop could not run in the whole run, because the configuration still gave the old die's bump feed points; the configuration now takes the new die's points, and a run of the IR check alone was started but not finished in this session, so the top's IR drop on the final layout is not read.
+Sign-off: the partition, SIGNOFF PASS with `--release` (`p-signoff-release`). At the top (`t-signoff-release`), every check but goals: slack in both modes at every corner (worst setup +49.4 ps, worst hold +4.6 ps), clocks (clock slew 34.2 ps at TT, port skew 39.1 ps at SS), IR drop (1.339% VDD, 1.759% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench, record and levels. Goals fails on its two listed items, and a release run counts an open item as a failure, so the verdict is SIGNOFF FAIL (run record Release 1.0).
 
 Open:
 
 - listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%. Four trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), read holding registers at the ports (56%), and ACTs for entries outside the write batch (51%, with more turnarounds and two failing bench runs), in the run record Throughput. It needs a change to the partitions' scheduling, which RTL freeze admits on this report, and with it a new sign-off of both levels;
-- listed in `signoff/pending`: the top's die is 113,008 um² against its goal of 110,000, and it places at 60.3% flat against 62%, so the project's floorplan and utilization checks fail on the top. The partitions now leave a 16 um band to the top's buses, and the north strip narrowed from 39 to 34 um; at 26 and 32 um the top's global route overflowed, because the strip is set by its cells and the two trackers as much as by the buses (run record Top outline and the routing band). Closing it needs the trackers or part of the top's logic out of the north strip;
+- listed in `signoff/pending`: the top's die is 113,008 um² against its goal of 110,000, and it places at 60.3% flat against 62%, so the project's floorplan and utilization checks fail on the top. The partitions leave a 16 um band to the top's buses, and the north strip narrowed from 39 to 34 um; at 26 and 32 um the top's global route overflowed, because the strip is set by its cells and the two trackers as much as by the buses (run record Top outline and the routing band). Closing it needs the trackers or part of the top's logic out of the north strip;
+- the top's VSS drop, 1.759%, is 0.04 points under its share; its worst nodes lie at the west tracker macro, whose current comes from its abstract view, so the margin is an estimate's;
 - the top's mesh inputs keep 5,756 hold cells. They are needed: an input that changes at the mean clock arrival needs about 44 ps of delay at FF under 5% derates on unshared clock paths of about 250 ps (run record Hold cells of the top);
-- not a sign-off item: one of the top's mutants survives (a write-buffer search that only acts with every line taken); an assertion in every RTL bench run shows that state is never reached, but the mutants check simulates without assertions (run record Mutants of the top level);
-- CI runs mutants no longer, only in the whole sign-off runs, to come nearer its 30 minute budget; the bench and coverage builds at both levels still take about 20 minutes each;
-- the hand-off views, the integration notes and BIST on the final netlists have landed, but idle power and the IR maps were not measured again on the final databases, and no `signoff run --release` was made.
+- not a sign-off item: one of the top's mutants survives (a write-buffer search that only acts with every line taken); an assertion in every RTL bench run of the partition shows that state is never reached, but the mutants check simulates without assertions (run record Mutants of the top level);
+- CI runs mutants no longer, only in the whole sign-off runs; its lanes still took about 36 to 42 minutes in the last run on record, against a budget of about 30. The partition's early checks now run beside the top's flow, which was not timed in CI yet.
 
 Weaknesses found and not yet answered:
 
 - a `clk` reset alone loses each rank's refresh debt, so the DRAM can pass the postponement or pull-in limit by up to that debt unless it is re-initialized (integration notes);
 - the testbench's DRAM model closed a bank after a RD with auto-precharge without waiting out the write recovery of an earlier WR, which the interface now states and the RTL always did; the model was corrected, and the case that showed it (an ordering round whose random draws put it there) is not among the bench's runs;
 - the partition still extracts with the router's own extractor, which read the top's wires with 9.6% more capacitance than sign-off's; the partition's flow and sign-off slacks agree within a few ps, but the cause was not measured there;
+- the partition's smoke bench is run by no target and fails two checks that the RTL outgrew (run record Smoke benches); the top's smoke bench, which holds the check behind two false paths of the constraints, was run by no target either until this release and now runs among the unit tests.
+
+## Release 1.0
+
+Commit 917e852 is release 1.0. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="-j 14 --release"` rebuilt both levels to GDS and their hand-off views, ran the sign-off command with `--release` on each level, drew the IR maps and ran the project's checks on the final netlists. The partition is signed off (SIGNOFF PASS). The top is not: its release run fails goals on the two items of `signoff/pending` (column slots, 56% against 80%; die area, 113,008 against 110,000 um²), and the project's floorplan and utilization checks fail on its utilization (60.3% against 62%, `check_floorplan_top`). Everything else that the release run judges passes at both levels. The commits after 917e852 change documents, tests and CI only; the design, its constraints, flow and sign-off configuration are those of the release. To rebuild: check out the commit, link `build/` to an empty folder, and run `make signoff` (about three hours on 15 cores, most of it the two sign-off runs). The run record Release 1.0 gives the runs, their verdicts and their figures.
 
 ## Using the repository
 
