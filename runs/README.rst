@@ -67,6 +67,11 @@ run                               level           stage reached      WNS (ps)  T
 ``t-signoff-whole-3``             top             sign-off, whole    +49.4     0          +4.6                0     55,990 placed   27 pass; ir stopped on stale feed points; goals open
 ``t-signoff-ir-3``                top             sign-off ir                                                                       stopped unfinished with its session
 ``t-signoff-ir-4``                top             sign-off ir                                                                       1.339% VDD, 1.759% VSS on the final top; both pass
+``clean-rebuild``                 both            ECO, GDS, views                                                                   clean checkout of 917e852: both layouts the same bit for bit
+``p-signoff-release``             partition       sign-off, release  +16.1     0          +13.9               0                     SIGNOFF PASS, 29 checks, with --release
+``t-signoff-release``             top             sign-off, release  +49.4     0          +4.6                0     55,990 placed   29 pass; goals fail on the two listed items
+``p-idle-power-release``          partition       power                                                                             idle 5.54% of full load (1.598 of 28.854 mW)
+``ci-local-release``              both            CI                                                                                15 steps pass, one listed miss, about 31 minutes
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

@@ -46,7 +46,7 @@ Open:
 - the top's VSS drop, 1.759%, is 0.04 points under its share; its worst nodes lie at the west tracker macro, whose current comes from its abstract view, so the margin is an estimate's;
 - the top's mesh inputs keep 5,756 hold cells. They are needed: an input that changes at the mean clock arrival needs about 44 ps of delay at FF under 5% derates on unshared clock paths of about 250 ps (run record Hold cells of the top);
 - not a sign-off item: one of the top's mutants survives (a write-buffer search that only acts with every line taken); an assertion in every RTL bench run of the partition shows that state is never reached, but the mutants check simulates without assertions (run record Mutants of the top level);
-- CI runs mutants no longer, only in the whole sign-off runs; its lanes still took about 36 to 42 minutes in the last run on record, against a budget of about 30. The partition's early checks now run beside the top's flow, which was not timed in CI yet.
+- CI runs mutants no longer, only in the whole sign-off runs. With the partition's early checks beside the top's flow, a local run of `.ci/run` on a clean checkout took about 31 minutes against a budget of about 30; the sign-off command's bench and coverage checks at three cores each are now its longest lanes (run record Release 1.0).
 
 Weaknesses found and not yet answered:
 
