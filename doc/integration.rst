@@ -135,7 +135,7 @@ VDD                      1.339%         0.256%         1.8%, 0.6%     ``t-signof
 VSS                      1.759%         0.252%         1.8%, 0.6%     as VDD
 ======================== ============== ============== ============== ==========================
 
-These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The top's drops come from a run of the IR check alone on the final top (``t-signoff-ir-4``), since in ``t-signoff-whole-3`` the check stopped on the previous outline's feed points. The block's worst drop is then 1.60% on VDD and 2.01% on VSS at the workload's power, against 2.4%; the VSS worst node lies in the north strip at the south edge of the west tracker macro, whose fixed power the abstract view draws at its pins. Sign-off's power check in that run gives 198.1 mW for the whole block at TT in the sustained workload, 174.7 mW of it in the partitions and the tracker macros, about 283 mA at 0.70 V or 12.3 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.8 mW (``t-idle-power-1``).
+These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The top's drops come from a run of the IR check alone on the final top (``t-signoff-ir-4``), since in ``t-signoff-whole-3`` the check stopped on the previous outline's feed points. The block's worst drop is then 1.60% on VDD and 2.01% on VSS at the workload's power, against 2.4%; the VSS worst node lies in the north strip at the south edge of the west tracker macro, whose fixed power the abstract view draws at its pins. Sign-off's power check in that run gives 198.1 mW for the whole block at TT in the sustained workload, 174.7 mW of it in the partitions and the tracker macros, about 283 mA at 0.70 V or 12.3 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.9 mW, 12.49% of their 143.4 mW at the workload (``t-idle-power-release``).
 
 Resets and start-up
 -------------------

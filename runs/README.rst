@@ -71,6 +71,7 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-release``             partition       sign-off, release  +16.1     0          +13.9               0                     SIGNOFF PASS, 29 checks, with --release
 ``t-signoff-release``             top             sign-off, release  +49.4     0          +4.6                0     55,990 placed   29 pass; goals fail on the two listed items
 ``p-idle-power-release``          partition       power                                                                             idle 5.54% of full load (1.598 of 28.854 mW)
+``t-idle-power-release``          top             power                                                                             idle 12.49% of full load (17.907 of 143.386 mW)
 ``ci-local-release``              both            CI                                                                                15 steps pass, one listed miss, about 31 minutes
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below

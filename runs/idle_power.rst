@@ -142,3 +142,20 @@ workload    17.167 mW    4.018 mW        7.669 mW   28.854 mW
 
     idle_ratio_pct 5.54
     IDLE POWER subchannel_scheduler: PASS
+
+Top with its four partitions (``t-idle-power-release``):
+
+=========== ============ =============== ========== =========== ================
+window      sequential   combinational   clock      cells       ratio
+=========== ============ =============== ========== =========== ================
+idle        10.970 mW    0.245 mW        6.692 mW   17.907 mW   12.49%
+workload    81.242 mW    25.915 mW       36.229 mW  143.386 mW
+=========== ============ =============== ========== =========== ================
+
+::
+
+    idle_ratio_pct 12.49
+    IDLE POWER bannerstone_sch: PASS
+
+Both levels pass the 15% limit, the top with 2.51 points to spare. The figures rest on the macros'
+abstract views and are estimates.

@@ -72,7 +72,9 @@ In the same ``make signoff``, on the final netlists and databases:
 - scan shift: 16 partition chains of 858 cycles at most, 17 top chains of 4,321 at most, on the routed netlists;
 - memory BIST: from APB, from the pin and with a planted macro fault, on both levels' routed netlists, 2,568 cycles from the ports' closing;
 - flat timing: worst setup +14.7 ps at SS and worst hold +6.1 ps at FF across the partitions' pins;
-- idle power: the partition's cells draw 5.54% of full load when idle (run record Idle power).
+- idle power: the partition's cells draw 5.54% of full load when idle (1.598 of 28.854 mW), the top's with its four partitions 12.49% (17.907 of 143.386 mW), against 15% (run record Idle power).
+
+``make signoff`` ended at 02:50 with exit status 2, because the top's sign-off run and the floorplan and utilization checks failed on the listed items; every other part passed. The IR maps that it drew are the same files as those committed.
 
 CI
 --

@@ -24,7 +24,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 | SLVT share | at most 35% of cells | routed: partition 1.9%, top 6.1% | flow figures |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 supply | as specified | sign-off routing check |
 | static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 1.339% VDD, 1.759% VSS (estimates; maps in run record Static IR drop) | `p-signoff-release`, `t-signoff-release` |
-| idle standard-cell power | at most 15% of full load | not measured on the final databases; on the previous ones partition 5.61%, top with its partitions 12.35% (estimates) | `p-idle-power-3`, `t-idle-power-1` |
+| idle standard-cell power | at most 15% of full load | partition 5.54%, top with its partitions 12.49% (estimates) | `p-idle-power-release`, `t-idle-power-release` |
 | power at the workload | plan: about 230 mW | 198.1 mW for the whole block at TT, of which 174.7 mW in the partitions and trackers (estimate); partition alone 42.18 mW | `t-signoff-release`, `p-signoff-release` |
 | equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` in the release's `make signoff` |
 | scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
@@ -57,20 +57,20 @@ Weaknesses found and not yet answered:
 
 ## Release 1.0
 
-Commit 917e852 is release 1.0. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="-j 14 --release"` rebuilt both levels to GDS and their hand-off views, ran the sign-off command with `--release` on each level, drew the IR maps and ran the project's checks on the final netlists. The partition is signed off (SIGNOFF PASS). The top is not: its release run fails goals on the two items of `signoff/pending` (column slots, 56% against 80%; die area, 113,008 against 110,000 um²), and the project's floorplan and utilization checks fail on its utilization (60.3% against 62%, `check_floorplan_top`). Everything else that the release run judges passes at both levels. The commits after 917e852 change documents, tests and CI only; the design, its constraints, flow and sign-off configuration are those of the release. To rebuild: check out the commit, link `build/` to an empty folder, and run `make signoff` (about three hours on 15 cores, most of it the two sign-off runs). The run record Release 1.0 gives the runs, their verdicts and their figures.
+Commit 917e852 is release 1.0. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="-j 14 --release"` rebuilt both levels to GDS and their hand-off views, ran the sign-off command with `--release` on each level, drew the IR maps and ran the project's checks on the final netlists. The partition is signed off (SIGNOFF PASS). The top is not: its release run fails goals on the two items of `signoff/pending` (column slots, 56% against 80%; die area, 113,008 against 110,000 um²), and the project's floorplan and utilization checks fail on its utilization (60.3% against 62%, `check_floorplan_top`). Everything else that the release run judges passes at both levels. The commits after 917e852 change documents, tests and CI only; the design, its constraints, flow and sign-off configuration are those of the release. To rebuild: check out the commit, link `build/` to an empty folder, and run `make signoff` (about three and a half hours on 15 cores, most of it the two sign-off runs). The run record Release 1.0 gives the runs, their verdicts and their figures.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make handoff-partition`, `make handoff-top` | each level from RTL to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) in `build/` |
-| `make signoff` | both levels rebuilt, the sign-off command on each, then the project's own checks |
+| `make signoff` | both levels rebuilt, the sign-off command on each (its options in `SIGNOFF_FLAGS`, such as `-j 14 --release`), then both levels' IR maps and the project's own checks |
 | `make unit`, `make check-views check-sram-models` | unit tests and the macro views' checks |
 | `make check-floorplan check-vt check-utilization` | the project's floorplan, Vt and utilization checks |
 | `make equivalence` | both levels' last netlists against the RTL |
 | `make scan-shift-partition scan-shift-top`, `make reset-xcheck` | scan shift through every chain, the four-state reset check |
 | `make memory-bist` | memory BIST on both levels' final netlists, from APB, from the pin and with a planted macro fault |
-| `make flat-timing`, `make idle-power-partition idle-power-top`, `make ir-maps-top` | flat timing, idle power and the IR-drop maps |
+| `make flat-timing`, `make idle-power-partition idle-power-top`, `make ir-maps-partition ir-maps-top` | flat timing, idle power and the IR-drop maps |
 | `make hold-classes` | the routed top's hold cells by the class of path that they pad |
 | `make model` | the Murphi models (outside CI) |
 | `bash .ci/run` | what CI runs |
