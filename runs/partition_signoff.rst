@@ -117,3 +117,8 @@ die area            22,840 um²       22,840 um²
 wire length         548,420 um       523,486 um
 checks failed       none             none
 =================== ================ ================
+
+Release 1.0
+-----------
+
+The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Release 1.0.

@@ -184,3 +184,7 @@ placed cells, top          not recorded           55,990
 mutants                    28 of 30, 20 of 20     29 of 30, 20 of 20
 ========================== ====================== ======================
                        
+Release 1.0
+-----------
+
+The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Release 1.0.
