@@ -88,98 +88,98 @@ reason = "the scan chains are stitched by location after the first global placem
 # the die outline, and points beyond the straps' ends are left out.
 [power]
 sources.VDD = [
-  ["M9", 27.954, 25.575], ["M9", 27.954, 29.575], ["M9", 27.954, 33.575], ["M9", 27.954, 37.575],
-  ["M9", 33.954, 25.575], ["M9", 33.954, 29.575], ["M9", 33.954, 33.575], ["M9", 33.954, 37.575],
-  ["M9", 27.954, 121.575], ["M9", 27.954, 125.575], ["M9", 27.954, 129.575], ["M9", 27.954, 133.575],
-  ["M9", 33.954, 121.575], ["M9", 33.954, 125.575], ["M9", 33.954, 129.575], ["M9", 33.954, 133.575],
-  ["M9", 27.954, 217.575], ["M9", 27.954, 221.575], ["M9", 27.954, 225.575], ["M9", 27.954, 229.575],
-  ["M9", 33.954, 217.575], ["M9", 33.954, 221.575], ["M9", 33.954, 225.575], ["M9", 33.954, 229.575],
-  ["M9", 75.954, 73.575], ["M9", 75.954, 77.575], ["M9", 75.954, 81.575], ["M9", 75.954, 85.575],
-  ["M9", 81.954, 73.575], ["M9", 81.954, 77.575], ["M9", 81.954, 81.575], ["M9", 81.954, 85.575],
-  ["M9", 75.954, 169.575], ["M9", 75.954, 173.575], ["M9", 75.954, 177.575], ["M9", 75.954, 181.575],
-  ["M9", 81.954, 169.575], ["M9", 81.954, 173.575], ["M9", 81.954, 177.575], ["M9", 81.954, 181.575],
-  ["M9", 123.954, 25.575], ["M9", 123.954, 29.575], ["M9", 123.954, 33.575], ["M9", 123.954, 37.575],
-  ["M9", 129.954, 25.575], ["M9", 129.954, 29.575], ["M9", 129.954, 33.575], ["M9", 129.954, 37.575],
-  ["M9", 123.954, 121.575], ["M9", 123.954, 125.575], ["M9", 123.954, 129.575], ["M9", 123.954, 133.575],
-  ["M9", 129.954, 121.575], ["M9", 129.954, 125.575], ["M9", 129.954, 129.575], ["M9", 129.954, 133.575],
-  ["M9", 123.954, 217.575], ["M9", 123.954, 221.575], ["M9", 123.954, 225.575], ["M9", 123.954, 229.575],
-  ["M9", 129.954, 217.575], ["M9", 129.954, 221.575], ["M9", 129.954, 225.575], ["M9", 129.954, 229.575],
-  ["M9", 171.954, 73.575], ["M9", 171.954, 77.575], ["M9", 171.954, 81.575], ["M9", 171.954, 85.575],
-  ["M9", 177.954, 73.575], ["M9", 177.954, 77.575], ["M9", 177.954, 81.575], ["M9", 177.954, 85.575],
-  ["M9", 171.954, 169.575], ["M9", 171.954, 173.575], ["M9", 171.954, 177.575], ["M9", 171.954, 181.575],
-  ["M9", 177.954, 169.575], ["M9", 177.954, 173.575], ["M9", 177.954, 177.575], ["M9", 177.954, 181.575],
-  ["M9", 219.954, 25.575], ["M9", 219.954, 29.575], ["M9", 219.954, 33.575], ["M9", 219.954, 37.575],
-  ["M9", 225.954, 25.575], ["M9", 225.954, 29.575], ["M9", 225.954, 33.575], ["M9", 225.954, 37.575],
-  ["M9", 219.954, 121.575], ["M9", 219.954, 125.575], ["M9", 219.954, 129.575], ["M9", 219.954, 133.575],
-  ["M9", 225.954, 121.575], ["M9", 225.954, 125.575], ["M9", 225.954, 129.575], ["M9", 225.954, 133.575],
-  ["M9", 219.954, 217.575], ["M9", 219.954, 221.575], ["M9", 219.954, 225.575], ["M9", 219.954, 229.575],
-  ["M9", 225.954, 217.575], ["M9", 225.954, 221.575], ["M9", 225.954, 225.575], ["M9", 225.954, 229.575],
-  ["M9", 267.954, 73.575], ["M9", 267.954, 77.575], ["M9", 267.954, 81.575], ["M9", 267.954, 85.575],
-  ["M9", 273.954, 73.575], ["M9", 273.954, 77.575], ["M9", 273.954, 81.575], ["M9", 273.954, 85.575],
-  ["M9", 267.954, 169.575], ["M9", 267.954, 173.575], ["M9", 267.954, 177.575], ["M9", 267.954, 181.575],
-  ["M9", 273.954, 169.575], ["M9", 273.954, 173.575], ["M9", 273.954, 177.575], ["M9", 273.954, 181.575],
-  ["M9", 315.954, 25.575], ["M9", 315.954, 29.575], ["M9", 315.954, 33.575], ["M9", 315.954, 37.575],
-  ["M9", 321.954, 25.575], ["M9", 321.954, 29.575], ["M9", 321.954, 33.575], ["M9", 321.954, 37.575],
-  ["M9", 315.954, 121.575], ["M9", 315.954, 125.575], ["M9", 315.954, 129.575], ["M9", 315.954, 133.575],
-  ["M9", 321.954, 121.575], ["M9", 321.954, 125.575], ["M9", 321.954, 129.575], ["M9", 321.954, 133.575],
-  ["M9", 315.954, 217.575], ["M9", 315.954, 221.575], ["M9", 315.954, 225.575], ["M9", 315.954, 229.575],
-  ["M9", 321.954, 217.575], ["M9", 321.954, 221.575], ["M9", 321.954, 225.575], ["M9", 321.954, 229.575],
-  ["M9", 363.954, 73.575], ["M9", 363.954, 77.575], ["M9", 363.954, 81.575], ["M9", 363.954, 85.575],
-  ["M9", 369.954, 73.575], ["M9", 369.954, 77.575], ["M9", 369.954, 81.575], ["M9", 369.954, 85.575],
-  ["M9", 363.954, 169.575], ["M9", 363.954, 173.575], ["M9", 363.954, 177.575], ["M9", 363.954, 181.575],
-  ["M9", 369.954, 169.575], ["M9", 369.954, 173.575], ["M9", 369.954, 177.575], ["M9", 369.954, 181.575],
-  ["M9", 411.954, 25.575], ["M9", 411.954, 29.575], ["M9", 411.954, 33.575], ["M9", 411.954, 37.575],
-  ["M9", 417.954, 25.575], ["M9", 417.954, 29.575], ["M9", 417.954, 33.575], ["M9", 417.954, 37.575],
-  ["M9", 411.954, 121.575], ["M9", 411.954, 125.575], ["M9", 411.954, 129.575], ["M9", 411.954, 133.575],
-  ["M9", 417.954, 121.575], ["M9", 417.954, 125.575], ["M9", 417.954, 129.575], ["M9", 417.954, 133.575],
-  ["M9", 411.954, 217.575], ["M9", 411.954, 221.575], ["M9", 411.954, 225.575], ["M9", 411.954, 229.575],
-  ["M9", 417.954, 217.575], ["M9", 417.954, 221.575], ["M9", 417.954, 225.575], ["M9", 417.954, 229.575]
+  ["M9", 27.954, 19.905], ["M9", 27.954, 23.905], ["M9", 27.954, 27.905], ["M9", 27.954, 31.905],
+  ["M9", 33.954, 19.905], ["M9", 33.954, 23.905], ["M9", 33.954, 27.905], ["M9", 33.954, 31.905],
+  ["M9", 27.954, 115.905], ["M9", 27.954, 119.905], ["M9", 27.954, 123.905], ["M9", 27.954, 127.905],
+  ["M9", 33.954, 115.905], ["M9", 33.954, 119.905], ["M9", 33.954, 123.905], ["M9", 33.954, 127.905],
+  ["M9", 27.954, 211.905], ["M9", 27.954, 215.905], ["M9", 27.954, 219.905], ["M9", 27.954, 223.905],
+  ["M9", 33.954, 211.905], ["M9", 33.954, 215.905], ["M9", 33.954, 219.905], ["M9", 33.954, 223.905],
+  ["M9", 75.954, 67.905], ["M9", 75.954, 71.905], ["M9", 75.954, 75.905], ["M9", 75.954, 79.905],
+  ["M9", 81.954, 67.905], ["M9", 81.954, 71.905], ["M9", 81.954, 75.905], ["M9", 81.954, 79.905],
+  ["M9", 75.954, 163.905], ["M9", 75.954, 167.905], ["M9", 75.954, 171.905], ["M9", 75.954, 175.905],
+  ["M9", 81.954, 163.905], ["M9", 81.954, 167.905], ["M9", 81.954, 171.905], ["M9", 81.954, 175.905],
+  ["M9", 123.954, 19.905], ["M9", 123.954, 23.905], ["M9", 123.954, 27.905], ["M9", 123.954, 31.905],
+  ["M9", 129.954, 19.905], ["M9", 129.954, 23.905], ["M9", 129.954, 27.905], ["M9", 129.954, 31.905],
+  ["M9", 123.954, 115.905], ["M9", 123.954, 119.905], ["M9", 123.954, 123.905], ["M9", 123.954, 127.905],
+  ["M9", 129.954, 115.905], ["M9", 129.954, 119.905], ["M9", 129.954, 123.905], ["M9", 129.954, 127.905],
+  ["M9", 123.954, 211.905], ["M9", 123.954, 215.905], ["M9", 123.954, 219.905], ["M9", 123.954, 223.905],
+  ["M9", 129.954, 211.905], ["M9", 129.954, 215.905], ["M9", 129.954, 219.905], ["M9", 129.954, 223.905],
+  ["M9", 171.954, 67.905], ["M9", 171.954, 71.905], ["M9", 171.954, 75.905], ["M9", 171.954, 79.905],
+  ["M9", 177.954, 67.905], ["M9", 177.954, 71.905], ["M9", 177.954, 75.905], ["M9", 177.954, 79.905],
+  ["M9", 171.954, 163.905], ["M9", 171.954, 167.905], ["M9", 171.954, 171.905], ["M9", 171.954, 175.905],
+  ["M9", 177.954, 163.905], ["M9", 177.954, 167.905], ["M9", 177.954, 171.905], ["M9", 177.954, 175.905],
+  ["M9", 219.954, 19.905], ["M9", 219.954, 23.905], ["M9", 219.954, 27.905], ["M9", 219.954, 31.905],
+  ["M9", 225.954, 19.905], ["M9", 225.954, 23.905], ["M9", 225.954, 27.905], ["M9", 225.954, 31.905],
+  ["M9", 219.954, 115.905], ["M9", 219.954, 119.905], ["M9", 219.954, 123.905], ["M9", 219.954, 127.905],
+  ["M9", 225.954, 115.905], ["M9", 225.954, 119.905], ["M9", 225.954, 123.905], ["M9", 225.954, 127.905],
+  ["M9", 219.954, 211.905], ["M9", 219.954, 215.905], ["M9", 219.954, 219.905], ["M9", 219.954, 223.905],
+  ["M9", 225.954, 211.905], ["M9", 225.954, 215.905], ["M9", 225.954, 219.905], ["M9", 225.954, 223.905],
+  ["M9", 267.954, 67.905], ["M9", 267.954, 71.905], ["M9", 267.954, 75.905], ["M9", 267.954, 79.905],
+  ["M9", 273.954, 67.905], ["M9", 273.954, 71.905], ["M9", 273.954, 75.905], ["M9", 273.954, 79.905],
+  ["M9", 267.954, 163.905], ["M9", 267.954, 167.905], ["M9", 267.954, 171.905], ["M9", 267.954, 175.905],
+  ["M9", 273.954, 163.905], ["M9", 273.954, 167.905], ["M9", 273.954, 171.905], ["M9", 273.954, 175.905],
+  ["M9", 315.954, 19.905], ["M9", 315.954, 23.905], ["M9", 315.954, 27.905], ["M9", 315.954, 31.905],
+  ["M9", 321.954, 19.905], ["M9", 321.954, 23.905], ["M9", 321.954, 27.905], ["M9", 321.954, 31.905],
+  ["M9", 315.954, 115.905], ["M9", 315.954, 119.905], ["M9", 315.954, 123.905], ["M9", 315.954, 127.905],
+  ["M9", 321.954, 115.905], ["M9", 321.954, 119.905], ["M9", 321.954, 123.905], ["M9", 321.954, 127.905],
+  ["M9", 315.954, 211.905], ["M9", 315.954, 215.905], ["M9", 315.954, 219.905], ["M9", 315.954, 223.905],
+  ["M9", 321.954, 211.905], ["M9", 321.954, 215.905], ["M9", 321.954, 219.905], ["M9", 321.954, 223.905],
+  ["M9", 363.954, 67.905], ["M9", 363.954, 71.905], ["M9", 363.954, 75.905], ["M9", 363.954, 79.905],
+  ["M9", 369.954, 67.905], ["M9", 369.954, 71.905], ["M9", 369.954, 75.905], ["M9", 369.954, 79.905],
+  ["M9", 363.954, 163.905], ["M9", 363.954, 167.905], ["M9", 363.954, 171.905], ["M9", 363.954, 175.905],
+  ["M9", 369.954, 163.905], ["M9", 369.954, 167.905], ["M9", 369.954, 171.905], ["M9", 369.954, 175.905],
+  ["M9", 411.954, 19.905], ["M9", 411.954, 23.905], ["M9", 411.954, 27.905], ["M9", 411.954, 31.905],
+  ["M9", 417.954, 19.905], ["M9", 417.954, 23.905], ["M9", 417.954, 27.905], ["M9", 417.954, 31.905],
+  ["M9", 411.954, 115.905], ["M9", 411.954, 119.905], ["M9", 411.954, 123.905], ["M9", 411.954, 127.905],
+  ["M9", 417.954, 115.905], ["M9", 417.954, 119.905], ["M9", 417.954, 123.905], ["M9", 417.954, 127.905],
+  ["M9", 411.954, 211.905], ["M9", 411.954, 215.905], ["M9", 411.954, 219.905], ["M9", 411.954, 223.905],
+  ["M9", 417.954, 211.905], ["M9", 417.954, 215.905], ["M9", 417.954, 219.905], ["M9", 417.954, 223.905]
 ]
 sources.VSS = [
-  ["M9", 24.954, 73.575], ["M9", 24.954, 77.575], ["M9", 24.954, 81.575], ["M9", 24.954, 85.575],
-  ["M9", 30.954, 73.575], ["M9", 30.954, 77.575], ["M9", 30.954, 81.575], ["M9", 30.954, 85.575],
-  ["M9", 24.954, 169.575], ["M9", 24.954, 173.575], ["M9", 24.954, 177.575], ["M9", 24.954, 181.575],
-  ["M9", 30.954, 169.575], ["M9", 30.954, 173.575], ["M9", 30.954, 177.575], ["M9", 30.954, 181.575],
-  ["M9", 72.954, 25.575], ["M9", 72.954, 29.575], ["M9", 72.954, 33.575], ["M9", 72.954, 37.575],
-  ["M9", 78.954, 25.575], ["M9", 78.954, 29.575], ["M9", 78.954, 33.575], ["M9", 78.954, 37.575],
-  ["M9", 72.954, 121.575], ["M9", 72.954, 125.575], ["M9", 72.954, 129.575], ["M9", 72.954, 133.575],
-  ["M9", 78.954, 121.575], ["M9", 78.954, 125.575], ["M9", 78.954, 129.575], ["M9", 78.954, 133.575],
-  ["M9", 72.954, 217.575], ["M9", 72.954, 221.575], ["M9", 72.954, 225.575], ["M9", 72.954, 229.575],
-  ["M9", 78.954, 217.575], ["M9", 78.954, 221.575], ["M9", 78.954, 225.575], ["M9", 78.954, 229.575],
-  ["M9", 120.954, 73.575], ["M9", 120.954, 77.575], ["M9", 120.954, 81.575], ["M9", 120.954, 85.575],
-  ["M9", 126.954, 73.575], ["M9", 126.954, 77.575], ["M9", 126.954, 81.575], ["M9", 126.954, 85.575],
-  ["M9", 120.954, 169.575], ["M9", 120.954, 173.575], ["M9", 120.954, 177.575], ["M9", 120.954, 181.575],
-  ["M9", 126.954, 169.575], ["M9", 126.954, 173.575], ["M9", 126.954, 177.575], ["M9", 126.954, 181.575],
-  ["M9", 168.954, 25.575], ["M9", 168.954, 29.575], ["M9", 168.954, 33.575], ["M9", 168.954, 37.575],
-  ["M9", 174.954, 25.575], ["M9", 174.954, 29.575], ["M9", 174.954, 33.575], ["M9", 174.954, 37.575],
-  ["M9", 168.954, 121.575], ["M9", 168.954, 125.575], ["M9", 168.954, 129.575], ["M9", 168.954, 133.575],
-  ["M9", 174.954, 121.575], ["M9", 174.954, 125.575], ["M9", 174.954, 129.575], ["M9", 174.954, 133.575],
-  ["M9", 168.954, 217.575], ["M9", 168.954, 221.575], ["M9", 168.954, 225.575], ["M9", 168.954, 229.575],
-  ["M9", 174.954, 217.575], ["M9", 174.954, 221.575], ["M9", 174.954, 225.575], ["M9", 174.954, 229.575],
-  ["M9", 216.954, 73.575], ["M9", 216.954, 77.575], ["M9", 216.954, 81.575], ["M9", 216.954, 85.575],
-  ["M9", 222.954, 73.575], ["M9", 222.954, 77.575], ["M9", 222.954, 81.575], ["M9", 222.954, 85.575],
-  ["M9", 216.954, 169.575], ["M9", 216.954, 173.575], ["M9", 216.954, 177.575], ["M9", 216.954, 181.575],
-  ["M9", 222.954, 169.575], ["M9", 222.954, 173.575], ["M9", 222.954, 177.575], ["M9", 222.954, 181.575],
-  ["M9", 264.954, 25.575], ["M9", 264.954, 29.575], ["M9", 264.954, 33.575], ["M9", 264.954, 37.575],
-  ["M9", 270.954, 25.575], ["M9", 270.954, 29.575], ["M9", 270.954, 33.575], ["M9", 270.954, 37.575],
-  ["M9", 264.954, 121.575], ["M9", 264.954, 125.575], ["M9", 264.954, 129.575], ["M9", 264.954, 133.575],
-  ["M9", 270.954, 121.575], ["M9", 270.954, 125.575], ["M9", 270.954, 129.575], ["M9", 270.954, 133.575],
-  ["M9", 264.954, 217.575], ["M9", 264.954, 221.575], ["M9", 264.954, 225.575], ["M9", 264.954, 229.575],
-  ["M9", 270.954, 217.575], ["M9", 270.954, 221.575], ["M9", 270.954, 225.575], ["M9", 270.954, 229.575],
-  ["M9", 312.954, 73.575], ["M9", 312.954, 77.575], ["M9", 312.954, 81.575], ["M9", 312.954, 85.575],
-  ["M9", 318.954, 73.575], ["M9", 318.954, 77.575], ["M9", 318.954, 81.575], ["M9", 318.954, 85.575],
-  ["M9", 312.954, 169.575], ["M9", 312.954, 173.575], ["M9", 312.954, 177.575], ["M9", 312.954, 181.575],
-  ["M9", 318.954, 169.575], ["M9", 318.954, 173.575], ["M9", 318.954, 177.575], ["M9", 318.954, 181.575],
-  ["M9", 360.954, 25.575], ["M9", 360.954, 29.575], ["M9", 360.954, 33.575], ["M9", 360.954, 37.575],
-  ["M9", 366.954, 25.575], ["M9", 366.954, 29.575], ["M9", 366.954, 33.575], ["M9", 366.954, 37.575],
-  ["M9", 360.954, 121.575], ["M9", 360.954, 125.575], ["M9", 360.954, 129.575], ["M9", 360.954, 133.575],
-  ["M9", 366.954, 121.575], ["M9", 366.954, 125.575], ["M9", 366.954, 129.575], ["M9", 366.954, 133.575],
-  ["M9", 360.954, 217.575], ["M9", 360.954, 221.575], ["M9", 360.954, 225.575], ["M9", 360.954, 229.575],
-  ["M9", 366.954, 217.575], ["M9", 366.954, 221.575], ["M9", 366.954, 225.575], ["M9", 366.954, 229.575],
-  ["M9", 408.954, 73.575], ["M9", 408.954, 77.575], ["M9", 408.954, 81.575], ["M9", 408.954, 85.575],
-  ["M9", 414.954, 73.575], ["M9", 414.954, 77.575], ["M9", 414.954, 81.575], ["M9", 414.954, 85.575],
-  ["M9", 408.954, 169.575], ["M9", 408.954, 173.575], ["M9", 408.954, 177.575], ["M9", 408.954, 181.575],
-  ["M9", 414.954, 169.575], ["M9", 414.954, 173.575], ["M9", 414.954, 177.575], ["M9", 414.954, 181.575]
+  ["M9", 24.954, 67.905], ["M9", 24.954, 71.905], ["M9", 24.954, 75.905], ["M9", 24.954, 79.905],
+  ["M9", 30.954, 67.905], ["M9", 30.954, 71.905], ["M9", 30.954, 75.905], ["M9", 30.954, 79.905],
+  ["M9", 24.954, 163.905], ["M9", 24.954, 167.905], ["M9", 24.954, 171.905], ["M9", 24.954, 175.905],
+  ["M9", 30.954, 163.905], ["M9", 30.954, 167.905], ["M9", 30.954, 171.905], ["M9", 30.954, 175.905],
+  ["M9", 72.954, 19.905], ["M9", 72.954, 23.905], ["M9", 72.954, 27.905], ["M9", 72.954, 31.905],
+  ["M9", 78.954, 19.905], ["M9", 78.954, 23.905], ["M9", 78.954, 27.905], ["M9", 78.954, 31.905],
+  ["M9", 72.954, 115.905], ["M9", 72.954, 119.905], ["M9", 72.954, 123.905], ["M9", 72.954, 127.905],
+  ["M9", 78.954, 115.905], ["M9", 78.954, 119.905], ["M9", 78.954, 123.905], ["M9", 78.954, 127.905],
+  ["M9", 72.954, 211.905], ["M9", 72.954, 215.905], ["M9", 72.954, 219.905], ["M9", 72.954, 223.905],
+  ["M9", 78.954, 211.905], ["M9", 78.954, 215.905], ["M9", 78.954, 219.905], ["M9", 78.954, 223.905],
+  ["M9", 120.954, 67.905], ["M9", 120.954, 71.905], ["M9", 120.954, 75.905], ["M9", 120.954, 79.905],
+  ["M9", 126.954, 67.905], ["M9", 126.954, 71.905], ["M9", 126.954, 75.905], ["M9", 126.954, 79.905],
+  ["M9", 120.954, 163.905], ["M9", 120.954, 167.905], ["M9", 120.954, 171.905], ["M9", 120.954, 175.905],
+  ["M9", 126.954, 163.905], ["M9", 126.954, 167.905], ["M9", 126.954, 171.905], ["M9", 126.954, 175.905],
+  ["M9", 168.954, 19.905], ["M9", 168.954, 23.905], ["M9", 168.954, 27.905], ["M9", 168.954, 31.905],
+  ["M9", 174.954, 19.905], ["M9", 174.954, 23.905], ["M9", 174.954, 27.905], ["M9", 174.954, 31.905],
+  ["M9", 168.954, 115.905], ["M9", 168.954, 119.905], ["M9", 168.954, 123.905], ["M9", 168.954, 127.905],
+  ["M9", 174.954, 115.905], ["M9", 174.954, 119.905], ["M9", 174.954, 123.905], ["M9", 174.954, 127.905],
+  ["M9", 168.954, 211.905], ["M9", 168.954, 215.905], ["M9", 168.954, 219.905], ["M9", 168.954, 223.905],
+  ["M9", 174.954, 211.905], ["M9", 174.954, 215.905], ["M9", 174.954, 219.905], ["M9", 174.954, 223.905],
+  ["M9", 216.954, 67.905], ["M9", 216.954, 71.905], ["M9", 216.954, 75.905], ["M9", 216.954, 79.905],
+  ["M9", 222.954, 67.905], ["M9", 222.954, 71.905], ["M9", 222.954, 75.905], ["M9", 222.954, 79.905],
+  ["M9", 216.954, 163.905], ["M9", 216.954, 167.905], ["M9", 216.954, 171.905], ["M9", 216.954, 175.905],
+  ["M9", 222.954, 163.905], ["M9", 222.954, 167.905], ["M9", 222.954, 171.905], ["M9", 222.954, 175.905],
+  ["M9", 264.954, 19.905], ["M9", 264.954, 23.905], ["M9", 264.954, 27.905], ["M9", 264.954, 31.905],
+  ["M9", 270.954, 19.905], ["M9", 270.954, 23.905], ["M9", 270.954, 27.905], ["M9", 270.954, 31.905],
+  ["M9", 264.954, 115.905], ["M9", 264.954, 119.905], ["M9", 264.954, 123.905], ["M9", 264.954, 127.905],
+  ["M9", 270.954, 115.905], ["M9", 270.954, 119.905], ["M9", 270.954, 123.905], ["M9", 270.954, 127.905],
+  ["M9", 264.954, 211.905], ["M9", 264.954, 215.905], ["M9", 264.954, 219.905], ["M9", 264.954, 223.905],
+  ["M9", 270.954, 211.905], ["M9", 270.954, 215.905], ["M9", 270.954, 219.905], ["M9", 270.954, 223.905],
+  ["M9", 312.954, 67.905], ["M9", 312.954, 71.905], ["M9", 312.954, 75.905], ["M9", 312.954, 79.905],
+  ["M9", 318.954, 67.905], ["M9", 318.954, 71.905], ["M9", 318.954, 75.905], ["M9", 318.954, 79.905],
+  ["M9", 312.954, 163.905], ["M9", 312.954, 167.905], ["M9", 312.954, 171.905], ["M9", 312.954, 175.905],
+  ["M9", 318.954, 163.905], ["M9", 318.954, 167.905], ["M9", 318.954, 171.905], ["M9", 318.954, 175.905],
+  ["M9", 360.954, 19.905], ["M9", 360.954, 23.905], ["M9", 360.954, 27.905], ["M9", 360.954, 31.905],
+  ["M9", 366.954, 19.905], ["M9", 366.954, 23.905], ["M9", 366.954, 27.905], ["M9", 366.954, 31.905],
+  ["M9", 360.954, 115.905], ["M9", 360.954, 119.905], ["M9", 360.954, 123.905], ["M9", 360.954, 127.905],
+  ["M9", 366.954, 115.905], ["M9", 366.954, 119.905], ["M9", 366.954, 123.905], ["M9", 366.954, 127.905],
+  ["M9", 360.954, 211.905], ["M9", 360.954, 215.905], ["M9", 360.954, 219.905], ["M9", 360.954, 223.905],
+  ["M9", 366.954, 211.905], ["M9", 366.954, 215.905], ["M9", 366.954, 219.905], ["M9", 366.954, 223.905],
+  ["M9", 408.954, 67.905], ["M9", 408.954, 71.905], ["M9", 408.954, 75.905], ["M9", 408.954, 79.905],
+  ["M9", 414.954, 67.905], ["M9", 414.954, 71.905], ["M9", 414.954, 75.905], ["M9", 414.954, 79.905],
+  ["M9", 408.954, 163.905], ["M9", 408.954, 167.905], ["M9", 408.954, 171.905], ["M9", 408.954, 175.905],
+  ["M9", 414.954, 163.905], ["M9", 414.954, 167.905], ["M9", 414.954, 171.905], ["M9", 414.954, 175.905]
 ]
 
 # Crossings

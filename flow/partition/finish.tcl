@@ -22,15 +22,6 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Routing band
-# Its obstructions served the router only. The final database leaves them out, so that no check
-# reads the supply straps under them as overlaps, and the abstract draws the band instead.
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getName] in $band_layers} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-
 # Router check
 drt::check_drc -output_file $results/finish_drc.rpt
 set drc_count [count_violations $results/finish_drc.rpt]

@@ -10,9 +10,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Outline
-# The outline was sized from the netlist for 63% core utilization at an aspect ratio of 2, and it
-# is held fixed from RTL freeze on. The netlist's own figure is printed beside it, with flip-flops
-# counted at the area of the scan twin that replaces them after this stage.
+# The outline was sized at RTL freeze from the netlist for 63% core utilization at an aspect ratio
+# of 2. It was then cut by 16.2 um in height, to the rows that the cells had used while a band along
+# the north edge was left free for the top's buses, because every um of that band cost the four
+# copies more die than it saved in the top's north strip. The netlist's own figure is printed beside
+# it, with flip-flops counted at the area of the scan twin that replaces them after this stage.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 set site_width  0.054
 set core_width  105.192
-set core_height 210.600
+set core_height 194.400
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%% used), die %.3f x %.3f um" \
@@ -76,17 +78,6 @@ foreach name $macros place $macro_places {
   lassign $place x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   puts "Macro $name at $x $y $orientation"
-}
-
-# Routing band
-# The rows under the band are taken out, so that no cell, tap or rail stands there and the band's
-# M4 carries no via of the grid. With cells left in it, the router needed M4 among them and left
-# 1,162 violations in the band.
-set band_low [expr {[[$block getDieArea] yMax] - round($band_height * $dbu)}]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $band_low} {
-    odb::dbRow_destroy $row
-  }
 }
 
 # Keep-outs and taps
@@ -172,14 +163,13 @@ foreach group [list $south_west $south_middle $south_east] span [edge_spans $sou
   set_io_pin_constraint -region bottom:$span -pin_names $group
 }
 
-# West and east: scan chains just below the routing band, in chain order
+# West and east: scan chains near the north corners, in chain order
 # Both sides share one span, so that at the top each hop from a partition's scan_out to the next
 # one's scan_in runs straight across the channel, and the last partition's hops reach the north
 # strip within a few tens of um. Left to the pin placer, scan_out sat 63 um below scan_in and 120 um
-# below the strip, and that wire alone cost the hop from partition 3 about 170 ps at sign-off. The
-# pins stay out of the band, whose M4 belongs to the top.
-set scan_low [format %.3f [expr {$die_height - $band_height - 12.0}]]
-set scan_high [format %.3f [expr {$die_height - $band_height - 2.0}]]
+# below the strip, and that wire alone cost the hop from partition 3 about 170 ps at sign-off.
+set scan_low [format %.3f [expr {$die_height - 12.0}]]
+set scan_high [format %.3f [expr {$die_height - 2.0}]]
 set_io_pin_constraint -region left:$scan_low-$scan_high -group -order \
   -pin_names [concat [lsort -dictionary [ports_like {scan_in*}]] scan_en test_mode]
 set_io_pin_constraint -region right:$scan_low-$scan_high -group -order \

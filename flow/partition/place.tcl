@@ -4,19 +4,6 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $results/scan.odb
 read_sdc $::env(SDC_FILE)
 
-# Routing band
-# Routing obstructions keep the partition's own wires off M4 and M6 along the north edge, across
-# the whole width. The supply straps and their vias, drawn before this, stay. With the obstructions
-# up to the edge, the router reached 117 of the north pins through M4 anyway and shorted there.
-set band_block [ord::get_db_block]
-set band_die   [$band_block getDieArea]
-set band_dbu   [$band_block getDbUnitsPerMicron]
-set band_low   [expr {[$band_die yMax] - round($band_height * $band_dbu)}]
-set band_high  [expr {[$band_die yMax] - round($band_pin_reach * $band_dbu)}]
-foreach layer $band_layers {
-  odb::dbObstruction_create $band_block [[ord::get_db_tech] findLayer $layer] \
-    [$band_die xMin] $band_low [$band_die xMax] $band_high
-}
 source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 

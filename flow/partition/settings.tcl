@@ -10,13 +10,6 @@ set macro_step_y     2.16
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set signal_layers    M2-M6
-# Band along the north edge that the partition leaves to the top's buses on M4 and M6. It holds no
-# cells, its own wires stay out of it on those layers, and its abstract blocks there only what is
-# drawn.
-set band_height      16.0
-# The band's obstructions stop this short of the north edge, where the router reaches the pins.
-set band_pin_reach   1.0
-set band_layers      {M4 M6}
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 

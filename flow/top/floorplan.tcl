@@ -42,36 +42,13 @@ set partition_height [microns [[$db findMaster $partition_master] getHeight]]
 set tracker_width    [microns [[$db findMaster $tracker_master] getWidth]]
 set tracker_height   [microns [[$db findMaster $tracker_master] getHeight]]
 
-# Routing band
-# The north strip is sized for the top's own logic and the trackers only, and the east-west buses
-# that cross the middle of the die (about 1,400 nets there) also run over the partitions, in a band
-# along their north edge that each partition leaves free on M4 and M6. An abstract that blocks
-# those layers there sends the strip back to the width that carries every bus by itself.
-set band_low  [expr {round(($partition_height - $routing_band) * $dbu)}]
-set band_high [expr {round($partition_height * $dbu)}]
-set blocked 0.0
-foreach obstruction [[$db findMaster $partition_master] getObstructions] {
-  if {[[$obstruction getTechLayer] getName] ni {M4 M6}} {
-    continue
-  }
-  set overlap [expr {min([$obstruction yMax], $band_high) - max([$obstruction yMin], $band_low)}]
-  if {$overlap > 0} {
-    set blocked [expr {$blocked + double($overlap) * ([$obstruction xMax] - [$obstruction xMin])}]
-  }
-}
-set blocked_share [expr {$blocked / (2.0 * ($band_high - $band_low) * [[$db findMaster $partition_master] getWidth])}]
-if {$blocked_share > $band_blocked_limit} {
-  set north_strip $north_strip_without_band
-}
-puts [format "Routing band: %.0f%% of M4 and M6 blocked, north strip %.1f um" [expr {100 * $blocked_share}] $north_strip]
-
 # Outline
 # The core is built around the row of partitions. Across it holds the west strip, which carries
 # only the wires down to partition 0's scan pins, and four partitions with three channels between
 # them. Up it holds the south strip for the DFI port registers, one partition height, and the north
 # strip for the mesh ingress, the trackers, the router, the response merge, the APB bridge and test
-# control. With a partition of 107.35 x 212.76 um, that is 2 + 4 * 107.35 + 3 * 3 = 440.4 um by
-# 6 + 212.76 + 39 = 257.8 um. The north strip is set by the wires that cross the middle of the die
+# control. With a partition of 107.35 x 196.56 um, that is 2 + 4 * 107.35 + 3 * 3 = 440.4 um by
+# 6 + 196.56 + 39 = 241.6 um. The north strip is set by the wires that cross the middle of the die
 # (about 1,400, the two beat buses among them), not by its 7,000 um2 of cells. Partition origins
 # are rounded up to the macro grid, so each channel comes out a little wider than set.
 set core_left   $core_margin

@@ -7,13 +7,8 @@ set core_margin       1.08
 set west_strip        2.0
 set channel_width     3.0
 set east_margin       0.0
-set north_strip       34.0
+set north_strip       39.0
 set south_strip       6.0
-# Band along the partitions' north edge that they leave free on M4 and M6 for the top's buses, the
-# share of it that may be blocked, and the strip that must carry every bus where it is blocked
-set routing_band      16.0
-set band_blocked_limit 0.2
-set north_strip_without_band 39.0
 # Rows are cut and cells kept out this far around the blocks. A partition's pins sit on its edges,
 # and 1 um is room enough to reach them.
 set partition_halo    1.0
