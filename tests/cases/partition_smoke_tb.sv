@@ -26,6 +26,11 @@ module partition_smoke_tb;
   localparam int RAAMMT = 96;
   localparam int NEVER = -100000;
 
+  // Share of the eight-cycle ACT bound at the top's pins that is left to the partition,
+  // after the top's ingress and router registers in front of it and its DFI port
+  // register behind it
+  localparam int ACT_BOUND = 5;
+
   logic          clk;
   logic          rst_n;
   logic          req_valid;
@@ -478,6 +483,8 @@ module partition_smoke_tb;
   end
 
   // The root clock gate closes only when no wait is running and no entry is queued
+  // The all-bank refresh waits are left out, because they count on the free clock
+  // and the gate may close while they run.
   always @(posedge clk) begin
     if (rst_n && !u_dut.root_enable) begin : gate_check
       bit running;
@@ -491,7 +498,6 @@ module partition_smoke_tb;
                  || (u_dut.u_rank_timing.activate_wait[g] != 0);
       end
       for (int r = 0; r < 2; r++) begin
-        running |= (u_dut.u_rank_timing.refresh_wait[r] != 0);
         for (int k = 0; k < 4; k++) begin
           running |= (u_dut.u_rank_timing.window[r][k] != 0);
         end
@@ -680,11 +686,26 @@ module partition_smoke_tb;
     read_accepted[200] = cycle;
     reads_sent++;
     read_credits--;
-    @(negedge clk);
-    idle_inputs();
-    repeat (3) @(negedge clk);
-    read_credits += 1;
-    check(dfi_cs_n[1:0] == 2'b10 && dfi_address[4:0] == 5'b00000, "ACT four cycles after the request at the partition");
+    begin
+      int request_cycle;
+      int act_latency;
+      request_cycle = cycle;
+      act_latency = -1;
+      for (int wait_cycle = 1; wait_cycle <= 20 && act_latency < 0; wait_cycle++) begin
+        @(negedge clk);
+        idle_inputs();
+        if (dfi_cs_n[1:0] == 2'b10 && dfi_address[4:0] == 5'b00000 && dfi_address[6:5] == 2'd3
+            && dfi_address[9:7] == 3'd5 && {dfi_address[27:14], dfi_address[13:10]} == 18'd77) begin
+          act_latency = cycle - request_cycle;
+        end
+      end
+      read_credits += 1;
+      $display("request at the partition's pins in cycle %0d, ACT at its DFI pins %0d cycles later",
+               request_cycle, act_latency);
+      check(act_latency > 0 && act_latency <= ACT_BOUND,
+            $sformatf("ACT within %0d cycles of the request at the partition's pins (took %0d)", ACT_BOUND,
+                      act_latency));
+    end
     repeat (60) @(negedge clk);
 
     // Random traffic with refresh-due events
@@ -783,8 +804,8 @@ module partition_smoke_tb;
     foreach (commands_seen[name]) begin
       $display("%s %0d", name, commands_seen[name]);
     end
-    $display("reads %0d, writes %0d, longest read wait %0d cycles, root gate closed %0d cycles",
-             reads_sent, writes_sent, longest_read_wait, gate_closed_cycles);
+    $display("reads %0d, writes %0d, longest read wait %0d cycles, root gate closed %0d of %0d cycles",
+             reads_sent, writes_sent, longest_read_wait, gate_closed_cycles, cycle);
     check(gate_closed_cycles > 0, "the root gate closes when idle");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -5,7 +5,7 @@
 # simulate (file list, top, seed) that the tools make include defines.
 
 UNIT_BUILD ?= build/periphery
-UNIT_TESTS += dfi_command write_buffer memory_bist partition_registers top_smoke
+UNIT_TESTS += dfi_command write_buffer memory_bist partition_registers top_smoke partition_smoke
 
 UNIT_MODELS := views/sram_fault_pkg.sv views/sram_2p_128x64.v views/sram_1p_256x64.v
 UNIT_SUMMARY := '^[0-9]+ passed, [0-9]+ failed$$'
@@ -14,6 +14,10 @@ UNIT_SUMMARY := '^[0-9]+ passed, [0-9]+ failed$$'
 # the handshake pins: each gate opens with a 0 behind it.
 unit_files_top_smoke := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/subchannel_pkg.sv \
   -y rtl/common -y rtl/partition -y rtl/top +libext+.sv tests/cases/top_smoke_tb.sv
+# The partition's smoke test holds the DRAM timing rules, the root gate's closing
+# condition and the partition's share of the request-to-ACT bound.
+unit_files_partition_smoke := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/subchannel_pkg.sv \
+  -y rtl/common -y rtl/partition +libext+.sv tests/cases/partition_smoke_tb.sv
 unit_files_dfi_command := rtl/partition/subchannel_pkg.sv rtl/partition/dfi_command.sv \
   tests/cases/dfi_command_tb.sv
 unit_files_partition_registers := rtl/partition/subchannel_pkg.sv rtl/partition/partition_registers.sv \
