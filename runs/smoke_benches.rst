@@ -9,7 +9,52 @@ Runs on the RTL of this release (Verilator 5.046, and the simulator, outside any
 - With that change the bench is a unit test (``make unit``, so in CI as well), in both simulators: 863 checks pass in Verilator and 876 in the simulator, with none failing.
 - Planted fault, outside the repository: the mesh ready register forced to 01 while the handshake reset is asserted. The bench failed at cycle 41 and at cycle 5204, "mesh gates released with ready 01 and rsp_valid 00 behind them", 861 passed and 2 failed.
 
-``partition_smoke_tb`` stays outside every target and fails; it supports no constraint. Two of its checks no longer fit the RTL:
+Partition bench
+---------------
 
-- Its root-gate check counts the ranks' refresh waits as running work, but those counters run on the free clock (``rank_timing``'s ``free_clk``), so the gate may close while they count. In the run its first failure was at cycle 738, with no entry queued and the two refresh waits at 303 and 306, counting down while the gate stayed closed.
-- With that term taken out (outside the repository), it failed one check of 88,343: the ACT four cycles after a request at the partition's pins, which the pipelined returns and registers moved. The bench was not brought up to date; its checks of the partition's other behaviour are covered by the main testbench's runs only as far as those runs go, which was not compared item by item.
+``partition_smoke_tb`` drives the partition alone through start-up, an ACT latency probe on an idle subchannel, 6,000 cycles of random reads and writes with refresh-due events, a row-hit stream against one miss, and the write buffer's memory test, while a DRAM model checks every command against the timing rules. It ran in no target and failed two checks that the RTL had outgrown. In the simulator, on the RTL of this release, its root-gate check failed 612 times (first at cycle 738) and its ACT check once, with 87,854 checks passing.
+
+The root-gate check counted the ranks' all-bank refresh waits as running work. The specification (Idle power and clock gating, and RTL freeze and outlines) puts that wait on the free clock so that the root gate closes through ``T_RFC`` on an idle partition. The check now takes only the counters behind the gate (bank waits, bank-group column and activate waits, the four-activate windows) and the queued entries.
+
+The ACT check wanted the ACT exactly four cycles after the request at the partition's pins. The specification bounds the ACT at eight cycles after acceptance at the top's pins (Latency, and Rate and latency in Bannerstone-SCH interface), and gives no bound at the partition's pins. Its latency table leaves three of those cycles to the top, two before the partition (the ingress and router registers) and one after it (the DFI port register), so the partition may take five cycles from the cycle in which a request is on its ``req_`` pins to the cycle in which the ACT is on its ``dfi_`` pins. The check now waits up to 20 cycles for an ACT to the request's rank, bank group, bank and row and holds it to that bound.
+
+The partition took five cycles, at the bound (request in cycle 1640, ACT in 1645), where the latency table gives four. The probe follows an all-bank refresh whose wait ended while the gate was closed. The bank group's activate-ready register runs on the gated clock and still held the refresh's 0 when the request was enqueued, so the new entry got no ACT ready bit as it was written and the bit was formed one cycle later. With the top's three cycles that makes eight at the top's pins, as the top's bench measured, against the seven that the specification states. It stays within the bound, and the specification's table was not changed here.
+
+Results
+~~~~~~~
+
+Both simulators ran the bench as ``make unit`` runs it, Verilator 5.046 and the simulator at the version that Tools of the flow lists. Their random streams differ, so the counts differ. Each run covers about 11,400 cycles (11,464 in Verilator and 11,376 in the simulator).
+
+======================= ======================= =======================
+bench                   Verilator               simulator
+======================= ======================= =======================
+before the fix          87,732 pass, 611 fail   87,854 pass, 613 fail
+after the fix           88,348 pass, 0 fail     88,472 pass, 0 fail
+======================= ======================= =======================
+
+On three cores the Verilator build took 57 s and its run 0.6 s, and the simulator took 2.5 s with its compilation. The stimulus was not shortened, because the run is a small part of the Verilator figure and compiling the partition's model is most of it. The whole ``make unit`` took 253 s on three cores.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault went into a copy of one RTL file outside the repository, listed ahead of the RTL folders. Only the check that it aims at failed in each run.
+
+==================================================== ============================================= ===============================
+fault                                                Verilator                                     simulator
+==================================================== ============================================= ===============================
+``bank_busy`` taken out of the root gate's enable    889 fails, first at cycle 1680                890 fails, first at cycle 1680
+one more register stage on every partition input     1 fail at cycle 1646                          1 fail at cycle 1646
+==================================================== ============================================= ===============================
+
+::
+
+   FAIL at cycle 1680: root gate closed with a wait running or an entry queued
+   FAIL at cycle 1646: ACT within 5 cycles of the request at the partition's pins (took 6)
+
+In the second fault the gate still wakes from the ingress's output registers. A first version that also woke it from the added stage gave the ACT after five cycles and passed, because the earlier wake refreshed the stale ready register and won the cycle back.
+
+Open
+~~~~
+
+- The specification's latency table and its statement that a request wakes the partition with no extra cycle do not hold after an idle all-bank refresh.
+- The Verilator build of this bench takes close to a minute, which ``make unit`` and CI now spend on top of the top's bench.
