@@ -133,7 +133,7 @@ Two Murphi models cover these rules at the smallest size at which requests colli
 Latency
 -------
 
-On an idle subchannel a request reaches its ACT on the DFI port in 7 cycles, one cycle inside the 8 allowed. A write takes the same path when its port's write queue is empty.
+On an idle subchannel the table below brings a request to its ACT on the DFI port in 7 cycles, one cycle inside the 8 allowed. A write takes the same path when its port's write queue is empty. The testbench's latency run and both smoke benches measure 8 cycles, at the bound. In the partition's smoke bench the extra cycle comes from an all-bank refresh whose wait ended while the root gate was closed: the bank group's activate-ready register runs on the gated clock and still holds the refresh's 0 when the entry is written, so the entry's ready bit forms one cycle late (run record Smoke benches). The latency run's extra cycle was not traced.
 
 ===== ==========================================================
 cycle step
@@ -247,7 +247,7 @@ The idle budget is 15% of the standard-cell power at full load. By the rough fig
 
 Each partition has a root clock gate next to its clock pin. It closes when both queues are empty, no refresh or refresh-management command is due, no counter is running, no register access is pending and BIST is off. It is held open during reset and for 16 cycles after it, so the synchronous resets take effect. Only ``request_ingress``, the register-bus slave, the gate's enable and the refresh-due logic run on the free clock. Below the root, queue entries and bank counters have gates of their own, as do the write-data registers at the top. RVT is used wherever slack allows, to keep idle leakage inside the budget.
 
-A request wakes the partition with no extra cycle. It is registered on the free clock in cycle 3, and the gated clock writes the queue entry in cycle 4.
+A request wakes the partition with no extra cycle of its own. It is registered on the free clock in cycle 3, and the gated clock writes the queue entry in cycle 4. After an all-bank refresh that ended while the gate was closed, the ACT still takes one cycle more (see Latency).
 
 Floorplan
 ---------
@@ -285,7 +285,7 @@ A partition holds about 16,000 scan flip-flops at 0.36 um² and 56,000 other cel
      - about 450 x 245 um
      - about 1.8 to 1
 
-The north strip and a 16 um band along the partitions' north edge carry all east-west signals of the top, because elsewhere the partitions own M1 to M6, M7 runs north to south and M8 is supply. In the band the partitions leave M4 and M6 to the top. About 800 wires cross its middle: each port's request bus toward the far partitions (256 data, 32 byte enables and about 45 request bits), the read handles and credits coming back, and the register, refresh and BIST buses. M4 (48 nm pitch) and M6 (64 nm) give 36 horizontal tracks per um together, about 25 of them usable next to the strip's supply straps and cell pins. That sets the strip at 800 / 25 = 32 um, rounded to 30 um here, and the first global route on the floorplan decides it.
+The north strip carries all east-west signals of the top, because the partitions own M1 to M6, M7 runs north to south and M8 is supply. About 800 wires cross its middle: each port's request bus toward the far partitions (256 data, 32 byte enables and about 45 request bits), the read handles and credits coming back, and the register, refresh and BIST buses. M4 (48 nm pitch) and M6 (64 nm) give 36 horizontal tracks per um together, about 25 of them usable next to the strip's supply straps and cell pins. That sets the strip at 800 / 25 = 32 um, rounded to 30 um here, and the first global route on the floorplan decides it.
 
 Inside a partition, requests enter at the north edge, the queues, age matrix, bank state and picker fill the middle, and the DFI registers line the south edge. The four write-buffer macros sit in the south half against the west and east edges with a 2 um halo, so the 256-bit beat buses run down the sides and the middle is left to the pick loop. The macros' pins face the middle, so the eastern pair is mirrored. The two tracker macros, 17.0 um tall with a 2 um halo, take 21 um of the north strip beside their ports' pins, with their pins toward the partitions.
 
@@ -307,7 +307,7 @@ Each top port is registered in the top and each partition port inside the partit
 Flat utilization
 ~~~~~~~~~~~~~~~~
 
-The top's utilization is counted flat, over all standard cells and macros of the block including the partitions' contents, against the top's core. The outline above gives 62,400 um² (four partitions at 13,700 and the top's own 7,600) over 110,250 um², or 57%, against the target of 62%. The floorplan that was built gets closer (see the outlines under RTL freeze below), but the placed top still stays under 62%.
+The top's utilization is counted flat, over all standard cells and macros of the block including the partitions' contents, against the top's core. The outline above gives 62,400 um² (four partitions at 13,700 and the top's own 7,600) over 110,250 um², or 57%, against the target of 62%. The floorplan that was built reaches 63.2% (see the outlines under RTL freeze below), because the partitions that were built run well above 63% and the channels are narrower.
 
 The reason is the area that the top adds around the partitions. Let ``C_p`` and ``A_p`` be the partitions' cell and macro area and outline area, and ``C_t`` and ``A_t`` the same for the top's own part (strips, channels and margins). The target asks for ``C_p + C_t >= 0.62 (A_p + A_t)``, which is the same as ``0.62 A_t <= C_t + (C_p - 0.62 A_p)``. In words, the area that the top adds may be no larger than what its cells and macros need at 62%, plus the small surplus that the partitions bring by running above 62%. With four 105 x 210 um outlines (``A_p`` = 88,200 um², 62.1%) the surplus is about 100 um², and ``A_t`` may be at most about 12,400 um². Partitions sized at 63% raise that to about 13,700 um². The top's cells and macros need 12,300 um² at 62% alone, so all channels, margins and empty strip area together must fit in about 150 to 1,400 um².
 
@@ -328,25 +328,25 @@ The floorplan will try these candidates. Each one changes the architecture, so e
    * - Channels of 3 um.
      - Saves about 1,300 um², if the supply straps and scan hops still fit.
 
-By these estimates no single candidate closes the gap, and all three together give about 60%. The remainder must come from placing the top's own logic at the target density in each strip. The band and the 3 um channels are built, and the top places at 60.3%.
+By these estimates no single candidate closes the gap, and all three together give about 60%. The remainder must come from placing the top's own logic at the target density in each strip. The 3 um channels are built. The band was built too, and then taken out again, because its rows cost the four partitions about three times the area that it saved in the strip. The partitions were made shorter instead (see below), and the top places at 63.2%.
 
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of both levels is frozen. The last changes before the freeze were called for by reports and failing tests: the write watermarks' reset values, the tracker's refill of spare slots, and the all-bank refresh wait, which now runs on the free clock so that the root gate closes through ``T_RFC`` on an idle partition. From here an RTL change needs a reason from a report, a review or a failing test, and every run that it touches is made again.
 
-The outlines are fixed with the RTL. The partition's was sized from its first netlist at 63% and an aspect ratio of 2, and the top's follows from the partition's with the strips and channels that the floorplan settled on (a 2.2 um west strip, 3 um channels, a 6 um south strip and a 34 um north strip). Utilization counts standard cells, taps and macros against the core, the top's flat with the four partitions' contents, at placement.
+The outlines are fixed with the RTL, with one change after the freeze. The partition's was sized from its first netlist at 63% and an aspect ratio of 2 (core 105.192 x 210.600 um). The top's follows from the partition's with the strips and channels that the floorplan settled on (a 2.2 um west strip, 3 um channels, a 6 um south strip and a 39 um north strip). Utilization counts standard cells, taps and macros against the core, the top's flat with the four partitions' contents, at placement.
 
-The partition leaves a 16 um band along its north edge to the top. The band has no rows, the partition's own wires keep off M4 and M6 there (except in the last 1 um, where the router reaches the north pins), and its abstract blocks M4 and M6 in the band only where supply straps are drawn. The top's east-west buses use those tracks, and the north strip narrowed from 39 to 34 um. At 26 um, which the 62% target and the 110,000 um² outline goal ask for, and at 32 um the top's global route overflowed (the run record Top outline and the routing band gives the trials).
+For a time the partition left a 16 um band along its north edge to the top, with no rows under it and its own wires off M4 and M6 there, so that the top's east-west buses could run over the partitions. The north strip then narrowed from 39 to 34 um, but the strip's cells and trackers kept it from going lower (at 26 and 32 um the top's global route overflowed), and the top stayed at 60.3% and 113,008 um² of die. The band's empty rows counted against the flat figure as the strip does, 6,800 um² over four copies against the 2,200 um² that the strip saved. The band was therefore taken out, and the partition's core lost the same 16.2 um of height, so its cells stand at the row utilization that the band layout had already routed (the run record on the top outline gives the trials).
 
-=========== ======================== ======================== =================== ========
-level       die                      core                     placed              target
-=========== ======================== ======================== =================== ========
-partition   107.352 x 212.760 um     105.192 x 210.600 um     70.2% of its rows   63%
-top, flat   442.908 x 255.150 um     440.748 x 252.990 um     60.3%               62%
-=========== ======================== ======================== =================== ========
+=========== ======================== ======================== =================== ================
+level       die                      core                     placed              target, goal
+=========== ======================== ======================== =================== ================
+partition   107.352 x 196.560 um     105.192 x 194.400 um     70.6%               63%, 23,600 um²
+top, flat   442.908 x 243.810 um     440.748 x 241.650 um     63.2%               62%, 110,000 um²
+=========== ======================== ======================== =================== ================
 
-The partition's rows exclude the band. Over its whole core it is 65.1% full. The top stays under its target because its north strip is sized by its cells, the two trackers and the wires that cross it together.
+The partition's die is 21,101 um² and the top's 107,985 um², so both meet their outline goals.
 
 Power grid
 ----------

@@ -18,7 +18,7 @@ The root-gate check counted the ranks' all-bank refresh waits as running work. T
 
 The ACT check wanted the ACT exactly four cycles after the request at the partition's pins. The specification bounds the ACT at eight cycles after acceptance at the top's pins (Latency, and Rate and latency in Bannerstone-SCH interface), and gives no bound at the partition's pins. Its latency table leaves three of those cycles to the top, two before the partition (the ingress and router registers) and one after it (the DFI port register), so the partition may take five cycles from the cycle in which a request is on its ``req_`` pins to the cycle in which the ACT is on its ``dfi_`` pins. The check now waits up to 20 cycles for an ACT to the request's rank, bank group, bank and row and holds it to that bound.
 
-The partition took five cycles, at the bound (request in cycle 1640, ACT in 1645), where the latency table gives four. The probe follows an all-bank refresh whose wait ended while the gate was closed. The bank group's activate-ready register runs on the gated clock and still held the refresh's 0 when the request was enqueued, so the new entry got no ACT ready bit as it was written and the bit was formed one cycle later. With the top's three cycles that makes eight at the top's pins, as the top's bench measured, against the seven that the specification states. It stays within the bound, and the specification's table was not changed here.
+The partition took five cycles, at the bound (request in cycle 1640, ACT in 1645), where the latency table gives four. The probe follows an all-bank refresh whose wait ended while the gate was closed. The bank group's activate-ready register runs on the gated clock and still held the refresh's 0 when the request was enqueued, so the new entry got no ACT ready bit as it was written and the bit was formed one cycle later. With the top's three cycles that makes eight at the top's pins, as the top's bench measured, against the seven that the specification states. It stays within the bound. The specification's Latency section now states the case beside its table.
 
 Results
 ~~~~~~~
@@ -56,5 +56,5 @@ In the second fault the gate still wakes from the ingress's output registers. A 
 Open
 ~~~~
 
-- The specification's latency table and its statement that a request wakes the partition with no extra cycle do not hold after an idle all-bank refresh.
+- After an idle all-bank refresh the ACT takes one cycle more than the specification's latency table, eight cycles at the top's pins, at the bound. The specification states the case; the design was not changed.
 - The Verilator build of this bench takes close to a minute, which ``make unit`` and CI now spend on top of the top's bench.
