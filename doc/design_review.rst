@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Bannerstone-SCH was reviewed before design work in independent readings that were given only the requirements and the architecture description. Each reading worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that it could show with a failing case. The first review was split into three readings, one for ordinary operation, one for limits, errors and mode changes, and one for the budgets. It gave cases 1 to 11. A second review of the same kind, on the fixed architecture, gave cases 12 to 17. Cases 18 and 19 were found later, by the pick pipeline model and by the testbench's workload run. Every fix below is part of the :doc:`specification` and :doc:`interface`. Cases 17 and 19 are still open.
+The architecture of Bannerstone-SCH was reviewed before design work in independent readings that were given only the requirements and the architecture description. Each reading worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that it could show with a failing case. The first review was split into three readings, one for ordinary operation, one for limits, errors and mode changes, and one for the budgets. It gave cases 1 to 11. A second review of the same kind, on the fixed architecture, gave cases 12 to 17. Cases 18 and 19 were found later, by the pick pipeline model and by the testbench's workload run. Every fix below is part of the :doc:`specification` and :doc:`interface`. Case 19 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +94,8 @@ The architecture of Bannerstone-SCH was reviewed before design work in independe
      - ``starvation``
    * - 17
      - The flat top utilization of 62% cannot be reached with a 30 um north strip. The four partitions with only a 32 um strip over them already come to 61.4%.
-     - serious, open
-     - The top's floorplan routes the east-west buses over the partitions in a 20 um band of M4 and M6 that the partitions leave free along their north edge, with 3 um channels and a 24 um north strip. On build-only partition views that gave 61.5% before the top's scan swap, with no global-route overflow. The band is not yet cut into the partition's abstract, so the figure stays open.
+     - serious
+     - A band of M4 and M6 over the partitions' north edge, built into the partition, narrowed the strip only to 34 um and left the top at 60.3%, because its empty rows cost the partitions more than the strip saved. The band was taken out, the partition's core was cut by the band's 16.2 um of height, and the 39 um strip carries the buses alone: the top places at 63.2% flat in a 107,985 um² die.
      - utilization script, floorplan check, global-route congestion map
    * - 18
      - Found by the pick pipeline model: during a write drain every read is held, including a read that a queued write waits for, so nothing can issue again.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Bannerstone-SCH is delivered as the hard block ``bannerstone_sch``, 442.908 x 255.150 um, which contains four placed copies of the hard partition ``subchannel_scheduler`` in a row and the two tracker macros in its north strip. The SoC carries six instances of the block, one for each pair of DDR5 channels. The ports and registers are specified in :doc:`interface`, and the design behind them in :doc:`specification`. These notes give what the team that places the block needs beyond that.
+Bannerstone-SCH is delivered as the hard block ``bannerstone_sch``, 442.908 x 243.810 um, which contains four placed copies of the hard partition ``subchannel_scheduler`` in a row and the two tracker macros in its north strip. The SoC carries six instances of the block, one for each pair of DDR5 channels. The ports and registers are specified in :doc:`interface`, and the design behind them in :doc:`specification`. These notes give what the team that places the block needs beyond that.
 
 Figures that depend on the layout come from the current build and will change with the next rebuild of the top or the partition. Each section names the runs that its figures come from, as the run table of the run records names them. The top's layout is that of ``t-route-band-34c`` and the partition's that of ``p-route-band16``. Their sign-off runs are ``t-signoff-whole-3`` and ``p-signoff-whole-5``. The block is not signed off yet (see the README), so the views are built from the best routed database.
 
@@ -22,7 +22,7 @@ Hand-off views
      - The routed layout with the standard cells, and for the top with the partitions' own GDS in their four places. The 18 SRAM macros (``sram_1p_256x64`` twice in the top, ``sram_2p_128x64`` four times in each partition) are empty cells of their own names, and the SoC must merge the memory layouts into them.
    * - abstract
      - ``LEVEL.lef``
-     - Pins, supply pins and obstructions. The top's abstract blocks M1 to M9 over its whole outline, so the SoC routes nothing over the block. Its supply pins are the M9 and M8 straps under the bumps (see Supply). The partition's abstract blocks M1 to M6 over its whole outline except for a 16 um band along its north edge, where M4 and M6 are blocked only by the partition's own shapes and by a 1 um strip at the edge (see below). Its supply pins are its M6 straps.
+     - Pins, supply pins and obstructions. The top's abstract blocks M1 to M9 over its whole outline, so the SoC routes nothing over the block. Its supply pins are the M9 and M8 straps under the bumps (see Supply). The partition's abstract blocks M1 to M6 over its whole outline. Its supply pins are its M6 straps.
    * - timing models
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C, written from the routed database with its parasitics.
@@ -36,7 +36,7 @@ Hand-off views
      - ``LEVEL.sdc`` (func), ``LEVEL_shift.sdc`` (shift)
      - Each mode's constraints as the timer read them on the routed database. The port delays refer to an inner clock pin at the mean clock arrival (see Port timing), so these files serve an analysis of the block's netlist with its SPEF. The SoC's own analysis takes the Liberty models.
 
-The tracker's LEF leaves eight supply channels open in its M5 obstruction, and the top's M5 straps drop through them. Over the partitions the top routes signals on M7, and on M4 and M6 in the routing band. The band is the north 16 um of each partition (y = 203.864 to 219.864 um in the top), which the partition keeps free of rows and of its own M4 and M6 wires. Only its M6 supply straps and a 1 um strip along its north edge, where the top's wires reach the partition pins, remain blocked there, and the floorplan log reads ``Routing band: 10% of M4 and M6 blocked, north strip 34.0 um``. The top's east-west buses therefore run in the band and in the 34 um north strip above it. In ``t-route-band-34c`` the router put 1,195 nets (about 40 mm of wire) on the band's M6 and none on its M4 over the partitions, because the top reaches the band's M4 only from the 3 um channels while M5 stays blocked. An abstract that blocked more than a fifth of the band would send the floorplan back to a 39 um strip.
+The tracker's LEF leaves eight supply channels open in its M5 obstruction, and the top's M5 straps drop through them. Over the partitions the top routes signals on M7 only, so its east-west buses run in the 39 um north strip. An earlier layout left a 16 um band of M4 and M6 free along the partitions' north edge for them, and it was taken out because its empty rows cost more area than it saved (run record on the top outline).
 
 The IR maps at the peak workload and the idle-power figure are kept with their runs (*Static IR drop* and *Idle power*, in ``runs/``).
 
@@ -49,19 +49,19 @@ Every signal pin is a minimum-width shape on the block's edge. Horizontal layers
 edge        pins                                                         layer    position
 =========== ============================================================ ======== ==============================
 north       ``mesh0_`` (674 pins)                                        M5       x = 3.4 to 220.9 um
-north       ``rst_n``                                                    M7       x = 220.560 um
-north       ``clk``                                                      M7       x = 224.528 um
+north       ``clk``                                                      M7       x = 220.560 um
+north       ``rst_n``                                                    M5       x = 220.812 um
 north       ``mesh1_`` (674 pins)                                        M5       x = 224.2 to 441.7 um
 south       ``dfi0_`` to ``dfi3_`` (364 pins each), each under its       M5       x = 26.4 to 87.5, 136.8 to 197.9,
             partition                                                             247.2 to 308.3, 357.6 to 418.7 um
-west        ``apb_`` (81 pins)                                           M4, M6   y = 222.1 to 254.0 um
-west        ``pclk``, ``presetn``, ``test_mode``, ``mbist_start``,       M4, M6   y = 222.5 to 237.4 um
+west        ``apb_`` (81 pins)                                           M4, M6   y = 206.0 to 242.7 um
+west        ``pclk``, ``presetn``, ``test_mode``, ``mbist_start``,       M4, M6   y = 208.1 to 219.8 um
             ``mbist_done``, ``mbist_fail``, ``scan_in[16]``,
             ``scan_out[16]``
-west        ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``           M4, M6   y = 220.9 to 235.6 um
+west        ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``           M4, M6   y = 204.7 to 216.3 um
 =========== ============================================================ ======== ==============================
 
-Each DFI pin sits on the M5 track of the partition pin that feeds its port register. All west pins sit beside the north strip, where their logic is, and none lies below y = 220 um.
+Each DFI pin sits on the M5 track of the partition pin that feeds its port register. All west pins sit beside the north strip, where their logic is, and none lies below y = 204 um.
 
 Clocks
 ------
@@ -115,7 +115,7 @@ bump grid                       value
 =============================== ==================================================================
 pitch, pad                      48 um square, 16 um pad
 columns                         9, centres at x = 29.454 + 48 k um
-rows                            5, centres at y = 31.575 + 48 j um
+rows                            5, centres at y = 25.905 + 48 j um
 net                             VDD where ``k + j`` is even (the lower left bump is VDD), VSS
                                 where it is odd, 23 VDD and 22 VSS bumps
 feed points                     each bump feeds the two M9 straps of its net that lie wholly
@@ -123,7 +123,7 @@ feed points                     each bump feeds the two M9 straps of its net tha
                                 176 on VSS
 =============================== ==================================================================
 
-The grid is centred on the die, so the pads reach from y = 23.575 to 231.575 um, inside the length of the M9 straps (VDD from y = 5.075 to 253.075 um, VSS from 8.075 to 250.075 um), and every feed point lies on a strap. Inside, M7 straps carry the supply onto the partitions, whose supply pins are their M6 straps.
+The grid is centred on the die, so the pads reach from y = 17.905 to 233.905 um, inside the length of the M9 straps (VDD from y = 5.405 to 241.405 um, VSS from 8.405 to 238.405 um), and every feed point lies on a strap. Inside, M7 straps carry the supply onto the partitions, whose supply pins are their M6 straps.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak workload's power. It is the block's share of the SoC's supply budget and is counted from the bumps. The drop in the package, the bumps and the SoC's supply network ahead of the bumps is the SoC's, outside this limit. At the workload's own power the 3% is 2.4%, shared as 1.8% for the top and 0.6% inside a partition.
 

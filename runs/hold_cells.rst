@@ -28,22 +28,24 @@ The mesh inputs keep most of their hold cells, and these are needed. An input ch
 Results
 -------
 
-================================== ================= ===================== =====================
-class                              ``t-route-m9``    ``t-route-band-34b``  ``t-route-band-34c``
-================================== ================= ===================== =====================
-mesh inputs                        5,485             4,843                 5,756
-DFI outputs                        7,062             807                   1,409
-partition DFI to port registers    1,151             1,355                 9
-scan shift                         443               537                   524
-other inputs                       41                85                    68
-inside the top                     1,440             708                   668
-partition to top, other            190               0                     0
-top to partition                   4                 0                     0
-all hold cells                     15,816            8,335                 8,434
-hold cell area                     1,339.5 um²       684.7 um²             664.1 um²
-top cells (without taps, fill)     62,812            56,544                55,990
-top cell area                      9,695.3 um²       9,116.2 um²           9,190.6 um²
-routed cells, flow count           64,654            58,197                57,643
-================================== ================= ===================== =====================
+================================== ================= ===================== ===================== ===================
+class                              ``t-route-m9``    ``t-route-band-34b``  ``t-route-band-34c``  ``t-route-noband``
+================================== ================= ===================== ===================== ===================
+mesh inputs                        5,485             4,843                 5,756                 5,902
+DFI outputs                        7,062             807                   1,409                 2,500
+partition DFI to port registers    1,151             1,355                 9                     3
+scan shift                         443               537                   524                   432
+other inputs                       41                85                    68                    100
+inside the top                     1,440             708                   668                   298
+partition to top, other            190               0                     0                     108
+top to partition                   4                 0                     0                     0
+all hold cells                     15,816            8,335                 8,434                 9,343
+hold cell area                     1,339.5 um²       684.7 um²             664.1 um²             738.3 um²
+top cells (without taps, fill)     62,812            56,544                55,990                57,949
+top cell area                      9,695.3 um²       9,116.2 um²           9,190.6 um²           9,168.8 um²
+routed cells, flow count           64,654            58,197                57,643                59,791
+================================== ================= ===================== ===================== ===================
 
-``t-route-band-34b`` repaired hold behind the tree and in the ECO, and ``t-route-band-34c``, the design that is signed off, in the ECO alone. Both are on the new floorplan, so their columns show the change of floorplan and flow together against ``t-route-m9``. Hold repair on the tree's estimate padded the paths from the partitions' DFI outputs into the port registers, because that estimate put the port registers 11 ps late. The flow count of routed cells includes taps. Power is in the README, from each design's sign-off run.
+``t-route-band-34b`` repaired hold behind the tree and in the ECO, and ``t-route-band-34c``, the design of release 1.0, in the ECO alone. Both are on the new floorplan, so their columns show the change of floorplan and flow together against ``t-route-m9``. Hold repair on the tree's estimate padded the paths from the partitions' DFI outputs into the port registers, because that estimate put the port registers 11 ps late. The flow count of routed cells includes taps. Power is in the README, from each design's sign-off run.
+
+``t-route-noband`` is the top over the shorter partitions without the routing band (run record on the top outline), with the same flow. Its 9,343 hold cells are 909 more than on the band layout, and nearly all of the rise is on the DFI outputs (1,091 more). Those outputs' minimum delay of 0 ps counts from the mean clock arrival at the port registers, so the rise follows where the shorter die's tree puts the DFI port registers against that mean; this was not traced path by path. The class was not reworked for this layout, and the rise stands as a listed weakness.

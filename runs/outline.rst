@@ -1,5 +1,5 @@
-Top outline and the routing band
-================================
+Top outline, the routing band and its removal
+=============================================
 
 The outline goals ask for at most 23,600 um² of die for the partition and 110,000 um² for the top, and the utilization targets for at least 63% in the partition and 62% flat at the top, both counted at placement. The top of ``t-route-m9`` had a 39 um north strip over the row of partitions, a die of 442.908 x 260.010 um (115,160 um²) and 59.1% placed. At 62% the top's placed content (67,200 um²) needs a core of at most 108,300 um², a north strip of 26.7 um at most, and that strip also meets the 110,000 um² goal. The partition's outline meets its goal as it is (107.352 x 212.760 um, 22,840 um²) and is unchanged.
 
@@ -45,6 +45,28 @@ Spacing faults at the partition pins
 
 With M5 given as drawn in the band, the router left 56 spacing faults on M5 in the routed top, 14 in each partition copy, each between the top's wire into a partition pin and the partition's blocked area beside it. The same wires into the same kind of pins were clean when the abstract blocked M5 with one box. A check of the routed top against an abstract whose M4, M5 and M6 were single boxes found none of the 52 at the south edge (and 20,671 other faults, from the top's wires in the band). The router reads a pin that lies in a box of its own differently from one in a merged outline, so the abstract now keeps M5 as one box, and on M4 and M6 keeps the band's drawn shapes 0.1 um clear of the block's box and of the 1 um strip along the north edge.
 
+Fourth attempt: the band given back
+-----------------------------------
+
+The figures above show why the band could not close the gap. Its 16.2 um of rows, 1,704 um² in each copy and 6,816 um² over the four, bought about 5 um of north strip, which is 2,204 um² of the top's core. Flat utilization counts the partitions' empty rows against the top just as it counts the strip, so the band lost about three times the area that it saved.
+
+We therefore took the band out and gave its height back to the partition's rows. The partition's core is now 105.192 x 194.400 um, which holds the same cells at the row utilization that the band layout had already routed (70.6% at placement, against 70.2% over the rows before), and the top's north strip returns to the 39 um that carries every bus without the band (``t-route-m9`` routed there). The abstract blocks M1 to M6 over the whole partition again, and the cut of the band, its routing obstructions and the row removal are gone from the scripts.
+
+========================== =========== ============================================================== ==========================================
+run                        level       change                                                         result
+========================== =========== ============================================================== ==========================================
+``p-route-noband``         partition   no band, core 16.2 um lower, scan pins 2 to 12 um below the    0 violations, +18.3 ps setup, +13.1 ps
+                                       north edge                                                     hold, 84,207 cells, 6 minutes
+``t-route-noband``         top         39 um strip over the shorter partitions                        global route with no overflow, 0 router
+                                                                                                      violations, +9.5 ps setup, +6.9 ps hold
+                                                                                                      in the flow, 59,791 cells
+========================== =========== ============================================================== ==========================================
+
+The top's routing stage took 1.5 minutes, against 6.6 on the band layout of the release, whose global route had ended with 2,284 tracks over after its extra rounds. The project's utilization check on the two placed databases::
+
+   top flat 63.16% (at least 62%, at most 75%): cells and taps 54243 um2, macros 13023 um2 over a core of 106507 um2, with 4 copies of the partition
+   partition 70.61% (at least 63%, at most 75%): cells and taps 11539 um2, macros 2899 um2 over a core of 20449 um2
+
 Result
 ------
 
@@ -52,10 +74,10 @@ Result
 level        die                          die area      utilization,       goal
                                                         placement
 ============ ============================ ============= ================== ===============
-partition    107.352 x 212.760 um         22,840 um²    70.2% (65.1% of    at most 23,600
-                                                        the whole core)    um², 63%
-top          442.908 x 255.150 um         113,008 um²   60.3% flat         at most 110,000
+partition    107.352 x 196.560 um         21,101 um²    70.6%              at most 23,600
+                                                                           um², 63%
+top          442.908 x 243.810 um         107,985 um²   63.2% flat         at most 110,000
                                                                            um², 62%
 ============ ============================ ============= ================== ===============
 
-The partition meets both. The top misses its outline goal by 2.7% and its utilization target by 1.7 points after three attempts at the band and strip (26, 32 and 34 um), and both stand in the pending list with this cause. The die is 2,152 um² smaller than before.
+Both levels now meet their outline goals and utilization targets at placement, and the two pending rows for the top's outline and utilization are removed. The band's three attempts stay above as the record of why it was dropped.
