@@ -6,19 +6,19 @@ bannerstone_sch,bench_idle_end_ns,6009
 bannerstone_sch,bench_idle_start_ns,1725
 bannerstone_sch,bench_workload_end_ns,3258
 bannerstone_sch,bench_workload_start_ns,878
-bannerstone_sch,cell_area_um2,9190.63
-bannerstone_sch,core_area_um2,111505
-bannerstone_sch,die_area_um2,113008
+bannerstone_sch,cell_area_um2,9168.81
+bannerstone_sch,core_area_um2,106507
+bannerstone_sch,die_area_um2,107985
 bannerstone_sch,excepted_endpoints,656
 bannerstone_sch,exceptions,15
-bannerstone_sch,hold_slack_ns,0.004578
+bannerstone_sch,hold_slack_ns,0.006927
 bannerstone_sch,max_delays_ns,10.952
 bannerstone_sch,period_ns,0.952
-bannerstone_sch,power_mw,198.129
-bannerstone_sch,setup_slack_ns,0.049404
-bannerstone_sch,synth_cells,38079
+bannerstone_sch,power_mw,199.199
+bannerstone_sch,setup_slack_ns,0.010366
+bannerstone_sch,synth_cells,38361
 bannerstone_sch,timed_endpoints,62096
-bannerstone_sch,wire_length_um,772260
+bannerstone_sch,wire_length_um,779538
 subchannel_scheduler,bench_act_latency_cycles,8
 subchannel_scheduler,bench_column_slot_pct,56
 subchannel_scheduler,bench_cycles,3847
@@ -26,15 +26,15 @@ subchannel_scheduler,bench_idle_end_ns,6009
 subchannel_scheduler,bench_idle_start_ns,1725
 subchannel_scheduler,bench_workload_end_ns,3258
 subchannel_scheduler,bench_workload_start_ns,878
-subchannel_scheduler,cell_area_um2,11821.9
-subchannel_scheduler,core_area_um2,20562.9
-subchannel_scheduler,die_area_um2,22840.2
+subchannel_scheduler,cell_area_um2,11811.7
+subchannel_scheduler,core_area_um2,20449.3
+subchannel_scheduler,die_area_um2,21101.1
 subchannel_scheduler,excepted_endpoints,0
 subchannel_scheduler,exceptions,4
-subchannel_scheduler,hold_slack_ns,0.013873
+subchannel_scheduler,hold_slack_ns,0.012886
 subchannel_scheduler,period_ns,0.952
-subchannel_scheduler,power_mw,42.1823
-subchannel_scheduler,setup_slack_ns,0.01606
+subchannel_scheduler,power_mw,42.5842
+subchannel_scheduler,setup_slack_ns,0.015571
 subchannel_scheduler,synth_cells,72958
 subchannel_scheduler,timed_endpoints,56842
-subchannel_scheduler,wire_length_um,523486
+subchannel_scheduler,wire_length_um,536025
