@@ -3,7 +3,7 @@ Integration notes
 
 Bannerstone-SCH is delivered as the hard block ``bannerstone_sch``, 442.908 x 243.810 um, which contains four placed copies of the hard partition ``subchannel_scheduler`` in a row and the two tracker macros in its north strip. The SoC carries six instances of the block, one for each pair of DDR5 channels. The ports and registers are specified in :doc:`interface`, and the design behind them in :doc:`specification`. These notes give what the team that places the block needs beyond that.
 
-Figures that depend on the layout come from the current build and will change with the next rebuild of the top or the partition. Each section names the runs that its figures come from, as the run table of the run records names them. The top's layout is that of ``t-route-band-34c`` and the partition's that of ``p-route-band16``. Their sign-off runs are ``t-signoff-whole-3`` and ``p-signoff-whole-5``. The block is not signed off yet (see the README), so the views are built from the best routed database.
+Figures that depend on the layout come from the current build and will change with the next rebuild of the top or the partition. Each section names the runs that its figures come from, as the run table of the run records names them. The top's layout is that of ``t-route-noband`` and the partition's that of ``p-route-noband``, both rebuilt bit for bit by ``make signoff`` from commit ``91a5f5d``. Their sign-off runs are ``t-signoff-whole-4`` and ``p-signoff-whole-6``. The block is not signed off yet (see the README), so the views are built from the best routed database.
 
 Hand-off views
 --------------
@@ -43,7 +43,7 @@ The IR maps at the peak workload and the idle-power figure are kept with their r
 Pins
 ----
 
-Every signal pin is a minimum-width shape on the block's edge. Horizontal layers (M4, M6) carry the west pins and vertical layers (M5, M7) the north and south pins. The east edge has no pins. Positions are the centres of the pin shapes in the hand-off abstract of ``t-route-band-34c``, counted from the block's lower left corner.
+Every signal pin is a minimum-width shape on the block's edge. Horizontal layers (M4, M6) carry the west pins and vertical layers (M5, M7) the north and south pins. The east edge has no pins. Positions are the centres of the pin shapes in the hand-off abstract of ``t-route-noband``, counted from the block's lower left corner.
 
 =========== ============================================================ ======== ==============================
 edge        pins                                                         layer    position
@@ -70,15 +70,15 @@ Clocks
 clock pin   period            edge, layer    mean arrival at the port   clock tree path in the
                                              registers, SS / TT / FF    timing models, SS / TT / FF
 =========== ================= ============== ========================== ==========================
-``clk``     952 ps, 10 ns in  north, M7      412 / 306 / 245 ps         353 to 429 / 273 to 321 /
-            shift                                                       226 to 263 ps
-``pclk``    10 ns             west, M4       69 / 51 / 41 ps            59 to 68 / 45 to 52 /
-                                                                        37 to 43 ps
+``clk``     952 ps, 10 ns in  north, M7      413 / 308 / 249 ps         348 to 427 / 267 to 321 /
+            shift                                                       220 to 263 ps
+``pclk``    10 ns             west, M6       154 / 114 / 90 ps          126 to 139 / 96 to 111 /
+                                                                        79 to 94 ps
 =========== ================= ============== ========================== ==========================
 
-The mean arrivals come from sign-off's clocks check in ``t-signoff-whole-3``. The clock tree paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off Liberty models of ``t-route-band-34c``, for a rising edge with 20 ps of slew at the pin, and the SoC's clock tree balances against them. The two clocks are asynchronous to each other, and both must run while either reset is asserted.
+The mean arrivals come from sign-off's clocks check in ``t-signoff-whole-4``. The clock tree paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off Liberty models of ``t-route-noband``, for a rising edge with 20 ps of slew at the pin, and the SoC's clock tree balances against them. The two clocks are asynchronous to each other, and both must run while either reset is asserted.
 
-Inside, the top's ``clk`` tree reaches each partition's clock pin about 150 ps after the block's pin at SS, as the hand-off netlist and SPEF give it, and a partition's own tree adds a mean of 265 ps at SS (``p-signoff-whole-5``), so the partitions' registers and the top's port registers see the edge at about the same time. On each clock the port registers lie within 39 ps of the mean at SS for ``clk`` (47.6 ps allowed) and 1 ps for ``pclk``.
+Inside, the top's ``clk`` tree reaches each partition's clock pin about 150 ps after the block's pin at SS, as the hand-off netlist and SPEF give it, and a partition's own tree adds a mean of 258 ps at SS (``p-signoff-whole-6``), so the partitions' registers and the top's port registers see the edge at about the same time. On each clock the port registers lie within 44.5 ps of the mean at SS for ``clk`` (47.6 ps allowed) and 4 ps for ``pclk``.
 
 Port timing
 -----------
@@ -130,12 +130,12 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak workload's power.
 ======================== ============== ============== ============== ==========================
 rail                     top            partition      limit          run
 ======================== ============== ============== ============== ==========================
-VDD                      1.339%         0.256%         1.8%, 0.6%     ``t-signoff-ir-4``,
-                                                                      ``p-signoff-whole-5``
-VSS                      1.759%         0.252%         1.8%, 0.6%     as VDD
+VDD                      1.476%         0.256%         1.8%, 0.6%     ``t-signoff-whole-4``,
+                                                                      ``p-signoff-whole-6``
+VSS                      1.559%         0.252%         1.8%, 0.6%     as VDD
 ======================== ============== ============== ============== ==========================
 
-These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The top's drops come from a run of the IR check alone on the final top (``t-signoff-ir-4``), since in ``t-signoff-whole-3`` the check stopped on the previous outline's feed points. The block's worst drop is then 1.60% on VDD and 2.01% on VSS at the workload's power, against 2.4%; the VSS worst node lies in the north strip at the south edge of the west tracker macro, whose fixed power the abstract view draws at its pins. Sign-off's power check in that run gives 198.1 mW for the whole block at TT in the sustained workload, 174.7 mW of it in the partitions and the tracker macros, about 283 mA at 0.70 V or 12.3 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.9 mW, 12.49% of their 143.4 mW at the workload (``t-idle-power-release``).
+These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The block's worst drop is then 1.73% on VDD and 1.81% on VSS at the workload's power, against 2.4%. On both rails the top's worst node is where sign-off draws partition 3's current from the top's grid. Sign-off's power check in the same run gives 199.2 mW for the whole block at TT in the sustained workload, 176.3 mW of it in the partitions and the tracker macros, about 285 mA at 0.70 V or 12.4 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.9 mW, 12.49% of their 143.4 mW at the workload (``t-idle-power-release``).
 
 Resets and start-up
 -------------------
@@ -178,15 +178,15 @@ pin                              in functional operation                   in te
 Every sign-off check of ``func`` mode holds ``scan_en`` and ``test_mode`` at 0, so the block is verified only with them there.
 
 ====================== ====================== ================= ==================================================
-chains                 scan in and out        clock             length (``scan-shift-top``, ``t-route-band-34c``)
+chains                 scan in and out        clock             length (``scan-shift-top``, ``t-route-noband``)  
 ====================== ====================== ================= ==================================================
-0 to 15                ``scan_in[15:0]``,     ``clk``, rising   4,148 to 4,321 flip-flops, five lockup latches
+0 to 15                ``scan_in[15:0]``,     ``clk``, rising   4,148 to 4,320 flip-flops, five lockup latches
                        ``scan_out[15:0]``                       each
 16                     ``scan_in[16]``,       ``pclk``, rising  131 flip-flops, one lockup latch
                        ``scan_out[16]``
 ====================== ====================== ================= ==================================================
 
-Each ``clk`` chain runs through partitions 0 to 3 and back west through the top's own flip-flops, 68,759 flip-flops in all. A load takes 4,321 shift cycles, 43.2 us at 100 MHz. Some chains invert from ``scan_in`` to ``scan_out`` and some do not, as the netlist gives. The eight reset synchronizer flip-flops are the only ones off the chains. Each chain ends on a lockup latch that is open while its clock is low.
+Each ``clk`` chain runs through partitions 0 to 3 and back west through the top's own flip-flops, 68,759 flip-flops in all. A load takes 4,320 shift cycles, 43.2 us at 100 MHz. Some chains invert from ``scan_in`` to ``scan_out`` and some do not, as the netlist gives. The eight reset synchronizer flip-flops are the only ones off the chains. Each chain ends on a lockup latch that is open while its clock is low.
 
 Memory BIST
 -----------

@@ -73,6 +73,12 @@ run                               level           stage reached      WNS (ps)  T
 ``p-idle-power-release``          partition       power                                                                             idle 5.54% of full load (1.598 of 28.854 mW)
 ``t-idle-power-release``          top             power                                                                             idle 12.49% of full load (17.907 of 143.386 mW)
 ``ci-local-release``              both            CI                                                                                15 steps pass, one listed miss, about 31 minutes
+``p-route-noband``                partition       ECO, GDS           +18.3     0          +13.1    0          0     84,207          band taken out, core 16.2 um lower; 70.6% placed
+``t-route-noband``                top             ECO, GDS           +9.5      0          +6.9     0          0     59,791          39 um strip over it; 107,985 um2 die, 63.2% flat
+``t-signoff-quick-noband``        top             sign-off subset    +10.4     0          +6.9                                      slack, clocks, electrical, ir pass in the working build
+``unit-partition-smoke``          partition       simulation                                                                        partition smoke bench fixed; a unit test in both simulators
+``p-signoff-whole-6``             partition       sign-off, whole    +15.6     0          +12.9               0                     SIGNOFF PASS, 28 checks; 21,101 um2 die
+``t-signoff-whole-4``             top             sign-off, whole    +10.4     0          +6.9                0     57,949 placed   28 pass; goals open on column slots alone
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

@@ -48,4 +48,4 @@ routed cells, flow count           64,654            58,197                57,64
 
 ``t-route-band-34b`` repaired hold behind the tree and in the ECO, and ``t-route-band-34c``, the design of release 1.0, in the ECO alone. Both are on the new floorplan, so their columns show the change of floorplan and flow together against ``t-route-m9``. Hold repair on the tree's estimate padded the paths from the partitions' DFI outputs into the port registers, because that estimate put the port registers 11 ps late. The flow count of routed cells includes taps. Power is in the README, from each design's sign-off run.
 
-``t-route-noband`` is the top over the shorter partitions without the routing band (run record on the top outline), with the same flow. Its 9,343 hold cells are 909 more than on the band layout, and nearly all of the rise is on the DFI outputs (1,091 more). Those outputs' minimum delay of 0 ps counts from the mean clock arrival at the port registers, so the rise follows where the shorter die's tree puts the DFI port registers against that mean; this was not traced path by path. The class was not reworked for this layout, and the rise stands as a listed weakness.
+``t-route-noband`` is the top over the shorter partitions without the routing band (run record on the top outline), with the same flow. Its 9,343 hold cells are 909 more than on the band layout, and nearly all of the rise is on the DFI outputs (1,091 more). Those outputs' minimum delay of 0 ps counts from the mean clock arrival at the port registers, and the clocks check of ``t-signoff-whole-4`` puts the DFI port registers up to 20.8 ps before that mean at FF (``u_dfi_port1.dfi_wrdata[158]``) and 44.5 ps at SS, against 8 and 36 ps on the band layout. A register clocked early launches early, so its output needs more delay to hold past the mean. The hold paths were not traced one by one. The class was not reworked for this layout, and the rise stands as a listed weakness.

@@ -133,6 +133,20 @@ draws its fixed power through its abstract view. With the partition's own 0.252%
 drop at the workload is about 2.01%, and 2.51% at 1.25 times that power, under the 3% of the
 specification. These figures are estimates.
 
+Layout without the routing band
+-------------------------------
+
+The top of commit ``91a5f5d`` (die 442.908 x 243.810 um, five bump rows from y = 25.905 um, 184 feed points on VDD and 176 on VSS, partitions 16.2 um lower) was judged in its whole run ``t-signoff-whole-4``, with each partition drawing the power of ``p-signoff-whole-6`` (42.58 mW), 199.2 mW in all. The maps above come from that run, by ``make ir-maps-partition ir-maps-top`` in the same ``make signoff``.
+
+====== ============= ========= ==============================================
+rail   worst drop    share     worst node
+====== ============= ========= ==============================================
+VDD    10.332 mV     1.476%    388.1, 103.6 um, partition 3's supply pins
+VSS    10.914 mV     1.559%    388.1, 103.2 um, partition 3's supply pins
+====== ============= ========= ==============================================
+
+Both rails stay under 1.8%, VSS now by 0.24 points. The hot spot at the west tracker's south edge is gone, and the worst node on both rails is where sign-off draws partition 3's power from the grid. A subset run on the same layout before it (``t-signoff-quick-noband``, ``--only slack,clocks,electrical,ir``) read 0.94% and 1.39%, but its log gives 2.89e-02 W in all against 1.99e-01 W in the whole run: without the power check in the run the partitions' current was left out, as in the first top figure above, and its figures are superseded. With the partition's own 0.256% and 0.252%, the block's drop at the workload is about 1.73% on VDD and 1.81% on VSS, and 2.27% at 1.25 times that power, under the 3% of the specification. These figures are estimates.
+
 Not yet done
 ------------
 

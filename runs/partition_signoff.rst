@@ -122,3 +122,36 @@ Release 1.0
 -----------
 
 The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Release 1.0.
+
+Sixth run, without the routing band
+-----------------------------------
+
+The sixth run (``p-signoff-whole-6``, ``-j 14 --record``) judged the partition of commit ``91a5f5d``, rebuilt from an empty build folder by ``make signoff``: the band taken out and the core 16.2 um lower (run record on the top outline). It passed every check:
+
+::
+
+   PASS  slack        36 of 36 items passed, 832 s
+   PASS  gatesim      24 of 24 items passed, 3387 s
+   PASS  mutants      2 of 2 items passed, 3580 s
+   PASS  ir           2 of 2 items passed, 4020 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS subchannel_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================== ================ ================
+figure              fifth run        sixth run
+=================== ================ ================
+setup slack         +16.1 ps         +15.6 ps
+hold slack          +13.9 ps         +12.9 ps
+power               42.18 mW         42.58 mW
+IR drop             0.256%           0.256%
+clock slew, TT      36.9 ps          46.1 ps
+port skew, SS       18.0 ps          11.6 ps
+die area            22,840 um²       21,101 um²
+utilization         72.0%            72.3%
+wire length         523,486 um       536,025 um
+mutants             28 of 30, 19     28 of 30, 19
+                    of 20            of 20
+checks failed       none             none
+=================== ================ ================
+
+Sign-off's utilization counts the routed cells against the core's rows, so the fifth run's 72.0% leaves out the band, which had none. The project's check reads 70.6% at placement, against the whole core. The clock slew rose by 9 ps with the denser core, inside its 60 ps limit.

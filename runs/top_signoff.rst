@@ -188,3 +188,39 @@ Release 1.0
 -----------
 
 The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Release 1.0.
+
+Fourth whole run, without the routing band
+------------------------------------------
+
+The fourth whole run (``t-signoff-whole-4``, ``-j 14 --record``, about 3,750 s after the partition's ``p-signoff-whole-6``) judged the top of commit ``91a5f5d``, rebuilt from an empty build folder by ``make signoff``: the 39 um north strip over partitions without the band, in a die of 442.908 x 243.810 um (run record on the top outline). A subset run on the same layout in the working build (``t-signoff-quick-noband``: slack, clocks, electrical and ir, ``-j 4``) had passed all four checks first. The whole run passed 28 checks, and goals is open on its one listed item:
+
+::
+
+   PASS  slack        42 of 42 items passed, 436 s
+   PASS  gatesim      24 of 24 items passed, 2538 s
+   PASS  ir           2 of 2 items passed, 2690 s
+   PASS  clocks       16 of 16 items passed, 3291 s
+   PASS  mutants      2 of 2 items passed, 3656 s
+   PASS  drc          3 of 3 items passed, 3745 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN bannerstone_sch (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The goals check gives ``die_area_um2 1.0799e+05 (at most 1.1e+05)``, which passes, and ``bench_column_slot_pct 56 (at least 80)``, which is the pending row.
+
+========================== ====================== ======================
+figure                     ``t-signoff-whole-3``  ``t-signoff-whole-4``
+========================== ====================== ======================
+setup slack                +49.4 ps               +10.4 ps
+hold slack                 +4.6 ps                +6.9 ps
+clock slew, TT             34.2 ps                35.4 ps
+port skew, SS              39.1 ps                44.5 ps
+clock latency, SS          412.1 ps               413.0 ps
+power, block, TT           198.1 mW               199.2 mW
+IR drop, VDD and VSS       1.339%, 1.759%         1.476%, 1.559%
+die area                   113,008 um²            107,985 um²
+placed cells, top          55,990                 57,949
+cells over both levels     328,574                328,844
+mutants                    29 of 30, 20 of 20     29 of 30, 20 of 20
+========================== ====================== ======================
+
+The setup slack is smaller because the ECO repairs setup to its 5 ps margin and stops there: the flow's own figure after the ECO was +9.5 ps, within 1 ps of sign-off's. The worst path runs from the router's read header into ``u_subchannel0/req_column[2]``. The port skew at SS is 44.5 ps against 47.6 allowed, and its worst register is a DFI port register of partition 3 (``u_dfi_port3.dfi_wrdata[210]``, clocked at 368.5 ps against a mean of 413.0 ps). The DFI port registers now sit earlier against the mean than on the band layout, and the DFI outputs took 1,091 more hold cells (run record Hold cells of the top). The IR figures of the third run come from ``t-signoff-ir-4``; both are estimates, and the worst nodes of the fourth run lie in partition 3.
