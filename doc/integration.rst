@@ -135,7 +135,7 @@ VDD                      1.476%         0.256%         1.8%, 0.6%     ``t-signof
 VSS                      1.559%         0.252%         1.8%, 0.6%     as VDD
 ======================== ============== ============== ============== ==========================
 
-These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The block's worst drop is then 1.73% on VDD and 1.81% on VSS at the workload's power, against 2.4%. On both rails the top's worst node is where sign-off draws partition 3's current from the top's grid. Sign-off's power check in the same run gives 199.2 mW for the whole block at TT in the sustained workload, 176.3 mW of it in the partitions and the tracker macros, about 285 mA at 0.70 V or 12.4 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.9 mW, 12.49% of their 143.4 mW at the workload (``t-idle-power-release``).
+These figures are estimates (see Estimates). The drops of the two levels add, so the block's worst drop on each rail is the sum of its two columns at the workload's power, and 1.25 times that sum at the grid's sizing power. The block's worst drop is then 1.73% on VDD and 1.81% on VSS at the workload's power, against 2.4%. On both rails the top's worst node is where sign-off draws partition 3's current from the top's grid. Sign-off's power check in the same run gives 199.2 mW for the whole block at TT in the sustained workload, 176.3 mW of it in the partitions and the tracker macros, about 285 mA at 0.70 V or 12.4 mA for each VDD bump. Idle, with the queues empty and only refresh running, the block's standard cells draw 17.9 mW, 12.38% of their 144.4 mW at the workload (``idle-power-top`` in the ``make signoff`` of commit ``91a5f5d``).
 
 Resets and start-up
 -------------------

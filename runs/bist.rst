@@ -1,7 +1,7 @@
 Memory BIST on the routed netlists
 ==================================
 
-We ran the block's memory BIST on both levels' routed netlists in the four-state simulator, with the kit's Verilog cell models (the RVT models, renamed for LVT and SLVT, as the scan simulation copies them) and the project's behavioural SRAM models. The six cases ran first on the partition of ``p-route-scanband`` (commit bdb3d4f) and the top of ``t-route-m9`` (commit f748207), with the results below, and again on the final netlists, the partition of ``p-route-band16`` and the top of ``t-route-band-34c`` (commit 7947a51), which the last whole sign-off runs judged. All six passed again there, with the same ``MBIST_FAIL`` values and 2,568 cycles from the ports closing to ``mbist_done``, in 8 to 12 s each.
+We ran the block's memory BIST on both levels' routed netlists in the four-state simulator, with the kit's Verilog cell models (the RVT models, renamed for LVT and SLVT, as the scan simulation copies them) and the project's behavioural SRAM models. The six cases ran first on the partition of ``p-route-scanband`` (commit bdb3d4f) and the top of ``t-route-m9`` (commit f748207), with the results below, and again on the final netlists, the partition of ``p-route-band16`` and the top of ``t-route-band-34c`` (commit 7947a51), which the last whole sign-off runs judged. All six passed again there, with the same ``MBIST_FAIL`` values and 2,568 cycles from the ports closing to ``mbist_done``, in 8 to 12 s each. They ran a third time in the ``make signoff`` of commit 91a5f5d, on the partition of ``p-route-noband`` and the top of ``t-route-noband``, which ``p-signoff-whole-6`` and ``t-signoff-whole-4`` judged, and all six passed with the same values and cycle counts.
 
 ::
 

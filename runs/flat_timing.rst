@@ -78,3 +78,18 @@ Routed top
 ----------
 
 ``make flat-timing`` ran on the routed top of commit bdb3d4f with every clock propagated and each partition's netlist and SPEF in its four places. Across the partitions' pins the worst setup slack was +44.1 ps at SS (inputs of ``u_subchannel0``) and the worst hold slack +29.7 ps at FF (the same inputs), and both corners passed.
+
+Layout without the routing band
+-------------------------------
+
+In the ``make signoff`` of commit 91a5f5d the script ran on the routed top of ``t-route-noband`` with the partition of ``p-route-noband``. Both corners passed:
+
+::
+
+   setup_wns_ps 9.5
+   u_subchannel0 inputs: worst setup slack 9.5 ps
+   hold_wns_ps 5.7
+   u_subchannel0 inputs: worst hold slack 22.4 ps
+
+The worst setup path is the router's path into ``u_subchannel0``, which sign-off's slack check reads at +10.4 ps with the partition's timing view. The worst hold path runs from the input ``mesh1_req_tag[3]`` into the top's mesh ingress register (+5.7 ps); across the partitions' pins the worst hold slack is +22.4 ps.
+

@@ -159,3 +159,27 @@ workload    81.242 mW    25.915 mW       36.229 mW  143.386 mW
 
 Both levels pass the 15% limit, the top with 2.51 points to spare. The figures rest on the macros'
 abstract views and are estimates.
+
+Layout without the routing band
+-------------------------------
+
+The ``make signoff`` of commit 91a5f5d ran both targets again on the routed partition of ``p-route-noband`` and the top of ``t-route-noband``:
+
+=========== ============ ============ =============== ========== =========== ================
+level       window       sequential   combinational   clock      cells       ratio
+=========== ============ ============ =============== ========== =========== ================
+partition   idle         0.960 mW     0.047 mW        0.664 mW   1.671 mW    5.71%
+partition   workload     17.201 mW    4.134 mW        7.930 mW   29.265 mW
+top         idle         10.899 mW    0.289 mW        6.684 mW   17.872 mW   12.38%
+top         workload     81.068 mW    26.197 mW       37.145 mW  144.410 mW
+=========== ============ ============ =============== ========== =========== ================
+
+::
+
+    idle_ratio_pct 5.71
+    IDLE POWER subchannel_scheduler: PASS
+    idle_ratio_pct 12.38
+    IDLE POWER bannerstone_sch: PASS
+
+Both levels pass the 15% limit, within 0.2 points of the release's figures. The figures rest on the macros' abstract views and are estimates.
+

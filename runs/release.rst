@@ -80,3 +80,20 @@ CI
 --
 
 A run of ``.ci/run`` on a clean checkout of commit ``3a61c62`` (documents and tests after the release) passed 15 steps, with the top's floorplan check failing as listed, in about 31 minutes on 15 cores: the layout lane took about 27 minutes, now that the partition's early checks run beside the top's flow, and the two function lanes (the sign-off command's lock, design, bench and coverage checks at three cores each) about 28 minutes each after the first three minutes of views and unit tests.
+
+After the release: the layout without the routing band
+------------------------------------------------------
+
+Commit ``91a5f5d`` took the partition's routing band out and cut its core by the band's height (run record on the top outline). It was cloned where the lock is reachable, with ``build/`` linked to an empty folder, and ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` ran there once, in 207 minutes, ending with exit status 0:
+
+- ``p-signoff-whole-6``: SIGNOFF PASS, 28 checks, outline goal met (21,101 um²);
+- ``t-signoff-whole-4``: SIGNOFF OPEN, 28 checks passed, goals open on the column-slot item alone, outline goal met (107,985 um²);
+- floorplan and utilization: both levels pass, the top at 63.2% flat and the partition at 70.6%;
+- Vt mix: SLVT 2.5% of the partition's cells and 3.4% of the top's own;
+- equivalence, the four-state reset check, scan shift (17 top chains of 4,320 cycles at most) and the six memory BIST cases: all pass on the routed netlists;
+- flat timing: worst setup +9.5 ps at SS, worst hold +5.7 ps at FF;
+- idle power: partition 5.71%, top with its partitions 12.38%.
+
+Its final DEF and netlist of each level, the partition's abstract and the timing views compared were the same bit for bit as those of the stage-by-stage build in the working folder. No ``--release`` run was made on this layout.
+
+A run of ``.ci/run`` on a clean checkout of commit ``99ebf6b`` passed all 16 steps with no listed miss in 1,805 s. The unit tests and the reset check now run at the end of the layout lane, beside the function lanes, whose two runs took 1,773 and 1,795 s and set the time. The run shared the machine with the last idle-power simulation of the ``make signoff`` above.
