@@ -80,6 +80,8 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-whole-6``             partition       sign-off, whole    +15.6     0          +12.9               0                     SIGNOFF PASS, 28 checks; 21,101 um2 die
 ``t-signoff-whole-4``             top             sign-off, whole    +10.4     0          +6.9                0     57,949 placed   28 pass; goals open on column slots alone
 ``ci-local-noband``               both            CI                                                                                16 steps pass, no listed miss, 1,805 s
+``p-signoff-release-2``           partition       sign-off, release                                                                 stopped unfinished after 30 minutes, 12 checks passed
+``t-signoff-release-2``           top             sign-off, release                                                                 stopped unfinished after 30 minutes, 12 checks passed
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

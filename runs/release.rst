@@ -97,3 +97,8 @@ Commit ``91a5f5d`` took the partition's routing band out and cut its core by the
 Its final DEF and netlist of each level, the partition's abstract and the timing views compared were the same bit for bit as those of the stage-by-stage build in the working folder. No ``--release`` run was made on this layout.
 
 A run of ``.ci/run`` on a clean checkout of commit ``99ebf6b`` passed all 16 steps with no listed miss in 1,805 s. The unit tests and the reset check now run at the end of the layout lane, beside the function lanes, whose two runs took 1,773 and 1,795 s and set the time. The run shared the machine with the last idle-power simulation of the ``make signoff`` above.
+
+Release runs on this layout, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run ... --release -j 7`` was started on both levels side by side (``p-signoff-release-2``, ``t-signoff-release-2``), on a clean checkout of commit ``34e8874`` over the build folder of the ``make signoff`` above. Each passed its first 12 checks (lock, size, placement, structure, design, crossings, equiv, lvs, parasitics, electrical, slack and corners) and none failed, but at seven cores each they ran at about half the pace of the whole runs at fourteen: slack ended after 1,672 s at the partition and 1,152 s at the top, against 832 s and 436 s. Both runs were stopped after 30 minutes, unfinished, because at that pace they would have ended after the time left for this work. No release verdict exists for this layout, and release 1.0 remains the last release.
