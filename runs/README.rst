@@ -82,6 +82,7 @@ run                               level           stage reached      WNS (ps)  T
 ``ci-local-noband``               both            CI                                                                                16 steps pass, no listed miss, 1,805 s
 ``p-signoff-release-2``           partition       sign-off, release                                                                 stopped unfinished after 30 minutes, 12 checks passed
 ``t-signoff-release-2``           top             sign-off, release                                                                 stopped unfinished after 30 minutes, 12 checks passed
+``t-signoff-release-3``           top             sign-off, release  +10.4     0          +6.9                0     57,949 placed   29 pass; goals fail on the listed column-slot item alone
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

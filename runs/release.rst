@@ -102,3 +102,19 @@ Release runs on this layout, stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run ... --release -j 7`` was started on both levels side by side (``p-signoff-release-2``, ``t-signoff-release-2``), on a clean checkout of commit ``34e8874`` over the build folder of the ``make signoff`` above. Each passed its first 12 checks (lock, size, placement, structure, design, crossings, equiv, lvs, parasitics, electrical, slack and corners) and none failed, but at seven cores each they ran at about half the pace of the whole runs at fourteen: slack ended after 1,672 s at the partition and 1,152 s at the top, against 832 s and 436 s. Both runs were stopped after 30 minutes, unfinished, because at that pace they would have ended after the time left for this work. No release verdict exists for this layout, and release 1.0 remains the last release.
+
+The top's release run was then made alone at fourteen cores (``t-signoff-release-3``, ``signoff run signoff/bannerstone_sch.toml -j 14 --release``, on the same checkout and build folder). It ended after 3,281 s:
+
+::
+
+   PASS  slack        42 of 42 items passed, 383 s
+   PASS  clocks       16 of 16 items passed, 2703 s
+   PASS  mutants      2 of 2 items passed, 3150 s
+   PASS  drc          3 of 3 items passed, 3281 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        1 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL bannerstone_sch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Goals fails on its one listed item, the column slots of the sustained workload (56%, at least 80), which a release run counts as a failure; the outline item passes. Every other check passes, and the record check finds every recorded figure within its bound of ``t-signoff-whole-4``. The partition's release run on this layout was not repeated; its whole run ``p-signoff-whole-6`` gave SIGNOFF PASS.
+

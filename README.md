@@ -42,7 +42,7 @@ Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-6`). At the top (`t-sign
 Open:
 
 - listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%. Four trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), read holding registers at the ports (56%), and ACTs for entries outside the write batch (51%, with more turnarounds and two failing bench runs), in the run record Throughput. It needs a change to the partitions' scheduling, which RTL freeze admits on this report, and with it a new sign-off of both levels;
-- no release run (`signoff run --release`) finished on this layout: both were started at seven cores each, passed their first 12 checks, and were stopped unfinished (run record Release 1.0). Release 1.0 below is the earlier layout, and a release run would fail on the open column-slot goal as 1.0's did;
+- the top's release run on this layout (`t-signoff-release-3`, `signoff run --release`) passed 29 checks and failed goals on the open column-slot item alone, which a release run counts as a failure; the partition's release run on this layout was stopped unfinished and not repeated (run record Release 1.0). Release 1.0 below is the earlier layout;
 - the top's mesh inputs keep 5,902 hold cells. They are needed: an input that changes at the mean clock arrival needs about 44 ps of delay at FF under 5% derates on unshared clock paths of about 250 ps (run record Hold cells of the top);
 - not a sign-off item: one of the top's mutants survives (a write-buffer search that only acts with every line taken); an assertion in every RTL bench run of the partition shows that state is never reached, but the mutants check simulates without assertions (run record Mutants of the top level);
 - CI runs mutants no longer, only in the whole sign-off runs. A local run of `.ci/run` on a clean checkout of commit 99ebf6b passed all 16 steps with no listed miss in 1,805 s, against a budget of about 30 minutes, with the unit tests moved beside the function lanes; those two lanes (the sign-off command's lock, design, bench and coverage checks at three cores each) took about 30 minutes each and set the time (`ci-local-noband`).
