@@ -1,4 +1,4 @@
-# Memory clock pins off the tree and back onto the register tree, shared by both levels
+# Clock tree procedures shared by both levels: memory clock pins and port register branches
 
 # Clock pins of every instance of a master, taken off their nets; returns each pin with its net
 proc unhook_clock_pins {master_name pin_name} {
@@ -73,4 +73,60 @@ proc hang_on_leaves {pins {driver_master ""}} {
       replace_cell [[$best_driver getInst] getName] $driver_master
     }
   }
+}
+
+# Registers, clock gates and blocks below a clock net, through the tree's buffers
+proc clock_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      lappend registers {*}[clock_registers [[$inst findITerm Y] getNet]]
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Highest buffer below a clock net whose registers all match a pattern, or none
+proc branch_head {net pattern} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set names [lmap register [clock_registers [[$inst findITerm Y] getNet]] {$register getName}]
+    if {[llength $names] && ![llength [lsearch -all -not -glob $names $pattern]]} {
+      return $inst
+    }
+    set head [branch_head [[$inst findITerm Y] getNet] $pattern]
+    if {$head ne ""} {
+      return $head
+    }
+  }
+  return ""
+}
+
+# Mean clock arrival of a branch's registers less that of all the clock's registers, by corner
+proc branch_offsets {head clock} {
+  set names {}
+  foreach register [clock_registers [[$head findITerm Y] getNet]] {
+    dict set names [$register getName] 1
+  }
+  set offsets {}
+  dict for {corner arrivals} [::clock_arrival::sinks $clock] {
+    set branch {}
+    dict for {pin arrival} $arrivals {
+      if {[dict exists $names [get_full_name [$pin instance]]]} {
+        lappend branch $arrival
+      }
+    }
+    dict set offsets $corner [expr {[tcl::mathop::+ {*}$branch] / [llength $branch] - [::clock_arrival::mean $arrivals]}]
+  }
+  return $offsets
 }

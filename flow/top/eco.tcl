@@ -1,6 +1,7 @@
 # Bannerstone-SCH top timing ECO on the routed database, from extracted parasitics
 
 source flow/corners.tcl
+source flow/clock_tree.tcl
 read_db $results/route.odb
 read_constraints
 source $platform/setRC.tcl
@@ -20,6 +21,43 @@ puts "Electrical violations: [report_electrical $results/eco_before_electrical.r
 # Repair
 set masters [instance_masters]
 global_route -start_incremental
+
+# DFI port register branch
+# The tree builder balances the DFI port registers' own branch on placement's estimate, and on
+# extracted wires it came out 43 ps ahead of the mean clock arrival at SS and 19 ps at FF. An early
+# branch costs hold cells on the DFI outputs, whose minimum delay counts from the mean, and a late
+# one costs them on the paths from the partitions into these registers. Buffers go in at the head of
+# the branch, one at a time on these wires, until it leads the mean by 10 ps or less at FF, where
+# the two sides together took the fewest hold cells. The repairs below keep them.
+set dfi_delay_buffer     BUFx4_ASAP7_75t_L
+set dfi_branch_lead      10
+set dfi_branch_limit     4
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set dfi_head [branch_head [[$block findBTerm clk] getNet] {u_dfi_port*}]
+if {$dfi_head eq ""} {
+  error "no branch of the clock tree clocks the DFI port registers alone"
+}
+set dfi_delays {}
+while {1} {
+  set offsets [branch_offsets $dfi_head clk]
+  puts [format "DFI port registers after %d delay buffers: %+.1f ps from the mean at SS, %+.1f ps at FF" \
+    [llength $dfi_delays] [dict get $offsets slow] [dict get $offsets fast]]
+  if {[dict get $offsets fast] >= -$dfi_branch_lead} {
+    break
+  }
+  if {[llength $dfi_delays] == $dfi_branch_limit} {
+    error "the DFI port registers are still clocked early after $dfi_branch_limit delay buffers"
+  }
+  lassign [$dfi_head getLocation] x y
+  lappend dfi_delays [get_full_name [insert_buffer -buffer_cell $dfi_delay_buffer \
+    -load_pins [get_pins [$dfi_head getName]/A] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name dfi_clock_delay -net_name dfi_clock_delay]]
+}
+if {[llength $dfi_delays]} {
+  set_dont_touch [get_cells $dfi_delays]
+}
+
 repair_modes
 
 # Setup margin
@@ -48,4 +86,7 @@ read_constraints {foreach corner [dict keys $corner_libraries] {read_spef -corne
 report_design_area
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/eco_paths.rpt
-report_stage eco [list eco_cells $changed eco_removed $removed drc_count $drc_count]
+set offsets [branch_offsets $dfi_head clk]
+report_stage eco [list eco_cells $changed eco_removed $removed drc_count $drc_count \
+  dfi_clock_delays [llength $dfi_delays] dfi_clock_offset_slow_ps [format %.1f [dict get $offsets slow]] \
+  dfi_clock_offset_fast_ps [format %.1f [dict get $offsets fast]]]

@@ -58,7 +58,7 @@ $(eval $(call top_stage,scan,pdn,flow/scan_cells.tcl))
 $(eval $(call top_stage,place,scan))
 $(eval $(call top_stage,cts,place,$(top_corners) flow/clock_tree.tcl))
 $(eval $(call top_stage,route,cts,$(top_corners)))
-$(eval $(call top_stage,eco,route,$(top_corners)))
+$(eval $(call top_stage,eco,route,$(top_corners) flow/clock_tree.tcl))
 $(eval $(call top_stage,finish,eco,$(top_corners)))
 
 # Layout stream: the routed DEF with the cells' GDS and the partition's own GDS in its four places,
