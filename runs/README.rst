@@ -83,6 +83,11 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-release-2``           partition       sign-off, release                                                                 stopped unfinished after 30 minutes, 12 checks passed
 ``t-signoff-release-2``           top             sign-off, release                                                                 stopped unfinished after 30 minutes, 12 checks passed
 ``t-signoff-release-3``           top             sign-off, release  +10.4     0          +6.9                0     57,949 placed   29 pass; goals fail on the listed column-slot item alone
+``t-eco-dfi-delay-2``             top             ECO, GDS           +9.9      0          +3.6     0          0     60,186          two delay buffers on the DFI clock branch: 9,736
+                                                                                                                                    hold cells, 2,800 into the DFI registers; dropped
+``t-eco-dfi-delay-1``             top             ECO, GDS           +10.4     0          +6.9     0          0     59,543          one delay buffer: DFI registers 22.4 ps before the
+                                                                                                                                    mean at SS, 9,094 hold cells (335 on DFI outputs)
+``t-signoff-clocks-dfi``          top             sign-off clocks                                                                   clocks subset on ``t-eco-dfi-delay-1``: unfinished
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
