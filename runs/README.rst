@@ -87,7 +87,7 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                                     hold cells, 2,800 into the DFI registers; dropped
 ``t-eco-dfi-delay-1``             top             ECO, GDS           +10.4     0          +6.9     0          0     59,543          one delay buffer: DFI registers 22.4 ps before the
                                                                                                                                     mean at SS, 9,094 hold cells (335 on DFI outputs)
-``t-signoff-clocks-dfi``          top             sign-off clocks                                                                   clocks subset on ``t-eco-dfi-delay-1``: unfinished
+``t-signoff-clocks-dfi``          top             sign-off clocks                                                                   clocks pass; port skew 22.2 ps at SS, 10.7 ps at FF
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

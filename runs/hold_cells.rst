@@ -75,7 +75,7 @@ APB registers (pclk), SS                        -0.4 to +3.6            -0.4 to 
 APB registers (pclk), TT                        -0.5 to +7.6            -0.5 to +7.6            -0.5 to +7.6
 APB registers (pclk), FF                        -0.6 to +9.3            -0.6 to +9.3            -0.6 to +9.3
 worst port register, SS / TT / FF               44.6 / 28.5 / 20.9 ps   22.4 / 12.9 / 10.7 ps   15.1 / 11.0 / 9.4 ps
-port skew, SS (clocks check)                    44.5 ps                 not finished            not run
+port skew, SS / TT / FF (clocks check)          44.5 / - / 20.8 ps      22.2 / 12.8 / 10.7 ps   not run
 mesh inputs                                     5,902                   5,897                   5,960
 DFI outputs                                     2,500                   335                     0
 partition DFI to port registers                 3                       1,921                   2,800
@@ -94,7 +94,7 @@ hold, FF (flow, extracted)                      +6.9 ps                 +6.9 ps 
 router violations                               0                       0                       0
 =============================================== ======================= ======================= =======================
 
-The spreads of all three columns were read the same way, from each final database and its extraction, with all three corners loaded. The power is the timer's estimate at TT with its default switching activity, on the same extraction, for the top's cells alone; the sign-off figure with the workload's activity (README) was not made again. Setup and hold are the flow's own figures after the ECO, which have stayed within 1 ps of sign-off's on this top (run record Flow timing against sign-off at the top). The clocks check of sign-off on ``t-eco-dfi-delay-1`` (``t-signoff-clocks-dfi``) had not finished when this was written, so the table gives no port skew of its own for that layout. The worst port register above is read as that check reads it: on ``t-route-noband`` it gave 44.6 ps at SS and 20.9 ps at FF, against the check's 44.5 and 20.8 ps.
+The spreads of all three columns were read the same way, from each final database and its extraction, with all three corners loaded. The power is the timer's estimate at TT with its default switching activity, on the same extraction, for the top's cells alone; the sign-off figure with the workload's activity (README) was not made again. Setup and hold are the flow's own figures after the ECO, which have stayed within 1 ps of sign-off's on this top (run record Flow timing against sign-off at the top). The clocks check of sign-off on ``t-eco-dfi-delay-1`` (``t-signoff-clocks-dfi``, the clocks subset alone) passed all 16 items. Its worst port register at SS is ``u_dfi_port3.dfi_wrdata[210]``, clocked at 393.6 ps against a mean of 415.8 ps, and the clock slew stays at 35.4 ps at TT. The worst port register read by the flow's timer agrees with it within 0.2 ps at every corner. The TT figure of ``t-route-noband``'s check is not in its record.
 
 The ECO repeats itself. Run again on the same routed database with the old script, at four threads instead of eight, it gave the same 9,343 hold cells, 57,949 cells and slack as ``t-route-noband``, and the committed script at four threads wrote the same final DEF and netlist as ``t-eco-dfi-delay-1`` at six, bit for bit. The few dozen cells that moved in classes away from the DFI ports (scan shift, other inputs, inside the top) therefore come from the change itself and not from noise. The mean arrival, which every port budget counts from, moved 1.6 ps (FF) to 2.8 ps (SS) later with the DFI branch.
 
