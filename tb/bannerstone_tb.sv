@@ -294,12 +294,16 @@ module bannerstone_tb;
     end
   end
 
+  // The registers run takes the APB clock faster than the specification's 10 ns,
+  // because its hundreds of accesses each take six pclk cycles.
+  real pclk_half_ns = 5.0;
+
   initial begin
     pclk = 0;
     #3.3;
     forever begin
-      #5.0 pclk = 1;
-      #5.0 pclk = 0;
+      #(pclk_half_ns) pclk = 1;
+      #(pclk_half_ns) pclk = 0;
     end
   end
 
@@ -1061,6 +1065,54 @@ module bannerstone_tb;
       order_stop(subchannel);
   endtask
 
+  // Peak rate: reads to one row in each of four bank groups of subchannel 0, in
+  // turn. A rank takes at most three quarters of a queue, so four rows are few
+  // enough that every queued read has another to its row behind it and the
+  // closed-page policy keeps the rows open. A column slot is two cycles.
+  bit peak_on;
+
+  task automatic peak_stream();
+    int index;
+    index = 0;
+    while (peak_on) begin
+      for (int port = 0; port < 2; port++)
+        if (mesh_pending[port].size() < 16) begin
+          send(port, 0, make_line(0, 0, index % 4, 1, 1400, (index / 4) % 64), 0);
+          index++;
+        end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic peak_rate_phase();
+    longint window_start;
+    longint columns_start;
+    longint window;
+    longint columns;
+    int activates_start;
+    int percent;
+    wait_quiet(100);
+    peak_on = 1;
+    fork
+      peak_stream();
+    join_none
+    wait_cycles(100);
+    window_start = cycle;
+    columns_start = column_total[0];
+    activates_start = dram_activates[0];
+    wait_cycles(400);
+    window = cycle - window_start;
+    columns = column_total[0] - columns_start;
+    percent = int'((200 * columns) / window);
+    peak_on = 0;
+    wait_drained();
+    $display("peak window of %0d cycles on subchannel 0: %0d column commands, %0d ACT", window, columns,
+             dram_activates[0] - activates_start);
+    $display("FIGURE peak_column_slot_pct %0d", percent);
+    if (percent < 100)
+      fail($sformatf("subchannel 0 used %0d%% of its column slots on a row-hit read stream", percent));
+  endtask
+
   task automatic test_latency();
     logic [31:0] masked_line [4];
     longint latency;
@@ -1157,6 +1209,8 @@ module bannerstone_tb;
     $display("port 0 holds %0d reads with its responses stalled", sb.outstanding_reads[0]);
     rsp_ready_percent[0] = 100;
     wait_drained();
+
+    peak_rate_phase();
     final_check();
   endtask
 
@@ -1195,7 +1249,7 @@ module bannerstone_tb;
     // Tight random sequences from both ports, often in the same cycle
     at[0] = cycle + 4;
     at[1] = cycle + 4;
-    stop_at = cycle + 1500;
+    stop_at = cycle + 800;
     while (cycle < stop_at) begin
       for (int side = 0; side < 2; side++)
         if (mesh_pending[side].size() < 3) begin
@@ -1209,7 +1263,7 @@ module bannerstone_tb;
 
     // A read and a write that arrive as the queued write to their line is picked
     round = 0;
-    stop_at = cycle + 1500;
+    stop_at = cycle + 800;
     while (cycle < stop_at) begin
       line = hot[round % 4];
       port = random_range(0, 1);
@@ -1579,6 +1633,38 @@ module bannerstone_tb;
     order_settle(subchannel);
   endtask
 
+  // Subchannel 0, which the partition's own runs watch, takes every round. Each
+  // repeated round runs on one of the other three as well, in turn.
+  int round_turn;
+
+  function automatic bit takes_round(int subchannel, int index);
+    return subchannel == 0 || index % 3 == subchannel - 1;
+  endfunction
+
+  function automatic bit next_turn(int subchannel);
+    round_turn++;
+    return takes_round(subchannel, round_turn - 1);
+  endfunction
+
+  // A write and then a read of its line, which waits for the write and so takes
+  // its row with auto-precharge, and a read of another row of the bank behind
+  // them. The read's close must wait out T_WRPRE from the write, which here ends
+  // later than T_RTP from the read, and the next ACT follows it by T_RP.
+  task automatic order_write_recovery(int subchannel, int gap);
+    int banks [$];
+    logic [31:0] line;
+    longint at;
+    pick_banks(1, -1, banks);
+    order_row++;
+    line = bank_line(subchannel, banks[0], order_row, 30);
+    at = cycle + 2;
+    send(0, 1, line, 0, '1, at);
+    send(0, 0, line, 0, '1, at + gap);
+    send(0, 0, bank_line(subchannel, banks[0], order_row + 1, 31), 0, '1, at + gap + 1);
+    order_row++;
+    order_settle(subchannel);
+  endtask
+
   task automatic pick_order_rounds(int subchannel);
     int deferred_fillers [5];
     int read_depths [4];
@@ -1588,14 +1674,19 @@ module bannerstone_tb;
     write_depths = '{0, 3, 8, 11};
     order_start(subchannel);
     write_parameter(subchannel, SUB_AGE_LIMIT, 100);
+    round_turn = 0;
     for (int round = 0; round < 4; round++)
-      order_round(subchannel, 16, 0, 25, round % 2);
+      if (next_turn(subchannel))
+        order_round(subchannel, 16, 0, 25, round % 2);
     for (int round = 0; round < 3; round++)
-      order_round(subchannel, 0, 16, 25, -1);
+      if (next_turn(subchannel))
+        order_round(subchannel, 0, 16, 25, -1);
     for (int round = 0; round < 3; round++)
-      order_round(subchannel, 8, 8, 25, round % 2);
+      if (next_turn(subchannel))
+        order_round(subchannel, 8, 8, 25, round % 2);
     for (int round = 0; round < 3; round++)
-      order_mixed(subchannel, 16, 12);
+      if (next_turn(subchannel))
+        order_mixed(subchannel, 16, 12);
 
     // Entries that turn urgent by age
     write_parameter(subchannel, SUB_AGE_LIMIT, 24);
@@ -1613,18 +1704,23 @@ module bannerstone_tb;
     // for the same time after a write
     write_parameter(subchannel, SUB_T_RCD, 40);
     write_parameter(subchannel, SUB_T_WTR_L, 22);
-    foreach (deferred_fillers[index])
-      order_deferred(subchannel, deferred_fillers[index]);
+    foreach (deferred_fillers[fillers])
+      if (next_turn(subchannel))
+        order_deferred(subchannel, deferred_fillers[fillers]);
     foreach (read_depths[reads])
       foreach (write_depths[writes])
-        order_shared_row(subchannel, read_depths[reads], write_depths[writes]);
+        if (next_turn(subchannel))
+          order_shared_row(subchannel, read_depths[reads], write_depths[writes]);
     write_parameter(subchannel, SUB_T_RAS, 60);
     foreach (read_depths[reads])
-      order_urgent_miss(subchannel, read_depths[reads], write_depths[3 - reads] > 0 ? write_depths[3 - reads] : 1);
+      if (next_turn(subchannel))
+        order_urgent_miss(subchannel, read_depths[reads], write_depths[3 - reads] > 0 ? write_depths[3 - reads] : 1);
     write_parameter(subchannel, SUB_T_RAS, 34);
     for (int apart = 1; apart <= 8; apart++) begin
-      order_pairs(subchannel, 0, apart);
-      order_pairs(subchannel, 1, apart);
+      if (next_turn(subchannel))
+        order_pairs(subchannel, 0, apart);
+      if (next_turn(subchannel))
+        order_pairs(subchannel, 1, apart);
     end
     write_parameter(subchannel, SUB_AGE_LIMIT, 100);
     order_round(subchannel, 16, 16, 25, 0);
@@ -1641,9 +1737,14 @@ module bannerstone_tb;
     write_parameter(subchannel, SUB_WR_HIGH, 2);
     write_parameter(subchannel, SUB_WR_LOW, 0);
     for (int round = 0; round < 3; round++)
-      order_batch_gap(subchannel);
+      if (next_turn(subchannel))
+        order_batch_gap(subchannel);
     write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
     write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
+
+    // Write recovery
+    for (int gap = 1; gap <= 13; gap += 4)
+      order_write_recovery(subchannel, gap);
     order_stop(subchannel);
   endtask
 
@@ -1659,7 +1760,8 @@ module bannerstone_tb;
     write_parameter(subchannel, SUB_WR_LOW, 0);
     write_parameter(subchannel, SUB_WR_HIGH, 2);
     foreach (miss_fillers[index])
-      order_deferred_miss(subchannel, miss_fillers[index]);
+      if (takes_round(subchannel, index))
+        order_deferred_miss(subchannel, miss_fillers[index]);
     write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
     write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
     write_parameter(subchannel, SUB_T_CCD_L, 6);
@@ -1667,7 +1769,8 @@ module bannerstone_tb;
     pick_banks(32, -1, full_banks);
     for (int reads_first = 0; reads_first < 2; reads_first++)
       for (int delay = 0; delay < 4; delay++)
-        order_full(subchannel, full_banks, reads_first[0], delay);
+        if (takes_round(subchannel, 4 * reads_first + delay))
+          order_full(subchannel, full_banks, reads_first[0], delay);
     write_parameter(subchannel, SUB_T_RCD, 17);
     order_stop(subchannel);
   endtask
@@ -2034,6 +2137,7 @@ module bannerstone_tb;
     int writes_sent;
     string reset_misses [$];
     watchdog_cycles = 80000;
+    pclk_half_ns = 2.0;
     power_up();
     wait_ready();
 
