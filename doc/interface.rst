@@ -69,7 +69,7 @@ Rate and latency
 
 A port accepts one request a cycle. Write data crosses to the subchannels at one 256-bit beat a cycle for each port, so a port sustains one request a cycle when at most half of its requests are writes. Each port has a write queue of four lines ahead of its beat bus. A read may overtake the writes in that queue unless one of them is to its line.
 
-On an idle subchannel (queues empty, bank closed, no refresh due, no timing window open), a read or a write accepted in cycle 0 gives its ACT on the DFI port at the rising edge of cycle 8 at the latest. The design gives it in cycle 7.
+On an idle subchannel (queues empty, bank closed, no refresh due, no timing window open), a read or a write accepted in cycle 0 gives its ACT on the DFI port at the rising edge of cycle 8 at the latest. The design gives it in cycle 7, and in cycle 8 when it is the first request to a rank since an all-bank refresh of that rank whose ``T_RFC`` ran out while the subchannel was idle.
 
 The ports accept no request (``req_ready`` 0):
 

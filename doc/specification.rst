@@ -133,7 +133,7 @@ Two Murphi models cover these rules at the smallest size at which requests colli
 Latency
 -------
 
-On an idle subchannel the table below brings a request to its ACT on the DFI port in 7 cycles, one cycle inside the 8 allowed. A write takes the same path when its port's write queue is empty. The testbench's latency run and both smoke benches measure 8 cycles, at the bound. In the partition's smoke bench the extra cycle comes from an all-bank refresh whose wait ended while the root gate was closed: the bank group's activate-ready register runs on the gated clock and still holds the refresh's 0 when the entry is written, so the entry's ready bit forms one cycle late (run record Smoke benches). The latency run's extra cycle was not traced.
+On an idle subchannel the table below brings a request to its ACT on the DFI port in 7 cycles, one cycle inside the 8 allowed. A write takes the same path when its port's write queue is empty.
 
 ===== ==========================================================
 cycle step
@@ -147,6 +147,10 @@ cycle step
 6     DFI phase register in the partition
 7     DFI port register in the top, ACT at the pin
 ===== ==========================================================
+
+The first request to a rank after an all-bank refresh whose ``T_RFC`` ran out while the root gate was closed takes 8 cycles, at the bound. The rank's refresh wait runs on the free clock, but the bank groups' activate-ready register behind it runs on the gated clock, so it still holds the 0 that the REFab wrote when the request wakes the partition in cycle 3. The entry is written in cycle 4 without its ACT ready bit, the bit forms in cycle 5 from the updated register, and the pick, the DFI phase register and the port register follow one cycle late. Every later request finds the register up to date, because the gate ran for the first one.
+
+This is the eighth cycle that the testbench's latency run and both smoke benches measure (run record Smoke benches). In the latency run each subchannel's first probe is a read to rank 0, whose last REFab came 400 to 1,900 cycles earlier with the partition idle, so those four probes take 8 cycles. The other twelve probes and the four same-cycle pairs take 7. Removing the cycle needs an RTL change, which this release does not make, for example a one-cycle opening of the root gate when a rank's refresh wait runs out, so that the ready registers follow it. It stays an open weakness.
 
 Throughput
 ----------
@@ -248,6 +252,8 @@ The idle budget is 15% of the standard-cell power at full load. By the rough fig
 Each partition has a root clock gate next to its clock pin. It closes when both queues are empty, no refresh or refresh-management command is due, no counter is running, no register access is pending and BIST is off. It is held open during reset and for 16 cycles after it, so the synchronous resets take effect. Only ``request_ingress``, the register-bus slave, the gate's enable and the refresh-due logic run on the free clock. Below the root, queue entries and bank counters have gates of their own, as do the write-data registers at the top. RVT is used wherever slack allows, to keep idle leakage inside the budget.
 
 A request wakes the partition with no extra cycle of its own. It is registered on the free clock in cycle 3, and the gated clock writes the queue entry in cycle 4. After an all-bank refresh that ended while the gate was closed, the ACT still takes one cycle more (see Latency).
+
+That extra cycle is also how the testbench sees a root gate close from the ports. After the idle window, its idle run waits on each subchannel for a REFab whose ``T_RFC`` has run out with the DFI quiet, then sends a read to a closed bank of that rank, and once the DFI has been quiet for 100 cycles a second read to another bank group of the same rank. The first ACT must take exactly one cycle more than the second. A gate that stayed open would have kept the ready register up to date, and both would take 7 cycles. A refresh between the two reads runs the gate, so the pair is then repeated.
 
 Floorplan
 ---------

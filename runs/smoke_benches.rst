@@ -53,8 +53,30 @@ one more register stage on every partition input     1 fail at cycle 1646       
 
 In the second fault the gate still wakes from the ingress's output registers. A first version that also woke it from the added stage gave the ACT after five cycles and passed, because the earlier wake refreshed the stale ready register and won the cycle back.
 
+The latency run's eighth cycle
+------------------------------
+
+The testbench's latency run reports ``FIGURE act_latency_cycles 8``. We traced it in a local copy of the bench (Verilator 5.046, RTL of this release, ``+test=latency +seed=3``) that prints the partition's ingress, root gate enable, ready bits and command register each cycle around every probe. Only the first probe on each subchannel takes 8 cycles, a read to rank 0 of that subchannel. The other twelve probes and the four same-cycle pairs take 7, as the specification's table does.
+
+On subchannel 0, rank 0 got its REFab in cycle 760, and its ``T_RFC`` of 310 cycles ran out with the partition idle and the root gate closed. The rank's ready bit, on the free clock, rose at the end of the wait, but the bank groups' activate-ready register stayed at the 0 that the REFab had written, because its clock was stopped. The first probe (accepted in cycle 1165) then woke the partition with the stale register. Its entry was written without an ACT ready bit, which formed a cycle later from the updated register:
+
+::
+
+   cycle  step  trace
+   1165   0     port 0 accepts read line 004b000c (rank 0, BG 0, bank 0)
+   1168   3     enq 1, wake 1, root enable 1, activate_ready[rank 0, BG 0] 0, rank_ready 11
+   1169   4     entry written with its ACT ready bit 0, activate_ready[rank 0, BG 0] now 1
+   1170   5     entry's ACT ready bit 1
+   1171   6     command register holds the ACT
+   1172   7     partition's dfi_cs_n fe
+   1173   8     subchannel 0 ACT rank 0 BG 0 BA 0 row 300
+
+The second probe on the subchannel (a write to rank 1, accepted in cycle 1292) found the register up to date, because the gate had run for the first probe, and its ACT came in cycle 1299, 7 cycles later. On the other three subchannels the first probe also took 8 cycles, 900 to 1,900 cycles after rank 0's REFab, and the later ones 7. The internal trace covered subchannel 0 alone.
+
+The cause is the same as in the partition's smoke bench, so both benches' extra cycle and the latency run's come from one register. Removing it needs an RTL change, which this release does not make. One way is to hold the root gate open for the cycle in which a rank's refresh wait runs out, so that the ready registers follow the wait; another is to form a new entry's ACT ready bit from the rank's free-clock ready bit. The specification (Latency) now states the case and lists it as an open weakness, and the interface specification states which request takes 8 cycles.
+
 Open
 ~~~~
 
-- After an idle all-bank refresh the ACT takes one cycle more than the specification's latency table, eight cycles at the top's pins, at the bound. The specification states the case; the design was not changed.
+- After an idle all-bank refresh the ACT takes one cycle more than the specification's latency table, eight cycles at the top's pins, at the bound. This is also the latency run's eighth cycle. The specification states the case, and the design was not changed.
 - The Verilator build of this bench takes close to a minute, which ``make unit`` and CI now spend on top of the top's bench.
