@@ -53,7 +53,7 @@ Weaknesses found and not yet answered:
 - the testbench's DRAM model closed a bank after a RD with auto-precharge without waiting out the write recovery of an earlier WR, which the interface now states and the RTL always did; the model was corrected, and the case that showed it (an ordering round whose random draws put it there) is not among the bench's runs;
 - the partition still extracts with the router's own extractor, which read the top's wires with 9.6% more capacitance than sign-off's; the partition's flow and sign-off slacks agree within a few ps, but the cause was not measured there;
 - the top's DFI outputs took 1,091 more hold cells on this layout (2,500), because its DFI port registers are clocked up to 20.8 ps before the mean arrival at FF, against 8 ps on the band layout; the port skew at SS is 44.5 ps against the 47.6 allowed (run record Hold cells of the top);
-- after an all-bank refresh that ended behind a closed root gate, the ACT takes 8 cycles from the mesh pin, at the bound, one more than the specification's latency table; the partition's smoke bench traces it to an activate-ready register on the gated clock (run record Smoke benches).
+- after an all-bank refresh that ended behind a closed root gate, the first ACT to that rank takes 8 cycles from the mesh pin, at the bound, one more than the specification's latency table, because an activate-ready register on the gated clock is stale when the request arrives; this is also the latency run's eighth cycle, and removing it needs an RTL change (run record Smoke benches).
 
 ## Release 1.0
 
