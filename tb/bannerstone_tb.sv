@@ -962,6 +962,80 @@ module bannerstone_tb;
       fail("no RFMsb in the workload window");
   endtask
 
+  // Root gate of an idle partition, seen at the pins
+  // A rank's all-bank refresh wait runs on the free clock, but the bank groups'
+  // activate-ready register runs behind the root gate. When the wait ends while the
+  // gate is closed, that register still holds the refresh's 0 as the next request
+  // is enqueued, so the request's ACT comes one cycle later than that of a second
+  // request after the gate has run again. With the gate left open both take the
+  // same time.
+  task automatic gate_act_latency(int subchannel, int rank, int bank_group, int row, output longint latency);
+    logic [31:0] line;
+    location_t location;
+    longint count_before;
+    longint accepted;
+    line = make_line(subchannel, rank, bank_group, 0, row, 5);
+    location = line_location(line);
+    count_before = accepted_count[0];
+    send(0, 0, line, 0, '1, cycle + 2);
+    wait_accepted(0, count_before);
+    accepted = last_accept_cycle[0];
+    while (last_act_cycle[subchannel] <= accepted && cycle - accepted < 20)
+      @(posedge clk);
+    latency = last_act_cycle[subchannel] - accepted;
+    if (last_act_cycle[subchannel] <= accepted ||
+        last_act_location[subchannel].rank != location.rank ||
+        last_act_location[subchannel].bank_group != location.bank_group ||
+        last_act_location[subchannel].row != location.row) begin
+      fail($sformatf("subchannel %0d: no ACT to rank %0d BG %0d row %0d within 20 cycles of cycle %0d", subchannel,
+                     rank, bank_group, row, accepted));
+      latency = 20;
+    end
+  endtask
+
+  task automatic check_root_gate(int subchannel);
+    longint refreshed_cycle;
+    longint after_refresh;
+    longint gate_run;
+    int rank;
+    int maintenance_before;
+    bit settled;
+    settled = 0;
+    for (int attempt = 0; attempt < 3 && !settled; attempt++) begin
+      // Last command a REFab whose T_RFC has run out with the DFI quiet
+      refreshed_cycle = -1;
+      for (int waited = 0; waited < 6000 && refreshed_cycle < 0; waited++) begin
+        for (int candidate = 0; candidate < 2; candidate++)
+          if (last_refab_cycle[subchannel][candidate] == last_command_cycle[subchannel] &&
+              cycle - last_command_cycle[subchannel] > longint'(timing[subchannel].t_rfc) + 16) begin
+            refreshed_cycle = last_command_cycle[subchannel];
+            rank = candidate;
+          end
+        if (refreshed_cycle < 0)
+          @(posedge clk);
+      end
+      if (refreshed_cycle < 0)
+        break;
+
+      maintenance_before = int'(dram_refreshes[subchannel] + dram_refresh_managements[subchannel]);
+      gate_act_latency(subchannel, rank, 1, 600 + subchannel, after_refresh);
+      while (cycle - last_command_cycle[subchannel] < 100)
+        @(posedge clk);
+      gate_act_latency(subchannel, rank, 2, 610 + subchannel, gate_run);
+      // A refresh between the two requests runs the gate, so the pair is repeated
+      settled = int'(dram_refreshes[subchannel] + dram_refresh_managements[subchannel]) == maintenance_before;
+    end
+    if (!settled) begin
+      fail($sformatf("subchannel %0d: no idle REFab with T_RFC run out and no refresh across the two probes", subchannel));
+    end else begin
+      $display("subchannel %0d: ACT %0d cycles after acceptance behind the REFab of rank %0d at cycle %0d, %0d cycles once the gate has run",
+               subchannel, after_refresh, rank, refreshed_cycle, gate_run);
+      if (after_refresh != gate_run + 1)
+        fail($sformatf("subchannel %0d: ACT after %0d cycles behind an idle REFab and after %0d once the gate has run, where a closed root gate gives one cycle more",
+                       subchannel, after_refresh, gate_run));
+    end
+  endtask
+
   // Idle: a short burst, then only refresh
   task automatic test_idle();
     real idle_start;
@@ -1004,6 +1078,11 @@ module bannerstone_tb;
     $display("%0d refreshes in the idle window", refreshes_count);
     $display("FIGURE idle_start_ns %0d", longint'(idle_start));
     $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+
+    // Each root gate closed through the window
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      check_root_gate(subchannel);
+    wait_drained();
     final_check();
   endtask
 
