@@ -218,6 +218,8 @@ The partition's mutants run caught 19 of 30 mutants (85% needed) and 9 of 20 in 
 
 The top's draw caught 25 of 30 on the bench of ``6c3ddd4`` and 28 of 30 once refresh management of open rows and the rounds at the queues' limits were added. Its record is *Mutants of the top level*, in this folder.
 
+The root gate's enable turned out to be visible after all: a rank refreshed while the gate is closed gets its next ACT one cycle late. The idle run now checks that on every subchannel, which catches the partition's two root-gate survivors (16 and 100). Its record is *Root gate check*, in this folder.
+
 Murphi models
 -------------
 
