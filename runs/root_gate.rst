@@ -8,7 +8,7 @@ The bench may only read the ports, so we needed an effect of a stopped clock tha
 Check
 -----
 
-After the idle window, the idle run takes each subchannel in turn. It waits until the subchannel's last DFI command is a REFab at least ``T_RFC`` + 16 cycles old, sends a read to bank group 1 of the refreshed rank, waits for 100 quiet cycles on that DFI port, and sends a read to bank group 2 of the same rank. The first ACT must take exactly one cycle more than the second. If a refresh or RFM command comes between the two reads, the gate has run and the pair is repeated, up to three times. A subchannel that never offers the case fails the run. The idle window itself and its ``FIGURE`` lines are unchanged, so the idle power measurement reads the same cycles. The run grows from 6,315 to 7,025 cycles.
+After the idle window, the idle run takes each subchannel in turn. It waits until the subchannel's last DFI command is a REFab at least ``T_RFC`` + 16 cycles old, sends a read to bank group 1 of the refreshed rank, waits for 100 quiet cycles on that DFI port, and sends a read to bank group 2 of the same rank. The first ACT must take exactly one cycle more than the second. If a refresh or RFM command comes between the two reads, the gate has run and the pair is repeated, up to three times. A subchannel that never offers the case fails the run. The idle window itself and its ``FIGURE`` lines are unchanged, so the idle power measurement reads the same cycles. The run grows from 6,315 to 7,029 cycles.
 
 Results
 -------
@@ -31,6 +31,22 @@ The figures are subchannel 0's, where both mutants stop the run. Its lines with 
    subchannel 0: ACT after 7 cycles behind an idle REFab and after 7 once the gate has run, where a closed root gate gives one cycle more
 
 With no mutant all four subchannels gave 8 and 7. The same three runs were repeated with bench seeds 1 and 3 to 8 and random start states, with the same outcome each time. The refresh schedule does not depend on the seed, so the repeat path for a refresh between the two reads was not taken in any of these runs.
+
+On the RTL, the bench built as ``make bench`` builds it gave the same four pairs, and its idle run passed with ``idle_start_ns`` 1728 and ``idle_end_ns`` 6012 as before the change. In that local build the ``reset_min`` run failed ("read overlapping rst_n ... pslverr 0") with the testbench both before and after this change, while the sign-off command's own build of the bench passes it. The cause was not looked into here.
+
+Gate level
+~~~~~~~~~~
+
+The sign-off command's gate-level check runs the same bench on the partition's synthesized and routed netlists, with memories and unset state randomized. We rebuilt its bench in our own folder from the commands and the flattened routed netlist of the sign-off run ``p-signoff-whole-5`` (the layout with the routing band, on the frozen RTL), with the testbench of this branch, the netlist in all four partitions and the top as RTL. The idle run passed from three random starts and from all ones, with the same 8 and 7 cycles on every subchannel as on the RTL:
+
+=================== ======== =========== ========
+start               result   cycles      seconds
+=================== ======== =========== ========
+random, seed 1      pass     7,025       14.9
+random, seed 2      pass     7,025       13.3
+random, seed 3      pass     7,025       12.2
+all ones            pass     7,025       9.6
+=================== ======== =========== ========
 
 Open
 ~~~~
