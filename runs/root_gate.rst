@@ -37,16 +37,18 @@ On the RTL, the bench built as ``make bench`` builds it gave the same four pairs
 Gate level
 ~~~~~~~~~~
 
-The sign-off command's gate-level check runs the same bench on the partition's synthesized and routed netlists, with memories and unset state randomized. We rebuilt its bench in our own folder from the commands and the flattened routed netlist of the sign-off run ``p-signoff-whole-5`` (the layout with the routing band, on the frozen RTL), with the testbench of this branch, the netlist in all four partitions and the top as RTL. The idle run passed from three random starts and from all ones, with the same 8 and 7 cycles on every subchannel as on the RTL:
+The sign-off command's gate-level check runs the same bench on the partition's synthesized and routed netlists, with memories and unset state randomized. We rebuilt its bench in our own folder from the commands and flattened routed netlists of two partition sign-off runs on the frozen RTL, with the testbench of this branch, the netlist in all four partitions and the top as RTL. One is the run whose mutants are used above, on the current layout without the routing band, and the other ``p-signoff-whole-5``, on the layout with the band. The idle run passed from three random starts and from all ones on both, with the same 8 and 7 cycles on every subchannel as on the RTL:
 
-=================== ======== =========== ========
-start               result   cycles      seconds
-=================== ======== =========== ========
-random, seed 1      pass     7,025       14.9
-random, seed 2      pass     7,025       13.3
-random, seed 3      pass     7,025       12.2
-all ones            pass     7,025       9.6
-=================== ======== =========== ========
+=================== ================== ==================
+start               without the band   with the band
+=================== ================== ==================
+random, seed 1      pass, 7.7 s        pass, 14.9 s
+random, seed 2      pass, 7.7 s        pass, 13.3 s
+random, seed 3      pass, 12.4 s       pass, 12.2 s
+all ones            pass, 11.9 s       pass, 9.6 s
+=================== ================== ==================
+
+Each run took 7,025 cycles. The synthesized netlists were not run.
 
 Open
 ~~~~
