@@ -48,7 +48,7 @@ random, seed 3      pass, 12.4 s       pass, 12.2 s
 all ones            pass, 11.9 s       pass, 9.6 s
 =================== ================== ==================
 
-Each run took 7,025 cycles. The synthesized netlists were not run.
+Each run took 7,025 cycles. The synthesized netlist of the run without the band passed the same four starts as well (about 2 s each). The synthesized netlist of ``p-signoff-whole-5`` was not run.
 
 Open
 ~~~~
