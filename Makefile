@@ -314,3 +314,23 @@ signoff:
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Release runs
+# A release run judges each level at the release bars and compares its figures with runs/signoff.csv,
+# so it follows a whole run of both levels made with --record. The two levels run side by side, each
+# at half the machine, with their verdicts in RELEASE_DIR.
+RELEASE_DIR   := $(BUILD)/signoff-release
+RELEASE_FLAGS ?= -j 7
+
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE_DIR)
+	@signoff run signoff/$(PARTITION).toml --release $(RELEASE_FLAGS) --out $(RELEASE_DIR)/$(PARTITION) \
+	  > $(RELEASE_DIR)/$(PARTITION).log 2>&1 & partition=$$!; \
+	signoff run signoff/$(TOP).toml --release $(RELEASE_FLAGS) --out $(RELEASE_DIR)/$(TOP) \
+	  > $(RELEASE_DIR)/$(TOP).log 2>&1 & top=$$!; \
+	status=0; \
+	wait $$partition || status=1; \
+	wait $$top || status=1; \
+	tail -1 $(RELEASE_DIR)/$(PARTITION).log $(RELEASE_DIR)/$(TOP).log; \
+	exit $$status
