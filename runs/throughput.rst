@@ -257,3 +257,15 @@ reads, writes queued on average                    8.1 to 9.4,      11.5 to 13.9
 ================================================= ================ ================
 
 The number of turns is in parentheses. At 32 a round still loses about 8 cycles at its turns against the 3 of the bound, and rank switches inside the batches cost 454 cycles of ``T_RANK``, which the bound does not count. Half the lost cycles (1,595) are column commands that waited for their own ACT (589) or, with their ACT done earlier, for a reason that the probe did not split (1,006), while the queues stood about half full. No term of the bound binds at 32 either: the command bus, the four-activate window and the queues all have room left. The limiting factor is the order in which the partition issues its commands. The turns, the rank switches and the column commands that wait behind their ACTs make up the loss, none of them is forced by the timing or the depth, and a deeper queue helps only by giving the picker more entries to choose from.
+
+Peak rate
+---------
+
+The specification's peak is one 64-byte column access every two cycles on each subchannel. The sustained workload cannot show it, because every access there pays an ACT under the closed page. The latency run therefore ends with a phase of its own: both ports send reads to one row in each of four bank groups of subchannel 0, in turn, keeping up to 16 requests outstanding each. Every queued read then has another read to its row behind it, so the closed-page policy keeps the four rows open. Over a window of 400 cycles after 100 cycles of warm-up the run counts column commands on subchannel 0 and prints the share of column slots used as ``FIGURE peak_column_slot_pct``. The run fails below 100%.
+
+::
+
+   peak window of 400 cycles on subchannel 0: 200 column commands, 0 ACT
+   FIGURE peak_column_slot_pct 100
+
+With eight bank groups the same stream gave 72 to 76% and 77 ACTs in the window, because rows kept closing. A rank may take only three quarters of a queue, so with eight rows fewer reads wait behind each one and the policy closes a row more often. This was not traced further.
