@@ -590,35 +590,43 @@ module bannerstone_tb;
       fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
   endtask
 
-  // Subchannel parameter writes that the DRAM models follow
-  function automatic void set_timing(int subchannel, int offset, int value);
+  // Subchannel parameter writes that the DRAM models follow. Pure helpers such as
+  // with_parameter are kept out of line, because the simulator otherwise copies
+  // them into every call site of every test.
+  function automatic dram_timing_t with_parameter(dram_timing_t parameters, int offset, int value);
+    /*verilator no_inline_task*/
     case (offset)
-      SUB_T_RCD:   timing[subchannel].t_rcd = 16'(value);
-      SUB_T_RP:    timing[subchannel].t_rp = 16'(value);
-      SUB_T_RAS:   timing[subchannel].t_ras = 16'(value);
-      SUB_T_RTP:   timing[subchannel].t_rtp = 16'(value);
-      SUB_T_WRPRE: timing[subchannel].t_wrpre = 16'(value);
-      SUB_T_CCD_S: timing[subchannel].t_ccd_s = 16'(value);
-      SUB_T_CCD_L: timing[subchannel].t_ccd_l = 16'(value);
-      SUB_T_RRD_S: timing[subchannel].t_rrd_s = 16'(value);
-      SUB_T_RRD_L: timing[subchannel].t_rrd_l = 16'(value);
-      SUB_T_FAW:   timing[subchannel].t_faw = 16'(value);
-      SUB_T_WTR_S: timing[subchannel].t_wtr_s = 16'(value);
-      SUB_T_WTR_L: timing[subchannel].t_wtr_l = 16'(value);
-      SUB_T_RTW:   timing[subchannel].t_rtw = 16'(value);
-      SUB_T_RANK:  timing[subchannel].t_rank = 16'(value);
-      SUB_T_RFC:   timing[subchannel].t_rfc = 16'(value);
-      SUB_T_RFCSB: timing[subchannel].t_rfcsb = 16'(value);
-      SUB_RL:      timing[subchannel].rl = 16'(value);
-      SUB_WL:      timing[subchannel].wl = 16'(value);
-      SUB_RAAIMT:  timing[subchannel].raaimt = 16'(value);
-      SUB_RAAMMT:  timing[subchannel].raammt = 16'(value);
-      SUB_WR_HIGH: timing[subchannel].wr_high = 16'(value);
-      SUB_WR_LOW:  timing[subchannel].wr_low = 16'(value);
-      SUB_URGENT_QOS: timing[subchannel].urgent_qos = 16'(value);
-      SUB_AGE_LIMIT:  timing[subchannel].age_limit = 16'(value);
+      SUB_T_RCD:   parameters.t_rcd = 16'(value);
+      SUB_T_RP:    parameters.t_rp = 16'(value);
+      SUB_T_RAS:   parameters.t_ras = 16'(value);
+      SUB_T_RTP:   parameters.t_rtp = 16'(value);
+      SUB_T_WRPRE: parameters.t_wrpre = 16'(value);
+      SUB_T_CCD_S: parameters.t_ccd_s = 16'(value);
+      SUB_T_CCD_L: parameters.t_ccd_l = 16'(value);
+      SUB_T_RRD_S: parameters.t_rrd_s = 16'(value);
+      SUB_T_RRD_L: parameters.t_rrd_l = 16'(value);
+      SUB_T_FAW:   parameters.t_faw = 16'(value);
+      SUB_T_WTR_S: parameters.t_wtr_s = 16'(value);
+      SUB_T_WTR_L: parameters.t_wtr_l = 16'(value);
+      SUB_T_RTW:   parameters.t_rtw = 16'(value);
+      SUB_T_RANK:  parameters.t_rank = 16'(value);
+      SUB_T_RFC:   parameters.t_rfc = 16'(value);
+      SUB_T_RFCSB: parameters.t_rfcsb = 16'(value);
+      SUB_RL:      parameters.rl = 16'(value);
+      SUB_WL:      parameters.wl = 16'(value);
+      SUB_RAAIMT:  parameters.raaimt = 16'(value);
+      SUB_RAAMMT:  parameters.raammt = 16'(value);
+      SUB_WR_HIGH: parameters.wr_high = 16'(value);
+      SUB_WR_LOW:  parameters.wr_low = 16'(value);
+      SUB_URGENT_QOS: parameters.urgent_qos = 16'(value);
+      SUB_AGE_LIMIT:  parameters.age_limit = 16'(value);
       default: ;
     endcase
+    return parameters;
+  endfunction
+
+  function automatic void set_timing(int subchannel, int offset, int value);
+    timing[subchannel] = with_parameter(timing[subchannel], offset, value);
   endfunction
 
   // A lower RAAIMT can bring an RFMsb as soon as the subchannel has it, before the
@@ -672,6 +680,7 @@ module bannerstone_tb;
   endfunction
 
   function automatic logic [31:0] make_line(int subchannel, int rank, int bank_group, int bank, int row, int column);
+    /*verilator no_inline_task*/
     location_t location;
     location.rank = 1'(rank);
     location.bank_group = 3'(bank_group);
@@ -1396,6 +1405,7 @@ module bannerstone_tb;
   endfunction
 
   function automatic logic [31:0] bank_line(int subchannel, int bank, int row, int column);
+    /*verilator no_inline_task*/
     return make_line(subchannel, bank / 32, (bank / 4) % 8, bank % 4, row, column);
   endfunction
 
@@ -1403,9 +1413,11 @@ module bannerstone_tb;
   function automatic void pick_banks(int count, int rank, output int banks [$]);
     int pool [2][$];
     banks.delete();
+    /*verilator unroll_disable*/
     for (int side = 0; side < 2; side++) begin
       for (int bank = 0; bank < 32; bank++)
         pool[side].push_back(32 * side + bank);
+      /*verilator unroll_disable*/
       for (int index = 31; index > 0; index--) begin
         int other;
         int held;
@@ -2841,7 +2853,36 @@ module bannerstone_tb;
     final_check();
   endtask
 
-  initial begin
+  // Test selection
+  // Each test runs from an initial block of its own, so the simulator builds a
+  // separate process for each. One case statement over all twelve inlined every
+  // task into a single C++ function, whose compile set the time of every bench build.
+  function automatic string selected_test();
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    return test;
+  endfunction
+
+  function automatic bit known_test(string test);
+    case (test)
+      "workload":    return 1;
+      "idle":        return 1;
+      "latency":     return 1;
+      "ordering":    return 1;
+      "starvation":  return 1;
+      "refresh":     return 1;
+      "registers":   return 1;
+      "reset_each":  return 1;
+      "reset_min":   return 1;
+      "reset_mesh":  return 1;
+      "bist":        return 1;
+      "bist_fault":  return 1;
+      default:       return 0;
+    endcase
+  endfunction
+
+  function automatic void start_run();
     string test;
     int seed;
     sb = new();
@@ -2904,25 +2945,87 @@ module bannerstone_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     seed_random(seed);
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    test = selected_test();
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+  endfunction
 
-    case (test)
-      "workload":    test_workload();
-      "idle":        test_idle();
-      "latency":     test_latency();
-      "ordering":    test_ordering();
-      "starvation":  test_starvation();
-      "refresh":     test_refresh();
-      "registers":   test_registers();
-      "reset_each":  test_reset_each();
-      "reset_min":   test_reset_min();
-      "reset_mesh":  test_reset_mesh();
-      "bist":        test_bist();
-      "bist_fault":  test_bist_fault();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+  // The delay lets the clock block read +period_ns before the banner prints it
+  initial if (!known_test(selected_test())) begin
+    #0;
+    start_run();
+    fail($sformatf("unknown test %s", selected_test()));
+    finish_run();
+  end
+
+  initial if (selected_test() == "workload") begin
+    start_run();
+    test_workload();
+    finish_run();
+  end
+
+  initial if (selected_test() == "idle") begin
+    start_run();
+    test_idle();
+    finish_run();
+  end
+
+  initial if (selected_test() == "latency") begin
+    start_run();
+    test_latency();
+    finish_run();
+  end
+
+  initial if (selected_test() == "ordering") begin
+    start_run();
+    test_ordering();
+    finish_run();
+  end
+
+  initial if (selected_test() == "starvation") begin
+    start_run();
+    test_starvation();
+    finish_run();
+  end
+
+  initial if (selected_test() == "refresh") begin
+    start_run();
+    test_refresh();
+    finish_run();
+  end
+
+  initial if (selected_test() == "registers") begin
+    start_run();
+    test_registers();
+    finish_run();
+  end
+
+  initial if (selected_test() == "reset_each") begin
+    start_run();
+    test_reset_each();
+    finish_run();
+  end
+
+  initial if (selected_test() == "reset_min") begin
+    start_run();
+    test_reset_min();
+    finish_run();
+  end
+
+  initial if (selected_test() == "reset_mesh") begin
+    start_run();
+    test_reset_mesh();
+    finish_run();
+  end
+
+  initial if (selected_test() == "bist") begin
+    start_run();
+    test_bist();
+    finish_run();
+  end
+
+  initial if (selected_test() == "bist_fault") begin
+    start_run();
+    test_bist_fault();
     finish_run();
   end
 

@@ -56,6 +56,7 @@ package bench_pkg;
   } register_info_t;
 
   function automatic register_info_t sub_register(int index);
+    /*verilator no_inline_task*/
     register_info_t info;
     info.offset = 4 * index;
     info.writable = index < 24;
@@ -183,6 +184,7 @@ package bench_pkg;
   endfunction
 
   function automatic logic [31:0] location_line(int subchannel, location_t location);
+    /*verilator no_inline_task*/
     logic [31:0] line;
     line[31:14] = location.row;
     line[13]    = location.rank;
@@ -427,6 +429,7 @@ package bench_pkg;
 
   function automatic logic [511:0] random_line();
     logic [511:0] data;
+    /*verilator unroll_disable*/
     for (int word = 0; word < 16; word++)
       data[32*word +: 32] = random32();
     return data;
