@@ -39,14 +39,28 @@ The root-gate check later added about 700 cycles to the idle run (7,029 cycles).
 What sets the time
 ------------------
 
-The runs are not what takes long. In the partition's run with mutants above (55 minutes at four cores), the bench check took 2,734 s and the mutants check 3,303 s, and nearly all of the bench check's time was spent compiling the testbench. Its whole test dispatch becomes one coroutine function of about 364,000 lines in a single 27 MB C++ file, because every task that a test calls is inlined into it, and that one file takes over 30 minutes to compile at ``-O1``. The mutants check compiles the same testbench around the mutated design before its first run. A testbench that starts each test from an initial block of its own would give the compiler a dozen smaller functions. That change was not in the release.
+The runs were not what took long. In the partition's run with mutants above (55 minutes at four cores), the bench check took 2,734 s and the mutants check 3,303 s, and most of the bench check's time went into compiling the testbench. Its whole test dispatch had become one coroutine function of about 364,000 lines in a single 27 MB C++ file, because every task that a test calls was inlined into one initial block, and the compiler took over 12 minutes on that one file at ``-O1`` on an idle machine and far longer under load. The coverage, gate-level and mutants checks compile the same testbench again.
+
+Each test now runs from an initial block of its own, still picked by ``+test``, and five small helpers that many tests call (``with_parameter``, ``make_line``, ``bank_line``, ``sub_register``, ``location_line``) stay out of line. Two loops are no longer unrolled. Every check, random draw and printed line is as before: the twelve runs give the same logs and ``FIGURE`` lines, apart from the source line of the simulator's ``$finish`` message. Measured with ``--only lock,design,bench -j 2`` at the partition:
+
+================================ ===================== =====================
+                                 one initial block     one block per test
+================================ ===================== =====================
+largest generated function       364,548 lines         40,806 lines (ordering)
+largest C++ file                 27.3 MB               3.1 MB
+all C++                          54.9 MB, 101 files    33.9 MB, 105 files
+conversion to C++                79 s                  36 s
+bench check                      872 s                 218 s
+================================ ===================== =====================
+
+The partition's ``--only lock,design,bench,coverage,mutants -j 2`` then took 27 minutes 54 seconds, with bench and coverage passing (lines 99.6%, branches 99.4%) and the mutants check catching 29 of 30 and 19 of 20. This change came after release 1.1, whose runs used the testbench with one initial block.
 
 Mutants after the change
 ------------------------
 
-At the partition the draw caught 28 of 30 (as before) and 18 of 20 in control logic, one fewer than before. Mutant 90 (``queue_entry.sv``, ``age != 12'd0`` inverted in write entry 10) was caught by the ordering run's longer random phases and now survives. Both bars still pass, but the survivor needs a better directed test, which is listed. The root-gate check catches mutants 16 and 100, the two earlier survivors in the root clock gate.
+Before the root-gate check was added, the partition's draw caught 28 of 30 (as before) and 18 of 20 in control logic, one fewer than before. Mutant 90 (``queue_entry.sv``, ``age != 12'd0`` inverted in write entry 10) had been caught by the ordering run's longer random phases and now survives. With the root-gate check in the idle run, the partition's whole run ``p-signoff-whole-7`` caught 29 of 30 and 19 of 20: the idle run catches mutants 16 and 100, the two earlier survivors in the root clock gate, and the survivors are 90 and 9 (a constant bit of the write buffer's one-hot offer, which only matters with every line taken). Both bars pass, but mutant 90 needs a better directed test, which is listed.
 
 CI
 --
 
-Both function lanes of ``.ci/run`` run the mutants check again, at three cores each, beside the layout lane. Their time is set by compiling the testbench twice (bench and coverage) and the mutated design once, as above.
+Both function lanes of ``.ci/run`` run the mutants check again, at three cores each, beside the layout lane.
