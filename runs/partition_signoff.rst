@@ -121,7 +121,7 @@ checks failed       none             none
 Release 1.0
 -----------
 
-The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Release 1.0.
+The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Releases.
 
 Sixth run, without the routing band
 -----------------------------------
@@ -155,3 +155,20 @@ checks failed       none             none
 =================== ================ ================
 
 Sign-off's utilization counts the routed cells against the core's rows, so the fifth run's 72.0% leaves out the band, which had none. The project's check reads 70.6% at placement, against the whole core. The clock slew rose by 9 ps with the denser core, inside its 60 ps limit.
+
+Seventh run, release 1.1
+------------------------
+
+The seventh run (``p-signoff-whole-7``, ``-j 14 --record``) judged the partition of commit ``41b9708``, rebuilt from an empty build folder by ``make signoff``. The layout is that of the sixth run, bit for bit, and the testbench has the shorter ordering and registers runs, the write-recovery rounds, the peak-rate phase and the root-gate check (run records Testbench run time and Root gate check). It passed every check in 3,412 s, against 4,020 s for the sixth:
+
+::
+
+   PASS  slack        36 of 36 items passed, 474 s
+   PASS  bench        15 of 15 items passed, 1550 s
+   PASS  mutants      2 of 2 items passed, 2237 s
+   PASS  gatesim      24 of 24 items passed, 2742 s
+   PASS  ir           2 of 2 items passed, 3412 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS subchannel_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every layout figure is that of the sixth run (setup +15.6 ps, hold +12.9 ps, 42.58 mW, IR drop 0.256%, clock slew 46.1 ps at TT, port skew 11.6 ps at SS). The mutants check caught 29 of 30 and 19 of 20, against 28 and 19: the idle run's root-gate check catches mutants 16 and 100, and mutant 90 now survives the shorter ordering run. Coverage reached 99.6% of lines and 99.4% of branches. The bench adds the figure ``bench_peak_column_slot_pct`` (100).
