@@ -187,7 +187,7 @@ mutants                    28 of 30, 20 of 20     29 of 30, 20 of 20
 Release 1.0
 -----------
 
-The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Release 1.0.
+The release runs of commit 917e852 (``p-signoff-release`` and ``t-signoff-release``, with ``--release``) judged the same layout again from a clean rebuild; their verdicts and figures are in the run record Releases.
 
 Fourth whole run, without the routing band
 ------------------------------------------
@@ -224,3 +224,41 @@ mutants                    29 of 30, 20 of 20     29 of 30, 20 of 20
 ========================== ====================== ======================
 
 The setup slack is smaller because the ECO repairs setup to its 5 ps margin and stops there: the flow's own figure after the ECO was +9.5 ps, within 1 ps of sign-off's. The worst path runs from the router's read header into ``u_subchannel0/req_column[2]``. The port skew at SS is 44.5 ps against 47.6 allowed, and its worst register is a DFI port register of partition 3 (``u_dfi_port3.dfi_wrdata[210]``, clocked at 368.5 ps against a mean of 413.0 ps). The DFI port registers now sit earlier against the mean than on the band layout, and the DFI outputs took 1,091 more hold cells (run record Hold cells of the top). The IR figures of the third run come from ``t-signoff-ir-4``; both are estimates, and the worst nodes of the fourth run lie in partition 3.
+
+Fifth run, release 1.1
+----------------------
+
+The fifth run (``t-signoff-whole-5``, ``-j 14 --record``) judged the top of commit ``41b9708``, rebuilt from an empty build folder by ``make signoff``. Its layout differs from the fourth run's by the DFI port registers' delay buffer, which the ECO puts at the head of their clock branch on extracted wires (run record Hold cells of the top), and its testbench is that of the partition's seventh run. It ran beside the partition's release run, and took 5,552 s against 3,745 s for the fourth:
+
+::
+
+   PASS  slack        42 of 42 items passed, 1887 s
+   PASS  bench        16 of 16 items passed, 3599 s
+   PASS  gatesim      24 of 24 items passed, 4213 s
+   PASS  ir           2 of 2 items passed, 4602 s
+   PASS  mutants      2 of 2 items passed, 5448 s
+   PASS  drc          3 of 3 items passed, 5511 s
+   PASS  clocks       16 of 16 items passed, 5548 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN bannerstone_sch (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The goals check fails only on ``bench_column_slot_pct`` (56, at least 80), the pending row; the die area passes.
+
+========================== ====================== ======================
+figure                     ``t-signoff-whole-4``  ``t-signoff-whole-5``
+========================== ====================== ======================
+setup slack                +10.4 ps               +11.3 ps
+hold slack                 +6.9 ps                +6.9 ps
+clock slew, TT             35.4 ps                35.4 ps
+port skew, SS              44.5 ps                22.2 ps
+port skew, TT, FF          28.3 ps, 20.8 ps       12.8 ps, 10.7 ps
+clock latency, SS          413.0 ps               415.8 ps
+power, block, TT           199.2 mW               199.2 mW
+IR drop, VDD and VSS       1.476%, 1.559%         1.476%, 1.559%
+placed cells, top          57,949                 57,701
+mutants                    29 of 30, 20 of 20     29 of 30, 20 of 20
+coverage, lines, branches  99.2%, 98.9%           99.2%, 98.9%
+========================== ====================== ======================
+
+The worst port register at SS is still a DFI port register of partition 3 (``u_dfi_port3.dfi_wrdata[210]``), now clocked at 393.6 ps against a mean of 415.8 ps, where it was 44.5 ps early before the delay buffer. At TT and FF the worst are mesh ingress registers, 12.8 and 10.7 ps late. The top's own cells fell by 248, all of them hold cells (run record Hold cells of the top). The surviving mutant is number 12, the write-buffer search of the fourth run (run record Mutants of the top level). The run took longer than the fourth because it shared the machine with the partition's release run, and most of its checks waited on the testbench's compile.
