@@ -4,26 +4,28 @@ bannerstone_sch,bench_column_slot_pct,56
 bannerstone_sch,bench_cycles,3847
 bannerstone_sch,bench_idle_end_ns,6009
 bannerstone_sch,bench_idle_start_ns,1725
+bannerstone_sch,bench_peak_column_slot_pct,100
 bannerstone_sch,bench_workload_end_ns,3258
 bannerstone_sch,bench_workload_start_ns,878
-bannerstone_sch,cell_area_um2,9168.81
+bannerstone_sch,cell_area_um2,9178.4
 bannerstone_sch,core_area_um2,106507
 bannerstone_sch,die_area_um2,107985
 bannerstone_sch,excepted_endpoints,656
 bannerstone_sch,exceptions,15
-bannerstone_sch,hold_slack_ns,0.006927
+bannerstone_sch,hold_slack_ns,0.006942
 bannerstone_sch,max_delays_ns,10.952
 bannerstone_sch,period_ns,0.952
-bannerstone_sch,power_mw,199.199
-bannerstone_sch,setup_slack_ns,0.010366
+bannerstone_sch,power_mw,199.214
+bannerstone_sch,setup_slack_ns,0.011258
 bannerstone_sch,synth_cells,38361
 bannerstone_sch,timed_endpoints,62096
-bannerstone_sch,wire_length_um,779538
+bannerstone_sch,wire_length_um,775166
 subchannel_scheduler,bench_act_latency_cycles,8
 subchannel_scheduler,bench_column_slot_pct,56
 subchannel_scheduler,bench_cycles,3847
 subchannel_scheduler,bench_idle_end_ns,6009
 subchannel_scheduler,bench_idle_start_ns,1725
+subchannel_scheduler,bench_peak_column_slot_pct,100
 subchannel_scheduler,bench_workload_end_ns,3258
 subchannel_scheduler,bench_workload_start_ns,878
 subchannel_scheduler,cell_area_um2,11811.7
