@@ -94,7 +94,7 @@ hold, FF (flow, extracted)                      +6.9 ps                 +6.9 ps 
 router violations                               0                       0                       0
 =============================================== ======================= ======================= =======================
 
-The spreads of all three columns were read the same way, from each final database and its extraction, with all three corners loaded. The power is the timer's estimate at TT with its default switching activity, on the same extraction, for the top's cells alone; the sign-off figure with the workload's activity (README) was not made again. Setup and hold are the flow's own figures after the ECO, which have stayed within 1 ps of sign-off's on this top (run record Flow timing against sign-off at the top). The clocks check of sign-off on ``t-eco-dfi-delay-1`` (``t-signoff-clocks-dfi``, the clocks subset alone) passed all 16 items. Its worst port register at SS is ``u_dfi_port3.dfi_wrdata[210]``, clocked at 393.6 ps against a mean of 415.8 ps, and the clock slew stays at 35.4 ps at TT. The worst port register read by the flow's timer agrees with it within 0.2 ps at every corner. The TT figure of ``t-route-noband``'s check is not in its record.
+The spreads of all three columns were read the same way, from each final database and its extraction, with all three corners loaded. The power is the timer's estimate at TT with its default switching activity, on the same extraction, for the top's cells alone; the sign-off figure with the workload's activity (README) was not made again. Setup and hold are the flow's own figures after the ECO, which have stayed within 1 ps of sign-off's on this top (run record Flow timing against sign-off at the top). The clocks check of sign-off on ``t-eco-dfi-delay-1`` (``t-signoff-clocks-dfi``, the clocks subset alone) passed all 16 items. Its worst port register at SS is ``u_dfi_port3.dfi_wrdata[210]``, clocked at 393.6 ps against a mean of 415.8 ps, and the clock slew stays at 35.4 ps at TT. The worst port register read by the flow's timer agrees with it within 0.2 ps at every corner. The whole run on ``t-route-noband`` (``t-signoff-whole-4``) had put the worst port register 44.5, 28.3 and 20.8 ps from the mean at SS, TT and FF, and the whole run of release 1.1 (``t-signoff-whole-5``), on the same layout as ``t-eco-dfi-delay-1``, gives 22.2, 12.8 and 10.7 ps.
 
 The ECO repeats itself. Run again on the same routed database with the old script, at four threads instead of eight, it gave the same 9,343 hold cells, 57,949 cells and slack as ``t-route-noband``, and the committed script at four threads wrote the same final DEF and netlist as ``t-eco-dfi-delay-1`` at six, bit for bit. The few dozen cells that moved in classes away from the DFI ports (scan shift, other inputs, inside the top) therefore come from the change itself and not from noise. The mean arrival, which every port budget counts from, moved 1.6 ps (FF) to 2.8 ps (SS) later with the DFI branch.
 
