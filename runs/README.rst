@@ -88,6 +88,10 @@ run                               level           stage reached      WNS (ps)  T
 ``t-eco-dfi-delay-1``             top             ECO, GDS           +10.4     0          +6.9     0          0     59,543          one delay buffer: DFI registers 22.4 ps before the
                                                                                                                                     mean at SS, 9,094 hold cells (335 on DFI outputs)
 ``t-signoff-clocks-dfi``          top             sign-off clocks                                                                   clocks pass; port skew 22.2 ps at SS, 10.7 ps at FF
+``p-signoff-whole-7``             partition       sign-off, whole    +15.6     0          +12.9                                      SIGNOFF PASS, 28 checks; mutants 29 of 30, 19 of 20
+``t-signoff-whole-5``             top             sign-off, whole    +11.3     0          +6.9                                       SIGNOFF OPEN, goals on column slots alone; port skew 22.2 ps at SS
+``p-signoff-release-3``           partition       sign-off, release                                                                 stopped twice by the OOM killer beside the top's runs; no verdict
+``t-signoff-release-4``           top             sign-off, release                                                                 unfinished when recorded; 20 checks passed, none failed
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

@@ -125,7 +125,7 @@ figures rest on the macros' abstract views and are estimates.
 Release 1.0
 -----------
 
-``make signoff`` of the release (run record Release 1.0) ran both reports again on the final
+``make signoff`` of the release (run record Releases) ran both reports again on the final
 databases of the routing-band layout: the partition of run ``p-route-band16`` and the top of run
 ``t-route-band-34c``, each with its extracted SPEF.
 

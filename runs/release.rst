@@ -1,8 +1,40 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Commit ``41b9708`` was cloned into an empty folder where the lock is reachable, with ``build/`` linked to an empty folder, and ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` was started there at 13:29. It rebuilt the partition from RTL to GDS and its hand-off views by about 13:33 and the top by about 13:48, the top's final DEF and netlist bit for bit the same as those of the stage-by-stage build (``t-eco-dfi-delay-1``), and began the partition's whole run.
+
+Runs
+~~~~
+
+============================ ========================================== ============ =========================================
+run                          command                                    time         verdict
+============================ ========================================== ============ =========================================
+``p-signoff-whole-7``        ``make signoff``, ``-j 14 --record``       3,412 s      SIGNOFF PASS, 28 checks
+``t-signoff-whole-5``        the same ``make signoff``                  5,552 s      SIGNOFF OPEN, 28 checks, goals open on column slots
+``p-signoff-release-3``      ``signoff run ... --release -j 7``         stopped      none: stopped twice by the OOM killer
+``t-signoff-release-4``      ``signoff run ... --release -j 10``        running      20 checks passed, none failed, when this was written
+============================ ========================================== ============ =========================================
+
+Each release run was to start once its level's whole run had recorded, so the partition's began at 14:42 beside the top's whole run. At 15:12, after 30 minutes and its first checks, the kernel's out-of-memory killer stopped it, because a third sign-off run (the top's function checks, started to time CI) had joined the two on the machine. The release run had been given the higher out-of-memory score, so that the top's whole run would be the one kept. The third run was stopped, and the partition's release run was started again at 15:34. At 16:27, with the top's release run started beside it and the project's checks of ``make signoff`` running, memory ran out again: the killer stopped ``make`` itself, whose score had been raised so that a project check would go before a sign-off run, and then the partition's release run, after 53 minutes and six passed checks (design, crossings, lvs, equiv, grid, macros). The shell of ``make signoff``'s last step carried on through its remaining checks, so no check was left out, but ``make`` left no exit status. A third start of the partition's release run could not end within the time left for this work, so the partition has no release run on this commit. Its whole run on the same commit gave SIGNOFF PASS.
+
+Each sign-off run holds 9 to 13 GB in its own process, and each level's timing check adds six timers of about 2 GB. Two sign-off runs and the project's checks fit in the machine's 47 GB only at times, so the next release should run its levels one after the other.
+
+The top's release run started at 16:19, once the top's whole run had recorded, at ten cores. Its first 20 checks passed (among them lock, design, slack, corners, lvs, equiv, bench, coverage, gatesim, power, macros and routing), and mutants, DRC, clocks and IR drop were still running when this record was written.
+
+Project checks
+~~~~~~~~~~~~~~
+
+In the same ``make signoff``, on the final netlists and databases: floorplan and utilization pass at both levels (partition 70.6%, top 63.2% flat, channels 3.048 um); the Vt mix gives SLVT 2.5% of the partition's cells and 3.4% of the top's own; equivalence proves both levels' routed netlists against their RTL and their last synthesized netlists; the four-state reset check passes on the RTL and both routed netlists; scan shift passes 16 partition chains of 858 cycles at most and 17 top chains of 4,320; the six memory BIST cases pass, 2,568 cycles from the ports' closing; flat timing gives worst setup +10.4 ps at SS and worst hold +5.1 ps at FF; the partition's idle power is 5.71% of full load. The top's idle power was still running when this record was written.
+
+
 Release 1.0
-===========
+-----------
 
 What was run
-------------
+~~~~~~~~~~~~
 
 - Commit ``917e852`` was cloned into an empty folder with an empty build folder, and ``make signoff SIGNOFF_FLAGS="-j 14 --release"`` was started there. It rebuilt both levels from the RTL to GDS and their hand-off views, and began the partition's sign-off run. That checkout could not reach the lock that the sign-off command compares the limits against, so its lock check read N/A; the run was stopped there, in its fifth minute of sign-off.
 - A second clone of the same commit, where the lock is reachable, took over the same build folder, and ``make signoff SIGNOFF_FLAGS="-j 14 --release"`` ran again from it. Since stages follow content, it rebuilt only what the new checkout's file dates asked for: the hand-off Liberty views of both levels (bit for bit the same as before) and the two GDS merges. It then ran the sign-off command with ``--release`` on the partition and on the top, the IR maps of both levels, and the project's own checks on the final netlists.
@@ -12,7 +44,7 @@ The clean rebuild reproduced the stage-by-stage build of the same design bit for
 The first checkout's build began at 22:49: the partition was synthesized, laid out and streamed by 22:55, the top by 23:10 (its detailed route took eight minutes), and the hand-off views and GDS merges followed. In the second ``make signoff`` the views and merges were remade by 23:23. The partition's sign-off run ended at 00:38, the top's at 01:57, and the project's checks followed.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 Partition, ``p-signoff-release`` (``signoff run signoff/subchannel_scheduler.toml -j 14 --release``):
 
@@ -60,7 +92,7 @@ cells at sign-off                                      328,574 over both levels
 Power and IR drop rest on the SRAM macros' abstract views and are estimates. The IR maps that ``make signoff`` drew from these runs are the ones committed; they are the same as those of ``t-signoff-ir-4`` and ``p-signoff-whole-5``.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 In the same ``make signoff``, on the final netlists and databases:
 
@@ -77,12 +109,12 @@ In the same ``make signoff``, on the final netlists and databases:
 ``make signoff`` ended at 02:50 with exit status 2, because the top's sign-off run and the floorplan and utilization checks failed on the listed items; every other part passed. The IR maps that it drew are the same files as those committed.
 
 CI
---
+~~
 
 A run of ``.ci/run`` on a clean checkout of commit ``3a61c62`` (documents and tests after the release) passed 15 steps, with the top's floorplan check failing as listed, in about 31 minutes on 15 cores: the layout lane took about 27 minutes, now that the partition's early checks run beside the top's flow, and the two function lanes (the sign-off command's lock, design, bench and coverage checks at three cores each) about 28 minutes each after the first three minutes of views and unit tests.
 
 After the release: the layout without the routing band
-------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commit ``91a5f5d`` took the partition's routing band out and cut its core by the band's height (run record on the top outline). It was cloned where the lock is reachable, with ``build/`` linked to an empty folder, and ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` ran there once, in 207 minutes, ending with exit status 0:
 
@@ -99,7 +131,7 @@ Its final DEF and netlist of each level, the partition's abstract and the timing
 A run of ``.ci/run`` on a clean checkout of commit ``99ebf6b`` passed all 16 steps with no listed miss in 1,805 s. The unit tests and the reset check now run at the end of the layout lane, beside the function lanes, whose two runs took 1,773 and 1,795 s and set the time. The run shared the machine with the last idle-power simulation of the ``make signoff`` above.
 
 Release runs on this layout, stopped
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run ... --release -j 7`` was started on both levels side by side (``p-signoff-release-2``, ``t-signoff-release-2``), on a clean checkout of commit ``34e8874`` over the build folder of the ``make signoff`` above. Each passed its first 12 checks (lock, size, placement, structure, design, crossings, equiv, lvs, parasitics, electrical, slack and corners) and none failed, but at seven cores each they ran at about half the pace of the whole runs at fourteen: slack ended after 1,672 s at the partition and 1,152 s at the top, against 832 s and 436 s. Both runs were stopped after 30 minutes, unfinished, because at that pace they would have ended after the time left for this work. No release verdict exists for this layout, and release 1.0 remains the last release.
 

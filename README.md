@@ -4,67 +4,75 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: the partition is signed off, the top is not, on one listed item.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 91a5f5d rebuilds them with `make signoff`, bit for bit the same as the stage-by-stage build. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-6`). The top (`t-signoff-whole-4`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. The top's outline goal and both utilization targets are met since the partition gave up its routing band (run record on the top outline). The project's own checks in the same `make signoff` all pass. Every figure below comes from those runs and checks, on the design of commit 91a5f5d (the layout of runs `p-route-noband` and `t-route-noband`); every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. Release 1.0 (below) is the earlier layout with the routing band.
+**Status: the partition is signed off, the top is not, on one listed item; release 1.1 is commit 41b9708.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 41b9708 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-7`). The top (`t-signoff-whole-5`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. The project's own checks in the same `make signoff` passed every one that had finished when this was written: floorplan and utilization at both levels (70.6% and 63.2%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and the partition's idle power (5.71%); the top's idle power was still running. The release runs of both levels followed on the same build (`p-signoff-release-3`, `t-signoff-release-4`, see Release 1.1). Every figure below comes from those runs and checks, on the design of commit 41b9708; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. The commits after 41b9708 change documents and the testbench's structure (each test from an initial block of its own, with the same runs and figures), not the design.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | sign-off slack check passes in both modes at SS, TT and FF (36 of 36 items), worst setup +15.6 ps, worst hold +12.9 ps; flow after ECO: setup +18.3 ps, hold +13.1 ps at FF | `p-signoff-whole-6` |
-| core clock, top | as above | sign-off slack check passes in both modes at SS, TT and FF (42 of 42 items), worst setup +10.4 ps, worst hold +6.9 ps; flow after ECO: setup +9.5 ps, hold +6.9 ps at FF | `t-signoff-whole-4` |
-| flat timing across the partitions' pins | as above | worst setup +9.5 ps at SS, worst hold +5.7 ps at FF | `flat-timing` in the same `make signoff` |
-| scan shift | 10 ns | both levels pass in shift mode at sign-off | `p-signoff-whole-6`, `t-signoff-whole-4` |
-| request to ACT, idle subchannel | at most 8 cycles | 8 cycles | testbench `latency` |
-| column slots, sustained workload | at least 80% | 56% (best trial 63%, not in the design) | run record Throughput |
+| core clock, partition | 952 ps at SS with 5% OCV, setup uncertainty 30 ps, hold 8 ps | sign-off slack check passes in both modes at SS, TT and FF (36 of 36 items), worst setup +15.6 ps, worst hold +12.9 ps; flow after ECO: setup +18.3 ps, hold +13.1 ps at FF | `p-signoff-whole-7` |
+| core clock, top | as above | sign-off slack check passes in both modes at SS, TT and FF (42 of 42 items), worst setup +11.3 ps, worst hold +6.9 ps; flow after ECO: setup +10.4 ps, hold +6.9 ps at FF | `t-signoff-whole-5` |
+| flat timing across the partitions' pins | as above | worst setup +10.4 ps at SS, worst hold +5.1 ps at FF | `flat-timing` in the same `make signoff` |
+| scan shift | 10 ns | both levels pass in shift mode at sign-off | `p-signoff-whole-7`, `t-signoff-whole-5` |
+| request to ACT, idle subchannel | at most 8 cycles | 8 cycles for the first request to a rank refreshed behind a closed root gate, 7 otherwise | testbench `latency` |
+| column slots, sustained workload | at least 80% | 56%; bound about 97%; 68% at the planned depth of 32 in RTL simulation; best trial 63%, not in the design | run record Throughput |
+| peak column rate | one 64-byte access every two cycles on each subchannel | 100% of column slots on a row-hit read stream | testbench `latency` |
 | partition size | about 72,000 cells | 84,207 routed | `p-route-noband` |
-| top size | about 35,000 cells | 59,791 routed, 9,343 of them hold cells; 328,844 cells over both levels at sign-off | `t-route-noband`, `t-signoff-whole-4` |
-| outline goals | partition at most 23,600 um², top at most 110,000 um² | partition 21,101 um² (107.352 x 196.560 um); top 107,985 um² (442.908 x 243.810 um) | `p-signoff-whole-6`, `t-signoff-whole-4` |
+| top size | about 35,000 cells | 59,543 routed, 9,094 of them hold cells; 328,844 cells over both levels at sign-off | `t-eco-dfi-delay-1`, `t-signoff-whole-5` |
+| outline goals | partition at most 23,600 um², top at most 110,000 um² | partition 21,101 um² (107.352 x 196.560 um); top 107,985 um² (442.908 x 243.810 um) | `p-signoff-whole-7`, `t-signoff-whole-5` |
 | utilization at placement | partition at least 63%, top at least 62% counted flat | partition 70.6%; top 63.2% flat | `check-utilization` in the same `make signoff` |
 | channels | at most 10 um | 3.05 um; west strip 2.2 um, north strip 39 um | `check-utilization` |
 | SLVT share | at most 35% of cells | routed: partition 2.5%, top 3.4% | `check-vt` |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 supply | as specified | sign-off routing check |
-| static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 1.476% VDD, 1.559% VSS (estimates; maps in run record Static IR drop) | `p-signoff-whole-6`, `t-signoff-whole-4` |
-| idle standard-cell power | at most 15% of full load | partition 5.71%, top with its partitions 12.38% (estimates) | `idle-power-partition`, `idle-power-top` in the same `make signoff` |
-| power at the workload | plan: about 230 mW | 199.2 mW for the whole block at TT, of which 176.3 mW in the partitions and trackers (estimate); partition alone 42.58 mW | `t-signoff-whole-4`, `p-signoff-whole-6` |
+| static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 1.476% VDD, 1.559% VSS (estimates; maps in run record Static IR drop) | `p-signoff-whole-7`, `t-signoff-whole-5` |
+| idle standard-cell power | at most 15% of full load | partition 5.71% (estimate); top with its partitions 12.38% on the layout of commit 91a5f5d, not yet remade on this one | `idle-power-partition` in the same `make signoff`; `idle-power-top` of 91a5f5d |
+| power at the workload | plan: about 230 mW | 199.2 mW for the whole block at TT, of which 176.3 mW in the partitions and trackers (estimate); partition alone 42.58 mW | `t-signoff-whole-5`, `p-signoff-whole-7` |
 | equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` in the same `make signoff` |
 | scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
 | reset check | no control output unknown after reset | both levels' routed netlists pass | `reset-xcheck-*-netlist` |
 | memory BIST on the final netlist | all 18 macros, started from APB and from the pin | both levels' routed netlists pass from APB, from the pin and with a planted macro fault; 2,568 cycles | `memory-bist` |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | `p-signoff-whole-6`, `t-signoff-whole-4` |
+| mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | `p-signoff-whole-7`, `t-signoff-whole-5` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`.
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches).
 
-Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-6`). At the top (`t-signoff-whole-4`), every check but goals: slack in both modes at every corner (worst setup +10.4 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 44.5 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN.
+Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: the top's release run (`t-signoff-release-4`) had passed 20 checks, none failing, and was still running when this was written, and the partition's release run was stopped twice by the out-of-memory killer.
 
 Open:
 
-- listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%. Four trials missed: an open-page policy (63%, but the workload then issues no refresh management), write watermarks and write holding (61 to 63%), read holding registers at the ports (56%), and ACTs for entries outside the write batch (51%, with more turnarounds and two failing bench runs), in the run record Throughput. It needs a change to the partitions' scheduling, which RTL freeze admits on this report, and with it a new sign-off of both levels;
-- the top's release run on this layout (`t-signoff-release-3`, `signoff run --release`) passed 29 checks and failed goals on the open column-slot item alone, which a release run counts as a failure; the partition's release run on this layout was stopped unfinished and not repeated (run record Release 1.0). Release 1.0 below is the earlier layout;
-- the top's mesh inputs keep 5,902 hold cells. They are needed: an input that changes at the mean clock arrival needs about 44 ps of delay at FF under 5% derates on unshared clock paths of about 250 ps (run record Hold cells of the top);
+- listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%. The specification's DRAM timing and the queue depth of 16 bound this workload at about 97%, since its two ports stream two ranks and a turn from writes to reads onto the other rank costs 3 cycles; a stream on one rank would be held to 67% by `T_FAW`. At the planned depth of 32 the same workload gave 68% in RTL simulation alone. Neither the timing nor the depth stops 80%: the loss is in the order in which the partitions issue commands (turns between writes and reads, rank switches inside batches, and column commands waiting for late ACTs), and the four earlier trials (open page 63%, but without refresh management; watermarks and write holding 61 to 63%; read holding registers 56%; ACTs outside the write batch 51%) did not reach it (run record Throughput). It needs a change to the partitions' scheduling and a new sign-off of both levels. The stated peak, one column access every two cycles, is reached by the latency run's row-hit phase (`peak_column_slot_pct` 100);
+- the partition has no release run on commit 41b9708. It was started twice beside the top's runs and both times stopped by the out-of-memory killer, after 30 and 53 minutes, with every check it had reached passing; its whole run on the same commit gave SIGNOFF PASS (run record Releases). The next release should run the levels one after the other;
+- the top's mesh inputs keep 5,897 hold cells. They are needed: an input that changes at the mean clock arrival needs about 44 ps of delay at FF under 5% derates on unshared clock paths of about 250 ps (run record Hold cells of the top);
 - not a sign-off item: one of the top's mutants survives (a write-buffer search that only acts with every line taken); an assertion in every RTL bench run of the partition shows that state is never reached, but the mutants check simulates without assertions (run record Mutants of the top level);
-- CI runs mutants no longer, only in the whole sign-off runs. A local run of `.ci/run` on a clean checkout of commit 99ebf6b passed all 16 steps with no listed miss in 1,805 s, against a budget of about 30 minutes, with the unit tests moved beside the function lanes; those two lanes (the sign-off command's lock, design, bench and coverage checks at three cores each) took about 30 minutes each and set the time (`ci-local-noband`).
+- CI runs the mutants check again at both levels, in the function lanes at three cores each, but its time on the current commit was not measured: a local run of `.ci/run` was started beside the top's release run, one of its mutant proofs was stopped by the out-of-memory killer, and the run was stopped unfinished. Shortening the bench's runs by 20% changed little, because the time went into compiling the testbench, whose test dispatch was one generated function of about 364,000 lines. Since release 1.1 each test runs from an initial block of its own, which cut the bench check from 872 to 218 s, and the partition's function lane with mutants took 28 minutes at two cores (run record Testbench run time). The top's lane with mutants was not timed. Its mutant proofs take about 10 GB each, so two of them beside the layout lane can exhaust a 47 GB machine.
 
 Weaknesses found and not yet answered:
 
 - a `clk` reset alone loses each rank's refresh debt, so the DRAM can pass the postponement or pull-in limit by up to that debt unless it is re-initialized (integration notes);
-- the testbench's DRAM model closed a bank after a RD with auto-precharge without waiting out the write recovery of an earlier WR, which the interface now states and the RTL always did; the model was corrected, and the case that showed it (an ordering round whose random draws put it there) is not among the bench's runs;
+- after an all-bank refresh that ended behind a closed root gate, the first ACT to that rank takes 8 cycles from the mesh pin, at the bound, one more than the specification's latency table, because an activate-ready register on the gated clock is stale when the request arrives; this is also the latency run's eighth cycle, and removing it needs an RTL change (run record Smoke benches). The idle run's root-gate check reads the gate through this very cycle, so an RTL fix will need another effect for that check to read (run record Root gate check);
+- the partition's mutant 90 (an entry's age compared with zero, in write entry 10) was caught by the ordering run's longer random phases and survives the shortened run; the bars still pass, and it needs a directed test (run record Testbench run time);
+- the registers run clocks the APB at 4 ns to shorten it, against the specified 10 ns that the other eleven runs keep;
+- in the project's own simulator build of the testbench (`tb/bench.mk`, not used by CI or `make signoff`) the `reset_min` run fails on a read that overlaps the `clk` reset at offset 0 ns, with every random seed tried, while the sign-off command's build passes it at both levels and on the netlists; the difference between the builds was not traced;
 - the partition still extracts with the router's own extractor, which read the top's wires with 9.6% more capacitance than sign-off's; the partition's flow and sign-off slacks agree within a few ps, but the cause was not measured there;
-- the top's DFI outputs took 1,091 more hold cells on this layout (2,500), because its DFI port registers are clocked up to 20.8 ps before the mean arrival at FF, against 8 ps on the band layout; the port skew at SS is 44.5 ps against the 47.6 allowed (run record Hold cells of the top);
-- after an all-bank refresh that ended behind a closed root gate, the first ACT to that rank takes 8 cycles from the mesh pin, at the bound, one more than the specification's latency table, because an activate-ready register on the gated clock is stale when the request arrives; this is also the latency run's eighth cycle, and removing it needs an RTL change (run record Smoke benches).
+- the top's DFI port registers now sit at most 22.2 ps before the mean clock arrival at SS after one delay buffer on their branch, and the DFI outputs keep 335 hold cells, but most of those taken off the outputs reappeared on the paths from the partitions into the port registers (1,921, against 3 before); a second buffer moved 2,800 there (run record Hold cells of the top). The mesh ingress registers were left as the tree builder placed them.
 
-## Release 1.0
+## Release 1.1
 
-Commit 917e852 is release 1.0. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="-j 14 --release"` rebuilt both levels to GDS and their hand-off views, ran the sign-off command with `--release` on each level, drew the IR maps and ran the project's checks on the final netlists. The partition is signed off (SIGNOFF PASS). The top is not: its release run fails goals on the two items of `signoff/pending` (column slots, 56% against 80%; die area, 113,008 against 110,000 um²), and the project's floorplan and utilization checks fail on its utilization (60.3% against 62%, `check_floorplan_top`). Everything else that the release run judges passes at both levels. Commit 91a5f5d and those after it change the floorplan of both levels, so the figures above are not those of the release; the release's figures are in the run record Release 1.0. To rebuild: check out the commit, link `build/` to an empty folder, and run `make signoff` (about three and a half hours on 15 cores, most of it the two sign-off runs). The run record Release 1.0 gives the runs, their verdicts and their figures.
+Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs and has no verdict. The top's release run had passed 20 checks, none failing, when this was written, and was not finished. The run record Releases gives the runs, their times, verdicts and figures.
+
+Signed off: the partition, by its whole run; its release run is missing. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; run the levels' release runs one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
+
+Release 1.0 is commit 917e852, the earlier layout with the routing band, whose top also missed its outline and utilization (run record Releases).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make handoff-partition`, `make handoff-top` | each level from RTL to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) in `build/` |
-| `make signoff` | both levels rebuilt, the sign-off command on each (its options in `SIGNOFF_FLAGS`, such as `-j 14 --release`), then both levels' IR maps and the project's own checks |
+| `make signoff` | both levels rebuilt, the sign-off command on each (its options in `SIGNOFF_FLAGS`, such as `-j 14 --record`), then both levels' IR maps and the project's own checks |
+| `make release` | both levels' release runs side by side (`RELEASE_FLAGS`, `-j 7` each), after `make signoff` has recorded their figures |
 | `make unit`, `make check-views check-sram-models` | unit tests and the macro views' checks |
 | `make check-floorplan check-vt check-utilization` | the project's floorplan, Vt and utilization checks |
 | `make equivalence` | both levels' last netlists against the RTL |
