@@ -4,7 +4,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: the partition is signed off, the top is not, on one listed item; release 1.1 is commit 41b9708.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 41b9708 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-7`). The top (`t-signoff-whole-5`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. The project's own checks in the same `make signoff` passed every one that had finished when this was written: floorplan and utilization at both levels (70.6% and 63.2%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and the partition's idle power (5.71%); the top's idle power was still running. The release runs of both levels followed on the same build (`p-signoff-release-3`, `t-signoff-release-4`, see Release 1.1). Every figure below comes from those runs and checks, on the design of commit 41b9708; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. The commits after 41b9708 change documents and the testbench's structure (each test from an initial block of its own, with the same runs and figures), not the design.
+**Status: the partition is signed off, the top is not, on one listed item; release 1.1 is commit 41b9708.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 41b9708 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-7`). The top (`t-signoff-whole-5`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. The project's own checks in the same `make signoff` passed every one that had finished when this was written: floorplan and utilization at both levels (70.6% and 63.2%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.71%, top 12.37%); `make` itself was stopped by the out-of-memory killer while its last step ran, and that step's shell ran every remaining check to the end. The release runs of both levels followed on the same build (`p-signoff-release-3`, `t-signoff-release-4`, see Release 1.1). Every figure below comes from those runs and checks, on the design of commit 41b9708; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. The commits after 41b9708 change documents and the testbench's structure (each test from an initial block of its own, with the same runs and figures), not the design.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 | SLVT share | at most 35% of cells | routed: partition 2.5%, top 3.4% | `check-vt` |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 supply | as specified | sign-off routing check |
 | static IR drop | 3% per rail at 1.25 times peak, shared 0.6% partition and 1.8% top | partition 0.256% VDD, 0.252% VSS; top 1.476% VDD, 1.559% VSS (estimates; maps in run record Static IR drop) | `p-signoff-whole-7`, `t-signoff-whole-5` |
-| idle standard-cell power | at most 15% of full load | partition 5.71% (estimate); top with its partitions 12.38% on the layout of commit 91a5f5d, not yet remade on this one | `idle-power-partition` in the same `make signoff`; `idle-power-top` of 91a5f5d |
+| idle standard-cell power | at most 15% of full load | partition 5.71%, top with its partitions 12.37% (17.871 of 144.429 mW; estimates) | `idle-power-partition`, `idle-power-top` in the same `make signoff` |
 | power at the workload | plan: about 230 mW | 199.2 mW for the whole block at TT, of which 176.3 mW in the partitions and trackers (estimate); partition alone 42.58 mW | `t-signoff-whole-5`, `p-signoff-whole-7` |
 | equivalence | last netlist equal to the RTL | both levels' routed netlists proved | `equivalence` in the same `make signoff` |
 | scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
@@ -38,7 +38,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches).
 
-Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: the top's release run (`t-signoff-release-4`) had passed 20 checks, none failing, and was still running when this was written, and the partition's release run was stopped twice by the out-of-memory killer.
+Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: the top's release run (`t-signoff-release-4`) had passed 21 checks, none failing, and was still running when this was written, and the partition's release run was stopped twice by the out-of-memory killer.
 
 Open:
 
@@ -60,7 +60,7 @@ Weaknesses found and not yet answered:
 
 ## Release 1.1
 
-Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs and has no verdict. The top's release run had passed 20 checks, none failing, when this was written, and was not finished. The run record Releases gives the runs, their times, verdicts and figures.
+Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs and has no verdict. The top's release run had passed 21 checks, none failing, when this was written, and was not finished. The run record Releases gives the runs, their times, verdicts and figures.
 
 Signed off: the partition, by its whole run; its release run is missing. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; run the levels' release runs one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
 
