@@ -38,7 +38,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches).
 
-Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: the top's release run (`t-signoff-release-4`) had passed 21 checks, none failing, and was still running when this was written, and the partition's release run was stopped twice by the out-of-memory killer.
+Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: in the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, and the partition's release run was stopped twice by the out-of-memory killer.
 
 Open:
 
@@ -60,7 +60,7 @@ Weaknesses found and not yet answered:
 
 ## Release 1.1
 
-Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs and has no verdict. The top's release run had passed 21 checks, none failing, when this was written, and was not finished. The run record Releases gives the runs, their times, verdicts and figures.
+Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs and has no verdict. In the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, with the record check within its bounds (23 of 23). The run record Releases gives the runs, their times, verdicts and figures.
 
 Signed off: the partition, by its whole run; its release run is missing. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; run the levels' release runs one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
 
