@@ -317,20 +317,19 @@ signoff:
 
 # Release runs
 # A release run judges each level at the release bars and compares its figures with runs/signoff.csv,
-# so it follows a whole run of both levels made with --record. The two levels run side by side, each
-# at half the machine, with their verdicts in RELEASE_DIR.
+# so it follows a whole run of both levels made with --record. The levels run one after the other
+# with the whole machine each: side by side, the two runs' timing sessions outgrow the memory of a
+# 47 GB machine. Both run even when the first fails, and the verdicts stay in RELEASE_DIR.
 RELEASE_DIR   := $(BUILD)/signoff-release
-RELEASE_FLAGS ?= -j 7
+RELEASE_FLAGS ?= -j 14
 
 .PHONY: release
 release:
 	@mkdir -p $(RELEASE_DIR)
-	@signoff run signoff/$(PARTITION).toml --release $(RELEASE_FLAGS) --out $(RELEASE_DIR)/$(PARTITION) \
-	  > $(RELEASE_DIR)/$(PARTITION).log 2>&1 & partition=$$!; \
+	@status=0; \
+	signoff run signoff/$(PARTITION).toml --release $(RELEASE_FLAGS) --out $(RELEASE_DIR)/$(PARTITION) \
+	  > $(RELEASE_DIR)/$(PARTITION).log 2>&1 || status=1; \
 	signoff run signoff/$(TOP).toml --release $(RELEASE_FLAGS) --out $(RELEASE_DIR)/$(TOP) \
-	  > $(RELEASE_DIR)/$(TOP).log 2>&1 & top=$$!; \
-	status=0; \
-	wait $$partition || status=1; \
-	wait $$top || status=1; \
+	  > $(RELEASE_DIR)/$(TOP).log 2>&1 || status=1; \
 	tail -1 $(RELEASE_DIR)/$(PARTITION).log $(RELEASE_DIR)/$(TOP).log; \
 	exit $$status

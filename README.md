@@ -62,7 +62,7 @@ Weaknesses found and not yet answered:
 
 Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs and has no verdict. In the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, with the record check within its bounds (23 of 23). The run record Releases gives the runs, their times, verdicts and figures.
 
-Signed off: the partition, by its whole run; its release run is missing. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; run the levels' release runs one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
+Signed off: the partition, by its whole run; its release run is missing. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; `make release` runs the levels one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
 
 Release 1.0 is commit 917e852, the earlier layout with the routing band, whose top also missed its outline and utilization (run record Releases).
 
@@ -72,7 +72,7 @@ Release 1.0 is commit 917e852, the earlier layout with the routing band, whose t
 |---|---|
 | `make handoff-partition`, `make handoff-top` | each level from RTL to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) in `build/` |
 | `make signoff` | both levels rebuilt, the sign-off command on each (its options in `SIGNOFF_FLAGS`, such as `-j 14 --record`), then both levels' IR maps and the project's own checks |
-| `make release` | both levels' release runs side by side (`RELEASE_FLAGS`, `-j 7` each), after `make signoff` has recorded their figures |
+| `make release` | both levels' release runs, one after the other (`RELEASE_FLAGS`, `-j 14`), after `make signoff` has recorded their figures |
 | `make unit`, `make check-views check-sram-models` | unit tests and the macro views' checks |
 | `make check-floorplan check-vt check-utilization` | the project's floorplan, Vt and utilization checks |
 | `make equivalence` | both levels' last netlists against the RTL |
