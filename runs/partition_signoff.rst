@@ -172,3 +172,16 @@ The seventh run (``p-signoff-whole-7``, ``-j 14 --record``) judged the partition
    SIGNOFF PASS subchannel_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every layout figure is that of the sixth run (setup +15.6 ps, hold +12.9 ps, 42.58 mW, IR drop 0.256%, clock slew 46.1 ps at TT, port skew 11.6 ps at SS). The mutants check caught 29 of 30 and 19 of 20, against 28 and 19: the idle run's root-gate check catches mutants 16 and 100, and mutant 90 now survives the shorter ordering run. Coverage reached 99.6% of lines and 99.4% of branches. The bench adds the figure ``bench_peak_column_slot_pct`` (100).
+
+The partition's release run of the same build (``p-signoff-release-4``, ``--release -j 14``) ran alone on the machine after the top's runs had ended, and passed in 3,383 s with the record check within its bounds (22 of 22):
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 2290 s
+   PASS  mutants      2 of 2 items passed, 2328 s
+   PASS  ir           2 of 2 items passed, 3339 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the seventh run, and its mutants check left the same two survivors, 9 and 90.

@@ -15,12 +15,13 @@ run                          command                                    time    
 ``p-signoff-whole-7``        ``make signoff``, ``-j 14 --record``       3,412 s      SIGNOFF PASS, 28 checks
 ``t-signoff-whole-5``        the same ``make signoff``                  5,552 s      SIGNOFF OPEN, 28 checks, goals open on column slots
 ``p-signoff-release-3``      ``signoff run ... --release -j 7``         stopped      none: stopped twice by the OOM killer
+``p-signoff-release-4``      ``signoff run ... --release -j 14``        3,383 s      SIGNOFF PASS, 29 checks, record 22 of 22
 ``t-signoff-release-4``      ``signoff run ... --release -j 10``        5,879 s      SIGNOFF FAIL, 29 checks passed, goals fails on column slots
 ============================ ========================================== ============ =========================================
 
-Each release run was to start once its level's whole run had recorded, so the partition's began at 14:42 beside the top's whole run. At 15:12, after 30 minutes and its first checks, the kernel's out-of-memory killer stopped it, because a third sign-off run (the top's function checks, started to time CI) had joined the two on the machine. The release run had been given the higher out-of-memory score, so that the top's whole run would be the one kept. The third run was stopped, and the partition's release run was started again at 15:34. At 16:27, with the top's release run started beside it and the project's checks of ``make signoff`` running, memory ran out again: the killer stopped ``make`` itself, whose score had been raised so that a project check would go before a sign-off run, and then the partition's release run, after 53 minutes and six passed checks (design, crossings, lvs, equiv, grid, macros). The shell of ``make signoff``'s last step carried on through its remaining checks, so no check was left out, but ``make`` left no exit status. A third start of the partition's release run could not end within the time left for this work, so the partition has no release run on this commit. Its whole run on the same commit gave SIGNOFF PASS.
+Each release run was to start once its level's whole run had recorded, so the partition's began at 14:42 beside the top's whole run. At 15:12, after 30 minutes and its first checks, the kernel's out-of-memory killer stopped it, because a third sign-off run (the top's function checks, started to time CI) had joined the two on the machine. The release run had been given the higher out-of-memory score, so that the top's whole run would be the one kept. The third run was stopped, and the partition's release run was started again at 15:34. At 16:27, with the top's release run started beside it and the project's checks of ``make signoff`` running, memory ran out again: the killer stopped ``make`` itself, whose score had been raised so that a project check would go before a sign-off run, and then the partition's release run, after 53 minutes and six passed checks (design, crossings, lvs, equiv, grid, macros). The shell of ``make signoff``'s last step carried on through its remaining checks, so no check was left out, but ``make`` left no exit status. The partition's release run was started a third time, alone on the machine at 14 cores, once the top's runs had ended (``p-signoff-release-4``).
 
-Each sign-off run holds 9 to 13 GB in its own process, and each level's timing check adds six timers of about 2 GB. Two sign-off runs and the project's checks fit in the machine's 47 GB only at times, so the next release should run its levels one after the other.
+Each sign-off run holds 9 to 13 GB in its own process, and each level's timing check adds six timers of about 2 GB. Two sign-off runs and the project's checks fit in the machine's 47 GB only at times, so ``make release`` now runs its levels one after the other.
 
 The top's release run started at 16:19, once the top's whole run had recorded, at ten cores, and ended after 5,879 s:
 
@@ -36,6 +37,21 @@ The top's release run started at 16:19, once the top's whole run had recorded, a
    SIGNOFF FAIL bannerstone_sch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
 
 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure. The record check found 23 of 23 recorded figures within their bounds of ``t-signoff-whole-5``.
+
+The partition's release run started at 18:19 on the same build, alone, and passed every check in 3,383 s:
+
+::
+
+   PASS  slack        36 of 36 items passed, 444 s
+   PASS  bench        15 of 15 items passed, 1217 s
+   PASS  gatesim      24 of 24 items passed, 2290 s
+   PASS  mutants      2 of 2 items passed, 2328 s
+   PASS  ir           2 of 2 items passed, 3339 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check found 22 of 22 recorded figures within their bounds of ``p-signoff-whole-7``, and the mutants check left the whole run's two survivors (9 and 90). Alone at 14 cores the run took 3,383 s, against 3,412 s for the whole run. With the top's whole run alone at 3,745 s (``t-signoff-whole-4``), the two release runs one after the other should take about two hours.
 
 Project checks
 ~~~~~~~~~~~~~~

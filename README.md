@@ -4,7 +4,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: the partition is signed off, the top is not, on one listed item; release 1.1 is commit 41b9708.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 41b9708 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-7`). The top (`t-signoff-whole-5`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. The project's own checks in the same `make signoff` passed every one that had finished when this was written: floorplan and utilization at both levels (70.6% and 63.2%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.71%, top 12.37%); `make` itself was stopped by the out-of-memory killer while its last step ran, and that step's shell ran every remaining check to the end. The release runs of both levels followed on the same build (`p-signoff-release-3`, `t-signoff-release-4`, see Release 1.1). Every figure below comes from those runs and checks, on the design of commit 41b9708; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. The commits after 41b9708 change documents and the testbench's structure (each test from an initial block of its own, with the same runs and figures), not the design.
+**Status: the partition is signed off, the top is not, on one listed item; release 1.1 is commit 41b9708, with release runs of both levels.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 41b9708 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-7`). The top (`t-signoff-whole-5`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. Every project check in the same `make signoff` passed: floorplan and utilization at both levels (70.6% and 63.2%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.71%, top 12.37%); `make` itself was stopped by the out-of-memory killer while its last step ran, and that step's shell ran every remaining check to the end. The release runs of both levels followed on the same build: the partition's gave SIGNOFF PASS (`p-signoff-release-4`), and in the top's (`t-signoff-release-4`) goals failed on the listed column-slot row alone (see Release 1.1). Every figure below comes from those runs and checks, on the design of commit 41b9708; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. The commits after 41b9708 change documents and the testbench's structure (each test from an initial block of its own, with the same runs and figures), not the design.
 
 ## Targets and results
 
@@ -38,12 +38,11 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches).
 
-Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: in the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, and the partition's release run was stopped twice by the out-of-memory killer.
+Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: the partition's release run (`p-signoff-release-4`) gave SIGNOFF PASS with 29 checks and its record within bounds, and in the top's (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure.
 
 Open:
 
 - listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%. The specification's DRAM timing and the queue depth of 16 bound this workload at about 97%, since its two ports stream two ranks and a turn from writes to reads onto the other rank costs 3 cycles; a stream on one rank would be held to 67% by `T_FAW`. At the planned depth of 32 the same workload gave 68% in RTL simulation alone. Neither the timing nor the depth stops 80%: the loss is in the order in which the partitions issue commands (turns between writes and reads, rank switches inside batches, and column commands waiting for late ACTs), and the four earlier trials (open page 63%, but without refresh management; watermarks and write holding 61 to 63%; read holding registers 56%; ACTs outside the write batch 51%) did not reach it (run record Throughput). It needs a change to the partitions' scheduling and a new sign-off of both levels. The stated peak, one column access every two cycles, is reached by the latency run's row-hit phase (`peak_column_slot_pct` 100);
-- the partition has no release run on commit 41b9708. It was started twice beside the top's runs and both times stopped by the out-of-memory killer, after 30 and 53 minutes, with every check it had reached passing; its whole run on the same commit gave SIGNOFF PASS (run record Releases). The next release should run the levels one after the other;
 - the top's mesh inputs keep 5,897 hold cells. They are needed: an input that changes at the mean clock arrival needs about 44 ps of delay at FF under 5% derates on unshared clock paths of about 250 ps (run record Hold cells of the top);
 - not a sign-off item: one of the top's mutants survives (a write-buffer search that only acts with every line taken); an assertion in every RTL bench run of the partition shows that state is never reached, but the mutants check simulates without assertions (run record Mutants of the top level);
 - CI runs the mutants check again at both levels, in the function lanes at three cores each, but its time on the current commit was not measured: a local run of `.ci/run` was started beside the top's release run, one of its mutant proofs was stopped by the out-of-memory killer, and the run was stopped unfinished. Shortening the bench's runs by 20% changed little, because the time went into compiling the testbench, whose test dispatch was one generated function of about 364,000 lines. Since release 1.1 each test runs from an initial block of its own, which cut the bench check from 872 to 218 s, and the partition's function lane with mutants took 28 minutes at two cores (run record Testbench run time). The top's lane with mutants was not timed. Its mutant proofs take about 10 GB each, so two of them beside the layout lane can exhaust a 47 GB machine.
@@ -60,9 +59,9 @@ Weaknesses found and not yet answered:
 
 ## Release 1.1
 
-Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs and has no verdict. In the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, with the record check within its bounds (23 of 23). The run record Releases gives the runs, their times, verdicts and figures.
+Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs, and its third start, alone at 14 cores, gave SIGNOFF PASS with 29 checks and the record check within its bounds (`p-signoff-release-4`, 22 of 22). In the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, with the record check within its bounds (23 of 23). The run record Releases gives the runs, their times, verdicts and figures.
 
-Signed off: the partition, by its whole run; its release run is missing. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; `make release` runs the levels one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
+Signed off: the partition, by its whole run and its release run. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; `make release` runs the levels one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
 
 Release 1.0 is commit 917e852, the earlier layout with the routing band, whose top also missed its outline and utilization (run record Releases).
 
