@@ -294,8 +294,7 @@ module bannerstone_tb;
     end
   end
 
-  // The registers run takes the APB clock faster than the specification's 10 ns,
-  // because its hundreds of accesses each take six pclk cycles.
+  // APB clock
   real pclk_half_ns = 5.0;
 
   initial begin
@@ -2228,7 +2227,6 @@ module bannerstone_tb;
     int writes_sent;
     string reset_misses [$];
     watchdog_cycles = 80000;
-    pclk_half_ns = 2.0;
     power_up();
     wait_ready();
 
