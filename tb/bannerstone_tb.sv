@@ -1887,8 +1887,6 @@ module bannerstone_tb;
   // On every bank of each subchannel, two row hits, an urgent row miss and two more
   // hits. The later hits must wait for the miss, which has to precharge the row.
   task automatic urgent_miss_sweep();
-    for (int subchannel = 0; subchannel < 4; subchannel++)
-      order_start(subchannel, 0);
     for (int rank = 0; rank < 2; rank++)
       for (int bank = 0; bank < 4; bank++) begin
         order_row++;
@@ -1904,8 +1902,128 @@ module bannerstone_tb;
         for (int subchannel = 0; subchannel < 4; subchannel++)
           order_settle(subchannel);
       end
-    for (int subchannel = 0; subchannel < 4; subchannel++)
-      order_stop(subchannel);
+  endtask
+
+  // Row hits on subchannel 0, kept a fixed number ahead of its RD commands so
+  // that they do not pile up while the bank is closed, and a row miss waits
+  // behind only a few older hits
+  task automatic hit_window(int depth);
+    logic [31:0] reads_before;
+    int sent;
+    reads_before = dram_reads[0];
+    sent = 0;
+    while (hit_stream_on) begin
+      if (mesh_pending[0].size() == 0 && sent - int'(dram_reads[0] - reads_before) < depth) begin
+        send(0, 0, make_line(0, 0, 3, 2, hit_row, hit_column), 15);
+        hit_column = (hit_column + 1) % 64;
+        sent++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // A row-miss write on subchannel 0, held off by row hits, in each write entry
+  // in turn. A write takes the lowest free entry, so the round for entry k first
+  // sends k writes to other banks, and the long T_RCD keeps them queued until the
+  // miss has arrived. The writes come from port 1, so that the hits never stop.
+  // Each round starts once the hit row serves reads again after the last miss.
+  // Rank 1 takes eleven of the writes ahead, because a rank may hold at most 12
+  // entries of a queue, and rank 0 the rest, in bank groups away from the hits.
+  function automatic logic [31:0] sweep_filler(int index, int row);
+    if (index < 11)
+      return make_line(0, 1, index % 8, index / 8, row, index);
+    return make_line(0, 0, index - 7, 0, row, index);
+  endfunction
+
+  task automatic write_age_sweep();
+    int age_limit;
+    longint accepted;
+    longint count_before;
+    longint start;
+    logic [31:0] writes_before;
+    logic [31:0] reads_before;
+    logic [31:0] miss_line;
+    logic [19:0] miss_key;
+    // Short age limit, to keep the rounds short
+    age_limit = 16;
+    write_parameter(0, SUB_T_RCD, 40);
+    write_parameter(0, SUB_AGE_LIMIT, age_limit);
+    hit_row = 1100;
+    hit_column = 0;
+    hit_stream_on = 1;
+    fork
+      hit_window(4);
+    join_none
+
+    for (int entry = 0; entry < 16; entry++) begin
+      reads_before = dram_reads[0];
+      start = cycle;
+      while (dram_reads[0] == reads_before && cycle - start < 1000)
+        @(posedge clk);
+      if (dram_reads[0] == reads_before)
+        fail($sformatf("write entry %0d: no read of the hit row within 1000 cycles", entry));
+
+      // Writes ahead of the miss, then the miss
+      writes_before = dram_writes[0];
+      count_before = accepted_count[1];
+      for (int index = 0; index < entry; index++)
+        send(1, 1, sweep_filler(index, 2200 + entry), 0);
+      miss_line = make_line(0, 0, 3, 2, 2100 + entry, 7);
+      watch_subchannel = 0;
+      watch_location = line_location(miss_line);
+      watch_cycle = -1;
+      watch_on = 1;
+      miss_key = next_key[1][19:0];
+      send(1, 1, miss_line, 0);
+      start = cycle;
+      while (accepted_count[1] < count_before + entry + 1 && cycle - start < 1000)
+        @(posedge clk);
+      if (accepted_count[1] < count_before + entry + 1)
+        fail($sformatf("write entry %0d: port 1 accepted %0d of %0d writes in 1000 cycles", entry,
+                       accepted_count[1] - count_before, entry + 1));
+      accepted = last_accept_cycle[1];
+
+      // The writes ahead must still be queued when the miss is handed to the
+      // subchannel, which its acknowledgement shows. A WR reaches the DFI port a
+      // few cycles after its entry is freed, so none may come within four cycles
+      // of the acknowledgement.
+      start = cycle;
+      while (!(rsp_valid[1] === 1'b1 && rsp_write[1] && {rsp_source[1], rsp_tag[1]} == miss_key) &&
+             cycle - start < 1000)
+        @(posedge clk);
+      if (cycle - start >= 1000)
+        fail($sformatf("write entry %0d: row miss accepted at cycle %0d not acknowledged in 1000 cycles", entry,
+                       accepted));
+      wait_cycles(4);
+      if (dram_writes[0] != writes_before)
+        fail($sformatf("write entry %0d: a write sent ahead of the row miss issued by cycle %0d, too early for the miss to take that entry",
+                       entry, cycle));
+
+      while (watch_cycle < 0 && cycle - accepted <= age_limit + 200)
+        @(posedge clk);
+      watch_on = 0;
+      if (watch_cycle < 0)
+        fail($sformatf("row miss (write) in write entry %0d accepted at cycle %0d not served within %0d cycles, AGE_LIMIT %0d",
+                       entry, accepted, age_limit + 200, age_limit));
+      else if (watch_cycle - accepted > age_limit + 200)
+        fail($sformatf("row miss (write) in write entry %0d accepted at cycle %0d served at cycle %0d, past AGE_LIMIT %0d + 200",
+                       entry, accepted, watch_cycle, age_limit));
+      else
+        $display("row miss (write) in write entry %0d with AGE_LIMIT %0d served %0d cycles after acceptance", entry,
+                 age_limit, watch_cycle - accepted);
+      if (watch_cycle < 0)
+        break;
+
+      start = cycle;
+      while (dram_writes[0] - writes_before < 32'(entry + 1) && cycle - start < 1000)
+        @(posedge clk);
+      if (dram_writes[0] - writes_before < 32'(entry + 1))
+        fail($sformatf("write entry %0d: %0d of %0d writes issued in 1000 cycles", entry, dram_writes[0] - writes_before,
+                       entry + 1));
+    end
+
+    hit_stream_on = 0;
+    order_settle(0);
   endtask
 
   task automatic test_starvation();
@@ -1964,7 +2082,12 @@ module bannerstone_tb;
       wait_drained();
     end
 
+    for (int index = 0; index < 4; index++)
+      order_start(index, 0);
     urgent_miss_sweep();
+    write_age_sweep();
+    for (int index = 0; index < 4; index++)
+      order_stop(index);
     final_check();
   endtask
 
