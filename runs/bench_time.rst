@@ -60,6 +60,37 @@ Mutants after the change
 
 Before the root-gate check was added, the partition's draw caught 28 of 30 (as before) and 18 of 20 in control logic, one fewer than before. Mutant 90 (``queue_entry.sv``, ``age != 12'd0`` inverted in write entry 10) had been caught by the ordering run's longer random phases and now survives. With the root-gate check in the idle run, the partition's whole run ``p-signoff-whole-7`` caught 29 of 30 and 19 of 20: the idle run catches mutants 16 and 100, the two earlier survivors in the root clock gate, and the survivors are 90 and 9 (a constant bit of the write buffer's one-hot offer, which only matters with every line taken). Both bars pass, but mutant 90 needs a better directed test, which is listed.
 
+Write-entry age sweep
+---------------------
+
+Mutant 90 makes the age of write entry 10 stay at ``AGE_LIMIT``, so a write held there never turns urgent by age. Every write entry has an age counter of its own, but the starvation run checked the specification's ``AGE_LIMIT + 200`` bound (interface specification, Scheduling) for one read and one write only, and that write found the write queue empty and took entry 0.
+
+The starvation run now ends with a sweep of the 16 write entries on subchannel 0, the one that the partition's checks watch. A new write takes the lowest free entry, so the round for entry k first sends k writes to other banks from port 1 and then a row-miss write to the bank of the row hits. ``T_RCD`` is set to 40 to keep the k writes queued until the miss has arrived, and the bench fails the round if any of them reaches the DFI port within four cycles of the miss's acknowledgement. Which entry the miss takes cannot be seen at the ports; a probe of the write queue, used outside the commit, showed the miss in entry k in every round. The row hits are reads at QoS 15 from port 0, kept four ahead of the RD commands. ``AGE_LIMIT`` is 16, so that each miss turns urgent while older hits are still ahead of it. Each round asserts the same bound, 216 cycles, with the run's existing messages. Every miss was served 99 to 118 cycles after acceptance.
+
+On a scratch copy of the RTL with mutant 90 applied by hand to write entry 10 alone, built with ``tb/bench.mk``, the starvation run fails in the round for that entry:
+
+::
+
+   %Error: bench_pkg.sv:403: Assertion failed in bench_pkg.fail: row miss (write) in write entry 10 accepted at cycle 11261 not served within 216 cycles, AGE_LIMIT 16
+
+A round takes about 220 cycles, most of it in the hit bank: the miss's PRE, ``T_RP`` and ``T_RCD``, then write recovery, ``T_RP`` and ``T_RCD`` again before the hits resume. A first version that reused the other rounds' open hit stream (one read every five cycles) took 14,683 cycles, because up to 12 hits piled up ahead of each miss while the bank was closed.
+
+The partition's ``--only lock,design,bench,coverage,mutants -j 3`` passed design, bench (15 of 15), coverage (3 of 3, lines 99.6%, branches 99.4%) and mutants (2 of 2, 1,057 s). Lock had nothing to compare from the work tree. The starvation run caught mutant 90, with the same message at cycle 11271 in the sign-off command's build. The cycles before the change come from ``--only design,bench -j 3`` on the previous testbench, and the mutants before from the whole run ``p-signoff-whole-7``. The seconds are the simulator's wall time, so they are only a rough guide:
+
+========================== ================ ================
+                           before           after
+========================== ================ ================
+starvation run             9,441 cycles     13,328 cycles
+all twelve runs            168,713 cycles   172,600 cycles
+starvation run             1.47 s           2.24 s
+all twelve runs            21.7 s           23.3 s
+mutants, whole draw        29 of 30         29 of 30
+mutants, control logic     19 of 20         20 of 20
+survivors                  9, 90            9
+========================== ================ ================
+
+The other eleven runs give the same cycles and ``FIGURE`` lines as before. The top's ``--only lock,design,bench -j 3`` passed design and bench (16 of 16, 189 s), with the same figures as its last recorded run. The gate-level check, which repeats the longer starvation run on both netlists, and the top's mutants were not run.
+
 CI
 --
 

@@ -185,3 +185,5 @@ The partition's release run of the same build (``p-signoff-release-4``, ``--rele
    SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures are those of the seventh run, and its mutants check left the same two survivors, 9 and 90.
+
+Mutant 90 is caught since: a later ``--only lock,design,bench,coverage,mutants -j 3`` on the same RTL, whose starvation run sweeps every write entry, caught 29 of 30 and 20 of 20, with mutant 9 the one survivor (run record Testbench run time).
