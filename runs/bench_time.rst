@@ -9,7 +9,7 @@ Shorter runs
 Two runs made up more than half of the simulated cycles. The ordering run repeated every directed round on all four subchannels, and the registers run clocked the APB at the specified 10 ns through hundreds of accesses. We cut them as follows:
 
 - ordering: the two random phases on hot lines run 800 cycles instead of 1,500. Subchannel 0, which the partition's sign-off watches, still runs every pick-order and queue-limit round, and each repeated round now runs on one of subchannels 1 to 3 in turn instead of all three. Every round type still runs on all four subchannels;
-- registers: this run alone clocks the APB at 4 ns. No access or check was dropped. The other eleven runs keep the specified 10 ns, so the sign-off command still sees the stated period;
+- registers: this run alone clocked the APB at 4 ns. No access or check was dropped. Since release 1.1 it is back at the specified 10 ns, because compiling rather than simulating sets the bench's time (below), and it takes 2.5 s of simulator time;
 - the workload's window stays at 2,500 cycles, with its RFMsb check, so its figure did not move (56%).
 
 The ordering run also gained four directed write-recovery rounds on each subchannel (a WR, a RD of the same line that must close the bank with auto-precharge, then a RD to another row of that bank), so the DRAM model's ``T_WRPRE`` rule is exercised in every run of the bench and by every mutant. With a local change that let the RTL close the bank without the WR's recovery, these rounds alone failed ("ACT to rank 0 BG 2 BA 1 3 cycles after it closed, T_RP is 17"). The latency run gained a peak-rate phase (run record Throughput) and the idle run the root-gate check (run record Root gate check), which lengthen them a little.
@@ -94,4 +94,21 @@ The other eleven runs give the same cycles and ``FIGURE`` lines as before. The t
 CI
 --
 
-Both function lanes of ``.ci/run`` run the mutants check again, at three cores each, beside the layout lane.
+Both function lanes of ``.ci/run`` run the mutants check again, at three cores each, beside the layout lane. The service's run of ``79a803b`` stopped after 1,001 s because the disk of the machine it ran on had filled up with old build folders, which were then removed.
+
+``.ci/run`` was then run by hand on clean clones, with an empty ``HOME`` and nothing else on the 15-core, 47 GB machine, and memory in use sampled every 10 s. On ``66759ad`` (the split testbench, registers run at 4 ns) it passed 16 of 16 steps in 24 minutes 57 seconds. On ``3c66de3`` (with the write-entry sweep, the registers run at 10 ns, 192,152 cycles over the twelve runs) it passed 16 of 16 steps in 23 minutes 31 seconds, with 29.9 GB at most in use:
+
+=================================== ============ =================================================
+step                                seconds      result
+=================================== ============ =================================================
+partition function lane, mutants    977          29 of 30, 20 of 20; survivor 9
+top function lane, mutants          1,394        29 of 30, 20 of 20; survivor 12
+flow of the partition               156          routed
+flow of the top                     482          routed
+early checks of the partition       696          pass (beside the top's flow)
+equivalence                         149          pass
+unit tests                          146          pass
+whole CI                            1,411        16 of 16 passed, no listed miss
+=================================== ============ =================================================
+
+The top's function lane sets the time: in it the bench check ended at 595 s, coverage at 669 s and the mutants check at 1,389 s. The partition's lane ended its mutants check at 974 s.

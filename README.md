@@ -36,7 +36,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches).
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels, frozen, and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches); since release 1.1, a sweep of the starvation run through every write entry, which catches the partition's mutant 90, and the registers run back at the APB's specified 10 ns; CI with the mutants check at both levels, whose local run on a clean checkout of 3c66de3 with an empty HOME passed 16 of 16 steps in 23 minutes 31 seconds with at most 29.9 GB in use (run record Testbench run time).
 
 Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-7`). At the top (`t-signoff-whole-5`), every check but goals: slack in both modes at every corner (worst setup +11.3 ps, worst hold +6.9 ps), clocks (clock slew 35.4 ps at TT, port skew 22.2 ps at SS against 47.6), IR drop (1.476% VDD, 1.559% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs of the same commit agree: the partition's release run (`p-signoff-release-4`) gave SIGNOFF PASS with 29 checks and its record within bounds, and in the top's (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure.
 
@@ -45,15 +45,12 @@ Open:
 - listed in `signoff/pending` with its figure: the sustained workload gives 56% of column slots against 80%. The specification's DRAM timing and the queue depth of 16 bound this workload at about 97%, since its two ports stream two ranks and a turn from writes to reads onto the other rank costs 3 cycles; a stream on one rank would be held to 67% by `T_FAW`. At the planned depth of 32 the same workload gave 68% in RTL simulation alone. Neither the timing nor the depth stops 80%: the loss is in the order in which the partitions issue commands (turns between writes and reads, rank switches inside batches, and column commands waiting for late ACTs), and the four earlier trials (open page 63%, but without refresh management; watermarks and write holding 61 to 63%; read holding registers 56%; ACTs outside the write batch 51%) did not reach it (run record Throughput). It needs a change to the partitions' scheduling and a new sign-off of both levels. The stated peak, one column access every two cycles, is reached by the latency run's row-hit phase (`peak_column_slot_pct` 100);
 - the top's mesh inputs keep 5,897 hold cells. They are needed: an input that changes at the mean clock arrival needs about 44 ps of delay at FF under 5% derates on unshared clock paths of about 250 ps (run record Hold cells of the top);
 - not a sign-off item: one of the top's mutants survives (a write-buffer search that only acts with every line taken); an assertion in every RTL bench run of the partition shows that state is never reached, but the mutants check simulates without assertions (run record Mutants of the top level);
-- CI runs the mutants check again at both levels, in the function lanes at three cores each, but its time on the current commit was not measured: a local run of `.ci/run` was started beside the top's release run, one of its mutant proofs was stopped by the out-of-memory killer, and the run was stopped unfinished. Shortening the bench's runs by 20% changed little, because the time went into compiling the testbench, whose test dispatch was one generated function of about 364,000 lines. Since release 1.1 each test runs from an initial block of its own, which cut the bench check from 872 to 218 s, and the partition's function lane with mutants took 28 minutes at two cores (run record Testbench run time). The top's lane with mutants was not timed. Its mutant proofs take about 10 GB each, so two of them beside the layout lane can exhaust a 47 GB machine.
 
 Weaknesses found and not yet answered:
 
 - a `clk` reset alone loses each rank's refresh debt, so the DRAM can pass the postponement or pull-in limit by up to that debt unless it is re-initialized (integration notes);
 - after an all-bank refresh that ended behind a closed root gate, the first ACT to that rank takes 8 cycles from the mesh pin, at the bound, one more than the specification's latency table, because an activate-ready register on the gated clock is stale when the request arrives; this is also the latency run's eighth cycle, and removing it needs an RTL change (run record Smoke benches). The idle run's root-gate check reads the gate through this very cycle, so an RTL fix will need another effect for that check to read (run record Root gate check);
-- the partition's mutant 90 (an entry's age compared with zero, in write entry 10) was caught by the ordering run's longer random phases and survives the shortened run; the bars still pass, and it needs a directed test (run record Testbench run time);
-- the registers run clocks the APB at 4 ns to shorten it, against the specified 10 ns that the other eleven runs keep;
-- in the project's own simulator build of the testbench (`tb/bench.mk`, not used by CI or `make signoff`) the `reset_min` run fails on a read that overlaps the `clk` reset at offset 0 ns, with every random seed tried, while the sign-off command's build passes it at both levels and on the netlists; the difference between the builds was not traced;
+- the starvation run's sweep of the write entries relies on a new write taking the lowest free entry, which the specification does not state; the sweep checks from the ports that the earlier writes are still queued, so a change to the allocator would make the round fail, not pass unseen (run record Testbench run time);
 - the partition still extracts with the router's own extractor, which read the top's wires with 9.6% more capacitance than sign-off's; the partition's flow and sign-off slacks agree within a few ps, but the cause was not measured there;
 - the top's DFI port registers now sit at most 22.2 ps before the mean clock arrival at SS after one delay buffer on their branch, and the DFI outputs keep 335 hold cells, but most of those taken off the outputs reappeared on the paths from the partitions into the port registers (1,921, against 3 before); a second buffer moved 2,800 there (run record Hold cells of the top). The mesh ingress registers were left as the tree builder placed them.
 
