@@ -93,6 +93,8 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-release-3``           partition       sign-off, release                                                                 stopped twice by the OOM killer beside the top's runs; no verdict
 ``t-signoff-release-4``           top             sign-off, release                                                                 29 pass; failed: goals
 ``p-signoff-release-4``           partition       sign-off, release  +15.6     0          +12.9                                      SIGNOFF PASS, 29 checks, record 22 of 22; alone at 14 cores
+``p-signoff-whole-8``             partition       sign-off, whole    +15.6     0          +12.9                                      SIGNOFF PASS, 29 checks; commit 3c66de3's testbench, mutants 29 of 30, 20 of 20
+``t-signoff-whole-6``             top             sign-off, whole    +11.3     0          +6.9                                       SIGNOFF OPEN, goals on column slots alone; commit 3c66de3's testbench
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

@@ -59,6 +59,32 @@ Project checks
 In the same ``make signoff``, on the final netlists and databases: floorplan and utilization pass at both levels (partition 70.6%, top 63.2% flat, channels 3.048 um); the Vt mix gives SLVT 2.5% of the partition's cells and 3.4% of the top's own; equivalence proves both levels' routed netlists against their RTL and their last synthesized netlists; the four-state reset check passes on the RTL and both routed netlists; scan shift passes 16 partition chains of 858 cycles at most and 17 top chains of 4,320; the six memory BIST cases pass, 2,568 cycles from the ports' closing; flat timing gives worst setup +10.4 ps at SS and worst hold +5.1 ps at FF; idle power is 5.71% of full load at the partition and 12.37% at the top with its partitions (17.871 of 144.429 mW), both estimates.
 
 
+After release 1.1
+~~~~~~~~~~~~~~~~~
+
+The commits after ``41b9708`` change the testbench (each test from an initial block of its own, the starvation run's sweep of the write entries, the registers run back at the APB's 10 ns), ``make release``, ``tb/bench.mk`` and documents, not the design. A clone of commit ``3c66de3`` was given a copy of the release build's layout folders, ``make handoff-partition handoff-top`` remade only the hand-off views and GDS merges that the new checkout's file dates asked for (the views and the DEFs and netlists bit for bit the same, the GDS files the same apart from their library and cell dates), and a whole run of each level followed, one after the other, alone at 14 cores and without ``--record``:
+
+============================ ============ =============================================================================================================================
+run                          time         verdict
+============================ ============ =============================================================================================================================
+``p-signoff-whole-8``        2,228 s      SIGNOFF PASS, 29 checks, record 22 of 22; mutants 29 of 30 and 20 of 20, survivor 9
+``t-signoff-whole-6``        3,058 s      SIGNOFF OPEN, 29 checks passed, goals open on column slots alone, record 23 of 23; mutants 29 of 30 and 20 of 20, survivor 12
+============================ ============ =============================================================================================================================
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 1435 s
+   PASS  mutants      2 of 2 items passed, 1542 s
+           note: survivor 9 (all): rtl/partition/write_buffer.sv:197: bit 4 of a constant inverted ...
+   SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  gatesim      24 of 24 items passed, 865 s
+   PASS  clocks       16 of 16 items passed, 3037 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN bannerstone_sch (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The layout figures are those of release 1.1. The gate-level check ran the new starvation sweep on both netlists of each level and passed, and the record check found every recorded figure of the release's whole runs within its bounds. The partition's run took 2,228 s against 3,412 s for ``p-signoff-whole-7``, and the top's 3,058 s against 3,745 s for ``t-signoff-whole-4`` (both alone on the machine), since the testbench compiles faster.
+
 Release 1.0
 -----------
 

@@ -4,7 +4,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: the partition is signed off, the top is not, on one listed item; release 1.1 is commit 41b9708, with release runs of both levels.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 41b9708 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-7`). The top (`t-signoff-whole-5`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. Every project check in the same `make signoff` passed: floorplan and utilization at both levels (70.6% and 63.2%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.71%, top 12.37%); `make` itself was stopped by the out-of-memory killer while its last step ran, and that step's shell ran every remaining check to the end. The release runs of both levels followed on the same build: the partition's gave SIGNOFF PASS (`p-signoff-release-4`), and in the top's (`t-signoff-release-4`) goals failed on the listed column-slot row alone (see Release 1.1). Every figure below comes from those runs and checks, on the design of commit 41b9708; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. The commits after 41b9708 change documents and the testbench's structure (each test from an initial block of its own, with the same runs and figures), not the design.
+**Status: the partition is signed off, the top is not, on one listed item; release 1.1 is commit 41b9708, with release runs of both levels.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 41b9708 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-7`). The top (`t-signoff-whole-5`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. Every project check in the same `make signoff` passed: floorplan and utilization at both levels (70.6% and 63.2%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.71%, top 12.37%); `make` itself was stopped by the out-of-memory killer while its last step ran, and that step's shell ran every remaining check to the end. The release runs of both levels followed on the same build: the partition's gave SIGNOFF PASS (`p-signoff-release-4`), and in the top's (`t-signoff-release-4`) goals failed on the listed column-slot row alone (see Release 1.1). Every figure below comes from those runs and checks, on the design of commit 41b9708; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate. The commits after 41b9708 change the testbench, `make release`, `tb/bench.mk` and documents, not the design; whole runs of both levels on commit 3c66de3 gave the same verdicts and figures (`p-signoff-whole-8` SIGNOFF PASS, `t-signoff-whole-6` SIGNOFF OPEN on the column-slot row alone, see Release 1.1).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 | scan shift simulation | every chain | partition 16 chains, top 17 chains of the routed netlists pass | `scan-shift-partition`, `scan-shift-top` |
 | reset check | no control output unknown after reset | both levels' routed netlists pass | `reset-xcheck-*-netlist` |
 | memory BIST on the final netlist | all 18 macros, started from APB and from the pin | both levels' routed netlists pass from APB, from the pin and with a planted macro fault; 2,568 cycles | `memory-bist` |
-| mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | `p-signoff-whole-7`, `t-signoff-whole-5` |
+| mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20; with the testbench of commit 3c66de3, partition 29 of 30 and 20 of 20 | `p-signoff-whole-7`, `t-signoff-whole-5`, `p-signoff-whole-8` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 
 ## What is closed and what is open
@@ -56,7 +56,7 @@ Weaknesses found and not yet answered:
 
 ## Release 1.1
 
-Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs, and its third start, alone at 14 cores, gave SIGNOFF PASS with 29 checks and the record check within its bounds (`p-signoff-release-4`, 22 of 22). In the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, with the record check within its bounds (23 of 23). The run record Releases gives the runs, their times, verdicts and figures.
+Commit 41b9708 is release 1.1, the layout without the partition's routing band. From a clean checkout of it, with `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS="-j 14 --record"` rebuilt both levels to GDS and their hand-off views, made a whole sign-off run of each level that recorded its figures in `runs/signoff.csv`, drew the IR maps and ran the project's checks on the final netlists. A release run of each level (`signoff run ... --release`) followed on the same build, each started once its level's whole run had recorded. The partition's release run was stopped twice by the out-of-memory killer beside the top's runs, and its third start, alone at 14 cores, gave SIGNOFF PASS with 29 checks and the record check within its bounds (`p-signoff-release-4`, 22 of 22). In the top's release run (`t-signoff-release-4`) 29 checks passed and goals failed on the column-slot row alone, which a release run counts as a failure, with the record check within its bounds (23 of 23). The run record Releases gives the runs, their times, verdicts and figures. On commit 3c66de3, whose later testbench sweeps the write entries in the starvation run, whole runs of both levels on the same layout gave SIGNOFF PASS at the partition (`p-signoff-whole-8`, mutant 90 caught) and SIGNOFF OPEN at the top on the column-slot row alone (`t-signoff-whole-6`).
 
 Signed off: the partition, by its whole run and its release run. Open: the top's goal on column slots, the one row of `signoff/pending`, and the weaknesses listed above. To rebuild: check out the commit, link `build/` to an empty folder, run `make signoff SIGNOFF_FLAGS="-j 14 --record"` and then `make release` (the flows take about 20 minutes and each sign-off run about an hour alone at 14 cores; `make release` runs the levels one after the other, since two sign-off runs side by side can exhaust 47 GB on 15 cores).
 
