@@ -67,16 +67,16 @@ A read returns the data of the line as DRAM holds it when the read's column comm
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
-A port accepts one request a cycle. Write data crosses to the subchannels at one 256-bit beat a cycle for each port, so a port sustains one request a cycle when at most half of its requests are writes. Each port has a write queue of four lines ahead of its beat bus. A read may overtake the writes in that queue unless one of them is to its line.
+A port accepts at most one request a cycle. Write data crosses to the subchannels at one 256-bit beat a cycle for each port. A read takes two accesses of the port's tracker macro and a write two beats, so a stream of only reads or only writes runs at half rate, and a port given reads and writes in turn accepts a request in about 97% of the cycles. Each port has a write queue of four lines ahead of its beat bus. A read may overtake the writes in that queue unless one of them is to its line.
 
-On an idle subchannel (queues empty, bank closed, no refresh due, no timing window open), a read or a write accepted in cycle 0 gives its ACT on the DFI port at the rising edge of cycle 8 at the latest. The design gives it in cycle 7, and in cycle 8 when it is the first request to a rank since an all-bank refresh of that rank whose ``T_RFC`` ran out while the subchannel was idle.
+On an idle subchannel (queues empty, bank closed, no refresh due, no timing window open), a read or a write accepted in cycle 0 gives its ACT on the DFI port at the rising edge of cycle 8 at the latest. The design gives it in cycle 7, and in cycle 8 when it is the first request to a rank since an all-bank refresh of that rank whose ``T_RFC`` ran out while the subchannel's root clock gate was closed (queues empty, no refresh or refresh management due, no timing counter running and no register access pending).
 
 The ports accept no request (``req_ready`` 0):
 
 * while ``rst_n`` is asserted, from the clock edge at which the reset takes hold;
 * after the reset, until every subchannel has finished its start-up sequence (see Resets);
 * while memory BIST is requested or running (see Memory BIST);
-* for a read, while the port has no free tracker slot;
+* while the port has no free tracker slot, for writes as well;
 * while the path from the port to a subchannel is full (credits, the write queue, or the per-rank cap).
 
 Credits and rank caps
@@ -104,7 +104,7 @@ port                      dir   width meaning
 ``dfiN_init_complete``    in    1     the PHY has initialised the DRAM
 ========================= ===== ===== ===================================================================
 
-No command is issued on a subchannel while its ``dfiN_init_complete`` is 0. The input is synchronous to ``clk``.
+``dfiN_init_complete`` is synchronous to ``clk``. It passes two registers on its way to the pick, and a command is on the port in cycle ``t`` only if the input was 1 in cycle ``t-5``. After the input falls, commands that were already picked still appear for up to four cycles, and the subchannel goes on issuing once the input is 1 again.
 
 Command encoding
 ^^^^^^^^^^^^^^^^
@@ -148,7 +148,7 @@ rank            ``L[13]``
 row             ``L[31:14]`` (18 bits)
 =============== ================================================
 
-The design carries 18 row bits, enough for the largest DDR5 devices. The reset values of the timing registers are those of a 16 Gb x8 device, whose rows use ``R[15:0]``, so with such devices ``L[31:30]`` must be 0 and larger devices need their own ``T_RFC`` and ``T_RFCSB``.
+The design carries 18 row bits, enough for the largest DDR5 devices. The reset values of the timing registers are those of a 16 Gb x8 device, whose rows use ``R[15:0]``, so with such devices ``L[31:30]`` must be 0 and larger devices need their own ``T_RFC`` and ``T_RFCSB``. A reset of ``clk`` alone returns these to the 16 Gb values (see Reset of ``clk`` alone).
 
 Example: ``req_addr = 0x0000_0040`` gives ``L = 1``: subchannel 1, bank group 0, bank 0, column 0, rank 0, row 0. Sequential lines visit subchannels 0, 1, 2, 3 in turn and then move to the next bank group, so a stream keeps its rows open on all 32 banks of a rank.
 
@@ -193,10 +193,12 @@ Refresh
 
 The top raises a refresh-due event for each (subchannel, rank) pair once every ``T_REFI`` cycles. The eight pairs are offset from each other by ``T_REFI/8``. A rank's refresh debt, counted in quarters, rises by 4 at each due event, falls by 4 at a REFab and by 1 at a REFsb. The debt stays between -8 and 16 (at most four refresh intervals postponed and two pulled in). A rank with queued entries is refreshed bank by bank with REFsb, and the bank index runs 0, 1, 2, 3, 0 and so on per rank. An idle rank gets REFab.
 
+An idle rank pulls its refreshes in at once, so the REFab of several ranks can start in the same cycle, as they do right after start-up.
+
 Refresh management
 ~~~~~~~~~~~~~~~~~~
 
-The scheduler keeps a rolling activation count (RAA) for each of the 64 banks. An ACT adds 1 to its bank's count. A REFab takes ``RAAIMT`` off every bank of the rank, and a REFsb or RFMsb with bank ``BA`` takes ``RAAIMT`` off bank ``BA`` of every bank group of the rank, never below 0. An RFMsb is issued for a bank index once one of its banks reaches ``RAAIMT``, and no ACT goes to a bank whose count has reached ``RAAMMT``.
+The scheduler keeps a rolling activation count (RAA) for each of the 64 banks. An ACT adds 1 to its bank's count. A REFab takes ``RAAIMT`` off every bank of the rank, and a REFsb or RFMsb with bank ``BA`` takes ``RAAIMT`` off bank ``BA`` of every bank group of the rank, never below 0. An RFMsb is issued for a bank index once one of its banks reaches ``RAAIMT``, and no ACT goes to a bank whose count has reached ``RAAMMT``. A second RFMsb to the same index may follow the first within four cycles.
 
 Scheduling
 ----------
@@ -231,7 +233,7 @@ port                 dir   width meaning
 ``apb_pslverr``      out   1     valid in the cycle where ``apb_pready`` is 1
 ==================== ===== ===== ==========================================
 
-An access crosses into the ``clk`` domain and back, so ``apb_pready`` is 0 for several ``pclk`` cycles. An access to an address that is not in the map below ends with ``apb_pslverr`` 1, reads 0 and writes nothing. So does every access while the ``clk`` domain is in reset (see Resets).
+An access crosses into the ``clk`` domain and back, so ``apb_pready`` is 0 for several ``pclk`` cycles. An access to an address that is not in the map below ends with ``apb_pslverr`` 1, reads 0 and writes nothing. So does every access while the ``clk`` domain is in reset (see Resets). A write to an RO register changes nothing and ends with ``apb_pslverr`` 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -262,7 +264,7 @@ offset name           access width  reset   meaning
 ====== ============== ====== ====== ======= ==============================================
 0x00   ``T_RCD``      RW     6      17
 0x04   ``T_RP``       RW     6      17
-0x08   ``T_RAS``      RW     7      34
+0x08   ``T_RAS``      RW     7      34      at least ``T_RCD``
 0x0C   ``T_RTP``      RW     5      8
 0x10   ``T_WRPRE``    RW     7      51
 0x14   ``T_CCD_S``    RW     4      2       at least 2
@@ -288,7 +290,7 @@ offset name           access width  reset   meaning
 0x64   ``WRITES``     RO     32     0       WR and WRA issued, wraps
 0x68   ``ACTIVATES``  RO     32     0       ACT issued, wraps
 0x6C   ``REFRESHES``  RO     32     0       REFab, REFsb and RFMsb issued, wraps
-0x70   ``STATUS``     RO     32             ``[5:0]`` read entries, ``[13:8]`` write entries, ``[16]`` ready, ``[17]`` idle
+0x70   ``STATUS``     RO     32             ``[5:0]`` read entries, ``[13:8]`` write entries, ``[16]`` ready, ``[17]`` idle (ready, queues empty, no command or write data in flight, and no refresh or refresh management owed)
 ====== ============== ====== ====== ======= ==============================================
 
 Offsets 0x74 to 0xFC read 0 and end with ``apb_pslverr`` 0. The other addresses between 0x01C and 0x3FC and from 0x800 up end with ``apb_pslverr`` 1.
@@ -305,14 +307,16 @@ port        dir   meaning                                      minimum assertion
 ``presetn`` in    reset of the ``pclk`` domain, active low      4 ``pclk`` cycles
 =========== ===== ============================================ ======================
 
-Both resets assert asynchronously and are released through two-stage synchronizers of their own clock. The minimum length of ``rst_n`` covers two ``pclk`` cycles (21 ``clk`` cycles), so that the APB bridge's own synchronizer of ``rst_n`` sees every reset, plus its ``clk`` synchronizer and the two register stages that carry it into each subchannel, with margin. Each subchannel's root clock gate is held open during the reset and for 16 cycles after it, so every synchronous reset takes effect. The minimum length of ``presetn`` covers its synchronizer and the ``clk`` side's two synchronizer stages of the handshake. A longer reset is always allowed, and both clocks must run during a reset.
+Both resets assert asynchronously and are released through two-stage synchronizers of their own clock. The minimum length of ``rst_n`` covers two ``pclk`` cycles (21 ``clk`` cycles), so that the APB bridge's own synchronizer of ``rst_n`` sees every reset, plus its ``clk`` synchronizer and the two register stages that carry it into each subchannel, with margin. Each subchannel's root clock gate is held open during the reset and for 16 cycles after it, so every synchronous reset takes effect. The minimum length of ``presetn`` covers its synchronizer and the ``clk`` side's two synchronizer stages of the handshake. A longer reset is always allowed, and both clocks must run during a reset. ``pclk`` may stop between APB transfers.
 
 Reset of ``clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1.
+From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The SoC's read data path must be reset with ``rst_n`` as well, dropping every response and handle that it holds and the read data of commands issued before the reset, because the trackers restart with every slot free. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1. An access that completes within two ``pclk`` cycles after ``rst_n`` falls may instead end normally (``apb_pslverr`` 0) with the register's value from before the reset, and so may an access whose setup phase begins within two ``pclk`` cycles before ``rst_n`` rises, with the register's reset value.
 
 The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. Each rank's refresh debt starts at 0, and its schedule restarts with the next due event. The debt that the rank carried at the reset is lost, so a ``clk`` reset alone can take the DRAM past the postponement or the pull-in limit by up to that debt (four intervals late, or two early, in the worst case). Starting at the highest debt instead would pull in three refreshes more than the limit allows whenever the rank was on schedule. A system that resets ``clk`` alone during traffic should therefore re-initialize the DRAM through the PHY before it relies on the refresh schedule. A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
+
+The start-up wait of 361 cycles and the reset values of the timing registers suit a 16 Gb device at the normal refresh rate. With a DRAM that needs other values, the system must hold ``dfiN_init_complete`` at 0 after a reset of ``clk`` alone until it has written them and the device's ``T_RFC + T_WRPRE`` has passed since ``rst_n`` was released.
 
 Reset of ``pclk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,16 +389,16 @@ Returns (north edge)
 ======================= ===== ===== ==================================================================
 port                    dir   width meaning
 ======================= ===== ===== ==================================================================
-``ret_rd_issue``        out   1     a read's column command was picked; frees a read credit
+``ret_rd_issue``        out   1     a read's column command is on ``dfi_`` in this cycle; frees a read credit
 ``ret_rd_rank``         out   1     its rank
 ``ret_rd_port``         out   1     its port
 ``ret_rd_slot``         out   8     its tracker slot
-``ret_wr_free``         out   1     a write's column command was picked; frees a write credit
+``ret_wr_free``         out   1     a write's column command is on ``dfi_`` in this cycle; frees a write credit
 ``ret_wr_free_rank``    out   1
-``ret_wr_merge``        out   1     a write merged into a queued one; frees a write credit
+``ret_wr_merge``        out   1     a write merged into a queued one, two cycles after its header; frees a write credit
 ``ret_wr_merge_rank``   out   1
 ``ret_ready``           out   1     the start-up sequence after reset is done
-``ret_idle``            out   1     queues empty, no write data or command in flight
+``ret_idle``            out   1     ready, queues empty, no command or write data in flight, and no refresh or refresh management owed (``STATUS[17]``)
 ======================= ===== ===== ==================================================================
 
 Registers and refresh (north edge)
@@ -415,7 +419,7 @@ port              dir   width meaning
 DFI (south edge)
 ~~~~~~~~~~~~~~~~
 
-``dfi_address``, ``dfi_cs_n``, ``dfi_wrdata_en``, ``dfi_wrdata``, ``dfi_wrdata_mask``, ``dfi_rddata_en`` and ``dfi_rddata_handle`` (outputs), and ``dfi_init_complete`` (input), with the widths and meaning of the top's ``dfiN_`` ports. The top's ``dfi_port`` registers them once more, so the top's pins show each partition output one cycle later.
+``dfi_address``, ``dfi_cs_n``, ``dfi_wrdata_en``, ``dfi_wrdata``, ``dfi_wrdata_mask``, ``dfi_rddata_en`` and ``dfi_rddata_handle`` (outputs), and ``dfi_init_complete`` (input), with the widths and meaning of the top's ``dfiN_`` ports. The top's ``dfi_port`` registers them once more, so the top's pins show each partition output one cycle later and the partition sees ``dfi_init_complete`` one cycle after the top's pin. At the partition's own pins a command is on ``dfi_`` in cycle ``t`` only if ``dfi_init_complete`` was 1 in cycle ``t-3``, and commands stop within two cycles after it falls.
 
 Test
 ~~~~

@@ -25,7 +25,7 @@ Top level
    * - ``response_merge`` (two)
      - Looks up the tracker when a partition reports a read issued, and merges read responses and write acknowledgements onto the port's response channel with the tracker slot (``rsp_slot``).
    * - ``refresh_stagger``
-     - Sends a refresh-due pulse to each of the eight (subchannel, rank) pairs every ``T_REFI``, spaced by ``T_REFI/8`` so that no two ranks start a refresh together.
+     - Sends a refresh-due pulse to each of the eight (subchannel, rank) pairs every ``T_REFI``, spaced by ``T_REFI/8``.
    * - ``apb_bridge``, ``register_file``
      - The APB slave on ``pclk`` and a four-phase request and acknowledge handshake into the ``clk`` domain, where the registers live. Partition registers are reached over a narrow register bus.
    * - ``dfi_port`` (four)
