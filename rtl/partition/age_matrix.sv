@@ -1,8 +1,10 @@
 // Pick order of all queue entries and the pick of the oldest eligible one.
-// One bit per pair of entries tells which of the two is ahead. A new entry goes
-// behind every other one, or behind the urgent entries only when it is urgent
-// itself, and an entry that becomes urgent moves ahead of every entry that is not,
-// so urgent entries come first, in the order in which they became urgent.
+// One bit per pair of entries tells which of the two is ahead, and a second one
+// which of the two arrived first. Urgent entries come ahead of the others, and
+// each group keeps the order of arrival: a new entry goes behind every other one,
+// or behind the urgent entries only when it is urgent itself, and an entry that
+// becomes urgent moves ahead of every entry that is not and of every urgent one
+// that arrived after it.
 module age_matrix #(
   parameter int ENTRIES = 64,
   parameter int PAIRS   = ENTRIES * (ENTRIES - 1) / 2
@@ -25,22 +27,32 @@ module age_matrix #(
 
   assign urgent_after = urgent | promote;
 
-  // Order bits: set when the lower-numbered entry of the pair is ahead
-  // Bits of a pair with a free entry are left as they are and rewritten when it is
-  // allocated, so they need no reset.
+  // Order and arrival bits: set when the lower-numbered entry of the pair is ahead,
+  // or arrived first. Bits of a pair with a free entry are left as they are and
+  // rewritten when it is allocated, so they need no reset.
+  logic [PAIRS-1:0] arrival;
+
   for (genvar first = 0; first < ENTRIES - 1; first++) begin : g_first
     for (genvar second = first + 1; second < ENTRIES; second++) begin : g_second
       localparam int P = pair(first, second);
 
       always_ff @(posedge clk) begin
         if (allocate[first]) begin
+          arrival[P] <= 1'b0;
+        end else if (allocate[second]) begin
+          arrival[P] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (allocate[first]) begin
           order[P] <= new_urgent & ~urgent_after[second];
         end else if (allocate[second]) begin
           order[P] <= ~(new_urgent & ~urgent_after[first]);
-        end else if (promote[first] && !promote[second] && !urgent[second]) begin
-          order[P] <= 1'b1;
-        end else if (promote[second] && !promote[first] && !urgent[first]) begin
-          order[P] <= 1'b0;
+        end else if (promote[first] && !promote[second]) begin
+          order[P] <= ~urgent[second] | arrival[P];
+        end else if (promote[second] && !promote[first]) begin
+          order[P] <= urgent[first] & arrival[P];
         end
       end
     end

@@ -4,13 +4,18 @@
 // refreshed bank by bank with REFsb and an idle rank with REFab, and a rolling
 // activation count per bank asks for RFMsb. The chosen command is offered to the
 // picker from a register once its banks are closed, and while it is pressing its
-// banks take no ACT and the open ones are offered for precharge.
+// banks take no ACT, an open one whose row has had a column command takes no
+// more, and the open ones are offered for precharge. The debt, the activation
+// counts and the REFsb bank pointer stand for the DRAM's own state, which a reset
+// of clk alone leaves as it is, so they are cleared only while the PHY initializes
+// the DRAM.
 module refresh_control
   import subchannel_pkg::*;
 (
   input  logic          clk,
   input  logic          gated_clk,
   input  logic          rst_n,
+  input  logic          dram_ready,
   /* verilator lint_off UNUSEDSIGNAL */
   input  timing_t       timing,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -32,6 +37,7 @@ module refresh_control
   output logic [2:0]    maintenance_bank_group,
   output logic [1:0]    maintenance_bank,
   output logic [63:0]   activate_block,
+  output logic [63:0]   column_block,
   output logic          wanted,
   output logic          owed
 );
@@ -47,12 +53,9 @@ module refresh_control
   logic [1:0]             due;
   logic signed [5:0]      debt [2];
 
+  // Due events go on counting through a reset of clk alone
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      due <= '0;
-    end else begin
-      due <= ref_due;
-    end
+    due <= ref_due;
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_debt
@@ -66,7 +69,7 @@ module refresh_control
                - (refresh_bank ? 7'sd1 : 7'sd0);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!dram_ready) begin
         debt[r] <= '0;
       end else if (sum > 7'(DEBT_HIGHEST)) begin
         debt[r] <= DEBT_HIGHEST;
@@ -98,7 +101,7 @@ module refresh_control
     assign reduced = (activations[b] > timing.raaimt) ? activations[b] - timing.raaimt : 8'd0;
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!dram_ready) begin
         activations[b] <= '0;
       end else if (refreshed) begin
         activations[b] <= reduced;
@@ -220,8 +223,7 @@ module refresh_control
       maintenance_bank_group <= '0;
       maintenance_bank <= '0;
       activate_block <= '0;
-      bank_pointer[0] <= '0;
-      bank_pointer[1] <= '0;
+      column_block <= '0;
     end else begin
       maintenance_valid <= 1'b1;
       maintenance_bank_group <= '0;
@@ -250,12 +252,18 @@ module refresh_control
 
       for (int b = 0; b < 64; b++) begin
         activate_block[b] <= (request_pressing[b / 32] & in_set[b]) | (activations[b] >= timing.raammt);
+        column_block[b] <= request_pressing[b / 32] & in_set[b];
       end
+    end
+  end
 
-      for (int r = 0; r < 2; r++) begin
-        if (command_valid && command.kind == CMD_REFSB && command.rank == 1'(r)) begin
-          bank_pointer[r] <= bank_pointer[r] + 2'd1;
-        end
+  // REFsb bank pointers
+  always_ff @(posedge gated_clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (!dram_ready) begin
+        bank_pointer[r] <= '0;
+      end else if (command_valid && command.kind == CMD_REFSB && command.rank == 1'(r)) begin
+        bank_pointer[r] <= bank_pointer[r] + 2'd1;
       end
     end
   end

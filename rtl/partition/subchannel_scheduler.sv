@@ -195,7 +195,14 @@ module subchannel_scheduler
   );
 
   // PHY status
+  // The refresh state follows the DRAM, so it is cleared by the PHY's
+  // initialization rather than by rst_n, from a register on the free clock.
   logic init_complete;
+  logic dram_ready;
+
+  always_ff @(posedge clk) begin
+    dram_ready <= dfi_init_complete;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_pipe_n) begin
@@ -275,6 +282,7 @@ module subchannel_scheduler
   logic [3:0][63:0] precharge_ready;
   logic [63:0]      refresh_ready;
   logic [63:0]      activate_block;
+  logic [63:0]      column_block;
   logic             lookup_open;
   logic             lookup_hit;
   logic             bank_busy;
@@ -286,6 +294,7 @@ module subchannel_scheduler
     .command_valid   (command_valid),
     .command         (command),
     .activate_block  (activate_block),
+    .column_block    (column_block),
     .lookup_bank     ({enq_request.rank, enq_request.bank_group, enq_request.bank}),
     .lookup_row      (enq_request.row),
     .lookup_open     (lookup_open),
@@ -341,6 +350,7 @@ module subchannel_scheduler
     .clk                    (clk),
     .gated_clk              (gated_clk),
     .rst_n                  (rst_pipe_n),
+    .dram_ready             (dram_ready),
     .timing                 (timing),
     .ref_due                (ref_due),
     .command_valid          (command_valid),
@@ -355,6 +365,7 @@ module subchannel_scheduler
     .maintenance_bank_group (maintenance_bank_group),
     .maintenance_bank       (maintenance_bank),
     .activate_block         (activate_block),
+    .column_block           (column_block),
     .wanted                 (maintenance_wanted),
     .owed                   (maintenance_owed)
   );

@@ -176,6 +176,10 @@ module bannerstone_sch (
   logic [1:0][11:0]  lookup_tag;
   logic [1:0]        free_valid;
   logic [1:0][7:0]   free_slot;
+  logic [3:0]        burst_second;
+  logic [3:0]        burst_start;
+  logic [3:0][8:0]   burst_handle;
+  logic [1:0][3:0]   burst_valid;
   logic [1:0]        ack_valid;
   logic [1:0][7:0]   ack_source;
   logic [1:0][11:0]  ack_tag;
@@ -404,6 +408,8 @@ module bannerstone_sch (
     .lookup_tag        (lookup_tag[0]),
     .free_valid        (free_valid[0]),
     .free_slot         (free_slot[0]),
+    .burst_valid       (burst_valid[0]),
+    .burst_slot        ({burst_handle[3][7:0], burst_handle[2][7:0], burst_handle[1][7:0], burst_handle[0][7:0]}),
     .bist_active       (tracker_bist_active[0]),
     .bist_ce           (tracker_bist_ce[0]),
     .bist_we           (tracker_bist_we[0]),
@@ -521,6 +527,8 @@ module bannerstone_sch (
     .lookup_tag        (lookup_tag[1]),
     .free_valid        (free_valid[1]),
     .free_slot         (free_slot[1]),
+    .burst_valid       (burst_valid[1]),
+    .burst_slot        ({burst_handle[3][7:0], burst_handle[2][7:0], burst_handle[1][7:0], burst_handle[0][7:0]}),
     .bist_active       (tracker_bist_active[1]),
     .bist_ce           (tracker_bist_ce[1]),
     .bist_we           (tracker_bist_we[1]),
@@ -615,10 +623,42 @@ module bannerstone_sch (
     .idle              (router_idle)
   );
 
+  // Read bursts on the DFI ports
+  // Registered beside the ports' own registers, so each burst's first beat is
+  // seen in the cycle in which it is on the pins. It releases its tracker slot
+  // once the response has been taken too.
+  always_ff @(posedge clk) begin
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      if (!dfi_rst_n[subchannel]) begin
+        burst_second[subchannel] <= 1'b0;
+        burst_start[subchannel] <= 1'b0;
+      end else begin
+        burst_second[subchannel] <= sub_dfi_rddata_en[subchannel] & ~burst_second[subchannel];
+        burst_start[subchannel] <= sub_dfi_rddata_en[subchannel] & ~burst_second[subchannel];
+      end
+      burst_handle[subchannel] <= sub_dfi_rddata_handle[subchannel];
+    end
+  end
+
+  always_comb begin
+    for (int subchannel = 0; subchannel < 4; subchannel++) begin
+      burst_valid[0][subchannel] = burst_start[subchannel] & ~burst_handle[subchannel][8];
+      burst_valid[1][subchannel] = burst_start[subchannel] & burst_handle[subchannel][8];
+    end
+  end
+
   // Refresh
+  // The due schedule stands for the DRAM's, which a reset of clk alone leaves
+  // running, so it restarts only while no subchannel's DRAM is initialized.
+  logic dram_uninitialized;
+
+  always_ff @(posedge clk) begin
+    dram_uninitialized <= (sub_dfi_init_complete == 4'b0000);
+  end
+
   refresh_stagger u_refresh_stagger (
     .clk         (clk),
-    .rst_n       (control_rst_n),
+    .restart_n   (~dram_uninitialized),
     .enable      (refresh_enable),
     .interval    (refresh_interval),
     .refresh_due (ref_due)

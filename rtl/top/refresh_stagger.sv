@@ -1,7 +1,7 @@
 // Refresh-due pulses for the eight (subchannel, rank) pairs, T_REFI/8 apart
 module refresh_stagger (
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic            restart_n,
   input  logic            enable,
   input  logic [15:0]     interval,
   output logic [3:0][1:0] refresh_due
@@ -23,9 +23,9 @@ module refresh_stagger (
   assign interval_end = (interval_count + 16'd1) >= interval;
   assign pair_due = ~restart & ~pair[3] & (interval_count == next_due);
 
-  // The first interval starts one cycle after reset, from the register's value
+  // The first interval starts one cycle after the restart, from the register's value
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!restart_n) begin
       restart <= 1'b1;
       interval_count <= '0;
       next_due <= '0;
@@ -45,7 +45,7 @@ module refresh_stagger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!restart_n) begin
       refresh_due <= '0;
     end else begin
       for (int subchannel = 0; subchannel < 4; subchannel++) begin
