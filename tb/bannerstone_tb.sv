@@ -793,12 +793,17 @@ module bannerstone_tb;
   endtask
 
   // Power-up: both resets from time 0, judged from the third edge
-  task automatic power_up(int clk_edges = 64, int pclk_edges = 8);
+  // The PHY initializes the DRAM during the power-up reset, except on the subchannels left out of phy_ready
+  task automatic power_up(int clk_edges = 64, int pclk_edges = 8, bit [3:0] phy_ready = 4'b1111);
     fork
       begin
         repeat (clk_edges) @(posedge clk);
         #0.3;
         rst_n = 1;
+        for (int subchannel = 0; subchannel < 4; subchannel++) begin
+          if (phy_ready[subchannel])
+            dfi_init_complete[subchannel] = 1;
+        end
       end
       begin
         repeat (pclk_edges) @(posedge pclk);
@@ -1051,7 +1056,6 @@ module bannerstone_tb;
     int refreshes_start;
     int refreshes_count;
     watchdog_cycles = 20000;
-    dfi_init_complete[2] = 0;
     fork
       begin
         wait (cycle >= 1000);
@@ -1059,7 +1063,7 @@ module bannerstone_tb;
         dfi_init_complete[2] <= 1;
       end
     join_none
-    power_up();
+    power_up(64, 8, 4'b1011);
     wait_ready();
     if (cycle < 1000 + 17)
       fail($sformatf("STATUS ready at cycle %0d, though subchannel 2 had init_complete 0 until cycle 1000", cycle));
@@ -3051,7 +3055,7 @@ module bannerstone_tb;
     end
     for (int subchannel = 0; subchannel < 4; subchannel++) begin
       timing[subchannel] = reset_timing();
-      dfi_init_complete[subchannel] = 1;
+      dfi_init_complete[subchannel] = 0;
       last_command_cycle[subchannel] = 0;
       last_access_cycle[subchannel] = 0;
       last_act_cycle[subchannel] = -1;

@@ -27,6 +27,7 @@ module memory_bist_netlist_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n;
+  logic init_complete;
   logic presetn;
 
   always #476 clk = ~clk;
@@ -106,7 +107,7 @@ module memory_bist_netlist_tb;
     .dfi0_wrdata_mask    (dfi_wrdata_mask[0]),
     .dfi0_rddata_en      (dfi_rddata_en[0]),
     .dfi0_rddata_handle  (dfi_rddata_handle[0]),
-    .dfi0_init_complete  (1'b1),
+    .dfi0_init_complete  (init_complete),
     .dfi1_address        (dfi_address[1]),
     .dfi1_cs_n           (dfi_cs_n[1]),
     .dfi1_wrdata_en      (dfi_wrdata_en[1]),
@@ -114,7 +115,7 @@ module memory_bist_netlist_tb;
     .dfi1_wrdata_mask    (dfi_wrdata_mask[1]),
     .dfi1_rddata_en      (dfi_rddata_en[1]),
     .dfi1_rddata_handle  (dfi_rddata_handle[1]),
-    .dfi1_init_complete  (1'b1),
+    .dfi1_init_complete  (init_complete),
     .dfi2_address        (dfi_address[2]),
     .dfi2_cs_n           (dfi_cs_n[2]),
     .dfi2_wrdata_en      (dfi_wrdata_en[2]),
@@ -122,7 +123,7 @@ module memory_bist_netlist_tb;
     .dfi2_wrdata_mask    (dfi_wrdata_mask[2]),
     .dfi2_rddata_en      (dfi_rddata_en[2]),
     .dfi2_rddata_handle  (dfi_rddata_handle[2]),
-    .dfi2_init_complete  (1'b1),
+    .dfi2_init_complete  (init_complete),
     .dfi3_address        (dfi_address[3]),
     .dfi3_cs_n           (dfi_cs_n[3]),
     .dfi3_wrdata_en      (dfi_wrdata_en[3]),
@@ -130,7 +131,7 @@ module memory_bist_netlist_tb;
     .dfi3_wrdata_mask    (dfi_wrdata_mask[3]),
     .dfi3_rddata_en      (dfi_rddata_en[3]),
     .dfi3_rddata_handle  (dfi_rddata_handle[3]),
-    .dfi3_init_complete  (1'b1),
+    .dfi3_init_complete  (init_complete),
     .apb_paddr           (apb_paddr),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
@@ -395,6 +396,13 @@ module memory_bist_netlist_tb;
     $error("watchdog: the run did not finish");
     $display("MEMORY BIST: FAIL watchdog");
     $finish;
+  end
+
+  // The PHY initializes the DRAM during the power-up reset
+  initial begin
+    init_complete = 1'b0;
+    wait (rst_n === 1'b1);
+    init_complete = 1'b1;
   end
 
 endmodule

@@ -646,7 +646,7 @@ module partition_smoke_tb;
     reg_addr = '0;
     reg_wdata = '0;
     ref_due = '0;
-    dfi_init_complete = 1'b1;
+    dfi_init_complete = 1'b0;
     mbist_run = 1'b0;
     read_credits = QUEUE_DEPTH;
     write_credits = QUEUE_DEPTH;
@@ -661,6 +661,7 @@ module partition_smoke_tb;
                        dfi_wrdata_en, dfi_rddata_en, mbist_done, scan_out}),
           "no control output is unknown in reset");
     rst_n = 1'b1;
+    dfi_init_complete = 1'b1;
 
     // Start-up
     repeat (400) @(negedge clk);
