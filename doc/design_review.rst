@@ -80,7 +80,7 @@ The architecture of Bannerstone-SCH was reviewed before design work in independe
    * - 14
      - Read data returning from the DRAM cannot be matched to its port and tag.
      - serious
-     - Each DFI port drives ``dfiN_rddata_handle`` (port and tracker slot) with ``rddata_en``, and the mesh response carries ``rsp_slot``. :doc:`interface` specifies the pairing.
+     - Each DFI port drives ``dfiN_rddata_handle`` (port and tracker slot) with ``rddata_en``, and the mesh response carries ``rsp_slot``. A slot is reused only after both its response has been taken and its burst has been on the DFI port, so pairing in order for each port and slot holds with a different ``RL`` on each subchannel. :doc:`interface` specifies the pairing.
      - ``workload``, ``ordering``
    * - 15
      - With a random read and write mix, runs of writes stall the port's beat bus, and mesh ingress caps the column slots at 80%.
@@ -90,7 +90,7 @@ The architecture of Bannerstone-SCH was reviewed before design work in independe
    * - 16
      - Younger urgent row hits still starve an older urgent miss to the same bank.
      - serious
-     - While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. An urgent write may issue outside a drain.
+     - While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. Urgent entries keep their order of arrival, so an entry that becomes urgent by age also bars the younger ones that were urgent on arrival. An urgent write may issue outside a drain.
      - ``starvation``
    * - 17
      - The flat top utilization of 62% cannot be reached with a 30 um north strip. The four partitions with only a 32 um strip over them already come to 61.4%.

@@ -156,7 +156,7 @@ Both resets assert asynchronously and are released through two-stage synchronize
 
 After ``rst_n`` is released each subchannel waits ``T_RFC + T_WRPRE`` cycles, because the DRAM may still be refreshing or have rows open, then issues PREab to rank 0 and to rank 1 and waits ``T_RP``. The mesh ports open and ``STATUS[0]`` reads 1 once all four are ready, 389 cycles after the release with the reset values of the timing registers (*Memory BIST on the routed netlists*). ``dfiN_init_complete`` must be synchronous to ``clk``. A subchannel issues no command, the PREab included, while it is 0, apart from those already picked when it falls (see DFI ports in :doc:`interface`).
 
-A ``clk`` reset alone does not reset the DRAM or the PHY, and it clears each rank's refresh debt. The refresh schedule restarts at the next due event with a debt of 0, so the debt that a rank carried at the reset is lost. The DRAM can then pass the postponement or the pull-in limit by up to that debt, four intervals late or two early in the worst case. A system that resets ``clk`` alone during traffic must re-initialize the DRAM through the PHY before it relies on the refresh schedule. A line whose write burst was cut by the reset holds undefined data.
+A ``clk`` reset alone does not reset the DRAM or the PHY, and it keeps each rank's refresh debt, activation counts and REFsb bank index, and the due schedule, which stand for the DRAM's own state. They are cleared only while ``dfiN_init_complete`` is 0, so the PHY must hold it at 0 for at least four ``clk`` cycles of the power-up reset, and again whenever it re-initializes the DRAM. A line whose write burst was cut by the reset holds undefined data.
 
 Test
 ----
@@ -205,7 +205,7 @@ Read data path
 
 The block schedules reads but does not carry read data. For each RD on subchannel ``N``, ``dfiN_rddata_en`` is 1 for two cycles, ``RL`` cycles after the command, and ``dfiN_rddata_handle`` holds the read's mesh port (bit 8) and tracker slot (bits 7:0) in both. The SoC's read data path must carry this handle along with the PHY's returning data, delayed by the PHY's read latency, so that each 64-byte burst keeps its handle.
 
-The mesh response of a read carries ``rsp_source``, ``rsp_tag`` and ``rsp_slot``. The data path joins a burst to the response of the same port with the same slot, and returns the data to ``rsp_source`` with ``rsp_tag``. A response can come before or after its data. For each port and slot, bursts and responses come in the same order, and the slot is reused only after its response has been taken. Pairing them in order for each port and slot is therefore enough, whichever of the two arrives first. The data path must be reset with ``rst_n``, and its reset must drop every response and handle that it holds and the read data of RDs issued before it, because a reset of ``clk`` alone frees every tracker slot.
+The mesh response of a read carries ``rsp_source``, ``rsp_tag`` and ``rsp_slot``. The data path joins a burst to the response of the same port with the same slot, and returns the data to ``rsp_source`` with ``rsp_tag``. A response can come before or after its data. For each port and slot, bursts and responses come in the same order, because the slot is reused only after both its response has been taken and its burst has been on the DFI port. Pairing them in order for each port and slot is therefore enough, whichever of the two arrives first. The data path must be reset with ``rst_n``, and its reset must drop every response and handle that it holds and the read data of RDs issued before it, because a reset of ``clk`` alone frees every tracker slot.
 
 Six instances
 -------------

@@ -41,7 +41,7 @@ Responses
 Every accepted request gets exactly one response, in any order across requests. Once ``rsp_valid`` is 1 the response is held with every field stable until ``rsp_ready`` is 1.
 
 * A write is acknowledged (``rsp_write`` 1) once it has been handed to its subchannel. From then on every request to the same line, from either port, is served after it.
-* A read gets its response (``rsp_write`` 0) once its column command has been issued to DRAM. ``rsp_slot`` names the port's tracker slot of the read. The same slot and the port number go with the read's data burst on the DFI port as ``dfiN_rddata_handle`` (see DFI ports), so that the SoC's read data path can join the burst to the response. For each port and slot, bursts and responses come in the same order. The slot is free again once the response has been taken.
+* A read gets its response (``rsp_write`` 0) once its column command has been issued to DRAM. ``rsp_slot`` names the port's tracker slot of the read. The same slot and the port number go with the read's data burst on the DFI port as ``dfiN_rddata_handle`` (see DFI ports), so that the SoC's read data path can join the burst to the response. For each port and slot, bursts and responses come in the same order. The slot is free again once both the response has been taken and the read's burst has been on the DFI port, in either order.
 
 Each port has 256 tracker slots. A read is not accepted while the port has no free slot. The port's tracker macro makes one access a cycle, an allocation or a response lookup; an allocation goes first, so a port that accepts a read in every cycle gives no read responses until it stops. Reports of reads issued are kept as one bit for each slot, so none is lost when several subchannels report in one cycle.
 
@@ -101,10 +101,10 @@ port                      dir   width meaning
 ``dfiN_wrdata_mask``      out   32    byte mask of ``dfiN_wrdata`` (1 = byte not written)
 ``dfiN_rddata_en``        out   1     read data is expected from DRAM in this cycle
 ``dfiN_rddata_handle``    out   9     port (bit 8) and tracker slot (bits 7:0) of that read
-``dfiN_init_complete``    in    1     the PHY has initialised the DRAM
+``dfiN_init_complete``    in    1     the PHY has initialised the DRAM; 0 during the power-up reset
 ========================= ===== ===== ===================================================================
 
-``dfiN_init_complete`` is synchronous to ``clk``. It passes two registers on its way to the pick, and a command is on the port in cycle ``t`` only if the input was 1 in cycle ``t-5``. After the input falls, commands that were already picked still appear for up to four cycles, and the subchannel goes on issuing once the input is 1 again.
+``dfiN_init_complete`` is synchronous to ``clk``. It must be 0 for at least four ``clk`` cycles of the power-up reset, because the refresh state that stands for the DRAM's is cleared only while it is 0 (see Reset of ``clk`` alone). It passes two registers on its way to the pick, and a command is on the port in cycle ``t`` only if the input was 1 in cycle ``t-5``. After the input falls, commands that were already picked still appear for up to four cycles, and the subchannel goes on issuing once the input is 1 again.
 
 Command encoding
 ^^^^^^^^^^^^^^^^
@@ -193,6 +193,8 @@ Refresh
 
 The top raises a refresh-due event for each (subchannel, rank) pair once every ``T_REFI`` cycles. The eight pairs are offset from each other by ``T_REFI/8``. A rank's refresh debt, counted in quarters, rises by 4 at each due event, falls by 4 at a REFab and by 1 at a REFsb. The debt stays between -8 and 16 (at most four refresh intervals postponed and two pulled in). A rank with queued entries is refreshed bank by bank with REFsb, and the bank index runs 0, 1, 2, 3, 0 and so on per rank. An idle rank gets REFab.
 
+A REFsb becomes pressing once the rank's debt reaches 8, and a REFab or an RFMsb is pressing as soon as it is wanted. While a command is pressing, no ACT goes to the banks that it refreshes, an open one of them whose row has already had a column command takes no more, and each open one is precharged when its timing allows. A stream of row hits therefore cannot hold off a refresh, and a newly opened row still gets its first column command, so refresh management cannot shut out the read that opened it.
+
 An idle rank pulls its refreshes in at once, so the REFab of several ranks can start in the same cycle, as they do right after start-up.
 
 Refresh management
@@ -206,7 +208,7 @@ Scheduling
 This part is not visible as a single rule at the ports, but the throughput and fairness figures below rest on it, and the testbench measures them.
 
 * Reads are served ahead of writes. Writes are drained in a batch once the write queue holds ``WR_HIGH`` entries, until it holds ``WR_LOW``, and also whenever no read can issue. A write that a queued read to its line waits for, or that is urgent, can issue outside a batch.
-* Among the entries whose next command (ACT, CAS or PRE) can issue, urgent entries are served first, then the oldest entry. An entry is urgent when its ``req_qos`` is at least ``URGENT_QOS`` or when it has waited ``AGE_LIMIT`` cycles.
+* Among the entries whose next command (ACT, CAS or PRE) can issue, urgent entries are served first, the oldest of them first, then the oldest entry. The order is that of arrival, whether an entry was urgent on arrival or became urgent later. An entry is urgent when its ``req_qos`` is at least ``URGENT_QOS`` or when it has waited ``AGE_LIMIT`` cycles.
 * While an entry is urgent, no younger entry, urgent or not, issues a column command to its bank, so row hits cannot hold off a waiting row miss. An entry that waits in this way is served within ``AGE_LIMIT + 200`` cycles of its arrival when the subchannel is not in refresh, which the testbench asserts.
 * A column command carries auto-precharge when no other queued entry is to the same bank and row.
 
@@ -314,7 +316,7 @@ Reset of ``clk`` alone
 
 From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The SoC's read data path must be reset with ``rst_n`` as well, dropping every response and handle that it holds and the read data of commands issued before the reset, because the trackers restart with every slot free. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1. An access that completes within two ``pclk`` cycles after ``rst_n`` falls may instead end normally (``apb_pslverr`` 0) with the register's value from before the reset, and so may an access whose setup phase begins within two ``pclk`` cycles before ``rst_n`` rises, with the register's reset value.
 
-The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. Each rank's refresh debt starts at 0, and its schedule restarts with the next due event. The debt that the rank carried at the reset is lost, so a ``clk`` reset alone can take the DRAM past the postponement or the pull-in limit by up to that debt (four intervals late, or two early, in the worst case). Starting at the highest debt instead would pull in three refreshes more than the limit allows whenever the rank was on schedule. A system that resets ``clk`` alone during traffic should therefore re-initialize the DRAM through the PHY before it relies on the refresh schedule. A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
+The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. The refresh state stands for the DRAM's own, so the reset leaves it as it is: each rank's refresh debt, the rolling activation counts and the REFsb bank index are kept, due events that fall in the reset are counted, and the due schedule goes on at the same times. A subchannel clears this state only while its ``dfiN_init_complete`` is 0, and the top restarts the due schedule only while all four are 0, as at power-up. A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
 
 The start-up wait of 361 cycles and the reset values of the timing registers suit a 16 Gb device at the normal refresh rate. With a DRAM that needs other values, the system must hold ``dfiN_init_complete`` at 0 after a reset of ``clk`` alone until it has written them and the device's ``T_RFC + T_WRPRE`` has passed since ``rst_n`` was released.
 

@@ -19,13 +19,13 @@ Top level
    * - ``address_hash``
      - Maps the line address to subchannel, rank, bank group, bank, row and column. The subchannel and bank-group bits are XORed with row bits.
    * - ``read_tracker`` (two)
-     - Keeps the port's outstanding reads (source, tag, line address, QoS) in one ``sram_1p_256x64``. A slot is allocated when a read is accepted and freed when its response is taken.
+     - Keeps the port's outstanding reads (source, tag, line address, QoS) in one ``sram_1p_256x64``. A slot is allocated when a read is accepted and freed once its response has been taken and its burst has been on the DFI port, so a read on a subchannel with a shorter ``RL`` cannot reuse it ahead of the first burst.
    * - ``subchannel_router``
      - Passes each partition one request a cycle from the two ports, the higher QoS first and round robin among equals. It keeps credits for each partition's read and write queues and caps each rank at three quarters of a queue, so a rank in refresh cannot fill it.
    * - ``response_merge`` (two)
      - Looks up the tracker when a partition reports a read issued, and merges read responses and write acknowledgements onto the port's response channel with the tracker slot (``rsp_slot``).
    * - ``refresh_stagger``
-     - Sends a refresh-due pulse to each of the eight (subchannel, rank) pairs every ``T_REFI``, spaced by ``T_REFI/8``.
+     - Sends a refresh-due pulse to each of the eight (subchannel, rank) pairs every ``T_REFI``, spaced by ``T_REFI/8``. The schedule stands for the DRAM's, so it restarts only while no subchannel's ``dfiN_init_complete`` is 1, not at a reset of ``clk`` alone.
    * - ``apb_bridge``, ``register_file``
      - The APB slave on ``pclk`` and a four-phase request and acknowledge handshake into the ``clk`` domain, where the registers live. Partition registers are reached over a narrow register bus.
    * - ``dfi_port`` (four)
@@ -53,13 +53,13 @@ A partition serves one subchannel with two ranks of eight bank groups of four ba
    * - ``write_buffer``
      - 64 lines of 64 bytes in four ``sram_2p_128x64`` macros, with a byte-valid vector per line for the DFI write mask (see Memories).
    * - ``age_matrix``
-     - One age matrix over the entries of both queues (64 at a depth of 32).
+     - One age matrix over the entries of both queues (64 at a depth of 32), with a second matrix of arrival order, so that urgent entries keep the order in which they arrived.
    * - ``bank_state``
      - Open row and per-bank counters (ACT to CAS, ACT to PRE, PRE to ACT, RD to PRE, WR to PRE) for the 64 banks, and the registered per-bank ready vectors by command type.
    * - ``rank_timing``
      - Bank-group and rank rules: CAS to CAS, ACT to ACT, the four-activate window, write-to-read and read-to-write turnaround, rank switching.
    * - ``refresh_control``
-     - Same-bank refresh while a rank has traffic, all-bank refresh while it is idle, postponement and pull-in within the DDR5 limits, the rolling activation counters and refresh management.
+     - Same-bank refresh while a rank has traffic, all-bank refresh while it is idle, postponement and pull-in within the DDR5 limits, the rolling activation counters and refresh management. A pressing command bars ACTs to its banks and further column commands to those of them whose open row has had one. The debt, the counts and the bank index are cleared only while the PHY initializes the DRAM.
    * - ``command_picker``
      - Write batching, the first-ready, oldest-first pick, urgency and the page policy. A column command carries auto-precharge when no other queued entry is to its bank and row.
    * - ``dfi_command``
@@ -100,7 +100,7 @@ The bank ready vectors fan out to all entries one cycle before the loop. To keep
 Urgency
 ~~~~~~~
 
-An entry becomes urgent when its QoS is at least ``URGENT_QOS`` or it has waited ``AGE_LIMIT`` cycles. Urgent entries are picked first. While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. This stops a stream of row hits, including urgent ones, from holding off an older row miss, because the hits can no longer restart the bank's RD-to-PRE count. An urgent write may issue outside a write batch. The testbench bounds the wait at ``AGE_LIMIT + 200`` cycles outside refresh.
+An entry becomes urgent when its QoS is at least ``URGENT_QOS`` or it has waited ``AGE_LIMIT`` cycles. Urgent entries are picked first. While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. Urgent entries keep their order of arrival, so an entry that becomes urgent by age goes ahead of the younger ones that were urgent on arrival, and bars them. This stops a stream of row hits, including urgent ones, from holding off an older row miss, because the hits can no longer restart the bank's RD-to-PRE count. An urgent write may issue outside a write batch. The testbench bounds the wait at ``AGE_LIMIT + 200`` cycles outside refresh.
 
 Ordering
 --------
