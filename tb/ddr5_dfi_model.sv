@@ -67,7 +67,11 @@ module ddr5_dfi_model
   // Refresh debt. Due events are not visible at the port, so we keep the range of due phases
   // (phase_low to phase_high) that explains the refreshes seen so far. The slack covers the
   // cycles between the scheduler counting a refresh and the command reaching the pins.
+  // The DRAM owes its refreshes through a reset of the controller alone, so this account
+  // restarts only when the PHY initialises the DRAM (init_complete low, then high).
   localparam longint DEBT_SLACK = 8;
+  bit          dram_initialising;
+  longint      account_start;
   longint      refresh_quarters [2];
   longint      phase_low [2];
   longint      phase_high [2];
@@ -251,23 +255,30 @@ module ddr5_dfi_model
                            ? activation_count[bank] - int'(timing.raaimt) : 0;
   endfunction
 
+  // Refresh account of a freshly initialised DRAM
+  function automatic void restart_refresh_account();
+    due_interval = longint'(refresh_interval);
+    for (int rank = 0; rank < 2; rank++) begin
+      refresh_quarters[rank] = 0;
+      phase_low[rank] = -due_interval + 1;
+      phase_high[rank] = due_interval + 64;
+      debt_checked[rank] = refresh_enable;
+    end
+    interval_changes = 0;
+    interval_seen = refresh_interval;
+    refresh_enable_seen = refresh_enable;
+    account_start = cycle;
+  endfunction
+
   // Controller state that restarts with the scheduler
   function automatic void restart_controller_view();
     for (int bank = 0; bank < 64; bank++)
       activation_count[bank] = 0;
     for (int rank = 0; rank < 2; rank++) begin
       next_refresh_bank[rank] = 0;
-      refresh_quarters[rank] = 0;
-      due_interval = longint'(refresh_interval);
-      phase_low[rank] = -due_interval + 1;
-      phase_high[rank] = due_interval + 64;
-      debt_checked[rank] = refresh_enable;
       all_bank_refreshes[rank] = 0;
       same_bank_refreshes[rank] = 0;
     end
-    interval_changes = 0;
-    interval_seen = refresh_interval;
-    refresh_enable_seen = refresh_enable;
     released_at = cycle;
     queued.delete();
     line_column.delete();
@@ -314,6 +325,8 @@ module ddr5_dfi_model
     startup_done = 0;
     startup_step = 2;
     released_at = 0;
+    dram_initialising = 1;
+    account_start = 0;
     interval_changes = 0;
     due_interval = RESET_T_REFI;
     interval_seen = RESET_T_REFI;
@@ -514,7 +527,7 @@ module ddr5_dfi_model
       debt_checked[1] = 0;
     end
     refresh_enable_seen = refresh_enable === 1'b1;
-    elapsed = cycle - released_at;
+    elapsed = cycle - account_start;
 
     // A new interval may take up to one old interval to apply, so the first change after a reset
     // reopens the phase range; a later change ends the check until the next reset.
@@ -1030,6 +1043,12 @@ module ddr5_dfi_model
       end else if (in_reset) begin
         in_reset = 0;
         restart_controller_view();
+      end
+      if (dfi_init_complete !== 1'b1)
+        dram_initialising = 1;
+      else if (dram_initialising && !in_reset) begin
+        dram_initialising = 0;
+        restart_refresh_account();
       end
 
       command = decode_command(dfi_address, dfi_cs_n);
