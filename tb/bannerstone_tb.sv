@@ -2251,10 +2251,51 @@ module bannerstone_tb;
     end
   endfunction
 
+  // Row hits from both ports in every cycle to one row of subchannel 3 rank 0 BG 0
+  // BA 0, 70% reads, with REFRESH_INTERVAL 1024. The column commands keep that bank
+  // busy, and both ranks of the subchannel must still be refreshed within the debt
+  // limit, which the DRAM models check.
+  localparam int HIT_FLOOD_CYCLES = 11000;
+  localparam int HIT_FLOOD_ROW = 90;
+
+  bit hit_flood_on;
+
+  task automatic hit_flood(int port);
+    while (hit_flood_on) begin
+      while (mesh_pending[port].size() < 2)
+        send(port, random_percent(30), make_line(3, 0, 0, 0, HIT_FLOOD_ROW, random_range(0, 63)),
+             random_range(0, 11));
+      @(posedge clk);
+    end
+  endtask
+
+  // The PHY initialises the DRAM again during the reset at the end, so the rest of the
+  // run starts a new refresh account at its own interval.
+  task automatic hit_flood_round();
+    write_refresh_interval(1024);
+    wait_ready();
+    hit_flood_on = 1;
+    fork
+      hit_flood(0);
+      hit_flood(1);
+    join_none
+    wait_cycles(HIT_FLOOD_CYCLES);
+    hit_flood_on = 0;
+    wait_drained();
+    $display("row-hit flood: subchannel 3 rank 0 %0d REFab %0d REFsb, rank 1 %0d REFab %0d REFsb",
+             dram_all_bank_refreshes[3][0], dram_same_bank_refreshes[3][0], dram_all_bank_refreshes[3][1],
+             dram_same_bank_refreshes[3][1]);
+
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      hold_init_after_reset(subchannel, 20);
+    assert_clk_reset(32);
+  endtask
+
   task automatic test_refresh();
     logic [31:0] all_bank_before [4];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     power_up();
+    hit_flood_round();
     write_refresh_interval(512);
     for (int subchannel = 0; subchannel < 4; subchannel++) begin
       write_parameter(subchannel, SUB_RAAIMT, 4);
