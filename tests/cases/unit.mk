@@ -5,7 +5,8 @@
 # simulate (file list, top, seed) that the tools make include defines.
 
 UNIT_BUILD ?= build/periphery
-UNIT_TESTS += dfi_command write_buffer memory_bist partition_registers top_smoke partition_smoke
+UNIT_TESTS += dfi_command write_buffer memory_bist partition_registers top_smoke partition_smoke \
+  partition_refresh
 
 UNIT_MODELS := views/sram_fault_pkg.sv views/sram_2p_128x64.v views/sram_1p_256x64.v
 UNIT_SUMMARY := '^[0-9]+ passed, [0-9]+ failed$$'
@@ -18,6 +19,10 @@ unit_files_top_smoke := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/sub
 # condition and the partition's share of the request-to-ACT bound.
 unit_files_partition_smoke := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/subchannel_pkg.sv \
   -y rtl/common -y rtl/partition +libext+.sv tests/cases/partition_smoke_tb.sv
+# The partition's refresh test holds the refresh debt limit and the service bound
+# under row hits, small refresh-management thresholds and a reset of clk alone.
+unit_files_partition_refresh := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/subchannel_pkg.sv \
+  -y rtl/common -y rtl/partition +libext+.sv tests/cases/partition_refresh_tb.sv
 unit_files_dfi_command := rtl/partition/subchannel_pkg.sv rtl/partition/dfi_command.sv \
   tests/cases/dfi_command_tb.sv
 unit_files_partition_registers := rtl/partition/subchannel_pkg.sv rtl/partition/partition_registers.sv \
