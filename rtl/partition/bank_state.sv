@@ -3,9 +3,7 @@
 // precharge (T_RAS, T_RTP, T_WRPRE) and until an activate (T_RP, the auto-precharge
 // close, T_RFCSB). The ready vectors are formed from the counters' next values, so a
 // bit registered at the end of cycle c says whether the command is legal in cycle c+2,
-// which is the cycle of the pick that uses it. A bank whose refresh is pressing
-// takes no column command once its open row has had one, so a stream of row hits
-// can't keep it from its precharge.
+// which is the cycle of the pick that uses it.
 module bank_state
   import subchannel_pkg::*;
 (
@@ -21,7 +19,6 @@ module bank_state
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [63:0]      activate_block,
-  input  logic [63:0]      column_block,
 
   input  logic [5:0]       lookup_bank,
   input  logic [17:0]      lookup_row,
@@ -85,7 +82,6 @@ module bank_state
   assign command_bank = {command.rank, command.bank_group, command.bank};
 
   logic [BANKS-1:0] bank_open;
-  logic [BANKS-1:0] accessed;
   logic [5:0] column_wait [BANKS];
   logic [6:0] precharge_wait [BANKS];
   logic [8:0] activate_wait [BANKS];
@@ -123,7 +119,6 @@ module bank_state
   logic [BANKS-1:0] precharge_next;
   logic [BANKS-1:0] refresh_next;
   logic [BANKS-1:0] counting;
-  logic [BANKS-1:0] accessed_next;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam logic [5:0] ID = 6'(b);
@@ -187,9 +182,7 @@ module bank_state
                        : refresh ? refresh_load_short
                        : (activate_wait[b] <= 9'd2);
 
-    assign accessed_next[b] = ~activate & (column | accessed[b]);
-    assign access_next[b] = open_next[b] ? (column_ok & ~(column_block[b] & accessed_next[b]))
-                                         : (activate_ok & ~activate_block[b]);
+    assign access_next[b] = open_next[b] ? column_ok : (activate_ok & ~activate_block[b]);
     assign precharge_next[b] = open_next[b] & precharge_ok;
     assign refresh_next[b] = ~open_next[b] & activate_ok;
     assign counting[b] = (column_wait[b] > 6'd1) | (precharge_wait[b] > 7'd1) | (activate_wait[b] > 9'd1);
@@ -197,13 +190,11 @@ module bank_state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_open[b] <= 1'b0;
-        accessed[b] <= 1'b0;
         column_wait[b] <= '0;
         precharge_wait[b] <= '0;
         activate_wait[b] <= '0;
       end else begin
         bank_open[b] <= open_next[b];
-        accessed[b] <= accessed_next[b];
         column_wait[b] <= column_wait_next;
         precharge_wait[b] <= precharge_wait_next;
         activate_wait[b] <= activate_wait_next;

@@ -2,7 +2,9 @@
 // The open and row-hit bits follow the commands from the picker's register, and the
 // ready bits for CAS, ACT and PRE are registered one cycle ahead of the pick from the
 // bank, bank-group and rank ready vectors, selected by the entry's own bank. A new
-// entry takes bits that the enqueue logic has formed from the same vectors.
+// entry takes bits that the enqueue logic has formed from the same vectors. An entry
+// that arrives while a refresh of its bank is pressing takes no column command until
+// that refresh has issued, so only the entries queued before it can keep the bank open.
 module queue_entry
   import subchannel_pkg::*;
 #(
@@ -30,6 +32,7 @@ module queue_entry
   input  logic                    new_activate_ready,
   input  logic                    new_precharge_ready,
   input  logic                    new_auto_precharge,
+  input  logic                    new_late,
   input  logic                    new_row_hit,
   input  logic                    new_previous_same_bank,
   input  logic                    new_previous_same_group,
@@ -52,6 +55,7 @@ module queue_entry
   // Ready vectors of this entry's quarter
   input  logic [63:0]             bank_access_ready,
   input  logic [63:0]             bank_precharge_ready,
+  input  logic [63:0]             bank_column_block,
   input  logic [15:0]             group_column_ready,
   input  logic [15:0]             group_activate_ready,
   input  logic                    blocked,
@@ -85,6 +89,7 @@ module queue_entry
 
   logic                  open;
   logic                  hit;
+  logic                  late;
   logic                  deferred;
   logic [INDEX_BITS-1:0] wait_index;
   logic [11:0]           age;
@@ -185,7 +190,7 @@ module queue_entry
   assign access = bank_access_ready[bank_id];
 
   assign column_next = capture ? new_column_ready
-                     : (valid & hit & access & group_column_ready[group_id] & ~waiting & ~blocked);
+                     : (valid & hit & access & group_column_ready[group_id] & ~waiting & ~blocked & ~late);
   assign activate_next = capture ? new_activate_ready
                        : (valid & ~open & access & group_activate_ready[group_id]);
   assign precharge_next = capture ? new_precharge_ready
@@ -198,6 +203,7 @@ module queue_entry
       valid <= 1'b0;
       open <= 1'b0;
       hit <= 1'b0;
+      late <= 1'b0;
       waiting <= 1'b0;
       tail <= 1'b0;
       urgent <= 1'b0;
@@ -210,6 +216,7 @@ module queue_entry
       valid <= valid_next;
       open <= open_next;
       hit <= hit_next;
+      late <= allocate ? new_late : (late & bank_column_block[bank_id]);
       waiting <= waiting_next;
       tail <= allocate | (tail & ~tail_clear);
       urgent <= urgent_next;

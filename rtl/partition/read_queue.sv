@@ -25,6 +25,7 @@ module read_queue
   input  logic                         new_activate_ready,
   input  logic                         new_precharge_ready,
   input  logic                         new_auto_precharge,
+  input  logic                         new_late,
   input  logic                         new_row_hit,
   input  logic                         new_previous_same_bank,
   input  logic                         new_previous_same_group,
@@ -43,6 +44,7 @@ module read_queue
 
   // Ready vectors, one copy for each half of the queue
   input  logic [1:0][63:0]             bank_access_ready,
+  input  logic [63:0]                  bank_column_block,
   input  logic [1:0][63:0]             bank_precharge_ready,
   input  logic [15:0]                  group_read_ready,
   input  logic [15:0]                  group_activate_ready,
@@ -129,6 +131,7 @@ module read_queue
       .new_activate_ready   (new_activate_ready),
       .new_precharge_ready  (new_precharge_ready),
       .new_auto_precharge   (new_auto_precharge),
+      .new_late             (new_late),
       .new_row_hit          (new_row_hit),
       .new_previous_same_bank  (new_previous_same_bank),
       .new_previous_same_group (new_previous_same_group),
@@ -144,6 +147,7 @@ module read_queue
       .command_index        (command_index),
       .command_bank         (command_bank[COPY]),
       .bank_access_ready    (bank_access_ready[COPY]),
+      .bank_column_block    (bank_column_block),
       .bank_precharge_ready (bank_precharge_ready[COPY]),
       .group_column_ready   (group_read_ready),
       .group_activate_ready (group_activate_ready),

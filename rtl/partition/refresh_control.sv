@@ -4,8 +4,8 @@
 // refreshed bank by bank with REFsb and an idle rank with REFab, and a rolling
 // activation count per bank asks for RFMsb. The chosen command is offered to the
 // picker from a register once its banks are closed, and while it is pressing its
-// banks take no ACT, an open one whose row has had a column command takes no
-// more, and the open ones are offered for precharge. The debt, the activation
+// banks take no ACT, entries that arrive for them take no column command until
+// it has issued, and the open ones are offered for precharge. The debt, the activation
 // counts and the REFsb bank pointer stand for the DRAM's own state, which a reset
 // of clk alone leaves as it is, so they are cleared only while the PHY initializes
 // the DRAM.
@@ -155,10 +155,26 @@ module refresh_control
       end
     end
 
+    // The due index is searched from the one after the last RFMsb, so that
+    // indexes due again at once can't shut out another one held at RAAMMT.
+    logic [1:0] management_pointer;
+    logic [2:0] management_rotated;
+    logic [1:0] management_offset;
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        management_pointer <= '0;
+      end else if (command_valid && command.kind == CMD_RFMSB && command.rank == 1'(r)) begin
+        management_pointer <= command.bank + 2'd1;
+      end
+    end
+
+    assign management_rotated = 3'({management_index, management_index} >> management_pointer);
+    assign management_offset = management_rotated[0] ? 2'd0
+                             : management_rotated[1] ? 2'd1
+                             : management_rotated[2] ? 2'd2 : 2'd3;
     assign management = |management_index;
-    assign management_bank = management_index[0] ? 2'd0
-                           : management_index[1] ? 2'd1
-                           : management_index[2] ? 2'd2 : 2'd3;
+    assign management_bank = management_pointer + management_offset;
 
     assign owes = (debt[r] >= 6'sd1);
     assign pull_in = (debt[r] >= DEBT_PULL_IN);

@@ -294,7 +294,6 @@ module subchannel_scheduler
     .command_valid   (command_valid),
     .command         (command),
     .activate_block  (activate_block),
-    .column_block    (column_block),
     .lookup_bank     ({enq_request.rank, enq_request.bank_group, enq_request.bank}),
     .lookup_row      (enq_request.row),
     .lookup_open     (lookup_open),
@@ -427,6 +426,7 @@ module subchannel_scheduler
   logic [ENTRIES-1:0]    blocker;
   logic                  new_blocked;
   logic                  new_auto_precharge;
+  logic                  new_late;
   logic [5:0]            new_bank_id;
   logic [3:0]            new_group_id;
   logic                  new_access;
@@ -473,7 +473,8 @@ module subchannel_scheduler
   assign new_group_id = {enq_request.rank, enq_request.bank_group};
   assign new_access = access_ready[0][new_bank_id];
   assign new_group_column = enq_request.write ? write_ready[new_group_id] : read_ready[new_group_id];
-  assign new_column_ready = lookup_hit & new_access & new_group_column & ~new_wait & ~new_blocked;
+  assign new_late = column_block[new_bank_id];
+  assign new_column_ready = lookup_hit & new_access & new_group_column & ~new_wait & ~new_blocked & ~new_late;
   assign new_activate_ready = ~lookup_open & new_access & activate_ready[new_group_id];
   assign new_precharge_ready = lookup_open & ~lookup_hit & precharge_ready[0][new_bank_id] & ~new_blocked;
   assign new_row_hit = enq_valid & ~merge & lookup_hit;
@@ -536,6 +537,7 @@ module subchannel_scheduler
     .new_activate_ready   (new_activate_ready),
     .new_precharge_ready  (new_precharge_ready),
     .new_auto_precharge   (new_auto_precharge),
+    .new_late             (new_late),
     .new_row_hit          (new_row_hit),
     .new_previous_same_bank  (new_previous_same_bank),
     .new_previous_same_group (new_previous_same_group),
@@ -550,6 +552,7 @@ module subchannel_scheduler
     .command_index        (command_index),
     .command_bank         (command_bank[1:0]),
     .bank_access_ready    (access_ready[1:0]),
+    .bank_column_block    (column_block),
     .bank_precharge_ready (precharge_ready[1:0]),
     .group_read_ready     (read_ready),
     .group_activate_ready (activate_ready),
@@ -605,6 +608,7 @@ module subchannel_scheduler
     .new_activate_ready   (new_write_activate_ready),
     .new_precharge_ready  (new_write_precharge_ready),
     .new_auto_precharge   (new_auto_precharge),
+    .new_late             (new_late),
     .new_row_hit          (new_row_hit),
     .new_previous_same_bank  (new_previous_same_bank),
     .new_previous_same_group (new_previous_same_group),
@@ -619,6 +623,7 @@ module subchannel_scheduler
     .command_index        (command_index),
     .command_bank         (command_bank[3:2]),
     .bank_access_ready    (access_ready[3:2]),
+    .bank_column_block    (column_block),
     .bank_precharge_ready (precharge_ready[3:2]),
     .group_write_ready    (write_ready),
     .group_activate_ready (activate_ready),
