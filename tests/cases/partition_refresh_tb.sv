@@ -569,10 +569,10 @@ module partition_refresh_tb;
     rst_n = 1'b1;
     clear_requests();
     reset_parameters();
-    for (int b = 0; b < 64; b++) begin
-      activations[b] = 0;
-    end
     if (new_dram) begin
+      for (int b = 0; b < 64; b++) begin
+        activations[b] = 0;
+      end
       repeat (20) @(negedge clk);
       dfi_init_complete = 1'b1;
       restart_refresh_account();
@@ -621,7 +621,8 @@ module partition_refresh_tb;
         send(1'b0, 1'b0, 3'd7, 2'd0, 18'd300, 6'($urandom_range(0, 63)), 4'($urandom_range(0, 11)), slot);
       end
     end
-    idle_inputs();
+    // The last cycle's request is taken at the next edge
+    next_cycle();
     drain(8000);
     report_round();
     check(watch_slot >= 0, "the read to BG 2 BA 0 was sent");
@@ -648,7 +649,8 @@ module partition_refresh_tb;
         send(write, 1'b0, 3'd0, 2'd0, 18'd310, 6'($urandom_range(0, 63)), 4'($urandom_range(0, 11)), slot);
       end
     end
-    idle_inputs();
+    // The last cycle's request is taken at the next edge
+    next_cycle();
     due_on = 1'b0;
     drain(4000);
     report_round();
@@ -702,7 +704,8 @@ module partition_refresh_tb;
         end
       end
     end
-    idle_inputs();
+    // The last cycle's request is taken at the next edge
+    next_cycle();
     drain(4000);
     due_on = 1'b0;
     report_round();
@@ -736,7 +739,8 @@ module partition_refresh_tb;
         clk_reset(32, 1'b0);
       end
     end
-    idle_inputs();
+    // The last cycle's request is taken at the next edge
+    next_cycle();
     drain(4000);
     due_on = 1'b0;
     report_round();
@@ -759,7 +763,7 @@ module partition_refresh_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
-    dfi_init_complete = 1'b1;
+    dfi_init_complete = 1'b0;
     due_on = 1'b0;
     due_both = 1'b0;
     due_origin = 0;
@@ -767,6 +771,7 @@ module partition_refresh_tb;
 
     repeat (40) @(negedge clk);
     rst_n = 1'b1;
+    dfi_init_complete = 1'b1;
     for (int wait_cycle = 0; wait_cycle < 1000 && !ret_ready; wait_cycle++) begin
       @(negedge clk);
     end
