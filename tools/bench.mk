@@ -8,7 +8,8 @@ BENCH_POPPY_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asa
 
 .PHONY: bench-poppy
 
-# Each line of tb/runs.txt, with the simulator's seed taken from +seed
+# Each line of tb/runs.txt, with the simulator's seed taken from +seed. The simulator's own summary
+# lines of repeated warnings follow the bench's last line, so they are left out of the verdict.
 bench-poppy:
 	@mkdir -p $(BENCH_POPPY_DIR)
 	@failed=0; total=0; \
@@ -23,7 +24,7 @@ bench-poppy:
 	  status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  total=$$(awk "BEGIN { print $$total + $$seconds }"); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^poppy: ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	    printf '%-28s pass %6.2f s\n' $$name $$seconds; \
 	  else \
 	    printf '%-28s FAIL %6.2f s  %s\n' $$name $$seconds "$$(grep -m1 -E 'ERROR|BENCH FAIL' $$log)"; \
