@@ -193,7 +193,7 @@ Refresh
 
 The top raises a refresh-due event for each (subchannel, rank) pair once every ``T_REFI`` cycles. The eight pairs are offset from each other by ``T_REFI/8``. A rank's refresh debt, counted in quarters, rises by 4 at each due event, falls by 4 at a REFab and by 1 at a REFsb. The debt stays between -8 and 16 (at most four refresh intervals postponed and two pulled in). A rank with queued entries is refreshed bank by bank with REFsb, and the bank index runs 0, 1, 2, 3, 0 and so on per rank. An idle rank gets REFab.
 
-A REFsb becomes pressing once the rank's debt reaches 8, and a REFab or an RFMsb is pressing as soon as it is wanted. While a command is pressing, no ACT goes to the banks that it refreshes, an open one of them whose row has already had a column command takes no more, and each open one is precharged when its timing allows. A stream of row hits therefore cannot hold off a refresh, and a newly opened row still gets its first column command, so refresh management cannot shut out the read that opened it.
+A REFsb becomes pressing once the rank's debt reaches 8, and a REFab or an RFMsb is pressing as soon as it is wanted. While a command is pressing, no ACT goes to the banks that it refreshes, a request that arrives for one of them takes no column command until the command has issued, and each open one is precharged as soon as its timing allows. Requests queued before the command became pressing may still take their column commands, so a stream of row hits holds off a refresh for at most as long as the queue takes to drain. When several bank indexes are due for refresh management, they are served in turn from the one after the rank's last RFMsb.
 
 An idle rank pulls its refreshes in at once, so the REFab of several ranks can start in the same cycle, as they do right after start-up.
 
