@@ -712,6 +712,43 @@ module partition_refresh_tb;
     bound_all = 1'b0;
   endtask
 
+  // Refresh management in turn: with RAAIMT 1 every ACT makes its bank index due, so
+  // row misses to indexes 0 to 2 of rank 0 keep those indexes due, while a read to
+  // rank 0 BG 5 BA 3 every 150 cycles soon finds that bank at RAAMMT. Index 3 must
+  // still get its RFMsb in time for every request to be served within the bound.
+  // T_RAS 20 and T_RFCSB 40 let a refreshed index take ACTs again soon after its
+  // RFMsb. With the reset values the other indexes all wait out T_RFCSB together,
+  // and index 3 gets its turn even when the lowest due index is always chosen.
+  task automatic rotation_round(int maximum);
+    int slot;
+    int start;
+    int next_watched;
+    start_round($sformatf("refresh management in turn with RAAMMT %0d", maximum));
+    register_write(ADDR_T_RAS, 32'd20);
+    register_write(ADDR_T_RFCSB, 32'd40);
+    t_ras = 20;
+    t_rfcsb = 40;
+    set_thresholds(1, maximum);
+    bound_all = 1'b1;
+    start = cycle;
+    next_watched = cycle;
+    while (cycle - start < 2500) begin
+      next_cycle();
+      if (cycle >= next_watched && can_send(1'b0, 1'b0)) begin
+        send(1'b0, 1'b0, 3'd5, 2'd3, 18'($urandom_range(0, 1023)), 6'($urandom_range(0, 63)), 4'd0, slot);
+        next_watched = cycle + 150;
+      end else if (can_send(1'b0, 1'b0)) begin
+        send(1'b0, 1'b0, 3'($urandom_range(0, 7)), 2'($urandom_range(0, 2)), 18'($urandom_range(0, 1023)),
+             6'($urandom_range(0, 63)), 4'($urandom_range(0, 11)), slot);
+      end
+    end
+    // The last cycle's request is taken at the next edge
+    next_cycle();
+    drain(4000);
+    report_round();
+    bound_all = 1'b0;
+  endtask
+
   // Refresh debt through a reset of clk alone: row misses to rank 0, 40% writes, a due
   // pulse every interval, and after six intervals rst_n for 32 cycles from two cycles
   // after a pulse. The pulses go on at the same times, since the DRAM keeps its own.
@@ -784,6 +821,8 @@ module partition_refresh_tb;
     for (int intermediate = 1; intermediate <= 3; intermediate++) begin
       mixed_round(intermediate);
     end
+    clk_reset(40, 1'b1);
+    rotation_round(2);
     clk_reset(40, 1'b1);
     reset_round();
 
