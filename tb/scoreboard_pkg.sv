@@ -21,9 +21,13 @@ package scoreboard_pkg;
     int           epoch;
   } request_record_t;
 
+  // A response (cycle of presentation) or a burst (cycle of its RD, and of its
+  // first data beat) waiting for its partner of the same port and slot
   typedef struct {
     int     id;
     longint cycle;
+    longint burst_cycle;
+    int     subchannel;
   } pairing_t;
 
   class scoreboard;
@@ -135,6 +139,8 @@ package scoreboard_pkg;
         records[id].slot = int'(slot);
         entry.id = id;
         entry.cycle = cycle;
+        entry.burst_cycle = -1;
+        entry.subchannel = -1;
         responses[port][slot].push_back(entry);
         pair(port, int'(slot));
       end
@@ -191,11 +197,15 @@ package scoreboard_pkg;
                        port, slot, burst.burst_cycle));
       entry.id = id;
       entry.cycle = burst.command_cycle;
+      entry.burst_cycle = burst.burst_cycle;
+      entry.subchannel = burst.subchannel;
       bursts[port][slot].push_back(entry);
       pair(port, slot);
     endfunction
 
-    // Bursts and responses of one slot come in the same order
+    // The read data path: bursts, in the order of their data, join the responses
+    // of their port and slot in the order of presentation, and each requester gets
+    // the data of the burst that it is joined to
     function void pair(int port, int slot);
       pairing_t burst;
       pairing_t response;
@@ -203,8 +213,11 @@ package scoreboard_pkg;
         burst = bursts[port][slot].pop_front();
         response = responses[port][slot].pop_front();
         if (burst.id != response.id)
-          fail($sformatf("port %0d slot %0d: the burst of the read with tag %h was paired with the response to tag %h",
-                         port, slot, records[burst.id].tag, records[response.id].tag));
+          fail({$sformatf("port %0d slot %0d: the burst at cycle %0d (RD at cycle %0d on subchannel %0d, tag %h) ",
+                          port, slot, burst.burst_cycle, burst.cycle, burst.subchannel, records[burst.id].tag),
+                $sformatf("joins the response at cycle %0d to tag %h, whose requester gets line %h for its line %h",
+                          response.cycle, records[response.id].tag, records[burst.id].line,
+                          records[response.id].line)});
         else if (response.cycle < burst.cycle)
           fail($sformatf("port %0d tag %h: read response at cycle %0d before its RD at cycle %0d",
                          port, records[response.id].tag, response.cycle, burst.cycle));
