@@ -1386,8 +1386,69 @@ module bannerstone_tb;
              u_dram0.precharge_choices + u_dram1.precharge_choices + u_dram2.precharge_choices +
              u_dram3.precharge_choices);
     wait_drained();
+    slot_reuse_rounds(24);
     final_check();
   endtask
+
+  // Tracker slots across subchannels of different RL
+  // A read on subchannel 0 has its burst RL 31 cycles after its RD, and the three
+  // reads that follow it on subchannel 1, sent once its response has been taken,
+  // have theirs 4 cycles after their RD. One of them may take the first read's
+  // slot, and its burst must still come after the first read's. Rounds of one
+  // shape settle into a fixed pattern of slots, so zero to two lone reads on
+  // subchannel 1 ahead of each round vary the slots that the round finds free.
+  task automatic slot_reuse_rounds(int rounds);
+    logic [19:0] key;
+    longint count_before;
+    longint start;
+    longint round_end;
+    logic [31:0] line;
+    logic refresh_before;
+    refresh_before = refresh_enable;
+    write_control(32'h0);
+    wait_quiet(400);
+    write_parameter(0, SUB_RL, 31);
+    write_parameter(1, SUB_RL, 4);
+    write_parameter(1, SUB_T_RCD, 2);
+
+    for (int round = 0; round < rounds; round++) begin
+      repeat (random_range(0, 2))
+        send(0, 0, slot_reuse_line(1, round));
+      start = cycle;
+      while ((mesh_pending[0].size() > 0 || sb.outstanding_reads[0] > 0) && cycle - start < 200)
+        @(posedge clk);
+
+      start = cycle;
+      round_end = start + random_range(60, 120);
+      key = next_key[0][19:0];
+      count_before = accepted_count[0];
+      line = slot_reuse_line(0, round);
+      send(0, 0, line);
+      wait_accepted(0, count_before);
+      while (sb.outstanding[0].exists(key) && cycle - start < 200)
+        @(posedge clk);
+      if (sb.outstanding[0].exists(key)) begin
+        fail($sformatf("slot reuse round %0d: no response taken for the read of line %h within 200 cycles", round,
+                       line));
+        break;
+      end
+      for (int index = 0; index < 3; index++)
+        send(0, 0, slot_reuse_line(1, round));
+      while (cycle < round_end)
+        @(posedge clk);
+    end
+    wait_drained();
+
+    write_parameter(0, SUB_RL, int'(reset_timing().rl));
+    write_parameter(1, SUB_RL, int'(reset_timing().rl));
+    write_parameter(1, SUB_T_RCD, int'(reset_timing().t_rcd));
+    write_control({30'h0, refresh_before, 1'b0});
+  endtask
+
+  function automatic logic [31:0] slot_reuse_line(int subchannel, int round);
+    return make_line(subchannel, random_range(0, 1), random_range(0, 7), random_range(0, 3), 1500 + round % 4,
+                     random_range(0, 63));
+  endfunction
 
   // Pick-order rounds
   // A round fills subchannel 0's queues with requests to distinct banks, so that
