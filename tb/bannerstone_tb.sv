@@ -855,9 +855,21 @@ module bannerstone_tb;
   location_t watch_location;
   longint    watch_cycle;
 
+  // Column commands to one bank, for the urgency rounds
+  bit        bank_watch_on;
+  int        bank_watch_subchannel;
+  location_t bank_watch_location;
+  int        bank_watch_rows [$];
+  longint    bank_watch_cycles [$];
+
   function automatic void watch_column(int subchannel, location_t location, longint command_cycle);
     if (watch_on && watch_cycle < 0 && subchannel == watch_subchannel && location == watch_location)
       watch_cycle = command_cycle;
+    if (bank_watch_on && subchannel == bank_watch_subchannel && location.rank == bank_watch_location.rank &&
+        location.bank_group == bank_watch_location.bank_group && location.bank == bank_watch_location.bank) begin
+      bank_watch_rows.push_back(int'(location.row));
+      bank_watch_cycles.push_back(command_cycle);
+    end
   endfunction
 
   task automatic wait_quiet(int quiet_cycles, int limit = 5000);
@@ -2153,7 +2165,99 @@ module bannerstone_tb;
     write_age_sweep();
     for (int index = 0; index < 4; index++)
       order_stop(index);
+
+    write_control(32'h0);
+    for (int index = 0; index < 4; index++)
+      write_parameter(index, SUB_AGE_LIMIT, 64);
+    aged_behind_urgent(2, 0);
+    aged_behind_urgent(2, 1);
     final_check();
+  endtask
+
+  // Acceptance cycle of a port's request, found by its source and tag
+  function automatic longint accept_cycle_of(int port, logic [19:0] key);
+    for (int id = sb.records.size() - 1; id >= 0; id--)
+      if (sb.records[id].port == port && {sb.records[id].source, sb.records[id].tag} == key)
+        return sb.records[id].accept_cycle;
+    return -1;
+  endfunction
+
+  // An entry urgent by age behind younger urgent entries
+  // A read opens row A of a bank. Once its RD has issued, port 0 sends O, a QoS-0
+  // request to row B of the bank, and right behind it ten QoS-15 requests of the
+  // same kind to ten other rows of the bank. The ten are urgent from the start and
+  // O only once it has waited AGE_LIMIT cycles since its acceptance. From then on
+  // none of the ten may take a column command to the bank before O, and O must
+  // have its own within AGE_LIMIT + 200 cycles of its acceptance.
+  task automatic aged_behind_urgent(int subchannel, bit write);
+    string kind;
+    int age_limit;
+    int row;
+    int early;
+    logic [19:0] key;
+    logic [31:0] reads_before;
+    longint start;
+    longint accepted;
+    longint urgent_from;
+    longint own_cycle;
+    longint first_early;
+    kind = write ? "write" : "read";
+    age_limit = int'(timing[subchannel].age_limit);
+    row = write ? 3020 : 3000;
+    wait_quiet(100);
+    bank_watch_subchannel = subchannel;
+    bank_watch_location = line_location(make_line(subchannel, 0, 5, 1, row, 0));
+    bank_watch_rows.delete();
+    bank_watch_cycles.delete();
+    bank_watch_on = 1;
+
+    reads_before = dram_reads[subchannel];
+    send(0, 0, make_line(subchannel, 0, 5, 1, row, 0), 0);
+    start = cycle;
+    while (dram_reads[subchannel] == reads_before && cycle - start < 500)
+      @(posedge clk);
+    if (dram_reads[subchannel] == reads_before)
+      fail($sformatf("subchannel %0d: no RD for the read of row %0d within 500 cycles", subchannel, row));
+
+    key = next_key[0][19:0];
+    send(0, write, make_line(subchannel, 0, 5, 1, row + 1, 1), 0);
+    for (int index = 0; index < 10; index++)
+      send(0, write, make_line(subchannel, 0, 5, 1, row + 2 + index, 2 + index), 15);
+    wait_drained();
+    bank_watch_on = 0;
+
+    accepted = accept_cycle_of(0, key);
+    urgent_from = accepted + age_limit;
+    own_cycle = -1;
+    foreach (bank_watch_rows[index])
+      if (bank_watch_rows[index] == row + 1 && own_cycle < 0)
+        own_cycle = bank_watch_cycles[index];
+    early = 0;
+    first_early = -1;
+    foreach (bank_watch_rows[index])
+      if (bank_watch_rows[index] >= row + 2 && bank_watch_cycles[index] >= urgent_from &&
+          (own_cycle < 0 || bank_watch_cycles[index] < own_cycle)) begin
+        if (first_early < 0)
+          first_early = bank_watch_cycles[index];
+        early++;
+      end
+
+    if (accepted < 0)
+      fail($sformatf("subchannel %0d: the QoS-0 %s of row %0d was never accepted", subchannel, kind, row + 1));
+    else if (early > 0)
+      fail({$sformatf("subchannel %0d: QoS-0 %s of row %0d accepted at cycle %0d, urgent from cycle %0d: ", subchannel,
+                      kind, row + 1, accepted, urgent_from),
+            $sformatf("%0d younger QoS-15 %ss took a column command to its bank before its own, the first at cycle %0d",
+                      early, kind, first_early)});
+    if (accepted >= 0 && own_cycle < 0)
+      fail($sformatf("subchannel %0d: QoS-0 %s of row %0d accepted at cycle %0d got no column command", subchannel,
+                     kind, row + 1, accepted));
+    else if (accepted >= 0 && own_cycle - accepted > age_limit + 200)
+      fail($sformatf("subchannel %0d: QoS-0 %s of row %0d accepted at cycle %0d served at cycle %0d, past AGE_LIMIT %0d + 200",
+                     subchannel, kind, row + 1, accepted, own_cycle, age_limit));
+    else if (accepted >= 0)
+      $display("QoS-0 %s behind ten younger urgent ones, AGE_LIMIT %0d: served %0d cycles after acceptance", kind,
+               age_limit, own_cycle - accepted);
   endtask
 
   // Refresh and refresh management, with random traffic on rank 0 and row-hit
