@@ -176,9 +176,6 @@ module bannerstone_sch (
   logic [1:0][11:0]  lookup_tag;
   logic [1:0]        free_valid;
   logic [1:0][7:0]   free_slot;
-  logic [3:0]        burst_second;
-  logic [3:0]        burst_start;
-  logic [3:0][8:0]   burst_handle;
   logic [1:0][3:0]   burst_valid;
   logic [1:0]        ack_valid;
   logic [1:0][7:0]   ack_source;
@@ -205,6 +202,9 @@ module bannerstone_sch (
   logic [3:0]        sub_ret_rd_rank;
   logic [3:0]        sub_ret_rd_port;
   logic [3:0][7:0]   sub_ret_rd_slot;
+  logic [3:0]        sub_ret_rd_burst;
+  logic [3:0]        sub_ret_rd_burst_port;
+  logic [3:0][7:0]   sub_ret_rd_burst_slot;
   logic [3:0]        sub_ret_wr_free;
   logic [3:0]        sub_ret_wr_free_rank;
   logic [3:0]        sub_ret_wr_merge;
@@ -215,6 +215,9 @@ module bannerstone_sch (
   logic [3:0]        ret_rd_rank;
   logic [3:0]        ret_rd_port;
   logic [3:0][7:0]   ret_rd_slot;
+  logic [3:0]        ret_rd_burst;
+  logic [3:0]        ret_rd_burst_port;
+  logic [3:0][7:0]   ret_rd_burst_slot;
   logic [3:0]        ret_wr_free;
   logic [3:0]        ret_wr_free_rank;
   logic [3:0]        ret_wr_merge;
@@ -409,7 +412,7 @@ module bannerstone_sch (
     .free_valid        (free_valid[0]),
     .free_slot         (free_slot[0]),
     .burst_valid       (burst_valid[0]),
-    .burst_slot        ({burst_handle[3][7:0], burst_handle[2][7:0], burst_handle[1][7:0], burst_handle[0][7:0]}),
+    .burst_slot        (ret_rd_burst_slot),
     .bist_active       (tracker_bist_active[0]),
     .bist_ce           (tracker_bist_ce[0]),
     .bist_we           (tracker_bist_we[0]),
@@ -528,7 +531,7 @@ module bannerstone_sch (
     .free_valid        (free_valid[1]),
     .free_slot         (free_slot[1]),
     .burst_valid       (burst_valid[1]),
-    .burst_slot        ({burst_handle[3][7:0], burst_handle[2][7:0], burst_handle[1][7:0], burst_handle[0][7:0]}),
+    .burst_slot        (ret_rd_burst_slot),
     .bist_active       (tracker_bist_active[1]),
     .bist_ce           (tracker_bist_ce[1]),
     .bist_we           (tracker_bist_we[1]),
@@ -623,27 +626,11 @@ module bannerstone_sch (
     .idle              (router_idle)
   );
 
-  // Read bursts on the DFI ports
-  // Registered beside the ports' own registers, so each burst's first beat is
-  // seen in the cycle in which it is on the pins. It releases its tracker slot
-  // once the response has been taken too.
-  always_ff @(posedge clk) begin
-    for (int subchannel = 0; subchannel < 4; subchannel++) begin
-      if (!dfi_rst_n[subchannel]) begin
-        burst_second[subchannel] <= 1'b0;
-        burst_start[subchannel] <= 1'b0;
-      end else begin
-        burst_second[subchannel] <= sub_dfi_rddata_en[subchannel] & ~burst_second[subchannel];
-        burst_start[subchannel] <= sub_dfi_rddata_en[subchannel] & ~burst_second[subchannel];
-      end
-      burst_handle[subchannel] <= sub_dfi_rddata_handle[subchannel];
-    end
-  end
-
+  // Read bursts, for the trackers' slot release
   always_comb begin
     for (int subchannel = 0; subchannel < 4; subchannel++) begin
-      burst_valid[0][subchannel] = burst_start[subchannel] & ~burst_handle[subchannel][8];
-      burst_valid[1][subchannel] = burst_start[subchannel] & burst_handle[subchannel][8];
+      burst_valid[0][subchannel] = ret_rd_burst[subchannel] & ~ret_rd_burst_port[subchannel];
+      burst_valid[1][subchannel] = ret_rd_burst[subchannel] & ret_rd_burst_port[subchannel];
     end
   end
 
@@ -744,6 +731,9 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[0]),
     .ret_rd_port       (sub_ret_rd_port[0]),
     .ret_rd_slot       (sub_ret_rd_slot[0]),
+    .ret_rd_burst      (sub_ret_rd_burst[0]),
+    .ret_rd_burst_port (sub_ret_rd_burst_port[0]),
+    .ret_rd_burst_slot (sub_ret_rd_burst_slot[0]),
     .ret_wr_free       (sub_ret_wr_free[0]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[0]),
     .ret_wr_merge      (sub_ret_wr_merge[0]),
@@ -781,6 +771,9 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[0]),
     .sub_rd_port       (sub_ret_rd_port[0]),
     .sub_rd_slot       (sub_ret_rd_slot[0]),
+    .sub_rd_burst      (sub_ret_rd_burst[0]),
+    .sub_rd_burst_port (sub_ret_rd_burst_port[0]),
+    .sub_rd_burst_slot (sub_ret_rd_burst_slot[0]),
     .sub_wr_free       (sub_ret_wr_free[0]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[0]),
     .sub_wr_merge      (sub_ret_wr_merge[0]),
@@ -795,6 +788,9 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[0]),
     .rd_port           (ret_rd_port[0]),
     .rd_slot           (ret_rd_slot[0]),
+    .rd_burst          (ret_rd_burst[0]),
+    .rd_burst_port     (ret_rd_burst_port[0]),
+    .rd_burst_slot     (ret_rd_burst_slot[0]),
     .wr_free           (ret_wr_free[0]),
     .wr_free_rank      (ret_wr_free_rank[0]),
     .wr_merge          (ret_wr_merge[0]),
@@ -849,6 +845,9 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[1]),
     .ret_rd_port       (sub_ret_rd_port[1]),
     .ret_rd_slot       (sub_ret_rd_slot[1]),
+    .ret_rd_burst      (sub_ret_rd_burst[1]),
+    .ret_rd_burst_port (sub_ret_rd_burst_port[1]),
+    .ret_rd_burst_slot (sub_ret_rd_burst_slot[1]),
     .ret_wr_free       (sub_ret_wr_free[1]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[1]),
     .ret_wr_merge      (sub_ret_wr_merge[1]),
@@ -886,6 +885,9 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[1]),
     .sub_rd_port       (sub_ret_rd_port[1]),
     .sub_rd_slot       (sub_ret_rd_slot[1]),
+    .sub_rd_burst      (sub_ret_rd_burst[1]),
+    .sub_rd_burst_port (sub_ret_rd_burst_port[1]),
+    .sub_rd_burst_slot (sub_ret_rd_burst_slot[1]),
     .sub_wr_free       (sub_ret_wr_free[1]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[1]),
     .sub_wr_merge      (sub_ret_wr_merge[1]),
@@ -900,6 +902,9 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[1]),
     .rd_port           (ret_rd_port[1]),
     .rd_slot           (ret_rd_slot[1]),
+    .rd_burst          (ret_rd_burst[1]),
+    .rd_burst_port     (ret_rd_burst_port[1]),
+    .rd_burst_slot     (ret_rd_burst_slot[1]),
     .wr_free           (ret_wr_free[1]),
     .wr_free_rank      (ret_wr_free_rank[1]),
     .wr_merge          (ret_wr_merge[1]),
@@ -954,6 +959,9 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[2]),
     .ret_rd_port       (sub_ret_rd_port[2]),
     .ret_rd_slot       (sub_ret_rd_slot[2]),
+    .ret_rd_burst      (sub_ret_rd_burst[2]),
+    .ret_rd_burst_port (sub_ret_rd_burst_port[2]),
+    .ret_rd_burst_slot (sub_ret_rd_burst_slot[2]),
     .ret_wr_free       (sub_ret_wr_free[2]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[2]),
     .ret_wr_merge      (sub_ret_wr_merge[2]),
@@ -991,6 +999,9 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[2]),
     .sub_rd_port       (sub_ret_rd_port[2]),
     .sub_rd_slot       (sub_ret_rd_slot[2]),
+    .sub_rd_burst      (sub_ret_rd_burst[2]),
+    .sub_rd_burst_port (sub_ret_rd_burst_port[2]),
+    .sub_rd_burst_slot (sub_ret_rd_burst_slot[2]),
     .sub_wr_free       (sub_ret_wr_free[2]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[2]),
     .sub_wr_merge      (sub_ret_wr_merge[2]),
@@ -1005,6 +1016,9 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[2]),
     .rd_port           (ret_rd_port[2]),
     .rd_slot           (ret_rd_slot[2]),
+    .rd_burst          (ret_rd_burst[2]),
+    .rd_burst_port     (ret_rd_burst_port[2]),
+    .rd_burst_slot     (ret_rd_burst_slot[2]),
     .wr_free           (ret_wr_free[2]),
     .wr_free_rank      (ret_wr_free_rank[2]),
     .wr_merge          (ret_wr_merge[2]),
@@ -1059,6 +1073,9 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[3]),
     .ret_rd_port       (sub_ret_rd_port[3]),
     .ret_rd_slot       (sub_ret_rd_slot[3]),
+    .ret_rd_burst      (sub_ret_rd_burst[3]),
+    .ret_rd_burst_port (sub_ret_rd_burst_port[3]),
+    .ret_rd_burst_slot (sub_ret_rd_burst_slot[3]),
     .ret_wr_free       (sub_ret_wr_free[3]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[3]),
     .ret_wr_merge      (sub_ret_wr_merge[3]),
@@ -1096,6 +1113,9 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[3]),
     .sub_rd_port       (sub_ret_rd_port[3]),
     .sub_rd_slot       (sub_ret_rd_slot[3]),
+    .sub_rd_burst      (sub_ret_rd_burst[3]),
+    .sub_rd_burst_port (sub_ret_rd_burst_port[3]),
+    .sub_rd_burst_slot (sub_ret_rd_burst_slot[3]),
     .sub_wr_free       (sub_ret_wr_free[3]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[3]),
     .sub_wr_merge      (sub_ret_wr_merge[3]),
@@ -1110,6 +1130,9 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[3]),
     .rd_port           (ret_rd_port[3]),
     .rd_slot           (ret_rd_slot[3]),
+    .rd_burst          (ret_rd_burst[3]),
+    .rd_burst_port     (ret_rd_burst_port[3]),
+    .rd_burst_slot     (ret_rd_burst_slot[3]),
     .wr_free           (ret_wr_free[3]),
     .wr_free_rank      (ret_wr_free_rank[3]),
     .wr_merge          (ret_wr_merge[3]),
