@@ -395,6 +395,9 @@ port                    dir   width meaning
 ``ret_rd_rank``         out   1     its rank
 ``ret_rd_port``         out   1     its port
 ``ret_rd_slot``         out   8     its tracker slot
+``ret_rd_burst``        out   1     a read burst's first beat was on ``dfi_rddata_en`` in the last cycle
+``ret_rd_burst_port``   out   1     its port, from ``dfi_rddata_handle``
+``ret_rd_burst_slot``   out   8     its tracker slot, from ``dfi_rddata_handle``
 ``ret_wr_free``         out   1     a write's column command is on ``dfi_`` in this cycle; frees a write credit
 ``ret_wr_free_rank``    out   1
 ``ret_wr_merge``        out   1     a write merged into a queued one, two cycles after its header; frees a write credit
