@@ -80,7 +80,7 @@ The architecture of Bannerstone-SCH was reviewed before design work in independe
    * - 14
      - Read data returning from the DRAM cannot be matched to its port and tag.
      - serious
-     - Each DFI port drives ``dfiN_rddata_handle`` (port and tracker slot) with ``rddata_en``, and the mesh response carries ``rsp_slot``. A slot is reused only after both its response has been taken and its burst has been on the DFI port, so pairing in order for each port and slot holds with a different ``RL`` on each subchannel. :doc:`interface` specifies the pairing.
+     - Each DFI port drives ``dfiN_rddata_handle`` (port and tracker slot) with ``rddata_en``, and the mesh response carries ``rsp_slot``. A slot is freed 32 cycles after its response has been taken, when its burst has always been on the DFI port, so pairing in order for each port and slot holds with a different ``RL`` on each subchannel. :doc:`interface` specifies the pairing.
      - ``workload``, ``ordering``
    * - 15
      - With a random read and write mix, runs of writes stall the port's beat bus, and mesh ingress caps the column slots at 80%.

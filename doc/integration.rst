@@ -205,7 +205,7 @@ Read data path
 
 The block schedules reads but does not carry read data. For each RD on subchannel ``N``, ``dfiN_rddata_en`` is 1 for two cycles, ``RL`` cycles after the command, and ``dfiN_rddata_handle`` holds the read's mesh port (bit 8) and tracker slot (bits 7:0) in both. The SoC's read data path must carry this handle along with the PHY's returning data, delayed by the PHY's read latency, so that each 64-byte burst keeps its handle.
 
-The mesh response of a read carries ``rsp_source``, ``rsp_tag`` and ``rsp_slot``. The data path joins a burst to the response of the same port with the same slot, and returns the data to ``rsp_source`` with ``rsp_tag``. A response can come before or after its data. For each port and slot, bursts and responses come in the same order, because the slot is reused only after both its response has been taken and its burst has been on the DFI port. Pairing them in order for each port and slot is therefore enough, whichever of the two arrives first. The data path must be reset with ``rst_n``, and its reset must drop every response and handle that it holds and the read data of RDs issued before it, because a reset of ``clk`` alone frees every tracker slot.
+The mesh response of a read carries ``rsp_source``, ``rsp_tag`` and ``rsp_slot``. The data path joins a burst to the response of the same port with the same slot, and returns the data to ``rsp_source`` with ``rsp_tag``. A response can come before or after its data. For each port and slot, bursts and responses come in the same order, because the slot is reused only after its response has been taken and its burst has been on the DFI port. Pairing them in order for each port and slot is therefore enough, whichever of the two arrives first. The data path must be reset with ``rst_n``, and its reset must drop every response and handle that it holds and the read data of RDs issued before it, because a reset of ``clk`` alone frees every tracker slot.
 
 Six instances
 -------------

@@ -41,7 +41,7 @@ Responses
 Every accepted request gets exactly one response, in any order across requests. Once ``rsp_valid`` is 1 the response is held with every field stable until ``rsp_ready`` is 1.
 
 * A write is acknowledged (``rsp_write`` 1) once it has been handed to its subchannel. From then on every request to the same line, from either port, is served after it.
-* A read gets its response (``rsp_write`` 0) once its column command has been issued to DRAM. ``rsp_slot`` names the port's tracker slot of the read. The same slot and the port number go with the read's data burst on the DFI port as ``dfiN_rddata_handle`` (see DFI ports), so that the SoC's read data path can join the burst to the response. For each port and slot, bursts and responses come in the same order. The slot is free again once both the response has been taken and the read's burst has been on the DFI port, in either order.
+* A read gets its response (``rsp_write`` 0) once its column command has been issued to DRAM. ``rsp_slot`` names the port's tracker slot of the read. The same slot and the port number go with the read's data burst on the DFI port as ``dfiN_rddata_handle`` (see DFI ports), so that the SoC's read data path can join the burst to the response. For each port and slot, bursts and responses come in the same order. The slot is free again 32 cycles after the response has been taken. The read's burst is on the DFI port at most 32 cycles after its RD (``RL`` is at most 31) and the response is taken 5 cycles after the RD at the earliest, so by then the burst has always left.
 
 Each port has 256 tracker slots. A read is not accepted while the port has no free slot. The port's tracker macro makes one access a cycle, an allocation or a response lookup; an allocation goes first, so a port that accepts a read in every cycle gives no read responses until it stops. Reports of reads issued are kept as one bit for each slot, so none is lost when several subchannels report in one cycle.
 
@@ -395,9 +395,6 @@ port                    dir   width meaning
 ``ret_rd_rank``         out   1     its rank
 ``ret_rd_port``         out   1     its port
 ``ret_rd_slot``         out   8     its tracker slot
-``ret_rd_burst``        out   1     a read burst's first beat was on ``dfi_rddata_en`` in the last cycle
-``ret_rd_burst_port``   out   1     its port, from ``dfi_rddata_handle``
-``ret_rd_burst_slot``   out   8     its tracker slot, from ``dfi_rddata_handle``
 ``ret_wr_free``         out   1     a write's column command is on ``dfi_`` in this cycle; frees a write credit
 ``ret_wr_free_rank``    out   1
 ``ret_wr_merge``        out   1     a write merged into a queued one, two cycles after its header; frees a write credit

@@ -19,7 +19,7 @@ Top level
    * - ``address_hash``
      - Maps the line address to subchannel, rank, bank group, bank, row and column. The subchannel and bank-group bits are XORed with row bits.
    * - ``read_tracker`` (two)
-     - Keeps the port's outstanding reads (source, tag, line address, QoS) in one ``sram_1p_256x64``. A slot is allocated when a read is accepted and freed once its response has been taken and its burst has been on the DFI port, which its partition reports on ``ret_rd_burst`` at the north edge, so a read on a subchannel with a shorter ``RL`` cannot reuse it ahead of the first burst.
+     - Keeps the port's outstanding reads (source, tag, line address, QoS) in one ``sram_1p_256x64``. A slot is allocated when a read is accepted and freed 32 cycles after its response is taken, by when its burst has left the DFI port whatever the subchannels' ``RL``, so a read on a subchannel with a shorter ``RL`` cannot reuse it ahead of the first burst.
    * - ``subchannel_router``
      - Passes each partition one request a cycle from the two ports, the higher QoS first and round robin among equals. It keeps credits for each partition's read and write queues and caps each rank at three quarters of a queue, so a rank in refresh cannot fill it.
    * - ``response_merge`` (two)

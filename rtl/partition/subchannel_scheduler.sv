@@ -39,9 +39,6 @@ module subchannel_scheduler
   output logic          ret_rd_rank,
   output logic          ret_rd_port,
   output logic [7:0]    ret_rd_slot,
-  output logic          ret_rd_burst,
-  output logic          ret_rd_burst_port,
-  output logic [7:0]    ret_rd_burst_slot,
   output logic          ret_wr_free,
   output logic          ret_wr_free_rank,
   output logic          ret_wr_merge,
@@ -891,26 +888,6 @@ module subchannel_scheduler
     end
   end
 
-  // Read bursts
-  // The first beat of each burst on the dfi_ outputs is reported at the north edge
-  // a cycle later, so the top can release the read's tracker slot once its data
-  // has left as well as its response.
-  logic burst_second;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_pipe_n) begin
-      burst_second <= 1'b0;
-      ret_rd_burst <= 1'b0;
-    end else begin
-      burst_second <= dfi_rddata_en & ~burst_second;
-      ret_rd_burst <= dfi_rddata_en & ~burst_second;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    {ret_rd_burst_port, ret_rd_burst_slot} <= dfi_rddata_handle;
-  end
-
   // Root gate enable, on the free clock
   // The gate is held open through the reset and 16 cycles after it so that every
   // synchronous reset behind it takes effect, and one cycle after each register
@@ -929,7 +906,7 @@ module subchannel_scheduler
   end
 
   assign reset_hold = ~rst_pipe_n | (reset_hold_count != 5'd16);
-  assign returns_pending = ret_rd_issue | ret_rd_burst | ret_wr_free | ret_wr_merge;
+  assign returns_pending = ret_rd_issue | ret_wr_free | ret_wr_merge;
 
   assign root_enable = reset_hold | wake | reg_ready | read_occupied | write_occupied
                      | maintenance_wanted | maintenance_valid | bank_busy | rank_busy | dfi_busy

@@ -176,7 +176,6 @@ module bannerstone_sch (
   logic [1:0][11:0]  lookup_tag;
   logic [1:0]        free_valid;
   logic [1:0][7:0]   free_slot;
-  logic [1:0][3:0]   burst_valid;
   logic [1:0]        ack_valid;
   logic [1:0][7:0]   ack_source;
   logic [1:0][11:0]  ack_tag;
@@ -202,9 +201,6 @@ module bannerstone_sch (
   logic [3:0]        sub_ret_rd_rank;
   logic [3:0]        sub_ret_rd_port;
   logic [3:0][7:0]   sub_ret_rd_slot;
-  logic [3:0]        sub_ret_rd_burst;
-  logic [3:0]        sub_ret_rd_burst_port;
-  logic [3:0][7:0]   sub_ret_rd_burst_slot;
   logic [3:0]        sub_ret_wr_free;
   logic [3:0]        sub_ret_wr_free_rank;
   logic [3:0]        sub_ret_wr_merge;
@@ -215,9 +211,6 @@ module bannerstone_sch (
   logic [3:0]        ret_rd_rank;
   logic [3:0]        ret_rd_port;
   logic [3:0][7:0]   ret_rd_slot;
-  logic [3:0]        ret_rd_burst;
-  logic [3:0]        ret_rd_burst_port;
-  logic [3:0][7:0]   ret_rd_burst_slot;
   logic [3:0]        ret_wr_free;
   logic [3:0]        ret_wr_free_rank;
   logic [3:0]        ret_wr_merge;
@@ -411,8 +404,6 @@ module bannerstone_sch (
     .lookup_tag        (lookup_tag[0]),
     .free_valid        (free_valid[0]),
     .free_slot         (free_slot[0]),
-    .burst_valid       (burst_valid[0]),
-    .burst_slot        (ret_rd_burst_slot),
     .bist_active       (tracker_bist_active[0]),
     .bist_ce           (tracker_bist_ce[0]),
     .bist_we           (tracker_bist_we[0]),
@@ -530,8 +521,6 @@ module bannerstone_sch (
     .lookup_tag        (lookup_tag[1]),
     .free_valid        (free_valid[1]),
     .free_slot         (free_slot[1]),
-    .burst_valid       (burst_valid[1]),
-    .burst_slot        (ret_rd_burst_slot),
     .bist_active       (tracker_bist_active[1]),
     .bist_ce           (tracker_bist_ce[1]),
     .bist_we           (tracker_bist_we[1]),
@@ -625,14 +614,6 @@ module bannerstone_sch (
     .ret_wr_merge_rank (ret_wr_merge_rank),
     .idle              (router_idle)
   );
-
-  // Read bursts, for the trackers' slot release
-  always_comb begin
-    for (int subchannel = 0; subchannel < 4; subchannel++) begin
-      burst_valid[0][subchannel] = ret_rd_burst[subchannel] & ~ret_rd_burst_port[subchannel];
-      burst_valid[1][subchannel] = ret_rd_burst[subchannel] & ret_rd_burst_port[subchannel];
-    end
-  end
 
   // Refresh
   // The due schedule stands for the DRAM's, which a reset of clk alone leaves
@@ -731,9 +712,6 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[0]),
     .ret_rd_port       (sub_ret_rd_port[0]),
     .ret_rd_slot       (sub_ret_rd_slot[0]),
-    .ret_rd_burst      (sub_ret_rd_burst[0]),
-    .ret_rd_burst_port (sub_ret_rd_burst_port[0]),
-    .ret_rd_burst_slot (sub_ret_rd_burst_slot[0]),
     .ret_wr_free       (sub_ret_wr_free[0]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[0]),
     .ret_wr_merge      (sub_ret_wr_merge[0]),
@@ -771,9 +749,6 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[0]),
     .sub_rd_port       (sub_ret_rd_port[0]),
     .sub_rd_slot       (sub_ret_rd_slot[0]),
-    .sub_rd_burst      (sub_ret_rd_burst[0]),
-    .sub_rd_burst_port (sub_ret_rd_burst_port[0]),
-    .sub_rd_burst_slot (sub_ret_rd_burst_slot[0]),
     .sub_wr_free       (sub_ret_wr_free[0]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[0]),
     .sub_wr_merge      (sub_ret_wr_merge[0]),
@@ -788,9 +763,6 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[0]),
     .rd_port           (ret_rd_port[0]),
     .rd_slot           (ret_rd_slot[0]),
-    .rd_burst          (ret_rd_burst[0]),
-    .rd_burst_port     (ret_rd_burst_port[0]),
-    .rd_burst_slot     (ret_rd_burst_slot[0]),
     .wr_free           (ret_wr_free[0]),
     .wr_free_rank      (ret_wr_free_rank[0]),
     .wr_merge          (ret_wr_merge[0]),
@@ -845,9 +817,6 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[1]),
     .ret_rd_port       (sub_ret_rd_port[1]),
     .ret_rd_slot       (sub_ret_rd_slot[1]),
-    .ret_rd_burst      (sub_ret_rd_burst[1]),
-    .ret_rd_burst_port (sub_ret_rd_burst_port[1]),
-    .ret_rd_burst_slot (sub_ret_rd_burst_slot[1]),
     .ret_wr_free       (sub_ret_wr_free[1]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[1]),
     .ret_wr_merge      (sub_ret_wr_merge[1]),
@@ -885,9 +854,6 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[1]),
     .sub_rd_port       (sub_ret_rd_port[1]),
     .sub_rd_slot       (sub_ret_rd_slot[1]),
-    .sub_rd_burst      (sub_ret_rd_burst[1]),
-    .sub_rd_burst_port (sub_ret_rd_burst_port[1]),
-    .sub_rd_burst_slot (sub_ret_rd_burst_slot[1]),
     .sub_wr_free       (sub_ret_wr_free[1]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[1]),
     .sub_wr_merge      (sub_ret_wr_merge[1]),
@@ -902,9 +868,6 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[1]),
     .rd_port           (ret_rd_port[1]),
     .rd_slot           (ret_rd_slot[1]),
-    .rd_burst          (ret_rd_burst[1]),
-    .rd_burst_port     (ret_rd_burst_port[1]),
-    .rd_burst_slot     (ret_rd_burst_slot[1]),
     .wr_free           (ret_wr_free[1]),
     .wr_free_rank      (ret_wr_free_rank[1]),
     .wr_merge          (ret_wr_merge[1]),
@@ -959,9 +922,6 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[2]),
     .ret_rd_port       (sub_ret_rd_port[2]),
     .ret_rd_slot       (sub_ret_rd_slot[2]),
-    .ret_rd_burst      (sub_ret_rd_burst[2]),
-    .ret_rd_burst_port (sub_ret_rd_burst_port[2]),
-    .ret_rd_burst_slot (sub_ret_rd_burst_slot[2]),
     .ret_wr_free       (sub_ret_wr_free[2]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[2]),
     .ret_wr_merge      (sub_ret_wr_merge[2]),
@@ -999,9 +959,6 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[2]),
     .sub_rd_port       (sub_ret_rd_port[2]),
     .sub_rd_slot       (sub_ret_rd_slot[2]),
-    .sub_rd_burst      (sub_ret_rd_burst[2]),
-    .sub_rd_burst_port (sub_ret_rd_burst_port[2]),
-    .sub_rd_burst_slot (sub_ret_rd_burst_slot[2]),
     .sub_wr_free       (sub_ret_wr_free[2]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[2]),
     .sub_wr_merge      (sub_ret_wr_merge[2]),
@@ -1016,9 +973,6 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[2]),
     .rd_port           (ret_rd_port[2]),
     .rd_slot           (ret_rd_slot[2]),
-    .rd_burst          (ret_rd_burst[2]),
-    .rd_burst_port     (ret_rd_burst_port[2]),
-    .rd_burst_slot     (ret_rd_burst_slot[2]),
     .wr_free           (ret_wr_free[2]),
     .wr_free_rank      (ret_wr_free_rank[2]),
     .wr_merge          (ret_wr_merge[2]),
@@ -1073,9 +1027,6 @@ module bannerstone_sch (
     .ret_rd_rank       (sub_ret_rd_rank[3]),
     .ret_rd_port       (sub_ret_rd_port[3]),
     .ret_rd_slot       (sub_ret_rd_slot[3]),
-    .ret_rd_burst      (sub_ret_rd_burst[3]),
-    .ret_rd_burst_port (sub_ret_rd_burst_port[3]),
-    .ret_rd_burst_slot (sub_ret_rd_burst_slot[3]),
     .ret_wr_free       (sub_ret_wr_free[3]),
     .ret_wr_free_rank  (sub_ret_wr_free_rank[3]),
     .ret_wr_merge      (sub_ret_wr_merge[3]),
@@ -1113,9 +1064,6 @@ module bannerstone_sch (
     .sub_rd_rank       (sub_ret_rd_rank[3]),
     .sub_rd_port       (sub_ret_rd_port[3]),
     .sub_rd_slot       (sub_ret_rd_slot[3]),
-    .sub_rd_burst      (sub_ret_rd_burst[3]),
-    .sub_rd_burst_port (sub_ret_rd_burst_port[3]),
-    .sub_rd_burst_slot (sub_ret_rd_burst_slot[3]),
     .sub_wr_free       (sub_ret_wr_free[3]),
     .sub_wr_free_rank  (sub_ret_wr_free_rank[3]),
     .sub_wr_merge      (sub_ret_wr_merge[3]),
@@ -1130,9 +1078,6 @@ module bannerstone_sch (
     .rd_rank           (ret_rd_rank[3]),
     .rd_port           (ret_rd_port[3]),
     .rd_slot           (ret_rd_slot[3]),
-    .rd_burst          (ret_rd_burst[3]),
-    .rd_burst_port     (ret_rd_burst_port[3]),
-    .rd_burst_slot     (ret_rd_burst_slot[3]),
     .wr_free           (ret_wr_free[3]),
     .wr_free_rank      (ret_wr_free_rank[3]),
     .wr_merge          (ret_wr_merge[3]),

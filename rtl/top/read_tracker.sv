@@ -1,7 +1,7 @@
 // Outstanding reads of one mesh port.
-// Each read holds one of 256 slots from its acceptance until its response has
-// been taken and its data burst has left on the DFI port, whichever comes last,
-// and the slot's word in the tracker macro keeps its source, tag, line and QoS. The macro does one access a cycle, either the write of a new slot or the
+// Each read holds one of 256 slots from its acceptance until its response is
+// taken, and the slot's word in the tracker macro keeps its source, tag, line and
+// QoS. The macro does one access a cycle, either the write of a new slot or the
 // lookup of a read that was issued. A slot is written in the cycle after its
 // grant, ahead of any lookup, and a lookup that had to wait keeps the router
 // from granting a read in the next cycle.
@@ -27,8 +27,6 @@ module read_tracker (
 
   input  logic        free_valid,
   input  logic [7:0]  free_slot,
-  input  logic [3:0]  burst_valid,
-  input  logic [3:0][7:0] burst_slot,
 
   input  logic        bist_active,
   input  logic        bist_ce,
@@ -116,56 +114,13 @@ module read_tracker (
     end
   end
 
-  // Slot release
-  // A slot is released by the second of its two events, the response taken and
-  // the burst on the DFI port, which come in either order and may come together.
-  // A read of another subchannel can otherwise take the slot and have its burst
-  // ahead of the first one's, because every subchannel has its own RL.
-  logic [255:0] half_done;
-  logic [255:0] free_bits;
-  logic [255:0] half_done_next;
-  logic [4:0]   completed;
-  logic [2:0]   completed_count;
-
-  logic [255:0] response_events;
-  logic [255:0] burst_events;
-
-  always_comb begin
-    response_events = 256'(free_valid) << free_slot;
-    burst_events = '0;
-    for (int subchannel = 0; subchannel < 4; subchannel++) begin
-      burst_events = burst_events | (256'(burst_valid[subchannel]) << burst_slot[subchannel]);
-    end
-  end
-
-  assign free_bits = (response_events & burst_events) | ((response_events | burst_events) & half_done);
-  assign half_done_next = half_done ^ response_events ^ burst_events;
-
-  // Released slots, for the count of slots held
-  always_comb begin
-    completed[4] = free_valid & half_done[free_slot];
-    for (int subchannel = 0; subchannel < 4; subchannel++) begin
-      completed[subchannel] = burst_valid[subchannel]
-                            & (half_done[burst_slot[subchannel]]
-                               | (free_valid & (free_slot == burst_slot[subchannel])));
-    end
-  end
-
-  assign completed_count = 3'(completed[0]) + 3'(completed[1]) + 3'(completed[2])
-                         + 3'(completed[3]) + 3'(completed[4]);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      half_done <= '0;
-    end else begin
-      half_done <= half_done_next;
-    end
-  end
-
   // Free slots
+  logic [255:0] free_bits;
   logic         search_found;
   logic [7:0]   search_slot;
   logic [255:0] search_bit;
+
+  assign free_bits = 256'(free_valid) << free_slot;
 
   // A full queue refills in the cycle where it gives up a slot, so that reads
   // granted back to back find a slot every cycle.
@@ -202,7 +157,7 @@ module read_tracker (
       alloc_taken <= alloc_grant;
       spare_read_pointer <= spare_read_pointer ^ alloc_taken;
       spare_count <= spare_count + 2'(spare_refill) - 2'(alloc_taken);
-      outstanding_before <= outstanding - 9'(completed_count);
+      outstanding_before <= outstanding - 9'(free_valid);
     end
   end
 
@@ -217,7 +172,7 @@ module read_tracker (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) alloc_grant |-> alloc_ready);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (free_bits & free_map) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) free_valid |-> !free_map[free_slot]);
 `endif
 
 endmodule

@@ -269,10 +269,20 @@ module response_merge #(
   end
 
   // Slot release
-  // The handshake is sampled raw and the slot is released one cycle later.
-  logic       ready_sampled;
-  logic       read_presented;
-  logic [7:0] slot_presented;
+  // The handshake is sampled raw, and the slot is released RELEASE_DELAY cycles
+  // after its response was taken. The read's burst is on the DFI port RL and
+  // RL + 1 cycles after its RD, at most 32 with RL at most 31, and the response
+  // is taken 5 cycles after the RD at the earliest, so the burst has always left
+  // by then.
+  // A read of a subchannel with a shorter RL that takes the slot next therefore
+  // has its burst behind this one's.
+  localparam int RELEASE_DELAY = 32;
+
+  logic                     ready_sampled;
+  logic                     read_presented;
+  logic [7:0]               slot_presented;
+  logic [RELEASE_DELAY-2:0] release_valid;
+  logic [7:0]               release_slot [RELEASE_DELAY-1];
 
   always_ff @(posedge clk) begin
     ready_sampled <= rsp_ready;
@@ -282,15 +292,25 @@ module response_merge #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_presented <= 1'b0;
+      release_valid <= '0;
     end else begin
       read_presented <= rsp_valid & ~rsp_write;
+      release_valid <= {release_valid[RELEASE_DELAY-3:0], ready_sampled & read_presented};
     end
   end
 
-  assign free_valid = ready_sampled & read_presented;
-  assign free_slot = slot_presented;
+  always_ff @(posedge clk) begin
+    release_slot[0] <= slot_presented;
+    for (int stage = 1; stage < RELEASE_DELAY - 1; stage++) begin
+      release_slot[stage] <= release_slot[stage - 1];
+    end
+  end
 
-  assign empty = ~rsp_valid & ~spare_valid & ~read_available & ~ack_available & ~ack_valid & ~pick_valid & ~pick_found & ~lookup_data_valid;
+  assign free_valid = release_valid[RELEASE_DELAY-2];
+  assign free_slot = release_slot[RELEASE_DELAY-2];
+
+  assign empty = ~rsp_valid & ~spare_valid & ~read_available & ~ack_available & ~ack_valid & ~pick_valid & ~pick_found & ~lookup_data_valid
+               & ~read_presented & (release_valid == '0);
 
 `ifndef SYNTHESIS
   // The checks start once a reset has been seen, because the registers power up in any state.

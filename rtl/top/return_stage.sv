@@ -7,9 +7,6 @@ module return_stage (
   input  logic        sub_rd_rank,
   input  logic        sub_rd_port,
   input  logic [7:0]  sub_rd_slot,
-  input  logic        sub_rd_burst,
-  input  logic        sub_rd_burst_port,
-  input  logic [7:0]  sub_rd_burst_slot,
   input  logic        sub_wr_free,
   input  logic        sub_wr_free_rank,
   input  logic        sub_wr_merge,
@@ -25,9 +22,6 @@ module return_stage (
   output logic        rd_rank,
   output logic        rd_port,
   output logic [7:0]  rd_slot,
-  output logic        rd_burst,
-  output logic        rd_burst_port,
-  output logic [7:0]  rd_burst_slot,
   output logic        wr_free,
   output logic        wr_free_rank,
   output logic        wr_merge,
@@ -44,7 +38,6 @@ module return_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_issue <= 1'b0;
-      rd_burst <= 1'b0;
       wr_free <= 1'b0;
       wr_merge <= 1'b0;
       ready <= 1'b0;
@@ -53,7 +46,6 @@ module return_stage (
       mbist_done <= 1'b0;
     end else begin
       rd_issue <= sub_rd_issue;
-      rd_burst <= sub_rd_burst;
       wr_free <= sub_wr_free;
       wr_merge <= sub_wr_merge;
       ready <= sub_ready;
@@ -68,8 +60,6 @@ module return_stage (
     rd_rank <= sub_rd_rank;
     rd_port <= sub_rd_port;
     rd_slot <= sub_rd_slot;
-    rd_burst_port <= sub_rd_burst_port;
-    rd_burst_slot <= sub_rd_burst_slot;
     wr_free_rank <= sub_wr_free_rank;
     wr_merge_rank <= sub_wr_merge_rank;
     reg_rdata <= sub_reg_rdata;

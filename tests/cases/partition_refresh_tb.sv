@@ -40,9 +40,6 @@ module partition_refresh_tb;
   logic          ret_rd_rank;
   logic          ret_rd_port;
   logic [7:0]    ret_rd_slot;
-  logic          ret_rd_burst;
-  logic          ret_rd_burst_port;
-  logic [7:0]    ret_rd_burst_slot;
   logic          ret_wr_free;
   logic          ret_wr_free_rank;
   logic          ret_wr_merge;
@@ -90,9 +87,6 @@ module partition_refresh_tb;
     .ret_rd_rank       (ret_rd_rank),
     .ret_rd_port       (ret_rd_port),
     .ret_rd_slot       (ret_rd_slot),
-    .ret_rd_burst      (ret_rd_burst),
-    .ret_rd_burst_port (ret_rd_burst_port),
-    .ret_rd_burst_slot (ret_rd_burst_slot),
     .ret_wr_free       (ret_wr_free),
     .ret_wr_free_rank  (ret_wr_free_rank),
     .ret_wr_merge      (ret_wr_merge),

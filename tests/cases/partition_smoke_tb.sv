@@ -50,9 +50,6 @@ module partition_smoke_tb;
   logic          ret_rd_rank;
   logic          ret_rd_port;
   logic [7:0]    ret_rd_slot;
-  logic          ret_rd_burst;
-  logic          ret_rd_burst_port;
-  logic [7:0]    ret_rd_burst_slot;
   logic          ret_wr_free;
   logic          ret_wr_free_rank;
   logic          ret_wr_merge;
@@ -101,9 +98,6 @@ module partition_smoke_tb;
     .ret_rd_rank       (ret_rd_rank),
     .ret_rd_port       (ret_rd_port),
     .ret_rd_slot       (ret_rd_slot),
-    .ret_rd_burst      (ret_rd_burst),
-    .ret_rd_burst_port (ret_rd_burst_port),
-    .ret_rd_burst_slot (ret_rd_burst_slot),
     .ret_wr_free       (ret_wr_free),
     .ret_wr_free_rank  (ret_wr_free_rank),
     .ret_wr_merge      (ret_wr_merge),
@@ -143,27 +137,6 @@ module partition_smoke_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-  end
-
-  // Each burst's first beat on dfi_rddata_en is reported at the north edge a cycle later
-  logic       burst_first_seen;
-  logic       burst_second_seen;
-  logic [8:0] burst_handle_seen;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      burst_first_seen <= 1'b0;
-      burst_second_seen <= 1'b0;
-    end else begin
-      if (burst_first_seen || ret_rd_burst) begin
-        check(ret_rd_burst === burst_first_seen
-              && {ret_rd_burst_port, ret_rd_burst_slot} === burst_handle_seen,
-              "ret_rd_burst with the handle of the burst that began on dfi_rddata_en a cycle before");
-      end
-      burst_first_seen <= dfi_rddata_en & ~burst_second_seen;
-      burst_second_seen <= dfi_rddata_en & ~burst_second_seen;
-      burst_handle_seen <= dfi_rddata_handle;
-    end
   end
 
   task automatic check(input bit condition, input string what);
