@@ -1,0 +1,77 @@
+Scheduler faults after release 1.1
+==================================
+
+Four inputs that the documents allow broke rules of the interface specification on the RTL of release 1.1. Each got a test in the project's own benches first, seen failing on that RTL (commit ``89c8283``), and then a mend in the RTL. The failure lines below are from those benches on the old RTL; the figures after the mends are from the same benches on the mended RTL.
+
+Refresh held off by row hits
+----------------------------
+
+A pressing REFsb or RFMsb blocked ACTs to its banks and waited for the open ones to become ready for a precharge. Column commands to an open bank went on, and each RD restarted the bank's RD-to-PRE wait (``T_RTP`` 8 cycles against ``T_CCD_L`` 6 between two hits), so a stream of row hits kept the bank from its precharge and the refresh from issuing.
+
+The refresh run now begins with both mesh ports sending a request in every cycle to one row of one bank of subchannel 3 at ``REFRESH_INTERVAL`` 1024, and the DRAM model checks the debt limit. The partition's refresh bench (unit test ``partition_refresh``) drives the refresh-management case (``RAAIMT`` 1, ``RAAMMT`` 4, a stream of reads to bank group 7 bank 0 and a QoS-0 read to bank group 2 bank 0 at cycle 100) and the refresh case with a due pulse every 1024 cycles. On the old RTL:
+
+::
+
+   DRAM subchannel 3 cycle 10468: rank 0 refresh debt left -8..16 quarters: 4 quarters refreshed in 10404 cycles at T_REFI 1024
+   read to BG 2 BA 0 served within AGE_LIMIT + 200 = 1224 cycles (waited 3922)
+   rank 0 refresh debt 20 quarters, 6 due pulses and 4 quarters refreshed
+
+The first mend let only the first column command of a row through once a refresh of its bank was pressing. With ``RAAIMT`` 1 every ACT makes an RFMsb press, so each ACT then served a single read and the hits queued ahead of the bank group 2 read went one per RFMsb round: it waited 2,255 cycles, and two reads of the stream missed the bound too. The mend that stayed marks an entry that arrives while a refresh of its bank is pressing as late, and a late entry takes no column command until that command has issued. The entries queued before it may still go, so the hold-off is bounded by the queue, and each ACT serves every hit queued for its row.
+
+The bench's mixed round (``RAAIMT`` 1, 2 and 3, requests to every bank index) also showed that refresh management served the lowest due bank index first: with ``RAAIMT`` 1 indexes 0 to 2 fell due again after every ACT, and a bank of index 3 stayed at ``RAAMMT`` from cycle 13,623 to 14,909. The due index is now searched from the one after the rank's last RFMsb. A round of the bench with ``RAAMMT`` 2 and misses to indexes 0 to 2 beside reads to index 3 fails with the lowest index first (9 reads past the bound, longest wait 1,890 cycles, and 7 to 12 misses over eight more seeds) and passes in turn.
+
+============================================== ============== ===============
+partition refresh bench, longest wait (cycles)  old RTL        mended RTL
+============================================== ============== ===============
+refresh management under row hits               3,922          372
+refresh under row hits                          debt 20        542, debt 0 to 8
+mixed, ``RAAIMT`` 1 / 2 / 3                                    429 / 355 / 327
+refresh management in turn, ``RAAMMT`` 2        1,890 (first   610
+                                                index first)
+============================================== ============== ===============
+
+The mixed round's first figures on the mended RTL were a bench fault: a request sent in the last cycle of a send loop was withdrawn in the same step, so the bench counted a read that the partition never saw as unserved. The loops now end on a clock edge.
+
+Tracker slots reused before their bursts
+----------------------------------------
+
+``response_merge`` freed a slot one cycle after its response was taken. A read's response comes once its RD is picked, up to ``RL`` cycles before its burst, so with ``RL`` 31 on one subchannel and 4 on another, the next read to take the slot had its burst first. The ordering run now ends with 24 rounds of that input, and the bench's read data path, which pairs bursts and responses in order for each port and slot, reports the line that the requester would get. On the old RTL (8 of the 24 rounds reused a slot early):
+
+::
+
+   port 0 slot 0: the burst at cycle 47390 (RD at cycle 47386 on subchannel 1, tag 9d2) joins the response at cycle 47370 to tag 9cf, whose requester gets line 01774b94 for its line 017763f9
+
+Two ways of releasing a slot on the later of its two events, the response taken and the burst on the DFI port, passed the bench but not the layout. Taken from the partitions' DFI outputs at their south edge, the burst reports left 41 router violations after detailed routing and 33 after the ECO, along the south edge of the top's north strip at x 255 to 290 um, where the congestion map showed 36 of 26 tracks in use. Taken from new return pins at the partitions' north edge, the trackers' per-slot decode of four reports moved to the middle of the strip, and global routing began with 191,765 tracks of overflow; that run was stopped.
+
+The slot is now freed 32 cycles after its response is taken, through a shift register in ``response_merge``. A burst is on the top's DFI port ``RL`` and ``RL`` + 1 cycles after its RD, at most 32 cycles since ``RL`` has five bits, and the response is taken at least 5 cycles after the RD (the shortest seen over the workload, latency and ordering runs, and the shortest path through ``response_merge``). The burst has therefore always left when the slot is freed, whatever ``RL`` each subchannel has. With the delay cut to 20 cycles in a copy of the RTL, the ordering run fails again (see below); at 32 it passes.
+
+Urgency by age behind younger urgent entries
+--------------------------------------------
+
+The bar on younger entries was taken from the pick order, in which an entry urgent on arrival goes ahead of every older entry that is not urgent, and an entry that becomes urgent later goes behind all that were urgent before it. An entry that became urgent by age therefore barred none of the younger urgent entries queued before it. The starvation run now ends with the report's input at ``AGE_LIMIT`` 64, once with reads and once with writes. On the old RTL:
+
+::
+
+   subchannel 2: QoS-0 read of row 3001 accepted at cycle 13723, urgent from cycle 13787: 9 younger QoS-15 reads took a column command to its bank before its own, the first at cycle 13823
+
+``age_matrix`` now keeps a second pair matrix of arrival order, and an entry that becomes urgent moves ahead of the urgent entries that arrived after it, so urgent entries keep their order of arrival. The older entry is served 100 cycles after its acceptance in the read version and 134 in the write version, against 559 and 899 before and the bound of 264.
+
+Refresh debt lost at a reset of clk
+-----------------------------------
+
+Each rank's refresh debt was cleared by ``rst_n`` and ``refresh_stagger`` restarted, while the DRAM kept the refreshes that it was owed. The DRAM model of the top's bench now keeps each rank's refresh account through a reset of ``clk`` alone and restarts it only when the PHY initializes the DRAM again, so the reset runs check the limit across their resets. The partition's refresh bench adds the report's input: a due pulse every 1024 cycles, row misses to rank 0, and ``rst_n`` low for 32 cycles two cycles after the sixth pulse. On the old RTL:
+
+::
+
+   DRAM subchannel 0 cycle 3119: rank 1 refresh debt left -8..16 quarters: 20 quarters refreshed in 3055 cycles at T_REFI 4096
+   DRAM subchannel 0 cycle 9845: rank 0 refresh debt left -8..16 quarters: 28 quarters refreshed in 9813 cycles at T_REFI 4096
+   rank 0 refresh debt 19 quarters, 10 due pulses and 21 quarters refreshed
+
+(the first from ``reset_each``, the second from ``reset_min``; ``reset_mesh`` and ``bist_fault`` failed the same way). The debt, the rolling activation counts and the REFsb bank index stand for the DRAM's state, so they are now cleared only while ``dfi_init_complete`` is 0, and the top's due schedule only while all four subchannels' are 0. The PHY must therefore hold ``dfiN_init_complete`` at 0 for a few cycles of the power-up reset, which every bench of the project now does. In the partition bench the rank's debt is 11 quarters at the reset and stays between 0 and 11 after it, and every reset run passes.
+
+A refresh command picked in the cycles before a reset is counted when it is picked. If the reset then cuts it off the DFI port, the count is one refresh ahead of the DRAM. No bench makes that case, and it is listed in the README.
+
+Effect on the sustained workload
+--------------------------------
+
+The workload run gives 55% of column slots with all the mends, against 56% on the RTL of release 1.1 with the same testbench. With the late-entry bar, the two-event slot release or the arrival order taken out one at a time, it stays at 55%, so none of those three alone accounts for the point. The bench's twelve runs grew from 192,152 to 208,893 cycles.
