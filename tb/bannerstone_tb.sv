@@ -2169,8 +2169,9 @@ module bannerstone_tb;
     write_control(32'h0);
     for (int index = 0; index < 4; index++)
       write_parameter(index, SUB_AGE_LIMIT, 64);
-    aged_behind_urgent(2, 0);
-    aged_behind_urgent(2, 1);
+    aged_behind_urgent(2, 0, 0);
+    aged_behind_urgent(2, 1, 1);
+    aged_behind_urgent(0, 0, 1);
     final_check();
   endtask
 
@@ -2184,13 +2185,16 @@ module bannerstone_tb;
 
   // An entry urgent by age behind younger urgent entries
   // A read opens row A of a bank. Once its RD has issued, port 0 sends O, a QoS-0
-  // request to row B of the bank, and right behind it ten QoS-15 requests of the
-  // same kind to ten other rows of the bank. The ten are urgent from the start and
-  // O only once it has waited AGE_LIMIT cycles since its acceptance. From then on
-  // none of the ten may take a column command to the bank before O, and O must
-  // have its own within AGE_LIMIT + 200 cycles of its acceptance.
-  task automatic aged_behind_urgent(int subchannel, bit write);
+  // request to row B of the bank, and right behind it ten QoS-15 requests to ten
+  // other rows of the bank, of O's kind or of the other one. The ten are urgent
+  // from the start and O only once it has waited AGE_LIMIT cycles since its
+  // acceptance. From then on none of the ten may take a column command to the bank
+  // before O, and O must have its own within AGE_LIMIT + 200 cycles of its
+  // acceptance. With both queues empty at the start, a read O takes read entry 0
+  // and ten writes take write entries 0 to 9.
+  task automatic aged_behind_urgent(int subchannel, bit write, bit urgent_write);
     string kind;
+    string urgent_kind;
     int age_limit;
     int row;
     int early;
@@ -2202,8 +2206,9 @@ module bannerstone_tb;
     longint own_cycle;
     longint first_early;
     kind = write ? "write" : "read";
+    urgent_kind = urgent_write ? "write" : "read";
     age_limit = int'(timing[subchannel].age_limit);
-    row = write ? 3020 : 3000;
+    row = write == urgent_write ? (write ? 3020 : 3000) : 3040;
     wait_quiet(100);
     bank_watch_subchannel = subchannel;
     bank_watch_location = line_location(make_line(subchannel, 0, 5, 1, row, 0));
@@ -2222,7 +2227,7 @@ module bannerstone_tb;
     key = next_key[0][19:0];
     send(0, write, make_line(subchannel, 0, 5, 1, row + 1, 1), 0);
     for (int index = 0; index < 10; index++)
-      send(0, write, make_line(subchannel, 0, 5, 1, row + 2 + index, 2 + index), 15);
+      send(0, urgent_write, make_line(subchannel, 0, 5, 1, row + 2 + index, 2 + index), 15);
     wait_drained();
     bank_watch_on = 0;
 
@@ -2248,7 +2253,7 @@ module bannerstone_tb;
       fail({$sformatf("subchannel %0d: QoS-0 %s of row %0d accepted at cycle %0d, urgent from cycle %0d: ", subchannel,
                       kind, row + 1, accepted, urgent_from),
             $sformatf("%0d younger QoS-15 %ss took a column command to its bank before its own, the first at cycle %0d",
-                      early, kind, first_early)});
+                      early, urgent_kind, first_early)});
     if (accepted >= 0 && own_cycle < 0)
       fail($sformatf("subchannel %0d: QoS-0 %s of row %0d accepted at cycle %0d got no column command", subchannel,
                      kind, row + 1, accepted));
@@ -2256,8 +2261,8 @@ module bannerstone_tb;
       fail($sformatf("subchannel %0d: QoS-0 %s of row %0d accepted at cycle %0d served at cycle %0d, past AGE_LIMIT %0d + 200",
                      subchannel, kind, row + 1, accepted, own_cycle, age_limit));
     else if (accepted >= 0)
-      $display("QoS-0 %s behind ten younger urgent ones, AGE_LIMIT %0d: served %0d cycles after acceptance", kind,
-               age_limit, own_cycle - accepted);
+      $display("QoS-0 %s behind ten younger urgent %ss, AGE_LIMIT %0d: served %0d cycles after acceptance", kind,
+               urgent_kind, age_limit, own_cycle - accepted);
   endtask
 
   // Refresh and refresh management, with random traffic on rank 0 and row-hit
