@@ -1399,6 +1399,16 @@ module bannerstone_tb;
              u_dram3.precharge_choices);
     wait_drained();
     slot_reuse_rounds(24);
+
+    // Entry pairs on one bank and row, on subchannel 0 alone
+    order_start(0);
+    write_parameter(0, SUB_T_RCD, 40);
+    for (int first = 0; first < 11; first++)
+      order_shared_entry(0, 0, first, 11);
+    for (int first = 0; first < 5; first++)
+      order_shared_entry(0, 1, first, 5);
+    write_parameter(0, SUB_T_RCD, 17);
+    order_stop(0);
     final_check();
   endtask
 
@@ -1707,6 +1717,22 @@ module bannerstone_tb;
     foreach (slot[index])
       send(write ? index % 2 : 0, write, bank_line(subchannel, banks[slot[index]], order_row, index), 0, '1,
            cycle + 2 + (write ? 2 : 1) * index);
+    order_settle(subchannel);
+  endtask
+
+  // Requests of one kind in the entries up to last, each to a bank of its own but
+  // for the one in entry last, which goes to the row of the one in entry first.
+  // With the queue empty and a long T_RCD, the requests take the entries in order
+  // of arrival and stay queued, so the older one's CAS must leave the row open.
+  task automatic order_shared_entry(int subchannel, bit write, int first, int last);
+    order_row++;
+    for (int index = 0; index <= last; index++) begin
+      int entry_bank;
+      entry_bank = index == last ? first : index;
+      send(write ? index % 2 : 0, write,
+           bank_line(subchannel, 32 * (entry_bank % 2) + 4 * (entry_bank / 2 % 8) + entry_bank / 16, order_row,
+                     index), 0, '1, cycle + 2 + (write ? 2 : 1) * index);
+    end
     order_settle(subchannel);
   endtask
 
