@@ -313,11 +313,37 @@ module bannerstone_tb;
     pclk_cycle <= pclk_cycle + 1;
 
   // Response ready, with random back pressure
-  int rsp_ready_percent [2];
+  // A test can hold rsp_ready at 0 instead (rsp_hold), take a given number of
+  // responses (rsp_take) or take them up to the one of key rsp_last_key
+  // (rsp_until). The random draw is made in every cycle regardless, so that the
+  // numbers that the other tests see do not change.
+  int          rsp_ready_percent [2];
+  bit          rsp_hold [2];
+  int          rsp_take [2];
+  bit          rsp_until [2];
+  logic [19:0] rsp_last_key [2];
 
   always @(posedge clk)
-    for (int port = 0; port < 2; port++)
-      rsp_ready[port] <= random_percent(rsp_ready_percent[port]);
+    for (int port = 0; port < 2; port++) begin
+      bit ready;
+      bit taken;
+      ready = random_percent(rsp_ready_percent[port]);
+      taken = rsp_valid[port] === 1'b1 && rsp_ready[port] === 1'b1;
+      if (rsp_until[port]) begin
+        ready = 1;
+        if (taken && {rsp_source[port], rsp_tag[port]} === rsp_last_key[port]) begin
+          rsp_until[port] = 0;
+          ready = 0;
+        end
+      end else if (rsp_take[port] > 0) begin
+        if (taken)
+          rsp_take[port]--;
+        ready = rsp_take[port] > 0;
+      end else if (rsp_hold[port]) begin
+        ready = 0;
+      end
+      rsp_ready[port] <= ready;
+    end
 
   // Monitor state
   bit     in_reset;
@@ -1399,6 +1425,7 @@ module bannerstone_tb;
              u_dram3.precharge_choices);
     wait_drained();
     slot_reuse_rounds(24);
+    tracker_full_rounds();
 
     // Entry pairs on one bank and row, on subchannel 0 alone
     order_start(0);
@@ -1471,6 +1498,120 @@ module bannerstone_tb;
     return make_line(subchannel, random_range(0, 1), random_range(0, 7), random_range(0, 3), 1500 + round % 4,
                      random_range(0, 63));
   endfunction
+
+  // Slot reuse with the tracker full
+  // The port's tracker is filled with reads on subchannels 1 to 3 whose responses
+  // are held back, so a read that waits at the port takes the first slot that comes
+  // free. One response is taken to let read A in, on subchannel 0 with RL 31, and A
+  // gets the lowest slot. From 6 cycles before A's RD the responses are taken up to
+  // A's, which then follows the few already in the response path. The reads queued
+  // behind A take the freed slots in turn. They go to distinct banks of subchannels
+  // 1 to 3, which have RL 4 and T_RCD 2, so the one that gets A's slot has its
+  // burst as early as the tracker allows. That burst must still come after A's.
+  // Row hits would be no faster, and a chain of them breaks when a gap in the
+  // accepted reads lets a row close.
+  task automatic tracker_full_round(int port);
+    localparam int QUEUED = 24;
+    logic [19:0] first_key;
+    logic [19:0] key;
+    longint count_before;
+    longint start;
+    int activates_before;
+    int first_id;
+    int reuse_id;
+    int slot;
+
+    // Two reads first, so that the tracker's queue of free slots holds the lowest
+    // ones and the reads that fill it take their slots in ascending order
+    send(port, 0, make_line(2, 0, 0, 2, 1650, random_range(0, 63)));
+    send(port, 0, make_line(3, 0, 0, 2, 1650, random_range(0, 63)));
+    wait_drained();
+
+    // Fill the tracker
+    rsp_hold[port] = 1;
+    wait_cycles(2);
+    for (int index = 0; index < 256; index++)
+      send(port, 0, make_line(1 + index % 3, (index / 3) % 2, (index / 6) % 8, 0, 1600, index / 48));
+    start = cycle;
+    while (sb.outstanding_reads[port] < 256 && cycle - start < 2000)
+      @(posedge clk);
+    if (sb.outstanding_reads[port] < 256)
+      fail($sformatf("port %0d: %0d reads outstanding after 2000 cycles instead of 256", port,
+                     sb.outstanding_reads[port]));
+    wait_quiet(40);
+
+    // Read A and the reads queued behind it
+    first_key = next_key[port][19:0];
+    send(port, 0, make_line(0, random_range(0, 1), random_range(0, 7), random_range(0, 3), 1700,
+                            random_range(0, 63)));
+    for (int index = 0; index < QUEUED; index++)
+      send(port, 0, make_line(1 + index % 3, (index / 3) % 2, index / 6, 1, 1700, random_range(0, 63)));
+    count_before = accepted_count[port];
+    activates_before = dram_activates[0];
+    rsp_take[port] = 1;
+    wait_accepted(port, count_before, 200);
+    first_id = sb.outstanding[port].exists(first_key) ? sb.outstanding[port][first_key] : -1;
+
+    // Responses up to A's
+    start = cycle;
+    while (dram_activates[0] == activates_before && cycle - start < 200)
+      @(posedge clk);
+    wait_cycles(int'(timing[0].t_rcd) - 6);
+    rsp_last_key[port] = first_key;
+    rsp_until[port] = 1;
+    start = cycle;
+    while (rsp_until[port] && cycle - start < 400)
+      @(posedge clk);
+    wait_cycles(150);
+
+    // The read that took A's slot
+    if (first_id < 0 || rsp_until[port]) begin
+      fail($sformatf("port %0d: read A of the full-tracker round got no response", port));
+      rsp_until[port] = 0;
+    end else begin
+      slot = sb.records[first_id].slot;
+      reuse_id = -1;
+      for (int index = 1; index <= QUEUED; index++) begin
+        key = first_key + 20'(index);
+        if (sb.outstanding[port].exists(key) && sb.records[sb.outstanding[port][key]].burst_slot == slot)
+          reuse_id = sb.outstanding[port][key];
+      end
+      if (reuse_id < 0)
+        fail($sformatf("port %0d: no read took slot %0d within 150 cycles of A's response", port, slot));
+      else
+        $display({$sformatf("full tracker, port %0d slot %0d: read A has its RD at cycle %0d, ", port, slot,
+                            sb.records[first_id].column_cycle),
+                  $sformatf("its response taken at %0d and its burst at %0d; ", sb.records[first_id].take_cycle,
+                            sb.records[first_id].burst_cycle),
+                  $sformatf("read B is accepted at %0d, has its RD at %0d and its burst at %0d",
+                            sb.records[reuse_id].accept_cycle, sb.records[reuse_id].column_cycle,
+                            sb.records[reuse_id].burst_cycle)});
+    end
+    rsp_hold[port] = 0;
+    wait_drained();
+  endtask
+
+  task automatic tracker_full_rounds();
+    logic refresh_before;
+    refresh_before = refresh_enable;
+    write_control(32'h0);
+    wait_quiet(400);
+    write_parameter(0, SUB_RL, 31);
+    for (int subchannel = 1; subchannel < 4; subchannel++) begin
+      write_parameter(subchannel, SUB_RL, 4);
+      write_parameter(subchannel, SUB_T_RCD, 2);
+    end
+
+    tracker_full_round(0);
+    tracker_full_round(1);
+
+    write_parameter(0, SUB_RL, int'(reset_timing().rl));
+    for (int subchannel = 1; subchannel < 4; subchannel++) begin
+      write_parameter(subchannel, SUB_RL, int'(reset_timing().rl));
+      write_parameter(subchannel, SUB_T_RCD, int'(reset_timing().t_rcd));
+    end
+    write_control({30'h0, refresh_before, 1'b0});
+  endtask
 
   // Pick-order rounds
   // A round fills subchannel 0's queues with requests to distinct banks, so that

@@ -17,7 +17,9 @@ package scoreboard_pkg;
     longint       present_cycle;
     longint       take_cycle;
     longint       column_cycle;
+    longint       burst_cycle;
     int           slot;
+    int           burst_slot;
     int           epoch;
   } request_record_t;
 
@@ -37,6 +39,7 @@ package scoreboard_pkg;
     pairing_t        bursts [2][256][$];
     pairing_t        responses [2][256][$];
     int              bursts_seen [2][256];
+    longint          last_burst_cycle [2][256];
     int              responses_taken [2][256];
     int              outstanding_reads [2];
     int              epoch;
@@ -65,6 +68,7 @@ package scoreboard_pkg;
           bursts[port][slot].delete();
           responses[port][slot].delete();
           bursts_seen[port][slot] = 0;
+          last_burst_cycle[port][slot] = -1;
           responses_taken[port][slot] = 0;
         end
       end
@@ -93,7 +97,9 @@ package scoreboard_pkg;
       record.present_cycle = -1;
       record.take_cycle = -1;
       record.column_cycle = -1;
+      record.burst_cycle = -1;
       record.slot = -1;
+      record.burst_slot = -1;
       record.epoch = epoch;
       records.push_back(record);
       if (outstanding[port].exists(key))
@@ -190,8 +196,15 @@ package scoreboard_pkg;
                        burst.subchannel, burst.command_cycle, line, port, id, records[id].tag,
                        reference.last_problem));
       records[id].column_cycle = burst.command_cycle;
+      records[id].burst_cycle = burst.burst_cycle;
+      records[id].burst_slot = slot;
       reads_checked++;
       bursts_seen[port][slot]++;
+      // Two bursts of one handle in a cycle, on two subchannels, have no order
+      if (burst.burst_cycle == last_burst_cycle[port][slot])
+        fail($sformatf("port %0d slot %0d: two bursts in cycle %0d, on subchannel %0d and another", port, slot,
+                       burst.burst_cycle, burst.subchannel));
+      last_burst_cycle[port][slot] = burst.burst_cycle;
       if (bursts_seen[port][slot] > responses_taken[port][slot] + 1)
         fail($sformatf("port %0d slot %0d carries a second read before the first response was taken (cycle %0d)",
                        port, slot, burst.burst_cycle));
