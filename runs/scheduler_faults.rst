@@ -43,7 +43,18 @@ Tracker slots reused before their bursts
 
 Two ways of releasing a slot on the later of its two events, the response taken and the burst on the DFI port, passed the bench but not the layout. Taken from the partitions' DFI outputs at their south edge, the burst reports left 41 router violations after detailed routing and 33 after the ECO, along the south edge of the top's north strip at x 255 to 290 um, where the congestion map showed 36 of 26 tracks in use. Taken from new return pins at the partitions' north edge, the trackers' per-slot decode of four reports moved to the middle of the strip, and global routing began with 191,765 tracks of overflow; that run was stopped.
 
-The slot is now freed 32 cycles after its response is taken, through a shift register in ``response_merge``. A burst is on the top's DFI port ``RL`` and ``RL`` + 1 cycles after its RD, at most 32 cycles since ``RL`` has five bits, and the response is taken at least 5 cycles after the RD (the shortest seen over the workload, latency and ordering runs, and the shortest path through ``response_merge``). The burst has therefore always left when the slot is freed, whatever ``RL`` each subchannel has. With the delay cut to 20 cycles in a copy of the RTL, the ordering run fails again (see below); at 32 it passes.
+The slot is now freed 32 cycles after its response is taken, through a shift register in ``response_merge``. A burst is on the top's DFI port ``RL`` and ``RL`` + 1 cycles after its RD, at most 32 cycles since ``RL`` has five bits, and the response is taken at least 5 cycles after the RD (the shortest seen over the workload, latency and ordering runs, and the shortest path through ``response_merge``). The burst has therefore always left when the slot is freed, whatever ``RL`` each subchannel has.
+
+The 24 rounds above only reuse a slot early when the free slots happen to fall that way: with the delay cut to 4, 12 or 20 cycles in copies of the RTL they still passed. A second round therefore fills a port's tracker with ``rsp_ready`` at 0, so that a freed slot goes to the next read as early as the tracker allows. Read A on subchannel 0 (``RL`` 31) takes the lowest slot, its response is taken 6 cycles after its RD, and 24 reads on subchannels 1 to 3 (``RL`` 4, ``T_RCD`` 2) wait for the slots as they come free. Counted from A's RD, the slot is released at 6 + D, the next read is accepted with it at 7 + D, has its RD at 18 + D and its burst at 22 + D, against A's burst at 31. The round fails for every delay up to 9 (at 9 the two bursts come in the same cycle, which has no order) and passes from 10 on:
+
+::
+
+   port 0 slot 0: the burst at cycle 50669 (RD at cycle 50659 on subchannel 2 ...) joins the response at cycle 50645 to tag b2d      (delay 8)
+   port 0 slot 0: two bursts in cycle 50671, on subchannel 1 and another                                                            (delay 9)
+   read A has its RD at cycle 50663, its response taken at 50669 and its burst at 50694; read B is accepted at 50702,
+   has its RD at 50713 and its burst at 50717                                                                                       (delay 32)
+
+So the ports show a reuse up to 9 cycles after the response; the 32 cycles hold the slot until the burst has left in every case, which is what the integration notes promise.
 
 Urgency by age behind younger urgent entries
 --------------------------------------------
@@ -71,7 +82,12 @@ Each rank's refresh debt was cleared by ``rst_n`` and ``refresh_stagger`` restar
 
 A refresh command picked in the cycles before a reset is counted when it is picked. If the reset then cuts it off the DFI port, the count is one refresh ahead of the DRAM. No bench makes that case, and it is listed in the README.
 
+Mutants of the new logic
+------------------------
+
+The partition's whole run on the mended RTL (below) left two new survivors besides the long-known number 9. Each mutates one pair of one matrix: number 20 keeps the arrival bit of read entry 0 and write entry 5 from being rewritten when write entry 5 is allocated, and number 103 the same-bank bit of read entries 6 and 11. No round of the bench put those two entries on one bank. The starvation run now also sends a QoS-0 read into read entry 0 behind ten QoS-15 writes to its bank in write entries 0 to 9; with mutant 20 the pick order turns circular and the picker issues a PRE with empty fields (``DRAM subchannel 0 cycle 15269: PREpb to closed rank 0 BG 0 BA 0``), and without it the read is served 171 cycles after its acceptance. The ordering run now pairs read entry 11 with each lower entry on one row, and write entry 5 with write entries 0 to 4; with mutant 103 the older read's RD carries auto-precharge while the other request to its row is queued (``RD for the read of rank 0 BG 3 BA 0 row 231 column 6 ... with auto-precharge, while another request to its row is queued``). Both rounds pass without a mutant. They were written after the whole runs had begun, so those runs' mutants check does not include them.
+
 Effect on the sustained workload
 --------------------------------
 
-The workload run gives 55% of column slots with all the mends, against 56% on the RTL of release 1.1 with the same testbench. With the late-entry bar, the two-event slot release or the arrival order taken out one at a time, it stays at 55%, so none of those three alone accounts for the point. The bench's twelve runs grew from 192,152 to 208,893 cycles.
+The workload run gives 55% of column slots with all the mends, against 56% on the RTL of release 1.1 with the same testbench. With the late-entry bar, the two-event slot release or the arrival order taken out one at a time, it stays at 55%, so none of those three alone accounts for the point. The bench's twelve runs grew from 192,152 to 215,508 cycles with the rounds of this record.
