@@ -363,6 +363,10 @@ module bannerstone_tb;
   longint last_refab_cycle [4][2];
   longint paced_refab_cycle [4][2];
   location_t last_act_location [4];
+  bit        command_log_on;
+  int        command_log_subchannel;
+  command_t  logged_commands [$];
+  longint    logged_cycles [$];
   longint ports_closed_after;
   longint dfi_quiet_after;
   bit     only_refresh;
@@ -479,6 +483,10 @@ module bannerstone_tb;
                      command_name(command.kind), command.rank, command.bank_group, command.bank, command.row,
                      command.column, command.auto_precharge ? " AP" : "");
           last_command_cycle[subchannel] = cycle;
+          if (command_log_on && subchannel == command_log_subchannel) begin
+            logged_commands.push_back(command);
+            logged_cycles.push_back(cycle);
+          end
           if (command.kind == CMD_ACT || command.kind == CMD_PREPB || is_column(command.kind))
             last_access_cycle[subchannel] = cycle;
           if (command.kind == CMD_REFAB) begin
@@ -2628,6 +2636,147 @@ module bannerstone_tb;
     assert_clk_reset(32);
   endtask
 
+  // Logged DFI commands of a kind to one bank after a cycle; a bank group of -1 matches any
+  function automatic longint first_logged(command_kind_t kind, int rank, int bank_group, int bank, longint after);
+    foreach (logged_commands[index])
+      if (logged_cycles[index] > after && logged_commands[index].kind == kind &&
+          logged_commands[index].rank == 1'(rank) && logged_commands[index].bank == 2'(bank) &&
+          (bank_group < 0 || logged_commands[index].bank_group == 3'(bank_group)))
+        return logged_cycles[index];
+    return -1;
+  endfunction
+
+  function automatic longint first_close_logged(int rank, int bank_group, int bank, longint after);
+    foreach (logged_commands[index]) begin
+      command_t command;
+      command = logged_commands[index];
+      if (logged_cycles[index] <= after || command.rank != 1'(rank))
+        continue;
+      if (command.kind == CMD_PREAB)
+        return logged_cycles[index];
+      if (command.bank_group == 3'(bank_group) && command.bank == 2'(bank) &&
+          (command.kind == CMD_PREPB || (is_column(command.kind) && command.auto_precharge)))
+        return logged_cycles[index];
+    end
+    return -1;
+  endfunction
+
+  // A write row hit that arrives while an RFMsb of its bank is pressing, in write entry 5 of
+  // subchannel 0. With RAAIMT 1 the ACT of a read to rank 0 BG 5 BA 2 asks for an RFMsb of BA 2,
+  // which presses a few cycles after the pick. The write to the open row is sent 12 cycles after
+  // the ACT shows on the DFI port, which leaves a margin of about ten cycles over that pipeline,
+  // and it may take its WR only after the RFMsb. Five writes to rank 1 sent ahead hold write
+  // entries 0 to 4, and T_RCD 63 keeps them queued until the row hit has its entry. T_RAS 127
+  // keeps the row open for about 60 cycles after the row hit could take its WR.
+  localparam int LATE_GROUP = 5;
+  localparam int LATE_BANK = 2;
+  localparam int LATE_ROW = 730;
+  localparam int LATE_SEND_AFTER_ACT = 12;
+
+  task automatic late_row_hit_round();
+    logic [31:0] read_line;
+    logic [31:0] write_line;
+    logic [19:0] write_key;
+    logic [31:0] writes_before;
+    logic [31:0] status;
+    longint count_before;
+    longint start;
+    longint sent;
+    longint activated;
+    longint accepted;
+    longint management;
+    longint closed;
+    longint written;
+
+    write_parameter(0, SUB_RAAIMT, 1);
+    write_parameter(0, SUB_RAAMMT, 2);
+    write_parameter(0, SUB_T_RAS, 127);
+    write_parameter(0, SUB_T_RCD, 63);
+    wait_quiet(200);
+    logged_commands.delete();
+    logged_cycles.delete();
+    command_log_subchannel = 0;
+    command_log_on = 1;
+
+    // Write entries 0 to 4
+    apb_read(sub_address(0, SUB_STATUS), status);
+    if (status[13:8] != 0)
+      fail($sformatf("late row hit: %0d write entries of subchannel 0 taken at the start", status[13:8]));
+    writes_before = dram_writes[0];
+    count_before = accepted_count[1];
+    for (int index = 0; index < 5; index++)
+      send(1, 1, make_line(0, 1, index, index % 4, LATE_ROW, index), 0);
+    start = cycle;
+    while (accepted_count[1] < count_before + 5 && cycle - start < 1000)
+      @(posedge clk);
+    if (accepted_count[1] < count_before + 5)
+      fail($sformatf("late row hit: port 1 accepted %0d of 5 writes in 1000 cycles", accepted_count[1] - count_before));
+
+    // Read that opens the row
+    read_line = make_line(0, 0, LATE_GROUP, LATE_BANK, LATE_ROW, 0);
+    write_line = make_line(0, 0, LATE_GROUP, LATE_BANK, LATE_ROW, 1);
+    sent = cycle;
+    send(0, 0, read_line, 0);
+    activated = -1;
+    while (activated < 0 && cycle - sent < 1000) begin
+      @(posedge clk);
+      activated = first_logged(CMD_ACT, 0, LATE_GROUP, LATE_BANK, sent);
+    end
+    if (activated < 0)
+      fail("late row hit: no ACT for the read within 1000 cycles");
+
+    // Row hit once the RFMsb presses
+    wait (cycle >= activated + LATE_SEND_AFTER_ACT);
+    write_key = next_key[0][19:0];
+    count_before = accepted_count[0];
+    send(0, 1, write_line, 0);
+    wait_accepted(0, count_before);
+    accepted = last_accept_cycle[0];
+
+    // The writes ahead are still queued when the row hit is handed over
+    start = cycle;
+    while (!(rsp_valid[0] === 1'b1 && rsp_write[0] && {rsp_source[0], rsp_tag[0]} == write_key) && cycle - start < 1000)
+      @(posedge clk);
+    if (cycle - start >= 1000)
+      fail($sformatf("late row hit: write accepted at cycle %0d not acknowledged in 1000 cycles", accepted));
+    wait_cycles(4);
+    if (dram_writes[0] != writes_before)
+      fail($sformatf("late row hit: a write sent ahead issued by cycle %0d, too early for the row hit to take write entry 5",
+                     cycle));
+
+    // WR of the row hit
+    written = -1;
+    start = cycle;
+    while (written < 0 && cycle - start < 2000) begin
+      @(posedge clk);
+      written = first_logged(CMD_WR, 0, LATE_GROUP, LATE_BANK, activated);
+    end
+    wait_drained();
+    command_log_on = 0;
+    management = first_logged(CMD_RFMSB, 0, -1, LATE_BANK, activated);
+    closed = first_close_logged(0, LATE_GROUP, LATE_BANK, activated);
+    if (accepted < activated + LATE_SEND_AFTER_ACT)
+      fail($sformatf("late row hit: write accepted at cycle %0d, less than %0d cycles after the ACT at cycle %0d",
+                     accepted, LATE_SEND_AFTER_ACT, activated));
+    if (closed >= 0 && closed <= accepted)
+      fail($sformatf("late row hit: the row opened at cycle %0d closed at cycle %0d, before the write came at cycle %0d",
+                     activated, closed, accepted));
+    if (written < 0)
+      fail("late row hit: no WR for the write within 2000 cycles");
+    else if (management < 0 || management > written)
+      fail($sformatf("subchannel 0: WR at cycle %0d to the open row of rank 0 BG %0d BA %0d, accepted at cycle %0d, before the RFMsb of BA %0d (%0s) that the ACT at cycle %0d made pressing",
+                     written, LATE_GROUP, LATE_BANK, accepted, LATE_BANK,
+                     management < 0 ? "none" : $sformatf("cycle %0d", management), activated));
+    else
+      $display("late row hit: ACT at cycle %0d, write accepted at cycle %0d, RFMsb of BA %0d at cycle %0d, WR at cycle %0d",
+               activated, accepted, LATE_BANK, management, written);
+
+    write_parameter(0, SUB_T_RCD, 17);
+    write_parameter(0, SUB_T_RAS, 34);
+    write_parameter(0, SUB_RAAMMT, 96);
+    write_parameter(0, SUB_RAAIMT, 32);
+  endtask
+
   task automatic test_refresh();
     logic [31:0] all_bank_before [4];
     watchdog_cycles = 60000;
@@ -2685,6 +2834,7 @@ module bannerstone_tb;
 
     activation_sweep();
     open_row_management_sweep();
+    late_row_hit_round();
     final_check();
   endtask
 
