@@ -2777,6 +2777,49 @@ module bannerstone_tb;
     write_parameter(0, SUB_RAAIMT, 32);
   endtask
 
+  // Refresh pace at T_REFI 200, whose eighth is odd, unlike that of the intervals above. The PHY
+  // initialises the DRAM during this reset and holds init_complete low until the registers are
+  // written, so the refresh account and the due schedule start at T_REFI 200 and T_RFC 60. Once
+  // its refreshes are pulled in, an idle rank gets one REFab for each due event, so 16 intervals
+  // must bring each rank 16 REFabs, give or take the one that may be under way at either end.
+  localparam int PACE_INTERVAL = 200;
+  localparam int PACE_T_RFC = 60;
+  localparam int PACE_INTERVALS = 16;
+
+  task automatic refresh_pace_round();
+    logic [31:0] all_bank_before [4][2];
+    longint count;
+    string listing;
+    wait_drained();
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      hold_init_after_reset(subchannel, 800);
+    assert_clk_reset(32);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      write_parameter(subchannel, SUB_T_RFC, PACE_T_RFC);
+    write_refresh_interval(PACE_INTERVAL);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      if (dfi_init_complete[subchannel] !== 1'b0)
+        fail($sformatf("refresh pace: init_complete of subchannel %0d rose before T_RFC and T_REFI were written",
+                       subchannel));
+    wait_ready();
+
+    wait_cycles(2 * PACE_INTERVAL);
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      for (int rank = 0; rank < 2; rank++)
+        all_bank_before[subchannel][rank] = dram_all_bank_refreshes[subchannel][rank];
+    wait_cycles(PACE_INTERVALS * PACE_INTERVAL);
+    listing = "";
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      for (int rank = 0; rank < 2; rank++) begin
+        count = longint'(dram_all_bank_refreshes[subchannel][rank] - all_bank_before[subchannel][rank]);
+        listing = {listing, $sformatf(" %0d", count)};
+        if (count < PACE_INTERVALS - 1 || count > PACE_INTERVALS + 1)
+          fail($sformatf("subchannel %0d rank %0d: %0d REFab in %0d idle intervals at T_REFI %0d",
+                         subchannel, rank, count, PACE_INTERVALS, PACE_INTERVAL));
+      end
+    $display("refresh pace: REFab per rank in %0d intervals at T_REFI %0d:%s", PACE_INTERVALS, PACE_INTERVAL, listing);
+  endtask
+
   task automatic test_refresh();
     logic [31:0] all_bank_before [4];
     watchdog_cycles = 60000;
@@ -2835,6 +2878,7 @@ module bannerstone_tb;
     activation_sweep();
     open_row_management_sweep();
     late_row_hit_round();
+    refresh_pace_round();
     final_check();
   endtask
 
