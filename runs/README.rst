@@ -95,6 +95,16 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-release-4``           partition       sign-off, release  +15.6     0          +12.9                                      SIGNOFF PASS, 29 checks, record 22 of 22; alone at 14 cores
 ``p-signoff-whole-8``             partition       sign-off, whole    +15.6     0          +12.9                                      SIGNOFF PASS, 29 checks; commit 3c66de3's testbench, mutants 29 of 30, 20 of 20
 ``t-signoff-whole-6``             top             sign-off, whole    +11.3     0          +6.9                                       SIGNOFF OPEN, goals on column slots alone; commit 3c66de3's testbench
+``t-route-burst-south``           top             ECO, GDS           +9.7      0          +2.0     0          33    65,237          slot release from the partitions' south-edge bursts;
+                                                                                                                                    33 router violations in the north strip
+``t-route-burst-north``           top             detailed route                                   191,765                          bursts at the partitions' north edge: tracker decode
+                                                                                                                                    in mid-strip, stopped
+``p-route-faults``                partition       ECO, GDS           +23.4     0          +13.6    0          0     88,238          scheduler mends (``7f7b8ce``)
+``t-route-faults``                top             ECO, GDS           +8.7      0          +6.7     0          0     59,643          scheduler mends, slot release 32 cycles after
+                                                                                                                                    the response
+``p-signoff-whole-9``             partition       sign-off, whole    +28.7     0          +13.3                     76,984 synth    SIGNOFF PASS, 28 checks; ``7f7b8ce``, 1,299 s
+``t-signoff-whole-7``             top             sign-off, whole    +7.8      0          +6.7                      39,016 synth    SIGNOFF OPEN, goals on column slots alone;
+                                                                                                                                    ``7f7b8ce``, 1,725 s
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

@@ -82,12 +82,47 @@ Each rank's refresh debt was cleared by ``rst_n`` and ``refresh_stagger`` restar
 
 A refresh command picked in the cycles before a reset is counted when it is picked. If the reset then cuts it off the DFI port, the count is one refresh ahead of the DRAM. No bench makes that case, and it is listed in the README.
 
+Layout and sign-off
+-------------------
+
+Both levels were laid out again from the mended RTL; no ECO or metal change of the old layout carries over, and none is kept. A clean checkout of commit ``7f7b8ce`` rebuilt both levels with ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` in 92 minutes, alone on the machine, and its final DEFs and netlists are the same as those of the stage-by-stage build in the work tree.
+
+================================ ================== ================== ==================
+figure                           release 1.1        ``7f7b8ce``        run
+================================ ================== ================== ==================
+partition synthesized cells      72,958             76,984             ``p-signoff-whole-9``
+partition routed cells           84,207             88,238             ``p-route-faults``
+partition utilization            70.6%              73.4%              ``check-utilization``
+partition setup / hold (ps)      +15.6 / +12.9      +28.7 / +13.3      ``p-signoff-whole-9``
+partition power (mW)             42.58              43.62              ``p-signoff-whole-9``
+top routed cells                 59,543             59,643             ``t-route-faults``
+top utilization (flat)           63.2%              65.5%              ``check-utilization``
+top setup / hold (ps)            +11.3 / +6.9       +7.8 / +6.7        ``t-signoff-whole-7``
+top port skew at SS (ps)         22.2               28.3               ``t-signoff-whole-7``
+top IR drop VDD / VSS            1.476% / 1.559%    1.511% / 1.663%    ``t-signoff-whole-7``
+block power (mW)                 199.2              203.6              ``t-signoff-whole-7``
+idle power, partition / top      5.71% / 12.37%     5.35% / 12.37%     ``idle-power-*``
+================================ ================== ================== ==================
+
+The partition gave SIGNOFF PASS with 28 checks (``p-signoff-whole-9``, 1,299 s), and the top SIGNOFF OPEN with 28 checks passed and goals open on the column-slot row alone (``t-signoff-whole-7``, 1,725 s). Every project check of the same ``make signoff`` passed. Power, IR drop and timing rest on the macros' abstract views and are estimates.
+
+::
+
+   SIGNOFF PASS subchannel_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bannerstone_sch (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   setup/func/SS 0.007805 ns (at least 0), mesh0_rsp_ready to u_response_merge0.rsp_write$_DFFE_PP_/D
+   port_skew/func/SS/clk 0.028349 ns (at most 0.0476), u_dfi_port3.dfi_wrdata[86]$_DFF_P_/CLK at 0.3774, mean 0.4058
+
+The lines of the debt's saturation in ``refresh_control`` are no longer reached by any run, since the debt now stays inside its limits; the coverage check passes without them (99.6% of the partition's lines).
+
 Mutants of the new logic
 ------------------------
 
-The partition's whole run on the mended RTL (below) left two new survivors besides the long-known number 9. Each mutates one pair of one matrix: number 20 keeps the arrival bit of read entry 0 and write entry 5 from being rewritten when write entry 5 is allocated, and number 103 the same-bank bit of read entries 6 and 11. No round of the bench put those two entries on one bank. The starvation run now also sends a QoS-0 read into read entry 0 behind ten QoS-15 writes to its bank in write entries 0 to 9; with mutant 20 the pick order turns circular and the picker issues a PRE with empty fields (``DRAM subchannel 0 cycle 15269: PREpb to closed rank 0 BG 0 BA 0``), and without it the read is served 171 cycles after its acceptance. The ordering run now pairs read entry 11 with each lower entry on one row, and write entry 5 with write entries 0 to 4; with mutant 103 the older read's RD carries auto-precharge while the other request to its row is queued (``RD for the read of rank 0 BG 3 BA 0 row 231 column 6 ... with auto-precharge, while another request to its row is queued``). Both rounds pass without a mutant. They were written after the whole runs had begun, so those runs' mutants check does not include them.
+The partition's whole run on the mended RTL (below) left two new survivors besides the long-known number 9. Each mutates one pair of one matrix: number 20 keeps the arrival bit of read entry 0 and write entry 5 from being rewritten when write entry 5 is allocated, and number 103 the same-bank bit of read entries 6 and 11. No round of the bench put those two entries on one bank. The starvation run now also sends a QoS-0 read into read entry 0 behind ten QoS-15 writes to its bank in write entries 0 to 9; with mutant 20 the pick order turns circular and the picker issues a PRE with empty fields (``DRAM subchannel 0 cycle 15269: PREpb to closed rank 0 BG 0 BA 0``), and without it the read is served 171 cycles after its acceptance. The ordering run now pairs read entry 11 with each lower entry on one row, and write entry 5 with write entries 0 to 4; with mutant 103 the older read's RD carries auto-precharge while the other request to its row is queued (``RD for the read of rank 0 BG 3 BA 0 row 231 column 6 ... with auto-precharge, while another request to its row is queued``). Both rounds pass without a mutant.
+
+The top's whole run left two new survivors besides number 13, a write-buffer search that acts only with every line taken. Number 4 inverts bit 3 of the due schedule's pair counter in ``refresh_stagger``. It then fires only on odd counts and starts each interval at 8, so no due event comes at all when ``T_REFI/8`` is odd, and every interval that the bench used (4096, 2048, 1024, 512) has an even eighth. The refresh run now re-initializes the DRAM, sets ``T_REFI`` 200 and counts the REFabs of each idle rank over 16 intervals; with the mutant the DRAM model stops it first (``DRAM subchannel 1 cycle 38375: rank 0 refresh debt left -8..16 quarters: 8 quarters refreshed in 1472 cycles at T_REFI 200``), and without it every rank gets 16. Number 92 holds the late mark of write entry 5 of subchannel 0 at 0. The refresh run now fills write entries 0 to 4 with writes to rank 1 that ``T_RCD`` 63 keeps queued, opens a row of rank 0 with ``RAAIMT`` 1, so that an RFMsb of its bank index presses at once, and sends a write to that row 12 cycles after the ACT; its WR must wait for the RFMsb. With the mutant it does not (``subchannel 0: WR at cycle 35368 to the open row of rank 0 BG 5 BA 2, accepted at cycle 35310, before the RFMsb of BA 2 (cycle 35441) that the ACT at cycle 35297 made pressing``). The four rounds were written after the whole runs had begun, so those runs' mutants checks do not include them.
 
 Effect on the sustained workload
 --------------------------------
 
-The workload run gives 55% of column slots with all the mends, against 56% on the RTL of release 1.1 with the same testbench. With the late-entry bar, the two-event slot release or the arrival order taken out one at a time, it stays at 55%, so none of those three alone accounts for the point. The bench's twelve runs grew from 192,152 to 215,508 cycles with the rounds of this record.
+The workload run gives 55% of column slots with all the mends, against 56% on the RTL of release 1.1 with the same testbench. With the late-entry bar, the two-event slot release or the arrival order taken out one at a time, it stays at 55%, so none of those three alone accounts for the point. The bench's twelve runs grew from 192,152 to 221,187 cycles with the rounds of this record.
