@@ -105,6 +105,11 @@ run                               level           stage reached      WNS (ps)  T
 ``p-signoff-whole-9``             partition       sign-off, whole    +28.7     0          +13.3                     76,984 synth    SIGNOFF PASS, 28 checks; ``7f7b8ce``, 1,299 s
 ``t-signoff-whole-7``             top             sign-off, whole    +7.8      0          +6.7                      39,016 synth    SIGNOFF OPEN, goals on column slots alone;
                                                                                                                                     ``7f7b8ce``, 1,725 s
+``p-signoff-release-5``           partition       sign-off, release  +28.7     0          +13.3                                     SIGNOFF PASS, 29 checks, record 22 of 22; ``fa16fce``
+``t-signoff-release-5``           top             sign-off, release  +7.8      0          +6.7                                      SIGNOFF FAIL on the column-slot row alone, 29 passed,
+                                                                                                                                    record 23 of 23; ``bfe3a11``, mutants 29 of 30, 20 of 20
+``p-signoff-release-6``           partition       sign-off, release  +28.7     0          +13.3                                     SIGNOFF PASS, 29 checks, record 22 of 22; ``bfe3a11``,
+                                                                                                                                    mutants 29 of 30, 20 of 20
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

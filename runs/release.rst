@@ -85,6 +85,37 @@ run                          time         verdict
 
 The layout figures are those of release 1.1. The gate-level check ran the new starvation sweep on both netlists of each level and passed, and the record check found every recorded figure of the release's whole runs within its bounds. The partition's run took 2,228 s against 3,412 s for ``p-signoff-whole-7``, and the top's 3,058 s against 3,745 s for ``t-signoff-whole-4`` (both alone on the machine), since the testbench compiles faster.
 
+Scheduler mends
+~~~~~~~~~~~~~~~
+
+Commit ``7f7b8ce`` changes the design: the four scheduler mends and refresh management's due indexes in turn (run record Scheduler faults after release 1.1). A clone of it, with ``build/`` linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` alone on the machine from 08:47 to 10:19: both levels rebuilt from RTL to GDS and hand-off views, a whole run of each level that recorded its figures, the IR maps and the project's checks, every one passing (``make`` exit status 0). Test rounds that catch the new survivors of those runs' mutants checks were added after them, so the release runs that followed on the same build ran on later commits: the partition's on ``fa16fce`` (with the rounds for the partition's survivors 20 and 103), and the top's on ``bfe3a11`` (also with the rounds for the top's survivors 4 and 92), and then the partition's again on ``bfe3a11``, so that both levels have a release run on one commit. Those commits change the testbench and documents, not the design.
+
+============================ ========================================== ============ =========================================================================================
+run                          command                                    time         verdict
+============================ ========================================== ============ =========================================================================================
+``p-signoff-whole-9``        ``make signoff``, ``-j 14 --record``       1,299 s      SIGNOFF PASS, 28 checks; mutants 28 of 30 and 19 of 20, survivors 9, 20 and 103
+``t-signoff-whole-7``        the same ``make signoff``                  1,725 s      SIGNOFF OPEN, 28 checks passed, goals open on column slots; mutants 28 of 30 and 19 of 20,
+                                                                                     survivors 4, 13 and 92
+``p-signoff-release-5``      ``signoff run ... --release -j 14``        1,488 s      SIGNOFF PASS, 29 checks, record 22 of 22; mutants 29 of 30 and 20 of 20, survivor 9
+``t-signoff-release-5``      ``signoff run ... --release -j 14``        1,674 s      SIGNOFF FAIL, 29 checks passed, goals fails on column slots alone, record 23 of 23; mutants
+                                                                                     29 of 30 and 20 of 20, survivor 13
+``p-signoff-release-6``      ``signoff run ... --release -j 14``        1,470 s      SIGNOFF PASS, 29 checks, record 22 of 22; mutants 29 of 30 and 20 of 20, survivor 9
+============================ ========================================== ============ =========================================================================================
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1191 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  mutants      2 of 2 items passed
+           note: survivor 13 (all): rtl/partition/write_buffer.sv:205: bit 5 of the value after 'first_candidate = 6'(line);' stuck at 1 ...
+   FAIL  goals        1 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL bannerstone_sch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+A release run counts the listed column-slot row as a failure, so the top's verdict is SIGNOFF FAIL where its whole run gave SIGNOFF OPEN; every other check passed, with the same slack, clocks and IR drop as its whole run. The new rounds caught the survivors that they were written for: 20 and 103 at the partition, 4 and 92 at the top. The partition's second release run, on the top's commit, gave the same verdict and figures as its first.
+
 Release 1.0
 -----------
 

@@ -120,7 +120,7 @@ Mutants of the new logic
 
 The partition's whole run on the mended RTL (below) left two new survivors besides the long-known number 9. Each mutates one pair of one matrix: number 20 keeps the arrival bit of read entry 0 and write entry 5 from being rewritten when write entry 5 is allocated, and number 103 the same-bank bit of read entries 6 and 11. No round of the bench put those two entries on one bank. The starvation run now also sends a QoS-0 read into read entry 0 behind ten QoS-15 writes to its bank in write entries 0 to 9; with mutant 20 the pick order turns circular and the picker issues a PRE with empty fields (``DRAM subchannel 0 cycle 15269: PREpb to closed rank 0 BG 0 BA 0``), and without it the read is served 171 cycles after its acceptance. The ordering run now pairs read entry 11 with each lower entry on one row, and write entry 5 with write entries 0 to 4; with mutant 103 the older read's RD carries auto-precharge while the other request to its row is queued (``RD for the read of rank 0 BG 3 BA 0 row 231 column 6 ... with auto-precharge, while another request to its row is queued``). Both rounds pass without a mutant.
 
-The top's whole run left two new survivors besides number 13, a write-buffer search that acts only with every line taken. Number 4 inverts bit 3 of the due schedule's pair counter in ``refresh_stagger``. It then fires only on odd counts and starts each interval at 8, so no due event comes at all when ``T_REFI/8`` is odd, and every interval that the bench used (4096, 2048, 1024, 512) has an even eighth. The refresh run now re-initializes the DRAM, sets ``T_REFI`` 200 and counts the REFabs of each idle rank over 16 intervals; with the mutant the DRAM model stops it first (``DRAM subchannel 1 cycle 38375: rank 0 refresh debt left -8..16 quarters: 8 quarters refreshed in 1472 cycles at T_REFI 200``), and without it every rank gets 16. Number 92 holds the late mark of write entry 5 of subchannel 0 at 0. The refresh run now fills write entries 0 to 4 with writes to rank 1 that ``T_RCD`` 63 keeps queued, opens a row of rank 0 with ``RAAIMT`` 1, so that an RFMsb of its bank index presses at once, and sends a write to that row 12 cycles after the ACT; its WR must wait for the RFMsb. With the mutant it does not (``subchannel 0: WR at cycle 35368 to the open row of rank 0 BG 5 BA 2, accepted at cycle 35310, before the RFMsb of BA 2 (cycle 35441) that the ACT at cycle 35297 made pressing``). The four rounds were written after the whole runs had begun, so those runs' mutants checks do not include them.
+The top's whole run left two new survivors besides number 13, a write-buffer search that acts only with every line taken. Number 4 inverts bit 3 of the due schedule's pair counter in ``refresh_stagger``. It then fires only on odd counts and starts each interval at 8, so no due event comes at all when ``T_REFI/8`` is odd, and every interval that the bench used (4096, 2048, 1024, 512) has an even eighth. The refresh run now re-initializes the DRAM, sets ``T_REFI`` 200 and counts the REFabs of each idle rank over 16 intervals; with the mutant the DRAM model stops it first (``DRAM subchannel 1 cycle 38375: rank 0 refresh debt left -8..16 quarters: 8 quarters refreshed in 1472 cycles at T_REFI 200``), and without it every rank gets 16. Number 92 holds the late mark of write entry 5 of subchannel 0 at 0. The refresh run now fills write entries 0 to 4 with writes to rank 1 that ``T_RCD`` 63 keeps queued, opens a row of rank 0 with ``RAAIMT`` 1, so that an RFMsb of its bank index presses at once, and sends a write to that row 12 cycles after the ACT; its WR must wait for the RFMsb. With the mutant it does not (``subchannel 0: WR at cycle 35368 to the open row of rank 0 BG 5 BA 2, accepted at cycle 35310, before the RFMsb of BA 2 (cycle 35441) that the ACT at cycle 35297 made pressing``). The four rounds were written after the whole runs had begun, so those runs' mutants checks do not include them. The release runs on commit ``bfe3a11`` include them, and caught all four: 29 of 30 and 20 of 20 at each level, with the write buffer's survivors 9 and 13 left (run record Releases).
 
 Effect on the sustained workload
 --------------------------------
