@@ -112,3 +112,5 @@ whole CI                            1,411        16 of 16 passed, no listed miss
 =================================== ============ =================================================
 
 The top's function lane sets the time: in it the bench check ended at 595 s, coverage at 669 s and the mutants check at 1,389 s. The partition's lane ended its mutants check at 974 s.
+
+On ``313b18a`` (the scheduler mends and their tests, 221,187 cycles over the twelve runs, a new partition unit bench) ``.ci/run`` was run the same way, after the sign-off runs had ended, and passed 16 of 16 steps in 1,168 s (19 minutes 28 seconds); memory was not sampled this time. The partition's function lane took 789 s, the top's 1,163 s, the unit tests 102 s, the partition's flow 102 s and the top's 321 s.
