@@ -1,7 +1,7 @@
 // Outstanding reads of one mesh port.
-// Each read holds one of 256 slots from its acceptance until its response is
-// taken, and the slot's word in the tracker macro keeps its source, tag, line and
-// QoS. The macro does one access a cycle, either the write of a new slot or the
+// Each read holds one of 256 slots from its acceptance until the response merge
+// releases it, 32 cycles after its response is taken, and the slot's word in the
+// tracker macro keeps its source, tag, line and QoS. The macro does one access a cycle, either the write of a new slot or the
 // lookup of a read that was issued. A slot is written in the cycle after its
 // grant, ahead of any lookup, and a lookup that had to wait keeps the router
 // from granting a read in the next cycle.
