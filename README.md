@@ -4,7 +4,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: the partition is signed off, the top is not, on one listed item. The design is that of commit 7f7b8ce, which mends four scheduler faults found after release 1.1 (run record Scheduler faults after release 1.1); release 1.1 (commit 41b9708) is the last release.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 7f7b8ce rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-9`). The top (`t-signoff-whole-7`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. Every project check in the same `make signoff` passed: floorplan and utilization at both levels (73.4% and 65.5%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.35%, top 12.37%). Release runs followed on the same build with the testbench of commit bfe3a11, which adds the rounds that catch the whole runs' new mutant survivors: the partition's gave SIGNOFF PASS with 29 checks and its record within bounds (`p-signoff-release-6`), and in the top's (`t-signoff-release-5`) 29 checks passed and goals failed on the listed column-slot row alone, which a release run counts as a failure. Every figure below comes from those runs and checks, on the design of commit 7f7b8ce; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
+**Status: the partition is signed off, the top is not, on one listed item. The design is that of commit 7f7b8ce, which mends four scheduler faults found after release 1.1 (run record Scheduler faults after release 1.1); release 1.1 (commit 41b9708) is the last release.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 7f7b8ce rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-9`). The top (`t-signoff-whole-7`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. Every project check in the same `make signoff` passed: floorplan and utilization at both levels (73.4% and 65.5%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.35%, top 12.37%). Release runs followed on the same build with the testbench of commit bfe3a11, which adds the rounds that catch the whole runs' new mutant survivors: the partition's gave SIGNOFF PASS with 29 checks and its record within bounds (`p-signoff-release-6`), and in the top's (`t-signoff-release-5`) 29 checks passed and goals failed on the listed column-slot row alone, which a release run counts as a failure. Every figure below comes from those runs and checks, on the design of commit 7f7b8ce; the later commits change the testbench, documents and one RTL comment (the top synthesizes to the same netlist); every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
 
 ## Targets and results
 
