@@ -1,4 +1,4 @@
-// Refresh and refresh management of subchannel_scheduler under row hits, small thresholds and a reset of clk
+// Refresh, refresh management and urgency of subchannel_scheduler under row hits, resets of clk and PHY pauses
 module partition_refresh_tb;
   parameter int QUEUE_DEPTH = subchannel_pkg::QUEUE_DEPTH;
 
@@ -6,7 +6,6 @@ module partition_refresh_tb;
   localparam int T_RP = 17;
   localparam int T_RTP = 8;
   localparam int T_WRPRE = 51;
-  localparam int T_RFC = 310;
   localparam int AGE_LIMIT = 1024;
   localparam int SERVICE_BOUND = AGE_LIMIT + 200;
   localparam int REFRESH_INTERVAL = 1024;
@@ -15,6 +14,7 @@ module partition_refresh_tb;
 
   // Word offsets of the registers written here
   localparam logic [5:0] ADDR_T_RAS = 6'h02;
+  localparam logic [5:0] ADDR_T_RFC = 6'h0E;
   localparam logic [5:0] ADDR_T_RFCSB = 6'h0F;
   localparam logic [5:0] ADDR_RAAIMT = 6'h12;
   localparam logic [5:0] ADDR_RAAMMT = 6'h13;
@@ -167,6 +167,15 @@ module partition_refresh_tb;
   int  watch_slot;
   int  watch_waited;
 
+  // Column commands to the bank of an urgent request from requests that arrived after
+  // it, counted from URGENT_SLACK cycles after its arrival until it is served. The
+  // slack covers commands that were already picked when it arrived.
+  localparam int URGENT_SLACK = 4;
+  int  urgent_bank;
+  int  urgent_arrival;
+  int  younger_columns;
+  int  first_younger;
+
   function automatic void clear_requests();
     for (int slot = 0; slot < 256; slot++) begin
       read_outstanding[slot] = 1'b0;
@@ -181,6 +190,16 @@ module partition_refresh_tb;
     watch_slot = -1;
     watch_waited = -1;
     bound_all = 1'b0;
+    urgent_bank = -1;
+  endfunction
+
+  function automatic void note_column(int b, int arrival);
+    if (urgent_bank == b && watch_waited < 0 && cycle > urgent_arrival + URGENT_SLACK && arrival > urgent_arrival) begin
+      younger_columns++;
+      if (first_younger < 0) begin
+        first_younger = cycle;
+      end
+    end
   endfunction
 
   function automatic void served(int arrival, bit watched);
@@ -190,7 +209,8 @@ module partition_refresh_tb;
     if (waited > longest_wait) begin
       longest_wait = waited;
     end
-    if (watched) begin
+    // The watched read's slot is taken again once it has been served
+    if (watched && watch_waited < 0) begin
       watch_waited = waited;
     end
   endfunction
@@ -204,9 +224,10 @@ module partition_refresh_tb;
     return count;
   endfunction
 
-  // DRAM view: banks, activation counts and the refresh account. The DRAM is not
-  // reset with rst_n, so none of this is; its refresh account restarts only when the
-  // PHY initialises it.
+  // DRAM view: banks, activation counts, the refresh account and the REFsb bank index.
+  // The DRAM is not reset with rst_n, and a pause of dfi_init_complete leaves it as it
+  // is. All of this restarts only when the PHY initialises the DRAM, which it does in a
+  // cycle where both rst_n and dfi_init_complete are 0.
   bit  bank_is_open [64];
   int  bank_row [64];
   int  bank_closed_at [64];
@@ -218,17 +239,25 @@ module partition_refresh_tb;
   int  raaimt;
   int  raammt;
   int  t_ras;
+  int  t_rfc;
   int  t_rfcsb;
+  int  next_refresh_bank [2];
   int  dues_sent [2];
   int  quarters_refreshed [2];
   int  highest_debt [2];
   int  lowest_debt [2];
   int  refresh_commands [string];
 
+  // Pulses count against the debt limit eight cycles after they are sent, for the
+  // scheduler's input and output registers.
+  localparam int DUE_SLACK = 8;
+  int due_history [2][$];
+
   function automatic void reset_parameters();
     raaimt = 32;
     raammt = 96;
     t_ras = 34;
+    t_rfc = 310;
     t_rfcsb = 137;
   endfunction
 
@@ -238,7 +267,18 @@ module partition_refresh_tb;
       quarters_refreshed[r] = 0;
       highest_debt[r] = 0;
       lowest_debt[r] = 0;
+      next_refresh_bank[r] = 0;
+      due_history[r].delete();
     end
+  endfunction
+
+  // Every bank closed and the refresh state afresh
+  function automatic void initialise_dram();
+    for (int b = 0; b < 64; b++) begin
+      bank_is_open[b] = 1'b0;
+      activations[b] = 0;
+    end
+    restart_refresh_account();
   endfunction
 
   initial begin
@@ -271,10 +311,8 @@ module partition_refresh_tb;
                                                        name, b / 32, (b / 4) % 8, b % 4));
   endfunction
 
-  // Pulses count against the debt limit eight cycles after they are sent, for the
-  // scheduler's input and output registers.
-  localparam int DUE_SLACK = 8;
-  int due_history [2][$];
+  // dfi_init_complete of this cycle (bit 0) and the three before
+  logic [3:0] init_seen = '0;
 
   always @(posedge clk) begin : dram
     logic [13:0] phase0;
@@ -285,6 +323,11 @@ module partition_refresh_tb;
     int          bank;
     int          b;
     int          debt;
+
+    if (!rst_n && !dfi_init_complete) begin
+      initialise_dram();
+    end
+    init_seen = {init_seen[2:0], dfi_init_complete};
 
     for (int r = 0; r < 2; r++) begin
       if (ref_due[r]) begin
@@ -301,7 +344,8 @@ module partition_refresh_tb;
     if (dfi_cs_n[1:0] != 2'b11 && rst_n) begin
       rank = dfi_cs_n[0] ? 1 : 0;
       b = bank_index(1'(rank), 3'(group), 2'(bank));
-      check(cycle - rank_refreshed_at[rank] >= T_RFC, "nothing to a rank within T_RFC of its REFab");
+      check(cycle - rank_refreshed_at[rank] >= t_rfc, "nothing to a rank within T_RFC of its REFab");
+      check(init_seen[3], "a command only with dfi_init_complete 1 three cycles before");
       case (opcode)
         5'b00000: begin
           check(!bank_is_open[b], "ACT to a closed bank");
@@ -324,6 +368,7 @@ module partition_refresh_tb;
           if (write) begin
             check(ret_wr_free, "ret_wr_free with each WR");
             if (write_arrival.exists(key)) begin
+              note_column(b, write_arrival[key]);
               served(write_arrival[key], 1'b0);
               write_arrival.delete(key);
             end
@@ -331,6 +376,7 @@ module partition_refresh_tb;
             check(ret_rd_issue && read_outstanding[ret_rd_slot], "ret_rd_issue for an outstanding read with each RD");
             if (ret_rd_issue && read_outstanding[ret_rd_slot]) begin
               check(read_key[ret_rd_slot] == key, "RD goes to the read's line");
+              note_column(b, read_arrival[ret_rd_slot]);
               served(read_arrival[ret_rd_slot], int'(ret_rd_slot) == watch_slot);
               read_outstanding[ret_rd_slot] = 1'b0;
             end
@@ -378,6 +424,11 @@ module partition_refresh_tb;
           end
           if (name == "RFMsb") begin
             check(reached, "RFMsb only for a bank index with a count at RAAIMT");
+          end
+          if (name == "REFsb") begin
+            check(bank == next_refresh_bank[rank], $sformatf("REFsb to rank %0d BA %0d, where the DRAM expects BA %0d",
+                                                             rank, bank, next_refresh_bank[rank]));
+            next_refresh_bank[rank] = (bank + 1) % 4;
           end
           if (all_bank) begin
             rank_refreshed_at[rank] = cycle;
@@ -555,9 +606,13 @@ module partition_refresh_tb;
     raammt = maximum;
   endtask
 
-  // rst_n low for a number of cycles. With a new DRAM the PHY holds init_complete low
-  // through the reset and its refresh account restarts.
-  task automatic clk_reset(int cycles, bit new_dram);
+  // rst_n low for a number of cycles. With a new DRAM the PHY initialises it, holding
+  // init_complete low through the reset. With a new device the DRAM keeps its state
+  // but needs T_RFC 431 (a 32 Gb device), so init_complete stays 1 through the reset
+  // and is 0 from 8 cycles after the release until T_RFC has been written and
+  // T_RFC + T_WRPRE has passed.
+  task automatic clk_reset(int cycles, bit new_dram, bit new_device = 1'b0);
+    int released;
     @(negedge clk);
     rst_n = 1'b0;
     idle_inputs();
@@ -567,15 +622,22 @@ module partition_refresh_tb;
     end
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
+    released = cycle;
     clear_requests();
     reset_parameters();
     if (new_dram) begin
-      for (int b = 0; b < 64; b++) begin
-        activations[b] = 0;
-      end
       repeat (20) @(negedge clk);
       dfi_init_complete = 1'b1;
-      restart_refresh_account();
+    end
+    if (new_device) begin
+      repeat (8) @(negedge clk);
+      dfi_init_complete = 1'b0;
+      register_write(ADDR_T_RFC, 32'd431);
+      t_rfc = 431;
+      while (cycle - released < 431 + T_WRPRE + 10) begin
+        @(negedge clk);
+      end
+      dfi_init_complete = 1'b1;
     end
     for (int wait_cycle = 0; wait_cycle < 1000 && !ret_ready; wait_cycle++) begin
       @(negedge clk);
@@ -749,38 +811,132 @@ module partition_refresh_tb;
     bound_all = 1'b0;
   endtask
 
-  // Refresh debt through a reset of clk alone: row misses to rank 0, 40% writes, a due
-  // pulse every interval, and after six intervals rst_n for 32 cycles from two cycles
-  // after a pulse. The pulses go on at the same times, since the DRAM keeps its own.
-  task automatic reset_round();
-    int slot;
-    int start;
-    start_round("refresh debt through a reset of clk");
+  // Refresh state through a reset of clk alone or a pause of the PHY. A due pulse for
+  // each rank every interval, and row misses to random banks, 40% writes, in every
+  // cycle that credits allow, or in one cycle of 50 for light traffic. The event
+  // starts two cycles after a due pulse of rank 0, once its debt has reached 8 (or
+  // after three intervals with light traffic). The pulses go on at the same times,
+  // because the DRAM keeps its own refresh state through every event here.
+  localparam int EVENT_RESET = 0;
+  localparam int EVENT_NEW_DEVICE = 1;
+  localparam int EVENT_PAUSE = 2;
+
+  task automatic background_request(bit both_ranks, bit light);
+    int   slot;
+    bit   write;
+    logic rank;
+    if (light && $urandom_range(0, 49) != 0) begin
+      return;
+    end
+    write = $urandom_range(0, 9) < 4;
+    rank = both_ranks ? 1'($urandom_range(0, 1)) : 1'b0;
+    if (both_ranks && !can_send(write, rank)) begin
+      rank = !rank;
+    end
+    if (can_send(write, rank)) begin
+      send(write, rank, 3'($urandom_range(0, 7)), 2'($urandom_range(0, 3)), 18'($urandom_range(0, 1023)),
+           6'($urandom_range(0, 63)), 4'($urandom_range(0, 11)), slot);
+    end
+  endtask
+
+  task automatic refresh_state_round(string name, int event_kind, bit both_ranks, bit light);
+    int event_at;
+    int interval;
+    start_round(name);
     due_origin = cycle + 1;
     due_on = 1'b1;
-    due_both = 1'b0;
-    start = cycle;
-    for (int part = 0; part < 2; part++) begin
-      while (part == 0 ? cycle - due_origin < 6 * REFRESH_INTERVAL + 1 : cycle - due_origin < 10 * REFRESH_INTERVAL) begin
-        bit write;
-        next_cycle();
-        write = $urandom_range(0, 9) < 4;
-        if (can_send(write, 1'b0)) begin
-          send(write, 1'b0, 3'($urandom_range(0, 7)), 2'($urandom_range(0, 3)), 18'($urandom_range(0, 1023)),
-               6'($urandom_range(0, 63)), 4'($urandom_range(0, 11)), slot);
+    due_both = both_ranks;
+    event_at = -1;
+    while (event_at < 0 && cycle - due_origin < 12 * REFRESH_INTERVAL) begin
+      next_cycle();
+      background_request(both_ranks, light);
+      interval = (cycle - due_origin) / REFRESH_INTERVAL;
+      if ((cycle - due_origin) % REFRESH_INTERVAL == 1 &&
+          (light ? interval >= 3 : interval >= 5 && 4 * dues_sent[0] - quarters_refreshed[0] >= 8)) begin
+        event_at = cycle;
+      end
+    end
+    check(event_at >= 0, "the event's start within 12 intervals");
+    $display("%s: rank 0 debt %0d, rank 1 debt %0d quarters at the event, cycle %0d", round,
+             4 * dues_sent[0] - quarters_refreshed[0], 4 * dues_sent[1] - quarters_refreshed[1], cycle);
+
+    case (event_kind)
+      EVENT_RESET: clk_reset(32, 1'b0);
+      EVENT_NEW_DEVICE: clk_reset(32, 1'b0, 1'b1);
+      default: begin
+        for (int pause = 0; pause <= 32; pause++) begin
+          next_cycle();
+          dfi_init_complete = pause == 32;
+          background_request(both_ranks, light);
         end
       end
-      if (part == 0) begin
-        $display("%s: rank 0 debt %0d quarters at the reset, cycle %0d", round,
-                 4 * dues_sent[0] - quarters_refreshed[0], cycle);
-        clk_reset(32, 1'b0);
-      end
+    endcase
+
+    while (cycle - event_at < (light ? 3 : 5) * REFRESH_INTERVAL) begin
+      next_cycle();
+      background_request(both_ranks, light);
     end
     // The last cycle's request is taken at the next edge
     next_cycle();
     drain(4000);
     due_on = 1'b0;
     report_round();
+  endtask
+
+  // An urgent read U behind a write W to its line. A QoS-0 read opens row 400 of
+  // rank 0 BG 1 BA 2, and from 60 cycles later QoS-15 reads to columns 8 to 63 of the
+  // row keep the read queue full. 100 cycles later come W, of QoS 0 with every byte
+  // enabled, to column 3, and right after it U, of QoS 15, to the same line. U is
+  // urgent from its arrival and W turns urgent with it, so no read that arrives after
+  // U may take a column command to the bank before U. The entries ahead of U are at
+  // most QUEUE_DEPTH row-hit reads and W, about 16 T_CCD_L + T_RTW + T_WTR_L = 129
+  // cycles of column commands. U must have its RD within 600 cycles, which leaves
+  // room for the pipeline and stays well short of AGE_LIMIT, at which W would go by
+  // age alone.
+  localparam int URGENT_BOUND = 600;
+
+  task automatic urgency_round();
+    int slot;
+    int start;
+    bit write_sent;
+    start_round("urgent read behind a write to its line");
+    younger_columns = 0;
+    first_younger = -1;
+    write_sent = 1'b0;
+    next_cycle();
+    send(1'b0, 1'b0, 3'd1, 2'd2, 18'd400, 6'd0, 4'd0, slot);
+    start = cycle;
+    while (watch_slot < 0 || cycle - urgent_arrival < 2500) begin
+      next_cycle();
+      if (!write_sent && cycle - start >= 160) begin
+        if (can_send(1'b1, 1'b0)) begin
+          send(1'b1, 1'b0, 3'd1, 2'd2, 18'd400, 6'd3, 4'd0, slot);
+          write_sent = 1'b1;
+        end
+      end else if (write_sent && watch_slot < 0) begin
+        if (can_send(1'b0, 1'b0)) begin
+          send(1'b0, 1'b0, 3'd1, 2'd2, 18'd400, 6'd3, 4'd15, slot);
+          watch_slot = slot;
+          urgent_arrival = cycle;
+          urgent_bank = bank_index(1'b0, 3'd1, 2'd2);
+        end
+      end else if (cycle - start >= 60 && can_send(1'b0, 1'b0)) begin
+        send(1'b0, 1'b0, 3'd1, 2'd2, 18'd400, 6'($urandom_range(8, 63)), 4'd15, slot);
+      end
+    end
+    // The last cycle's request is taken at the next edge
+    next_cycle();
+    drain(4000);
+    report_round();
+    $display("%s: U arrived at cycle %0d and waited %0d cycles, %0d younger column commands to its bank before it",
+             round, urgent_arrival, watch_waited, younger_columns);
+    check(younger_columns == 0,
+          $sformatf("%0d reads that arrived after U (cycle %0d) took a column command to its bank before U, the first at cycle %0d",
+                    younger_columns, urgent_arrival, first_younger));
+    check(watch_waited >= 0 && watch_waited <= URGENT_BOUND,
+          $sformatf("U served within %0d cycles of its arrival at cycle %0d (waited %0d)", URGENT_BOUND, urgent_arrival,
+                    watch_waited));
+    urgent_bank = -1;
   endtask
 
   initial begin
@@ -814,6 +970,7 @@ module partition_refresh_tb;
     end
     check(ret_ready, "start-up done");
 
+    urgency_round();
     management_round();
     clk_reset(40, 1'b1);
     refresh_round();
@@ -824,7 +981,13 @@ module partition_refresh_tb;
     clk_reset(40, 1'b1);
     rotation_round(2);
     clk_reset(40, 1'b1);
-    reset_round();
+    refresh_state_round("refresh debt through a reset of clk", EVENT_RESET, 1'b0, 1'b0);
+    clk_reset(40, 1'b1);
+    refresh_state_round("refresh state through a reset of clk for a new device", EVENT_NEW_DEVICE, 1'b1, 1'b0);
+    clk_reset(40, 1'b1);
+    refresh_state_round("refresh state through a pause of init_complete", EVENT_PAUSE, 1'b1, 1'b0);
+    clk_reset(40, 1'b1);
+    refresh_state_round("refresh state through a pause with light traffic", EVENT_PAUSE, 1'b1, 1'b1);
 
     foreach (refresh_commands[name]) begin
       $display("%s %0d", name, refresh_commands[name]);
