@@ -2820,6 +2820,18 @@ module bannerstone_tb;
     $display("refresh pace: REFab per rank in %0d intervals at T_REFI %0d:%s", PACE_INTERVALS, PACE_INTERVAL, listing);
   endtask
 
+  // The PHY pauses every subchannel for 32 cycles, keeping the DRAM's state
+  task automatic phy_pause();
+    @(posedge clk);
+    #0.3;
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      dfi_init_complete[subchannel] = 0;
+    wait_cycles(32);
+    #0.3;
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      dfi_init_complete[subchannel] = 1;
+  endtask
+
   task automatic test_refresh();
     logic [31:0] all_bank_before [4];
     watchdog_cycles = 60000;
@@ -2840,7 +2852,9 @@ module bannerstone_tb;
       rank_traffic(0);
       open_row_stream(1);
     join_none
-    wait_cycles(4200);
+    wait_cycles(2100);
+    phy_pause();
+    wait_cycles(2068);
     rank_traffic_on = 0;
     open_row_on = 0;
     wait_drained();
@@ -3076,8 +3090,9 @@ module bannerstone_tb;
       fail(reset_misses[index]);
   endtask
 
-  // A PHY that takes init_complete to 0 during the next reset of clk, once the DFI
-  // is idle, and back to 1 some cycles after it: the ports must stay closed
+  // A PHY that initialises the DRAM again during the next reset of clk: init_complete
+  // goes to 0 once the DFI is idle and back to 1 some cycles after the release, and
+  // the ports must stay closed until then
   task automatic hold_init_after_reset(int subchannel, int cycles);
     fork
       begin

@@ -67,10 +67,11 @@ module ddr5_dfi_model
   // Refresh debt. Due events are not visible at the port, so we keep the range of due phases
   // (phase_low to phase_high) that explains the refreshes seen so far. The slack covers the
   // cycles between the scheduler counting a refresh and the command reaching the pins.
-  // The DRAM owes its refreshes through a reset of the controller alone, so this account
-  // restarts only when the PHY initialises the DRAM (init_complete low, then high).
+  // The DRAM owes its refreshes through a reset of the controller alone and through a pause
+  // of init_complete, so this account, the activation counts, the REFsb bank index and the
+  // open banks restart only when the PHY initialises the DRAM, which it does in a cycle where
+  // init_complete is 0 while the controller is in reset.
   localparam longint DEBT_SLACK = 8;
-  bit          dram_initialising;
   longint      account_start;
   longint      refresh_quarters [2];
   longint      phase_low [2];
@@ -80,6 +81,11 @@ module ddr5_dfi_model
   int          interval_changes;
   logic [15:0] interval_seen;
   bit          refresh_enable_seen;
+
+  // init_complete of the cycles before, this one in bit 0. A command is on the port only
+  // if the input was 1 INIT_PIPELINE cycles before.
+  localparam int INIT_PIPELINE = 5;
+  logic [INIT_PIPELINE:0] init_seen;
 
   // Start-up after a controller reset
   longint      released_at;
@@ -270,12 +276,20 @@ module ddr5_dfi_model
     account_start = cycle;
   endfunction
 
+  // Every bank closed and the refresh state afresh
+  function automatic void initialise_dram();
+    for (int bank = 0; bank < 64; bank++) begin
+      bank_open[bank] = 0;
+      activation_count[bank] = 0;
+    end
+    for (int rank = 0; rank < 2; rank++)
+      next_refresh_bank[rank] = 0;
+    restart_refresh_account();
+  endfunction
+
   // Controller state that restarts with the scheduler
   function automatic void restart_controller_view();
-    for (int bank = 0; bank < 64; bank++)
-      activation_count[bank] = 0;
     for (int rank = 0; rank < 2; rank++) begin
-      next_refresh_bank[rank] = 0;
       all_bank_refreshes[rank] = 0;
       same_bank_refreshes[rank] = 0;
     end
@@ -325,7 +339,7 @@ module ddr5_dfi_model
     startup_done = 0;
     startup_step = 2;
     released_at = 0;
-    dram_initialising = 1;
+    init_seen = '0;
     account_start = 0;
     interval_changes = 0;
     due_interval = RESET_T_REFI;
@@ -357,8 +371,8 @@ module ddr5_dfi_model
     group = int'(command.bank_group);
     bank = bank_index(command.rank, command.bank_group, command.bank);
 
-    if (!dfi_init_complete)
-      violation($sformatf("%s while init_complete is 0", command_name(command.kind)));
+    if (init_seen[INIT_PIPELINE] !== 1'b1)
+      violation($sformatf("%s with init_complete 0 %0d cycles before", command_name(command.kind), INIT_PIPELINE));
 
     // Start-up sequence: PREab to rank 0, then to rank 1
     if (startup_step < 2) begin
@@ -1025,6 +1039,7 @@ module ddr5_dfi_model
 
   always @(posedge clk) begin
     command_t command;
+    init_seen = {init_seen[INIT_PIPELINE-1:0], dfi_init_complete};
     if (judge) begin
       // Controller reset: bursts may finish for two cycles, then the port must be idle
       if (controller_reset_n !== 1'b1) begin
@@ -1044,12 +1059,8 @@ module ddr5_dfi_model
         in_reset = 0;
         restart_controller_view();
       end
-      if (dfi_init_complete !== 1'b1)
-        dram_initialising = 1;
-      else if (dram_initialising && !in_reset) begin
-        dram_initialising = 0;
-        restart_refresh_account();
-      end
+      if (controller_reset_n !== 1'b1 && dfi_init_complete !== 1'b1)
+        initialise_dram();
 
       command = decode_command(dfi_address, dfi_cs_n);
       if (command.kind == CMD_ILLEGAL)
