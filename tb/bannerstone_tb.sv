@@ -517,7 +517,7 @@ module bannerstone_tb;
       burst = read_events.pop_front();
       if (judge) begin
         sb.read_burst(burst);
-        watch_column(burst.subchannel, burst.location, burst.command_cycle);
+        watch_column(burst.subchannel, burst.location, burst.command_cycle, 1'b0);
       end
     end
     while (write_events.size() > 0) begin
@@ -528,7 +528,7 @@ module bannerstone_tb;
         line = location_line(written.subchannel, written.location);
         write_commands[line] = write_commands.exists(line) ? write_commands[line] + 1 : 1;
         sb.write_command(written.subchannel, written.location, written.command_cycle);
-        watch_column(written.subchannel, written.location, written.command_cycle);
+        watch_column(written.subchannel, written.location, written.command_cycle, 1'b1);
       end
     end
   end
@@ -894,14 +894,18 @@ module bannerstone_tb;
   int        bank_watch_subchannel;
   location_t bank_watch_location;
   int        bank_watch_rows [$];
+  int        bank_watch_columns [$];
+  bit        bank_watch_writes [$];
   longint    bank_watch_cycles [$];
 
-  function automatic void watch_column(int subchannel, location_t location, longint command_cycle);
+  function automatic void watch_column(int subchannel, location_t location, longint command_cycle, bit write);
     if (watch_on && watch_cycle < 0 && subchannel == watch_subchannel && location == watch_location)
       watch_cycle = command_cycle;
     if (bank_watch_on && subchannel == bank_watch_subchannel && location.rank == bank_watch_location.rank &&
         location.bank_group == bank_watch_location.bank_group && location.bank == bank_watch_location.bank) begin
       bank_watch_rows.push_back(int'(location.row));
+      bank_watch_columns.push_back(int'(location.column));
+      bank_watch_writes.push_back(write);
       bank_watch_cycles.push_back(command_cycle);
     end
   endfunction
@@ -2347,6 +2351,9 @@ module bannerstone_tb;
     aged_behind_urgent(2, 0, 0);
     aged_behind_urgent(2, 1, 1);
     aged_behind_urgent(0, 0, 1);
+    write_parameter(1, SUB_AGE_LIMIT, 300);
+    urgent_behind_write(1, 0);
+    urgent_behind_write(1, 1);
     final_check();
   endtask
 
@@ -2388,6 +2395,8 @@ module bannerstone_tb;
     bank_watch_subchannel = subchannel;
     bank_watch_location = line_location(make_line(subchannel, 0, 5, 1, row, 0));
     bank_watch_rows.delete();
+    bank_watch_columns.delete();
+    bank_watch_writes.delete();
     bank_watch_cycles.delete();
     bank_watch_on = 1;
 
@@ -2438,6 +2447,111 @@ module bannerstone_tb;
     else if (accepted >= 0)
       $display("QoS-0 %s behind ten younger urgent %ss, AGE_LIMIT %0d: served %0d cycles after acceptance", kind,
                urgent_kind, age_limit, own_cycle - accepted);
+  endtask
+
+  // An urgent read behind a write to its line, with younger urgent requests to its row
+  // A read opens row 3100 of rank 0 BG 6 BA 0 of a subchannel, and port 0 keeps sending
+  // QoS-15 requests of one kind to columns 8 to 31 of the row. Then port 0 sends W, a
+  // QoS-4 write with every byte enabled to column 3, and right behind it U, a QoS-15
+  // read of the same line, and the stream goes on to columns 32 to 55. U is urgent from
+  // its arrival, and W turns urgent with it, so no request sent after U may take a
+  // column command to the bank before U's RD. Commands picked before U arrived may
+  // still appear within 6 cycles of its acceptance. With an AGE_LIMIT of 300, W would
+  // go by age alone about 300 cycles after its acceptance.
+  bit row_stream_on;
+  int row_stream_first;
+
+  task automatic row_stream(int subchannel, bit write);
+    int column;
+    column = 0;
+    while (row_stream_on) begin
+      if (mesh_pending[0].size() < 2) begin
+        send(0, write, make_line(subchannel, 0, 6, 0, 3100, row_stream_first + column % 24), 15);
+        column++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic urgent_behind_write(int subchannel, bit write);
+    string kind;
+    int younger;
+    int age_limit;
+    logic [19:0] key;
+    logic [31:0] reads_before;
+    longint start;
+    longint accepted;
+    longint urgent_cycle;
+    longint first_younger;
+    kind = write ? "writes" : "reads";
+    age_limit = int'(timing[subchannel].age_limit);
+    wait_quiet(100);
+    bank_watch_subchannel = subchannel;
+    bank_watch_location = line_location(make_line(subchannel, 0, 6, 0, 3100, 0));
+    bank_watch_rows.delete();
+    bank_watch_columns.delete();
+    bank_watch_writes.delete();
+    bank_watch_cycles.delete();
+    bank_watch_on = 1;
+
+    reads_before = dram_reads[subchannel];
+    send(0, 0, make_line(subchannel, 0, 6, 0, 3100, 0), 0);
+    start = cycle;
+    while (dram_reads[subchannel] == reads_before && cycle - start < 500)
+      @(posedge clk);
+    if (dram_reads[subchannel] == reads_before)
+      fail($sformatf("subchannel %0d: no RD for the read that opens row 3100 within 500 cycles", subchannel));
+
+    row_stream_first = 8;
+    row_stream_on = 1;
+    fork
+      row_stream(subchannel, write);
+    join_none
+    wait_cycles(100);
+    send(0, 1, make_line(subchannel, 0, 6, 0, 3100, 3), 4);
+    key = next_key[0][19:0];
+    send(0, 0, make_line(subchannel, 0, 6, 0, 3100, 3), 15);
+    row_stream_first = 32;
+    start = cycle;
+    while (accept_cycle_of(0, key) < 0 && cycle - start < 1000)
+      @(posedge clk);
+    accepted = accept_cycle_of(0, key);
+    urgent_cycle = -1;
+    while (urgent_cycle < 0 && cycle - start < age_limit + 1000) begin
+      @(posedge clk);
+      foreach (bank_watch_columns[index])
+        if (bank_watch_columns[index] == 3 && !bank_watch_writes[index])
+          urgent_cycle = bank_watch_cycles[index];
+    end
+    row_stream_on = 0;
+    wait_drained();
+    bank_watch_on = 0;
+
+    younger = 0;
+    first_younger = -1;
+    foreach (bank_watch_columns[index])
+      if (bank_watch_columns[index] >= 32 && accepted >= 0 && bank_watch_cycles[index] > accepted + 6 &&
+          (urgent_cycle < 0 || bank_watch_cycles[index] < urgent_cycle)) begin
+        if (first_younger < 0)
+          first_younger = bank_watch_cycles[index];
+        younger++;
+      end
+    if (accepted < 0)
+      fail($sformatf("subchannel %0d: the QoS-15 read behind a QoS-4 write was never accepted", subchannel));
+    else if (urgent_cycle < 0)
+      fail($sformatf("subchannel %0d: QoS-15 read behind a QoS-4 write, accepted at cycle %0d, got no RD", subchannel,
+                     accepted));
+    else if (urgent_cycle - accepted > age_limit + 200)
+      fail($sformatf("subchannel %0d: QoS-15 read behind a QoS-4 write, accepted at cycle %0d, served at cycle %0d, past AGE_LIMIT %0d + 200",
+                     subchannel, accepted, urgent_cycle, age_limit));
+    if (younger > 0)
+      fail({$sformatf("subchannel %0d: QoS-15 read behind a QoS-4 write to its line, accepted at cycle %0d: ", subchannel,
+                      accepted),
+            $sformatf("%0d younger QoS-15 %s took a column command to its bank before its RD, the first at cycle %0d",
+                      younger, kind, first_younger)});
+    if (accepted >= 0 && urgent_cycle >= 0)
+      $display("QoS-15 read behind a QoS-4 write, younger QoS-15 %s: RD %0d cycles after acceptance, %0d younger column commands before it",
+               kind, urgent_cycle - accepted, younger);
   endtask
 
   // Refresh and refresh management, with random traffic on rank 0 and row-hit
