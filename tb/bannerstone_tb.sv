@@ -1889,9 +1889,9 @@ module bannerstone_tb;
     order_settle(subchannel);
   endtask
 
-  // An urgent read behind a write to its line is deferred until the write has gone,
-  // and is then ahead of the older reads that the write's T_WTR holds back with it
-  task automatic order_deferred(int subchannel, int fillers);
+  // An urgent read behind a write to its line makes the write urgent, so the two go
+  // ahead of the older reads, which the write's T_WTR then holds back
+  task automatic order_lifted(int subchannel, int fillers);
     int banks [$];
     logic [31:0] line;
     longint at;
@@ -1907,11 +1907,12 @@ module bannerstone_tb;
     order_settle(subchannel);
   endtask
 
-  // An urgent read deferred behind a read to its line, during a write batch, with an
-  // older write that misses the same bank. Once released, the urgent read is ahead
-  // of the write, which may not precharge its row or open the bank first. T_CCD_L
-  // holds the urgent read back past T_RTP, so the row could be closed meanwhile.
-  task automatic order_deferred_miss(int subchannel, int fillers);
+  // An urgent read behind a read to its line, during a write batch, with an older
+  // write that misses the same bank. The urgent read makes the read ahead of it
+  // urgent, and both are ahead of the write, which may not precharge its row or open
+  // the bank first. T_CCD_L holds the urgent read back past T_RTP, so the row could
+  // be closed meanwhile.
+  task automatic order_lifted_miss(int subchannel, int fillers);
     int banks [$];
     logic [31:0] line;
     longint at;
@@ -2012,10 +2013,10 @@ module bannerstone_tb;
   endtask
 
   task automatic pick_order_rounds(int subchannel);
-    int deferred_fillers [5];
+    int lifted_fillers [5];
     int read_depths [4];
     int write_depths [4];
-    deferred_fillers = '{8, 3, 12, 6, 5};
+    lifted_fillers = '{8, 3, 12, 6, 5};
     read_depths = '{2, 5, 8, 11};
     write_depths = '{0, 3, 8, 11};
     order_start(subchannel);
@@ -2050,9 +2051,9 @@ module bannerstone_tb;
     // for the same time after a write
     write_parameter(subchannel, SUB_T_RCD, 40);
     write_parameter(subchannel, SUB_T_WTR_L, 22);
-    foreach (deferred_fillers[fillers])
+    foreach (lifted_fillers[fillers])
       if (next_turn(subchannel))
-        order_deferred(subchannel, deferred_fillers[fillers]);
+        order_lifted(subchannel, lifted_fillers[fillers]);
     foreach (read_depths[reads])
       foreach (write_depths[writes])
         if (next_turn(subchannel))
@@ -2107,7 +2108,7 @@ module bannerstone_tb;
     write_parameter(subchannel, SUB_WR_HIGH, 2);
     foreach (miss_fillers[index])
       if (takes_round(subchannel, index))
-        order_deferred_miss(subchannel, miss_fillers[index]);
+        order_lifted_miss(subchannel, miss_fillers[index]);
     write_parameter(subchannel, SUB_WR_HIGH, sub_register(20).reset);
     write_parameter(subchannel, SUB_WR_LOW, sub_register(21).reset);
     write_parameter(subchannel, SUB_T_CCD_L, 6);

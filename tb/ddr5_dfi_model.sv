@@ -669,7 +669,6 @@ module ddr5_dfi_model
 
   typedef struct {
     arrival_t request;
-    bit       deferred;
     bit       uncertain;
     longint   visible;
   } queued_t;
@@ -718,8 +717,7 @@ module ddr5_dfi_model
     return first.port == second.port && first.accepted == second.accepted;
   endfunction
 
-  // A request waits for every earlier one to its line, and a deferred one turns
-  // urgent a cycle after the last of them has gone
+  // A request waits for every earlier one to its line
   function automatic bit waits_for_line(queued_t entry, longint at);
     if (line_column.exists(entry.request.location) && at - line_column[entry.request.location] < PICK_SLACK + 3)
       return 1;
@@ -730,19 +728,41 @@ module ddr5_dfi_model
     return 0;
   endfunction
 
+  // An urgent request makes the older entries of its line urgent once it is queued
+  function automatic bit possibly_lifted(queued_t entry);
+    foreach (queued[index])
+      if (queued[index].request.location == entry.request.location &&
+          !same_request(queued[index].request, entry.request) && qos_urgent(queued[index].request) &&
+          !surely_older(queued[index].request, entry.request))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic longint lifted_since(queued_t entry);
+    longint since;
+    since = 64'h7fff_ffff_ffff;
+    foreach (queued[index])
+      if (queued[index].request.location == entry.request.location &&
+          !same_request(queued[index].request, entry.request) && qos_urgent(queued[index].request) &&
+          queued[index].visible >= 0 && queued[index].visible < since && arrived_before(entry, queued[index].request))
+        since = queued[index].visible;
+    return since;
+  endfunction
+
   function automatic bit surely_urgent(queued_t entry, longint at);
-    if (entry.deferred && waits_for_line(entry, at))
-      return 0;
-    return qos_urgent(entry.request) || at - PICK_SLACK >= entry.request.accepted + longint'(timing.age_limit) + 10;
+    return qos_urgent(entry.request) || at - PICK_SLACK >= lifted_since(entry) ||
+           at - PICK_SLACK >= entry.request.accepted + longint'(timing.age_limit) + 10;
   endfunction
 
   function automatic bit surely_not_urgent(queued_t entry, longint at);
-    return !qos_urgent(entry.request) && at < entry.request.accepted + longint'(timing.age_limit);
+    return !qos_urgent(entry.request) && !possibly_lifted(entry) && at < entry.request.accepted + longint'(timing.age_limit);
   endfunction
 
   // Among urgent entries the older one that also turned urgent first is ahead
   function automatic longint urgent_since(queued_t entry);
-    return qos_urgent(entry.request) ? entry.request.accepted : entry.request.accepted + longint'(timing.age_limit);
+    longint since;
+    since = qos_urgent(entry.request) ? entry.request.accepted : entry.request.accepted + longint'(timing.age_limit);
+    return lifted_since(entry) < since ? lifted_since(entry) : since;
   endfunction
 
   function automatic bit has_follower(queued_t entry);
@@ -767,7 +787,7 @@ module ddr5_dfi_model
         return 0;
       return surely_older(first.request, second.request) ? 2 : 1;
     end
-    if (same_kind && !first.deferred && !second.deferred && surely_urgent(first, at) && surely_urgent(second, at) &&
+    if (same_kind && surely_urgent(first, at) && surely_urgent(second, at) &&
         surely_older(first.request, second.request) &&
         (qos_urgent(first.request) == qos_urgent(second.request) || urgent_since(first) + 12 < urgent_since(second)))
       return 2;
@@ -812,13 +832,8 @@ module ddr5_dfi_model
     while (arrivals[SUBCHANNEL].size() > 0) begin
       queued_t entry;
       entry.request = arrivals[SUBCHANNEL].pop_front();
-      entry.deferred = 0;
       entry.uncertain = 0;
       entry.visible = -1;
-      if (qos_urgent(entry.request))
-        foreach (queued[index])
-          if (queued[index].request.location == entry.request.location)
-            entry.deferred = 1;
       queued.push_back(entry);
     end
   endfunction
@@ -923,8 +938,7 @@ module ddr5_dfi_model
     if (is_column(command.kind))
       foreach (queued[index]) begin
         bit older;
-        if (listed(index, chosen) || request_bank(queued[index].request) != bank || queued[index].deferred ||
-            !qos_urgent(queued[index].request))
+        if (listed(index, chosen) || request_bank(queued[index].request) != bank || !qos_urgent(queued[index].request))
           continue;
         older = 1;
         foreach (chosen[pick])

@@ -27,7 +27,6 @@ module queue_entry
   input  logic                    new_wait,
   input  logic [INDEX_BITS-1:0]   new_wait_index,
   input  logic                    new_urgent,
-  input  logic                    new_deferred,
   input  logic                    new_column_ready,
   input  logic                    new_activate_ready,
   input  logic                    new_precharge_ready,
@@ -40,6 +39,7 @@ module queue_entry
   input  logic                    capture,
   input  logic                    allocate,
   input  logic                    tail_clear,
+  input  logic                    urgent_request,
   output logic                    line_match,
   output logic                    bank_match,
 
@@ -90,7 +90,6 @@ module queue_entry
   logic                  open;
   logic                  hit;
   logic                  late;
-  logic                  deferred;
   logic [INDEX_BITS-1:0] wait_index;
   logic [11:0]           age;
 
@@ -152,17 +151,15 @@ module queue_entry
   assign waiting_next = allocate ? new_wait : (waiting & ~wait_done);
 
   // Urgency
-  // The age counts down from AGE_LIMIT and only runs while the entry waits and is
-  // not yet urgent. An entry of urgent QoS that waits for an entry that is not
-  // urgent is deferred until that entry has issued, because an urgent entry is
-  // ahead of every entry that is not, and it must stay behind the one it waits for.
-  // The release follows the registered wait, a cycle after that entry's CAS.
-  logic released;
+  // The age counts down from AGE_LIMIT while the entry is queued and not yet
+  // urgent. An urgent request to the line lifts every older entry of it, which
+  // keeps the line's entries ahead of the one that waits for them.
+  logic lifted;
 
   assign expired = valid & ~urgent & (age <= 12'd1);
-  assign released = valid & ~urgent & deferred & ~waiting;
-  assign urgent_next = allocate ? new_urgent : (valid & (urgent | expired | released));
-  assign promote = expired | released;
+  assign lifted = ~urgent & line_match & urgent_request;
+  assign urgent_next = allocate ? new_urgent : (valid & (urgent | expired | lifted));
+  assign promote = expired | lifted;
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -207,7 +204,6 @@ module queue_entry
       waiting <= 1'b0;
       tail <= 1'b0;
       urgent <= 1'b0;
-      deferred <= 1'b0;
       column_ready <= 1'b0;
       activate_ready <= 1'b0;
       precharge_ready <= 1'b0;
@@ -220,7 +216,6 @@ module queue_entry
       waiting <= waiting_next;
       tail <= allocate | (tail & ~tail_clear);
       urgent <= urgent_next;
-      deferred <= allocate ? new_deferred : (deferred & ~released);
       column_ready <= column_next;
       activate_ready <= activate_next;
       precharge_ready <= precharge_next;

@@ -422,7 +422,7 @@ module subchannel_scheduler
   logic [INDEX_BITS-1:0] new_wait_index;
   logic                  urgent_qos;
   logic                  new_urgent;
-  logic                  new_deferred;
+  logic                  urgent_request;
   logic [ENTRIES-1:0]    blocker;
   logic                  new_blocked;
   logic                  new_auto_precharge;
@@ -458,14 +458,21 @@ module subchannel_scheduler
     end
   end
 
+  // Urgency
+  // An urgent request, also a write that merges, makes the older entries of its
+  // line urgent in the same cycle, so the entries that it waits for stay ahead of
+  // it in the pick order and none of them is left behind younger urgent ones.
   assign urgent_qos = (enq_request.qos >= timing.urgent_qos) | (timing.age_limit == 12'd0);
-  assign new_urgent = urgent_qos & ~(new_wait & ~|(tail_match & urgent));
-  assign new_deferred = urgent_qos & ~new_urgent;
+  assign new_urgent = urgent_qos;
+  assign urgent_request = enq_valid & urgent_qos;
 
-  // A new entry is behind every entry but those that are not urgent when it is
-  // urgent itself. Its first ready bits take every queued entry of the bank as
-  // ahead of it, which keeps the compare of the urgency out of this path.
-  assign blocker = (urgent & valid & ~row_hit) | (row_hit & issuable & ~waiting);
+  // Bank bar
+  // Every urgent entry bars the entries behind it on its bank, also one that
+  // waits for an older entry of its line. A new entry is behind every entry but
+  // those that are not urgent when it is urgent itself. Its first ready bits take
+  // every queued entry of the bank as ahead of it, which keeps the compare of the
+  // urgency out of this path.
+  assign blocker = (urgent & valid) | (row_hit & issuable & ~waiting);
   assign new_blocked = |(bank_match & blocker);
   assign new_auto_precharge = ~|(bank_match & row_hit);
 
@@ -532,7 +539,6 @@ module subchannel_scheduler
     .new_wait             (new_wait),
     .new_wait_index       (new_wait_index),
     .new_urgent           (new_urgent),
-    .new_deferred         (new_deferred),
     .new_column_ready     (new_column_ready),
     .new_activate_ready   (new_activate_ready),
     .new_precharge_ready  (new_precharge_ready),
@@ -543,6 +549,7 @@ module subchannel_scheduler
     .new_previous_same_group (new_previous_same_group),
     .new_previous_same_rank  (new_previous_same_rank),
     .tail_clear           (tail_clear[DEPTH-1:0]),
+    .urgent_request       (urgent_request),
     .captured             (captured[DEPTH-1:0]),
     .line_match           (line_match[DEPTH-1:0]),
     .bank_match           (bank_match[DEPTH-1:0]),
@@ -603,7 +610,6 @@ module subchannel_scheduler
     .new_wait             (new_wait),
     .new_wait_index       (new_wait_index),
     .new_urgent           (new_urgent),
-    .new_deferred         (new_deferred),
     .new_column_ready     (new_write_column_ready),
     .new_activate_ready   (new_write_activate_ready),
     .new_precharge_ready  (new_write_precharge_ready),
@@ -614,6 +620,7 @@ module subchannel_scheduler
     .new_previous_same_group (new_previous_same_group),
     .new_previous_same_rank  (new_previous_same_rank),
     .tail_clear           (tail_clear[ENTRIES-1:DEPTH]),
+    .urgent_request       (urgent_request),
     .captured             (captured[ENTRIES-1:DEPTH]),
     .line_match           (line_match[ENTRIES-1:DEPTH]),
     .bank_match           (bank_match[ENTRIES-1:DEPTH]),
