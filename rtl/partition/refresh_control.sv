@@ -7,15 +7,15 @@
 // banks take no ACT, entries that arrive for them take no column command until
 // it has issued, and the open ones are offered for precharge. The debt, the activation
 // counts and the REFsb bank pointer stand for the DRAM's own state, which a reset
-// of clk alone leaves as it is, so they are cleared only while the PHY initializes
-// the DRAM.
+// of clk alone and a pause of the PHY leave as they are, so they are cleared only
+// while the PHY initializes the DRAM.
 module refresh_control
   import subchannel_pkg::*;
 (
   input  logic          clk,
   input  logic          gated_clk,
   input  logic          rst_n,
-  input  logic          dram_ready,
+  input  logic          dram_reset,
   /* verilator lint_off UNUSEDSIGNAL */
   input  timing_t       timing,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -69,7 +69,7 @@ module refresh_control
                - (refresh_bank ? 7'sd1 : 7'sd0);
 
     always_ff @(posedge clk) begin
-      if (!dram_ready) begin
+      if (dram_reset) begin
         debt[r] <= '0;
       end else if (sum > 7'(DEBT_HIGHEST)) begin
         debt[r] <= DEBT_HIGHEST;
@@ -101,7 +101,7 @@ module refresh_control
     assign reduced = (activations[b] > timing.raaimt) ? activations[b] - timing.raaimt : 8'd0;
 
     always_ff @(posedge gated_clk) begin
-      if (!dram_ready) begin
+      if (dram_reset) begin
         activations[b] <= '0;
       end else if (refreshed) begin
         activations[b] <= reduced;
@@ -276,7 +276,7 @@ module refresh_control
   // REFsb bank pointers
   always_ff @(posedge gated_clk) begin
     for (int r = 0; r < 2; r++) begin
-      if (!dram_ready) begin
+      if (dram_reset) begin
         bank_pointer[r] <= '0;
       end else if (command_valid && command.kind == CMD_REFSB && command.rank == 1'(r)) begin
         bank_pointer[r] <= bank_pointer[r] + 2'd1;

@@ -195,13 +195,17 @@ module subchannel_scheduler
   );
 
   // PHY status
-  // The refresh state follows the DRAM, so it is cleared by the PHY's
-  // initialization rather than by rst_n, from a register on the free clock.
+  // The refresh state follows the DRAM, which the PHY initializes when
+  // dfi_init_complete is 0 in a reset, until the input rises. A 0 that starts
+  // outside a reset is a pause in which the DRAM keeps its state, and a reset with
+  // the input at 1 leaves the DRAM as it is.
   logic init_complete;
   logic dram_ready;
+  logic dram_reset;
 
   always_ff @(posedge clk) begin
     dram_ready <= dfi_init_complete;
+    dram_reset <= ~dram_ready & (dram_reset | ~rst_pipe_n);
   end
 
   always_ff @(posedge gated_clk) begin
@@ -349,7 +353,7 @@ module subchannel_scheduler
     .clk                    (clk),
     .gated_clk              (gated_clk),
     .rst_n                  (rst_pipe_n),
-    .dram_ready             (dram_ready),
+    .dram_reset             (dram_reset),
     .timing                 (timing),
     .ref_due                (ref_due),
     .command_valid          (command_valid),

@@ -616,12 +616,13 @@ module bannerstone_sch (
   );
 
   // Refresh
-  // The due schedule stands for the DRAM's, which a reset of clk alone leaves
-  // running, so it restarts only while no subchannel's DRAM is initialized.
+  // The due schedule stands for the DRAM's, which a reset of clk alone and a
+  // pause of the PHYs leave running. It restarts only while every PHY initializes
+  // its DRAM, from a reset with all four inputs at 0 until one of them rises.
   logic dram_uninitialized;
 
   always_ff @(posedge clk) begin
-    dram_uninitialized <= (sub_dfi_init_complete == 4'b0000);
+    dram_uninitialized <= (sub_dfi_init_complete == 4'b0000) & (dram_uninitialized | ~core_rst_n);
   end
 
   refresh_stagger u_refresh_stagger (
