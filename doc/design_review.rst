@@ -90,7 +90,7 @@ The architecture of Bannerstone-SCH was reviewed before design work in independe
    * - 16
      - Younger urgent row hits still starve an older urgent miss to the same bank.
      - serious
-     - While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. Urgent entries keep their order of arrival, so an entry that becomes urgent by age also bars the younger ones that were urgent on arrival. An urgent write may issue outside a drain.
+     - While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank, also while the urgent entry waits for an older entry of its line. An urgent request makes the older entries of its line urgent, so they stay ahead of it. Urgent entries keep their order of arrival, so an entry that becomes urgent by age also bars the younger ones that were urgent on arrival. An urgent write may issue outside a drain.
      - ``starvation``
    * - 17
      - The flat top utilization of 62% cannot be reached with a 30 um north strip. The four partitions with only a 32 um strip over them already come to 61.4%.

@@ -104,7 +104,12 @@ port                      dir   width meaning
 ``dfiN_init_complete``    in    1     the PHY has initialised the DRAM; 0 during the power-up reset
 ========================= ===== ===== ===================================================================
 
-``dfiN_init_complete`` is synchronous to ``clk``. It must be 0 for at least four ``clk`` cycles of the power-up reset, because the refresh state that stands for the DRAM's is cleared only while it is 0 (see Reset of ``clk`` alone). It passes two registers on its way to the pick, and a command is on the port in cycle ``t`` only if the input was 1 in cycle ``t-5``. After the input falls, commands that were already picked still appear for up to four cycles, and the subchannel goes on issuing once the input is 1 again.
+``dfiN_init_complete`` is synchronous to ``clk``. It passes two registers on its way to the pick, and a command is on the port in cycle ``t`` only if the input was 1 in cycle ``t-5``. After the input falls, commands that were already picked still appear for up to four cycles, and the subchannel goes on issuing once the input is 1 again. What a 0 means depends on when it starts:
+
+* A 0 during a reset of ``clk`` (``rst_n`` asserted) means that the PHY initializes the DRAM, which closes every bank and starts its refresh afresh. From then until the input rises, the subchannel clears its refresh state (each rank's refresh debt, the rolling activation counts and the REFsb bank index), and the top restarts the due schedule while all four inputs are 0 in this way. At power-up the input must be 0 for at least four ``clk`` cycles of the reset.
+* A 0 that starts while ``rst_n`` is 1 is a pause. The PHY neither initializes nor refreshes the DRAM, which keeps its open rows, its data and its refresh state, and the subchannel keeps its own. Due events go on counting, and a debt above 16 quarters is not kept, so a pause must end before a rank owes four refreshes. A pause shorter than ``T_REFI`` adds at most 4 quarters.
+
+A PHY that has to initialize the DRAM again after start-up does so in a reset of ``clk``, with the input at 0 (see Reset of ``clk`` alone).
 
 Command encoding
 ^^^^^^^^^^^^^^^^
@@ -208,8 +213,8 @@ Scheduling
 This part is not visible as a single rule at the ports, but the throughput and fairness figures below rest on it, and the testbench measures them.
 
 * Reads are served ahead of writes. Writes are drained in a batch once the write queue holds ``WR_HIGH`` entries, until it holds ``WR_LOW``, and also whenever no read can issue. A write that a queued read to its line waits for, or that is urgent, can issue outside a batch.
-* Among the entries whose next command (ACT, CAS or PRE) can issue, urgent entries are served first, the oldest of them first, then the oldest entry. The order is that of arrival, whether an entry was urgent on arrival or became urgent later. An entry is urgent when its ``req_qos`` is at least ``URGENT_QOS`` or when it has waited ``AGE_LIMIT`` cycles.
-* While an entry is urgent, no younger entry, urgent or not, issues a column command to its bank, so row hits cannot hold off a waiting row miss. An entry that waits in this way is served within ``AGE_LIMIT + 200`` cycles of its arrival when the subchannel is not in refresh, which the testbench asserts.
+* Among the entries whose next command (ACT, CAS or PRE) can issue, urgent entries are served first, the oldest of them first, then the oldest entry. The order is that of arrival, whether an entry was urgent on arrival or became urgent later. An entry is urgent when its ``req_qos`` is at least ``URGENT_QOS``, when it has waited ``AGE_LIMIT`` cycles, or when a later request to its line has arrived with such a ``req_qos``. The last case keeps the entries that an urgent request waits for (see Ordering) ahead of it.
+* While an entry is urgent, no younger entry, urgent or not, issues a column command to its bank, also while the urgent entry waits for an older entry of its line, so row hits cannot hold off a waiting row miss. An entry that waits in this way is served within ``AGE_LIMIT + 200`` cycles of its arrival when the subchannel is not in refresh, which the testbench asserts.
 * A column command carries auto-precharge when no other queued entry is to the same bank and row.
 
 Sustained throughput
@@ -316,9 +321,9 @@ Reset of ``clk`` alone
 
 From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The SoC's read data path must be reset with ``rst_n`` as well, dropping every response and handle that it holds and the read data of commands issued before the reset, because the trackers restart with every slot free. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1. An access that completes within two ``pclk`` cycles after ``rst_n`` falls may instead end normally (``apb_pslverr`` 0) with the register's value from before the reset, and so may an access whose setup phase begins within two ``pclk`` cycles before ``rst_n`` rises, with the register's reset value.
 
-The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. The refresh state stands for the DRAM's own, so the reset leaves it as it is: each rank's refresh debt, the rolling activation counts and the REFsb bank index are kept, due events that fall in the reset are counted, and the due schedule goes on at the same times. A subchannel clears this state only while its ``dfiN_init_complete`` is 0, and the top restarts the due schedule only while all four are 0, as at power-up. A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
+The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. The refresh state stands for the DRAM's own, so the reset leaves it as it is: each rank's refresh debt, the rolling activation counts and the REFsb bank index are kept, due events that fall in the reset are counted, and the due schedule goes on at the same times. This needs ``dfiN_init_complete`` at 1 while ``rst_n`` is asserted, because a 0 in a reset stands for an initialization of the DRAM and clears that state (see DFI ports). A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
 
-The start-up wait of 361 cycles and the reset values of the timing registers suit a 16 Gb device at the normal refresh rate. With a DRAM that needs other values, the system must hold ``dfiN_init_complete`` at 0 after a reset of ``clk`` alone until it has written them and the device's ``T_RFC + T_WRPRE`` has passed since ``rst_n`` was released.
+The start-up wait of 361 cycles and the reset values of the timing registers suit a 16 Gb device at the normal refresh rate. With a DRAM that needs other values, the system keeps ``dfiN_init_complete`` at 1 through the reset and for at least 8 cycles after ``rst_n`` rises, takes it to 0 no later than 300 cycles after that edge, and holds it there as a pause until it has written the registers and the device's ``T_RFC + T_WRPRE`` has passed since ``rst_n`` was released. A 0 within the first 8 cycles may still be taken as part of the reset.
 
 Reset of ``pclk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ Top level
    * - ``response_merge`` (two)
      - Looks up the tracker when a partition reports a read issued, and merges read responses and write acknowledgements onto the port's response channel with the tracker slot (``rsp_slot``).
    * - ``refresh_stagger``
-     - Sends a refresh-due pulse to each of the eight (subchannel, rank) pairs every ``T_REFI``, spaced by ``T_REFI/8``. The schedule stands for the DRAM's, so it restarts only while no subchannel's ``dfiN_init_complete`` is 1, not at a reset of ``clk`` alone.
+     - Sends a refresh-due pulse to each of the eight (subchannel, rank) pairs every ``T_REFI``, spaced by ``T_REFI/8``. The schedule stands for the DRAM's, so it restarts only while all four PHYs initialize their DRAMs, from a reset with every ``dfiN_init_complete`` at 0 until one of them rises, and not at a reset of ``clk`` alone or in a pause of the PHYs.
    * - ``apb_bridge``, ``register_file``
      - The APB slave on ``pclk`` and a four-phase request and acknowledge handshake into the ``clk`` domain, where the registers live. Partition registers are reached over a narrow register bus.
    * - ``dfi_port`` (four)
@@ -100,7 +100,11 @@ The bank ready vectors fan out to all entries one cycle before the loop. To keep
 Urgency
 ~~~~~~~
 
-An entry becomes urgent when its QoS is at least ``URGENT_QOS`` or it has waited ``AGE_LIMIT`` cycles. Urgent entries are picked first. While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. Urgent entries keep their order of arrival, so an entry that becomes urgent by age goes ahead of the younger ones that were urgent on arrival, and bars them. This stops a stream of row hits, including urgent ones, from holding off an older row miss, because the hits can no longer restart the bank's RD-to-PRE count. An urgent write may issue outside a write batch. The testbench bounds the wait at ``AGE_LIMIT + 200`` cycles outside refresh.
+An entry becomes urgent when its QoS is at least ``URGENT_QOS``, when it has waited ``AGE_LIMIT`` cycles, or when a later request to its line arrives with an urgent QoS. Urgent entries are picked first. While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. Urgent entries keep their order of arrival, so an entry that becomes urgent by age goes ahead of the younger ones that were urgent on arrival, and bars them. This stops a stream of row hits, including urgent ones, from holding off an older row miss, because the hits can no longer restart the bank's RD-to-PRE count. An urgent write may issue outside a write batch. The testbench bounds the wait at ``AGE_LIMIT + 200`` cycles outside refresh.
+
+A request waits for the older entries of its line (see Ordering). When it is urgent, the enqueue compare that finds them also makes each of them urgent in the same cycle, also when the request is a write that merges. They then stand ahead of the new entry in the pick order, and the new entry bars the younger entries of its bank while it waits for them. For example, a QoS-15 read behind a QoS-0 write to its line makes the write urgent, and reads to the same row that arrive after the QoS-15 read wait until the write and then that read have issued.
+
+After ``AGE_LIMIT`` has been lowered, an entry can reach its limit before an older entry of its line that arrived under the old value. It then bars that entry as well, and the bank's column commands wait until the older entry is urgent too, which takes at most the old ``AGE_LIMIT``.
 
 Ordering
 --------
