@@ -214,7 +214,7 @@ This part is not visible as a single rule at the ports, but the throughput and f
 
 * Reads are served ahead of writes. Writes are drained in a batch once the write queue holds ``WR_HIGH`` entries, until it holds ``WR_LOW``, and also whenever no read can issue. A write that a queued read to its line waits for, or that is urgent, can issue outside a batch.
 * Among the entries whose next command (ACT, CAS or PRE) can issue, urgent entries are served first, the oldest of them first, then the oldest entry. The order is that of arrival, whether an entry was urgent on arrival or became urgent later. An entry is urgent when its ``req_qos`` is at least ``URGENT_QOS``, when it has waited ``AGE_LIMIT`` cycles, or when a later request to its line has arrived with such a ``req_qos``. The last case keeps the entries that an urgent request waits for (see Ordering) ahead of it.
-* While an entry is urgent, no younger entry, urgent or not, issues a column command to its bank, also while the urgent entry waits for an older entry of its line, so row hits cannot hold off a waiting row miss. An entry that waits in this way is served within ``AGE_LIMIT + 200`` cycles of its arrival when the subchannel is not in refresh, which the testbench asserts.
+* While an entry is urgent, no younger entry, urgent or not, issues a column command to its bank, also while the urgent entry waits for an older entry of its line, so row hits cannot hold off a waiting row miss. Outside refresh, an entry that waits in this way is served within 200 cycles of the latest of these times: ``AGE_LIMIT`` cycles after its arrival, the column command of the last older entry of its bank that is served before it, and the end of a spell of column commands of the other kind to other banks that is under way at the later of the first two. For a read, such a spell is a write batch, which lasts until the write queue is down to ``WR_LOW``. For a write, it is a stream of reads at every column slot outside a batch. Either spell lasts for as long as new requests keep it going. The testbench asserts ``AGE_LIMIT + 200`` cycles from arrival for a row miss behind a stream of row hits to its bank, where neither of the later times applies.
 * A column command carries auto-precharge when no other queued entry is to the same bank and row.
 
 Sustained throughput

@@ -100,9 +100,11 @@ The bank ready vectors fan out to all entries one cycle before the loop. To keep
 Urgency
 ~~~~~~~
 
-An entry becomes urgent when its QoS is at least ``URGENT_QOS``, when it has waited ``AGE_LIMIT`` cycles, or when a later request to its line arrives with an urgent QoS. Urgent entries are picked first. While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. Urgent entries keep their order of arrival, so an entry that becomes urgent by age goes ahead of the younger ones that were urgent on arrival, and bars them. This stops a stream of row hits, including urgent ones, from holding off an older row miss, because the hits can no longer restart the bank's RD-to-PRE count. An urgent write may issue outside a write batch. The testbench bounds the wait at ``AGE_LIMIT + 200`` cycles outside refresh.
+An entry becomes urgent when its QoS is at least ``URGENT_QOS``, when it has waited ``AGE_LIMIT`` cycles, or when a later request to its line arrives with an urgent QoS. Urgent entries are picked first. While an entry is urgent, every younger entry, urgent or not, is barred from a column command to its bank. Urgent entries keep their order of arrival, so an entry that becomes urgent by age goes ahead of the younger ones that were urgent on arrival, and bars them. This stops a stream of row hits, including urgent ones, from holding off an older row miss, because the hits can no longer restart the bank's RD-to-PRE count. An urgent write may issue outside a write batch.
 
 A request waits for the older entries of its line (see Ordering). When it is urgent, the enqueue compare that finds them also makes each of them urgent in the same cycle, also when the request is a write that merges. They then stand ahead of the new entry in the pick order, and the new entry bars the younger entries of its bank while it waits for them. For example, a QoS-15 read behind a QoS-0 write to its line makes the write urgent, and reads to the same row that arrive after the QoS-15 read wait until the write and then that read have issued.
+
+The bar holds the entry's own bank only. Column commands of the other kind to other banks still hold its own back: a write batch holds an urgent read until the write queue is down to ``WR_LOW``, and outside a batch, reads at every column slot hold an urgent write, because ``T_RTW`` is longer than ``T_CCD_S``. Outside refresh and such spells, an entry that waits behind row hits is served within 200 cycles of the later of ``AGE_LIMIT`` cycles after its arrival and the column command of the last older entry of its bank that is served before it. The testbench asserts ``AGE_LIMIT + 200`` cycles from arrival for a row miss behind a stream of row hits.
 
 After ``AGE_LIMIT`` has been lowered, an entry can reach its limit before an older entry of its line that arrived under the old value. It then bars that entry as well, and the bank's column commands wait until the older entry is urgent too, which takes at most the old ``AGE_LIMIT``.
 
