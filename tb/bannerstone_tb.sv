@@ -898,6 +898,24 @@ module bannerstone_tb;
   bit        bank_watch_writes [$];
   longint    bank_watch_cycles [$];
 
+  task automatic bank_watch_start(int subchannel, logic [31:0] line);
+    bank_watch_subchannel = subchannel;
+    bank_watch_location = line_location(line);
+    bank_watch_rows.delete();
+    bank_watch_columns.delete();
+    bank_watch_writes.delete();
+    bank_watch_cycles.delete();
+    bank_watch_on = 1;
+  endtask
+
+  // First column command of one kind to a line of the watched bank
+  function automatic longint bank_column_cycle(int row, int column, bit write);
+    foreach (bank_watch_cycles[index])
+      if (bank_watch_rows[index] == row && bank_watch_columns[index] == column && bank_watch_writes[index] == write)
+        return bank_watch_cycles[index];
+    return -1;
+  endfunction
+
   function automatic void watch_column(int subchannel, location_t location, longint command_cycle, bit write);
     if (watch_on && watch_cycle < 0 && subchannel == watch_subchannel && location == watch_location)
       watch_cycle = command_cycle;
@@ -2179,6 +2197,16 @@ module bannerstone_tb;
     end
   endtask
 
+  // Write acknowledgement of a port's request, found by its source and tag
+  task automatic wait_acknowledged(int port, logic [19:0] key, int limit, output bit seen);
+    longint start;
+    start = cycle;
+    while (!(rsp_valid[port] === 1'b1 && rsp_write[port] && {rsp_source[port], rsp_tag[port]} == key) &&
+           cycle - start < limit)
+      @(posedge clk);
+    seen = cycle - start < limit;
+  endtask
+
   // A row-miss write on subchannel 0, held off by row hits, in each write entry
   // in turn. A write takes the lowest free entry, so the round for entry k first
   // sends k writes to other banks, and the long T_RCD keeps them queued until the
@@ -2201,6 +2229,7 @@ module bannerstone_tb;
     logic [31:0] reads_before;
     logic [31:0] miss_line;
     logic [19:0] miss_key;
+    bit acknowledged;
     // Short age limit, to keep the rounds short
     age_limit = 16;
     write_parameter(0, SUB_T_RCD, 40);
@@ -2244,11 +2273,8 @@ module bannerstone_tb;
       // subchannel, which its acknowledgement shows. A WR reaches the DFI port a
       // few cycles after its entry is freed, so none may come within four cycles
       // of the acknowledgement.
-      start = cycle;
-      while (!(rsp_valid[1] === 1'b1 && rsp_write[1] && {rsp_source[1], rsp_tag[1]} == miss_key) &&
-             cycle - start < 1000)
-        @(posedge clk);
-      if (cycle - start >= 1000)
+      wait_acknowledged(1, miss_key, 1000, acknowledged);
+      if (!acknowledged)
         fail($sformatf("write entry %0d: row miss accepted at cycle %0d not acknowledged in 1000 cycles", entry,
                        accepted));
       wait_cycles(4);
@@ -2283,6 +2309,105 @@ module bannerstone_tb;
     order_settle(0);
   endtask
 
+  // An urgent request behind a QoS-0 one to its line, with that one in each entry
+  // of its queue. On subchannel 0, k QoS-0 requests of one kind to banks of their
+  // own (the fillers of the write-entry sweep) hold entries 0 to k - 1, since the
+  // long T_RCD keeps them queued, and W of the same kind then takes entry k. Once
+  // W is queued, U, a QoS-15 request of the other kind to W's line, follows, and Y,
+  // a QoS-15 request of U's kind to the next column of the row. U makes W urgent,
+  // so W is not barred by U and goes ahead of the fillers, and U follows W as soon
+  // as the DRAM timing allows. Only W's ACT, T_RCD, the fillers' column commands
+  // and the turnaround to U's kind stand in between, so we allow the 200 cycles
+  // that the documents give after a wait ends, counted from U's acceptance. A W
+  // that is not made urgent waits for its own AGE_LIMIT, set to 1024 here. Y may
+  // not take a column command to the bank before U.
+  task automatic lifted_entry_round(bit write, int entry);
+    string kind;
+    string urgent_kind;
+    string round;
+    int row;
+    bit acknowledged;
+    logic [31:0] line;
+    logic [31:0] columns_before;
+    logic [19:0] key;
+    longint start;
+    longint queued;
+    longint accepted;
+    longint own_cycle;
+    longint urgent_cycle;
+    longint younger_cycle;
+    kind = write ? "write" : "read";
+    urgent_kind = write ? "read" : "write";
+    round = $sformatf("QoS-15 %s behind a QoS-0 %s in %s entry %0d", urgent_kind, kind, kind, entry);
+    row = 2400 + (write ? 0 : 16) + entry;
+    line = make_line(0, 0, 3, 2, row, 7);
+    bank_watch_start(0, line);
+    columns_before = write ? dram_writes[0] : dram_reads[0];
+
+    // Fillers and W
+    for (int index = 0; index < entry; index++)
+      send(0, write, sweep_filler(index, row), 0);
+    key = next_key[0][19:0];
+    send(0, write, line, 0);
+    start = cycle;
+    while (accept_cycle_of(0, key) < 0 && cycle - start < 1000)
+      @(posedge clk);
+
+    // A write is queued once it is acknowledged, and a read reaches its entry
+    // within the 8 cycles that an idle subchannel takes to its ACT. The fillers
+    // must still be queued then, with none of their column commands within four
+    // cycles.
+    queued = accept_cycle_of(0, key) + 8;
+    if (write) begin
+      wait_acknowledged(0, key, 1000, acknowledged);
+      queued = cycle;
+    end
+    while (cycle < queued + 4)
+      @(posedge clk);
+    if ((write ? dram_writes[0] : dram_reads[0]) != columns_before)
+      fail($sformatf("%s: a filler issued by cycle %0d, too early for W to take that entry", round, cycle));
+
+    // U and Y
+    key = next_key[0][19:0];
+    send(0, !write, line, 15);
+    send(0, !write, make_line(0, 0, 3, 2, row, 8), 15);
+    start = cycle;
+    while (accept_cycle_of(0, key) < 0 && cycle - start < 1000)
+      @(posedge clk);
+    accepted = accept_cycle_of(0, key);
+    urgent_cycle = -1;
+    while (accepted >= 0 && urgent_cycle < 0 && cycle - accepted <= 200) begin
+      @(posedge clk);
+      urgent_cycle = bank_column_cycle(row, 7, !write);
+    end
+    order_settle(0);
+    bank_watch_on = 0;
+
+    own_cycle = bank_column_cycle(row, 7, write);
+    younger_cycle = bank_column_cycle(row, 8, !write);
+    if (accepted < 0)
+      fail($sformatf("%s: U was never accepted", round));
+    else if (own_cycle >= 0 && own_cycle <= accepted)
+      fail($sformatf("%s: W served at cycle %0d, before U was accepted at cycle %0d", round, own_cycle, accepted));
+    else if (urgent_cycle < 0 || urgent_cycle - accepted > 200)
+      fail($sformatf("%s: U accepted at cycle %0d not served within 200 cycles, AGE_LIMIT %0d", round, accepted,
+                     timing[0].age_limit));
+    else if (younger_cycle >= 0 && younger_cycle < urgent_cycle)
+      fail($sformatf("%s: U accepted at cycle %0d served at cycle %0d, after the younger Y at cycle %0d", round,
+                     accepted, urgent_cycle, younger_cycle));
+    else
+      $display("%s: %s %0d cycles after acceptance", round, write ? "RD" : "WR", urgent_cycle - accepted);
+  endtask
+
+  task automatic lifted_entry_sweep();
+    write_parameter(0, SUB_T_RCD, 40);
+    write_parameter(0, SUB_AGE_LIMIT, 1024);
+    for (int entry = 0; entry < 16; entry++)
+      lifted_entry_round(1, entry);
+    for (int entry = 0; entry < 16; entry++)
+      lifted_entry_round(0, entry);
+  endtask
+
   task automatic test_starvation();
     int age_limit;
     int subchannel;
@@ -2290,7 +2415,7 @@ module bannerstone_tb;
     longint count_before;
     logic [31:0] miss_line;
     bit write;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     subchannel = 1;
     power_up();
     write_control(32'h0);
@@ -2343,6 +2468,7 @@ module bannerstone_tb;
       order_start(index, 0);
     urgent_miss_sweep();
     write_age_sweep();
+    lifted_entry_sweep();
     for (int index = 0; index < 4; index++)
       order_stop(index);
 
@@ -2393,13 +2519,7 @@ module bannerstone_tb;
     age_limit = int'(timing[subchannel].age_limit);
     row = write == urgent_write ? (write ? 3020 : 3000) : 3040;
     wait_quiet(100);
-    bank_watch_subchannel = subchannel;
-    bank_watch_location = line_location(make_line(subchannel, 0, 5, 1, row, 0));
-    bank_watch_rows.delete();
-    bank_watch_columns.delete();
-    bank_watch_writes.delete();
-    bank_watch_cycles.delete();
-    bank_watch_on = 1;
+    bank_watch_start(subchannel, make_line(subchannel, 0, 5, 1, row, 0));
 
     reads_before = dram_reads[subchannel];
     send(0, 0, make_line(subchannel, 0, 5, 1, row, 0), 0);
@@ -2487,13 +2607,7 @@ module bannerstone_tb;
     kind = write ? "writes" : "reads";
     age_limit = int'(timing[subchannel].age_limit);
     wait_quiet(100);
-    bank_watch_subchannel = subchannel;
-    bank_watch_location = line_location(make_line(subchannel, 0, 6, 0, 3100, 0));
-    bank_watch_rows.delete();
-    bank_watch_columns.delete();
-    bank_watch_writes.delete();
-    bank_watch_cycles.delete();
-    bank_watch_on = 1;
+    bank_watch_start(subchannel, make_line(subchannel, 0, 6, 0, 3100, 0));
 
     reads_before = dram_reads[subchannel];
     send(0, 0, make_line(subchannel, 0, 6, 0, 3100, 0), 0);
@@ -2520,9 +2634,7 @@ module bannerstone_tb;
     urgent_cycle = -1;
     while (urgent_cycle < 0 && cycle - start < age_limit + 1000) begin
       @(posedge clk);
-      foreach (bank_watch_columns[index])
-        if (bank_watch_columns[index] == 3 && !bank_watch_writes[index])
-          urgent_cycle = bank_watch_cycles[index];
+      urgent_cycle = bank_column_cycle(3100, 3, 0);
     end
     row_stream_on = 0;
     wait_drained();
