@@ -72,7 +72,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # Their supply pins are M4 straps across the body, so M5 straps cross each macro through the open
 # channels of its M5 obstruction and drop onto them.
 define_pdn_grid -name trackers -voltage_domains CORE -macro -cells $tracker_master \
-  -halo [list $tracker_halo $tracker_halo $tracker_halo $tracker_halo]
+  -halo [list $tracker_grid_halo $tracker_grid_halo $tracker_grid_halo $tracker_grid_halo]
 add_pdn_stripe -grid trackers -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $strap_pitch -offset $tracker_strap_offset
 add_pdn_connect -grid trackers -layers {M4 M5}

@@ -13,6 +13,10 @@ set south_strip       6.0
 # and 1 um is room enough to reach them.
 set partition_halo    1.0
 set tracker_halo      2.0
+# The top's M5 straps stop this far from a tracker macro. At the rows' halo of 2 um they ended
+# short of the VSS rail on top of the last row under each macro, which then had no via to M5 and
+# fed its cells from 20 um away (2.96% of VSS drop at sign-off, against 1.8%).
+set tracker_grid_halo 1.0
 # Macro origins sit on a 0.192 um grid, the least common multiple of the M4 to M7 track pitches,
 # so that the pins and supply straps of every block land on the top's tracks.
 set macro_grid        0.192
