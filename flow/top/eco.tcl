@@ -58,6 +58,15 @@ if {[llength $dfi_delays]} {
   set_dont_touch [get_cells $dfi_delays]
 }
 
+# DFI output hold against flat timing
+# Flat timing picks the outputs' reference register from every register of the design, those in the
+# partitions too, while this session sees the partitions as timing views. On the layout of commit
+# 758715d flat timing read the DFI outputs' hold 28 ps worse at FF than this session (a reference
+# register 18 ps later and 10 ps less reconvergence credit), and one output missed by 1 ps. Their
+# minimum delay is taken 30 ps tighter for the repairs below and put back to the SDC's after them.
+set dfi_flat_hold_offset 30
+set_output_delay {*}$outside -min -$dfi_flat_hold_offset $dfi_outputs
+
 repair_modes
 
 # Setup margin
@@ -70,6 +79,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+set_output_delay {*}$outside -min 0 $dfi_outputs
 lassign [legalize_changes $masters] changed removed
 
 # Incremental route
