@@ -1464,6 +1464,7 @@ module bannerstone_tb;
       order_shared_entry(0, 0, first, 11);
     for (int first = 0; first < 5; first++)
       order_shared_entry(0, 1, first, 5);
+    order_lifted_behind_write();
     write_parameter(0, SUB_T_RCD, 17);
     order_stop(0);
     final_check();
@@ -1946,6 +1947,77 @@ module bannerstone_tb;
     send(0, 0, line, 15, '1, at + fillers + 14);
     order_row++;
     order_settle(subchannel);
+  endtask
+
+  // A read made urgent behind an older write that holds its bank open. Ten reads
+  // to rank 1 take read entries 0 to 9, where T_RCD 63 keeps them queued, and a
+  // write to rank 1 takes write entry 0. W, a QoS-0 write to row 2601 of rank 0
+  // BG 3 BA 2, takes write entry 1 and opens its row, in the batch that the two
+  // writes start. R, a QoS-0 read to row 2602 of the bank, then takes read entry
+  // 10 behind W, and U, a QoS-15 read to R's line, makes R urgent at once. R's PRE
+  // can issue T_RAS after W's ACT and W's WR only T_RCD after it, so R must close
+  // the row before W's WR.
+  task automatic order_lifted_behind_write();
+    logic [31:0] line;
+    logic [31:0] reads_before;
+    logic [31:0] writes_before;
+    logic [19:0] key;
+    longint sent;
+    longint activated;
+    longint lifted;
+    longint closed;
+    longint written;
+
+    write_parameter(0, SUB_T_RCD, 63);
+    write_parameter(0, SUB_WR_HIGH, 2);
+    write_parameter(0, SUB_WR_LOW, 0);
+    command_log_start(0);
+    reads_before = dram_reads[0];
+    writes_before = dram_writes[0];
+
+    // Fillers and W
+    sent = cycle;
+    for (int index = 0; index < 10; index++)
+      send(0, 0, sweep_filler(index, 2600), 0);
+    send(1, 1, sweep_filler(10, 2600), 0);
+    send(1, 1, make_line(0, 0, 3, 2, 2601, 41), 0);
+    wait_logged(CMD_ACT, 0, 3, 2, sent, 1000, activated);
+
+    // R and U. The fillers and both writes must still hold their entries once U is
+    // queued, with none of their column commands by then.
+    line = make_line(0, 0, 3, 2, 2602, 40);
+    send(0, 0, line, 0);
+    key = next_key[0][19:0];
+    send(0, 0, line, 15);
+    lifted = -1;
+    while (activated >= 0 && lifted < 0 && cycle - activated < 1000) begin
+      @(posedge clk);
+      lifted = accept_cycle_of(0, key);
+    end
+    wait_cycles(12);
+    if (dram_reads[0] != reads_before || dram_writes[0] != writes_before)
+      fail($sformatf("urgent read behind a write: a column command by cycle %0d, too early for R to take read entry 10 behind W",
+                     cycle));
+    order_settle(0);
+    command_log_on = 0;
+
+    closed = first_close_logged(0, 3, 2, activated);
+    written = first_logged(CMD_WR, 0, 3, 2, activated);
+    if (activated < 0)
+      fail("urgent read behind a write: no ACT for W within 1000 cycles");
+    else if (lifted < 0 || lifted + 12 > activated + timing[0].t_ras)
+      fail($sformatf("urgent read behind a write: U accepted at cycle %0d, too late for W's ACT at cycle %0d", lifted,
+                     activated));
+    else if (written < 0)
+      fail("urgent read behind a write: no WR for W");
+    else if (closed < 0 || closed >= written)
+      fail($sformatf("subchannel 0: WR at cycle %0d for W to the row opened at cycle %0d, before a PRE for R, urgent since U's acceptance at cycle %0d, which could issue from cycle %0d",
+                     written, activated, lifted, activated + timing[0].t_ras));
+    else
+      $display("urgent read behind a write: W's row opened at cycle %0d and closed for R at cycle %0d, W's WR at cycle %0d",
+               activated, closed, written);
+    write_parameter(0, SUB_WR_HIGH, sub_register(20).reset);
+    write_parameter(0, SUB_WR_LOW, sub_register(21).reset);
   endtask
 
   // Both queues full, each entry to a bank of its own, so every column command
@@ -2863,6 +2935,24 @@ module bannerstone_tb;
     assert_clk_reset(32);
   endtask
 
+  // Command log of one subchannel
+  task automatic command_log_start(int subchannel);
+    logged_commands.delete();
+    logged_cycles.delete();
+    command_log_subchannel = subchannel;
+    command_log_on = 1;
+  endtask
+
+  // First logged command of a kind to one bank after a cycle, waited for up to limit cycles from then
+  task automatic wait_logged(command_kind_t kind, int rank, int bank_group, int bank, longint after, int limit,
+                             output longint at);
+    at = -1;
+    while (at < 0 && cycle - after < limit) begin
+      @(posedge clk);
+      at = first_logged(kind, rank, bank_group, bank, after);
+    end
+  endtask
+
   // Logged DFI commands of a kind to one bank after a cycle; a bank group of -1 matches any
   function automatic longint first_logged(command_kind_t kind, int rank, int bank_group, int bank, longint after);
     foreach (logged_commands[index])
@@ -2920,10 +3010,7 @@ module bannerstone_tb;
     write_parameter(0, SUB_T_RAS, 127);
     write_parameter(0, SUB_T_RCD, 63);
     wait_quiet(200);
-    logged_commands.delete();
-    logged_cycles.delete();
-    command_log_subchannel = 0;
-    command_log_on = 1;
+    command_log_start(0);
 
     // Write entries 0 to 4
     apb_read(sub_address(0, SUB_STATUS), status);
@@ -2944,11 +3031,7 @@ module bannerstone_tb;
     write_line = make_line(0, 0, LATE_GROUP, LATE_BANK, LATE_ROW, 1);
     sent = cycle;
     send(0, 0, read_line, 0);
-    activated = -1;
-    while (activated < 0 && cycle - sent < 1000) begin
-      @(posedge clk);
-      activated = first_logged(CMD_ACT, 0, LATE_GROUP, LATE_BANK, sent);
-    end
+    wait_logged(CMD_ACT, 0, LATE_GROUP, LATE_BANK, sent, 1000, activated);
     if (activated < 0)
       fail("late row hit: no ACT for the read within 1000 cycles");
 
