@@ -60,6 +60,25 @@ pause under light traffic                       debt -12, -16                   
 
 The partition bench's twelve rounds grew from 36,000 to 69,000 cycles (0.55 to 1.0 s in Verilator), and the twelve top runs to 225,237 cycles.
 
+Mutants of the new logic
+------------------------
+
+The partition's whole run (``p-signoff-whole-10``) left one new survivor besides number 9 of the write buffer: number 104 holds the lift of write entry 2 at 0. The starvation run now sweeps a QoS-0 request W through every write entry and every read entry, with a QoS-15 request U of the other kind to W's line and a younger QoS-15 request to the same row, and checks that U's column command comes within 200 cycles of its acceptance and before the younger one's. Without the lift, W stands behind U, which bars its bank, until W's own ``AGE_LIMIT`` runs out:
+
+::
+
+   QoS-15 read behind a QoS-0 write in write entry 2: U accepted at cycle 12710 not served within 200 cycles, AGE_LIMIT 1024
+
+Without a mutant U is served 40 to 73 cycles after its acceptance. The read-entry half of the sweep has not been seen to fail, since no mutant was drawn there.
+
+The top's whole run (``t-signoff-whole-8``) left number 0 besides number 13 of the write buffer. It turns ``!promote[second]`` into ``promote[second]`` for the pair of read entry 10 and write entry 1 of subchannel 0, so that read entry 10 no longer moves ahead of write entry 1 when it alone becomes urgent. The ordering run now fills read entries 0 to 9 and write entry 0, sends a write W to a bank, which takes write entry 1 and opens its row, then a read R to another row of that bank, which takes read entry 10, and a QoS-15 read U to R's line. R is then urgent and ahead of W, so the bank must be closed for R (``T_RAS`` 34 after W's ACT) before W's WR (``T_RCD`` 63 after it). With the mutant:
+
+::
+
+   subchannel 0: WR at cycle 59017 for W to the row opened at cycle 57993, before a PRE for R, urgent since U's acceptance at cycle 57996, which could issue from cycle 58027
+
+Without it the row closes for R at cycle 58027 and W's WR follows at 58201. The DRAM model's own pick-order check cannot see this case, because it does not treat a read made urgent by a later request as surely ahead. Both rounds were written after the whole runs had begun, so those runs' mutants checks do not include them. With them the twelve runs take 229,953 cycles.
+
 Effect on the sustained workload
 --------------------------------
 
@@ -68,4 +87,23 @@ The workload run gives 55% of column slots on the mended RTL, as before these me
 Layout and sign-off
 -------------------
 
-Both levels were laid out again from the mended RTL, and no ECO or metal change of the old layout is needed or kept.
+Both levels were laid out again from the mended RTL, and no ECO or metal change of the old layout is needed or kept. A clean checkout of commit ``758715d`` rebuilt both with ``make signoff SIGNOFF_FLAGS="-j 14 --record"``. The partition gave SIGNOFF PASS with 28 checks (``p-signoff-whole-10``, setup +24.3 ps, hold +13.5 ps, IR 0.256%). The top (``t-signoff-whole-8``) gave SIGNOFF FAIL, on IR drop besides the open goal:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 960 s
+           fail drop/VSS: 2.9604 % (at most 1.8), 20.7 mV at clkbuf_leaf_10_clk (385.992, 223.56)
+
+All 88 cells over 14 mV sat in the one row under ``u_read_tracker1``. The top's M5 straps were cut by the tracker grid's halo of 2 um and ended at y 223.504, so the VSS rail at 223.56 on top of that row had no via to M5 and was fed along M1 and M2 from beyond the macro's ends, about 20 um away. The layout of ``7f7b8ce`` had the same gap with fewer high-current cells on the row, and read 1.663%. The grid now keeps the straps 1 um from a tracker (``tracker_grid_halo``), while rows and placement keep their 2 um, and a grid run from the same floorplan put vias on that rail under both trackers (commit ``f3bfbed``).
+
+The project's flat timing of the same layout failed at FF by 1.0 ps of hold at ``dfi3_wrdata_mask[31]``, although the top's sign-off read +5.4 ps of hold. Flat timing picks the DFI outputs' reference register from every register of the design, here one inside ``u_subchannel2`` at 254.6 ps, where the flow, which sees the partitions as timing views, picked a router register at 236.5 ps with 10 ps more reconvergence credit. The two outputs compared read 28.2 ps worse flat. The ECO now repairs the DFI outputs' hold against a minimum output delay of -30 ps and restores the SDC's 0 after the repairs (commit ``5c0b9a0``). Laid out with both changes in the work tree, the top's ECO added 10,290 cells (6,727 before) and flat timing passed with +22.5 ps of setup at SS and +7.3 ps of hold at FF.
+
+======================================= ====================== ======================
+figure                                  ``t-signoff-whole-8``  work tree, both fixes
+======================================= ====================== ======================
+VSS drop                                2.960%                 see below
+flow setup / hold at FF (ps)            +38.1 / +5.4           +48.7 / +7.3
+flat timing setup / hold (ps)           +22.5 / -1.0           +22.5 / +7.3
+ECO cells                               6,727                  10,290
+top cell area (um2)                     9,258.7                9,492.1
+======================================= ====================== ======================
