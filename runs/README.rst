@@ -110,6 +110,21 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                                     record 23 of 23; ``bfe3a11``, mutants 29 of 30, 20 of 20
 ``p-signoff-release-6``           partition       sign-off, release  +28.7     0          +13.3                                     SIGNOFF PASS, 29 checks, record 22 of 22; ``bfe3a11``,
                                                                                                                                     mutants 29 of 30, 20 of 20
+``p-route-urgency``               partition       ECO, GDS           +22.5     0          +13.5    0          0     89,389          urgency lift and refresh-state flag (``758715d``,
+                                                                                                                                    ``5c0b9a0``)
+``t-route-urgency-1``             top             ECO, GDS           +38.1     0          +5.4     0          0     58,196          first layout of those mends (``758715d``)
+``p-signoff-whole-10``            partition       sign-off, whole    +24.3     0          +13.5                     77,393 synth    SIGNOFF PASS, 28 checks; ``758715d``; new
+                                                                                                                                    survivor 104 (lift of write entry 2)
+``t-signoff-whole-8``             top             sign-off, whole    +38.2     0          +5.4                      39,215 synth    SIGNOFF FAIL on IR, VSS 2.96% in the row under a
+                                                                                                                                    tracker; ``758715d``; new survivor 0
+``flat-timing-758715d``           both            flat timing        +22.5     0          -1.0                                      DFI output's reference register inside a
+                                                                                                                                    partition: ECO takes 30 ps more hold
+``t-route-urgency``               top             ECO, GDS           +48.7     0          +7.3     0          0     60,665          M5 straps 1 um from the trackers; DFI outputs'
+                                                                                                                                    hold 30 ps tighter (``5c0b9a0``)
+``p-signoff-whole-11``            partition       sign-off, whole    +24.3     0          +13.5                     77,393 synth    SIGNOFF PASS, 28 checks; ``5c0b9a0``; mutants
+                                                                                                                                    29 of 30, 20 of 20
+``t-signoff-whole-9``             top             sign-off, whole    +49.9     0          +7.3                      39,215 synth    SIGNOFF OPEN, goals on column slots alone;
+                                                                                                                                    ``5c0b9a0``; IR 1.582%, flat hold +7.3 ps
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
@@ -256,3 +271,8 @@ Memory BIST
 -----------
 
 The memory BIST runs on both levels' routed netlists, with their bad inputs and how they relate to sign-off's gate-level check, are recorded in *Memory BIST on the routed netlists*, in this folder.
+
+Urgency and the refresh state
+-----------------------------
+
+The two scheduler faults found after the mends of ``7f7b8ce``, their tests, the first whole runs of the mended design with their IR and flat-timing misses, and the sign-off of commit ``5c0b9a0`` are recorded in *Urgency behind a line and the refresh state in a pause*, in this folder.
