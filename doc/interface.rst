@@ -426,7 +426,7 @@ port              dir   width meaning
 DFI (south edge)
 ~~~~~~~~~~~~~~~~
 
-``dfi_address``, ``dfi_cs_n``, ``dfi_wrdata_en``, ``dfi_wrdata``, ``dfi_wrdata_mask``, ``dfi_rddata_en`` and ``dfi_rddata_handle`` (outputs), and ``dfi_init_complete`` (input), with the widths and meaning of the top's ``dfiN_`` ports. The top's ``dfi_port`` registers them once more, so the top's pins show each partition output one cycle later and the partition sees ``dfi_init_complete`` one cycle after the top's pin. At the partition's own pins a command is on ``dfi_`` in cycle ``t`` only if ``dfi_init_complete`` was 1 in cycle ``t-3``, and commands stop within two cycles after it falls.
+``dfi_address``, ``dfi_cs_n``, ``dfi_wrdata_en``, ``dfi_wrdata``, ``dfi_wrdata_mask``, ``dfi_rddata_en`` and ``dfi_rddata_handle`` (outputs), and ``dfi_init_complete`` (input), with the widths and meaning of the top's ``dfiN_`` ports. The top's ``dfi_port`` registers them once more, so the top's pins show each partition output one cycle later and the partition sees ``dfi_init_complete`` one cycle after the top's pin. At the partition's own pins a command is on ``dfi_`` in cycle ``t`` only if ``dfi_init_complete`` was 1 in cycle ``t-3``, and commands stop within two cycles after it falls. The partition takes an initialization of the DRAM from any cycle in which ``rst_n`` and ``dfi_init_complete`` are both 0 at its pins, until ``dfi_init_complete`` rises.
 
 Test
 ~~~~
