@@ -331,5 +331,5 @@ release:
 	  > $(RELEASE_DIR)/$(PARTITION).log 2>&1 || status=1; \
 	signoff run signoff/$(TOP).toml --release $(RELEASE_FLAGS) --out $(RELEASE_DIR)/$(TOP) \
 	  > $(RELEASE_DIR)/$(TOP).log 2>&1 || status=1; \
-	tail -1 $(RELEASE_DIR)/$(PARTITION).log $(RELEASE_DIR)/$(TOP).log; \
+	tail -n 1 $(RELEASE_DIR)/$(PARTITION).log $(RELEASE_DIR)/$(TOP).log; \
 	exit $$status
