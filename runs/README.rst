@@ -125,6 +125,11 @@ run                               level           stage reached      WNS (ps)  T
                                                                                                                                     29 of 30, 20 of 20
 ``t-signoff-whole-9``             top             sign-off, whole    +49.9     0          +7.3                      39,215 synth    SIGNOFF OPEN, goals on column slots alone;
                                                                                                                                     ``5c0b9a0``; IR 1.582%, flat hold +7.3 ps
+``p-signoff-release-7``           partition       sign-off, release  +24.3     0          +13.5                                     SIGNOFF PASS, 29 checks, record 22 of 22;
+                                                                                                                                    ``6242931``, mutants 29 of 30, 20 of 20
+``t-signoff-release-6``           top             sign-off, release  +49.9     0          +7.3                                      SIGNOFF FAIL on the column-slot row alone, 29
+                                                                                                                                    passed, record 23 of 23; ``6242931``, mutants 29
+                                                                                                                                    of 30, 20 of 20
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design

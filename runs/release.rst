@@ -116,6 +116,36 @@ run                          command                                    time    
 
 A release run counts the listed column-slot row as a failure, so the top's verdict is SIGNOFF FAIL where its whole run gave SIGNOFF OPEN; every other check passed, with the same slack, clocks and IR drop as its whole run. The new rounds caught the survivors that they were written for: 20 and 103 at the partition, 4 and 92 at the top. The partition's second release run, on the top's commit, gave the same verdict and figures as its first.
 
+Urgency and refresh-state mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``758715d`` carries the mends of run record Urgency behind a line and the refresh state in a pause. A clone of it rebuilt both levels with ``make signoff SIGNOFF_FLAGS="-j 14 --record"``; the partition passed, and the top failed on IR drop, and the project's flat timing on hold at one DFI output. Commit ``5c0b9a0`` changes the top's power grid and ECO for those two. A clone of it, with ``build/`` linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` alone on the machine, and every part of it passed (exit 0). Its final DEFs are the same files as those of the stage-by-stage build in the work tree. ``make release`` followed on the same build from a clone of commit ``6242931``, whose testbench adds the ordering round that catches the top's new survivor 0.
+
+============================ ========================================== ============ =========================================================================================
+run                          command                                    time         verdict
+============================ ========================================== ============ =========================================================================================
+``p-signoff-whole-10``       ``make signoff``, ``-j 14 --record``       1,438 s      SIGNOFF PASS, 28 checks; mutants 29 of 30 and 19 of 20, survivors 9 and 104
+                             on ``758715d``
+``t-signoff-whole-8``        the same ``make signoff``                  1,823 s      SIGNOFF FAIL on IR drop (VSS 2.96%), goals open; mutants 28 of 30 and 20 of 20,
+                                                                                     survivors 0 and 13
+``p-signoff-whole-11``       ``make signoff``, ``-j 14 --record``       1,345 s      SIGNOFF PASS, 28 checks; mutants 29 of 30 and 20 of 20, survivor 9
+                             on ``5c0b9a0``
+``t-signoff-whole-9``        the same ``make signoff``                  2,184 s      SIGNOFF OPEN, 28 checks passed, goals open on column slots; mutants 28 of 30 and 20 of 20,
+                                                                                     survivors 0 and 13
+``p-signoff-release-7``      ``make release`` on ``6242931``            1,341 s      SIGNOFF PASS, 29 checks, record 22 of 22; mutants 29 of 30 and 20 of 20, survivor 9
+``t-signoff-release-6``      the same ``make release``                  1,901 s      SIGNOFF FAIL, 29 checks passed, goals fails on column slots alone, record 23 of 23; mutants
+                                                                                     29 of 30 and 20 of 20, survivor 13
+============================ ========================================== ============ =========================================================================================
+
+The times are those of each run's last check. The partition's survivor 104 of the first whole run was caught by the starvation round that commit ``5c0b9a0`` already held, and the top's survivor 0 by the ordering round of the release runs' testbench.
+
+::
+
+   SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL bannerstone_sch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+   pass drop/VSS: 1.5821 % (at most 1.8), 11.1 mV at u_subchannel3 (388.14, 103.197)
+
 Release 1.0
 -----------
 

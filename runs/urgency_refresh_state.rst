@@ -60,6 +60,28 @@ pause under light traffic                       debt -12, -16                   
 
 The partition bench's twelve rounds grew from 36,000 to 69,000 cycles (0.55 to 1.0 s in Verilator), and the twelve top runs to 225,237 cycles.
 
+A clean checkout of commit ``5c0b9a0`` then rebuilt both levels with ``make signoff SIGNOFF_FLAGS="-j 14 --record"``, and every part passed. The partition gave SIGNOFF PASS with 28 checks (``p-signoff-whole-11``, the same layout and figures as ``p-signoff-whole-10``) and the top SIGNOFF OPEN with 28 checks passed and goals open on the column-slot row alone (``t-signoff-whole-9``). The project's checks passed: utilization 73.6% and 65.7%, SLVT 3.5% and 4.7%, flat timing +22.5 ps setup and +7.3 ps hold, idle power 5.57% and 13.01%. The release runs on the same build with the testbench of commit ``6242931`` gave SIGNOFF PASS at the partition (``p-signoff-release-7``) and, at the top, every check but the column-slot row (``t-signoff-release-6``), each with its record within bounds (run record Releases). Power, IR drop and timing rest on the macros' abstract views and are estimates.
+
+================================ ==================== ==================== ====================
+figure                           7f7b8ce              758715d              5c0b9a0
+================================ ==================== ==================== ====================
+partition setup / hold (ps)      +28.7 / +13.3        +24.3 / +13.5        +24.3 / +13.5
+top setup / hold (ps)            +7.8 / +6.7          +38.2 / +5.4         +49.9 / +7.3
+top IR drop VDD / VSS            1.511% / 1.663%      VSS 2.960%           1.496% / 1.582%
+top port skew at SS (ps)         28.3                 31.2                 32.2
+flat timing hold at FF (ps)      +4.1                 -1.0                 +7.3
+top hold cells                   8,904                                     10,213
+block power (mW)                 203.6                201.8                202.5
+synthesized cells, partition     76,984               77,393               77,393
+================================ ==================== ==================== ====================
+
+::
+
+   SIGNOFF PASS subchannel_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bannerstone_sch (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   setup/func/SS pass 0.049869 ns (at least 0), u_mesh_ingress1.port_header[50]$_DFF_P_/QN to u_mesh_ingress1.queue_sent[1]$_DFFE_PP_/D
+   port_skew/func/SS/clk pass 0.032223 ns (at most 0.0476), u_dfi_port0.dfi_wrdata[212]$_DFF_P_/CLK at 0.366, mean 0.3982
+
 Mutants of the new logic
 ------------------------
 
