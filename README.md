@@ -36,7 +36,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches); since release 1.1, a sweep of the starvation run through every write entry, which catches the partition's mutant 90, and the registers run back at the APB's specified 10 ns; four scheduler faults mended in the RTL, each with a test that failed on the RTL of release 1.1 (a pressing refresh no longer held off by row hits, tracker slots held until their bursts have left, urgent entries in arrival order, and the refresh state kept through a reset of `clk` alone), with refresh management's due indexes served in turn, and both levels laid out and signed off again (run record Scheduler faults after release 1.1); two more scheduler faults mended in commit 5c0b9a0, each with tests that failed on the RTL of 7f7b8ce (an urgent request now makes the older entries of its line urgent and bars its bank while it waits for them, and the refresh state is kept through a pause of the PHY), the wait bound of an urgent entry stated as the design meets it, the top's power grid reaching the last row under each tracker macro, and the DFI outputs' hold met in flat timing (run record Urgency behind a line and the refresh state in a pause); the interface specification, specification and integration notes corrected where a rate, a purpose or a timing was false or missing; CI with the mutants check at both levels, whose local run on a clean checkout of 3c66de3 with an empty HOME passed 16 of 16 steps in 23 minutes 31 seconds with at most 29.9 GB in use (run record Testbench run time), and on a clean checkout of 313b18a, with the tests of the scheduler mends, 16 of 16 in 19 minutes 28 seconds (memory not measured).
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches); since release 1.1, a sweep of the starvation run through every write entry, which catches the partition's mutant 90, and the registers run back at the APB's specified 10 ns; four scheduler faults mended in the RTL, each with a test that failed on the RTL of release 1.1 (a pressing refresh no longer held off by row hits, tracker slots held until their bursts have left, urgent entries in arrival order, and the refresh state kept through a reset of `clk` alone), with refresh management's due indexes served in turn, and both levels laid out and signed off again (run record Scheduler faults after release 1.1); two more scheduler faults mended in commit 5c0b9a0, each with tests that failed on the RTL of 7f7b8ce (an urgent request now makes the older entries of its line urgent and bars its bank while it waits for them, and the refresh state is kept through a pause of the PHY), the wait bound of an urgent entry stated as the design meets it, the top's power grid reaching the last row under each tracker macro, and the DFI outputs' hold met in flat timing (run record Urgency behind a line and the refresh state in a pause); the interface specification, specification and integration notes corrected where a rate, a purpose or a timing was false or missing; CI with the mutants check at both levels, whose local run on a clean checkout of 3c66de3 with an empty HOME passed 16 of 16 steps in 23 minutes 31 seconds with at most 29.9 GB in use (run record Testbench run time), on a clean checkout of 313b18a, with the tests of the scheduler mends, 16 of 16 in 19 minutes 28 seconds, and on a clean checkout of 5444504, with the tests of the urgency and refresh-state mends, 16 of 16 in 21 minutes 23 seconds (memory not measured in the last two).
 
 Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-11`). At the top (`t-signoff-whole-9`), every check but goals: slack in both modes at every corner (worst setup +49.9 ps, worst hold +7.3 ps), clocks (clock slew 31.4 ps at TT, port skew 32.2 ps at SS against 47.6), IR drop (1.496% VDD, 1.582% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs on the same build agree: the partition's (`p-signoff-release-7`) gave SIGNOFF PASS with 29 checks and its record within bounds, and in the top's (`t-signoff-release-6`) 29 checks passed and goals failed on the column-slot row alone.
 
