@@ -319,7 +319,7 @@ Both resets assert asynchronously and are released through two-stage synchronize
 Reset of ``clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The SoC's read data path must be reset with ``rst_n`` as well, dropping every response and handle that it holds and the read data of commands issued before the reset, because the trackers restart with every slot free. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1. An access that completes within two ``pclk`` cycles after ``rst_n`` falls may instead end normally (``apb_pslverr`` 0) with the register's value from before the reset, and so may an access whose setup phase begins within two ``pclk`` cycles before ``rst_n`` rises, with the register's reset value.
+From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The SoC's read data path must be reset with ``rst_n`` as well, dropping every response and handle that it holds and the read data of commands issued before the reset, because the trackers restart with every slot free. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1. An access that completes within two ``pclk`` cycles after ``rst_n`` falls may instead end normally (``apb_pslverr`` 0) with the register's value from before the reset, and so may an access whose setup phase begins within three ``pclk`` cycles before ``rst_n`` rises, with the register's reset value.
 
 The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. The refresh state stands for the DRAM's own, so the reset leaves it as it is: each rank's refresh debt, the rolling activation counts and the REFsb bank index are kept, due events that fall in the reset are counted, and the due schedule goes on at the same times. This needs ``dfiN_init_complete`` at 1 while ``rst_n`` is asserted, because a 0 in a reset stands for an initialization of the DRAM and clears that state (see DFI ports). A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
 
