@@ -396,9 +396,12 @@ module bannerstone_tb;
           sb.reset_asserted(cycle);
           refresh_interval = RESET_T_REFI;
           refresh_enable = 1;
+        end
+        // The DRAM models judge the last commands before the port goes idle against the
+        // registers that picked them, so they take the reset values only once it is idle.
+        if (cycle == reset_edge + 2)
           for (int subchannel = 0; subchannel < 4; subchannel++)
             timing[subchannel] = reset_timing();
-        end
       end else if (in_reset) begin
         in_reset = 0;
         release_edge = cycle;
@@ -3439,13 +3442,103 @@ module bannerstone_tb;
     apb_expect(REG_STATUS, 32'h1, "STATUS once the ports took requests again");
   endtask
 
+  // Resets of clk just after a command on the pins. Requests go to bank 0 of bank group 0
+  // on both ranks of every subchannel, so no rank is idle and each refreshes with runs of
+  // REFsb a few cycles apart. A reset can then cut off commands that a subchannel has
+  // already picked, and the DRAM models must find the refresh state still equal to theirs.
+  bit bank_zero_on;
+
+  task automatic bank_zero_traffic(int port);
+    while (bank_zero_on) begin
+      if (mesh_pending[port].size() == 0 && random_percent(30))
+        send(port, random_percent(40), make_line(random_range(0, 3), random_range(0, 1), 0, 0, random_range(0, 3),
+                                                  random_range(0, 63)),
+             random_range(0, 11), random_percent(80) ? '1 : random_strobe());
+      @(posedge clk);
+    end
+  endtask
+
+  // rst_n for 33 cycles, asserted offset cycles after a command of this kind is on a DFI port
+  task automatic reset_after_command(command_kind_t kind, int offset);
+    command_t command;
+    bit seen;
+    longint start;
+    start = cycle;
+    seen = 0;
+    while (!seen && cycle - start < 20000) begin
+      @(posedge clk);
+      #0.3;
+      for (int subchannel = 0; subchannel < 4; subchannel++) begin
+        command = decode_command(dfi_address[subchannel], dfi_cs_n[subchannel]);
+        if (command.kind == kind)
+          seen = 1;
+      end
+    end
+    if (!seen) begin
+      fail($sformatf("no %s on a DFI port within 20000 cycles", command_name(kind)));
+      return;
+    end
+    $display("rst_n asserted %0d cycles after %s at cycle %0d", offset, command_name(kind), cycle);
+    repeat (offset) @(posedge clk);
+    #0.3;
+    rst_n = 0;
+    repeat (33) @(posedge clk);
+    #0.3;
+    rst_n = 1;
+  endtask
+
+  // Four row misses to one rank of each subchannel, one to each bank index and to bank
+  // groups 0 to 3, so that their ACTs can follow each other T_RRD_S apart
+  task automatic activate_burst(int rank);
+    int row;
+    for (int bank = 0; bank < 4; bank++)
+      for (int subchannel = 0; subchannel < 4; subchannel++) begin
+        row = random_range(100, 1000);
+        send(subchannel % 2, 0, make_line(subchannel, rank, bank, bank, row, random_range(0, 63)), 0);
+      end
+  endtask
+
+  // RAAIMT 1 on every subchannel, so that an activation counted but not issued brings an
+  // RFMsb to a bank index whose count is 0 in the DRAM
+  task automatic lowest_intermediate_threshold();
+    for (int subchannel = 0; subchannel < 4; subchannel++)
+      write_parameter(subchannel, SUB_RAAIMT, 1);
+  endtask
+
+  task automatic refresh_state_resets();
+    bank_zero_on = 1;
+    fork
+      bank_zero_traffic(0);
+      bank_zero_traffic(1);
+    join_none
+
+    // After a REFsb
+    for (int index = 0; index < 6; index++) begin
+      reset_after_command(CMD_REFSB, index % 3);
+      wait_ready();
+    end
+    bank_zero_on = 0;
+    wait_drained();
+
+    // After the first ACT of a burst
+    for (int index = 0; index < 6; index++) begin
+      lowest_intermediate_threshold();
+      wait_quiet(100);
+      activate_burst(index % 2);
+      reset_after_command(CMD_ACT, index % 3);
+      wait_ready();
+    end
+    lowest_intermediate_threshold();
+    wait_quiet(100);
+  endtask
+
   task automatic test_reset_each();
     logic [31:0] data;
     logic [31:0] old_value;
     logic error;
     bit aborted;
     longint count_before;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     power_up();
     wait_ready();
     rsp_ready_percent[0] = 90;
@@ -3500,6 +3593,7 @@ module bannerstone_tb;
 
     stop_traffic();
     wait_drained();
+    refresh_state_resets();
     final_check();
   endtask
 
