@@ -341,6 +341,8 @@ module partition_refresh_tb;
     opcode = phase0[4:0];
     bank = int'(phase0[6:5]);
     group = int'(phase0[9:7]);
+    // The top's DFI register takes its reset from the same stage as rst_n here, so a
+    // command on dfi_ in a cycle with rst_n 0 never reaches the DRAM.
     if (dfi_cs_n[1:0] != 2'b11 && rst_n) begin
       rank = dfi_cs_n[0] ? 1 : 0;
       b = bank_index(1'(rank), 3'(group), 2'(bank));
@@ -423,7 +425,7 @@ module partition_refresh_tb;
             end
           end
           if (name == "RFMsb") begin
-            check(reached, "RFMsb only for a bank index with a count at RAAIMT");
+            check(reached, $sformatf("RFMsb to rank %0d BA %0d, where no bank has reached RAAIMT %0d", rank, bank, raaimt));
           end
           if (name == "REFsb") begin
             check(bank == next_refresh_bank[rank], $sformatf("REFsb to rank %0d BA %0d, where the DRAM expects BA %0d",
@@ -599,7 +601,11 @@ module partition_refresh_tb;
     repeat (2) @(negedge clk);
   endtask
 
+  // A lower RAAIMT can bring an RFMsb before the write is done, so the view takes it first
   task automatic set_thresholds(int intermediate, int maximum);
+    if (intermediate < raaimt) begin
+      raaimt = intermediate;
+    end
     register_write(ADDR_RAAIMT, 32'(intermediate));
     register_write(ADDR_RAAMMT, 32'(maximum));
     raaimt = intermediate;
@@ -611,9 +617,11 @@ module partition_refresh_tb;
   // but needs T_RFC 431 (a 32 Gb device), so init_complete stays 1 through the reset
   // and is 0 from 8 cycles after the release until T_RFC has been written and
   // T_RFC + T_WRPRE has passed.
-  task automatic clk_reset(int cycles, bit new_dram, bit new_device = 1'b0);
+  task automatic clk_reset(int cycles, bit new_dram, bit new_device = 1'b0, bit this_cycle = 1'b0);
     int released;
-    @(negedge clk);
+    if (!this_cycle) begin
+      @(negedge clk);
+    end
     rst_n = 1'b0;
     idle_inputs();
     beat_pending = 1'b0;
@@ -883,6 +891,79 @@ module partition_refresh_tb;
     report_round();
   endtask
 
+  // Resets of clk just after a command on dfi_. Requests go to BG 0 BA 0 of both ranks,
+  // rows 0 to 3, 40% writes, in every cycle that credits allow, so neither rank is idle
+  // and each refreshes with runs of REFsb. rst_n is asserted in the cycle of a REFsb (or
+  // an ACT) on dfi_ or one or two cycles later. The refresh state of the partition must
+  // then still match the DRAM's, which gets only the commands on dfi_ with rst_n 1.
+  function automatic string dfi_command();
+    logic [4:0] opcode;
+    opcode = dfi_address[4:0];
+    if (dfi_cs_n[1:0] == 2'b11) begin
+      return "";
+    end
+    case (opcode)
+      5'b00000: return "ACT";
+      5'b10011: return dfi_address[10] ? "REFab" : "REFsb";
+      5'b10111: return "RFMsb";
+      default:  return "other";
+    endcase
+  endfunction
+
+  task automatic bank_zero_request();
+    int   slot;
+    bit   write;
+    logic rank;
+    write = $urandom_range(0, 9) < 4;
+    rank = 1'($urandom_range(0, 1));
+    if (!can_send(write, rank)) begin
+      rank = !rank;
+    end
+    if (can_send(write, rank)) begin
+      send(write, rank, 3'd0, 2'd0, 18'($urandom_range(0, 3)), 6'($urandom_range(0, 63)), 4'($urandom_range(0, 11)),
+           slot);
+    end
+  endtask
+
+  task automatic cut_command_round(string name, string trigger, int intermediate, int resets);
+    bit seen;
+    int start;
+    start_round(name);
+    if (intermediate > 0) begin
+      set_thresholds(intermediate, intermediate);
+    end
+    for (int index = 0; index < resets; index++) begin
+      seen = 1'b0;
+      start = cycle;
+      while (!seen && cycle - start < 8 * REFRESH_INTERVAL) begin
+        next_cycle();
+        seen = dfi_command() == trigger;
+        if (!seen) begin
+          bank_zero_request();
+        end
+      end
+      check(seen, $sformatf("a %s on dfi_ within 8 intervals", trigger));
+      for (int delay = 0; delay < index % 3; delay++) begin
+        next_cycle();
+        bank_zero_request();
+      end
+      clk_reset(33, 1'b0, 1'b0, 1'b1);
+      if (intermediate > 0) begin
+        set_thresholds(intermediate, intermediate);
+      end
+    end
+
+    start = cycle;
+    while (cycle - start < 2 * REFRESH_INTERVAL) begin
+      next_cycle();
+      bank_zero_request();
+    end
+    // The last cycle's request is taken at the next edge
+    next_cycle();
+    drain(4000);
+    report_round();
+  endtask
+
   // An urgent read U behind a write W to its line. A QoS-0 read opens row 400 of
   // rank 0 BG 1 BA 2, and from 60 cycles later QoS-15 reads to columns 8 to 63 of the
   // row keep the read queue full. 100 cycles later come W, of QoS 0 with every byte
@@ -988,6 +1069,18 @@ module partition_refresh_tb;
     refresh_state_round("refresh state through a pause of init_complete", EVENT_PAUSE, 1'b1, 1'b0);
     clk_reset(40, 1'b1);
     refresh_state_round("refresh state through a pause with light traffic", EVENT_PAUSE, 1'b1, 1'b1);
+    clk_reset(40, 1'b1);
+    due_origin = cycle + 1;
+    due_on = 1'b1;
+    due_both = 1'b1;
+    cut_command_round("resets of clk just after a REFsb", "REFsb", 0, 6);
+    // With RAAIMT and RAAMMT 1, an ACT counted but not issued brings an RFMsb that no
+    // count in the DRAM justifies, and an RFMsb counted but not issued an ACT at RAAMMT.
+    // The due pulses stop, so that the ranks stay at the pull-in limit and no REFab at a
+    // start-up takes every count back to 0.
+    due_on = 1'b0;
+    clk_reset(40, 1'b1);
+    cut_command_round("resets of clk just after an ACT with RAAIMT and RAAMMT 1", "ACT", 1, 6);
 
     foreach (refresh_commands[name]) begin
       $display("%s %0d", name, refresh_commands[name]);

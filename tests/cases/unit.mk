@@ -20,7 +20,8 @@ unit_files_top_smoke := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/sub
 unit_files_partition_smoke := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/subchannel_pkg.sv \
   -y rtl/common -y rtl/partition +libext+.sv tests/cases/partition_smoke_tb.sv
 # The partition's refresh test holds the refresh debt limit and the service bound
-# under row hits, small refresh-management thresholds and a reset of clk alone.
+# under row hits, small refresh-management thresholds, a reset of clk alone and resets
+# that cut commands off dfi_.
 unit_files_partition_refresh := $(UNIT_MODELS) tb/cells/asap7_cells.sv rtl/partition/subchannel_pkg.sv \
   -y rtl/common -y rtl/partition +libext+.sv tests/cases/partition_refresh_tb.sv
 unit_files_dfi_command := rtl/partition/subchannel_pkg.sv rtl/partition/dfi_command.sv \
