@@ -8,13 +8,15 @@
 // it has issued, and the open ones are offered for precharge. The debt, the activation
 // counts and the REFsb bank pointer stand for the DRAM's own state, which a reset
 // of clk alone and a pause of the PHY leave as they are, so they are cleared only
-// while the PHY initializes the DRAM.
+// while the PHY initializes the DRAM, and they follow only the commands that reach
+// the top's DFI pins.
 module refresh_control
   import subchannel_pkg::*;
 (
   input  logic          clk,
   input  logic          gated_clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
   input  logic          dram_reset,
   /* verilator lint_off UNUSEDSIGNAL */
   input  timing_t       timing,
@@ -42,6 +44,35 @@ module refresh_control
   output logic          owed
 );
 
+  // Commands on the pins
+  // The state follows a command in the cycle after its pick, while it is on dfi_,
+  // and only if port_rst_n is 1 then. That input is the partition's rst_n, a cycle
+  // ahead of rst_n here, and the top's DFI output register is reset from a copy of
+  // the same stage, so it drops a command that is on dfi_ in that cycle. A command
+  // picked once rst_n here is 0 is dropped by the partition's own output register.
+  // The root gate passes that cycle's edge for the counts, because the picker's
+  // previous command holds it open.
+  logic          issued_valid;
+  command_kind_t issued_kind;
+  logic          issued_rank;
+  logic [2:0]    issued_bank_group;
+  logic [1:0]    issued_bank;
+  logic          counted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+    end else begin
+      issued_valid <= command_valid;
+    end
+    issued_kind <= command.kind;
+    issued_rank <= command.rank;
+    issued_bank_group <= command.bank_group;
+    issued_bank <= command.bank;
+  end
+
+  assign counted = issued_valid & port_rst_n;
+
   // Debt limits in quarters of a refresh
   localparam logic signed [5:0] DEBT_HIGHEST = 6'sd16;
   localparam logic signed [5:0] DEBT_LOWEST = -6'sd8;
@@ -63,8 +94,8 @@ module refresh_control
     logic              refresh_bank;
     logic signed [6:0] sum;
 
-    assign refresh_all = command_valid & (command.kind == CMD_REFAB) & (command.rank == 1'(r));
-    assign refresh_bank = command_valid & (command.kind == CMD_REFSB) & (command.rank == 1'(r));
+    assign refresh_all = counted & (issued_kind == CMD_REFAB) & (issued_rank == 1'(r));
+    assign refresh_bank = counted & (issued_kind == CMD_REFSB) & (issued_rank == 1'(r));
     assign sum = 7'(debt[r]) + (due[r] ? 7'sd4 : 7'sd0) - (refresh_all ? 7'sd4 : 7'sd0)
                - (refresh_bank ? 7'sd1 : 7'sd0);
 
@@ -92,12 +123,12 @@ module refresh_control
     logic       refreshed;
     logic [7:0] reduced;
 
-    assign activate = command_valid & (command.kind == CMD_ACT)
-                    & ({command.rank, command.bank_group, command.bank} == ID);
-    assign refreshed = command_valid & (command.rank == ID[5])
-                     & ((command.kind == CMD_REFAB)
-                        | (((command.kind == CMD_REFSB) | (command.kind == CMD_RFMSB))
-                           & (command.bank == ID[1:0])));
+    assign activate = counted & (issued_kind == CMD_ACT)
+                    & ({issued_rank, issued_bank_group, issued_bank} == ID);
+    assign refreshed = counted & (issued_rank == ID[5])
+                     & ((issued_kind == CMD_REFAB)
+                        | (((issued_kind == CMD_REFSB) | (issued_kind == CMD_RFMSB))
+                           & (issued_bank == ID[1:0])));
     assign reduced = (activations[b] > timing.raaimt) ? activations[b] - timing.raaimt : 8'd0;
 
     always_ff @(posedge gated_clk) begin
@@ -278,7 +309,7 @@ module refresh_control
     for (int r = 0; r < 2; r++) begin
       if (dram_reset) begin
         bank_pointer[r] <= '0;
-      end else if (command_valid && command.kind == CMD_REFSB && command.rank == 1'(r)) begin
+      end else if (counted && issued_kind == CMD_REFSB && issued_rank == 1'(r)) begin
         bank_pointer[r] <= bank_pointer[r] + 2'd1;
       end
     end

@@ -353,6 +353,7 @@ module subchannel_scheduler
     .clk                    (clk),
     .gated_clk              (gated_clk),
     .rst_n                  (rst_pipe_n),
+    .port_rst_n             (rst_n),
     .dram_reset             (dram_reset),
     .timing                 (timing),
     .ref_due                (ref_due),
