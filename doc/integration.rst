@@ -156,7 +156,7 @@ Both resets assert asynchronously and are released through two-stage synchronize
 
 After ``rst_n`` is released each subchannel waits ``T_RFC + T_WRPRE`` cycles, because the DRAM may still be refreshing or have rows open, then issues PREab to rank 0 and to rank 1 and waits ``T_RP``. The mesh ports open and ``STATUS[0]`` reads 1 once all four are ready, 389 cycles after the release with the reset values of the timing registers (*Memory BIST on the routed netlists*). ``dfiN_init_complete`` must be synchronous to ``clk``. A subchannel issues no command, the PREab included, while it is 0, apart from those already picked when it falls (see DFI ports in :doc:`interface`).
 
-A ``clk`` reset alone does not reset the DRAM or the PHY, and it keeps each rank's refresh debt, activation counts and REFsb bank index, and the due schedule, which stand for the DRAM's own state. They are cleared only from a reset in which ``dfiN_init_complete`` is 0 until the input rises, which stands for the PHY initializing the DRAM. So the PHY must hold it at 0 for at least four ``clk`` cycles of the power-up reset, keep it at 1 through a reset of ``clk`` alone, and initialize the DRAM again only in a reset of ``clk``. A 0 that starts outside a reset is a pause, in which the DRAM must keep its open rows and refresh state and the subchannel keeps its own (see DFI ports in :doc:`interface`). A line whose write burst was cut by the reset holds undefined data.
+A ``clk`` reset alone does not reset the DRAM or the PHY, and it keeps each rank's refresh debt, activation counts and REFsb bank index, and the due schedule, which stand for the DRAM's own state. They count only the commands that reach the DFI pins. They are cleared only from a reset in which ``dfiN_init_complete`` is 0 until the input rises, which stands for the PHY initializing the DRAM. So the PHY must hold it at 0 for at least four ``clk`` cycles of the power-up reset, keep it at 1 through a reset of ``clk`` alone, and initialize the DRAM again only in a reset of ``clk``. A 0 that starts outside a reset is a pause, in which the DRAM must keep its open rows and refresh state and the subchannel keeps its own (see DFI ports in :doc:`interface`). A line whose write burst was cut by the reset holds undefined data.
 
 Test
 ----

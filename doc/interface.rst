@@ -321,7 +321,7 @@ Reset of ``clk`` alone
 
 From the edge at which ``rst_n`` takes hold, both mesh ports hold ``req_ready`` at 0. Every queued and outstanding request is lost, no response is given for it, and the responses that were being presented are dropped. The SoC's read data path must be reset with ``rst_n`` as well, dropping every response and handle that it holds and the read data of commands issued before the reset, because the trackers restart with every slot free. The DFI outputs go to no command (every chip select 1) and data enables 0 within two cycles. Registers return to their reset values. An APB access that is in progress, or starts, while the ``clk`` domain is in reset ends with ``apb_pslverr`` 1. An access that completes within two ``pclk`` cycles after ``rst_n`` falls may instead end normally (``apb_pslverr`` 0) with the register's value from before the reset, and so may an access whose setup phase begins within three ``pclk`` cycles before ``rst_n`` rises, with the register's reset value.
 
-The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. The refresh state stands for the DRAM's own, so the reset leaves it as it is: each rank's refresh debt, the rolling activation counts and the REFsb bank index are kept, due events that fall in the reset are counted, and the due schedule goes on at the same times. This needs ``dfiN_init_complete`` at 1 while ``rst_n`` is asserted, because a 0 in a reset stands for an initialization of the DRAM and clears that state (see DFI ports). A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
+The DRAM and the PHY are not reset, so banks may still be open and a refresh may be running. After ``rst_n`` is released each subchannel therefore waits ``T_RFC + T_WRPRE`` cycles (reset values), issues PREab to rank 0 and then to rank 1, and waits ``T_RP`` cycles more. Only then does it report ready, and the mesh ports open once all four subchannels are ready (``STATUS[0]``). The wait starts when the reset ends, and a PREab waits for ``dfiN_init_complete`` as every command does. The refresh state stands for the DRAM's own, so the reset leaves it as it is: each rank's refresh debt, the rolling activation counts and the REFsb bank index are kept, due events that fall in the reset are counted, and the due schedule goes on at the same times. The state counts only the commands that reach the ``dfiN_`` pins, so a command that a subchannel picks as the reset takes hold, and that the reset keeps off the pins, is not counted. This needs ``dfiN_init_complete`` at 1 while ``rst_n`` is asserted, because a 0 in a reset stands for an initialization of the DRAM and clears that state (see DFI ports). A line whose WR had issued but whose data burst was cut by the reset holds undefined data. The first ACT after a reset is at least ``T_RP`` after the PREab of its rank, and no column command comes before it. This start-up takes about 380 cycles.
 
 The start-up wait of 361 cycles and the reset values of the timing registers suit a 16 Gb device at the normal refresh rate. With a DRAM that needs other values, the system keeps ``dfiN_init_complete`` at 1 through the reset and for at least 8 cycles after ``rst_n`` rises, takes it to 0 no later than 300 cycles after that edge, and holds it there as a pause until it has written the registers and the device's ``T_RFC + T_WRPRE`` has passed since ``rst_n`` was released. A 0 within the first 8 cycles may still be taken as part of the reset.
 
@@ -426,7 +426,7 @@ port              dir   width meaning
 DFI (south edge)
 ~~~~~~~~~~~~~~~~
 
-``dfi_address``, ``dfi_cs_n``, ``dfi_wrdata_en``, ``dfi_wrdata``, ``dfi_wrdata_mask``, ``dfi_rddata_en`` and ``dfi_rddata_handle`` (outputs), and ``dfi_init_complete`` (input), with the widths and meaning of the top's ``dfiN_`` ports. The top's ``dfi_port`` registers them once more, so the top's pins show each partition output one cycle later and the partition sees ``dfi_init_complete`` one cycle after the top's pin. At the partition's own pins a command is on ``dfi_`` in cycle ``t`` only if ``dfi_init_complete`` was 1 in cycle ``t-3``, and commands stop within two cycles after it falls. The partition takes an initialization of the DRAM from any cycle in which ``rst_n`` and ``dfi_init_complete`` are both 0 at its pins, until ``dfi_init_complete`` rises.
+``dfi_address``, ``dfi_cs_n``, ``dfi_wrdata_en``, ``dfi_wrdata``, ``dfi_wrdata_mask``, ``dfi_rddata_en`` and ``dfi_rddata_handle`` (outputs), and ``dfi_init_complete`` (input), with the widths and meaning of the top's ``dfiN_`` ports. The top's ``dfi_port`` registers them once more, so the top's pins show each partition output one cycle later and the partition sees ``dfi_init_complete`` one cycle after the top's pin. At the partition's own pins a command is on ``dfi_`` in cycle ``t`` only if ``dfi_init_complete`` was 1 in cycle ``t-3``, and commands stop within two cycles after it falls. The partition takes an initialization of the DRAM from any cycle in which ``rst_n`` and ``dfi_init_complete`` are both 0 at its pins, until ``dfi_init_complete`` rises. Its refresh state counts a command in the cycle in which the command is on ``dfi_``, and only if ``rst_n`` is 1 at its pins in that cycle. The top's ``dfi_port`` is reset from a copy of the register stage that drives the partition's ``rst_n``, so it drops exactly the commands that are not counted.
 
 Test
 ~~~~

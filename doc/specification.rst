@@ -59,7 +59,7 @@ A partition serves one subchannel with two ranks of eight bank groups of four ba
    * - ``rank_timing``
      - Bank-group and rank rules: CAS to CAS, ACT to ACT, the four-activate window, write-to-read and read-to-write turnaround, rank switching.
    * - ``refresh_control``
-     - Same-bank refresh while a rank has traffic, all-bank refresh while it is idle, postponement and pull-in within the DDR5 limits, the rolling activation counters and refresh management. A pressing command bars ACTs to its banks, and column commands to them of the entries that arrived after it became pressing. Due indexes of refresh management are served in turn. The debt, the counts and the bank index are cleared only while the PHY initializes the DRAM.
+     - Same-bank refresh while a rank has traffic, all-bank refresh while it is idle, postponement and pull-in within the DDR5 limits, the rolling activation counters and refresh management. A pressing command bars ACTs to its banks, and column commands to them of the entries that arrived after it became pressing. Due indexes of refresh management are served in turn. The debt, the counts and the bank index follow only the commands that reach the DFI pins, and are cleared only while the PHY initializes the DRAM.
    * - ``command_picker``
      - Write batching, the first-ready, oldest-first pick, urgency and the page policy. A column command carries auto-precharge when no other queued entry is to its bank and row.
    * - ``dfi_command``

@@ -297,7 +297,9 @@ module bannerstone_sch (
   // Reset stages
   // Every unit takes the synchronized reset through a register of its own,
   // which keeps each reset tree local and a full cycle long. Each subchannel
-  // registers its copy once more.
+  // registers its copy once more. A DFI port and its subchannel take copies of
+  // one stage, because the subchannel counts a command in its refresh state only
+  // if the port's register takes it.
   always_ff @(posedge clk) begin
     ingress_rst_n <= {2{core_rst_n}};
     tracker_rst_n <= {2{core_rst_n}};

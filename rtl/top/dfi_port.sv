@@ -24,7 +24,9 @@ module dfi_port (
 
   // Command and enables
   // These go idle at the first edge of a reset, before the subchannel's own
-  // registers have seen it.
+  // registers have seen it. The subchannel counts in its refresh state only the
+  // commands that this register takes, so its rst_n must be a copy of the
+  // subchannel's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dfi_address <= '0;
