@@ -2981,23 +2981,39 @@ module bannerstone_tb;
     return -1;
   endfunction
 
-  // A write row hit that arrives while an RFMsb of its bank is pressing, in write entry 5 of
-  // subchannel 0. With RAAIMT 1 the ACT of a read to rank 0 BG 5 BA 2 asks for an RFMsb of BA 2,
-  // which presses a few cycles after the pick. The write to the open row is sent 12 cycles after
-  // the ACT shows on the DFI port, which leaves a margin of about ten cycles over that pipeline,
-  // and it may take its WR only after the RFMsb. Five writes to rank 1 sent ahead hold write
-  // entries 0 to 4, and T_RCD 63 keeps them queued until the row hit has its entry. T_RAS 127
-  // keeps the row open for about 60 cycles after the row hit could take its WR.
+  // A row hit that arrives while an RFMsb of its bank is pressing, in each entry of its queue
+  // on subchannel 0 in turn. With RAAIMT 1 the ACT of an opener to rank 0 BG 5 BA 2 asks for an
+  // RFMsb of BA 2, which presses a few cycles after the pick. The opener is of the other kind,
+  // so it takes no entry of the queue under test. From 12 cycles after the ACT shows on the DFI
+  // port, which leaves a margin of about ten cycles over that pipeline, the round for entry k
+  // sends k fillers and then the row hit, which may take its column command only after the
+  // RFMsb. A request takes the lowest free entry, so the fillers hold entries 0 to k - 1 and the
+  // row hit takes entry k. T_RCD 63 keeps the fillers queued until the row hit has its entry,
+  // and T_RAS 127 keeps the row open for about 60 cycles after the row hit could take its column
+  // command.
   localparam int LATE_GROUP = 5;
   localparam int LATE_BANK = 2;
   localparam int LATE_ROW = 730;
   localparam int LATE_SEND_AFTER_ACT = 12;
 
-  task automatic late_row_hit_round();
-    logic [31:0] read_line;
-    logic [31:0] write_line;
-    logic [19:0] write_key;
-    logic [31:0] writes_before;
+  // Fillers go to one row of rank 1, since an older row hit on the bank of the row hit would bar
+  // it, and fillers spread over banks would wait long for refresh management of their own at
+  // RAAIMT 1. A rank may hold at most 12 entries of a queue, so the last three go to BA 2 of
+  // another bank group of rank 0. The pressing RFMsb holds off their ACT, so no second bank
+  // index of rank 0 becomes due for refresh management during the round.
+  function automatic logic [31:0] late_filler(int index);
+    if (index < 12)
+      return make_line(0, 1, 0, 0, LATE_ROW, index);
+    return make_line(0, 0, 1, LATE_BANK, LATE_ROW, index);
+  endfunction
+
+  task automatic late_row_hit_round(bit write, int entry);
+    command_kind_t column_kind;
+    string kind;
+    string round;
+    logic [31:0] opener_line;
+    logic [31:0] late_line;
+    logic [31:0] columns_before;
     logic [31:0] status;
     longint count_before;
     longint start;
@@ -3006,88 +3022,92 @@ module bannerstone_tb;
     longint accepted;
     longint management;
     longint closed;
-    longint written;
-
-    write_parameter(0, SUB_RAAIMT, 1);
-    write_parameter(0, SUB_RAAMMT, 2);
-    write_parameter(0, SUB_T_RAS, 127);
-    write_parameter(0, SUB_T_RCD, 63);
+    longint served;
+    column_kind = write ? CMD_WR : CMD_RD;
+    kind = write ? "write" : "read";
+    round = $sformatf("late %s row hit in %s entry %0d", kind, kind, entry);
     wait_quiet(200);
     command_log_start(0);
 
-    // Write entries 0 to 4
     apb_read(sub_address(0, SUB_STATUS), status);
-    if (status[13:8] != 0)
-      fail($sformatf("late row hit: %0d write entries of subchannel 0 taken at the start", status[13:8]));
-    writes_before = dram_writes[0];
-    count_before = accepted_count[1];
-    for (int index = 0; index < 5; index++)
-      send(1, 1, make_line(0, 1, index, index % 4, LATE_ROW, index), 0);
-    start = cycle;
-    while (accepted_count[1] < count_before + 5 && cycle - start < 1000)
-      @(posedge clk);
-    if (accepted_count[1] < count_before + 5)
-      fail($sformatf("late row hit: port 1 accepted %0d of 5 writes in 1000 cycles", accepted_count[1] - count_before));
+    if ((write ? status[13:8] : status[5:0]) != 0)
+      fail($sformatf("%s: %0d %s entries of subchannel 0 taken at the start", round,
+                     write ? status[13:8] : status[5:0], kind));
 
-    // Read that opens the row
-    read_line = make_line(0, 0, LATE_GROUP, LATE_BANK, LATE_ROW, 0);
-    write_line = make_line(0, 0, LATE_GROUP, LATE_BANK, LATE_ROW, 1);
+    // Opener of the other kind
+    opener_line = make_line(0, 0, LATE_GROUP, LATE_BANK, LATE_ROW, 1);
+    late_line = make_line(0, 0, LATE_GROUP, LATE_BANK, LATE_ROW, 0);
     sent = cycle;
-    send(0, 0, read_line, 0);
+    send(0, !write, opener_line, 0);
     wait_logged(CMD_ACT, 0, LATE_GROUP, LATE_BANK, sent, 1000, activated);
     if (activated < 0)
-      fail("late row hit: no ACT for the read within 1000 cycles");
+      fail($sformatf("%s: no ACT for the opener within 1000 cycles", round));
 
-    // Row hit once the RFMsb presses
+    // Fillers, then the row hit once the RFMsb presses
     wait (cycle >= activated + LATE_SEND_AFTER_ACT);
-    write_key = next_key[0][19:0];
+    columns_before = write ? dram_writes[0] : dram_reads[0];
     count_before = accepted_count[0];
-    send(0, 1, write_line, 0);
-    wait_accepted(0, count_before);
+    for (int index = 0; index < entry; index++)
+      send(0, write, late_filler(index), 0);
+    send(0, write, late_line, 0);
+    start = cycle;
+    while (accepted_count[0] < count_before + entry + 1 && cycle - start < 1000)
+      @(posedge clk);
+    if (accepted_count[0] < count_before + entry + 1)
+      fail($sformatf("%s: port 0 accepted %0d of %0d requests in 1000 cycles", round,
+                     accepted_count[0] - count_before, entry + 1));
     accepted = last_accept_cycle[0];
 
-    // The writes ahead are still queued when the row hit is handed over
-    start = cycle;
-    while (!(rsp_valid[0] === 1'b1 && rsp_write[0] && {rsp_source[0], rsp_tag[0]} == write_key) && cycle - start < 1000)
-      @(posedge clk);
-    if (cycle - start >= 1000)
-      fail($sformatf("late row hit: write accepted at cycle %0d not acknowledged in 1000 cycles", accepted));
-    wait_cycles(4);
-    if (dram_writes[0] != writes_before)
-      fail($sformatf("late row hit: a write sent ahead issued by cycle %0d, too early for the row hit to take write entry 5",
-                     cycle));
+    // A request reaches its queue well within the 8 cycles that it may take to its ACT, and a
+    // column command shows on the DFI port a few cycles after its entry is freed, so no filler
+    // may issue within 12 cycles of the row hit's acceptance.
+    wait (cycle >= accepted + 12);
+    if ((write ? dram_writes[0] : dram_reads[0]) != columns_before)
+      fail($sformatf("%s: a filler issued by cycle %0d, too early for the row hit to take that entry", round, cycle));
 
-    // WR of the row hit
-    written = -1;
+    // Column command of the row hit
+    served = -1;
     start = cycle;
-    while (written < 0 && cycle - start < 2000) begin
+    while (served < 0 && cycle - start < 2000) begin
       @(posedge clk);
-      written = first_logged(CMD_WR, 0, LATE_GROUP, LATE_BANK, activated);
+      served = first_logged(column_kind, 0, LATE_GROUP, LATE_BANK, accepted);
     end
     wait_drained();
     command_log_on = 0;
     management = first_logged(CMD_RFMSB, 0, -1, LATE_BANK, activated);
     closed = first_close_logged(0, LATE_GROUP, LATE_BANK, activated);
     if (accepted < activated + LATE_SEND_AFTER_ACT)
-      fail($sformatf("late row hit: write accepted at cycle %0d, less than %0d cycles after the ACT at cycle %0d",
+      fail($sformatf("%s: accepted at cycle %0d, less than %0d cycles after the ACT at cycle %0d", round,
                      accepted, LATE_SEND_AFTER_ACT, activated));
     if (closed >= 0 && closed <= accepted)
-      fail($sformatf("late row hit: the row opened at cycle %0d closed at cycle %0d, before the write came at cycle %0d",
-                     activated, closed, accepted));
-    if (written < 0)
-      fail("late row hit: no WR for the write within 2000 cycles");
-    else if (management < 0 || management > written)
-      fail($sformatf("subchannel 0: WR at cycle %0d to the open row of rank 0 BG %0d BA %0d, accepted at cycle %0d, before the RFMsb of BA %0d (%0s) that the ACT at cycle %0d made pressing",
-                     written, LATE_GROUP, LATE_BANK, accepted, LATE_BANK,
+      fail($sformatf("%s: the row opened at cycle %0d closed at cycle %0d, before the row hit came at cycle %0d",
+                     round, activated, closed, accepted));
+    if (served < 0)
+      fail($sformatf("%s: no %s within 2000 cycles", round, write ? "WR" : "RD"));
+    else if (management < 0 || management > served)
+      fail($sformatf("subchannel 0: %s at cycle %0d to the open row of rank 0 BG %0d BA %0d from %s entry %0d, accepted at cycle %0d, before the RFMsb of BA %0d (%0s) that the ACT at cycle %0d made pressing",
+                     write ? "WR" : "RD", served, LATE_GROUP, LATE_BANK, kind, entry, accepted, LATE_BANK,
                      management < 0 ? "none" : $sformatf("cycle %0d", management), activated));
-    else
-      $display("late row hit: ACT at cycle %0d, write accepted at cycle %0d, RFMsb of BA %0d at cycle %0d, WR at cycle %0d",
-               activated, accepted, LATE_BANK, management, written);
+  endtask
+
+  task automatic late_row_hit_sweep();
+    longint start;
+    start = cycle;
+    write_parameter(0, SUB_RAAIMT, 1);
+    write_parameter(0, SUB_RAAMMT, 2);
+    write_parameter(0, SUB_T_RAS, 127);
+    write_parameter(0, SUB_T_RCD, 63);
+
+    for (int entry = 0; entry < 16; entry++)
+      late_row_hit_round(1, entry);
+    for (int entry = 0; entry < 16; entry++)
+      late_row_hit_round(0, entry);
 
     write_parameter(0, SUB_T_RCD, 17);
     write_parameter(0, SUB_T_RAS, 34);
     write_parameter(0, SUB_RAAMMT, 96);
     write_parameter(0, SUB_RAAIMT, 32);
+    $display("late row hits: 16 write and 16 read entries in %0d cycles", cycle - start);
   endtask
 
   // Refresh pace at T_REFI 200, whose eighth is odd, unlike that of the intervals above. The PHY
@@ -3147,7 +3167,7 @@ module bannerstone_tb;
 
   task automatic test_refresh();
     logic [31:0] all_bank_before [4];
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     power_up();
     hit_flood_round();
     write_refresh_interval(512);
@@ -3204,7 +3224,7 @@ module bannerstone_tb;
 
     activation_sweep();
     open_row_management_sweep();
-    late_row_hit_round();
+    late_row_hit_sweep();
     refresh_pace_round();
     final_check();
   endtask
