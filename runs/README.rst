@@ -130,6 +130,17 @@ run                               level           stage reached      WNS (ps)  T
 ``t-signoff-release-6``           top             sign-off, release  +49.9     0          +7.3                                      SIGNOFF FAIL on the column-slot row alone, 29
                                                                                                                                     passed, record 23 of 23; ``6242931``, mutants 29
                                                                                                                                     of 30, 20 of 20
+``p-route-resetcut``              partition       ECO, GDS           +22.0     0          +12.4    0          0     90,348          refresh state counted on the pins (``07e07e1``)
+``t-route-resetcut``              top             ECO, GDS           +91.2     0          +6.5     0          0     60,680          on those views (``07e07e1``)
+``p-signoff-whole-12``            partition       sign-off, whole    +22.7     0          +12.4                     78,343 synth    SIGNOFF PASS, 28 checks; ``07e07e1``; new
+                                                                                                                                    survivor 110 (``late`` of write entry 11)
+``t-signoff-whole-10``            top             sign-off, whole    +91.3     0          +6.6                      39,406 synth    SIGNOFF OPEN, goals on column slots alone;
+                                                                                                                                    ``07e07e1``; IR 1.592%, flat hold +6.5 ps
+``p-signoff-release-8``           partition       sign-off, release  +22.7     0          +12.4                                     SIGNOFF PASS, 29 checks, record 22 of 22;
+                                                                                                                                    ``7f40d65``, mutants 29 of 30, 20 of 20
+``t-signoff-release-7``           top             sign-off, release  +91.3     0          +6.6                                      SIGNOFF FAIL on the column-slot row alone, 29
+                                                                                                                                    passed, record 23 of 23; ``7f40d65``, mutants 29
+                                                                                                                                    of 30, 20 of 20
 ``memory-bist-final``             both            final netlists                                                                    six BIST cases pass on the routing-band netlists
 ``bench-workload``                top             simulation                                                                          55% of column slots, see below
 ``bench-workload-open-page``      both            simulation                                                                          63% of column slots, not in the design
@@ -281,3 +292,8 @@ Urgency and the refresh state
 -----------------------------
 
 The two scheduler faults found after the mends of ``7f7b8ce``, their tests, the first whole runs of the mended design with their IR and flat-timing misses, and the sign-off of commit ``5c0b9a0`` are recorded in *Urgency behind a line and the refresh state in a pause*, in this folder.
+
+Commands cut off the DFI port
+-----------------------------
+
+The refresh-state fault of commands cut off the DFI port by a reset of ``clk`` alone, its tests, the sweep written for the partition's new mutant survivor with the bar fault that its first form showed, and the sign-off of commit ``07e07e1`` are recorded in *Commands cut off the DFI port by a reset*, in this folder.

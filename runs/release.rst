@@ -146,6 +146,33 @@ The times are those of each run's last check. The partition's survivor 104 of th
    SIGNOFF FAIL bannerstone_sch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
    pass drop/VSS: 1.5821 % (at most 1.8), 11.1 mV at u_subchannel3 (388.14, 103.197)
 
+Refresh state on the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``07e07e1`` carries the mend of run record Commands cut off the DFI port by a reset. A clone of it, with ``build/`` linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` alone on the machine, and every part of it passed (exit 0, 106 minutes). Its final figures are those of the stage-by-stage build in the work tree. ``make release`` followed on the same build from a clone of commit ``7f40d65``, whose testbench adds the sweep that catches the partition's new survivor 110.
+
+============================ ========================================== ============ =========================================================================================
+run                          command                                    time         verdict
+============================ ========================================== ============ =========================================================================================
+``p-signoff-whole-12``       ``make signoff``, ``-j 14 --record``       1,611 s      SIGNOFF PASS, 28 checks; mutants 29 of 30 and 19 of 20, survivors 9 and 110
+                             on ``07e07e1``
+``t-signoff-whole-10``       the same ``make signoff``                  2,205 s      SIGNOFF OPEN, 28 checks passed, goals open on column slots; mutants 29 of 30 and 20 of 20,
+                                                                                     survivor 13
+``p-signoff-release-8``      ``make release`` on ``7f40d65``            1,349 s      SIGNOFF PASS, 29 checks, record 22 of 22; mutants 29 of 30 and 20 of 20, survivor 9
+``t-signoff-release-7``      the same ``make release``                  2,131 s      SIGNOFF FAIL, 29 checks passed, goals fails on column slots alone, record 23 of 23; mutants
+                                                                                     29 of 30 and 20 of 20, survivor 13
+============================ ========================================== ============ =========================================================================================
+
+The times are those of each run's last check.
+
+::
+
+   SIGNOFF PASS subchannel_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL bannerstone_sch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       23 of 23 items passed, 0 s
+   pass drop/VSS: 1.5916 % (at most 1.8), 11.1 mV at u_subchannel3 (388.14, 103.197)
+
 Release 1.0
 -----------
 
