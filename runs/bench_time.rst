@@ -116,3 +116,5 @@ The top's function lane sets the time: in it the bench check ended at 595 s, cov
 On ``313b18a`` (the scheduler mends and their tests, 221,187 cycles over the twelve runs, a new partition unit bench) ``.ci/run`` was run the same way, after the sign-off runs had ended, and passed 16 of 16 steps in 1,168 s (19 minutes 28 seconds); memory was not sampled this time. The partition's function lane took 789 s, the top's 1,163 s, the unit tests 102 s, the partition's flow 102 s and the top's 321 s.
 
 On ``5444504`` (the urgency and refresh-state mends with their tests and mutant rounds, 229,953 cycles over the twelve runs, the partition's refresh bench at 69,000 cycles) ``.ci/run`` was run the same way on a clean checkout with an empty HOME, after the sign-off and release runs had ended, and passed 16 of 16 steps with no listed miss in about 1,283 s (21 minutes 23 seconds, from the start to the last line of its log); memory was not sampled. The partition's function lane took 905 s, the top's 1,279 s, the unit tests 143 s, the partition's flow 110 s and the top's 338 s.
+
+On ``9812063`` (the reset-cut mend with its tests and the late-row-hit sweep through every queue entry, the partition's refresh bench at 85,100 cycles; the twelve runs' total was not counted) ``.ci/run`` was run the same way on a clean checkout with an empty HOME, after the sign-off and release runs had ended, and passed 16 of 16 steps with no listed miss in 1,393 s (23 minutes 13 seconds); memory was not sampled. The partition's function lane took 990 s, the top's 1,388 s, the unit tests 122 s, the partition's flow 115 s and the top's 336 s.

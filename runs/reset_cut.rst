@@ -1,7 +1,7 @@
 Commands cut off the DFI port by a reset
 ========================================
 
-Since commit ``7f7b8ce`` each subchannel keeps its refresh state (each rank's refresh debt, the rolling activation counts and the REFsb bank index) through a reset of ``clk`` alone, because it stands for the DRAM's own. The state was updated when the picker's command register held a command. The top's ``dfi_port`` registers go idle at the first edge at which their reset stage is 0, a cycle before the partition's own registers see the reset, so the commands of the last three cycles before that were counted but never reached the pins. A lost REFsb made the rank's next one skip a bank index, a lost ACT left a count one above the DRAM's and brought an RFMsb that the DRAM's counts did not justify, and a lost REFab or REFsb left the debt one refresh off. The tests came first, seen failing on the RTL of ``5c0b9a0`` (commits ``3b356e7`` and ``6cfd815``), and the mend followed (commit ``30638ec``).
+Since commit ``7f7b8ce`` each subchannel keeps its refresh state (each rank's refresh debt, the rolling activation counts and the REFsb bank index) through a reset of ``clk`` alone, because it stands for the DRAM's own. The state was updated when the picker's command register held a command. The top's ``dfi_port`` registers go idle at the first edge at which their reset stage is 0, a cycle before the partition's own registers see the reset, so up to three commands picked around that edge were counted but never reached the pins. A lost REFsb made the rank's next one skip a bank index, a lost ACT left a count one above the DRAM's and brought an RFMsb that the DRAM's counts did not justify, and a lost REFab or REFsb left the debt one refresh off. The tests came first, seen failing on the RTL of ``5c0b9a0`` (commits ``3b356e7`` and ``6cfd815``), and the mend followed (commit ``30638ec``).
 
 Tests
 -----
@@ -15,7 +15,7 @@ The ``reset_each`` run now ends with two rounds of resets of ``clk`` alone. In t
    FAIL at cycle 70677 (resets of clk just after a REFsb): REFsb to rank 0 BA 1, where the DRAM expects BA 0
    FAIL at cycle 80122 (resets of clk just after an ACT with RAAIMT and RAAMMT 1): RFMsb to rank 1 BA 0, where no bank has reached RAAIMT 1
 
-Seeds 1 to 5 of ``reset_each`` failed as well, each with two or three REFsb skips. The round that cuts a REFsb fails only when a reset happens to cut the next REFsb of a run, two or three of the six resets at each seed. The ACT rounds lean on the subchannel issuing ACTs to other bank groups ``T_RRD_S`` apart, so that one falls into the cut, and the partition's case on no REFab at start-up once the ranks are at the pull-in limit. The checks for an ACT at ``RAAMMT`` and for the debt limits are in both models but fired in no run. The ``reset_each`` run grew from 4,000 to about 35,000 cycles (0.6 to 5.5 s in Verilator), and the partition bench from 68,200 to 85,100 cycles.
+Seeds 1 to 5 of ``reset_each`` failed as well, each with two or three REFsb skips. The round that cuts a REFsb fails only when a reset happens to cut the next REFsb of a run, two or three of the six resets at each seed. The ACT rounds lean on the subchannel issuing ACTs to other bank groups ``T_RRD_S`` apart, so that one falls into the cut, and the partition's case on there being no REFab at start-up once the ranks are at the pull-in limit. The checks for an ACT at ``RAAMMT`` and for the debt limits are in both models but fired in no run. The ``reset_each`` run grew from 4,000 to about 35,000 cycles (0.6 to 5.5 s in Verilator), and the partition bench from 68,200 to 85,100 cycles.
 
 Mend
 ----
@@ -25,7 +25,7 @@ Mend
 Layout and sign-off
 -------------------
 
-Both levels were laid out again from the mended RTL with the flow unchanged, and no ECO or metal change of the old layout is needed or kept. A clean checkout of commit ``07e07e1`` rebuilt both with ``make signoff SIGNOFF_FLAGS="-j 14 --record"``, and every part passed. The partition gave SIGNOFF PASS with 28 checks (``p-signoff-whole-12``) and the top SIGNOFF OPEN with 28 checks passed and goals open on the column-slot row alone (``t-signoff-whole-10``). The stage-by-stage build in the work tree before it gave the same figures at every stage. The project's checks in the same run passed: utilization 74.1% and 66.1%, SLVT 2.8% and 1.9%, flat timing +24.0 ps of setup and +6.5 ps of hold, idle power 5.69% and 12.77%, and ``make hold-classes`` on that build counts 9,414 hold cells in the top (3,940 on the DFI outputs, 5,043 on the mesh inputs). The release runs on the same build with the testbench of commit ``7f40d65``, which holds the sweep below, gave SIGNOFF PASS at the partition (``p-signoff-release-8``) and, at the top, every check but the column-slot row (``t-signoff-release-7``), each with its record within bounds (run record Releases). Power, IR drop and timing rest on the macros' abstract views and are estimates.
+Both levels were laid out again from the mended RTL with the flow unchanged, and no ECO or metal change of the old layout is needed or kept. A clean checkout of commit ``07e07e1`` rebuilt both with ``make signoff SIGNOFF_FLAGS="-j 14 --record"``, and every part passed. The partition gave SIGNOFF PASS with 28 checks (``p-signoff-whole-12``) and the top SIGNOFF OPEN with 28 checks passed and goals open on the column-slot row alone (``t-signoff-whole-10``). The stage-by-stage build in the work tree before it gave the same figures after the ECO at both levels. The project's checks in the same run passed: utilization 74.1% and 66.1%, SLVT 2.8% and 1.9%, flat timing +24.0 ps of setup and +6.5 ps of hold, idle power 5.69% and 12.77%, and ``make hold-classes`` on that build counts 9,414 hold cells in the top (3,940 on the DFI outputs, 5,043 on the mesh inputs). The release runs on the same build with the testbench of commit ``7f40d65``, which holds the sweep below, gave SIGNOFF PASS at the partition (``p-signoff-release-8``) and, at the top, every check but the column-slot row (``t-signoff-release-7``), each with its record within bounds (run record Releases). Power, IR drop and timing rest on the macros' abstract views and are estimates.
 
 ================================ ==================== ====================
 figure                           5c0b9a0              07e07e1

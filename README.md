@@ -4,7 +4,7 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ![Top level after routing: the four partitions in a row, the north strip with the two tracker macros, the thin south strip of DFI registers](doc/images/bannerstone_sch_final.png)
 
-**Status: the partition is signed off, the top is not, on one listed item. The design is that of commit 07e07e1, which mends a refresh-state fault (run record Commands cut off the DFI port by a reset) after the faults mended in commits 5c0b9a0 and 7f7b8ce; release 1.1 (commit 41b9708) is the last release.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 07e07e1 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-12`). The top (`t-signoff-whole-10`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. Every project check in the same `make signoff` passed: floorplan and utilization at both levels (74.1% and 66.1%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.69%, top 12.77%). Release runs followed on the same build with the testbench of commit 7f40d65, which adds the sweep that catches the partition's new mutant survivor: the partition's gave SIGNOFF PASS with 29 checks and its record within bounds (`p-signoff-release-8`), in the top's (`t-signoff-release-7`) 29 checks passed and goals failed on the listed column-slot row alone, which a release run counts as a failure. Every figure below comes from those runs and checks, on the design of commit 07e07e1; the later commits change the testbench, documents, run records and pictures only; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
+**Status: the partition is signed off, the top is not, on one listed item. The design is that of commit 07e07e1, which mends a refresh-state fault (run record Commands cut off the DFI port by a reset) after the faults mended in commits 5c0b9a0 and 7f7b8ce; release 1.1 (commit 41b9708) is the last release.** Both levels go from RTL to a routed, filled and merged GDS with zero router violations, and a clean checkout of commit 07e07e1 rebuilt them with `make signoff SIGNOFF_FLAGS="-j 14 --record"`. In that run the partition gave SIGNOFF PASS with all 28 checks that apply, its outline goal among them (`p-signoff-whole-12`). The top (`t-signoff-whole-10`) passed 28 checks, among them slack in both modes at every corner, clocks, IR drop, DRC, LVS, gate-level runs, mutants, power and levels, and its verdict is SIGNOFF OPEN: goals fails only on the sustained workload's share of column slots, the one item listed in `signoff/pending`. Every project check in the same `make signoff` passed: floorplan and utilization at both levels (74.1% and 66.1%), the Vt mix, equivalence, the reset checks, scan shift, the six memory BIST cases, flat timing and idle power (partition 5.69%, top 12.77%). Release runs followed on the same build with the testbench of commit 7f40d65, which adds the sweep that catches the partition's new mutant survivor: the partition's gave SIGNOFF PASS with 29 checks and its record within bounds (`p-signoff-release-8`), and in the top's (`t-signoff-release-7`) 29 checks passed and goals failed on the listed column-slot row alone, which a release run counts as a failure. Every figure below comes from those runs and checks, on the design of commit 07e07e1; the later commits change the testbench, documents, run records and pictures only; every figure that rests on the SRAM macros' abstract views (timing, power, IR drop) is an estimate.
 
 ## Targets and results
 
@@ -36,9 +36,9 @@ Bannerstone-SCH is the DDR5 command scheduler for two DDR5-8400 channels of a se
 
 ## What is closed and what is open
 
-Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches); since release 1.1, a sweep of the starvation run through every write entry, which catches the partition's mutant 90, and the registers run back at the APB's specified 10 ns; four scheduler faults mended in the RTL, each with a test that failed on the RTL of release 1.1 (a pressing refresh no longer held off by row hits, tracker slots held until their bursts have left, urgent entries in arrival order, and the refresh state kept through a reset of `clk` alone), with refresh management's due indexes served in turn, and both levels laid out and signed off again (run record Scheduler faults after release 1.1); two more scheduler faults mended in commit 5c0b9a0, each with tests that failed on the RTL of 7f7b8ce (an urgent request now makes the older entries of its line urgent and bars its bank while it waits for them, and the refresh state is kept through a pause of the PHY), the wait bound of an urgent entry stated as the design meets it, the top's power grid reaching the last row under each tracker macro, and the DFI outputs' hold met in flat timing (run record Urgency behind a line and the refresh state in a pause); a refresh-state fault mended in commit 07e07e1 with tests that failed on the RTL of 5c0b9a0 (the refresh debt, activation counts and REFsb bank index now count only the commands that reach the DFI pins, so a reset of `clk` alone that cuts commands off the port leaves them equal to the DRAM's), the refresh run's late row hit swept through every queue entry, and both levels laid out and signed off again (run record Commands cut off the DFI port by a reset); the interface specification, specification and integration notes corrected where a rate, a purpose or a timing was false or missing; CI with the mutants check at both levels, whose local run on a clean checkout of 3c66de3 with an empty HOME passed 16 of 16 steps in 23 minutes 31 seconds with at most 29.9 GB in use (run record Testbench run time), on a clean checkout of 313b18a, with the tests of the scheduler mends, 16 of 16 in 19 minutes 28 seconds, and on a clean checkout of 5444504, with the tests of the urgency and refresh-state mends, 16 of 16 in 21 minutes 23 seconds (memory not measured in the last two).
+Closed: the interface specification, the specification and the review table; both Murphi models (`make model`); the RTL of both levels and the macro views with their generator; the testbench with twelve runs and both levels' smoke benches as unit tests; synthesis, scan insertion, clock trees, routing, the scripted ECO, fill, GDS merge and hand-off views at both levels; the top's outline and utilization, reached by taking the partition's routing band out and cutting the partition's core by its height (run record on the top outline); hold repair on the extraction that sign-off makes (run record Hold cells of the top); the flow's extraction correlated with sign-off's (run record Flow timing against sign-off at the top); equivalence proofs, the scan shift simulation, the four-state reset check and memory BIST on both levels' routed netlists; flat timing; the utilization checks, which hold both targets at placement; the rebuild of both levels from a clean checkout with `make signoff`; the DFI port registers' clock branch delayed by one buffer in the ECO, which halved the top's port skew at SS (run record Hold cells of the top); the testbench's directed write-recovery rounds, its check that each partition's root gate closes when idle (run record Root gate check), its peak-rate phase, and the shorter runs that put the mutants check back in CI (run record Testbench run time); the bound on the sustained workload and the trial at the planned queue depth (run record Throughput); the latency run's eighth cycle traced to its cause (run record Smoke benches); since release 1.1, a sweep of the starvation run through every write entry, which catches the partition's mutant 90, and the registers run back at the APB's specified 10 ns; four scheduler faults mended in the RTL, each with a test that failed on the RTL of release 1.1 (a pressing refresh no longer held off by row hits, tracker slots held until their bursts have left, urgent entries in arrival order, and the refresh state kept through a reset of `clk` alone), with refresh management's due indexes served in turn, and both levels laid out and signed off again (run record Scheduler faults after release 1.1); two more scheduler faults mended in commit 5c0b9a0, each with tests that failed on the RTL of 7f7b8ce (an urgent request now makes the older entries of its line urgent and bars its bank while it waits for them, and the refresh state is kept through a pause of the PHY), the wait bound of an urgent entry stated as the design meets it, the top's power grid reaching the last row under each tracker macro, and the DFI outputs' hold met in flat timing (run record Urgency behind a line and the refresh state in a pause); a refresh-state fault mended in commit 07e07e1 with tests that failed on the RTL of 5c0b9a0 (the refresh debt, activation counts and REFsb bank index now count only the commands that reach the DFI pins, so a reset of `clk` alone that cuts commands off the port leaves them equal to the DRAM's), the refresh run's late row hit swept through every queue entry, and both levels laid out and signed off again (run record Commands cut off the DFI port by a reset); the interface specification, specification and integration notes corrected where a rate, a purpose or a timing was false or missing; CI with the mutants check at both levels, whose local run on a clean checkout of 3c66de3 with an empty HOME passed 16 of 16 steps in 23 minutes 31 seconds with at most 29.9 GB in use (run record Testbench run time), on a clean checkout of 313b18a, with the tests of the scheduler mends, 16 of 16 in 19 minutes 28 seconds, on a clean checkout of 5444504, with the tests of the urgency and refresh-state mends, 16 of 16 in 21 minutes 23 seconds, and on a clean checkout of 9812063, with the tests of the reset-cut mend, 16 of 16 in 23 minutes 13 seconds (memory not measured in the last three).
 
-Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-12`). At the top (`t-signoff-whole-10`), every check but goals: slack in both modes at every corner (worst setup +91.3 ps, worst hold +6.6 ps), clocks (clock slew 37.2 ps at TT, port skew 34.5 ps at SS against 47.6), IR drop (1.506% VDD, 1.592% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs on the same build agree: the partition's (`p-signoff-release-8`) gave SIGNOFF PASS with 29 checks and its record within bounds, in the top's (`t-signoff-release-7`) 29 checks passed and goals failed on the column-slot row alone.
+Sign-off: the partition, SIGNOFF PASS (`p-signoff-whole-12`). At the top (`t-signoff-whole-10`), every check but goals: slack in both modes at every corner (worst setup +91.3 ps, worst hold +6.6 ps), clocks (clock slew 37.2 ps at TT, port skew 34.5 ps at SS against 47.6), IR drop (1.506% VDD, 1.592% VSS against the top's 1.8%), DRC, LVS, crossings, exceptions, electrical, routing, power, gate-level runs, coverage, mutants, bench and levels. Goals passes the outline and fails on its one listed item, so the verdict is SIGNOFF OPEN. The release runs on the same build agree: the partition's (`p-signoff-release-8`) gave SIGNOFF PASS with 29 checks and its record within bounds, and in the top's (`t-signoff-release-7`) 29 checks passed and goals failed on the column-slot row alone.
 
 Open:
 
